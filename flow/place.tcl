@@ -21,6 +21,9 @@ buffer_ports
 # otherwise leave its thousands of loads on one net.
 estimate_parasitics -placement
 repair_design -case_ports
+
+# Put an antenna diode on every input beside its port
+attach_input_diodes
 detailed_placement
 report_design_area
 

@@ -26,6 +26,8 @@ if {$step eq "global"} {
     set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
     # Route on the gcell grid
+    attach_input_diodes
+    detailed_placement
     set start [clock seconds]
     global_route -verbose -congestion_report_file $::env(PNR_DIR)/4_grt.congestion.rpt
     puts "Global route: [expr {[clock seconds] - $start}] s"
@@ -37,6 +39,7 @@ if {$step eq "global"} {
     global_route -start_incremental
     repair_timing -setup
     repair_timing -hold -hold_margin 0.1
+    attach_input_diodes
     detailed_placement
     global_route -end_incremental
     puts "Repair: [expr {[clock seconds] - $start}] s"

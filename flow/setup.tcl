@@ -99,3 +99,41 @@ proc report_memory_leads {} {
         }
     }
 }
+
+# Keep an antenna diode on every input, beside its port
+# A chip wire into the block can be long, and the chip's router can only check
+# what the abstract states, so each input carries its own diode. The clock tree
+# and the repairs treat a diode as one more load and can move it off the port's
+# net, so each routing stage attaches it again.
+proc attach_input_diodes {} {
+    set block [ord::get_db_block]
+    set diode [[ord::get_db] findMaster sg13g2_antennanp]
+    set core [$block getCoreArea]
+    set added 0
+    set moved 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set name antenna_[regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+            set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+            set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+            set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$diode getWidth])}]
+            set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$diode getHeight])}]
+            set inst [odb::dbInst_create $block $diode $name]
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+            [$inst findITerm A] connect [$bterm getNet]
+            incr added
+        } elseif {[[$inst findITerm A] getNet] ne [$bterm getNet]} {
+            [$inst findITerm A] disconnect
+            [$inst findITerm A] connect [$bterm getNet]
+            incr moved
+        }
+    }
+    global_connect
+    puts "Diodes: $added added and $moved moved back to their input ports"
+}

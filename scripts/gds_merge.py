@@ -46,6 +46,27 @@ def read_design(def_path, tech_path, lef_paths):
     return layout
 
 
+def flatten_fills(def_path, layout, top):
+    # Move the metal fill into the top cell
+    # The layout reader puts the DEF's FILLS into a cell of their own, while fill
+    # must lie in the design's top cell.
+    match = re.search(r"^FILLS\s+(\d+)\s*;", Path(def_path).read_text(), re.M)
+    declared = int(match.group(1)) if match else 0
+    fill_cell = layout.cell(f"{top.name}_DEF_FILL")
+    if fill_cell is None:
+        if declared:
+            raise MergeError(f"the DEF declares {declared} fill shapes, but none were read")
+        return 0
+    count = sum(fill_cell.shapes(layer).size() for layer in layout.layer_indexes())
+    for instance in list(top.each_inst()):
+        if instance.cell_index == fill_cell.cell_index():
+            instance.flatten()
+    layout.delete_cell(fill_cell.cell_index())
+    if count != declared:
+        raise MergeError(f"the DEF declares {declared} fill shapes, of which {count} were read")
+    return count
+
+
 def used_cells(layout, top):
     return [layout.cell(index) for index in top.called_cells()]
 
@@ -77,6 +98,10 @@ def main():
         print(f"gds_merge: {top_name} holds {top.child_instances()} instances, {wires} shapes and {vias} via cells")
         if vias == 0:
             raise MergeError("the design has no via cells, so its wiring was not read")
+
+        # Add the metal fill
+        fills = flatten_fills(args.def_path, layout, top)
+        print(f"gds_merge: {fills} metal fill shapes moved into {top_name}")
 
         # Empty the abstracts of the cells and macros, keeping the vias
         macros = lef_macros(args.lef)

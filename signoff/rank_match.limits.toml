@@ -90,3 +90,8 @@ max = 0.0
 figure = "bench_coarse_groups"
 min = 32
 max = 128
+
+# Outline fixed at RTL freeze: 1,730.88 x 1,243.62 um from the 53% starting utilization; it never grows
+[[goal]]
+figure = "die_area_um2"
+max = 2152560.0
