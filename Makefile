@@ -18,7 +18,8 @@ NETLIST ?= build/synth/rank_match.v
 export PDK_ROOT KIT_DIR TECH_LEF
 
 .DELETE_ON_ERROR:
-.PHONY: stage-cells signoff-run signoff placed-cells placed-equivalence
+.PHONY: stage-cells signoff-run signoff-record signoff-release signoff-density power-sources power-sources-check
+.PHONY: signoff placed-cells placed-equivalence
 .PHONY: all kit synth synth-trials check-cells check-cells-case equivalence lint early ci tools-check reset-x-check reset-x-check-case model-test bench random-start docs
 
 all: synth
@@ -100,17 +101,41 @@ stage-cells: $(KIT_DIR)/dont_use.txt
 	    $(PYTHON) scripts/check_cells.py --dont-use $(KIT_DIR)/dont_use.txt $$netlist || exit 1; \
 	done
 
-# Run the whole sign-off on the final layout and record its figures
+# Run the whole sign-off on the final layout, comparing its figures with the record
 signoff-run: gds
+	signoff run signoff/$(TOP).toml -j 8
+
+# Record the sign-off's figures after a change that moves them
+signoff-record: gds
 	signoff run signoff/$(TOP).toml -j 8 --record
+
+# Run the release bars of the sign-off
+signoff-release: gds
+	signoff run signoff/$(TOP).toml -j 8 --release --out build/signoff/$(TOP).release
+
+# Run the kit's density rules on the filled block
+signoff-density: gds
+	signoff run signoff/$(TOP)_density.toml -j 8 --only drc --out build/signoff/$(TOP).density
+
+# Check that the supply feed points follow the floorplan
+power-sources-check: $(PNR_DIR)/1_floorplan.odb scripts/power_sources.py
+	$(PYTHON) scripts/power_sources.py --def $(PNR_DIR)/1_floorplan.def --out $(PNR_DIR)/power_sources.toml
+	diff -I '^# Generated' signoff/$(TOP).power.toml $(PNR_DIR)/power_sources.toml || \
+		{ echo "power-sources-check: signoff/$(TOP).power.toml is out of date; run make power-sources"; exit 1; }
+	echo "power-sources-check: the feed points follow the floorplan"
+
+# Write the supply feed points again after a floorplan change
+power-sources: $(PNR_DIR)/1_floorplan.odb scripts/power_sources.py
+	$(PYTHON) scripts/power_sources.py --def $(PNR_DIR)/1_floorplan.def --out signoff/$(TOP).power.toml
 
 # Draw the final layout
 doc/layout.png: build/pnr/final.def scripts/layout_picture.py
 	$(PYTHON) scripts/layout_picture.py --def build/pnr/final.def $(addprefix --lef ,$(LAYOUT_LEFS)) --out $@
 
 # Rebuild every result from the RTL to GDS, then run the sign-off and the project's own checks
-SIGNOFF_CHECKS := signoff-run stage-cells layout-check hold-buffers scan-shift scan-shift-case \
-	reset-x-check reset-x-check-case random-start model-test handoff handoff-check-case
+SIGNOFF_CHECKS := signoff-run signoff-density power-sources-check stage-cells layout-check hold-buffers \
+	density-report fill-timing scan-shift scan-shift-case reset-x-check reset-x-check-case random-start model-test \
+	handoff handoff-check-case
 
 signoff: gds
 	scripts/run_checks.sh $(SIGNOFF_CHECKS)

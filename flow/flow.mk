@@ -74,7 +74,7 @@ SRAM_GDS_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds
 LAYOUT_GDS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
 	$(SRAM_GDS_DIR)/RM_IHPSG13_1P_64x64_c2_bm_bist.gds $(SRAM_GDS_DIR)/RM_IHPSG13_2P_256x16_c2_bm_bist.gds
 
-.PHONY: cts grt route final gds layout-check hold-buffers hold-buffers-case
+.PHONY: cts grt route final gds layout-check hold-buffers hold-buffers-case density-report fill-timing
 
 cts: $(PNR_DIR)/3_cts.odb
 grt: $(PNR_DIR)/4_grt.odb
@@ -101,7 +101,8 @@ $(PNR_DIR)/5_route.odb: $(PNR_DIR)/4_grt.odb $(PNR_SDC) $(PNR_SHIFT_SDC) $(PNR_H
 	$(CHECK_CELLS) $(PNR_DIR)/5_route.v
 
 # Fill, final checks and the sign-off views
-$(PNR_DIR)/6_final.odb: $(PNR_DIR)/5_route.odb $(PNR_SDC) $(PNR_SHIFT_SDC) $(PNR_HOOKS) flow/setup.tcl flow/finish.tcl
+$(PNR_DIR)/6_final.odb: $(PNR_DIR)/5_route.odb $(PNR_SDC) $(PNR_SHIFT_SDC) $(PNR_HOOKS) flow/setup.tcl flow/finish.tcl \
+		flow/fill.json
 	$(call run_stage,flow/finish.tcl,PNR_STAGE_DB=$<)
 	$(CHECK_CELLS) $(PNR_DIR)/6_final.v
 	$(HOLD_BUFFERS) --def $(PNR_DIR)/6_final.def
@@ -110,9 +111,31 @@ $(PNR_DIR)/final.def: $(PNR_DIR)/6_final.odb
 	cp $(PNR_DIR)/6_final.def $@
 
 # Merge the cells' and memories' layouts into the design's
-$(PNR_DIR)/final.gds: $(PNR_DIR)/final.def scripts/gds_merge.py
+$(PNR_DIR)/merged.gds: $(PNR_DIR)/final.def scripts/gds_merge.py
 	$(PYTHON_EXE) scripts/gds_merge.py --def $< --out $@ --tech $(KIT_VIEWS)/sg13g2.lyt \
 		$(addprefix --lef ,$(LAYOUT_LEFS)) $(addprefix --gds ,$(LAYOUT_GDS))
+
+# Fill Activ and GatPoly in the stream, where no cell stands
+$(PNR_DIR)/final.gds: $(PNR_DIR)/merged.gds scripts/front_end_fill.py
+	$(PYTHON_EXE) scripts/front_end_fill.py --gds $< --out $@
+
+# Report each layer's density on the filled layout
+density-report: $(PNR_DIR)/final.gds scripts/density_report.py
+	$(PYTHON_EXE) scripts/density_report.py --gds $< --out $(PNR_DIR)/density.txt
+
+# Bound the fill's effect on timing: no fill against grounded fill
+FILL_MODELS = none grounded
+FILL_TIMING_LOGS = $(foreach model,$(FILL_MODELS),$(PNR_DIR)/fill_timing_$(model).log)
+
+fill-timing: $(FILL_TIMING_LOGS)
+	grep -h "^Fill .* scene" $^
+
+$(FILL_TIMING_LOGS): PNR_THREADS = 4
+
+$(PNR_DIR)/fill_timing_%.log: $(PNR_DIR)/6_final.odb flow/fill_timing.tcl flow/setup.tcl
+	{ $(PNR_ENV) PNR_STAGE_DB=$< FILL_MODEL=$* $(PNR) flow/fill_timing.tcl; echo $$? > $@.status; } > $@.part 2>&1; \
+	status=$$(cat $@.status); rm -f $@.status; \
+	if [ "$$status" -ne 0 ] || ! grep -q "^Fill $* .* scene" $@.part; then tail -20 $@.part; exit 1; fi; mv $@.part $@
 
 # Hold the final layout to the floorplan and scan targets, tracing the chains again
 layout-check: $(PNR_DIR)/final.def
@@ -140,12 +163,13 @@ VIEWS_RCX_RULES = $(KIT_VIEWS)/IHP_rcx_patterns.rules
 VIEW_LIBRARIES = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_CORNERS = $(foreach library,$(VIEW_LIBRARIES),$(firstword $(subst _, ,$(library))))
 VIEW_SPEFS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/rank_match_$(corner).spef)
-VIEW_FILES = rank_match.lef rank_match.v rank_match.sdc rank_match_shift.sdc \
+VIEW_FILES = rank_match.lef rank_match.v rank_match_pg.v rank_match.sdc rank_match_shift.sdc \
 	$(foreach library,$(VIEW_LIBRARIES),rank_match_$(library).lib) $(notdir $(VIEW_SPEFS))
 CELL_LIBERTY = $(KIT_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(foreach master,$(MACRO_MASTERS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(master)_slow_1p08V_125C.lib)
 CHECK_VIEWS = $(PYTHON_EXE) scripts/check_views.py --netlist $(HANDOFF_DIR)/rank_match.v \
-	--def $(PNR_DIR)/6_final.def --tech-lef $(TECH_LEF) $(addprefix --cell-liberty ,$(CELL_LIBERTY))
+	--def $(PNR_DIR)/6_final.def --tech-lef $(TECH_LEF) --cell-lef $(KIT_DIR)/sg13g2_stdcell.lef \
+	$(addprefix --cell-liberty ,$(CELL_LIBERTY))
 
 .PHONY: views handoff handoff-check-case
 
@@ -163,18 +187,20 @@ $(VIEWS_DIR)/rank_match_%.spef: $(PNR_DIR)/6_final.odb $(VIEWS_SDC) $(PNR_SDC) $
 handoff: $(VIEWS_DIR)/handoff_check.log
 
 $(VIEWS_DIR)/handoff_check.log: $(VIEW_SPEFS) $(PNR_DIR)/final.gds scripts/check_views.py \
-		scripts/cell_list.py scripts/check_cells.py
+		scripts/cell_list.py scripts/check_cells.py scripts/manifest.py
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
 	cp $(PNR_DIR)/final.gds $(HANDOFF_DIR)/rank_match.gds
 	cp $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES)) scripts/cell_list.py scripts/check_cells.py $(HANDOFF_DIR)/
+	$(CHECK_CELLS) $(HANDOFF_DIR)/rank_match.v
+	$(PYTHON) scripts/manifest.py --folder $(HANDOFF_DIR)
 	$(CHECK_VIEWS) --work $(VIEWS_DIR)/check --gds $(HANDOFF_DIR)/rank_match.gds --lef $(HANDOFF_DIR)/rank_match.lef \
 		$(foreach library,$(VIEW_LIBRARIES),--liberty $(HANDOFF_DIR)/rank_match_$(library).lib) \
 		$(foreach spef,$(notdir $(VIEW_SPEFS)),--spef $(HANDOFF_DIR)/$(spef)) \
 		--sdc $(HANDOFF_DIR)/rank_match.sdc --sdc $(HANDOFF_DIR)/rank_match_shift.sdc > $@.part; \
 	status=$$?; cat $@.part; mv $@.part $@; exit $$status
 
-# Show that the view check fails on an abstract without one pin
+# Show that the view check fails on an abstract without one pin, and on one without a pin's antenna areas
 handoff-check-case: $(VIEWS_DIR)/handoff_check.log
 	@mkdir -p $(VIEWS_DIR)/case
 	$(PYTHON) tests/cases/abstract_missing_pin.py --lef $(HANDOFF_DIR)/rank_match.lef --pin col_ready \
@@ -184,3 +210,34 @@ handoff-check-case: $(VIEWS_DIR)/handoff_check.log
 	if [ $$status -ne 1 ] || ! grep -q "FAIL abstract pins: .*col_ready" $(VIEWS_DIR)/case/check.log; then \
 		echo "handoff-check-case: the missing pin was not found"; exit 1; fi; \
 	echo "handoff-check-case: the missing pin was found"
+	$(PYTHON) tests/cases/abstract_missing_pin.py --lef $(HANDOFF_DIR)/rank_match.lef --pin "col_ref[0]" --antenna-only \
+		--out $(VIEWS_DIR)/case/rank_match_antenna.lef
+	$(CHECK_VIEWS) --work $(VIEWS_DIR)/case --lef $(VIEWS_DIR)/case/rank_match_antenna.lef > $(VIEWS_DIR)/case/antenna.log; \
+	status=$$?; grep "antennas" $(VIEWS_DIR)/case/antenna.log; \
+	if [ $$status -ne 1 ] || ! grep -q "FAIL abstract antennas: input col_ref\[0\] lacks" $(VIEWS_DIR)/case/antenna.log; then \
+		echo "handoff-check-case: the pin without antenna areas was not found"; exit 1; fi; \
+	echo "handoff-check-case: the pin without antenna areas was found"
+
+.PHONY: timing-model-check timing-model-check-case interface-timing
+
+# Hold the timing models to the timer on the routed netlist
+TIMING_CHECK_DIR = build/timing_check
+
+timing-model-check: $(VIEW_SPEFS)
+	$(PYTHON) scripts/check_timing_model.py --views-dir $(VIEWS_DIR) --database $(PNR_DIR)/6_final.odb \
+		--work $(TIMING_CHECK_DIR)/model
+
+# Show that the check fails on a model with one shifted arc
+timing-model-check-case: $(VIEW_SPEFS)
+	$(PYTHON) tests/cases/timing_model_shift.py --model $(VIEWS_DIR)/rank_match_slow_1p08V_125C.lib \
+		--pin 'col_ref[0]' --shift 0.3 --out-dir $(TIMING_CHECK_DIR)/case
+	$(PYTHON) scripts/check_timing_model.py --views-dir $(VIEWS_DIR) --model-dir $(TIMING_CHECK_DIR)/case \
+		--corners slow --work $(TIMING_CHECK_DIR)/case > $(TIMING_CHECK_DIR)/case/check.log; \
+	status=$$?; grep -E "col_ref\[0\] |passed" $(TIMING_CHECK_DIR)/case/check.log; \
+	if [ $$status -ne 1 ] || ! grep -q "^FAIL slow col_ref\[0\] .*setup rise [^,]*!" $(TIMING_CHECK_DIR)/case/check.log; then \
+		echo "timing-model-check-case: the shifted arc was not found"; exit 1; fi; \
+	echo "timing-model-check-case: the shifted arc was found"
+
+# Report each interface's slack, the clock latencies and the memories' clock leads
+interface-timing: $(VIEW_SPEFS)
+	$(PYTHON) scripts/interface_timing.py --views-dir $(VIEWS_DIR) --work $(TIMING_CHECK_DIR)/interface

@@ -64,12 +64,16 @@ read_spef $spef
 if {$view_corner eq "slow"} {
     suppress_message STA 3373
     write_verilog $views_dir/$design.v
+    write_verilog -include_pwr_gnd $views_dir/${design}_pg.v
     write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
     read_sdc -mode func $::env(PNR_SDC)
     write_sdc -mode func $views_dir/$design.sdc
     read_sdc -mode shift $::env(PNR_SHIFT_SDC)
     write_sdc -mode shift $views_dir/${design}_shift.sdc
 }
+
+# Write the cell delays of the corner for the netlist simulation
+write_sdf -divider . -digits 4 $views_dir/${design}_$view_corner.sdf
 
 # Write the timing model of the corner
 read_sdc -mode views $::env(VIEWS_SDC)

@@ -195,6 +195,72 @@ def check_abstract(args, ports, die, work):
     return results
 
 
+def cell_antenna_areas(lef_paths):
+    # Read each cell pin's gate and diffusion area
+    areas = {}
+    for path in lef_paths:
+        for macro, body in re.findall(r"^MACRO\s+(\S+)(.*?)^END\s+\1\b", read_text(path), re.M | re.S):
+            for pin, pin_body in re.findall(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1(?=\s)", body, re.M | re.S):
+                gate = [float(value) for value in re.findall(r"ANTENNAGATEAREA\s+([\d.]+)", pin_body)]
+                diffusion = [float(value) for value in re.findall(r"ANTENNADIFFAREA\s+([\d.]+)", pin_body)]
+                areas[(macro, pin)] = (max(gate, default=0.0), max(diffusion, default=0.0))
+    return areas
+
+
+def port_cell_pins(def_path):
+    # Map each port to the cell pins on its net
+    text = read_text(def_path)
+    section = re.search(r"^COMPONENTS\s+\d+\s*;(.*?)^END COMPONENTS", text, re.M | re.S)
+    nets = re.search(r"^NETS\s+\d+\s*;(.*?)^END NETS", text, re.M | re.S)
+    if section is None or nets is None:
+        raise CheckError(f"{def_path} lacks its COMPONENTS or NETS")
+    masters = dict(re.findall(r"^\s*-\s+(\S+)\s+(\S+)", section.group(1), re.M))
+    ports = {}
+    for statement in re.split(r";\s*$", nets.group(1), flags=re.M):
+        pairs = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement.split("+", 1)[0])
+        cell_pins = [(masters[owner], pin) for owner, pin in pairs if owner != "PIN" and owner in masters]
+        for owner, pin in pairs:
+            if owner == "PIN":
+                ports[pin.replace("\\", "")] = cell_pins
+    return ports
+
+
+def check_antennas(args, ports):
+    # Hold each pin's antenna areas to the cells on its net in the layout
+    # Every input must show the gates it reaches and a diode's diffusion, and
+    # every output its driver's diffusion, so the chip's router can check and
+    # repair the wire that it brings to the pin.
+    areas = cell_antenna_areas(args.cell_lef)
+    layout = port_cell_pins(args.def_path)
+    faults = []
+    inputs = 0
+    for name, body in re.findall(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1(?=\s)", read_text(args.lef), re.M | re.S):
+        name = name.replace("\\", "")
+        if name not in ports:
+            continue
+        gate = [float(value) for value in re.findall(r"ANTENNAGATEAREA\s+([\d.]+)", body)]
+        diffusion = [float(value) for value in re.findall(r"ANTENNADIFFAREA\s+([\d.]+)", body)]
+        cell_pins = layout.get(name)
+        if cell_pins is None:
+            faults.append(f"{name} is on no net of the final layout")
+            continue
+        expected_gate = sum(areas.get(pin, (0.0, 0.0))[0] for pin in cell_pins)
+        expected_diffusion = sum(areas.get(pin, (0.0, 0.0))[1] for pin in cell_pins)
+        if ports[name] == "input":
+            inputs += 1
+            if not gate or not diffusion:
+                faults.append(f"input {name} lacks its {'gate' if not gate else 'diffusion'} area")
+                continue
+        elif not diffusion or (expected_gate > 0 and not gate):
+            faults.append(f"output {name} lacks its {'diffusion' if not diffusion else 'gate'} area")
+            continue
+        for label, stated, expected in (("gate", gate, expected_gate), ("diffusion", diffusion, expected_diffusion)):
+            if stated and abs(max(stated) - expected) > 0.01 * expected + 0.001:
+                faults.append(f"{name} states a {label} area of {max(stated):.4f} um2, the layout has {expected:.4f}")
+    return [("abstract antennas", faults,
+             f"every pin states the gate and diffusion areas of the layout ({inputs} inputs with a diode)")]
+
+
 LIBERTY_SCRIPT = """
 foreach path [list {paths}] {{
     read_liberty $path
@@ -435,6 +501,7 @@ def main():
     parser.add_argument("--work", required=True, help="folder for the tools' scripts and logs")
     parser.add_argument("--cell-liberty", action="append", default=[], help="cell and memory Liberty of one corner")
     parser.add_argument("--lef", help="abstract")
+    parser.add_argument("--cell-lef", action="append", default=[], help="cell LEF, for the pins' antenna areas")
     parser.add_argument("--liberty", action="append", default=[], help="timing model")
     parser.add_argument("--spef", action="append", default=[], help="parasitics of one corner")
     parser.add_argument("--sdc", action="append", default=[],
@@ -451,6 +518,9 @@ def main():
         results = []
         if args.lef:
             results += check_abstract(args, ports, die, work)
+            if not args.cell_lef:
+                raise CheckError("the abstract's antenna areas need the cells' LEF")
+            results += check_antennas(args, ports)
         if args.liberty:
             if not args.sdc:
                 raise CheckError("the timing models need the constraints for each port's clock")

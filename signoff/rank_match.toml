@@ -1,6 +1,6 @@
 # Rank-order gray-level matching unit: sign-off configuration
 
-include = "signoff/rank_match.limits.toml"
+include = ["signoff/rank_match.limits.toml", "signoff/rank_match.power.toml"]
 design = "design.json"
 
 [vars]

@@ -1,0 +1,208 @@
+#!/usr/bin/env python3
+# Interface timing report
+import argparse
+import os
+import re
+import subprocess
+import sys
+import time
+from concurrent.futures import ThreadPoolExecutor
+from pathlib import Path
+
+DESIGN = "rank_match"
+SCRIPT = Path(__file__).resolve().parent / "interface_timing.tcl"
+INTERFACES = ["column inputs", "col_ready", "pixel outputs", "pix_ready", "ring inputs", "ring_out"]
+CLOCKS = ["clk", "ring_clk"]
+TIMER_SECONDS = 1200
+
+
+class ReportError(Exception):
+    pass
+
+
+def log(message):
+    sys.stdout.write(f"interface_timing: {message}\n")
+    sys.stdout.flush()
+
+
+def run_corner(corner, arguments, threads):
+    folder = arguments.work / corner
+    folder.mkdir(parents=True, exist_ok=True)
+    figures = folder / "figures.txt"
+    figures.unlink(missing_ok=True)
+    for path in (arguments.views_dir / f"{DESIGN}.v", arguments.views_dir / f"{DESIGN}_{corner}.spef", arguments.sdc,
+                 arguments.tech_lef):
+        if not path.is_file():
+            raise ReportError(f"{corner}: missing {path}")
+    environment = dict(os.environ, VIEW_CORNER=corner, VIEWS_DIR=str(arguments.views_dir),
+                       FUNCTIONAL_SDC=str(arguments.sdc), KIT_DIR=str(arguments.kit_dir),
+                       TECH_LEF=str(arguments.tech_lef), FIGURES=str(figures))
+    command = ["openroad", "-no_init", "-no_splash", "-threads", str(threads), "-exit", str(SCRIPT)]
+    log(f"{corner}: timing {arguments.views_dir}/{DESIGN}.v with {DESIGN}_{corner}.spef and {arguments.sdc}")
+    started = time.monotonic()
+    with open(folder / "timer.log", "w") as handle:
+        try:
+            result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, env=environment,
+                                    timeout=TIMER_SECONDS)
+        except FileNotFoundError:
+            raise ReportError("the timer (openroad) is not installed")
+        except subprocess.TimeoutExpired:
+            raise ReportError(f"{corner}: the timer did not finish in {TIMER_SECONDS} s")
+    text = (folder / "timer.log").read_text()
+    if result.returncode != 0 or re.search(r"^\[?(error|warning)\b", text, re.M | re.I):
+        tail = "\n".join(text.splitlines()[-5:])
+        raise ReportError(f"{corner}: the timer stopped or warned (exit {result.returncode}), "
+                          f"see {folder}/timer.log:\n{tail}")
+    log(f"{corner}: timer finished in {time.monotonic() - started:.0f} s")
+    return read_figures(figures)
+
+
+def read_figures(path):
+    try:
+        lines = path.read_text().splitlines()
+    except OSError:
+        raise ReportError(f"the timer wrote no figures to {path}")
+    if not lines or lines[-1] != "end":
+        raise ReportError(f"{path} is cut short")
+    figures = {"slack": {}, "latency": {}, "lead": {}, "missing": []}
+    for number, line in enumerate(lines[1:-1], 2):
+        try:
+            if line.startswith("slack "):
+                name, rest = re.match(r"slack \{(.+?)\} (.*)", line).groups()
+                check, slack, start, end = rest.split()
+                figures["slack"][(name, check)] = (float(slack), start, end)
+            elif line.startswith("latency "):
+                fields = line.split()
+                values = [float(value) for value in fields[3:]]
+                figures["latency"][fields[1]] = dict(zip(
+                    ["flops", "min", "max", "mean", "skew", "early", "late", "budget mean"], [int(fields[2])] + values))
+            elif line.startswith("lead "):
+                _, memory, pin, flops, clock_pin, flop_mean, lead = line.split()
+                figures["lead"][(memory, pin)] = (int(flops), float(clock_pin), float(flop_mean), float(lead))
+            elif line.startswith("derate "):
+                _, source, spread = line.split()
+                figures["derate"] = (source, float(spread))
+            elif line.startswith("none "):
+                figures["missing"].append(line[5:])
+            else:
+                raise ValueError
+        except (ValueError, AttributeError):
+            raise ReportError(f"{path}:{number}: unparsed line '{line}'")
+    return figures
+
+
+def main():
+    parser = argparse.ArgumentParser(
+        description="Report each interface's worst slack, the clock latencies and the memories' clock leads.")
+    parser.add_argument("--views-dir", type=Path, default=Path("build/views"))
+    parser.add_argument("--sdc", type=Path, default=Path("constraints/rank_match.func.sdc"))
+    parser.add_argument("--kit-dir", type=Path, default=Path("build/kit"))
+    parser.add_argument("--tech-lef", type=Path, default=Path(os.environ.get(
+        "TECH_LEF", "/opt/orfs/flow/platforms/ihp-sg13g2/lef/sg13g2_tech.lef")))
+    parser.add_argument("--work", type=Path, default=Path("build/timing_check/interface"))
+    parser.add_argument("--corners", nargs="+", default=["slow", "fast"], choices=["slow", "typ", "fast"])
+    parser.add_argument("--threads", type=int, default=4)
+    arguments = parser.parse_args()
+    arguments.sdc = arguments.sdc.resolve()
+
+    # Time each corner in a session of its own
+    started = time.monotonic()
+    threads = max(1, arguments.threads // len(arguments.corners))
+    results = {}
+    with ThreadPoolExecutor(max_workers=len(arguments.corners)) as pool:
+        jobs = {corner: pool.submit(run_corner, corner, arguments, threads) for corner in arguments.corners}
+        for corner, job in jobs.items():
+            try:
+                results[corner] = job.result()
+            except ReportError as error:
+                results[corner] = error
+    errors = [str(result) if str(result).startswith(f"{corner}:") else f"{corner}: {result}"
+              for corner, result in results.items() if isinstance(result, ReportError)]
+    if errors:
+        for error in errors:
+            print(f"FAIL {error}")
+        return 1
+    corners = arguments.corners
+    problems = []
+
+    # Print the slack of each interface
+    for corner in corners:
+        source, spread = results[corner].get("derate", ("none", 0.0))
+        if source == "none":
+            problems.append(f"{corner}: no derate figure")
+        text = "from the constraints" if source == "constraints" else "added here, the constraints set none"
+        print(f"{corner}: 5% early and late derates {text}, late over early clock arrival {spread:.3f}")
+        problems += [f"{corner}: no figure for {item}" for item in results[corner]["missing"]]
+    print()
+    header = f"{'Interface':<16}" + "".join(f"{corner + ' ' + check + ' (ns)':>18}" for corner in corners
+                                           for check in ("setup", "hold"))
+    print(header)
+    print("-" * len(header))
+    for name in INTERFACES:
+        row = f"{name:<16}"
+        for corner in corners:
+            for check in ("setup", "hold"):
+                figure = results[corner]["slack"].get((name, check))
+                if figure is None:
+                    problems.append(f"{corner}: no {check} slack for {name}")
+                    row += f"{'none':>18}"
+                else:
+                    row += f"{figure[0]:>18.3f}"
+        print(row)
+    print()
+    for corner in corners:
+        for name in INTERFACES:
+            for check in ("setup", "hold"):
+                figure = results[corner]["slack"].get((name, check))
+                if figure is not None:
+                    print(f"{corner} {name} {check}: {figure[1]} to {figure[2]}")
+    print()
+
+    # Print the clock latency and skew at the flops
+    header = f"{'Clock':<10}{'Corner':<8}{'Flops':>7}{'Min (ns)':>10}{'Max (ns)':>10}{'Mean (ns)':>11}" \
+             f"{'Skew (ns)':>11}{'Early min':>11}{'Late max':>10}"
+    print(header)
+    print("-" * len(header))
+    for clock in CLOCKS:
+        for corner in corners:
+            figure = results[corner]["latency"].get(clock)
+            if figure is None:
+                problems.append(f"{corner}: no latency for {clock}")
+                continue
+            if abs(figure["mean"] - figure["budget mean"]) > 0.0005:
+                problems.append(f"{corner}: mean arrival of {clock} {figure['mean']:.4f} ns, "
+                                f"the port budgets' {figure['budget mean']:.4f} ns")
+            print(f"{clock:<10}{corner:<8}{figure['flops']:>7}{figure['min']:>10.3f}{figure['max']:>10.3f}"
+                  f"{figure['mean']:>11.3f}{figure['skew']:>11.3f}{figure['early']:>11.3f}{figure['late']:>10.3f}")
+    print()
+
+    # Print each memory's clock lead
+    memories = sorted({key for corner in corners for key in results[corner]["lead"]})
+    if not memories:
+        problems.append("no memory clock pin found")
+    header = f"{'Memory':<54}{'Pin':<7}{'Flops':>6}" + "".join(
+        f"{corner + ' clock':>12}{corner + ' flops':>12}{corner + ' lead':>11}" for corner in corners)
+    print(header)
+    print("-" * len(header))
+    for memory, pin in memories:
+        row = f"{memory:<54}{pin:<7}"
+        flops = {results[corner]['lead'].get((memory, pin), (0,))[0] for corner in corners}
+        row += f"{'/'.join(str(count) for count in sorted(flops)):>6}"
+        for corner in corners:
+            figure = results[corner]["lead"].get((memory, pin))
+            if figure is None:
+                problems.append(f"{corner}: no lead for {memory} {pin}")
+                row += f"{'none':>35}"
+                continue
+            row += f"{figure[1]:>12.3f}{figure[2]:>12.3f}{figure[3]:>11.3f}"
+        print(row)
+    print()
+
+    for problem in problems:
+        print(f"FAIL {problem}")
+    log(f"finished in {time.monotonic() - started:.0f} s")
+    return 1 if problems else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,135 @@
+# Interface timing of one corner
+
+set design rank_match
+set view_corner $::env(VIEW_CORNER)
+set views_dir $::env(VIEWS_DIR)
+set figures_path $::env(FIGURES)
+
+# Read the libraries of one corner
+set corners {
+    slow {cells slow_1p08V_125C memories slow_1p08V_125C}
+    typ {cells typ_1p20V_25C memories typ_1p20V_25C}
+    fast {cells fast_1p32V_m40C memories fast_1p32V_m55C}
+}
+set corner [dict get $corners $view_corner]
+read_liberty $::env(KIT_DIR)/sg13g2_stdcell_[dict get $corner cells].lib
+foreach master {RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist} {
+    read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${master}_[dict get $corner memories].lib
+}
+
+# Read the abstracts, the routed netlist and the corner's parasitics
+# The abstracts tell the memories apart as blocks, which the port budgets'
+# mean clock arrival leaves out, as sign-off does.
+read_lef $::env(TECH_LEF)
+read_lef $::env(KIT_DIR)/sg13g2_stdcell.lef
+foreach master {RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist} {
+    read_lef $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$master.lef
+}
+read_verilog $views_dir/$design.v
+link_design $design
+read_spef $views_dir/${design}_$view_corner.spef
+
+# Read the functional constraints
+set ::clock_tree_built 1
+read_sdc $::env(FUNCTIONAL_SDC)
+
+set figures [open $figures_path w]
+puts $figures "corner $view_corner"
+
+# Confirm the on-chip variation
+# The constraints set 5% early and late derates, which spread the early and
+# late arrival at a register clock pin by about 1.05 / 0.95. Without that
+# spread the same derates are applied here.
+set probe [lindex [all_registers -clock clk -clock_pins] 0]
+set spread [expr {[get_property $probe arrival_max_rise] / [get_property $probe arrival_min_rise]}]
+if {$spread > 1.08} {
+    puts $figures "derate constraints [format %.4f $spread]"
+} else {
+    set_timing_derate -early 0.95 -cell_delay
+    set_timing_derate -late 1.05 -cell_delay
+    set_timing_derate -early 0.95 -net_delay
+    set_timing_derate -late 1.05 -net_delay
+    set spread [expr {[get_property $probe arrival_max_rise] / [get_property $probe arrival_min_rise]}]
+    puts $figures "derate added [format %.4f $spread]"
+}
+
+# Write the worst setup and hold slack of each interface
+proc worst_slack {figures name direction ports} {
+    foreach {check side} {setup max hold min} {
+        set worst {}
+        foreach path_end [find_timing_paths -$direction $ports -path_delay $side \
+                -group_path_count 1 -endpoint_path_count 1] {
+            set slack [sta::time_sta_ui [$path_end slack]]
+            if {$worst eq "" || $slack < [lindex $worst 0]} {
+                set path [$path_end path]
+                set worst [list $slack [get_full_name [[$path start_path] pin]] [get_full_name [$path pin]]]
+            }
+        }
+        if {$worst eq ""} {
+            puts $figures "none slack $name $check"
+            continue
+        }
+        lassign $worst slack start end
+        puts $figures "slack {$name} $check [format %.4f $slack] $start $end"
+    }
+}
+worst_slack $figures "column inputs" from [get_ports {col_valid col_sor col_ref[*] col_test[*]}]
+worst_slack $figures "col_ready" to [get_ports col_ready]
+worst_slack $figures "pixel outputs" to [get_ports {pix_valid pix_eor pix_test[*] pix_mapped[*]}]
+worst_slack $figures "pix_ready" from [get_ports pix_ready]
+worst_slack $figures "ring inputs" from [get_ports {ring_in ring_shift ring_capture ring_update}]
+worst_slack $figures "ring_out" to [get_ports ring_out]
+
+# Write the clock arrival at the flops of each clock
+# Arrivals are taken midway between early and late, as the port budgets take
+# them, and the memories, which are no sinks of the balanced tree, are left out.
+proc arrival {pin} {
+    expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}
+}
+foreach clock {clk ring_clk} {
+    set times {}
+    set early {}
+    set late {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        if {[get_property [get_cells -of_objects $pin] is_memory]} {
+            continue
+        }
+        lappend times [arrival $pin]
+        lappend early [get_property $pin arrival_min_rise]
+        lappend late [get_property $pin arrival_max_rise]
+    }
+    set minimum [tcl::mathfunc::min {*}$times]
+    set maximum [tcl::mathfunc::max {*}$times]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    puts $figures [format "latency %s %d %.4f %.4f %.4f %.4f %.4f %.4f %.4f" $clock [llength $times] \
+        $minimum $maximum $mean [expr {$maximum - $minimum}] [tcl::mathfunc::min {*}$early] \
+        [tcl::mathfunc::max {*}$late] [mean_clock_arrival $clock]]
+}
+
+# Write each memory's clock lead over the flops that drive it
+# The flops are found as the layout stages find them. Each arrival is the
+# midway one, and the lead is the flops' mean arrival less the clock pin's.
+foreach memory [get_cells -filter "is_memory" *] {
+    foreach port {A B} {
+        set clock_pin [get_pins -quiet -of_objects $memory -filter "name == ${port}_CLK"]
+        if {$clock_pin eq ""} {
+            continue
+        }
+        set inputs [get_pins -of_objects $memory \
+            -filter "direction == input && name =~ ${port}_* && name !~ *BIST* && name !~ *CLK && name !~ *DLY"]
+        set drivers [get_fanin -to $inputs -startpoints_only -flat -only_cells]
+        set flop_clocks [get_pins -quiet -of_objects $drivers -filter "is_register_clock"]
+        if {[llength $flop_clocks] == 0} {
+            puts $figures "none lead [get_full_name $memory] ${port}_CLK"
+            continue
+        }
+        set flop_mean [expr {[tcl::mathop::+ {*}[lmap pin $flop_clocks { arrival $pin }]] / [llength $flop_clocks]}]
+        set clock_arrival [arrival $clock_pin]
+        puts $figures [format "lead %s %s_CLK %d %.4f %.4f %.4f" [get_full_name $memory] $port \
+            [llength $flop_clocks] $clock_arrival $flop_mean [expr {$flop_mean - $clock_arrival}]]
+    }
+}
+
+puts $figures "end"
+close $figures
+puts "interface_timing: wrote $figures_path"
