@@ -41,9 +41,13 @@ You may place an instance R0, MX, MY or R180 to bring its edges toward their nei
 north and MY moves the column feed east. Never turn it by 90 degrees, because its supply straps must stay vertical
 to cross the chip's horizontal TopMetal2 straps.
 
-The block uses Metal1 to Metal5 for signals and TopMetal1 for its supply straps, and its abstract obstructs every
-one of these layers over the whole outline. Chip signals therefore route around the instances, so leave channels
-between them.
+The block uses Metal1 to Metal5 for signals and TopMetal1 for its supply straps, and it holds its own fill on
+each of these layers, so its abstract obstructs every one of them over the whole outline. Chip signals and chip
+fill therefore stay outside the instances, and only TopMetal2 crosses them. Apart from the pins, the wires that
+leave them and the TopMetal1 supply straps, which run to the north and south edges, every shape of the block,
+fill included, stays 10.08 um inside its west and east edges, 11.34 um inside its south edge and 11.38 um inside
+its north edge. Instances may therefore abut, but leave a channel wide enough for your wires to the pins of the
+edges that face each other.
 
 Power
 -----
@@ -60,15 +64,154 @@ rail is fed every 75.6 um. Metal5 carries supply straps only over the nine memor
 their supply bands, joined to the TopMetal1 straps above. There is no Metal5 grid over the logic.
 
 The requirements allow 3% of static IR drop per rail from the chip's supply to the cells, and the drops of the
-levels add. The block takes 1% of that, measured from its TopMetal1 straps, and leaves 2% for the chip grid
-down to those straps. The block's sign-off measures its own drop against the full 3%, so compare its figure
-(0.05% in the signed-off run) with the 1% share yourself.
+levels add. The block takes 1% of that, measured from the TopVia2 landings on its TopMetal1 straps, and leaves 2%
+for the chip grid down to those landings. The block's figure assumes the chip strap pattern below, and the
+sign-off feeds each supply only at the crossings of that pattern with the block's straps, so the resistance of
+the TopMetal1 straps between the crossings counts.
 
-The block's only TopMetal1 shapes are its supply straps, which cover 10.4% of its outline, and its abstract
-blocks TopMetal1 over the whole outline. The kit's TopMetal1 density rules ask for at least 25% over the die,
-so the chip's fill outside the eight instances must make up the difference, or the blocks need fill of their
-own before tape-out. The nine SRAM macros draw most of the block's current, about 3.9 mW a bank at the full column
-rate by the library's typical access energies (an estimate).
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Chip TopMetal2 straps over the block
+     - Assumed by the block's IR figure
+   * - Direction
+     - Horizontal, across every TopMetal1 strap of the block
+   * - Pitch of each net
+     - 300 um, with VDD and VSS alternating 150 um apart
+   * - Width
+     - 10 um or more, with TopVia2 arrays over the full width of each crossing
+   * - Position, from the block's south edge in R0
+     - VDD at 96.81, 396.81, 696.81 and 996.81 um, VSS at 246.81, 546.81, 846.81 and 1,146.81 um
+   * - Feed points
+     - 92 on VDD and 88 on VSS (signoff/rank_match.power.toml, written from the floorplan)
+
+With that pattern the worst static drop is 0.061% (0.73 mV) on the worse rail, at 74.1 mW, in the release run
+(runs/release.rst), against the block's 1% share. The pattern is centered on the block, so 96.81 um of each
+strap's ends lie beyond its outermost crossing. If your straps fall elsewhere, keep at least four crossings of
+each net on every block strap and no more than 300 um of strap beyond the outermost one; the drop then stays of
+the same order, since it is set by the current of a strap's 37.8 um wide share of the rows.
+
+The nine SRAM macros draw most of the block's current, about 3.9 mW a bank at the full column rate by the
+library's typical access energies (an estimate).
+
+Fill and density
+----------------
+
+The block is filled on every layer that it owns, so you add no fill inside an instance. Metal1 to TopMetal1 are
+filled by the layout's finish stage from the project's fill rules (flow/fill.json), which keep the kit's minimum
+and maximum fill widths and its clearances. Activ and GatPoly fill is added to the layout stream, with the
+kit's own filler pattern (3.4 um Activ squares at a 5 um pitch, 5 by 1.4 um GatPoly bars), 1.1 um clear of
+every cell and memory. For room, the finish stage removes the filler cells from stretches of rows that no cell
+comes within 2 um of. The memories get no fill on their own layers (Metal1 to Metal4) and none on TopMetal2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 20 20 20
+
+   * - Layer
+     - Global density
+     - Worst 800 um window
+     - Kit's global limits
+     - Kit's window limits
+   * - Activ
+     - 36.1%
+     - 35.3% to 37.6%
+     - 35% to 55%
+     - 25% to 65%
+   * - GatPoly
+     - 19.1%
+     - 18.6% to 22.0%
+     - 15% or more
+     -
+   * - Metal1
+     - 41.9%
+     - 41.2% to 43.1%
+     - 35% to 60%
+     - 25% to 75%
+   * - Metal2
+     - 37.4%
+     - 32.9% to 37.9%
+     - 35% to 60%
+     - 25% to 75%
+   * - Metal3
+     - 39.3%
+     - 35.6% to 40.4%
+     - 35% to 60%
+     - 25% to 75%
+   * - Metal4
+     - 47.3%
+     - 44.3% to 49.2%
+     - 35% to 60%
+     - 25% to 75%
+   * - Metal5
+     - 42.6%
+     - 38.8% to 44.0%
+     - 35% to 60%
+     - 25% to 75%
+   * - TopMetal1
+     - 40.1%
+     - 39.9% to 41.3%
+     - 25% to 70%
+     -
+   * - TopMetal2
+     - 0%
+     -
+     - 25% to 70%
+     -
+
+The windows are 800 um squares stepped by 400 um, plus one flush with each far edge (make density-report on the
+release build, runs/release.rst). The kit's density deck, run on the filled block through the sign-off
+(make signoff-density), passes every rule but TM2.c. TopMetal2 belongs to the chip, so the block has none, and
+your straps and fill over the instances must bring TopMetal2 to its 25% minimum. The main sign-off's DRC and LVS
+pass on the filled layout.
+
+The fill adds capacitance to the wires beside it. The sign-off extracts the layout with its fill. As a bound, the
+flow's timer with every fill shape tied to ground, against the same layout without fill, loses 0.30 ns of setup
+slack at the slow corner and 0.03 ns of hold slack at the fast corner (make fill-timing), both inside the block's
+margins in the release run.
+
+Antennas
+--------
+
+Every input of the block carries an antenna diode (sg13g2_antennanp, 2.02 um2 of diffusion) beside its port, so a
+long chip wire into any input is protected inside the block. The abstract gives each pin the gate area and the
+diffusion area that it presents, and the area of the block's own metal on the pin's net, all taken from the final
+layout, so your router can check and repair the wire that it brings to the pin. The hand-off check holds every
+pin's figures to the cells on its net in the layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Pins
+     - Gate area (um2)
+     - Diffusion area (um2)
+     - Block metal on the pin's net (um2)
+   * - ``col_valid``, ``col_sor``, ``col_ref``, ``col_test``
+     - 0.213
+     - 2.015
+     - 1.9 to 5.9
+   * - ``pix_ready``
+     - 0.725
+     - 2.015
+     - 3.1
+   * - ``clk``, ``ring_clk``
+     - 1.451
+     - 2.015
+     - 157.0 and 7.3
+   * - Ring inputs and resets
+     - 0.109 to 0.213
+     - 2.015
+     - 0.1
+   * - ``scan_in``, ``scan_en``, ``test_mode``
+     - 0.109 to 0.814
+     - 2.015
+     - 0.1 to 73.6
+   * - Every output
+     - 0
+     - 0.707
+     - 0.1 to 2.9
 
 Clocks and resets
 -----------------
@@ -158,8 +301,9 @@ and none for you to add. Join chains of different instances only where they shar
      - Both at 50 ns
 
 In test mode both reset synchronizers are bypassed, so the reset ports reach the reset pins of every flop
-directly. The chain lengths are fixed when the chains are stitched after placement, and the hand-off netlist
-gives them.
+directly. The chains are stitched by location after placement. Chains 0 to 7 hold 611 flops each and chain 8
+holds 111, and every chain is shifted through end to end in the sign-off's scan shift check. Shift with both
+resets held high. The hand-off netlist gives each chain's order.
 
 Timing views and port budgets
 -----------------------------
@@ -206,33 +350,71 @@ sg13g2_buf_2 (clocks by sg13g2_buf_8), and outputs loaded with 20 fF.
 A minimum delay of 0 means that an input may change right at the clock edge and that an output may be taken right
 at it. ``scan_en`` and ``test_mode`` are constant in functional mode.
 
-The timing models need three things from your own constraints. Their clock insertion delay (1.37 ns at slow,
-0.60 ns at fast) must be allowed for by your clock tree, because the budgets count from the mean arrival at the
-block's registers. The models carry plain setup and hold checks on ``rst_n`` and ``ring_rst_n``, so repeat the
-block's reset exceptions at the top. Their delay arcs carry no derate, so apply the same 5% OCV at the top.
+The models are written one corner a session from the final layout with its extracted parasitics, and each port's
+setup and hold requirement and each output's clock-to-output delay agree with the timer on the routed netlist to
+within the tolerance that make timing-model-check derives (about 1 ps on checks, 6 to 7 ps on delays). Their
+clock insertion delay is 1.51 ns at slow, 0.98 ns at typical and 0.67 ns at fast. What they leave out must come
+from your own constraints.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Left out of the models
+     - What the chip adds
+   * - Clock uncertainty
+     - Your own 0.23 ns of setup and 0.05 ns of hold uncertainty on ``clk`` and ``ring_clk``
+   * - Derates on the delay and clock tree arcs (the checks include the 5% OCV)
+     - The same 5% early and late derates at the top
+   * - The reset exceptions. The models carry plain recovery and removal checks on ``rst_n`` and ``ring_rst_n``,
+       while inside the block each reset reaches only its own two-flop synchronizer.
+     - ``set_max_delay 7.52 -ignore_clock_latency`` and ``set_false_path -hold`` from each reset port to its
+       synchronizer's pins, as in the block's SDC, or a false path on both ports if they are asynchronous at the
+       top
+   * - The fast corner's memory views, which the kit characterizes at -55 C, not -40 C. The fast model says
+       -55 C.
+     - Nothing, but read the fast model's hold figures as those of a memory 15 C colder than its cells
+   * - Shift mode
+     - Time shift from the hand-off SDC and netlist with the parasitics, or with the models at 50 ns
+
+Netlist simulation with delays
+------------------------------
+
+NETLIST_SIMULATION_PLACEHOLDER
 
 Hand-off
 --------
 
+Run ``make handoff`` in a clean checkout. It builds every result from the RTL to the filled layout and collects
+the views below in build/handoff, with a file MANIFEST that gives each file's size and SHA-256 checksum and the
+commit it was built from. The view check then reads each view back and holds it to the final layout, and fails
+on any difference.
+
 .. list-table::
    :header-rows: 1
-   :widths: 26 74
+   :widths: 30 70
 
-   * - View
+   * - File
      - Use
-   * - GDS
-     - The layout, merged with the kit's standard cells and SRAM macros
-   * - Netlist
-     - Verilog of the final layout, with scan chains, clock tree and hold cells, for chip simulation and
-       equivalence
-   * - SDC
-     - The functional and shift-mode constraints of the block
-   * - LEF
-     - The abstract, with outline, pins, TopMetal1 supply straps and obstructions
-   * - Liberty
-     - The timing model at the slow, typical and fast corners
-   * - SPEF
+   * - rank_match.gds
+     - The layout with its fill, merged with the kit's standard cells and SRAM macros
+   * - rank_match.v, rank_match_pg.v
+     - Verilog of the final layout, with scan chains, clock tree, hold cells and antenna diodes, without and with
+       supply pins, for chip simulation, equivalence and LVS
+   * - rank_match.sdc, rank_match_shift.sdc
+     - The functional and shift-mode constraints, written from the final database, with no file to source
+   * - rank_match.lef
+     - The abstract, with outline, pins, antenna areas, TopMetal1 supply straps and obstructions
+   * - rank_match_slow_1p08V_125C.lib, rank_match_typ_1p20V_25C.lib, rank_match_fast_1p32V_m40C.lib
+     - The timing models
+   * - rank_match_slow.spef, rank_match_typ.spef, rank_match_fast.spef
      - The block's extracted parasitics, for a flat chip timing run
-   * - Cell-list script and its check
+   * - cell_list.py, check_cells.py
      - The script that applies the approved cell list to the kit's views, and the check that fails on any
-       withdrawn cell in a netlist. Use both for the chip's own logic, so that the whole die keeps to the list
+       withdrawn cell in a netlist
+
+Keep the whole die to the approved cell list with the same two scripts. ``python3 cell_list.py --kit
+$FLOW_HOME/platforms/ihp-sg13g2 --out KIT`` writes the reduced cell LEF and Liberty and the list of withdrawn
+cells into KIT, and ``python3 check_cells.py --dont-use KIT/dont_use.txt NETLIST`` fails on any withdrawn cell
+in a netlist or DEF. Give the list to your synthesis and repair steps as their dont-use list, and run the check
+on every netlist from synthesis to the final layout, as the block does. The hand-off runs it on rank_match.v.

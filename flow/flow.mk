@@ -135,7 +135,7 @@ $(FILL_TIMING_LOGS): PNR_THREADS = 4
 $(PNR_DIR)/fill_timing_%.log: $(PNR_DIR)/6_final.odb flow/fill_timing.tcl flow/setup.tcl
 	{ $(PNR_ENV) PNR_STAGE_DB=$< FILL_MODEL=$* $(PNR) flow/fill_timing.tcl; echo $$? > $@.status; } > $@.part 2>&1; \
 	status=$$(cat $@.status); rm -f $@.status; \
-	if [ "$$status" -ne 0 ] || ! grep -q "^Fill $* .* scene" $@.part; then tail -20 $@.part; exit 1; fi; mv $@.part $@
+	if [ "$$status" -ne 0 ] || ! grep -q "^Fill $* *scene" $@.part; then tail -20 $@.part; exit 1; fi; mv $@.part $@
 
 # Hold the final layout to the floorplan and scan targets, tracing the chains again
 layout-check: $(PNR_DIR)/final.def

@@ -19,8 +19,9 @@ TIMER_SECONDS = 1200
 # Tolerance, in ns
 # The timer and the model writer time the same netlist, parasitics and
 # constraints, so an arc may differ only by what the model's form leaves out.
-# The session's port slews are 0, the first index point of every slew axis, so
-# slews need no interpolation. The load axis starts at the port net's own
+# The port under test has a slew of 0, the first index point of every slew
+# axis, so slews need no interpolation. For setup the other data inputs stand
+# at the model's last slew and for hold at 0, as the writer assumes for them. The load axis starts at the port net's own
 # capacitance, which the model also gives as the output pin's capacitance, and
 # the 20 fF load adds to it. Each arc's tolerance adds up four parts.
 # The interpolation bound of the lookup is 1/2 |f''| (x - a) (b - x), with f''
@@ -226,6 +227,11 @@ class Model:
             indices = [numbers(template.attributes[f"index_{axis + 1}"], f"template {template.name()}")[0]
                        for axis in range(len(variables))]
             templates[template.name()] = (variables, indices)
+        side_slews = [indices[0][-1] for variables, indices in templates.values()
+                      if variables and variables[0] == "input_net_transition"]
+        if not side_slews:
+            raise CheckError(f"{path} has no table on input_net_transition")
+        self.side_slew = max(side_slews)
         cells = [cell for cell in library.children("cell") if cell.name() == DESIGN]
         if len(cells) != 1:
             raise CheckError(f"{path} has no cell {DESIGN}")
@@ -259,13 +265,14 @@ class Model:
 
 # Timer figures
 
-def run_timer(corner, arguments, work, threads):
+def run_timer(corner, arguments, work, threads, side_slew):
     folder = work / corner
     folder.mkdir(parents=True, exist_ok=True)
     figures = folder / "figures.txt"
     figures.unlink(missing_ok=True)
     environment = dict(os.environ, VIEW_CORNER=corner, VIEWS_DIR=str(arguments.views_dir),
-                       VIEWS_SDC=str(arguments.sdc), KIT_DIR=str(arguments.kit_dir), FIGURES=str(figures))
+                       VIEWS_SDC=str(arguments.sdc), KIT_DIR=str(arguments.kit_dir), FIGURES=str(figures),
+                       SIDE_SLEW=f"{side_slew:.6f}")
     command = ["sta", "-no_init", "-no_splash", "-threads", str(threads), "-exit", str(FIGURES_SCRIPT)]
     started = time.monotonic()
     with open(folder / "timer.log", "w") as handle:
@@ -505,7 +512,7 @@ def check_corner(corner, arguments, threads):
     paths = check_inputs(corner, arguments)
     log(f"{corner}: timing {paths['netlist']} with {paths['parasitics'].name} and {arguments.sdc}")
     model = Model(paths["model"])
-    figures_path, timer_log, seconds = run_timer(corner, arguments, arguments.work, threads)
+    figures_path, timer_log, seconds = run_timer(corner, arguments, arguments.work, threads, model.side_slew)
     log(f"{corner}: timer finished in {seconds:.0f} s")
     figures = read_figures(figures_path)
     slacks = re.findall(r"^worst slack (max|min) (\S+)", timer_log, re.M)

@@ -50,10 +50,10 @@ proc nanoseconds {seconds} {
 # Setup counts from the port to the check, less the capture clock latency.
 # Hold is the capture clock latency less the same delay. Neither takes the
 # clock uncertainty, which the models leave to the chip's constraints.
-proc input_figures {figures port derate} {
+proc input_figures {figures port derate checks} {
     set name [get_full_name $port]
     foreach edge {rise fall} {
-        foreach {check side} {setup max hold min} {
+        foreach {check side} $checks {
             set worst {}
             set paths [find_timing_paths -${edge}_from $port -path_delay $side \
                 -group_path_count 100000 -endpoint_path_count 1]
@@ -149,8 +149,22 @@ foreach derate {derated plain} {
         unset_timing_derate
     }
     puts "timing_model_figures: $view_corner $derate inputs"
-    foreach port [lsort -dictionary [lmap port [all_inputs -no_clocks] { get_full_name $port }]] {
-        input_figures $figures [get_ports $port] $derate
+
+    # Hold the other data inputs at the model's largest slew for setup
+    # A Liberty arc cannot follow another pin's slew, so the model writer takes
+    # each input's setup with every other data input at the last slew of its
+    # tables, and its hold with them at 0. Where two ports meet at a gate, the
+    # larger slew raises the setup of each.
+    set data_inputs [all_inputs -no_clocks]
+    set_input_transition $::env(SIDE_SLEW) $data_inputs
+    foreach port [lsort -dictionary [lmap port $data_inputs { get_full_name $port }]] {
+        set_input_transition 0.0 [get_ports $port]
+        input_figures $figures [get_ports $port] $derate {setup max}
+        set_input_transition $::env(SIDE_SLEW) [get_ports $port]
+    }
+    set_input_transition 0.0 $data_inputs
+    foreach port [lsort -dictionary [lmap port $data_inputs { get_full_name $port }]] {
+        input_figures $figures [get_ports $port] $derate {hold min}
     }
     puts "timing_model_figures: $view_corner $derate outputs"
     foreach port [lsort -dictionary [lmap port [all_outputs] { get_full_name $port }]] {
