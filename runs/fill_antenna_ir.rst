@@ -93,5 +93,11 @@ Timing models
 The new timing-model check compared the models with the timer on the routed netlist and failed on the ring
 inputs by up to 31 ps. The model writer timed the inputs of one gate that carry one signal as switching
 together, which the timer does not. With that switched off for the views (commit cd43168), the hold checks
-agree to 0.1 ps. Setup on ``ring_capture`` and ``ring_shift`` still differs by up to 9.9 ps, the model being the
-stricter, and is followed in runs/release.rst.
+agreed to 0.1 ps, but setup on ``ring_capture`` and ``ring_shift`` still read up to 9.9 ps stricter in the
+model. A Liberty arc cannot follow another pin's slew, so the writer takes each setup arc with every other data
+input at the last slew of its tables (2.44 ns at slow), and each hold arc with them at 0. The two ports meet at
+the same gates of the ring's control logic, where the other port's slew raises the slew of each one's path.
+The check now sets that condition in the timer (commit 9d10d21), and every arc agrees within its tolerance::
+
+    FAIL slow ring_capture on ring_clk: setup rise 1.48133/1.47145 +9.88!, ...   (before)
+    921 passed, 0 failed                                                          (after)
