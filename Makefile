@@ -20,6 +20,7 @@ export PDK_ROOT KIT_DIR TECH_LEF
 .DELETE_ON_ERROR:
 .PHONY: stage-cells signoff-run signoff-record signoff-release signoff-density power-sources power-sources-check
 .PHONY: signoff placed-cells placed-equivalence
+.PHONY: crossing-injection crossing-injection-case
 .PHONY: all kit synth synth-trials check-cells check-cells-case equivalence lint early ci tools-check reset-x-check reset-x-check-case model-test bench random-start docs
 
 all: synth
@@ -83,6 +84,21 @@ bench:
 random-start:
 	scripts/random_start.sh
 
+# Run the crossings with synchronizer latency injection and whole-word checks
+CROSSING_INJECTION = RUN_NAME=crossing_injection BENCH_EXTRA="+define+CROSSING_CHECKS tb/crossing_checks.sv"
+
+crossing-injection:
+	$(CROSSING_INJECTION) RUNS="ring resets sweep_core sweep_ring random" SEEDS="1 2" scripts/random_start.sh
+
+# Show that the injection build fails on a request dropped before its acknowledge
+crossing-injection-case:
+	$(CROSSING_INJECTION) RUNS=ring SEEDS=1 RANDOM_START_OVERRIDE=tests/cases/crossing_bad/control_crossing.sv \
+		scripts/random_start.sh > build/crossing_injection_case.log 2>&1; \
+	status=$$?; tail -5 build/crossing_injection_case.log; \
+	if [ $$status -ne 1 ] || ! grep -rq "request fell before its acknowledge rose" build/crossing_injection/override; then \
+		echo "crossing-injection-case: the early request drop was not found"; exit 1; fi; \
+	echo "crossing-injection-case: the early request drop was found"
+
 # Parse every document
 docs:
 	for document in README.rst doc/*.rst runs/*.rst tools/README.rst; do \
@@ -134,7 +150,8 @@ doc/layout.png: build/pnr/final.def scripts/layout_picture.py
 
 # Rebuild every result from the RTL to GDS, then run the sign-off and the project's own checks
 SIGNOFF_CHECKS := signoff-run signoff-density power-sources-check stage-cells layout-check hold-buffers \
-	density-report fill-timing scan-shift scan-shift-case reset-x-check reset-x-check-case random-start model-test \
+	density-report fill-timing scan-shift scan-shift-case reset-x-check reset-x-check-case random-start \
+	crossing-injection crossing-injection-case model-test timing-model-check timing-model-check-case interface-timing \
 	handoff handoff-check-case
 
 signoff: gds

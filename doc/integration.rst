@@ -258,7 +258,7 @@ are unit 7's status.
 
 To change the configuration of unit k alone:
 
-#. Wait at least 0.5 us after the last update, so that every unit's status holds its current configuration.
+#. Wait at least 0.6 us after the last update, so that every unit's status holds its current configuration.
 #. Capture. Every segment then holds its unit's status word, whose bits 17:0 are the configuration as the core
    holds it.
 #. Shift 256 times. For every unit but k, drive ``ring_in`` with the bit just read at ``ring_out``, and for unit
@@ -267,7 +267,7 @@ To change the configuration of unit k alone:
 #. Wait 0.5 us before you rely on unit k using the new word. A row that is open keeps its row length until it
    ends.
 
-After a ring reset, wait 0.5 us before the first capture. Until the first status transfer after the release, a
+After a ring reset, wait 0.6 us before the first capture. Until the first status transfer after the release, a
 capture loads the reset value of the ring's status copy rather than the core's status.
 
 The block's ring ports are timed against ``ring_clk`` with 20 ns of input and output delay, so the wire from one

@@ -482,7 +482,10 @@ the new word. With Tc = 7.52 ns and Tr = 50 ns:
      - 7 Tc + 6 Tr = 352.64 ns
      - 7 Tr + 6 Tc = 395.12 ns
 
-Both bounds are under 0.5 us with more than 100 ns to spare for wire delay and apertures. After either reset the
+A synchronizer whose input changes inside its aperture may take the change one edge late. With one late edge at
+each of the five synchronizer passes, the configuration bound grows to 10 Tc + 8 Tr = 475.20 ns and the status
+bound to 10 Tr + 8 Tc = 560.16 ns, so the interface gives 0.5 us for the configuration and 0.6 us for the
+status. After either reset the
 same bounds hold from the release of its synchronizer, two periods of its clock after the pin, because the
 handshake then stands in one of the phases above. After a core reset the core therefore has the ring's
 configuration within about 0.37 us, long before the init sequence ends after 256 x 7.52 ns = 1.93 us.
@@ -497,6 +500,26 @@ two edges and a two-stage count the next two. A synchronizer alone would release
 depending on where the release falls, so the eight units of a chain could begin shifting on different edges. If
 a ``ring_clk`` edge comes less than 1 ns after the release, a unit can take it as its first edge and act one edge
 early, so the host must release ``ring_rst_n`` away from the rising edges.
+
+Checking the crossings
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every testbench run checks the two crossings at the ports against the schedule above. A ring update reaches the
+core no sooner than Tr + 2 Tc after it, so ``col_ready`` must follow the old ``enable`` bit until then. A capture
+shows a core change only if the change came more than 3 Tr + Tc (157.52 ns) before it, because the change is
+loaded at the next ``clk`` edge at the soonest and the request then passes two synchronizer edges and the copy
+edge. The ring run reads the status 40 times while pixels stream and toggles ``enable`` 24 times while
+``col_ready`` waits for a column, so a crossing that copies a word early fails there.
+
+A closer check reaches inside the design, so it stays out of the sign-off's bench and runs with ``make
+crossing-injection``, which adds ``+define+CROSSING_CHECKS`` and tb/crossing_checks.sv to the RTL bench. When the
+first stage of one of the four synchronizers has just taken a change, the check holds it at its old value for one
+more edge at random, seeded by ``+seed``. When a capture register takes a held word in the receiving cycle in
+which the word changed, each changed bit keeps its old value or takes its new one at random. The build then
+requires that every configuration the core applies and every status word the ring captures was held whole by its
+sender, that each handshake keeps its four phases, that the core applies an update within 475.20 ns and that the
+ring's status copy is never older than 560.16 ns, the bounds with one late edge at every pass. It runs the ring,
+reset, sweep and random runs at two seeds from random start states.
 
 Resets
 ------
@@ -528,7 +551,7 @@ throughout either reset, because the side not in reset drives the handshake on.
        to its reset value, and the quiet count restarts. The core and its open row are not disturbed.
      - Controls are ignored at edges 1 to 4 and act from edge 5. The core takes the reset configuration within
        0.46 us, and an open row keeps its latched length. The status copy holds its reset value until the first
-       transfer, at most 0.5 us after the release.
+       transfer, at most 0.6 us after the release.
    * - Both, overlapping or not
      - Both of the above.
      - Both of the above. The handshakes resume from wherever the later release finds them.

@@ -3,11 +3,12 @@
 set -uo pipefail
 
 cd "$(dirname "$0")/.." || exit 2
+NAME="${RUN_NAME:-random_start}"
 
 # Stop the check
 give_up() {
-    echo "random_start: $1"
-    echo "random_start: FAIL (could not run)"
+    echo "$NAME: $1"
+    echo "$NAME: FAIL (could not run)"
     exit 2
 }
 
@@ -23,13 +24,15 @@ SEEDS="${SEEDS:-1 2 3}"
 RUNS="${RUNS:-resets sweep_core sweep_ring}"
 PERIOD_NS=7.52
 OVERRIDES="${RANDOM_START_OVERRIDE:-}"
+EXTRA="${BENCH_EXTRA:-}"
 if [ -n "$OVERRIDES" ]; then
-    WORK=build/random_start/override
+    WORK=build/$NAME/override
 else
-    WORK=build/random_start/rtl
+    WORK=build/$NAME/rtl
 fi
 
-for file in "$BENCH" design.json tb/macros/*.sv "$CELL_DIR/sg13g2_stdcell.v" "$CELL_DIR/sg13g2_udp.v" $OVERRIDES; do
+for file in "$BENCH" design.json tb/macros/*.sv "$CELL_DIR/sg13g2_stdcell.v" "$CELL_DIR/sg13g2_udp.v" $OVERRIDES \
+        $(printf '%s\n' $EXTRA | grep -v '^+'); do
     [ -f "$file" ] || give_up "missing file: $file"
 done
 
@@ -63,7 +66,7 @@ for path in files:
 EOF
 ) || give_up "could not build the file list"
 for override in $OVERRIDES; do
-    echo "random_start: $override replaces the RTL file of its module"
+    echo "$NAME: $override replaces the RTL file of its module"
 done
 
 # Run each reset run from each start state
@@ -84,6 +87,12 @@ for seed in $SEEDS; do
             done
             echo "-v $CELL_DIR/sg13g2_stdcell.v"
             echo "-v $CELL_DIR/sg13g2_udp.v"
+            for item in $EXTRA; do
+                case "$item" in
+                    +*) echo "$item" ;;
+                    *) realpath "$item" ;;
+                esac
+            done
             realpath "$BENCH"
             echo "+test=$run"
             echo "+seed=$seed"
@@ -96,10 +105,10 @@ for seed in $SEEDS; do
         start=$(grep -m1 'outputs before reset' "$log" | sed 's/^\[[^]]*\] //')
         if [ "$status" -eq 0 ] && [ "$(tail -n 1 "$log")" = "BENCH PASS" ] \
            && ! grep -q 'BENCH FAIL\|ERROR' "$log"; then
-            echo "random_start: $run, seed $seed: pass ($start)"
+            echo "$NAME: $run, seed $seed: pass ($start)"
         else
             failures=$((failures + 1))
-            echo "random_start: $run, seed $seed: FAIL (exit $status, log in $log)"
+            echo "$NAME: $run, seed $seed: FAIL (exit $status, log in $log)"
             grep 'ERROR\|BENCH' "$log" | head -10
         fi
     done
@@ -107,7 +116,7 @@ done
 
 # Judge the runs
 if [ "$failures" -ne 0 ]; then
-    echo "random_start: FAIL ($failures of $total runs)"
+    echo "$NAME: FAIL ($failures of $total runs)"
     exit 1
 fi
-echo "random_start: PASS ($total runs)"
+echo "$NAME: PASS ($total runs)"

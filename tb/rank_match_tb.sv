@@ -1,6 +1,13 @@
 // Rank-order gray-level matching testbench
 `timescale 1ns/1ps
 
+// The crossing checks reach inside the design, so a netlist build never has them
+`ifdef CROSSING_CHECKS
+`ifndef BENCH_NETLIST
+`define INSIDE_CHECKS
+`endif
+`endif
+
 module rank_match_tb;
 
   // Specification figures
@@ -177,6 +184,9 @@ module rank_match_tb;
     if (init_ready_max > 0)
       $display("[%0t] col_ready first rose %0d to %0d cycles after a core reset release", $realtime,
                init_ready_min, init_ready_max);
+`ifdef INSIDE_CHECKS
+    u_crossing_checks.summary();
+`endif
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -193,6 +203,15 @@ module rank_match_tb;
     if (errors == 20)
       finish_run();
   endfunction
+
+  // Crossing checks inside the design
+`ifdef INSIDE_CHECKS
+  crossing_checks u_crossing_checks (
+    .clk(clk),
+    .ring_clk(ring_clk),
+    .judge(judge)
+  );
+`endif
 
   // Held values over time
   // A span is a value that the unit may hold from its start to its stop. The
@@ -314,6 +333,18 @@ module rank_match_tb;
   logic [259:0] vector_columns [VECTOR_COLUMNS];
   logic [19:0] vector_outputs [VECTOR_OUTPUTS];
   logic [31:0] vector_setup [4];
+
+  // Crossing schedule
+  // The span of a ring update starts when the core could first hold it. The
+  // holding register loads at the next ring_clk edge and the core copies at the
+  // third clk edge after that, so later than Tr + 2 Tc. A capture shows a core
+  // change only if it came more than 3 Tr + Tc earlier, because the change is
+  // loaded at the next clk edge at the soonest and the request then passes two
+  // synchronizer edges and the copy edge before the capture edge.
+  real config_lag_ns;
+  real status_lag_ns;
+  real status_age_ns = CONVERGE_NS;
+  real status_wild_ns = CONVERGE_NS;
 
   // Ring state as the specification defines it
   logic [31:0] segment_value = '0;
@@ -526,6 +557,8 @@ module rank_match_tb;
     stalled_word = {pix_eor, pix_test, pix_mapped};
 
     // Check the column side
+    // The col_ready seen here was registered at the last edge from the enable
+    // bit that the core held before it, so the enable checks end 1.5 periods back.
     if (col_ready === 1'b1) begin
       if (first_ready < 0) begin
         first_ready = cycle - release_cycle;
@@ -539,9 +572,9 @@ module rank_match_tb;
                        cycle - release_cycle));
       if (cycle - last_transfer < cadence)
         fail($sformatf("col_ready high %0d cycles after a transfer, cadence %0d", cycle - last_transfer, cadence));
+      if (enable_sure(now - 2 * period, now - 1.5 * period, 1'b0))
+        fail(col_valid === 1'b1 ? "column transferred while enable is 0" : "col_ready high while enable is 0");
       if (col_valid === 1'b1) begin
-        if (enable_sure(now - 2 * period, now, 1'b0))
-          fail("column transferred while enable is 0");
         if (measure) begin
           if (measure_last >= 0) begin
             if (cycle - measure_last > column_cycles_max)
@@ -558,11 +591,11 @@ module rank_match_tb;
         ready_idle = 1'b1;
       end
     end else begin
-      if (ready_idle && enable_sure(now - 3 * period, now, 1'b1))
+      if (ready_idle && enable_sure(now - 3 * period, now - 1.5 * period, 1'b1))
         fail("col_ready fell with no column transferred");
       ready_idle = 1'b0;
       if (cycle >= release_cycle + INIT_CYCLES + INIT_SLACK
-          && enable_sure(now - 3 * period, now, 1'b1)
+          && enable_sure(now - 3 * period, now - 1.5 * period, 1'b1)
           && cycle - last_transfer >= cadence
           && credit_since >= 0 && cycle - credit_since >= 2)
         fail($sformatf("col_ready low with a free slot: %0d cycles after a transfer, %0d outputs outstanding",
@@ -628,6 +661,10 @@ module rank_match_tb;
 
   // Ring reset
   always @(negedge ring_rst_n) begin
+    // Keep an update in flight possible, because its load may already be done
+    foreach (spans[i])
+      if (spans[i].field == HELD_CONFIG && spans[i].start > $realtime)
+        spans[i].start = $realtime;
     span_hold(HELD_CONFIG, $realtime, UNTIL_RING_RELEASE);
     span_begin(HELD_CONFIG, $realtime, CONFIG_RESET, 1'b0);
     segment_value = '0;
@@ -642,7 +679,7 @@ module rank_match_tb;
 
   always @(posedge ring_rst_n) begin
     span_resolve(HELD_CONFIG, UNTIL_RING_RELEASE, $realtime + CONVERGE_NS);
-    status_wild_until = $realtime + CONVERGE_NS;
+    status_wild_until = $realtime + status_wild_ns;
     ring_release_time = $realtime;
     ring_edges = 0;
   end
@@ -650,25 +687,29 @@ module rank_match_tb;
   // Status as captured by the ring
   function automatic void capture_status(real now);
     int value;
+    real oldest;
+    real newest;
     segment_known = '0;
     readback_active = 1'b1;
     readback_bits = 0;
     capture_time = now;
     if (now < status_wild_until)
       return;
-    if (config_sure(now - CONVERGE_NS, now, MASK_CONFIG, value)) begin
+    oldest = now - status_age_ns;
+    newest = now - status_lag_ns;
+    if (config_sure(oldest, newest, MASK_CONFIG, value)) begin
       segment_value[17:0] = value[17:0];
       segment_known[17:0] = '1;
     end
-    if (span_sure(HELD_INIT, HELD_INIT, now - CONVERGE_NS, now, 1, value)) begin
+    if (span_sure(HELD_INIT, HELD_INIT, oldest, newest, 1, value)) begin
       segment_value[18] = value[0];
       segment_known[18] = 1'b1;
     end
-    if (span_sure(HELD_FRAMING, HELD_FRAMING, now - CONVERGE_NS, now, 1, value)) begin
+    if (span_sure(HELD_FRAMING, HELD_FRAMING, oldest, newest, 1, value)) begin
       segment_value[19] = value[0];
       segment_known[19] = 1'b1;
     end
-    if (span_sure(HELD_COUNT, HELD_COUNT, now - CONVERGE_NS, now, 'hFFF, value)) begin
+    if (span_sure(HELD_COUNT, HELD_COUNT, oldest, newest, 'hFFF, value)) begin
       segment_value[31:20] = value[11:0];
       segment_known[31:20] = '1;
     end
@@ -680,20 +721,24 @@ module rank_match_tb;
     bit framing_ok;
     bit count_ok;
     int value;
+    real oldest;
+    real newest;
     status_reads++;
     last_status_exact = 1'b0;
     if (taken < status_wild_until) begin
       $display("[%0t] status %08h read within 0.5 us of a ring reset, not compared", $realtime, word);
       return;
     end
-    config_ok = span_allows(HELD_CONFIG, HELD_DEFAULT, taken - CONVERGE_NS, taken, MASK_CONFIG, int'(word[17:0]));
-    init_ok = span_allows(HELD_INIT, HELD_INIT, taken - CONVERGE_NS, taken, 1, int'(word[18]));
-    framing_ok = span_allows(HELD_FRAMING, HELD_FRAMING, taken - CONVERGE_NS, taken, 1, int'(word[19]));
-    count_ok = span_allows(HELD_COUNT, HELD_COUNT, taken - CONVERGE_NS, taken, 'hFFF, int'(word[31:20]));
-    last_status_exact = config_sure(taken - CONVERGE_NS, taken, MASK_CONFIG, value)
-                        && span_sure(HELD_INIT, HELD_INIT, taken - CONVERGE_NS, taken, 1, value)
-                        && span_sure(HELD_FRAMING, HELD_FRAMING, taken - CONVERGE_NS, taken, 1, value)
-                        && span_sure(HELD_COUNT, HELD_COUNT, taken - CONVERGE_NS, taken, 'hFFF, value);
+    oldest = taken - status_age_ns;
+    newest = taken - status_lag_ns;
+    config_ok = span_allows(HELD_CONFIG, HELD_DEFAULT, oldest, newest, MASK_CONFIG, int'(word[17:0]));
+    init_ok = span_allows(HELD_INIT, HELD_INIT, oldest, newest, 1, int'(word[18]));
+    framing_ok = span_allows(HELD_FRAMING, HELD_FRAMING, oldest, newest, 1, int'(word[19]));
+    count_ok = span_allows(HELD_COUNT, HELD_COUNT, oldest, newest, 'hFFF, int'(word[31:20]));
+    last_status_exact = config_sure(oldest, newest, MASK_CONFIG, value)
+                        && span_sure(HELD_INIT, HELD_INIT, oldest, newest, 1, value)
+                        && span_sure(HELD_FRAMING, HELD_FRAMING, oldest, newest, 1, value)
+                        && span_sure(HELD_COUNT, HELD_COUNT, oldest, newest, 'hFFF, value);
     if (last_status_exact)
       status_exact_reads++;
     if (!config_ok) begin
@@ -705,9 +750,11 @@ module rank_match_tb;
     if (!init_ok)
       fail($sformatf("status %08h: init_done %0d is wrong", word, word[18]));
     if (!framing_ok)
-      fail($sformatf("status %08h: framing %0d, expected %0d", word, word[19], framing_value));
+      fail($sformatf("status %08h captured at %0.1f ns: framing %0d was not held from %0.1f to %0.1f ns (now %0d)",
+                     word, taken, word[19], oldest, newest, framing_value));
     if (!count_ok)
-      fail($sformatf("status %08h: pixel_count %0d, expected %0d", word, word[31:20], count_value));
+      fail($sformatf("status %08h captured at %0.1f ns: pixel_count %0d was not held from %0.1f to %0.1f ns (now %0d)",
+                     word, taken, word[31:20], oldest, newest, count_value));
   endfunction
 
   // Configuration update from the segment
@@ -719,7 +766,7 @@ module rank_match_tb;
     previous = ring_config_now();
     value = int'(segment_value[17:0]);
     span_close(HELD_CONFIG, now + CONVERGE_NS);
-    span_begin(HELD_CONFIG, now, value, segment_known[17:0] != '1);
+    span_begin(HELD_CONFIG, now + config_lag_ns, value, segment_known[17:0] != '1);
     config_updates++;
 
 
@@ -1011,7 +1058,7 @@ module rank_match_tb;
     else
       while (expect_q.size() > 0)
         @(posedge clk);
-    #(CONVERGE_NS + 10.0);
+    #(status_age_ns + 10.0);
     ring_read(word);
     if (!last_status_exact)
       fail("bench: status read was not settled enough to compare exactly");
@@ -1331,6 +1378,26 @@ module rank_match_tb;
     count = outputs_taken;
     push_random_row(30);
     drain();
+    expect_status(30, 1'b1, 1'b0, 1'b0, outputs_taken - count);
+
+    $display("[%0t] ring: status captures close behind pixel transfers", $realtime);
+    ready_mode = READY_ALWAYS;
+    for (int read = 0; read < 40; read++) begin
+      push_random_row(30);
+      ring_idle(rand_range(0, 7));
+      ring_read(seen);
+    end
+    drain();
+    expect_status(30, 1'b1, 1'b0, 1'b0, outputs_taken - count);
+
+    $display("[%0t] ring: enable changes while col_ready waits for a column", $realtime);
+    for (int toggle = 1; toggle <= 24; toggle++) begin
+      ring_idle(rand_range(0, 7));
+      ring_write(config_word(30, toggle % 2 == 0));
+      #(CONVERGE_NS + 10.0);
+      if (col_ready !== (toggle % 2 == 0))
+        fail($sformatf("col_ready %b with enable %0d and no column offered", col_ready, toggle % 2 == 0));
+    end
     expect_status(30, 1'b1, 1'b0, 1'b0, outputs_taken - count);
 
     $display("[%0t] ring: updates at the four quiet edges after ring reset are ignored", $realtime);
@@ -1678,6 +1745,10 @@ module rank_match_tb;
           2: push_random_row(rand_range(1, 3), 1'b0);
           default: push_random_row(length);
         endcase
+      if (rand_range(0, 2) == 0) begin
+        ring_idle(rand_range(0, 7));
+        ring_read(word);
+      end
       action = rand_range(0, 11);
       if (action == 0) begin
         wait_cycles(rand_range(0, 300));
@@ -1720,6 +1791,14 @@ module rank_match_tb;
     fine_levels = 256 / coarse_groups;
     cadence = 8 + fine_levels;
     latency = 20 + 2 * fine_levels;
+    config_lag_ns = ring_period + 2.0 * period;
+    status_lag_ns = 3.0 * ring_period + period;
+`ifdef INSIDE_CHECKS
+    // Allow the status age that late synchronizer edges give
+    u_crossing_checks.start(period, ring_period, seed);
+    status_age_ns = u_crossing_checks.status_bound_ns;
+    status_wild_ns = 2.0 * ring_period + status_age_ns;
+`endif
     main_state = 64'h9E3779B97F4A7C15 ^ longint'(seed);
     feed_state = 64'hD1B54A32D192ED03 ^ (longint'(seed) << 20);
     for (int i = 0; i < 8; i++) begin
