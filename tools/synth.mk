@@ -3,7 +3,8 @@
 SYNTH := gatesyn
 EQUIV := eqcheck
 SIMULATE := tools/simulate.sh
-export SIMULATE
+SIMULATE_DELAYS := tools/simulate_delays.sh
+export SIMULATE SIMULATE_DELAYS
 SYNTH_THREADS := 4
 EQUIV_THREADS := 4
 EQUIV_WALL_S := 5400
