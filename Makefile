@@ -152,7 +152,7 @@ doc/layout.png: build/pnr/final.def scripts/layout_picture.py
 SIGNOFF_CHECKS := signoff-run signoff-density power-sources-check stage-cells layout-check hold-buffers \
 	density-report fill-timing scan-shift scan-shift-case reset-x-check reset-x-check-case random-start \
 	crossing-injection crossing-injection-case model-test timing-model-check timing-model-check-case interface-timing \
-	handoff handoff-check-case
+	handoff handoff-check-case delay-sim delay-sim-case
 
 signoff: gds
 	scripts/run_checks.sh $(SIGNOFF_CHECKS)

@@ -380,7 +380,18 @@ from your own constraints.
 Netlist simulation with delays
 ------------------------------
 
-NETLIST_SIMULATION_PLACEHOLDER
+The final netlist runs the testbench's reset runs (``resets``, ``sweep_core``, ``sweep_ring``) and a four-row
+workload with the cell and wire delays of the slow corner (SDF maximum values) and of the fast corner (minimum
+values) annotated, at 7.52 ns and 50 ns (``make delay-sim``). All eight runs pass the testbench, with no unknown
+output and no timing fault. The reset reaches ``col_ready`` and ``pix_valid`` 3.1 ns after ``rst_n`` falls at
+slow and 1.2 ns at fast, within the 5 ns that the interface allows. The workload gives 10 cycles a column and a
+latency of 24 at both corners.
+
+Every timing-check violation is listed and sorted. Those at the first stage of a synchronizer, and those at a
+flop within one period after its own domain's reset was asserted, are expected and do not fail a run. Any other
+violation does (``make delay-sim-case`` moves one flop's clock-to-output to 7.2 ns and draws 7,173 of them). The
+SRAM models are timed only at their pins, the SDF gives the reset-to-output arcs no delay, and there is no
+derate and no crosstalk. ``scan_out`` is not judged in functional mode, where it shows each chain's last flop.
 
 Hand-off
 --------

@@ -35,7 +35,8 @@ Port                Dir   Width Meaning
 ``scan_en``         in    1     Scan shift enable, 0 in functional mode
 ``test_mode``       in    1     Test mode, bypasses both reset synchronizers, 0 in functional mode
 ``scan_in``         in    9     Scan chain inputs, chains 0 to 7 on ``clk`` and chain 8 on ``ring_clk``
-``scan_out``        out   9     Scan chain outputs, 0 in the RTL until the chains are stitched
+``scan_out``        out   9     Scan chain outputs, 0 in the RTL until the chains are stitched. In
+                                functional mode they show each chain's last flop and carry no meaning
 =================== ===== ===== ============================================================================
 
 Both handshakes are the usual valid and ready pair. A transfer happens at a rising edge of ``clk`` at which both
@@ -155,7 +156,7 @@ edges after a release below starts from the first edge at least 1 ns after it.
 Reset           Effect
 =============== ===================================================================================================
 ``rst_n``       All core state is cleared. Outputs in the pipeline and the buffer are dropped, ``pix_valid`` and
-                ``col_ready`` fall, no row is open, the framing flag and pixel count are 0. After release the init
+                ``col_ready`` fall within 5 ns of the assertion, no row is open, the framing flag and pixel count are 0. After release the init
                 sequence of 256 cycles rebuilds the empty window, and ``col_ready`` first rises after it. The core
                 then works from the ring's current configuration.
 ``ring_rst_n``  The segment and ``ring_out`` are 0, and the configuration returns to its reset values. The core

@@ -241,3 +241,34 @@ timing-model-check-case: $(VIEW_SPEFS)
 # Report each interface's slack, the clock latencies and the memories' clock leads
 interface-timing: $(VIEW_SPEFS)
 	$(PYTHON) scripts/interface_timing.py --views-dir $(VIEWS_DIR) --work $(TIMING_CHECK_DIR)/interface
+
+# Netlist simulation with annotated delays
+DELAY_CASE_DIR = build/delay_sim/case
+
+.PHONY: delay-sim delay-sim-case
+
+# Run the reset, sweep and workload runs at the slow and the fast corner
+delay-sim: $(VIEW_SPEFS)
+	status=0; \
+	for corner in slow fast; do \
+	    scripts/netlist_delay_sim.sh $(VIEWS_DIR)/rank_match.v $(VIEWS_DIR)/rank_match_$$corner.sdf $$corner \
+	        build/delay_sim/$$corner; \
+	    result=$$?; \
+	    if [ $$result -gt $$status ]; then status=$$result; fi; \
+	done; \
+	exit $$status
+
+# Show that the check fails on a flop whose clock-to-output delay is far too long
+delay-sim-case: $(VIEW_SPEFS)
+	rm -rf $(DELAY_CASE_DIR)
+	mkdir -p $(DELAY_CASE_DIR)
+	$(PYTHON) tests/cases/sdf_slow_flop.py --sdf $(VIEWS_DIR)/rank_match_slow.sdf \
+	    --out $(DELAY_CASE_DIR)/rank_match_slow.sdf
+	DELAY_SIM_RUNS=workload DELAY_SIM_ROWS=1 scripts/netlist_delay_sim.sh $(VIEWS_DIR)/rank_match.v \
+	    $(DELAY_CASE_DIR)/rank_match_slow.sdf slow $(DELAY_CASE_DIR)/run > $(DELAY_CASE_DIR)/run.log 2>&1; \
+	status=$$?; \
+	cat $(DELAY_CASE_DIR)/run.log; \
+	if [ $$status -ne 1 ]; then echo "delay-sim-case: expected exit 1, got $$status"; exit 1; fi; \
+	if ! grep -q 'FAIL (.*timing faults' $(DELAY_CASE_DIR)/run.log; then \
+	    echo "delay-sim-case: the slow flop drew no timing fault"; exit 1; fi; \
+	echo "delay-sim-case: the slow flop was found"

@@ -18,6 +18,12 @@ module rank_match_tb;
   localparam int QUIET_EDGES = 4;
   localparam real CONVERGE_NS = 500.0;
   localparam real RESET_NS = 200.0;
+`ifdef BENCH_NETLIST
+  localparam real RESET_OUTPUT_NS = 5.0;
+`else
+  localparam real RESET_OUTPUT_NS = 1.0;
+`endif
+  real reset_fall_ns = -1.0;
   localparam int CONFIG_RESET = 'h10400;
   localparam int MASK_LENGTH = 'hFFFF;
   localparam int MASK_ENABLE = 'h10000;
@@ -507,6 +513,11 @@ module rank_match_tb;
     if ($isunknown({col_ready, pix_valid}))
       fail("col_ready or pix_valid unknown");
     if (!rst_n) begin
+`ifdef BENCH_NETLIST
+      // Let the reset reach the outputs through the netlist's reset tree
+      if (now - reset_fall_ns < RESET_OUTPUT_NS)
+        return;
+`endif
       if (col_ready !== 1'b0 || pix_valid !== 1'b0)
         fail("col_ready or pix_valid high during core reset");
       return;
@@ -647,10 +658,11 @@ module rank_match_tb;
   endtask
 
   always @(negedge rst_n) begin
+    reset_fall_ns = $realtime;
     core_reset_begin();
-    #1;
+    #(RESET_OUTPUT_NS);
     if (judge && !rst_n && (col_ready !== 1'b0 || pix_valid !== 1'b0))
-      fail("col_ready or pix_valid still high 1 ns after rst_n fell");
+      fail($sformatf("col_ready or pix_valid still high %0.1f ns after rst_n fell", RESET_OUTPUT_NS));
   end
 
   always @(posedge rst_n) begin

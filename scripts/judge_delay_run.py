@@ -1,0 +1,247 @@
+#!/usr/bin/env python3
+# Verdict of one netlist run with delays
+"""Judge one run of the netlist bench with annotated delays.
+
+Exit code 0 is a pass, 1 a failure and 2 a run that could not be judged.
+"""
+
+import argparse
+import re
+import sys
+from collections import Counter
+
+CLOCK_PORTS = {"clk": "rst_n", "ring_clk": "ring_rst_n"}
+CLOCK_PINS = ["CLK", "A_CLK", "B_CLK"]
+OUTPUT_PINS = {"X", "Y", "Q", "GCLK", "L_HI", "L_LO", "A_DOUT", "B_DOUT"}
+CLOCK_PATH_INPUTS = {"sg13g2_buf": "A", "sg13g2_inv": "A", "sg13g2_slgcp": "CLK", "sg13g2_lgcp": "CLK"}
+SYNCHRONIZER_DATA = re.compile(r"(^|\.)u_\w+_sync\.first_stage\$")
+SYNCHRONIZER_RESET = re.compile(r"(^|\.)u_(core|ring)_reset\.release_stages\[[01]\]\$")
+LISTED_FAULTS = 10
+
+
+class JudgeError(Exception):
+    pass
+
+
+def read_lines(path):
+    try:
+        with open(path) as source:
+            return source.read().splitlines()
+    except OSError as error:
+        raise JudgeError(f"cannot read {path}: {error.strerror}")
+
+
+# Map every clocked element to its clock port
+def clock_domains(netlist_path):
+    try:
+        text = open(netlist_path).read()
+    except OSError as error:
+        raise JudgeError(f"cannot read {netlist_path}: {error.strerror}")
+    instance_pattern = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.MULTILINE | re.DOTALL)
+    pin_pattern = re.compile(r"\.(\w+)\(\s*([^()]*?)\s*\)")
+    cells = {}
+    pins = {}
+    drivers = {}
+    for match in instance_pattern.finditer(text):
+        cell, name, body = match.groups()
+        if cell in ("module", "input", "output", "wire"):
+            continue
+        name = name.lstrip("\\")
+        connections = dict(pin_pattern.findall(body))
+        cells[name] = cell
+        pins[name] = connections
+        for pin, net in connections.items():
+            if pin in OUTPUT_PINS:
+                drivers[net] = name
+    if not cells:
+        raise JudgeError(f"no instances in {netlist_path}")
+
+    def trace(net):
+        for _ in range(64):
+            if net in CLOCK_PORTS:
+                return net
+            driver = drivers.get(net)
+            if driver is None:
+                return None
+            cell = cells[driver]
+            inputs = [pin for prefix, pin in CLOCK_PATH_INPUTS.items() if cell.startswith(prefix)]
+            if not inputs or inputs[0] not in pins[driver]:
+                return None
+            net = pins[driver][inputs[0]]
+        return None
+
+    domains = {}
+    for name, connections in pins.items():
+        roots = {trace(connections[pin]) for pin in CLOCK_PINS if pin in connections}
+        if roots:
+            domains[name] = roots.pop() if len(roots) == 1 else None
+    return domains
+
+
+# Read what the run printed
+def read_log(path, run, period):
+    lines = read_lines(path)
+    found = {
+        "annotation": None,
+        "checks": None,
+        "verdicts": [],
+        "errors": [],
+        "unknown_total": None,
+        "unknown": [],
+        "figures": {},
+        "reset_delays": None,
+        "assertions": {port: [] for port in CLOCK_PORTS.values()},
+        "header": None,
+    }
+    for line in lines:
+        if line.startswith("ANNOTATION complete:"):
+            found["annotation"] = line.split(":", 1)[1].strip()
+        elif match := re.fullmatch(r"TIMING CHECKS (\d+) violations", line):
+            found["checks"] = int(match.group(1))
+        elif line in ("BENCH PASS", "BENCH FAIL"):
+            found["verdicts"].append(line.split()[1])
+        elif match := re.match(r"\[[\d.]+ ns\] ERROR (.*)", line):
+            found["errors"].append(match.group(1))
+        elif match := re.fullmatch(r"NETLIST unknown output samples (\d+)", line):
+            found["unknown_total"] = int(match.group(1))
+        elif match := re.fullmatch(r"NETLIST (\S+) unknown in (\d+) samples from ([\d.]+) to ([\d.]+) ns", line):
+            found["unknown"].append(f"{match.group(1)} {match.group(2)} samples {match.group(3)} to {match.group(4)} ns")
+        elif match := re.fullmatch(r"NETLIST reset (rst_n|ring_rst_n) 0 at ([\d.]+) ns", line):
+            found["assertions"][match.group(1)].append(round(float(match.group(2)) * 1000))
+        elif match := re.fullmatch(r"NETLIST reset to outputs at most ([\d.]+) ns \(rst_n\), ([\d.]+) ns \(ring_rst_n\)", line):
+            found["reset_delays"] = (float(match.group(1)), float(match.group(2)))
+        elif match := re.fullmatch(r"FIGURE (\w+) (\d+)", line):
+            found["figures"][match.group(1)] = int(match.group(2))
+        elif match := re.match(r"\[0\.0 ns\] test (\w+), seed \d+, coarse_groups \d+, clk ([\d.]+) ns", line):
+            found["header"] = (match.group(1), float(match.group(2)))
+
+    if found["header"] is None:
+        raise JudgeError("the bench printed no test header")
+    if found["header"][0] != run or abs(found["header"][1] - period) > 0.005:
+        raise JudgeError(f"the bench ran {found['header'][0]} at {found['header'][1]} ns, not {run} at {period} ns")
+    if found["annotation"] is None:
+        raise JudgeError("no complete annotation reported")
+    if found["checks"] is None:
+        raise JudgeError("no timing-check count reported")
+    if len(found["verdicts"]) != 1:
+        raise JudgeError(f"{len(found['verdicts'])} bench verdicts in the log")
+    if found["unknown_total"] is None or found["reset_delays"] is None:
+        raise JudgeError("the wrapper printed no summary")
+    return found
+
+
+# Sort the violations into their classes
+# Three classes are expected by design and listed without failing the run. The
+# first flop of a synchronizer samples an asynchronous request, or a reset
+# synchronizer sees its reset released near the clock edge, and the next flop
+# settles it. An element whose own domain's reset fell less than one clock
+# period before the data event is being reset and drops the sample. A data event
+# before the first reset comes from the unknown start state. Every other
+# violation is a timing fault.
+def classify(violations_path, scope, domains, assertions, periods):
+    lines = read_lines(violations_path)
+    header = "time_ps\tinstance\tcell\tcheck\treference_ps\tdata_ps\tlimit_ps\tshort_ps"
+    if not lines or lines[0] != header:
+        raise JudgeError(f"unexpected header in {violations_path}")
+    rows = []
+    for number, line in enumerate(lines[1:], start=2):
+        fields = line.split("\t")
+        if len(fields) != 8 or not fields[1].startswith(scope):
+            raise JudgeError(f"unreadable violation at {violations_path}:{number}")
+        name = fields[1][len(scope):]
+        check = fields[3]
+        data_time = int(fields[5])
+        domain = domains.get(name)
+        reset = CLOCK_PORTS.get(domain)
+        falls = [time for time in assertions.get(reset, []) if time <= data_time]
+        if check in ("setup", "hold", "setuphold") and SYNCHRONIZER_DATA.search(name):
+            kind = "synchronizer"
+        elif check in ("recovery", "removal", "recrem") and SYNCHRONIZER_RESET.search(name):
+            kind = "synchronizer"
+        elif reset is None:
+            kind = "fault"
+        elif not falls and assertions[reset]:
+            kind = "power-up"
+        elif falls and data_time - falls[-1] <= periods[domain]:
+            kind = "reset assertion"
+        else:
+            kind = "fault"
+        rows.append(fields + [domain or "unknown", kind])
+    return rows
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--log", required=True)
+    parser.add_argument("--violations", required=True)
+    parser.add_argument("--classified", required=True)
+    parser.add_argument("--scope", required=True)
+    parser.add_argument("--run", required=True)
+    parser.add_argument("--corner", required=True)
+    parser.add_argument("--status", type=int, required=True)
+    parser.add_argument("--seconds", type=int, required=True)
+    parser.add_argument("--clk-period", type=float, required=True)
+    parser.add_argument("--ring-period", type=float, required=True)
+    arguments = parser.parse_args()
+    label = f"{arguments.corner} {arguments.run}"
+
+    try:
+        if arguments.status not in (0, 1):
+            raise JudgeError(f"the simulator exited {arguments.status}")
+        found = read_log(arguments.log, arguments.run, arguments.clk_period)
+        periods = {"clk": round(arguments.clk_period * 1000), "ring_clk": round(arguments.ring_period * 1000)}
+        domains = clock_domains(arguments.netlist)
+        rows = classify(arguments.violations, arguments.scope + ".", domains, found["assertions"], periods)
+        if len(rows) != found["checks"]:
+            raise JudgeError(f"{len(rows)} violations listed, {found['checks']} counted")
+    except JudgeError as error:
+        print(f"delay_sim: {label}: {error}")
+        print(f"delay_sim: {label}: ERROR (could not judge) {arguments.seconds} s")
+        return 2
+
+    with open(arguments.classified, "w") as classified:
+        classified.write("time_ps\tinstance\tcell\tcheck\treference_ps\tdata_ps\tlimit_ps\tshort_ps\tdomain\tclass\n")
+        for row in rows:
+            classified.write("\t".join(row) + "\n")
+
+    # Report the details
+    classes = Counter(row[-1] for row in rows)
+    faults = [row for row in rows if row[-1] == "fault"]
+    groups = {}
+    for row in faults:
+        key = (row[1][len(arguments.scope) + 1:], row[3])
+        first, worst, count = groups.get(key, (int(row[5]), 0, 0))
+        groups[key] = (first, max(worst, int(row[7])), count + 1)
+    for (name, check), (first, worst, count) in sorted(groups.items(), key=lambda item: item[1][0])[:LISTED_FAULTS]:
+        print(f"delay_sim: {label}: timing fault {check} at {name}, {count} times from {first / 1000:.3f} ns, "
+              f"short by up to {worst} ps")
+    if len(groups) > LISTED_FAULTS:
+        print(f"delay_sim: {label}: faults at {len(groups) - LISTED_FAULTS} more elements in {arguments.classified}")
+    for message in list(dict.fromkeys(found["errors"]))[:5]:
+        print(f"delay_sim: {label}: bench error: {message}")
+    for entry in found["unknown"]:
+        print(f"delay_sim: {label}: unknown output {entry}")
+
+    # Give the verdict
+    failures = []
+    if found["verdicts"][0] != "PASS":
+        failures.append("bench")
+    if found["unknown_total"]:
+        failures.append("unknown outputs")
+    if faults:
+        failures.append("timing faults")
+    if found["verdicts"][0] == "PASS" and arguments.status != 0:
+        failures.append(f"exit {arguments.status}")
+    verdict = "PASS" if not failures else "FAIL (" + ", ".join(failures) + ")"
+    figures = "".join(f", {name} {value}" for name, value in sorted(found["figures"].items()))
+    print(f"delay_sim: {label}: {verdict}, bench {found['verdicts'][0]}, "
+          f"{found['unknown_total']} unknown output samples, {len(rows)} violations "
+          f"({classes['fault']} faults, {classes['synchronizer']} synchronizer, "
+          f"{classes['reset assertion']} reset assertion, {classes['power-up']} power-up), "
+          f"reset to outputs {found['reset_delays'][0]:.3f} ns{figures}, {arguments.seconds} s")
+    return 0 if not failures else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

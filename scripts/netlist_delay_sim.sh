@@ -1,0 +1,172 @@
+#!/usr/bin/env bash
+# Netlist simulation with annotated delays
+# Usage: scripts/netlist_delay_sim.sh NETLIST SDF CORNER WORK_FOLDER
+set -uo pipefail
+
+cd "$(dirname "$0")/.." || exit 2
+
+# Stop the check
+give_up() {
+    echo "delay_sim: $1"
+    echo "delay_sim: FAIL (could not run)"
+    exit 2
+}
+
+[ $# -eq 4 ] || give_up "usage: scripts/netlist_delay_sim.sh NETLIST SDF CORNER WORK_FOLDER"
+NETLIST=$1
+SDF=$2
+CORNER=$3
+WORK=$4
+RUNS=${DELAY_SIM_RUNS:-resets sweep_core sweep_ring workload}
+ROWS=${DELAY_SIM_ROWS:-4}
+JOBS=${DELAY_SIM_JOBS:-2}
+TIME_LIMIT_S=${DELAY_SIM_TIME_LIMIT_S:-1800}
+SEED=${SEED:-1}
+CLK_PERIOD_NS=7.52
+RING_PERIOD_NS=50.0
+TOP=netlist_delay_top
+SCOPE=$TOP.bench.dut
+CELL_DIR="${PDK_ROOT:-}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog"
+
+# Pick the delay of each SDF triple
+# The slow file is read at its maximum and the fast file at its minimum, the
+# values that the setup and the hold analysis of that corner use.
+case "$CORNER" in
+    slow) SELECT=max; VOLTAGE=1.080 ;;
+    typ) SELECT=max; VOLTAGE=1.200 ;;
+    fast) SELECT=min; VOLTAGE=1.320 ;;
+    *) give_up "unknown corner '$CORNER' (slow, typ or fast)" ;;
+esac
+
+# Check the tools and inputs
+[ -n "${SIMULATE_DELAYS:-}" ] || give_up "SIMULATE_DELAYS is not set (the make file sets it)"
+[ -x "$SIMULATE_DELAYS" ] || give_up "simulation command '$SIMULATE_DELAYS' not found"
+for tool in python3 timeout sha256sum; do
+    command -v "$tool" >/dev/null 2>&1 || give_up "$tool not found"
+done
+[ -n "${PDK_ROOT:-}" ] || give_up "PDK_ROOT is not set"
+for file in "$NETLIST" "$SDF" tb/rank_match_tb.sv tb/netlist_delay_top.sv scripts/judge_delay_run.py \
+    "$CELL_DIR/sg13g2_stdcell.v" "$CELL_DIR/sg13g2_udp.v"; do
+    [ -f "$file" ] || give_up "missing file: $file"
+done
+macros=(tb/macros/*.sv)
+[ -f "${macros[0]}" ] || give_up "no memory models in tb/macros"
+[ "$JOBS" -ge 1 ] && [ "$JOBS" -le 2 ] || give_up "DELAY_SIM_JOBS must be 1 or 2"
+for run in $RUNS; do
+    case "$run" in
+        resets|sweep_core|sweep_ring|workload) ;;
+        *) give_up "unknown run '$run'" ;;
+    esac
+done
+
+# Copy the inputs
+# The runs read private copies, so that a rebuild of the views or an edit of
+# the bench during the runs cannot mix two states.
+rm -rf "$WORK"
+mkdir -p "$WORK/inputs/macros" || give_up "cannot create $WORK"
+cp "$NETLIST" "$WORK/inputs/rank_match.v" || give_up "cannot copy $NETLIST"
+cp "$SDF" "$WORK/inputs/rank_match.sdf" || give_up "cannot copy $SDF"
+cp tb/rank_match_tb.sv tb/netlist_delay_top.sv "$WORK/inputs/" || give_up "cannot copy the bench"
+cp "${macros[@]}" "$WORK/inputs/macros/" || give_up "cannot copy the memory models"
+WORK=$(realpath "$WORK")
+echo "delay_sim: corner $CORNER, netlist $NETLIST, SDF $SDF"
+echo "delay_sim: repository at $(git rev-parse --short HEAD 2>/dev/null || echo unknown) with" \
+    "$(git status --porcelain -- tb rtl 2>/dev/null | wc -l) changed or new files in tb and rtl"
+( cd "$WORK/inputs" && sha256sum rank_match.v rank_match.sdf rank_match_tb.sv netlist_delay_top.sv macros/*.sv ) \
+    | sed 's/^/delay_sim: sha256 /'
+
+# Check that the SDF belongs to this design and corner
+python3 - "$WORK/inputs/rank_match.sdf" "$VOLTAGE" <<'EOF' || give_up "the SDF does not fit"
+import re
+import sys
+
+path, voltage = sys.argv[1:3]
+with open(path) as sdf:
+    head = sdf.read(2000)
+expected = {
+    "DESIGN": r'\(DESIGN\s+"rank_match"\)',
+    "DIVIDER": r"\(DIVIDER\s+\.\)",
+    "VOLTAGE": r"\(VOLTAGE\s+" + re.escape(voltage) + r"::" + re.escape(voltage) + r"\)",
+    "TIMESCALE": r"\(TIMESCALE\s+1\s*ns\)",
+}
+for name, pattern in expected.items():
+    if not re.search(pattern, head):
+        sys.exit(f"delay_sim: the SDF header has no {name} as expected ({pattern})")
+EOF
+
+# Write the file list
+{
+    echo "+define+BENCH_NETLIST"
+    echo "-v $CELL_DIR/sg13g2_stdcell.v"
+    echo "-v $CELL_DIR/sg13g2_udp.v"
+    for macro in "${macros[@]}"; do
+        echo "$WORK/inputs/macros/$(basename "$macro")"
+    done
+    echo "$WORK/inputs/rank_match.v"
+    echo "$WORK/inputs/rank_match_tb.sv"
+    echo "$WORK/inputs/netlist_delay_top.sv"
+} > "$WORK/files.f"
+
+# Run one bench test
+simulate() {
+    local run=$1
+    local folder="$WORK/$run"
+    local plusargs=(+test="$run" +seed="$SEED" +period_ns="$CLK_PERIOD_NS")
+    [ "$run" != workload ] || plusargs+=(+rows="$ROWS")
+    mkdir -p "$folder"
+    echo "delay_sim: $CORNER $run started, log in $folder/sim.log"
+    local start=$SECONDS
+    timeout --kill-after=30 "$TIME_LIMIT_S" "$SIMULATE_DELAYS" "$folder" "$WORK/files.f" "$TOP" "$SEED" \
+        "$WORK/inputs/rank_match.sdf" "$SCOPE" "$SELECT" "$folder/violations.tsv" "${plusargs[@]}" \
+        > "$folder/sim.log" 2>&1
+    local status=$?
+    echo "$status $((SECONDS - start))" > "$folder/status"
+    echo "delay_sim: $CORNER $run ended with exit code $status after $((SECONDS - start)) s"
+}
+
+# Run the tests, at most JOBS side by side
+export SIMULATE_THREADS=$(( 4 / JOBS ))
+for run in $RUNS; do
+    while [ "$(jobs -rp | wc -l)" -ge "$JOBS" ]; do
+        wait -n
+    done
+    simulate "$run" &
+done
+wait
+
+# Judge each run
+# A run that ends without a verdict counts as failed and makes the whole check
+# end with exit code 2, so that it is never read as a found fault.
+passed=0
+failed=0
+broken=0
+for run in $RUNS; do
+    folder="$WORK/$run"
+    read -r status seconds < "$folder/status" || { status=2; seconds=0; }
+    if [ "$status" -eq 124 ] || [ "$status" -eq 137 ]; then
+        echo "delay_sim: $CORNER $run: no verdict within $TIME_LIMIT_S s"
+        tail -5 "$folder/sim.log"
+        echo "delay_sim: $CORNER $run: FAIL (time limit), $seconds s"
+        failed=$((failed + 1))
+        broken=$((broken + 1))
+        continue
+    fi
+    python3 scripts/judge_delay_run.py --netlist "$WORK/inputs/rank_match.v" --log "$folder/sim.log" \
+        --violations "$folder/violations.tsv" --classified "$folder/violations_classified.tsv" \
+        --scope "$SCOPE" --run "$run" --corner "$CORNER" --status "$status" --seconds "$seconds" \
+        --clk-period "$CLK_PERIOD_NS" --ring-period "$RING_PERIOD_NS"
+    verdict=$?
+    if [ "$verdict" -eq 0 ]; then
+        passed=$((passed + 1))
+    else
+        if [ "$verdict" -ne 1 ]; then
+            tail -5 "$folder/sim.log"
+            broken=$((broken + 1))
+        fi
+        failed=$((failed + 1))
+    fi
+done
+
+echo "delay_sim: $CORNER: $passed passed, $failed failed"
+[ "$broken" -eq 0 ] || exit 2
+[ "$failed" -eq 0 ]
