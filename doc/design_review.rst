@@ -172,14 +172,14 @@ port or the grid itself.
      - medium
      - The block takes 1% and leaves 2% to the chip grid. The sign-off's limit stays the specification's 3%, and
        the block's figure is compared with its 1% share in the README.
-     - Sign-off IR-drop check, 0.05% per rail
+     - Sign-off IR-drop check, 0.061% per rail from the chip strap crossings
      - closed
    * - TopMetal1 density. The block's straps cover 10.4% of its outline, and its abstract blocks TopMetal1 over
        the whole outline. With eight instances (17.2 mm2) a die under 22.8 mm2 cannot reach the kit's 25% minimum.
      - low
-     - None yet. The integration notes tell the chip's owner. Fill inside the block is open.
-     - A density run of the block's GDS
-     - open
+     - The block is filled on every layer it owns (see the first row of the hand-off review below).
+     - ``make signoff-density``, TopMetal1 at 40.1%
+     - closed
    * - Count bounds. The specification said that no bank word rises above 64 and no counter above 256, but a
        column's entering events come before its leaving ones, so a word reaches 68 and a counter 272 for a few
        cycles.
@@ -200,4 +200,92 @@ port or the grid itself.
      - The interface specification now counts edges from the first edge at least 1 ns after a release, for both
        resets.
      - ``+test=resets`` (the bench allows the one-edge spread). A netlist simulation with delays is not run
+     - closed
+
+Review of the hand-off
+----------------------
+
+The signed-off block was read again as the chip's owner reads it, who places all eight instances without opening
+them. The rows below were closed by the release run (runs/release.rst) and the closure runs
+(runs/fill_antenna_ir.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 8 30 22 8
+
+   * - Case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - No fill, and an abstract that keeps the chip's fill out. TopMetal1 covered 10.4% and Metal2 to Metal5 8% to
+       18% of the outline against the kit's 25% and 35%, and every 800 um density window fits inside one
+       instance, where the chip's fill cannot reach.
+     - high
+     - The finish stage fills Metal1 to TopMetal1 from the project's fill rules and the stream step adds Activ and
+       GatPoly fill clear of every cell, never on TopMetal2 or on the memories' own layers. The kit's density deck
+       runs on the filled block in a configuration of its own, since it judges the outline as a whole chip; its
+       TopMetal2 rule TM2.c is listed there as the chip's. The fill costs at most 0.30 ns of setup and 0.03 ns of
+       hold.
+     - ``make signoff-density`` (only TM2.c), main sign-off DRC and LVS on the filled GDS, ``make
+       density-report``, ``make fill-timing``
+     - closed
+   * - No antenna data at the pins. The abstract gave no diffusion area on any input, so the chip's router could
+       neither check nor repair a long wire into ``col_ref[0]``.
+     - high
+     - A diode beside every input's port, kept on the port's net through the clock tree and repairs. The abstract
+       states each pin's gate and diffusion areas from the layout, and the view check holds them to the cells on
+       the pin's net.
+     - ``make handoff`` and ``make handoff-check-case`` (a pin stripped of its areas fails)
+     - closed
+   * - IR drop fed along every TopMetal1 strap. The sign-off fed each supply at all of its TopMetal1 pins, so the
+       straps' own resistance never counted.
+     - medium
+     - The integration notes state the chip's TopMetal2 strap pattern, and the sign-off feeds each supply only at
+       its 180 crossings with the block's straps, written from the floorplan.
+     - Sign-off IR-drop check, 0.061% against the 1% share; ``make power-sources-check``
+     - closed
+   * - Crossing mutants. Four mutants copy a held word more often or drop a request early, which only makes the
+       copy fresher without delays, while in silicon a word changing during its copy tears.
+     - medium
+     - No design change. The bench bounds each crossing's earliest arrival at the ports, and a build of its own
+       adds random late synchronizer edges and torn captures with whole-word checks. Mutant 91 still survives in
+       the sign-off's run: with the acknowledge ignored the request stays high one ring period, the core still
+       copies a stable word no sooner than the full handshake allows, and only the internal handshake check sees
+       it, which the sign-off's bench may not hold.
+     - Sign-off mutants (30 of 30, 19 of 20 in control), ``make crossing-injection`` and its planted case
+     - closed, one survivor listed
+   * - Status crossing bound. With one late edge at each of the five synchronizer passes, a status change takes
+       up to 560.16 ns to reach the ring's copy, over the 0.5 us that the interface gave.
+     - low
+     - The interface gives 0.6 us for the status and keeps 0.5 us for the configuration (475.20 ns at worst).
+     - ``make crossing-injection``, which holds both bounds with late edges
+     - closed
+   * - The sign-off recorded its own figures. ``make signoff`` ran with ``--record``, so its record check had
+       nothing to compare with, and a run 0.3 ns slower would have passed and moved the figures.
+     - medium
+     - ``make signoff`` compares with runs/signoff.csv, and ``make signoff-record`` records after a change that
+       moves the figures.
+     - The record check of the release run
+     - closed
+   * - Port budgets without figures. The README said the column feed, pixel and ring budgets were met within the
+       setup slack, while the aligner's owner needs the column feed's own slack first.
+     - low
+     - The README gives each interface's worst setup and hold slack at slow and fast, the clock latency and skew
+       and the memories' clock lead.
+     - ``make interface-timing``
+     - closed
+   * - Timing models against the block. The models were never compared with the block's own timing, and the
+       writer's setup arcs on ``ring_capture`` and ``ring_shift`` read up to 9.9 ps stricter than the timer.
+     - low
+     - The model check sets the writer's condition (other data inputs at the tables' last slew for setup, at 0
+       for hold) and holds every arc to a derived tolerance.
+     - ``make timing-model-check`` and its planted case
+     - closed
+   * - No simulation with cell delays. Reset release and the crossings ran only without delays.
+     - medium
+     - The final netlist runs the reset runs and a short workload with the slow and the fast SDF annotated in the
+       simulator. It showed that the reset reaches the outputs in 3.1 ns at slow, so the interface now allows
+       5 ns, and that ``scan_out`` is undefined in functional mode, which the interface now says.
+     - ``make delay-sim`` (8 runs pass) and ``make delay-sim-case``
      - closed
