@@ -11,9 +11,7 @@ import klayout.db as db
 # Every fill shape keeps 1.1 um from the outline of each cell and memory, the
 # largest clearance that the kit's fill rules ask of any front-end layer
 # (AFil.c, GFil.d and GFil.e), so no cell's own shapes need to be read.
-ACTIV = (1, 0)
 ACTIV_FILL = (1, 22)
-GATPOLY = (5, 0)
 GATPOLY_FILL = (5, 22)
 OUTLINE = (189, 4)
 ACTIV_SIZE = (3.4, 3.4)
