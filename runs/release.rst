@@ -2,8 +2,8 @@ Release 1.0
 ===========
 
 Both runs below were made on one clean checkout of commit 05e81d2, which holds the design, flow, checks and
-record of the release. The release commit that follows it adds only this record, the table of runs and the layout
-picture. ``make signoff`` rebuilt the cell list, synthesis and every layout stage to the filled GDS, ran the
+record of the release. The release commit that follows it adds only this record, the table of runs, the layout picture
+and the removal of two unused constants from the stream-fill script, whose output compares equal. ``make signoff`` rebuilt the cell list, synthesis and every layout stage to the filled GDS, ran the
 sign-off command with its record check against ``runs/signoff.csv`` and then all 23 project checks, in 41 minutes
 on 15 cores. ``make signoff-release`` then ran the sign-off command with ``--release`` on the same build.
 
