@@ -5,7 +5,8 @@ Rank-order gray-level matching unit: integration notes
 taking one aligned window column per transfer and returning one mapped pixel per window center to the defect
 detector. The block comes placed and routed, and you place it as it is. Nothing inside it is
 resized, rerouted or changed by an ECO at the chip level. The ports and registers are specified in Interface of
-the rank-order gray-level matching unit, and the design in Rank-order gray-level matching unit: specification.
+the rank-order gray-level matching unit, and the design in Rank-order gray-level matching unit: specification. Every
+figure in these notes comes from the release run of the block (runs/release.rst), unless another run is named.
 
 Placing the instances
 ---------------------
