@@ -218,7 +218,7 @@ handoff-check-case: $(VIEWS_DIR)/handoff_check.log
 		echo "handoff-check-case: the pin without antenna areas was not found"; exit 1; fi; \
 	echo "handoff-check-case: the pin without antenna areas was found"
 
-.PHONY: timing-model-check timing-model-check-case interface-timing
+.PHONY: timing-model-check timing-model-check-case interface-timing interface-timing-case
 
 # Hold the timing models to the timer on the routed netlist
 TIMING_CHECK_DIR = build/timing_check
@@ -238,9 +238,23 @@ timing-model-check-case: $(VIEW_SPEFS)
 		echo "timing-model-check-case: the shifted arc was not found"; exit 1; fi; \
 	echo "timing-model-check-case: the shifted arc was found"
 
-# Report each interface's slack, the clock latencies and the memories' clock leads
+# Report each interface's slack, the clock latencies, the memories' clock leads and each path group's worst path
 interface-timing: $(VIEW_SPEFS)
 	$(PYTHON) scripts/interface_timing.py --views-dir $(VIEWS_DIR) --work $(TIMING_CHECK_DIR)/interface
+
+# Show that the report fails on views without the memories
+INTERFACE_CASE_DIR = $(TIMING_CHECK_DIR)/interface_case
+
+interface-timing-case: $(VIEW_SPEFS)
+	$(PYTHON) tests/cases/views_without_memories.py --views-dir $(VIEWS_DIR) --corner slow \
+		--out $(INTERFACE_CASE_DIR)/views
+	$(PYTHON) scripts/interface_timing.py --views-dir $(INTERFACE_CASE_DIR)/views --corners slow \
+		--work $(INTERFACE_CASE_DIR) > $(INTERFACE_CASE_DIR)/check.log; \
+	status=$$?; grep -E "^(register|memory) to (register|memory)|^FAIL" $(INTERFACE_CASE_DIR)/check.log; \
+	if [ $$status -ne 1 ] || ! grep -q "^FAIL slow: no setup path for register to memory" $(INTERFACE_CASE_DIR)/check.log \
+		|| ! grep -q "^FAIL slow: no hold path for memory to register" $(INTERFACE_CASE_DIR)/check.log; then \
+		echo "interface-timing-case: the missing memory paths were not found"; exit 1; fi; \
+	echo "interface-timing-case: the missing memory paths were found"
 
 # Netlist simulation with annotated delays
 DELAY_CASE_DIR = build/delay_sim/case

@@ -13,6 +13,10 @@ DESIGN = "rank_match"
 SCRIPT = Path(__file__).resolve().parent / "interface_timing.tcl"
 INTERFACES = ["column inputs", "col_ready", "pixel outputs", "pix_ready", "ring inputs", "ring_out"]
 CLOCKS = ["clk", "ring_clk"]
+PATH_GROUPS = ["register to register", "input to register", "register to output", "register to memory",
+               "memory to register"]
+STAGE = re.compile(r"\s*(-?\d+\.\d+)\s+-?\d+\.\d+ [\^v] ")
+LARGEST_STAGES = 3
 TIMER_SECONDS = 1200
 
 
@@ -30,13 +34,17 @@ def run_corner(corner, arguments, threads):
     folder.mkdir(parents=True, exist_ok=True)
     figures = folder / "figures.txt"
     figures.unlink(missing_ok=True)
+    reports = folder / "paths.rpt"
+    reports.unlink(missing_ok=True)
+    excerpts = arguments.work / f"paths_{corner}.txt"
+    excerpts.unlink(missing_ok=True)
     for path in (arguments.views_dir / f"{DESIGN}.v", arguments.views_dir / f"{DESIGN}_{corner}.spef", arguments.sdc,
                  arguments.tech_lef):
         if not path.is_file():
             raise ReportError(f"{corner}: missing {path}")
     environment = dict(os.environ, VIEW_CORNER=corner, VIEWS_DIR=str(arguments.views_dir),
                        FUNCTIONAL_SDC=str(arguments.sdc), KIT_DIR=str(arguments.kit_dir),
-                       TECH_LEF=str(arguments.tech_lef), FIGURES=str(figures))
+                       TECH_LEF=str(arguments.tech_lef), FIGURES=str(figures), PATHS=str(reports))
     command = ["openroad", "-no_init", "-no_splash", "-threads", str(threads), "-exit", str(SCRIPT)]
     log(f"{corner}: timing {arguments.views_dir}/{DESIGN}.v with {DESIGN}_{corner}.spef and {arguments.sdc}")
     started = time.monotonic()
@@ -54,7 +62,9 @@ def run_corner(corner, arguments, threads):
         raise ReportError(f"{corner}: the timer stopped or warned (exit {result.returncode}), "
                           f"see {folder}/timer.log:\n{tail}")
     log(f"{corner}: timer finished in {time.monotonic() - started:.0f} s")
-    return read_figures(figures)
+    results = read_figures(figures)
+    write_excerpts(corner, results["path"], read_reports(reports), excerpts)
+    return results
 
 
 def read_figures(path):
@@ -64,7 +74,7 @@ def read_figures(path):
         raise ReportError(f"the timer wrote no figures to {path}")
     if not lines or lines[-1] != "end":
         raise ReportError(f"{path} is cut short")
-    figures = {"slack": {}, "latency": {}, "lead": {}, "missing": []}
+    figures = {"slack": {}, "latency": {}, "lead": {}, "path": {}, "missing": []}
     for number, line in enumerate(lines[1:-1], 2):
         try:
             if line.startswith("slack "):
@@ -82,6 +92,10 @@ def read_figures(path):
             elif line.startswith("derate "):
                 _, source, spread = line.split()
                 figures["derate"] = (source, float(spread))
+            elif line.startswith("path "):
+                name, rest = re.match(r"path \{(.+?)\} (.*)", line).groups()
+                check, slack, start, end = rest.split()
+                figures["path"][(name, check)] = (float(slack), start, end)
             elif line.startswith("none "):
                 figures["missing"].append(line[5:])
             else:
@@ -91,9 +105,75 @@ def read_figures(path):
     return figures
 
 
+def read_reports(path):
+    reports = {}
+    key = None
+    try:
+        lines = path.read_text().splitlines()
+    except OSError:
+        raise ReportError(f"the timer wrote no path reports to {path}")
+    for line in lines:
+        heading = re.match(r"report \{(.+?)\} (setup|hold)$", line)
+        if heading:
+            key = heading.groups()
+            reports[key] = []
+        elif key is not None:
+            reports[key].append(line)
+    return reports
+
+
+def excerpt(lines):
+    # Cut a full path report down to its ends and largest stages
+    table = next(number for number, line in enumerate(lines) if line.split() == ["Delay", "Time", "Description"])
+    arrival = next(number for number, line in enumerate(lines) if line.endswith("data arrival time"))
+    required = next(number for number, line in enumerate(lines) if line.endswith("data required time"))
+    slack = next(line for line in lines if re.search(r"slack \((MET|VIOLATED)\)$", line))
+    header = [line for line in lines[:table] if line.strip() and not line.startswith("Path Type")]
+
+    launch = lines[table + 2:arrival]
+    stages = [number for number, line in enumerate(launch) if STAGE.match(line)]
+    middle = stages[2:-1]
+    kept = set(range(stages[1] + 1)) | {stages[-1]} | set(sorted(
+        middle, key=lambda number: float(STAGE.match(launch[number]).group(1)), reverse=True)[:LARGEST_STAGES])
+    data = []
+    skipped = []
+    for number, line in enumerate(launch):
+        if number in kept:
+            if skipped:
+                delay = sum(float(STAGE.match(launch[stage]).group(1)) for stage in skipped)
+                data.append(f"{'':16}... {len(skipped)} stages, {delay:.2f} ns")
+                skipped = []
+            data.append(line)
+        elif number in stages:
+            skipped.append(number)
+
+    capture = [line for line in lines[arrival + 1:required] if line.strip()]
+    if len(capture) > 3:
+        capture = [capture[0]] + capture[-2:]
+    return header + lines[table:table + 2] + data + [lines[arrival]] + capture + [lines[required], slack]
+
+
+def write_excerpts(corner, paths, reports, target):
+    text = []
+    for name in PATH_GROUPS:
+        for check in ("setup", "hold"):
+            if (name, check) not in paths:
+                continue
+            slack, start, end = paths[(name, check)]
+            lines = reports.get((name, check))
+            try:
+                cut = excerpt(lines)
+            except (TypeError, StopIteration, AttributeError, IndexError):
+                raise ReportError(f"{corner}: no readable {check} path report for {name}")
+            text += [f"{name}, {check} at {corner}: slack {slack:.3f} ns", ""] + cut + ["", ""]
+    target.write_text("\n".join(text))
+    log(f"{corner}: wrote {target}")
+
+
 def main():
     parser = argparse.ArgumentParser(
-        description="Report each interface's worst slack, the clock latencies and the memories' clock leads.")
+        description="Report each interface's worst slack, the clock latencies, the memories' clock leads "
+                    "and the worst path of each path group.")
     parser.add_argument("--views-dir", type=Path, default=Path("build/views"))
     parser.add_argument("--sdc", type=Path, default=Path("constraints/rank_match.func.sdc"))
     parser.add_argument("--kit-dir", type=Path, default=Path("build/kit"))
@@ -196,6 +276,24 @@ def main():
                 continue
             row += f"{figure[1]:>12.3f}{figure[2]:>12.3f}{figure[3]:>11.3f}"
         print(row)
+    print()
+
+    # Print the worst path of each path group
+    width = max([len(figure[1]) for corner in corners for figure in results[corner]["path"].values()] + [5]) + 2
+    header = f"{'Group':<22}{'Check':<7}{'Corner':<8}{'Slack (ns)':>11}  {'Start':<{width}}End"
+    print(header)
+    print("-" * len(header))
+    for name in PATH_GROUPS:
+        for check in ("setup", "hold"):
+            for corner in corners:
+                figure = results[corner]["path"].get((name, check))
+                if figure is None:
+                    problems.append(f"{corner}: no {check} path for {name}")
+                    print(f"{name:<22}{check:<7}{corner:<8}{'none':>11}")
+                    continue
+                print(f"{name:<22}{check:<7}{corner:<8}{figure[0]:>11.3f}  {figure[1]:<{width}}{figure[2]}")
+    print()
+    print(f"Path excerpts: {', '.join(str(arguments.work / f'paths_{corner}.txt') for corner in corners)}")
     print()
 
     for problem in problems:

@@ -4,6 +4,7 @@ set design rank_match
 set view_corner $::env(VIEW_CORNER)
 set views_dir $::env(VIEWS_DIR)
 set figures_path $::env(FIGURES)
+set paths_path $::env(PATHS)
 
 # Read the libraries of one corner
 source [file join [file dirname [info script]] corner_libraries.tcl]
@@ -120,6 +121,83 @@ foreach memory [get_cells -filter "is_memory" *] {
             [llength $flop_clocks] $clock_arrival $flop_mean [expr {$flop_mean - $clock_arrival}]]
     }
 }
+
+# Find the memories as the instances of the abstracts' block masters
+set memory_masters {}
+foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+        if {[$master isBlock]} {
+            lappend memory_masters [$master getName]
+        }
+    }
+}
+set memories {}
+foreach master $memory_masters {
+    lappend memories {*}[get_cells -quiet -filter "ref_name == $master" *]
+}
+puts "interface_timing: [llength $memories] memories of [join $memory_masters {, }]"
+
+# Split the register pins into the flops' and the memories' own
+# The memories are registers to the timer, so every flop pin set leaves them out.
+set memory_names [dict create]
+foreach memory $memories {
+    dict set memory_names [get_full_name $memory] 1
+}
+proc flop_pins {pins} {
+    lmap pin $pins {
+        if {[dict exists $::memory_names [get_full_name [get_cells -of_objects $pin]]]} {
+            continue
+        }
+        set pin
+    }
+}
+set flop_clocks [flop_pins [all_registers -clock_pins]]
+set flop_data [flop_pins [all_registers -data_pins]]
+set memory_clocks {}
+set memory_inputs {}
+set memory_outputs {}
+if {[llength $memories] > 0} {
+    set memory_clocks [get_pins -of_objects $memories -filter "is_register_clock"]
+    set memory_inputs [get_pins -of_objects $memories -filter "direction == input && !is_register_clock"]
+    set memory_outputs [get_pins -of_objects $memories -filter "direction == output"]
+}
+
+# Write the worst setup and hold path of each path group
+# An empty pin set is written as missing, because find_timing_paths would take
+# it as no limit at all.
+proc worst_path {figures report name args} {
+    foreach {check side} {setup max hold min} {
+        set worst {}
+        if {[lsearch -exact [lmap {option pins} $args {llength $pins}] 0] < 0} {
+            foreach path_end [find_timing_paths {*}$args -path_delay $side -group_path_count 1 \
+                    -endpoint_path_count 1] {
+                if {$worst eq "" || [$path_end slack] < [$worst slack]} {
+                    set worst $path_end
+                }
+            }
+        }
+        if {$worst eq ""} {
+            puts $figures "none path $name $check"
+            continue
+        }
+        set path [$worst path]
+        puts $figures [format "path {%s} %s %.4f %s %s" $name $check [sta::time_sta_ui [$worst slack]] \
+            [get_full_name [[$path start_path] pin]] [get_full_name [$path pin]]]
+        sta::redirect_string_begin
+        sta::report_path_end $worst
+        puts $report "report {$name} $check"
+        puts $report [string trimright [sta::redirect_string_end]]
+    }
+}
+sta::set_report_path_format full
+set report [open $paths_path w]
+worst_path $figures $report "register to register" -from $flop_clocks -to $flop_data
+worst_path $figures $report "input to register" -from [all_inputs -no_clocks] -to $flop_data
+worst_path $figures $report "register to output" -from $flop_clocks -to [all_outputs]
+worst_path $figures $report "register to memory" -from $flop_clocks -to $memory_inputs
+worst_path $figures $report "memory to register" -from $memory_clocks -through $memory_outputs -to $flop_data
+close $report
+puts "interface_timing: wrote $paths_path"
 
 puts $figures "end"
 close $figures
