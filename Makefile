@@ -28,6 +28,7 @@ all: synth
 include $(wildcard tools/*.mk)
 include flow/flow.mk
 include flow/scan.mk
+include flow/eco.mk
 
 # Apply the approved cell list
 kit: $(KIT_DIR)/dont_use.txt
@@ -148,17 +149,19 @@ power-sources: $(PNR_DIR)/1_floorplan.odb scripts/power_sources.py
 doc/layout.png: build/pnr/final.def scripts/layout_picture.py
 	$(PYTHON) scripts/layout_picture.py --def build/pnr/final.def $(addprefix --lef ,$(LAYOUT_LEFS)) --out $@
 
-# Rebuild every result from the RTL to GDS, then run the sign-off and the project's own checks
+# Rebuild every result from the RTL to GDS, release 1.0 and its ECO, then run the sign-off and the project's own checks
 SIGNOFF_CHECKS := signoff-run signoff-density power-sources-check stage-cells layout-check hold-buffers \
 	density-report fill-timing scan-shift scan-shift-case reset-x-check reset-x-check-case random-start \
 	crossing-injection crossing-injection-case model-test timing-model-check timing-model-check-case interface-timing \
-	handoff handoff-check-case delay-sim delay-sim-case
+	interface-timing-case handoff handoff-check-case delay-sim delay-sim-case \
+	signoff-eco eco-frozen-check eco-stage-cells eco-equivalence eco-scan-shift eco-handoff eco-abstract-check \
+	eco-timing-model-check eco-interface-timing
 
-signoff: gds
+signoff: gds eco-gds
 	scripts/run_checks.sh $(SIGNOFF_CHECKS)
 
 # Continuous integration: function, the flow through global placement, its equivalence and constraints
-CI_CHECKS := docs model-test lint check-cells-case bench synth place placed-cells placed-equivalence \
+CI_CHECKS := docs model-test lint check-cells-case bench eco-bench synth place placed-cells placed-equivalence \
 	early-place floorplan-check floorplan-check-case hold-buffers-case reset-x-check reset-x-check-case
 
 placed-cells: $(KIT_DIR)/dont_use.txt
