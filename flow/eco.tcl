@@ -247,6 +247,11 @@ set chains [json::json2dict [read $handle]]
 close $handle
 set chain_list [dict get $chains chains]
 
+# Give a flop's name as the chains write it, with plain brackets
+proc chain_name {inst} {
+    return [string map {"\\\[" "\[" "\\\]" "\]"} [$inst getName]]
+}
+
 # Index the chains by flop
 proc index_chains {} {
     set ::chain_of [dict create]
@@ -275,27 +280,38 @@ proc nearest_of {insts x y} {
 }
 
 # Hang a register on the leaf net of the nearest register of a clock branch
-# Where that leaf already drives eight pins, the library's fanout limit, a twin
-# of its buffer is added on the same parent net.
+# A leaf or parent net takes one more pin only below eight loads, the library's
+# fanout limit. Where the nearest leaf is full, a twin of its buffer goes on the
+# leaf's parent net.
 proc hang_on_clock {inst root} {
     lassign [inst_center $inst] x y
-    set nearest [nearest_of [dict get $::roots $root] $x $y]
-    set leaf [[$nearest findITerm CLK] getNet]
-    if {[llength [$leaf getITerms]] <= 8} {
-        connect_pin $inst CLK [$leaf getName]
-    } else {
+    set ranked {}
+    foreach other [dict get $::roots $root] {
+        lassign [inst_center $other] other_x other_y
+        lappend ranked [list $other [expr {abs($other_x - $x) + abs($other_y - $y)}]]
+    }
+    foreach item [lsort -integer -index 1 $ranked] {
+        set other [lindex $item 0]
+        set leaf [[$other findITerm CLK] getNet]
+        if {[llength [$leaf getITerms]] <= 8} {
+            connect_pin $inst CLK [$leaf getName]
+            return $other
+        }
         set leaf_buffer [[$leaf getFirstOutput] getInst]
         set parent [[$leaf_buffer findITerm A] getNet]
-        set twin [odb::dbInst_create $::block [$leaf_buffer getMaster] eco_clock_[llength $::new_insts]]
-        $twin setLocation {*}[$leaf_buffer getLocation]
-        $twin setPlacementStatus PLACED
-        lappend ::new_insts $twin
-        dict set ::is_new $twin 1
-        connect_pin $twin A [$parent getName]
-        connect_pin $twin X [[[$inst findITerm Q] getNet] getName]_clock
-        connect_pin $inst CLK [[[$twin findITerm X] getNet] getName]
+        if {[llength [$parent getITerms]] <= 8} {
+            set twin [odb::dbInst_create $::block [$leaf_buffer getMaster] eco_clock_[llength $::new_insts]]
+            $twin setLocation {*}[$leaf_buffer getLocation]
+            $twin setPlacementStatus PLACED
+            lappend ::new_insts $twin
+            dict set ::is_new $twin 1
+            connect_pin $twin A [$parent getName]
+            connect_pin $twin X eco_clock_net_[llength $::new_insts]
+            connect_pin $inst CLK [[[$twin findITerm X] getNet] getName]
+            return $other
+        }
     }
-    return $nearest
+    error "no clock leaf or parent net of $root has room for [$inst getName]"
 }
 
 # Stitch a flop into its clock's chain ahead of the nearest chained flop
@@ -306,7 +322,7 @@ proc stitch_ahead {inst root} {
     set chain_clock [expr {[string match "*ring_clk*" $root] ? "ring_clk" : "clk"}]
     set candidates {}
     foreach other [dict get $::roots $root] {
-        set name [$other getName]
+        set name [chain_name $other]
         if {$other eq $inst || ![dict exists $::chain_of $name]} {
             continue
         }
@@ -324,9 +340,9 @@ proc stitch_ahead {inst root} {
     connect_pin $inst SCE [[[$successor findITerm SCE] getNet] getName]
     connect_pin $inst SCD [[[$successor findITerm SCD] getNet] getName]
     connect_pin $successor SCD [[[$inst findITerm Q] getNet] getName]
-    lassign [dict get $::chain_of [$successor getName]] index position
+    lassign [dict get $::chain_of [chain_name $successor]] index position
     set chain [lindex $::chain_list $index]
-    dict set chain flops [linsert [dict get $chain flops] $position [$inst getName]]
+    dict set chain flops [linsert [dict get $chain flops] $position [chain_name $inst]]
     dict set chain length [llength [dict get $chain flops]]
     lset ::chain_list $index $chain
     index_chains
@@ -335,7 +351,7 @@ proc stitch_ahead {inst root} {
 
 # Take a flop out of its chain, joining its neighbours
 proc unstitch {inst} {
-    lassign [dict get $::chain_of [$inst getName]] index position
+    lassign [dict get $::chain_of [chain_name $inst]] index position
     set chain [lindex $::chain_list $index]
     set flops [dict get $chain flops]
     if {$position == [llength $flops] - 1} {
@@ -401,13 +417,19 @@ close $handle
 
 
 # Legalize the new and moved cells with every other cell locked
-proc legalize {movable} {
+# The first call also spreads the new cells by timing-driven global placement
+# from their seeds. Legalized from the seeds alone, the new compare logic
+# scattered over free sites and missed setup by 0.75 ns.
+proc legalize {movable {spread 0}} {
     set locked {}
     foreach inst [$::block getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $movable $inst]} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
+    }
+    if {$spread} {
+        global_placement -incremental -timing_driven
     }
     detailed_placement
     foreach inst $locked {
@@ -418,7 +440,7 @@ set movable [dict create]
 foreach inst [concat $new_insts $port_insts] {
     dict set movable $inst 1
 }
-legalize $movable
+legalize $movable 1
 check_placement -verbose
 
 # Take the wires off the touched nets, and route them on the gcell grid

@@ -212,6 +212,11 @@ def net_name(value):
     return value
 
 
+def odb_name(name):
+    # The layout database keeps the brackets of a flattened name escaped
+    return name.replace("[", "\\[").replace("]", "\\]")
+
+
 def register_key(name):
     return name.split("$")[0]
 
@@ -322,6 +327,7 @@ class Simulation:
                     self.compiled[(master, pin)] = function
                 self.values[net] = function(inputs, MASK) & MASK
         self.drivers = drivers
+        self.order = order
         log(f"{self.label}: {len(order)} gates evaluated over {WIDTH} random states")
 
 
@@ -382,16 +388,21 @@ def main():
             changed.append(key)
     missing = sorted(set(layout_ends) - set(new_ends))
 
-    # Take a register word as changed where any of its existing bits changed
-    # Random values can miss a long carry, so the whole word is rebuilt. A word
-    # that only gains a bit keeps its other bits as they are.
-    words = {key.split()[1].split("[")[0] for key in changed if key.startswith("register ")}
+    # Take every input that a new register reaches as changed too
+    # Random values can miss a rare difference, such as a long carry out of a
+    # new bit, so whatever depends on a new register is rebuilt whole.
+    added_keys = {key.split()[1] for key in added if key.startswith("register ")}
+    tainted = {net for net, key in new_simulation.sources.items()
+               if key.startswith("register ") and key.split()[1] in added_keys}
+    for name in new_simulation.order:
+        master, pins = new.instances[name]
+        cell = library[master]
+        if any(net in tainted for pin, net in pins.items() if cell.directions.get(pin) == "input"):
+            tainted.update(pins[pin] for pin in cell.functions if pins.get(pin) is not None)
     for key in sorted(set(new_ends) & set(layout_ends)):
-        if key.startswith("register ") and key not in changed and key.split()[1].split("[")[0] in words:
-            if key.endswith(" D"):
-                changed.append(key)
-                log(f"  {key} taken with its word")
-    log(f"{len(changed)} endpoints changed, {len(added)} new, {len(missing)} gone")
+        if key not in changed and new_ends[key] in tainted:
+            changed.append(key)
+            log(f"  {key} taken as changed, as it depends on a new register")
     for key in changed + added:
         log(f"  changed {key}" if key in changed else f"  new {key}")
     if missing:
@@ -461,7 +472,7 @@ def main():
             net_map[net] = mapped
             return mapped
         value = new_simulation.values[net]
-        if value in by_value:
+        if value in by_value and net not in tainted:
             net_map[net] = by_value[value]
             return by_value[value]
         driver, pin = new_drivers[net]
@@ -486,7 +497,7 @@ def main():
         return mapped
 
     def register_net(register):
-        return f"{register}"
+        return odb_name(register)
 
     # Rewire the changed endpoints
     reconnect = []
@@ -516,7 +527,7 @@ def main():
             else:
                 raise SystemExit(f"eco_patch: new register {register} has an unknown clock {clock}")
         registers.append({
-            "name": name,
+            "name": odb_name(name),
             "master": FLOP_MASTER,
             "D": resolve(pins["D"]),
             "RESET_B": resolve(pins["RESET_B"]),
