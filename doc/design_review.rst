@@ -289,3 +289,78 @@ them. The rows below were closed by the release run (runs/release.rst) and the c
        5 ns, and that ``scan_out`` is undefined in functional mode, which the interface now says.
      - ``make delay-sim`` (8 runs pass) and ``make delay-sim-case``
      - closed
+
+Review of the release 1.1 change
+--------------------------------
+
+The rounding option (Release 1.1: the rounding option as an ECO) was reviewed before any work on it. The first
+four rows were found when the change was specified and were fixed in the plan. The other four come from a fresh
+reading of the requirements, the specifications, the plan and the RTL patch, which worked rank 256, rank 0 and 1,
+single and full equal counts, a rule change at a row start at full rate, the bit crossing in the row start's cycle,
+and both resets in mid-row through the patched RTL. None of those cases found a fault in the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 8 30 22 8
+
+   * - Case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - Rank 256 wraps. A center pixel that is its window's only maximum gives 2 x 255 + 1 + 1 = 512 in a 9-bit
+       sum, so the rank reads 0 and maps to level 0. The search's 8-bit remainder wraps as well.
+     - high
+     - The sum is 10 bits, and the rank, coarse compare and remainder are 9 bits.
+     - Bench run with a rank of 256 and the reference window inside one coarse group, pixels on its upper level
+     - closed in the plan
+   * - The rule register is overwritten by the next row. The bit is used at the rank, 12 to 14 cycles after the
+       transfer, after the next row's first column may have been transferred at cycle 10.
+     - medium
+     - The bit travels with its column (``row_round_up`` to ``center_round_up``), as the end-of-row mark does.
+     - Back-to-back rows at full rate with the bit changed at row boundaries, every ``pix_eor`` output checked
+     - closed in the plan
+   * - A status word written back sets bit 18. Status bit 18 is ``init_done``, and release 1.0 ignores
+       configuration bits 31:18.
+     - medium
+     - The interface and the integration notes state that bit 18 is written on purpose and bits 31:19 as 0, as a
+       change for the chip's ring software.
+     - Interface specification, Configuration word; integration notes
+     - closed
+   * - The frozen fill rule against the moved port register. Moving ``port_sor`` vacates sites and reroutes a
+       1,000 um net, which "filler and fill only where new cells go" forbids.
+     - medium
+     - Filler cells change only at sites that ECO cells take or leave, metal fill only in the fill tiles that the
+       new cells and rerouted nets cross, and the frozen table names the moved cells.
+     - ECO sign-off, frozen check
+     - closed
+   * - The testbench, reference model and vector generator draw bits 31:18 at random, so about half of the
+       release bench's configuration writes turn rounding on, and the crossing checker builds a 33-bit status
+       source word.
+     - medium
+     - The model and testbench changes are patches in ``eco/`` beside the RTL patch. They draw bit 18 on purpose,
+       keep bits 31:19 random, latch the rule at the ``col_sor`` transfer, and widen the checker to 19 bits.
+     - ``make eco-bench``
+     - see the README
+   * - The interface did not state the new bit's range, its timing at a row start, that it has no status echo, or
+       what an open row does across a ring reset.
+     - low
+     - The interface specification states both rules, that the row takes bit 18 from the same configuration word
+       as its length at the ``col_sor`` transfer, that the status word does not echo it, and that an open row
+       keeps its rule through a ring reset.
+     - Interface specification, Function and Configuration word
+     - closed
+   * - Moving the ``col_sor`` port register without its clock and scan. Left on its old leaf and chain place, the
+       register would take about 930 um of clock wire and two 1 mm scan hops back to the level search.
+     - low
+     - The ECO hangs the moved register on the clock leaf of the nearest port register and stitches it into
+       chain 0 beside them. The move was kept, because it cuts the block's worst setup path.
+     - ``make eco-scan-shift``, ECO sign-off clock and slack checks
+     - closed
+   * - The plan named only a sign-off configuration, not the project's own checks on the ECO layout.
+     - low
+     - ``make signoff`` runs the withdrawn-cell check on every ECO netlist, the scan shift through the new chains,
+       the equivalence proof, the hand-off views with the abstract compared to release 1.0's, the timing-model
+       check and the interface report on the ECO.
+     - ``make signoff``
+     - closed

@@ -47,10 +47,17 @@ Function
 
 A window is the last 16 accepted columns. Columns are counted from 0, oldest first, and rows within a column from
 0 at the top, so column 15 is the newest and the center pixel is row 8 of column 8. For the center test pixel t
-the rank is the number of the 256 test-window pixels below t plus half, rounded down, of those equal to t. The
-center pixel itself counts as one of those equal to t, so the rank lies between 0 and 255. With cum(g) the number
-of the 256 reference-window pixels at or below level g, the mapped level is the smallest g with cum(g) >= rank. A
-rank of 0 therefore maps to 0.
+the rank is the number of the 256 test-window pixels below t plus half of those equal to t. The half is rounded
+down while configuration bit 18 (``round_up``) is 0 and up while it is 1. The center pixel itself counts as one of
+those equal to t, so the rank lies between 0 and 255 when rounding down and between 1 and 256 when rounding up.
+With cum(g) the number of the 256 reference-window pixels at or below level g, the mapped level is the smallest g
+with cum(g) >= rank. A rank of 0 therefore maps to 0, and a rank of 256, which only a center pixel that is its
+window's single maximum reaches, maps to the highest reference level in the window.
+
+A row follows one rounding rule. The core takes bit 18 from the same configuration word as the row length, when
+the row's ``col_sor`` column is transferred, and every output of that row uses it, also the outputs that leave
+after the next row has started. A configuration update that reaches the core in that cycle gives the row the old
+word or the new word as a whole.
 
 The output of a column gives ``pix_test`` = t and ``pix_mapped`` for the window whose newest column is that
 column. The Python reference model (``model/rank_match_model.py``) computes the same results bit for bit.
@@ -121,7 +128,8 @@ Bits    Field          Reset  Meaning
 15:0    ``row_length`` 1024   Columns per row, L
 16      ``enable``     1      Columns are accepted. With 0, ``col_ready`` stays low and columns in flight finish
 17      ``clear``      0      While 1, the pixel count and the framing flag are held at 0
-31:18   reserved       0      Ignored
+18      ``round_up``   0      Round the equal half of the rank up. Taken at each row start
+31:19   reserved       0      Ignored; write 0
 ======= ============== ====== ===============================================================================
 
 Status word
@@ -136,6 +144,11 @@ Bits    Field             Meaning
 19      ``framing``       Sticky. A ``col_sor`` came in an open row, or a column without ``col_sor`` came with no row open
 31:20   ``pixel_count``   Outputs transferred since the last core reset or clear, modulo 4096
 ======= ================= =================================================================================
+
+The status word does not echo ``round_up``, and its bit 18 is ``init_done``, which is 1 after every init. A host
+that writes a captured status word back as configuration would therefore turn rounding on. The ring software
+must build each configuration word, with bit 18 set on purpose and bits 31:19 at 0. Release 1.0 ignored bits
+31:18, so this is a change for the chip's ring software from release 1.1 on.
 
 The configuration crosses to ``clk`` and the status crosses back, each as a held word under a four-phase
 request and acknowledge that repeats without pause. A word that the ring updates reaches the core within 0.5 us,
@@ -160,7 +173,7 @@ Reset           Effect
                 sequence of 256 cycles rebuilds the empty window, and ``col_ready`` first rises after it. The core
                 then works from the ring's current configuration.
 ``ring_rst_n``  The segment and ``ring_out`` are 0, and the configuration returns to its reset values. The core
-                takes those values within 0.5 us after release, and a row that is open keeps its own length.
+                takes those values within 0.5 us after release, and a row that is open keeps its own length and rounding rule.
 =============== ===================================================================================================
 
 The ring ignores ``ring_shift``, ``ring_capture`` and ``ring_update`` at the first four rising edges of

@@ -29,10 +29,12 @@ image. Coarse counter C[j] holds the number of window pixels at levels 0 to (j +
 
 .. math::
 
-   r = C_T[g-1] + \sum_{v=gF}^{t-1} h_T(v) + \left\lfloor \frac{h_T(t)}{2} \right\rfloor
+   r = C_T[g-1] + \sum_{v=gF}^{t-1} h_T(v) + \left\lfloor \frac{h_T(t) + u}{2} \right\rfloor
 
-The search takes the smallest group j with C_R[j] >= r, which exists because C_R[N - 1] = 256 and r is at most
-255. The mapped level is the smallest level m of that group with
+where u is the row's rounding bit (configuration bit 18). The rank sum holds 2r + u, formed by entering u as the
+lowest bit of the first partial sum, and reaches 512 for a center pixel that is its window's single maximum with
+u = 1. The sum is therefore 10 bits wide and the rank, the coarse compare and the search's remainder 9 bits. The
+search takes the smallest group j with C_R[j] >= r, which exists because C_R[N - 1] = 256 and r is at most 256. The mapped level is the smallest level m of that group with
 
 .. math::
 
