@@ -125,3 +125,28 @@ eco-timing-model-check: eco-handoff
 
 eco-interface-timing: eco-handoff
 	$(PYTHON) scripts/interface_timing.py --views-dir $(ECO_DIR)/views --work $(TIMING_CHECK_DIR)/eco_interface
+
+# Run the project's simulations on the patched copy and the ECO's netlist
+ECO_SOURCE = SOURCE_ROOT=$(ECO_SRC)
+
+.PHONY: eco-reset-x-check eco-random-start eco-crossing-injection eco-delay-sim
+
+eco-reset-x-check: $(ECO_SRC)/design.json
+	$(ECO_SOURCE) RUN_NAME=eco_xcheck scripts/reset_x_check.sh
+
+eco-random-start: $(ECO_SRC)/design.json
+	$(ECO_SOURCE) RUN_NAME=eco_random_start scripts/random_start.sh
+
+eco-crossing-injection: $(ECO_SRC)/design.json
+	$(ECO_SOURCE) RUN_NAME=eco_crossing_injection BENCH_EXTRA="+define+CROSSING_CHECKS $(ECO_SRC)/tb/crossing_checks.sv" \
+		RUNS="ring resets sweep_core sweep_ring random" SEEDS="1 2" scripts/random_start.sh
+
+eco-delay-sim: eco-handoff
+	status=0; \
+	for corner in slow fast; do \
+	    $(ECO_SOURCE) scripts/netlist_delay_sim.sh $(ECO_DIR)/views/rank_match.v $(ECO_DIR)/views/rank_match_$$corner.sdf \
+	        $$corner build/delay_sim/eco_$$corner; \
+	    result=$$?; \
+	    if [ $$result -gt $$status ]; then status=$$result; fi; \
+	done; \
+	exit $$status

@@ -45,11 +45,14 @@ for tool in python3 timeout sha256sum; do
     command -v "$tool" >/dev/null 2>&1 || give_up "$tool not found"
 done
 [ -n "${PDK_ROOT:-}" ] || give_up "PDK_ROOT is not set"
-for file in "$NETLIST" "$SDF" tb/rank_match_tb.sv tb/netlist_delay_top.sv scripts/judge_delay_run.py \
+
+# Read the sources from a patched copy where SOURCE_ROOT names one
+export SOURCE_ROOT="${SOURCE_ROOT:-.}"
+for file in "$NETLIST" "$SDF" "$SOURCE_ROOT/tb/rank_match_tb.sv" "$SOURCE_ROOT/tb/netlist_delay_top.sv" scripts/judge_delay_run.py \
     "$CELL_DIR/sg13g2_stdcell.v" "$CELL_DIR/sg13g2_udp.v"; do
     [ -f "$file" ] || give_up "missing file: $file"
 done
-macros=(tb/macros/*.sv)
+macros=("$SOURCE_ROOT"/tb/macros/*.sv)
 [ -f "${macros[0]}" ] || give_up "no memory models in tb/macros"
 [ "$JOBS" -ge 1 ] && [ "$JOBS" -le 2 ] || give_up "DELAY_SIM_JOBS must be 1 or 2"
 for run in $RUNS; do
@@ -66,7 +69,7 @@ rm -rf "$WORK"
 mkdir -p "$WORK/inputs/macros" || give_up "cannot create $WORK"
 cp "$NETLIST" "$WORK/inputs/rank_match.v" || give_up "cannot copy $NETLIST"
 cp "$SDF" "$WORK/inputs/rank_match.sdf" || give_up "cannot copy $SDF"
-cp tb/rank_match_tb.sv tb/netlist_delay_top.sv "$WORK/inputs/" || give_up "cannot copy the bench"
+cp "$SOURCE_ROOT/tb/rank_match_tb.sv" "$SOURCE_ROOT/tb/netlist_delay_top.sv" "$WORK/inputs/" || give_up "cannot copy the bench"
 cp "${macros[@]}" "$WORK/inputs/macros/" || give_up "cannot copy the memory models"
 WORK=$(realpath "$WORK")
 echo "delay_sim: corner $CORNER, netlist $NETLIST, SDF $SDF"

@@ -18,7 +18,10 @@ give_up() {
 command -v python3 >/dev/null 2>&1 || give_up "python3 not found"
 [ -n "${PDK_ROOT:-}" ] || give_up "PDK_ROOT is not set"
 
-BENCH=tb/rank_match_tb.sv
+# Read the sources from a patched copy where SOURCE_ROOT names one
+export SOURCE_ROOT="${SOURCE_ROOT:-.}"
+
+BENCH=$SOURCE_ROOT/tb/rank_match_tb.sv
 CELL_DIR="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog"
 SEEDS="${SEEDS:-1 2 3}"
 RUNS="${RUNS:-resets sweep_core sweep_ring}"
@@ -31,7 +34,7 @@ else
     WORK=build/$NAME/rtl
 fi
 
-for file in "$BENCH" design.json tb/macros/*.sv "$CELL_DIR/sg13g2_stdcell.v" "$CELL_DIR/sg13g2_udp.v" $OVERRIDES \
+for file in "$BENCH" "$SOURCE_ROOT/design.json" "$SOURCE_ROOT"/tb/macros/*.sv "$CELL_DIR/sg13g2_stdcell.v" "$CELL_DIR/sg13g2_udp.v" $OVERRIDES \
         $(printf '%s\n' $EXTRA | grep -v '^+'); do
     [ -f "$file" ] || give_up "missing file: $file"
 done
@@ -45,7 +48,7 @@ import os
 import re
 import sys
 
-files = json.load(open("design.json"))["files"]
+files = json.load(open(os.path.join(os.environ["SOURCE_ROOT"], "design.json")))["files"]
 module_pattern = re.compile(r"^\s*module\s+(\w+)", re.MULTILINE)
 
 def modules_of(path):
@@ -82,7 +85,7 @@ for seed in $SEEDS; do
         mkdir -p "$folder"
         {
             echo "$RTL_LIST"
-            for macro in tb/macros/*.sv; do
+            for macro in "$SOURCE_ROOT"/tb/macros/*.sv; do
                 realpath "$macro"
             done
             echo "-v $CELL_DIR/sg13g2_stdcell.v"

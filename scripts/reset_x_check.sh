@@ -17,18 +17,21 @@ give_up() {
 command -v python3 >/dev/null 2>&1 || give_up "python3 not found"
 [ -n "${PDK_ROOT:-}" ] || give_up "PDK_ROOT is not set"
 
-BENCH=tb/reset_x_tb.sv
+# Read the sources from a patched copy where SOURCE_ROOT names one
+export SOURCE_ROOT="${SOURCE_ROOT:-.}"
+
+BENCH=$SOURCE_ROOT/tb/reset_x_tb.sv
 CELL_DIR="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog"
 SEED="${SEED:-1}"
 OVERRIDES="${RESET_X_OVERRIDE:-}"
 
 if [ -n "$OVERRIDES" ]; then
-    WORK=build/xcheck/override
+    WORK=build/${RUN_NAME:-xcheck}/override
 else
-    WORK=build/xcheck/rtl
+    WORK=build/${RUN_NAME:-xcheck}/rtl
 fi
 
-for file in "$BENCH" design.json tb/macros/*.sv "$CELL_DIR/sg13g2_stdcell.v" "$CELL_DIR/sg13g2_udp.v" $OVERRIDES; do
+for file in "$BENCH" "$SOURCE_ROOT/design.json" "$SOURCE_ROOT"/tb/macros/*.sv "$CELL_DIR/sg13g2_stdcell.v" "$CELL_DIR/sg13g2_udp.v" $OVERRIDES; do
     [ -f "$file" ] || give_up "missing file: $file"
 done
 
@@ -43,7 +46,7 @@ import os
 import re
 import sys
 
-files = json.load(open("design.json"))["files"]
+files = json.load(open(os.path.join(os.environ["SOURCE_ROOT"], "design.json")))["files"]
 module_pattern = re.compile(r"^\s*module\s+(\w+)", re.MULTILINE)
 
 def modules_of(path):
@@ -70,7 +73,7 @@ EOF
 FILE_LIST="$WORK/files.f"
 {
     echo "$RTL_LIST"
-    for macro in tb/macros/*.sv; do
+    for macro in "$SOURCE_ROOT"/tb/macros/*.sv; do
         realpath "$macro"
     done
     echo "-v $CELL_DIR/sg13g2_stdcell.v"
