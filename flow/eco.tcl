@@ -49,6 +49,12 @@ foreach inst [$block getInsts] {
 }
 puts "ECO: [llength $fillers] filler cells taken off"
 
+# Note the release's cells
+set release_cells [dict create]
+foreach inst [$block getInsts] {
+    dict set release_cells [$inst getName] 1
+}
+
 global_route -start_incremental
 
 # Find or make a net by name
@@ -416,6 +422,11 @@ puts $handle [json::write object design [json::write string [dict get $chains de
 close $handle
 
 
+# Keep delay cells for hold repair alone
+# The release's repairs also used them as buffers, where they cost setup.
+set delay_cells [get_lib_cells */sg13g2_dlygate4sd1_1]
+set_dont_use $delay_cells
+
 # Legalize the new and moved cells with every other cell locked
 # The first call also spreads the new cells by timing-driven global placement
 # from their seeds. Legalized from the seeds alone, the new compare logic
@@ -474,7 +485,7 @@ report_scenes
 # Note each start cell's master and place before the repairs
 set start_state [dict create]
 foreach inst [$block getInsts] {
-    if {![dict exists $is_new $inst]} {
+    if {[dict exists $release_cells [$inst getName]]} {
         dict set start_state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
     }
 }
@@ -498,6 +509,7 @@ puts "ECO: [llength $held] start cells held for the repairs"
 global_route -start_incremental
 repair_design
 repair_timing -setup -skip_buffer_removal -setup_margin 0.3
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 0.1
 foreach inst $held {
     $inst setDoNotTouch 0
@@ -511,7 +523,8 @@ set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
 set delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd1_1]
 set handle [open $eco_dir/delay_cells.txt w]
 foreach inst [$block getInsts] {
-    if {[$inst getMaster] ne $delay_master || [string match hold* [$inst getName]]} {
+    if {[$inst getMaster] ne $delay_master || [string match hold* [$inst getName]]
+            || ![dict exists $start_state [$inst getName]]} {
         continue
     }
     set output [get_pins [$inst getName]/X]

@@ -76,3 +76,18 @@ from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "each reset is asserted asynchronously and released through a two-flop synchronizer of its own clock"
 
+# A bank that reads the bin its write port writes, planted in the patched copy
+[[fault]]
+patch = "tests/cases/faults/bank_collision_read_eco.patch"
+fails = "bench"
+
+# Cadence and latency with either rounding rule: the worst of the two workload runs
+[[goal]]
+figure = "column_cycles_worst_over_cadence"
+value = "bench_max_column_cycles - (8 + 256 / bench_coarse_groups)"
+max = 0.0
+
+[[goal]]
+figure = "latency_cycles_worst_over_limit"
+value = "bench_max_latency_cycles - max(28, 20 + 512 / bench_coarse_groups)"
+max = 0.0
