@@ -154,8 +154,8 @@ SIGNOFF_CHECKS := signoff-run signoff-density power-sources-check stage-cells la
 	density-report fill-timing scan-shift scan-shift-case reset-x-check reset-x-check-case random-start \
 	crossing-injection crossing-injection-case model-test timing-model-check timing-model-check-case interface-timing \
 	interface-timing-case handoff handoff-check-case delay-sim delay-sim-case \
-	signoff-eco eco-frozen-check eco-stage-cells eco-equivalence eco-scan-shift eco-handoff eco-abstract-check \
-	eco-timing-model-check eco-interface-timing
+	signoff-eco eco-frozen-check eco-fill-check eco-fill-check-case eco-stage-cells eco-equivalence eco-scan-shift eco-handoff eco-abstract-check \
+	eco-timing-model-check eco-interface-timing eco-reset-x-check eco-random-start eco-crossing-injection eco-delay-sim
 
 signoff: gds eco-gds
 	scripts/run_checks.sh $(SIGNOFF_CHECKS)

@@ -9,7 +9,7 @@ ECO_LIBERTY = $(KIT_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_SLOW_LIBS)
 RELEASE_PNR = build/pnr
 ECO_STAGE_ENV = ECO_DIR=$(ECO_PNR) ECO_PATCH=$(ECO_DIR)/patch.json ECO_CHAINS=$(RELEASE_PNR)/scan_chains.json
 
-.PHONY: eco-src eco eco-gds eco-bench signoff-eco signoff-eco-release eco-equivalence eco-scan-shift eco-handoff
+.PHONY: eco-src eco eco-gds eco-bench signoff-eco signoff-eco-record signoff-eco-release eco-equivalence eco-scan-shift eco-handoff
 .PHONY: eco-abstract-check eco-stage-cells eco-frozen eco-frozen-check eco-timing-model-check eco-interface-timing
 
 # Copy the RTL, model, testbench and cases, and apply the patches
@@ -86,6 +86,9 @@ eco-bench: $(ECO_SRC)/design.json
 signoff-eco: $(ECO_PNR)/final.gds $(ECO_SRC)/design.json
 	signoff run signoff/$(TOP)_eco.toml -j 8 --out build/signoff/$(TOP)_eco
 
+signoff-eco-record: $(ECO_PNR)/final.gds $(ECO_SRC)/design.json
+	signoff run signoff/$(TOP)_eco.toml -j 8 --record --out build/signoff/$(TOP)_eco
+
 signoff-eco-release: $(ECO_PNR)/final.gds $(ECO_SRC)/design.json
 	signoff run signoff/$(TOP)_eco.toml -j 8 --release --out build/signoff/$(TOP)_eco.release
 
@@ -150,3 +153,23 @@ eco-delay-sim: eco-handoff
 	    if [ $$result -gt $$status ]; then status=$$result; fi; \
 	done; \
 	exit $$status
+
+# Hold the ECO's metal fill changes to the edits: new, moved and removed cells and rerouted nets
+# Fill is taken off within 2 um of each edited cell and touched net's route guides, and a guide is a
+# gcell wide, so no changed shape may lie over 40 um from an edit.
+ECO_FILL_LIMIT_UM = 40
+
+.PHONY: eco-fill-check eco-fill-check-case
+
+eco-fill-check: $(ECO_PNR)/final.def
+	$(PYTHON) scripts/compare_fill.py --release $(RELEASE_PNR)/final.def --eco $(ECO_PNR)/final.def \
+		--nets $(ECO_PNR)/touched_nets.txt --limit $(ECO_FILL_LIMIT_UM)
+
+# Show that the check fails on one fill shape added far from every edit
+eco-fill-check-case: $(ECO_PNR)/final.def
+	$(PYTHON) tests/cases/fill_far_change.py --def $(ECO_PNR)/final.def --out $(ECO_DIR)/fill_case.def
+	$(PYTHON) scripts/compare_fill.py --release $(RELEASE_PNR)/final.def --eco $(ECO_DIR)/fill_case.def \
+		--nets $(ECO_PNR)/touched_nets.txt --limit $(ECO_FILL_LIMIT_UM) > $(ECO_DIR)/fill_case.log; \
+	status=$$?; tail -2 $(ECO_DIR)/fill_case.log; \
+	if [ $$status -ne 1 ]; then echo "eco-fill-check-case: expected exit 1, got $$status"; exit 1; fi; \
+	echo "eco-fill-check-case: the far fill change was found"

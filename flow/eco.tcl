@@ -30,15 +30,6 @@ proc write_names {path names} {
     close $handle
 }
 
-# Take the metal fill off
-# The router does not see fill as wiring, so new wires could run through it.
-# The finish stage fills again.
-set fill_count [llength [$block getFills]]
-foreach fill [$block getFills] {
-    odb::dbFill_destroy $fill
-}
-puts "ECO: $fill_count metal fill shapes taken off"
-
 # Take the filler cells off, and keep their places
 set fillers {}
 foreach inst [$block getInsts] {
@@ -49,10 +40,35 @@ foreach inst [$block getInsts] {
 }
 puts "ECO: [llength $fillers] filler cells taken off"
 
-# Note the release's cells
+# Note the release's cells and each signal net's pins
+proc net_pins {net} {
+    set pins [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
+    return [lsort [concat $pins [lmap bterm [$net getBTerms] { $bterm getName }]]]
+}
 set release_cells [dict create]
 foreach inst [$block getInsts] {
     dict set release_cells [$inst getName] 1
+}
+set release_pins [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+        dict set release_pins [$net getName] [net_pins $net]
+    }
+}
+
+# Give the nets whose pins differ from the release's
+proc changed_nets {} {
+    set names {}
+    foreach net [$::block getNets] {
+        set name [$net getName]
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {![dict exists $::release_pins $name] || [dict get $::release_pins $name] ne [net_pins $net]} {
+            lappend names $name
+        }
+    }
+    return $names
 }
 
 global_route -start_incremental
@@ -166,6 +182,7 @@ while {1} {
     set net [[$next findITerm X] getNet]
 }
 set core [$block getCoreArea]
+set port_places [lmap inst $port_insts { list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] }]
 set port_x [expr {max([$core xMin], [$pin_box xMax])}]
 set port_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
 foreach inst $port_insts {
@@ -474,6 +491,86 @@ proc report_scenes {} {
     }
     report_tns -max -digits 3
 }
+# Tap each new input on the nearest net of its signal's buffer tree
+# The patch joins new logic to a tree's root. Near the new cells the tree
+# already has a buffer, so the root keeps its wires and the new wires stay short.
+proc buffer_root {net} {
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]
+                || ![dict exists $::release_cells [[$driver getInst] getName]]} {
+            return $net
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+}
+proc buffer_tree {root} {
+    set tree [list $root]
+    for {set index 0} {$index < [llength $tree]} {incr index} {
+        foreach iterm [[lindex $tree $index] getITerms] {
+            set load [$iterm getInst]
+            if {[$iterm isInputSignal] && [regexp {^sg13g2_buf_} [[$load getMaster] getName]]
+                    && [dict exists $::release_cells [$load getName]]} {
+                lappend tree [[$load findITerm X] getNet]
+            }
+        }
+    }
+    return $tree
+}
+set trees [dict create]
+set tapped 0
+foreach inst [$block getInsts] {
+    if {[dict exists $release_cells [$inst getName]]} {
+        continue
+    }
+    lassign [inst_center $inst] x y
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {CLK SCD}} {
+            continue
+        }
+        set root [buffer_root $net]
+        if {![dict exists $trees $root]} {
+            dict set trees $root [buffer_tree $root]
+        }
+        set tree [dict get $trees $root]
+        if {[llength $tree] < 2} {
+            continue
+        }
+        set nearest $net
+        set best ""
+        foreach candidate $tree {
+            set driver [$candidate getFirstOutput]
+            if {$driver eq "NULL" || [$driver getInst] eq $inst} {
+                continue
+            }
+            lassign [inst_center [$driver getInst]] driver_x driver_y
+            set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+            if {$best eq "" || $distance < $best} {
+                set nearest $candidate
+                set best $distance
+            }
+        }
+        if {$nearest ne $net} {
+            $iterm disconnect
+            $iterm connect $nearest
+            incr tapped
+        }
+    }
+}
+puts "ECO: $tapped new inputs tapped from the nearest buffer of their tree"
+
+set touched_nets [dict create]
+foreach name [changed_nets] {
+    dict set touched_nets $name 1
+}
+foreach inst $port_insts {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+            dict set touched_nets [[$iterm getNet] getName] 1
+        }
+    }
+}
 puts "ECO: wires taken off [clear_wires [dict keys $touched_nets]] nets"
 global_route -end_incremental -verbose
 
@@ -559,6 +656,9 @@ foreach inst [$block getInsts] {
 }
 legalize $movable
 attach_input_diodes
+foreach name [changed_nets] {
+    dict set touched_nets $name 1
+}
 foreach inst $changed_insts {
     foreach iterm [$inst getITerms] {
         if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
@@ -575,6 +675,72 @@ report_scenes
 repair_antennas sg13g2_antennanp -ratio_margin 30
 puts "ECO: [check_antennas] nets left over the antenna rules"
 check_placement -verbose
+
+# Take the metal fill off around the edits
+# Fill goes only where new, moved or removed cells stand and where the touched
+# nets' routes run, with the fill rules' clearance around them, so that the
+# router meets no fill and the finish stage refills just these places.
+set fill_margin [expr {round(2.0 * $dbu)}]
+set edit_boxes {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+        continue
+    }
+    if {![dict exists $start_state $name]} {
+        set box [$inst getBBox]
+        lappend edit_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        continue
+    }
+    lassign [dict get $start_state $name] master x y
+    if {$master ne [[$inst getMaster] getName] || [list $x $y] ne [$inst getLocation]} {
+        set box [$inst getBBox]
+        lappend edit_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+foreach place [concat $removed_places $port_places] {
+    lassign $place name master_name x y
+    set master [[ord::get_db] findMaster $master_name]
+    lappend edit_boxes [list $x $y [expr {$x + [$master getWidth]}] [expr {$y + [$master getHeight]}]]
+}
+foreach name [dict keys $touched_nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        continue
+    }
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        lappend edit_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+set bucket [expr {round(20.0 * $dbu)}]
+set edit_buckets [dict create]
+foreach box $edit_boxes {
+    lassign $box x_low y_low x_high y_high
+    for {set column [expr {($x_low - $fill_margin) / $bucket}]} {$column <= ($x_high + $fill_margin) / $bucket} {incr column} {
+        for {set row [expr {($y_low - $fill_margin) / $bucket}]} {$row <= ($y_high + $fill_margin) / $bucket} {incr row} {
+            dict lappend edit_buckets $column,$row $box
+        }
+    }
+}
+set cleared 0
+foreach fill [$block getFills] {
+    set rect [$fill getRect]
+    set key [expr {([$rect xMin] + [$rect xMax]) / 2 / $bucket}],[expr {([$rect yMin] + [$rect yMax]) / 2 / $bucket}]
+    if {![dict exists $edit_buckets $key]} {
+        continue
+    }
+    foreach box [dict get $edit_buckets $key] {
+        lassign $box x_low y_low x_high y_high
+        if {[$rect xMin] < $x_high + $fill_margin && [$rect xMax] > $x_low - $fill_margin
+                && [$rect yMin] < $y_high + $fill_margin && [$rect yMax] > $y_low - $fill_margin} {
+            odb::dbFill_destroy $fill
+            incr cleared
+            break
+        }
+    }
+}
+puts "ECO: $cleared metal fill shapes taken off around [llength $edit_boxes] edited cells and route guides"
 
 # List what the ECO did to the start cells
 set moved {}
