@@ -411,9 +411,9 @@ row length of 0 or 1 closes the row after its ``col_sor`` column.
 Control ring and crossings
 --------------------------
 
-The ring node holds the 32-bit segment and the 18-bit configuration register in the ``ring_clk`` domain, and acts
-on ``ring_shift``, ``ring_capture`` and ``ring_update`` as the interface specification, section Control ring,
-describes. Two crossings connect it to the core.
+The ring node holds the 32-bit segment and the 19-bit configuration register (18 bits in release 1.0) in the
+``ring_clk`` domain, and acts on ``ring_shift``, ``ring_capture`` and ``ring_update`` as the interface
+specification, section Control ring, describes. Two crossings connect it to the core.
 
 .. list-table::
    :header-rows: 1

@@ -3,7 +3,7 @@
 ECO_DIR = build/eco
 ECO_SRC = $(ECO_DIR)/src
 ECO_PNR = $(ECO_DIR)/pnr
-ECO_PATCHES = eco/rtl.patch $(wildcard eco/model.patch eco/tb.patch eco/cases.patch)
+ECO_PATCHES = eco/rtl.patch eco/model.patch eco/tb.patch eco/cases.patch
 ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 ECO_LIBERTY = $(KIT_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_SLOW_LIBS)
 RELEASE_PNR = build/pnr
@@ -15,7 +15,7 @@ ECO_STAGE_ENV = ECO_DIR=$(ECO_PNR) ECO_PATCH=$(ECO_DIR)/patch.json ECO_CHAINS=$(
 # Copy the RTL, model, testbench and cases, and apply the patches
 eco-src: $(ECO_SRC)/design.json
 
-$(ECO_SRC)/design.json: $(ECO_PATCHES) design.json $(RTL_FILES) $(wildcard model/*.py tb/*.sv tb/macros/*.sv) \
+$(ECO_SRC)/design.json: $(ECO_PATCHES) eco/bench_runs.txt design.json $(RTL_FILES) $(wildcard model/*.py tb/*.sv tb/macros/*.sv) \
 		scripts/eco_design.py
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
@@ -173,3 +173,15 @@ eco-fill-check-case: $(ECO_PNR)/final.def
 	status=$$?; tail -2 $(ECO_DIR)/fill_case.log; \
 	if [ $$status -ne 1 ]; then echo "eco-fill-check-case: expected exit 1, got $$status"; exit 1; fi; \
 	echo "eco-fill-check-case: the far fill change was found"
+
+# Show that the patched injection build fails on a request dropped before its acknowledge
+.PHONY: eco-crossing-injection-case
+
+eco-crossing-injection-case: $(ECO_SRC)/design.json
+	$(ECO_SOURCE) RUN_NAME=eco_crossing_injection BENCH_EXTRA="+define+CROSSING_CHECKS $(ECO_SRC)/tb/crossing_checks.sv" \
+		RUNS=ring SEEDS=1 RANDOM_START_OVERRIDE=$(ECO_SRC)/tests/cases/crossing_bad/control_crossing.sv \
+		scripts/random_start.sh > build/eco_crossing_injection_case.log 2>&1; \
+	status=$$?; tail -5 build/eco_crossing_injection_case.log; \
+	if [ $$status -ne 1 ] || ! grep -rq "request fell before its acknowledge rose" build/eco_crossing_injection/override; then \
+		echo "eco-crossing-injection-case: the early request drop was not found"; exit 1; fi; \
+	echo "eco-crossing-injection-case: the early request drop was found"

@@ -25,12 +25,14 @@ def main():
         if not Path(path).is_file():
             sys.exit(f"eco_design: missing {path}")
 
-    # Add the release's new bench runs
+    # Add the release's new bench runs, and point every run at the copy's test cases
     runs = Path(arguments.runs)
-    if runs.is_file():
-        added = [line.strip() for line in runs.read_text().splitlines() if line.strip() and not line.startswith("#")]
-        design["bench"]["plusargs"] += added
-        print(f"eco_design: {len(added)} bench runs added")
+    if not runs.is_file():
+        sys.exit(f"eco_design: missing {runs}")
+    added = [line.strip() for line in runs.read_text().splitlines() if line.strip() and not line.startswith("#")]
+    design["bench"]["plusargs"] = [f"{run} +cases_dir={prefix}/tests/cases"
+                                   for run in design["bench"]["plusargs"] + added]
+    print(f"eco_design: {len(added)} bench runs added")
     Path(arguments.out).write_text(json.dumps(design, indent=2) + "\n")
     print(f"eco_design: wrote {arguments.out}")
     return 0
