@@ -8,6 +8,29 @@ resized, rerouted or changed by an ECO at the chip level. The ports and register
 the rank-order gray-level matching unit, and the design in Rank-order gray-level matching unit: specification. Every
 figure in these notes comes from the release run of the block (runs/release.rst), unless another run is named.
 
+Changes in release 1.1
+----------------------
+
+Release 1.1 adds the rounding option, configuration bit 18 (``round_up``), as an ECO on release 1.0's layout.
+If you placed and routed the eight instances from release 1.0's views, exchange the views and keep the
+placement and routing as they are.
+
+These stay as in release 1.0: the outline, every pin's shape, layer and place, the pin order, the
+obstructions (``make eco-abstract-check`` compares the abstracts), the supply straps and their feed points, the
+port budgets in the SDC, and the clock insertion of the timing models (1.512, 0.977 and 0.665 ns at slow,
+typical and fast).
+
+These change:
+
+* Every view file: GDS, both netlists, the abstract, the Liberty models and SPEF at three corners, and the SDC
+  files, built by ``make eco-handoff`` into ``build/eco/handoff``.
+* The antenna figures of five pins (``col_sor``, ``ring_in``, ``scan_in[0]``, ``scan_in[8]`` and
+  ``test_mode``), whose nets inside the block were rerouted. Each still has its diode, and your antenna check
+  reads the new figures from the new abstract.
+* The scan chain lengths (Scan below): chains 0, 3 and 8 grow to 612, 615 and 113 flops.
+* The ring software's rule for configuration bit 18 (Control ring below): build each configuration word, and
+  never shift a captured status word back unchanged.
+
 Placing the instances
 ---------------------
 
@@ -262,11 +285,17 @@ To change the configuration of unit k alone:
 #. Wait at least 0.6 us after the last update, so that every unit's status holds its current configuration.
 #. Capture. Every segment then holds its unit's status word, whose bits 17:0 are the configuration as the core
    holds it.
-#. Shift 256 times. For every unit but k, drive ``ring_in`` with the bit just read at ``ring_out``, and for unit
-   k send its new configuration word.
+#. Shift 256 times. For every unit but k, send the configuration word built from bits 17:0 just read at
+   ``ring_out``, with bit 18 (``round_up``) from your own record of that unit's rule and bits 31:19 at 0. For
+   unit k send its new configuration word.
 #. Update. Every unit loads its segment, and the units other than k load their own configuration back.
-#. Wait 0.5 us before you rely on unit k using the new word. A row that is open keeps its row length until it
-   ends.
+#. Wait 0.5 us before you rely on unit k using the new word. A row that is open keeps its row length and
+   rounding rule until it ends.
+
+Never shift a captured status word back unchanged. Its bit 18 is ``init_done``, 1 after every init, and from
+release 1.1 bit 18 of the configuration turns rounding up on. The status word does not echo ``round_up``, so
+your software keeps each unit's rule itself. Release 1.0 ignored bits 31:18, so ring software written for it
+must be changed before it drives release 1.1.
 
 After a ring reset, wait 0.6 us before the first capture. Until the first status transfer after the release, a
 capture loads the reset value of the ring's status copy rather than the core's status.
@@ -302,9 +331,10 @@ and none for you to add. Join chains of different instances only where they shar
      - Both at 50 ns
 
 In test mode both reset synchronizers are bypassed, so the reset ports reach the reset pins of every flop
-directly. The chains are stitched by location after placement. Chains 0 to 7 hold 611 flops each and chain 8
-holds 111, and every chain is shifted through end to end in the sign-off's scan shift check. Shift with both
-resets held high. The hand-off netlist gives each chain's order.
+directly. The chains are stitched by location after placement. In release 1.1, chain 0 holds 612 flops, chain 3
+615, chains 1, 2 and 4 to 7 hold 611 each and chain 8 holds 113 (release 1.0: 611 each and 111), and every chain
+is shifted through end to end in the sign-off's scan shift check. Shift with both resets held high. The hand-off
+netlist gives each chain's order.
 
 Timing views and port budgets
 -----------------------------
