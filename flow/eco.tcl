@@ -494,6 +494,7 @@ proc report_scenes {} {
 # Tap each new input on the nearest net of its signal's buffer tree
 # The patch joins new logic to a tree's root. Near the new cells the tree
 # already has a buffer, so the root keeps its wires and the new wires stay short.
+# Clock trees are left as they are.
 proc buffer_root {net} {
     while {1} {
         set driver [$net getFirstOutput]
@@ -509,6 +510,9 @@ proc buffer_tree {root} {
     for {set index 0} {$index < [llength $tree]} {incr index} {
         foreach iterm [[lindex $tree $index] getITerms] {
             set load [$iterm getInst]
+            if {[string match *CLK [[$iterm getMTerm] getName]]} {
+                return [list $root]
+            }
             if {[$iterm isInputSignal] && [regexp {^sg13g2_buf_} [[$load getMaster] getName]]
                     && [dict exists $::release_cells [$load getName]]} {
                 lappend tree [[$load findITerm X] getNet]
