@@ -146,8 +146,8 @@ power-sources: $(PNR_DIR)/1_floorplan.odb scripts/power_sources.py
 	$(PYTHON) scripts/power_sources.py --def $(PNR_DIR)/1_floorplan.def --out signoff/$(TOP).power.toml
 
 # Draw the final layout
-doc/layout.png: build/pnr/final.def scripts/layout_picture.py
-	$(PYTHON) scripts/layout_picture.py --def build/pnr/final.def $(addprefix --lef ,$(LAYOUT_LEFS)) --out $@
+doc/layout.png: build/eco/pnr/final.def scripts/layout_picture.py
+	$(PYTHON) scripts/layout_picture.py --def build/eco/pnr/final.def $(addprefix --lef ,$(LAYOUT_LEFS)) --out $@
 
 # Rebuild every result from the RTL to GDS, release 1.0 and its ECO, then run the sign-off and the project's own checks
 SIGNOFF_CHECKS := signoff-run signoff-density power-sources-check stage-cells layout-check hold-buffers \
