@@ -1,7 +1,8 @@
-diff -ruN a/tb/crossing_checks.sv b/tb/crossing_checks.sv
---- a/tb/crossing_checks.sv	2026-12-26 04:25:20.032723808 +0000
-+++ b/tb/crossing_checks.sv	2026-12-26 04:26:04.493118342 +0000
-@@ -151,10 +151,10 @@
+diff --git a/tb/crossing_checks.sv b/tb/crossing_checks.sv
+index ca71da1..1b59346 100644
+--- a/tb/crossing_checks.sv
++++ b/tb/crossing_checks.sv
+@@ -151,10 +151,10 @@ module crossing_checks (
      end \
    end
  
@@ -14,7 +15,7 @@ diff -ruN a/tb/crossing_checks.sv b/tb/crossing_checks.sv
    `TEAR(32, status_hold, ring_status, status_req_sync, ring_rst_n, ring_clk, status_before)
  
    // Check the handshake
-@@ -190,9 +190,9 @@
+@@ -190,9 +190,9 @@ module crossing_checks (
        report({"the ", name, " copy changed with its synchronized request low"}); \
    end
  
@@ -26,7 +27,7 @@ diff -ruN a/tb/crossing_checks.sv b/tb/crossing_checks.sv
    `RECEIVER(32, status_req_sync, ring_status, ring_rst_n, ring_clk, "status")
  
    // Record the words held whole
-@@ -214,7 +214,7 @@
+@@ -214,7 +214,7 @@ module crossing_checks (
  
    initial forever begin
      @(`CROSSING.core_status or `CROSSING.core_config);
@@ -35,10 +36,11 @@ diff -ruN a/tb/crossing_checks.sv b/tb/crossing_checks.sv
    end
  
    // Check every configuration the core applies
-diff -ruN a/tb/rank_match_tb.sv b/tb/rank_match_tb.sv
---- a/tb/rank_match_tb.sv	2026-12-26 04:25:20.032971086 +0000
-+++ b/tb/rank_match_tb.sv	2026-12-26 04:26:04.493155527 +0000
-@@ -29,6 +29,8 @@
+diff --git a/tb/rank_match_tb.sv b/tb/rank_match_tb.sv
+index c1df375..587efeb 100644
+--- a/tb/rank_match_tb.sv
++++ b/tb/rank_match_tb.sv
+@@ -29,6 +29,8 @@ module rank_match_tb;
    localparam int MASK_ENABLE = 'h10000;
    localparam int MASK_CLEAR = 'h20000;
    localparam int MASK_CONFIG = 'h3FFFF;
@@ -47,7 +49,7 @@ diff -ruN a/tb/rank_match_tb.sv b/tb/rank_match_tb.sv
  
    // Span bookkeeping
    // The two markers stand for stop times that a reset release will fix.
-@@ -73,9 +75,18 @@
+@@ -73,9 +75,18 @@ module rank_match_tb;
    typedef struct {
      logic [7:0] test;
      logic [7:0] mapped;
@@ -66,38 +68,83 @@ diff -ruN a/tb/rank_match_tb.sv b/tb/rank_match_tb.sv
    } expect_t;
  
    typedef struct {
-@@ -137,6 +148,7 @@
+@@ -137,6 +148,8 @@ module rank_match_tb;
  
    // Run settings
    string test_name = "workload";
 +  string cases_dir = "tests/cases";
++  string then_tests [$];
    int seed = 1;
    int coarse_groups = 128;
    int workload_rows = 2;
-@@ -183,6 +195,12 @@
+@@ -145,6 +158,8 @@ module rank_match_tb;
+   int fine_levels;
+   int cadence;
+   int latency;
++  real watchdog_ns = 20.0e6;
++  real test_deadline;
+ 
+   // Random streams
+   longint unsigned main_state;
+@@ -157,6 +172,15 @@ module rank_match_tb;
+     return state[40:9];
+   endfunction
+ 
++  function automatic void seed_streams();
++    main_state = 64'h9E3779B97F4A7C15 ^ longint'(seed);
++    feed_state = 64'hD1B54A32D192ED03 ^ (longint'(seed) << 20);
++    for (int i = 0; i < 8; i++) begin
++      void'(next_random(main_state));
++      void'(next_random(feed_state));
++    end
++  endfunction
++
+   function automatic int rand_range(int low, int high);
+     int unsigned span;
+     span = high - low + 1;
+@@ -171,6 +195,7 @@ module rank_match_tb;
+ 
+   // Result tracking
+   int errors = 0;
++  int test_errors = 0;
+   bit judge = 1'b0;
+   longint cycle = 0;
+   int outputs_taken = 0;
+@@ -183,13 +208,32 @@ module rank_match_tb;
    int init_ready_min = 1 << 30;
    int init_ready_max = 0;
  
+-  function automatic void finish_run();
 +  // Rounding figures
 +  int told_apart [2] = '{0, 0};
 +  int rank_one [2] = '{0, 0};
 +  int rank_top = 0;
 +  int rank_top_group = 0;
 +
-   function automatic void finish_run();
++  function automatic void test_summary();
      $display("[%0t] %s: %0d columns, %0d outputs, %0d status reads (%0d exact), %0d updates, %0d core resets, %0d ring resets",
               $realtime, test_name, columns_taken, outputs_taken, status_reads, status_exact_reads,
-@@ -190,6 +208,9 @@
+              config_updates, core_resets, ring_resets);
      if (init_ready_max > 0)
        $display("[%0t] col_ready first rose %0d to %0d cycles after a core reset release", $realtime,
                 init_ready_min, init_ready_max);
 +    if (told_apart[1] > 0 || rank_top > 0)
 +      $display("[%0t] rounding: %0d outputs told the rules apart rounded down, %0d rounded up, %0d of rank 256 (%0d in one group), %0d and %0d of rank 1",
 +               $realtime, told_apart[0], told_apart[1], rank_top, rank_top_group, rank_one[0], rank_one[1]);
++    if (then_tests.size() > 0) begin
++      if (errors == test_errors)
++        $display("[%0t] %s passed", $realtime, test_name);
++      else
++        $display("[%0t] %s failed, %0d errors", $realtime, test_name, errors - test_errors);
++    end
++  endfunction
++
++  function automatic void finish_run();
++    test_summary();
  `ifdef INSIDE_CHECKS
      u_crossing_checks.summary();
  `endif
-@@ -296,6 +317,29 @@
+@@ -296,6 +340,29 @@ module rank_match_tb;
      return (value != 0) == level;
    endfunction
  
@@ -127,7 +174,7 @@ diff -ruN a/tb/rank_match_tb.sv b/tb/rank_match_tb.sv
    function automatic int ring_config_now();
      int value;
      value = CONFIG_RESET;
-@@ -312,6 +356,11 @@
+@@ -312,6 +379,11 @@ module rank_match_tb;
    bit row_open = 1'b0;
    int row_position = 0;
    int row_length = 0;
@@ -139,7 +186,7 @@ diff -ruN a/tb/rank_match_tb.sv b/tb/rank_match_tb.sv
    int framing_value = 0;
    bit framing_unknown = 1'b0;
    int count_value = 0;
-@@ -333,6 +382,9 @@
+@@ -333,6 +405,9 @@ module rank_match_tb;
    int column_cycles_min = 1 << 30;
    int latency_max = 0;
  
@@ -149,7 +196,7 @@ diff -ruN a/tb/rank_match_tb.sv b/tb/rank_match_tb.sv
    // Model vectors
    bit vector_mode = 1'b0;
    int vector_index = 0;
-@@ -364,40 +416,51 @@
+@@ -364,40 +439,51 @@ module rank_match_tb;
    real capture_time;
    bit last_status_exact = 1'b0;
  
@@ -196,26 +243,26 @@ diff -ruN a/tb/rank_match_tb.sv b/tb/rank_match_tb.sv
 +    highest = 0;
      total = 0;
      for (int g = 0; g < 256; g++) begin
+-      total += histogram[g];
+-      if (total >= rank) begin
+-        mapped = g[7:0];
+-        return;
 +      if (histogram[g] > 0) begin
 +        if (lowest < 0)
 +          lowest = g;
 +        highest = g;
-+      end
+       end
 +      if (total < entry.rank_down && total + histogram[g] >= entry.rank_down)
 +        entry.mapped = g[7:0];
 +      if (total < entry.rank_up && total + histogram[g] >= entry.rank_up)
 +        entry.mapped_up = g[7:0];
-       total += histogram[g];
--      if (total >= rank) begin
--        mapped = g[7:0];
--        return;
--      end
++      total += histogram[g];
      end
 +    entry.ref_one_group = lowest < highest && lowest / fine_levels == highest / fine_levels;
    endfunction
  
    // Status events
-@@ -435,6 +498,7 @@
+@@ -435,6 +521,7 @@ module rank_match_tb;
    // Column transfer
    task automatic take_column(real now);
      int length;
@@ -223,7 +270,7 @@ diff -ruN a/tb/rank_match_tb.sv b/tb/rank_match_tb.sv
      expect_t entry;
      bit in_row;
  
-@@ -453,10 +517,31 @@
+@@ -453,10 +540,31 @@ module rank_match_tb;
      // Apply the row rules
      in_row = 1'b0;
      if (col_sor) begin
@@ -257,7 +304,7 @@ diff -ruN a/tb/rank_match_tb.sv b/tb/rank_match_tb.sv
        row_open = 1'b1;
        row_position = 0;
        row_length = length;
-@@ -470,13 +555,18 @@
+@@ -470,13 +578,18 @@ module rank_match_tb;
      if (!in_row)
        return;
      entry.eor = row_position == row_length - 1;
@@ -277,7 +324,7 @@ diff -ruN a/tb/rank_match_tb.sv b/tb/rank_match_tb.sv
      entry.transfer_cycle = cycle;
      entry.seen = 1'b0;
      expect_q.push_back(entry);
-@@ -484,14 +574,68 @@
+@@ -484,14 +597,68 @@ module rank_match_tb;
        fail($sformatf("%0d outputs outstanding, more than the buffer holds", expect_q.size()));
    endtask
  
@@ -350,7 +397,7 @@ diff -ruN a/tb/rank_match_tb.sv b/tb/rank_match_tb.sv
      if (vector_mode) begin
        if (vector_index >= int'(vector_setup[2]))
          fail("more outputs than the model's vectors");
-@@ -773,12 +917,12 @@
+@@ -773,12 +940,12 @@ module rank_match_tb;
    function automatic void config_update(real now);
      int previous;
      int value;
@@ -366,7 +413,7 @@ diff -ruN a/tb/rank_match_tb.sv b/tb/rank_match_tb.sv
      config_updates++;
  
  
-@@ -849,6 +993,9 @@
+@@ -849,6 +1016,9 @@ module rank_match_tb;
    int stall_max = 1;
    int ready_left = 0;
    bit ready_value = 1'b1;
@@ -376,7 +423,7 @@ diff -ruN a/tb/rank_match_tb.sv b/tb/rank_match_tb.sv
  
    always @(posedge clk)
      if (rst_n && col_valid && col_ready === 1'b1 && feed_q.size() > 0)
-@@ -873,10 +1020,13 @@
+@@ -873,10 +1043,13 @@ module rank_match_tb;
      end else if (feed_range(0, 99) >= valid_percent) begin
        offer = 1'b0;
      end
@@ -393,7 +440,7 @@ diff -ruN a/tb/rank_match_tb.sv b/tb/rank_match_tb.sv
          offer = 1'b0;
      col_valid = offer;
      if (offer) begin
-@@ -1055,7 +1205,7 @@
+@@ -1055,7 +1228,7 @@ module rank_match_tb;
    endtask
  
    function automatic logic [31:0] config_word(int length, bit enable = 1'b1, bit clear = 1'b0);
@@ -402,7 +449,7 @@ diff -ruN a/tb/rank_match_tb.sv b/tb/rank_match_tb.sv
    endfunction
  
    task automatic configure(int length, bit enable = 1'b1, bit clear = 1'b0);
-@@ -1124,10 +1274,18 @@
+@@ -1124,10 +1297,18 @@ module rank_match_tb;
    endtask
  
    // Workload
@@ -423,7 +470,7 @@ diff -ruN a/tb/rank_match_tb.sv b/tb/rank_match_tb.sv
      ready_mode = READY_ALWAYS;
      valid_percent = 100;
      measure = 1'b1;
-@@ -1148,6 +1306,8 @@
+@@ -1148,6 +1329,8 @@ module rank_match_tb;
        fail($sformatf("latency %0d cycles over the limit", latency_max));
      if (latency_max != latency)
        fail($sformatf("latency %0d cycles, expected %0d", latency_max, latency));
@@ -432,7 +479,7 @@ diff -ruN a/tb/rank_match_tb.sv b/tb/rank_match_tb.sv
      drain();
      expect_status(length, 1'b1, 1'b0, 1'b0, outputs_taken % 4096);
    endtask
-@@ -1707,11 +1867,11 @@
+@@ -1707,11 +1890,11 @@ module rank_match_tb;
    endtask
  
    // Model vectors
@@ -448,7 +495,7 @@ diff -ruN a/tb/rank_match_tb.sv b/tb/rank_match_tb.sv
      if ($isunknown(vector_setup[1]) || vector_setup[1] == 0 || vector_setup[1] > VECTOR_COLUMNS)
        fail("model vectors missing or unreadable");
      $display("[%0t] vectors: %0d columns, %0d outputs from the model", $realtime, vector_setup[1], vector_setup[2]);
-@@ -1791,6 +1951,409 @@
+@@ -1791,15 +1974,591 @@ module rank_match_tb;
      settled_status(word);
    endtask
  
@@ -855,24 +902,123 @@ diff -ruN a/tb/rank_match_tb.sv b/tb/rank_match_tb.sv
 +    expect_status(length, 1'b1, 1'b0, 1'b0, outputs_taken - count);
 +  endtask
 +
-   // Main sequence
-   initial begin
-     real watchdog_ns;
-@@ -1800,6 +2363,7 @@
-     void'($value$plusargs("coarse_groups=%d", coarse_groups));
-     void'($value$plusargs("rows=%d", workload_rows));
-     void'($value$plusargs("period_ns=%f", period));
-+    void'($value$plusargs("cases_dir=%s", cases_dir));
-     fine_levels = 256 / coarse_groups;
-     cadence = 8 + fine_levels;
-     latency = 20 + 2 * fine_levels;
-@@ -1850,8 +2414,16 @@
-       "sweep_core": run_sweep(0, 0, 90);
-       "sweep_ring": run_sweep(1, 2, 90);
-       "review": run_review();
--      "vectors": run_vectors();
++  // Bench state of a fresh run
++  function automatic void clear_bench();
++    // Return the driven ports to their start values
++    col_valid = 1'b0;
++    col_sor = 1'b0;
++    col_ref = '0;
++    col_test = '0;
++    pix_ready = 1'b0;
++    ring_in = 1'b0;
++    ring_shift = 1'b0;
++    ring_capture = 1'b0;
++    ring_update = 1'b0;
++    scan_en = 1'b0;
++    test_mode = 1'b0;
++    scan_in = '0;
++    reset_fall_ns = -1.0;
++
++    // Clear the counters and figures
++    cycle = 0;
++    outputs_taken = 0;
++    columns_taken = 0;
++    status_reads = 0;
++    status_exact_reads = 0;
++    config_updates = 0;
++    core_resets = 0;
++    ring_resets = 0;
++    init_ready_min = 1 << 30;
++    init_ready_max = 0;
++    told_apart = '{0, 0};
++    rank_one = '{0, 0};
++    rank_top = 0;
++    rank_top_group = 0;
++    measure = 1'b0;
++    measure_last = -1;
++    column_cycles_max = 0;
++    column_cycles_min = 1 << 30;
++    latency_max = 0;
++    eor_taken = 0;
++    overlap_starts = 0;
++
++    // Clear the scoreboard, rows and held values
++    spans.delete();
++    expect_q.delete();
++    row_open = 1'b0;
++    row_position = 0;
++    row_length = 0;
++    row_rule = 0;
++    rows_started = 0;
++    row_found.delete();
++    row_word_either = 1'b0;
++    row_words = '{0, 0};
++    framing_value = 0;
++    framing_unknown = 1'b0;
++    count_value = 0;
++    count_unknown = 1'b0;
++    release_cycle = -1;
++    release_bypassed = 1'b0;
++    first_ready = -1;
++    last_transfer = -1000;
++    last_pop = -1000;
++    credit_since = -1;
++    ready_idle = 1'b0;
++    stalled = 1'b0;
++    vector_mode = 1'b0;
++    vector_index = 0;
++    vector_setup = '{default: 'x};
++
++    // Clear the ring model
++    segment_value = '0;
++    segment_known = '0;
++    ring_release_time = -1.0e9;
++    ring_edges = 0;
++    status_wild_until = FOREVER_NS;
++    readback_active = 1'b0;
++    readback_bits = 0;
++    last_status_exact = 1'b0;
++
++    // Clear the feed and the image settings
++    feed_q.delete();
++    feed_taken = 1'b0;
++    host_busy = 1'b0;
++    valid_percent = 100;
++    starve_percent = 0;
++    starve_max = 0;
++    starve_left = 0;
++    ready_mode = READY_ALWAYS;
++    ready_percent = 100;
++    stall_min = 1;
++    stall_max = 1;
++    ready_left = 0;
++    ready_value = 1'b1;
++    round_rule = 1'b0;
++    word_either = 1'b0;
++    start_at = 0.0;
++    spread_column = 0;
++    spread_scale = 1;
++    spread_offset = 0;
++  endfunction
++
++  function automatic void test_header();
++    $display("[%0t] test %s, seed %0d, coarse_groups %0d, clk %0.2f ns, cadence %0d, latency %0d",
++             $realtime, test_name, seed, coarse_groups, period, cadence, latency);
++  endfunction
++
++  task automatic run_test();
++    case (test_name)
++      "workload": run_workload();
++      "backpressure": run_backpressure();
++      "extremes": run_extremes();
++      "rows": run_rows();
++      "ring": run_ring();
++      "resets": run_resets();
++      "sweep_core": run_sweep(0, 0, 90);
++      "sweep_ring": run_sweep(1, 2, 90);
++      "review": run_review();
 +      "vectors": run_vectors("vectors");
-       "random": run_random();
++      "random": run_random();
 +      "workload_round_up": run_workload(1'b1);
 +      "random_round_up": run_random_round_up();
 +      "vectors_round_up": run_vectors("vectors_round_up");
@@ -881,6 +1027,122 @@ diff -ruN a/tb/rank_match_tb.sv b/tb/rank_match_tb.sv
 +      "round_ranks": run_round_ranks();
 +      "round_sweep": run_round_sweep();
 +      "round_status": run_round_status();
-       default: fail({"unknown test ", test_name});
-     endcase
++      default: fail({"unknown test ", test_name});
++    endcase
++  endtask
++
++  // Restart for a chained test
++  // Wait for a falling clk edge at which ring_clk stands as it did at time 0,
++  // every 625 cycles at 7.52 ns, so that the test meets both clocks as in a run
++  // of its own. Where no such edge comes within 10000 cycles the test starts at
++  // another phase. Then clear the bench half a nanosecond later, after the
++  // feed has taken its draw at the edge. The checks stay on through the
++  // restart, because the unit's outputs are known by then.
++  task automatic restart(string name);
++    real now;
++    longint ring_ps;
++    ring_ps = longint'($floor(ring_period * 1000.0 + 0.5));
++    for (int edges = 0; edges < 10000; edges++) begin
++      @(negedge clk);
++
++      // Copy the time first, because Verilator rounds $realtime to whole ns inside a product
++      now = $realtime;
++      if (longint'($floor(now * 1000.0 + 0.5)) % ring_ps == 0)
++        break;
++    end
++    #0.5;
++    clear_bench();
++    test_name = name;
++    test_errors = errors;
++    test_deadline = $realtime + watchdog_ns;
++`ifdef INSIDE_CHECKS
++    u_crossing_checks.start(period, ring_period, seed);
++`endif
++    seed_streams();
++    test_header();
++    start_up();
++  endtask
++
+   // Main sequence
+   initial begin
+-    real watchdog_ns;
++    string names;
++    int first;
+     $timeformat(-9, 1, " ns", 0);
+     void'($value$plusargs("test=%s", test_name));
+     void'($value$plusargs("seed=%d", seed));
+     void'($value$plusargs("coarse_groups=%d", coarse_groups));
+     void'($value$plusargs("rows=%d", workload_rows));
+     void'($value$plusargs("period_ns=%f", period));
++    void'($value$plusargs("cases_dir=%s", cases_dir));
++
++    // Split the tests that follow the main one
++    if ($value$plusargs("then=%s", names)) begin
++      first = 0;
++      for (int i = 0; i <= names.len(); i++)
++        if (i == names.len() || names[i] == ",") begin
++          then_tests.push_back(names.substr(first, i - 1));
++          first = i + 1;
++        end
++    end
+     fine_levels = 256 / coarse_groups;
+     cadence = 8 + fine_levels;
+     latency = 20 + 2 * fine_levels;
+@@ -1811,14 +2570,8 @@ module rank_match_tb;
+     status_age_ns = u_crossing_checks.status_bound_ns;
+     status_wild_ns = 2.0 * ring_period + status_age_ns;
+ `endif
+-    main_state = 64'h9E3779B97F4A7C15 ^ longint'(seed);
+-    feed_state = 64'hD1B54A32D192ED03 ^ (longint'(seed) << 20);
+-    for (int i = 0; i < 8; i++) begin
+-      void'(next_random(main_state));
+-      void'(next_random(feed_state));
+-    end
+-    $display("[%0t] test %s, seed %0d, coarse_groups %0d, clk %0.2f ns, cadence %0d, latency %0d",
+-             $realtime, test_name, seed, coarse_groups, period, cadence, latency);
++    seed_streams();
++    test_header();
+ 
+     // Clocks
+     fork
+@@ -1830,30 +2583,24 @@ module rank_match_tb;
+     join_none
+ 
+     // Watchdog
+-    watchdog_ns = 20.0e6;
++    // Each test has the full time from its own start.
++    test_deadline = watchdog_ns;
+     fork
+       begin
+-        #(watchdog_ns);
++        while (test_deadline - $realtime > 1.0)
++          #(test_deadline - $realtime);
+         fail("watchdog expired");
+         finish_run();
+       end
+     join_none
+ 
+     start_up();
+-    case (test_name)
+-      "workload": run_workload();
+-      "backpressure": run_backpressure();
+-      "extremes": run_extremes();
+-      "rows": run_rows();
+-      "ring": run_ring();
+-      "resets": run_resets();
+-      "sweep_core": run_sweep(0, 0, 90);
+-      "sweep_ring": run_sweep(1, 2, 90);
+-      "review": run_review();
+-      "vectors": run_vectors();
+-      "random": run_random();
+-      default: fail({"unknown test ", test_name});
+-    endcase
++    run_test();
++    foreach (then_tests[i]) begin
++      test_summary();
++      restart(then_tests[i]);
++      run_test();
++    end
      finish_run();
+   end
+ 

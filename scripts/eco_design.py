@@ -10,7 +10,8 @@ def main():
     parser = argparse.ArgumentParser(description="Write the design description of the ECO's patched copy.")
     parser.add_argument("--design", required=True)
     parser.add_argument("--prefix", required=True, help="folder of the patched copy")
-    parser.add_argument("--runs", default="eco/bench_runs.txt", help="added bench runs, one a line")
+    parser.add_argument("--runs", default="eco/bench_runs.txt",
+                        help="release bench runs with the plusargs to add to each, one a line")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
@@ -25,14 +26,19 @@ def main():
         if not Path(path).is_file():
             sys.exit(f"eco_design: missing {path}")
 
-    # Add the release's new bench runs, and point every run at the copy's test cases
+    # Add each line's plusargs to the release run that it begins with, and point every run at the copy's test cases
     runs = Path(arguments.runs)
     if not runs.is_file():
         sys.exit(f"eco_design: missing {runs}")
-    added = [line.strip() for line in runs.read_text().splitlines() if line.strip() and not line.startswith("#")]
-    design["bench"]["plusargs"] = [f"{run} +cases_dir={prefix}/tests/cases"
-                                   for run in design["bench"]["plusargs"] + added]
-    print(f"eco_design: {len(added)} bench runs added")
+    plusargs = design["bench"]["plusargs"]
+    lines = [line.strip() for line in runs.read_text().splitlines() if line.strip() and not line.startswith("#")]
+    for line in lines:
+        release = [run for run in plusargs if line.startswith(run + " ")]
+        if not release:
+            sys.exit(f"eco_design: no release run to extend with '{line}'")
+        plusargs[plusargs.index(max(release, key=len))] = line
+    design["bench"]["plusargs"] = [f"{run} +cases_dir={prefix}/tests/cases" for run in plusargs]
+    print(f"eco_design: {len(lines)} of {len(plusargs)} bench runs extended")
     Path(arguments.out).write_text(json.dumps(design, indent=2) + "\n")
     print(f"eco_design: wrote {arguments.out}")
     return 0

@@ -81,7 +81,7 @@ reason = "each reset is asserted asynchronously and released through a two-flop 
 patch = "tests/cases/faults/bank_collision_read_eco.patch"
 fails = "bench"
 
-# Cadence and latency with either rounding rule: the worst of the two workload runs
+# Cadence and latency with either rounding rule: the worst of the two workload tests
 [[goal]]
 figure = "column_cycles_worst_over_cadence"
 value = "bench_max_column_cycles - (8 + 256 / bench_coarse_groups)"
