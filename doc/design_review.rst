@@ -340,8 +340,9 @@ and both resets in mid-row through the patched RTL. None of those cases found a 
      - medium
      - The model and testbench changes are patches in ``eco/`` beside the RTL patch. They draw bit 18 on purpose,
        keep bits 31:19 random, latch the rule at the ``col_sor`` transfer, and widen the checker to 19 bits.
-     - ``make eco-bench``
-     - see the README
+       The new tests run after release runs in the same simulations, since the sign-off allows twelve runs.
+     - ``make eco-bench``, ``make eco-crossing-injection``
+     - closed
    * - The interface did not state the new bit's range, its timing at a row start, that it has no status echo, or
        what an open row does across a ring reset.
      - low

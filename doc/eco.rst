@@ -3,7 +3,7 @@ Release 1.1: the rounding option as an ECO
 
 Release 1.1 adds one function to ``rank_match``, a rounding rule for the rank that the ring selects per row. It is
 made as an ECO on release 1.0's routed and filled database, so that a chip that has placed and routed the eight
-instances from release 1.0's views only exchanges the views. Release 1.0's RTL, scripts and database stay as they
+instances from release 1.0's views only exchanges the views. Release 1.0's RTL, flow scripts and database stay as they
 are, and the build still makes and signs off release 1.0 before it builds the ECO from it.
 
 The change
@@ -42,26 +42,40 @@ Registers added: ``config_word[18]`` and ``config_hold[18]`` on ``ring_clk``, an
 How the ECO is made
 -------------------
 
-The RTL, reference model and testbench changes are patches in ``eco/``, applied by make to a copy in
-``build/eco/src``. ``make eco`` then runs these steps on release 1.0's final database:
+The RTL, reference model, testbench and test-case changes are patches in ``eco/``, applied by ``make eco-src`` to a
+copy in ``build/eco/src``. The sign-off allows a bench twelve runs and release 1.0 has twelve, so the new tests
+run after release runs in the same simulations (``eco/bench_runs.txt``), each after a clean restart of the DUT
+and the bench. ``make eco`` then runs these steps on release 1.0's final database:
 
-#. Synthesize the patched RTL with the release's script settings on the approved cell list.
-#. Find the changed logic. Both the release layout's netlist and the new netlist are simulated with the same
-   random values at every register output, input port and memory output, and every register input, memory input,
-   clock-gate enable and output port whose values differ is taken as changed, along with the new registers.
-#. Take each changed input's logic cone from the new netlist. Where a net of the cone computes the same values as
-   a net of the release layout, the release net is used and the cone stops there.
-#. Reconnect the changed register inputs to the new cones, add the new registers as scan flops, and remove the
-   release cells that no longer drive anything.
-#. Place the new cells in free sites next to the pins they connect to, with every release cell locked. Filler
-   cells are removed only where new cells go.
-#. Hang each new register on the clock-tree leaf net of the nearest register of the same clock branch, and stitch
-   it into the scan chain of its clock next to its nearest chained neighbour.
-#. Move the ``col_sor`` port register and its input buffers next to the pin, and swap the delay cells that stand
-   in for buffers where hold allows it.
-#. Repair slew, capacitance and timing on the touched nets only, route incrementally, repair antennas, and fill
-   metal again within a fixed distance of the new cells and the rerouted nets.
+#. Synthesize the patched RTL with the release's script on the approved cell list.
+#. Find the changed logic (``scripts/eco_patch.py``). The release layout's netlist and the new netlist are
+   simulated from the same random values at every register output, input port and memory output, over 8,192
+   states drawn at several biases. Every register input, memory input, clock-gate enable and output port whose
+   values differ is changed, and so is every one that a new register reaches, since random values can miss a rare
+   difference such as a carry out of a new bit.
+#. Take each changed input's logic cone from the new netlist. Where a net of the cone that no new register
+   reaches computes the same values as a release net, the release net is used and the cone stops there.
+#. Remove the release cells that no longer drive anything, add the new ones, reconnect the changed register
+   inputs and add the new registers as scan flops.
+#. Move the ``col_sor`` port register and its input buffers next to the pin, and hang it on the clock leaf and
+   chain of the port registers there.
+#. Place the new cells by timing-driven global placement from the mean of their pins, with every release cell
+   locked, then legalize them. Filler cells come off first and go back wherever no new cell stands.
+#. Hang each new register on the clock leaf of the nearest register of its clock branch (on a twin of the leaf
+   buffer where the leaf has eight loads) and stitch it into its clock's chain ahead of the nearest chained flop.
+#. Tap each new input from the nearest buffer of its signal's buffer tree, so that the trees' roots keep their
+   wires.
+#. Repair slew, load and timing with every release cell held in size and place. Delay cells are kept out of every
+   repair but hold. Each delay cell of the release that stands in for a buffer is swapped for ``sg13g2_buf_4``,
+   of the same footprint, where its hold slack stays above the 0.1 ns repair margin.
+#. Take the wires off the nets whose pins changed, route them globally and in detail, and repair antennas.
+#. Take the metal fill off within 2 um of every new, moved, removed or resized cell and of the touched nets'
+   route guides, and fill those places again in the release's finish stage.
 #. Stream the GDS and write the views.
 
-The ECO's sign-off configuration includes the same locked limits, keeps the ports, pins, pin order and outline
-of release 1.0, and holds the placement of every start cell that the ECO does not name.
+The ECO's sign-off configuration (``signoff/rank_match_eco.toml``) includes the same locked limits and keeps the
+ports, pins, pin order, outline and the placement of every release cell. Its frozen table names the removed and
+moved cells, and ``make eco-frozen-check`` shows that it names exactly what the ECO stage changed.
+``make eco-abstract-check`` compares the abstract's pins, obstructions and outline with release 1.0's, and
+``make eco-fill-check`` holds every changed fill shape to within 40 um of an edit. ``make signoff`` builds and
+signs off release 1.0 first, then the ECO, and runs the project's checks on both.
