@@ -49,9 +49,13 @@ $(ECO_PNR)/5_route.odb: $(ECO_PNR)/4_grt.odb flow/route.tcl
 	$(call run_stage,flow/route.tcl,PNR_STAGE_DB=$< ROUTE_STEP=detailed)
 	$(CHECK_CELLS) $(ECO_PNR)/5_route.v
 
-# Put the start filler cells back where they still fit
-$(ECO_PNR)/5_fillers.odb: $(ECO_PNR)/5_route.odb flow/eco_fillers.tcl
-	$(call run_stage,flow/eco_fillers.tcl,PNR_STAGE_DB=$< ECO_DIR=$(ECO_PNR))
+# List the kept fill shapes that the new wires came too close to
+$(ECO_PNR)/fill_clearance.txt: $(ECO_PNR)/5_route.odb scripts/eco_fill_clearance.py
+	$(PYTHON) scripts/eco_fill_clearance.py --release $(RELEASE_PNR)/6_final.def --routed $(ECO_PNR)/5_route.def --out $@
+
+# Put the start filler cells back where they still fit, and take those fill shapes off
+$(ECO_PNR)/5_fillers.odb: $(ECO_PNR)/5_route.odb $(ECO_PNR)/fill_clearance.txt flow/eco_fillers.tcl
+	$(call run_stage,flow/eco_fillers.tcl,PNR_STAGE_DB=$< ECO_DIR=$(ECO_PNR) ECO_FILL_CLEARANCE=$(ECO_PNR)/fill_clearance.txt)
 
 # Fill, check and save with the release's finish stage
 $(ECO_PNR)/6_final.odb: $(ECO_PNR)/5_fillers.odb flow/finish.tcl flow/fill.json

@@ -57,5 +57,29 @@ close $handle
 global_connect
 puts "ECO: $restored start filler cells put back, [llength $dropped] left out where ECO cells stand"
 
+# Take off the fill that the new wires came too close to
+# The router does not keep its wires clear of fill, so a wire may pass a kept
+# fill shape at less than the fill-to-metal space. The finish stage fills the
+# gaps again.
+set handle [open $::env(ECO_FILL_CLEARANCE)]
+set too_close [dict create]
+while {[gets $handle line] >= 0} {
+    dict set too_close $line 1
+}
+close $handle
+set taken 0
+foreach fill [$block getFills] {
+    set rect [$fill getRect]
+    set key "[[$fill getTechLayer] getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]"
+    if {[dict exists $too_close $key]} {
+        odb::dbFill_destroy $fill
+        incr taken
+    }
+}
+if {$taken != [dict size $too_close]} {
+    error "found $taken of the [dict size $too_close] fill shapes listed as too close to new wires"
+}
+puts "ECO: $taken fill shapes taken off beside new wires"
+
 # Save the stage
 write_db $eco_dir/5_fillers.odb
