@@ -105,9 +105,11 @@ eco-scan-shift: $(ECO_PNR)/6_final.odb
 	scripts/scan_shift.sh $(ECO_PNR)/6_final.v $(ECO_PNR)/scan_chains.json build/scan/eco
 
 # Write the ECO's hand-off views from its layout, and check them
+# The release's view rules run on the ECO's folders. The ECO's routed stage is
+# taken as old there, so that they never rebuild its layout from release stages.
 eco-handoff: $(ECO_PNR)/final.gds
 	$(MAKE) handoff PNR_DIR=$(ECO_PNR) VIEWS_DIR=$(ECO_DIR)/views HANDOFF_DIR=$(ECO_DIR)/handoff \
-		-o $(ECO_PNR)/6_final.odb -o $(ECO_PNR)/final.gds
+		-o $(ECO_PNR)/5_route.odb
 
 # Hold the ECO's abstract to release 1.0's pins, obstructions and outline
 eco-abstract-check: eco-handoff handoff
