@@ -154,7 +154,7 @@ SIGNOFF_CHECKS := signoff-run signoff-density power-sources-check stage-cells la
 	density-report fill-timing scan-shift scan-shift-case reset-x-check reset-x-check-case random-start \
 	crossing-injection crossing-injection-case model-test timing-model-check timing-model-check-case interface-timing \
 	interface-timing-case handoff handoff-check-case delay-sim delay-sim-case \
-	signoff-eco eco-frozen-check eco-fill-check eco-fill-check-case eco-stage-cells eco-equivalence eco-scan-shift eco-handoff eco-abstract-check \
+	signoff-eco eco-signoff-density eco-density-report eco-layout-check eco-frozen-check eco-fill-check eco-fill-check-case eco-stage-cells eco-equivalence eco-scan-shift eco-handoff eco-abstract-check \
 	eco-timing-model-check eco-interface-timing eco-reset-x-check eco-random-start eco-crossing-injection eco-crossing-injection-case eco-delay-sim
 
 signoff: gds eco-gds

@@ -191,3 +191,17 @@ eco-crossing-injection-case: $(ECO_SRC)/design.json
 	if [ $$status -ne 1 ] || ! grep -rq "request fell before its acknowledge rose" build/eco_crossing_injection/override; then \
 		echo "eco-crossing-injection-case: the early request drop was not found"; exit 1; fi; \
 	echo "eco-crossing-injection-case: the early request drop was found"
+
+# Run the kit's density rules and the density report on the ECO's filled layout
+.PHONY: eco-signoff-density eco-density-report eco-layout-check
+
+eco-signoff-density: $(ECO_PNR)/final.gds
+	signoff run signoff/$(TOP)_density.toml -D layout=$(ECO_PNR) -j 8 --only drc --out build/signoff/$(TOP)_eco.density
+
+eco-density-report: $(ECO_PNR)/final.gds scripts/density_report.py
+	$(PYTHON_EXE) scripts/density_report.py --gds $< --out $(ECO_PNR)/density.txt
+
+# Hold the ECO's layout to the floorplan and scan targets, tracing its chains
+eco-layout-check: $(ECO_PNR)/final.def
+	$(PYTHON) scripts/check_floorplan.py --def $(ECO_PNR)/final.def --floorplan-def $(RELEASE_PNR)/1_floorplan.def \
+		--flow flow --require-chains --chains $(ECO_PNR)/scan_chains.json $(addprefix --lef ,$(LAYOUT_LEFS))

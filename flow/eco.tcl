@@ -339,10 +339,17 @@ proc hang_on_clock {inst root} {
 
 # Stitch a flop into its clock's chain ahead of the nearest chained flop
 # That flop is never a synchronizer's second stage, since a first stage must
-# stay right before it.
+# stay right before it. Only the chains within one flop of their clock's
+# shortest take it, so the clk chains stay within two flops of each other.
 proc stitch_ahead {inst root} {
     lassign [inst_center $inst] x y
     set chain_clock [expr {[string match "*ring_clk*" $root] ? "ring_clk" : "clk"}]
+    set shortest ""
+    foreach chain $::chain_list {
+        if {[dict get $chain clock] eq $chain_clock && ($shortest eq "" || [dict get $chain length] < $shortest)} {
+            set shortest [dict get $chain length]
+        }
+    }
     set candidates {}
     foreach other [dict get $::roots $root] {
         set name [chain_name $other]
@@ -351,7 +358,8 @@ proc stitch_ahead {inst root} {
         }
         lassign [dict get $::chain_of $name] index position
         set flops [dict get [lindex $::chain_list $index] flops]
-        if {[dict get [lindex $::chain_list $index] clock] ne $chain_clock} {
+        if {[dict get [lindex $::chain_list $index] clock] ne $chain_clock
+                || [dict get [lindex $::chain_list $index] length] > $shortest + 1} {
             continue
         }
         if {$position > 0 && [regexp {\.(first_stage|release_stages\[0\])\$} [lindex $flops [expr {$position - 1}]]]} {
