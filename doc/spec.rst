@@ -408,6 +408,12 @@ in mid-row changes the length of the next row only. Without the latch, a row sta
 ``pix_eor`` if a ring reset restored 1024 at position 300, and the next ``col_sor`` would set the framing flag. A
 row length of 0 or 1 closes the row after its ``col_sor`` column.
 
+From release 1.1 the intake latches the rounding bit with the length, into ``row_round_up``. The rank uses the bit
+12 to 14 cycles after a column's transfer, when the next row's first column may already have been transferred at
+cycle 10 and reloaded ``row_round_up``. The bit is therefore copied into ``center_round_up`` with the center pixel
+at stage 5, five cycles before the next column can reload the row register, and travels on with the center pixel
+and the column's tags, so that every output of a row follows the row's own rule.
+
 Control ring and crossings
 --------------------------
 
