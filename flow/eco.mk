@@ -169,13 +169,13 @@ ECO_FILL_LIMIT_UM = 40
 
 eco-fill-check: $(ECO_PNR)/final.def
 	$(PYTHON) scripts/compare_fill.py --release $(RELEASE_PNR)/final.def --eco $(ECO_PNR)/final.def \
-		--nets $(ECO_PNR)/touched_nets.txt --limit $(ECO_FILL_LIMIT_UM)
+		--limit $(ECO_FILL_LIMIT_UM)
 
 # Show that the check fails on one fill shape added far from every edit
 eco-fill-check-case: $(ECO_PNR)/final.def
 	$(PYTHON) tests/cases/fill_far_change.py --def $(ECO_PNR)/final.def --out $(ECO_DIR)/fill_case.def
 	$(PYTHON) scripts/compare_fill.py --release $(RELEASE_PNR)/final.def --eco $(ECO_DIR)/fill_case.def \
-		--nets $(ECO_PNR)/touched_nets.txt --limit $(ECO_FILL_LIMIT_UM) > $(ECO_DIR)/fill_case.log; \
+		--limit $(ECO_FILL_LIMIT_UM) > $(ECO_DIR)/fill_case.log; \
 	status=$$?; tail -2 $(ECO_DIR)/fill_case.log; \
 	if [ $$status -ne 1 ]; then echo "eco-fill-check-case: expected exit 1, got $$status"; exit 1; fi; \
 	echo "eco-fill-check-case: the far fill change was found"

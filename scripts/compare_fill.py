@@ -39,6 +39,15 @@ def components(text):
     return result
 
 
+def net_entries(text):
+    entries = {}
+    for entry in section(text, "NETS").split(";"):
+        header = re.match(r"\s*-\s+(\S+)", entry)
+        if header:
+            entries[header.group(1)] = entry
+    return entries
+
+
 def wires(text, names):
     # Give the boxes of the routed wire segments of the named nets
     boxes = []
@@ -65,7 +74,6 @@ def main():
     parser = argparse.ArgumentParser(description="Measure how far the ECO's metal fill changes lie from its edits.")
     parser.add_argument("--release", required=True, help="release DEF")
     parser.add_argument("--eco", required=True, help="ECO DEF")
-    parser.add_argument("--nets", required=True, help="nets that the ECO touched, one a line")
     parser.add_argument("--limit", type=float, required=True, help="largest distance allowed, in um")
     arguments = parser.parse_args()
 
@@ -88,11 +96,15 @@ def main():
             for place in (before, after):
                 if place and not place[0].startswith("sg13g2_fill"):
                     boxes.append((place[1], place[2], place[1], place[2]))
-    names = {line.strip() for line in Path(arguments.nets).read_text().splitlines() if line.strip()}
+    # Take every net whose wiring differs, also those that the router moved beside the edits
+    release_nets = net_entries(release_text)
+    eco_nets = net_entries(eco_text)
+    names = {name for name, entry in eco_nets.items() if release_nets.get(name) != entry}
+    names |= set(release_nets) - set(eco_nets)
     boxes += wires(release_text, names) + wires(eco_text, names)
     if not boxes:
         raise SystemExit("compare_fill: found no edit to measure from")
-    log(f"{len(boxes)} edit boxes from changed cells and the wires of {len(names)} touched nets")
+    log(f"{len(boxes)} edit boxes from changed cells and the wires of {len(names)} rerouted nets")
 
     # Find each changed shape's distance to the nearest edit point
     buckets = defaultdict(list)

@@ -14,7 +14,9 @@ BIASES = [(1, "and"), (1, "and"), (2, "or"), (2, "and"), (4, "or"), (4, "and"), 
 WIDTH = BLOCK * len(BIASES)
 MASK = (1 << WIDTH) - 1
 FLOP_MASTER = "sg13g2_sdfrbpq_2"
-HELD_INPUTS = {"scan_en": 0, "test_mode": 0}
+# Test inputs stay free: the reset bypass makes a synchronizer flop and its
+# bypass mux equal only in functional mode, and scan must keep them apart.
+HELD_INPUTS = {}
 SCAN_OUTPUT = "scan_out"
 
 
