@@ -27,7 +27,7 @@ These change:
 * The antenna figures of five pins (``col_sor``, ``ring_in``, ``scan_in[0]``, ``scan_in[8]`` and
   ``test_mode``), whose nets inside the block were rerouted. Each still has its diode, and your antenna check
   reads the new figures from the new abstract.
-* The scan chain lengths (Scan below): chains 0, 3 and 8 grow to 612, 615 and 113 flops.
+* The scan chain lengths (Scan below): chains 0, 2 and 3 grow to 612 flops, chain 4 to 613 and chain 8 to 113.
 * The ring software's rule for configuration bit 18 (Control ring below): build each configuration word, and
   never shift a captured status word back unchanged.
 
@@ -331,10 +331,10 @@ and none for you to add. Join chains of different instances only where they shar
      - Both at 50 ns
 
 In test mode both reset synchronizers are bypassed, so the reset ports reach the reset pins of every flop
-directly. The chains are stitched by location after placement. In release 1.1, chain 0 holds 612 flops, chain 3
-615, chains 1, 2 and 4 to 7 hold 611 each and chain 8 holds 113 (release 1.0: 611 each and 111), and every chain
-is shifted through end to end in the sign-off's scan shift check. Shift with both resets held high. The hand-off
-netlist gives each chain's order.
+directly. The chains are stitched by location after placement. In release 1.1, chains 0, 2 and 3 hold 612 flops,
+chain 4 holds 613, chains 1, 5, 6 and 7 hold 611 each and chain 8 holds 113 (release 1.0: 611 each and 111), and
+every chain is shifted through end to end in the sign-off's scan shift check. Shift with both resets held high.
+The hand-off netlist gives each chain's order.
 
 Timing views and port budgets
 -----------------------------

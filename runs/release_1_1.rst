@@ -2,11 +2,14 @@ Release 1.1
 ===========
 
 Release 1.1 is the rounding option of Release 1.1: the rounding option as an ECO, made as an ECO on release 1.0's
-routed and filled database. The sign-off figures below come from ``make signoff`` on a clean checkout of
-RELEASE_COMMIT, which rebuilt release 1.0 from the RTL, signed it off against ``runs/signoff.csv``, built the ECO
-from its final database, signed that off too and ran the project's checks on both, in RELEASE_MINUTES minutes on
-15 cores. The path-group figures come from ``make interface-timing`` and ``make eco-interface-timing`` in the same
-run.
+routed and filled database. Its figures come from one clean checkout. There ``make signoff`` at commit 86c0d8f
+rebuilt release 1.0 from the RTL and signed it off against ``runs/signoff.csv``, built the ECO from its final
+database, signed that off and ran the project's checks on both. Every release 1.0 check and the ECO's sign-off
+passed, but two ECO checks failed: the scan shift on chains 3, 4 and 8, and the fill-change check (107 um). The
+run was stopped after 99 minutes, before its last check (the ECO's netlist runs with delays). Commit 53be49d
+mended both faults (below). In the same checkout, pulled to 53be49d, the ECO was built again from release 1.0's
+database, and its sign-off and every ECO check ran again. The path-group figures come from ``make interface-
+timing`` and ``make eco-interface-timing`` in that checkout.
 
 What the ECO changed
 --------------------
@@ -26,28 +29,28 @@ left without a reader and removed.
      - Release 1.1
      - Note
    * - Cells added
-     - 1,412
+     - 1,429
      - 925 logic cells, 7 registers, repair and hold buffers, ties and clock leaf twins
    * - Cells removed
      - 627
      - only where the rank and search logic changed
    * - Cells resized
-     - 19
-     - delay cells of the release swapped for ``sg13g2_buf_4``
+     - 20
+     - delay cells of the release swapped for ``sg13g2_buf_4``, and ``input7064``, a buffer that hold repair made a delay cell
    * - Cells moved
      - 3
      - ``port_sor``, ``input7064`` and ``load_slew8651``, to the ``col_sor`` pin
    * - Nets rerouted
-     - 3,487
+     - 3,679
      - every net whose pins or cells changed, and the neighbours that the router moved
    * - Filler cells left out
-     - 1,706
+     - 1,776
      - the others are back in their places
    * - Metal fill shapes changed
-     - 73,790 of 427,088
-     - all within 30.5 um of an edit (limit 40 um)
+     - 80,046 of 427,088
+     - all within 14.3 um of an edit or a rerouted wire (limit 40 um)
    * - Scan chain lengths
-     - 612, 611, 611, 615, 611, 611, 611, 611, 113
+     - 612, 611, 612, 612, 613, 611, 611, 611, 113
      - release 1.0: 8 x 611 and 111
 
 Timing by path group
@@ -59,16 +62,16 @@ interface-timing``), release 1.0 against release 1.1. Setup binds at slow and ho
 ==================== ======= ============== ============== ============== ==============
 Group                Check   1.0 slow       1.1 slow       1.0 fast       1.1 fast
 ==================== ======= ============== ============== ============== ==============
-Register to register setup   +1.673         +1.306         +5.003         +4.895
-Register to register hold    +0.334         +0.322         +0.109         +0.097
+Register to register setup   +1.673         +1.305         +5.003         +4.898
+Register to register hold    +0.334         +0.310         +0.109         +0.095
 Input to register    setup   +0.781         +1.186         +1.827         +1.919
-Input to register    hold    +0.393         +0.466         +0.114         +0.151
-Register to output   setup   +1.732         +1.728         +2.107         +2.108
-Register to output   hold    +0.535         +0.536         +0.184         +0.185
-Register to memory   setup   +5.364         +5.364         +6.480         +6.480
-Register to memory   hold    +0.300         +0.300         +0.098         +0.117
+Input to register    hold    +0.393         +0.446         +0.114         +0.144
+Register to output   setup   +1.732         +1.727         +2.107         +2.108
+Register to output   hold    +0.535         +0.535         +0.184         +0.184
+Register to memory   setup   +5.364         +5.365         +6.480         +6.480
+Register to memory   hold    +0.300         +0.300         +0.098         +0.118
 Memory to register   setup   +2.154         +2.155         +5.427         +5.427
-Memory to register   hold    +3.992         +3.991         +1.394         +1.394
+Memory to register   hold    +3.992         +3.991         +1.394         +1.393
 ==================== ======= ============== ============== ============== ==============
 
 The worst paths:
@@ -84,11 +87,11 @@ The worst paths:
    * - Register to register
      - setup
      - ``u_test_counters.delta_decrement`` to ``below_counts[403]``
-     - ``u_level_search.group[4]`` to ``remaining[8]``
+     - ``u_level_search.group[0]`` to ``remaining[8]``
    * - Register to register
      - hold
      - ``u_reference_counters.below_counts[205]`` to ``u_control_crossing.core_config[2]`` (scan data pin)
-     - ``u_test_counters.delta[209]`` to ``below_counts[47]`` (scan data pin)
+     - the same
    * - Input to register
      - setup
      - ``col_sor`` to ``u_column_intake.port_sor``
@@ -96,7 +99,7 @@ The worst paths:
    * - Input to register
      - hold
      - ``col_ref[63]`` to ``port_ref[63]``
-     - ``col_valid`` to ``u_column_intake.column_stage[0]``
+     - ``scan_in[4]`` to ``u_control_crossing.status_hold[25]`` (scan data pin)
    * - Register to output
      - setup
      - ``col_ready`` to its port
@@ -124,11 +127,12 @@ The worst paths:
 
 Two figures lost more than 50 ps:
 
-- Register to register setup at slow lost 0.367 ns. The new worst path is the search's new remainder bit: from
+- Register to register setup at slow lost 0.368 ns. The new worst path is the search's new remainder bit: from
   the found group through the release's prefix select (29 stages) into ``remaining[8]``, a new flop in a free
   site beside the search. Release 1.0's worst path, in the test counters, is unchanged at +1.673 ns.
-- Nothing else lost more than 12 ps. Input to register setup gained 0.405 ns, because the ``col_sor`` port register
-  now sits at the pin.
+- Nothing else lost more than 14 ps. Input to register setup gained 0.405 ns, because the ``col_sor`` port register
+  now sits at the pin. Of the interfaces, the ring inputs' hold fell from +0.654 to +0.502 ns at slow and from
+  +0.223 to +0.172 ns at fast, as the ``ring_in`` net was rerouted beside the ring's new flops; both keep ample margin.
 
 The register-to-register setup paths of both releases, from the reports::
 
@@ -137,14 +141,14 @@ The register-to-register setup paths of both releases, from the reports::
                          ... 12 stages, 2.04 ns
             0.00    6.79 ^ u_test_counters.below_counts[403]$_DFF_PP0_/D (sg13g2_sdfrbpq_2)
                     1.67   slack (MET)
-    1.1  Startpoint: u_level_search.group[4]$_DFFE_PP_          Endpoint: u_level_search.remaining[8]$_DFFE_PP_
-            0.46    2.14 v u_level_search.group[4]$_DFFE_PP_/Q (sg13g2_sdfrbpq_2)
-                         ... 15 stages, 2.54 ns
-            0.00    7.27 v u_level_search.remaining[8]$_DFFE_PP_/D (sg13g2_sdfrbpq_2)
+    1.1  Startpoint: u_level_search.group[0]$_DFFE_PP_          Endpoint: u_level_search.remaining[8]$_DFFE_PP_
+            0.44    2.10 ^ u_level_search.group[0]$_DFFE_PP_/Q (sg13g2_sdfrbpq_2)
+                         ... 14 stages, 2.49 ns
+            0.00    7.20 v u_level_search.remaining[8]$_DFFE_PP_/D (sg13g2_sdfrbpq_2)
                     1.31   slack (MET)
 
 Release 1.0's worst setup path of all was the ``col_sor`` input at +0.891 ns in the sign-off's own extraction
-(+0.781 ns in the hand-off views), and release 1.1's is +SETUP_SLACK ns.
+(+0.781 ns in the hand-off views), and release 1.1's is +1.190 ns in the sign-off's extraction.
 
 The col_sor port register
 -------------------------
@@ -226,6 +230,14 @@ Runs that decided the ECO
    * - Input tapping through clock trees
      - met
      - six clock leaves drove nine pins; clock trees are left out of the tapping
+   * - Scan shift on the clean checkout's ECO
+     - met
+     - chains 3, 4 and 8 failed: with the test inputs held at 0, the new registers' resets were matched to a reset
+       synchronizer's flop, which scan shift toggles; the test inputs now stay free in the simulation
+   * - Fill-change check on the clean checkout's ECO
+     - met
+     - 107 um: the check measured only from the ECO's own nets, not from the neighbours that the router moved; it
+       now takes every net whose wiring differs
    * - Nine new bench runs
      - 
      - the sign-off allows twelve runs; the new tests now run after release runs in the same simulations
@@ -236,9 +248,62 @@ at +1.189 ns.
 Sign-off
 --------
 
-SIGNOFF_LINES
+``make signoff`` signed off release 1.0 again (``signoff-run``: SIGNOFF PASS, 31 checks, record 20 of 20, setup
++0.891 ns and hold +0.085 ns as released). After 53be49d, ``signoff run signoff/rank_match_eco.toml --release``
+gave for release 1.1::
+
+    PASS  equiv        6 of 6 items passed, 237 s
+    PASS  frozen       6 of 6 items passed, 327 s
+    PASS  bench        16 of 16 items passed, 558 s
+    PASS  rtl          6 of 6 items passed, 705 s
+    PASS  lvs          11 of 11 items passed, 707 s
+    PASS  slack        42 of 42 items passed, 827 s
+    PASS  drc          3 of 3 items passed, 871 s
+    PASS  ir           2 of 2 items passed, 985 s
+    PASS  mutants      2 of 2 items passed, 1094 s
+            note: survivor 91 (control): build/eco/src/rtl/control_crossing.sv:45: u_control_crossing.config_ack_sync ...
+            note: survivor 98 (control): build/eco/src/rtl/histogram_bank.sv:95: g_reference[2].u_bank.access_write ...
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  faults       1 of 1 items passed, 48 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS rank_match-eco: 32 passed; not applicable: rebuilt, levels
+
+Setup +1.190 ns and hold +0.239 ns at slow, hold +0.086 ns at fast, scan shift +6.471 and +0.086 ns, IR drop
+0.061% (0.73 mV), power 74.4 mW, cell area 665,272 um2 (release 1.0: 657,177 um2), hold buffers 1.74% of it.
+The workload with each rounding rule takes a column every 10 cycles and returns its pixel 24 cycles later.
+
+The project's checks: in the first run all 24 of release 1.0 passed (signoff-run, signoff-density, power-sources-
+check, stage-cells, layout-check, hold-buffers, density-report, fill-timing, scan-shift and its case, reset-x-
+check and its case, random-start, crossing-injection and its case, model-test, timing-model-check and its case,
+interface-timing and its case, handoff and its case, delay-sim and its case). After 53be49d, every ECO check
+passed (``17 passed, 0 failed``)::
+
+    eco-frozen-check eco-fill-check eco-fill-check-case eco-stage-cells eco-equivalence eco-scan-shift
+    eco-layout-check eco-density-report eco-handoff eco-abstract-check eco-timing-model-check eco-interface-timing
+    eco-reset-x-check eco-random-start eco-crossing-injection eco-crossing-injection-case eco-delay-sim
+
+and the density deck on the ECO's layout left open only the chip's rule::
+
+    OPEN  drc          3 of 4 items passed, 1058 s
+            fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' ... [open: not the block's ...]
+
+The full ECO sign-off with the kit's extra DRC rules (``make signoff-eco``) passed in the first run and was
+running again at 53be49d when these figures were written.
 
 Not run or open
 ---------------
 
-OPEN_LINES
+- Mutant 91 survives in both releases, for the reason that the README gives. Mutant 98 (``access_write`` of
+  reference bank 2 without its reset), drawn only in release 1.1's mutant run, survives as well: the bank's clock
+  gate is open during reset, so the first edge of a reset clears the flop from ``issue_write``, which the reset
+  holds at 0, before ``data_write`` behind it is released. That reading was not proved, and no test was written.
+- TM2.c fails in the density configuration on both layouts, as the chip's layer (``signoff/pending``).
+- That release 1.1 with the bit at 0 behaves as release 1.0 at every port in every cycle was compared once, while
+  the bench was written: the 12 release runs gave the same values at every output on every clock edge on both
+  RTLs. No make target repeats that comparison; the release runs passing unchanged on release 1.1 cover it in
+  part.
+- The new tests ran at N = 32 and 64 only on an earlier revision of the patched bench.
+- The port-register placement region and the delay-cell rule for the next full build are written here and not
+  in the frozen flow, which stays as released.
+- The ECO's worst register-to-register setup path fell by 0.367 ns, for the reason above. No slack target is
+  missed.

@@ -15,3 +15,13 @@ slack_filled,2026-12-25,807ee37,final,128,0.899,0.00,0.084,0,,,,sign-off --only 
 signoff_record,2026-12-26,c18cf96,sign-off,128,0.891,0.00,0.085,0,0,657177,35848,make signoff-record in the working tree; SIGNOFF PASS with 30 checks
 signoff_release_build,2026-12-26,05e81d2,sign-off,128,0.891,0.00,0.085,0,0,657177,35848,make signoff on a clean checkout; SIGNOFF PASS with 31 checks including record; 23 project checks pass
 signoff_release,2026-12-26,05e81d2,release,128,0.891,0.00,0.085,0,0,657177,35848,signoff run --release on the same clean checkout; SIGNOFF PASS with 31 checks and nothing open
+eco_seeded,2026-12-26,c23f9eb,ECO final,128,-0.746,,0.229,0,0,,,release 1.1 ECO with new cells legalized from their seeds; router's own extraction; the 9-bit compare scattered over free sites
+eco_signoff_first,2026-12-26,c23f9eb,sign-off,128,,,,,,,,working tree; signoff-eco: equiv and rtl failed on twice_rank[8] (a carry that random values missed); 30 new nets had no parasitics and power stopped on unescaped names; a clock leaf drove 10 pins; bench failed on the unpatched bench
+eco_select_rtl,2026-12-26,c23f9eb,ECO final,128,-1.451,,0.235,0,0,,,working tree; compare written as a select of the 8-bit compares; synthesis rebuilt more logic (1658 cells added); RTL change dropped
+eco_neighbours_free,2026-12-26,c23f9eb,ECO final,128,-0.686,,0.232,0,0,,,working tree; start cells beside the new logic free for repair; 74 start cells moved for 8 ps; dropped
+eco_global_place,2026-12-26,83d10fe,ECO final,128,0.224,,0.229,0,0,,,timing-driven global placement of the new cells with every start cell locked; router's own extraction; kept
+eco_record,2026-12-26,3a49b6a,sign-off,128,1.189,0.00,0.085,0,126,665092,36633,working tree; make signoff-eco-record; DRC failed M2Fil.c to M5Fil.c (kept fill beside rerouted wires); figures recorded
+signoff_release_rebuild,2026-12-26,86c0d8f,sign-off,128,0.891,0.00,0.085,0,0,657177,35848,release 1.0 rebuilt in make signoff on a clean checkout; SIGNOFF PASS with 31 checks including record
+signoff_eco_build,2026-12-26,86c0d8f,sign-off,128,1.190,0.00,0.085,0,0,665175,36642,release 1.1 ECO in the same make signoff; SIGNOFF PASS with 32 checks including frozen and record; but the ECO scan shift failed on chains 3 4 and 8 and the fill check read 107 um
+signoff_eco_rebuild,2026-12-26,53be49d,sign-off,128,1.190,0.00,0.086,0,0,665272,36650,ECO rebuilt in the same clean checkout pulled to 53be49d; SIGNOFF PASS with 32 checks including frozen and record; scan shift and fill check pass
+signoff_eco_release,2026-12-26,53be49d,release,128,1.190,0.00,0.086,0,0,665272,36650,signoff run signoff/rank_match_eco.toml --release on the same checkout; SIGNOFF PASS with 32 checks and nothing open
