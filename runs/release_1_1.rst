@@ -176,15 +176,13 @@ footprint) and kept so where the worst hold slack through it stayed above the re
    * - Cells
      - Decision
      - Worst hold slack through the cell, fast corner
-   * - ``rebuffer2338``, ``4311``, ``5523``, ``5712``, ``5715``, ``6080``, ``6455`` to ``6459``, ``6623``, ``6879``, ``9057``
+   * - ``rebuffer2338``, ``3958``, ``4311``, ``5523``, ``5712``, ``5715``, ``6080``, ``6455`` to ``6459``,
+       ``6623``, ``6879``, ``9057``
      - swapped
-     - +0.24 to +0.40 ns as a buffer
+     - +0.13 to +0.43 ns as a buffer
    * - ``input7196``, ``input7201``, ``input7209``, ``load_slew8652``
      - swapped
      - +0.10 to +0.11 ns as a buffer
-   * - ``rebuffer3958``
-     - kept
-     - +0.098 ns as a buffer, +0.164 ns as a delay cell
    * - ``input7202`` to ``input7205``
      - kept
      - +0.06 to +0.08 ns as a buffer, +0.11 to +0.13 ns as a delay cell
