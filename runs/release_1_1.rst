@@ -285,8 +285,8 @@ and the density deck on the ECO's layout left open only the chip's rule::
     OPEN  drc          3 of 4 items passed, 1058 s
             fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' ... [open: not the block's ...]
 
-The full ECO sign-off with the kit's extra DRC rules (``make signoff-eco``) passed in the first run and was
-running again at 53be49d when these figures were written.
+The full ECO sign-off with the kit's extra DRC rules (``make signoff-eco``) also gave SIGNOFF PASS at 53be49d (32
+checks, record 22 of 22).
 
 Not run or open
 ---------------
