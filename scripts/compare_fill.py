@@ -48,13 +48,12 @@ def net_entries(text):
     return entries
 
 
-def wires(text, names):
+def wires(entries, names):
     # Give the boxes of the routed wire segments of the named nets
     boxes = []
-    body = section(text, "NETS")
-    for entry in body.split(";"):
-        header = re.match(r"\s*-\s+(\S+)", entry)
-        if not header or header.group(1) not in names or "ROUTED" not in entry:
+    for name in names:
+        entry = entries.get(name, "")
+        if "ROUTED" not in entry:
             continue
         for path in re.split(r"\+\s*ROUTED|\bNEW\b", entry.split("+ ROUTED", 1)[1]):
             previous = None
@@ -101,7 +100,7 @@ def main():
     eco_nets = net_entries(eco_text)
     names = {name for name, entry in eco_nets.items() if release_nets.get(name) != entry}
     names |= set(release_nets) - set(eco_nets)
-    boxes += wires(release_text, names) + wires(eco_text, names)
+    boxes += wires(release_nets, names) + wires(eco_nets, names)
     if not boxes:
         raise SystemExit("compare_fill: found no edit to measure from")
     log(f"{len(boxes)} edit boxes from changed cells and the wires of {len(names)} rerouted nets")
