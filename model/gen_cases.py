@@ -36,7 +36,28 @@ def row(rng, length, kind, sor=1):
     return columns
 
 
-def build_sequence(rng):
+def extreme_row(rng, length, kind, group):
+    """Row whose windows centered on position 8 mod 16 hold a unique test extreme.
+
+    The reference pixels lie on the two levels of one group at N = 128, most on
+    the upper one.
+    """
+    columns = []
+    for position in range(length):
+        ref = [2 * group + (rng.random() < 0.75) for _ in range(16)]
+        if kind == "peak":
+            test = [rng.randrange(255) for _ in range(16)]
+            extreme = 255
+        else:
+            test = [rng.randrange(1, 256) for _ in range(16)]
+            extreme = 0
+        if position % 16 == 8:
+            test[8] = extreme
+        columns.append((int(position == 0), ref, test))
+    return columns
+
+
+def build_sequence(rng, extremes=False):
     columns = []
     for kind in ("uniform", "few", "narrow", "gradient", "uniform"):
         columns += row(rng, ROW_LENGTH, kind)
@@ -50,6 +71,12 @@ def build_sequence(rng):
     columns += row(rng, 10, "narrow")
     columns += row(rng, ROW_LENGTH, "constant")
     columns += row(rng, ROW_LENGTH, "uniform")
+
+    # Ranks of 256 and 1 with the rule set
+    if extremes:
+        for group in (0, rng.randrange(1, 127), 127):
+            columns += extreme_row(rng, ROW_LENGTH, "peak", group)
+            columns += extreme_row(rng, ROW_LENGTH, "valley", group)
     return columns
 
 
@@ -57,43 +84,47 @@ def hex_column(sor, ref, test):
     return f"{sor:01x}{rmm.column_word(ref):032x}{rmm.column_word(test):032x}"
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--out", default=os.path.join(os.path.dirname(__file__), "..", "tests", "cases"))
-    parser.add_argument("--seed", type=int, default=20)
-    args = parser.parse_args()
-    rng = random.Random(args.seed)
-
-    columns = build_sequence(rng)
-    config = (rng.randrange(1 << 14) << 18) | rmm.pack_config(ROW_LENGTH)
+def write_set(out, name, rng, round_up):
+    # Run the model with random bits 31:19 in the written word
+    columns = build_sequence(rng, extremes=round_up == 1)
+    config = ((rng.randrange(1 << 14) << 18) & ~rmm.CONFIG_MASK) | rmm.pack_config(ROW_LENGTH, round_up=round_up)
     model = rmm.RankMatchModel()
     model.ring_write(config)
     model.settle()
     outputs = model.run(columns)
     status = model.status_word()
-    print(f"{len(columns)} columns, {len(outputs)} outputs, status {status:08x}")
+    print(f"{name}: {len(columns)} columns, {len(outputs)} outputs, status {status:08x}")
 
     # Write the column stimulus
-    os.makedirs(args.out, exist_ok=True)
-    with open(os.path.join(args.out, "vectors_columns.hex"), "w") as handle:
+    with open(os.path.join(out, f"{name}_columns.hex"), "w") as handle:
         handle.write(HEADER)
         handle.write("// {col_sor[3:0], col_ref[127:0], col_test[127:0]} per transferred column\n")
         for column in columns:
             handle.write(hex_column(*column) + "\n")
 
     # Write the expected outputs
-    with open(os.path.join(args.out, "vectors_expected.hex"), "w") as handle:
+    with open(os.path.join(out, f"{name}_expected.hex"), "w") as handle:
         handle.write(HEADER)
         handle.write("// {pix_eor[3:0], pix_test[7:0], pix_mapped[7:0]} per output, in order\n")
         for test, mapped, end_of_row in outputs:
             handle.write(f"{end_of_row:01x}{test:02x}{mapped:02x}\n")
 
     # Write the setup words
-    with open(os.path.join(args.out, "vectors_setup.hex"), "w") as handle:
+    with open(os.path.join(out, f"{name}_setup.hex"), "w") as handle:
         handle.write(HEADER)
         handle.write("// ring configuration word, column count, output count, final status word\n")
         for word in (config, len(columns), len(outputs), status):
             handle.write(f"{word:08x}\n")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", default=os.path.join(os.path.dirname(__file__), "..", "tests", "cases"))
+    parser.add_argument("--seed", type=int, default=20)
+    args = parser.parse_args()
+    os.makedirs(args.out, exist_ok=True)
+    write_set(args.out, "vectors", random.Random(args.seed), 0)
+    write_set(args.out, "vectors_round_up", random.Random(args.seed + 1), 1)
 
 
 if __name__ == "__main__":

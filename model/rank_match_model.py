@@ -8,16 +8,16 @@ FIRST_OUTPUT_POSITION = WINDOW - 1
 
 ROW_LENGTH_RESET = 1024
 CONFIG_RESET = (1 << 16) | ROW_LENGTH_RESET
-CONFIG_MASK = (1 << 18) - 1
+CONFIG_MASK = (1 << 19) - 1
 RING_QUIET_EDGES = 4
 
 
 def config_fields(config):
-    return config & 0xFFFF, (config >> 16) & 1, (config >> 17) & 1
+    return config & 0xFFFF, (config >> 16) & 1, (config >> 17) & 1, (config >> 18) & 1
 
 
-def pack_config(row_length, enable=1, clear=0):
-    return (row_length & 0xFFFF) | ((enable & 1) << 16) | ((clear & 1) << 17)
+def pack_config(row_length, enable=1, clear=0, round_up=0):
+    return (row_length & 0xFFFF) | ((enable & 1) << 16) | ((clear & 1) << 17) | ((round_up & 1) << 18)
 
 
 def column_word(pixels):
@@ -122,6 +122,7 @@ class RankMatchModel:
         self.row_open = False
         self.position = 0
         self.row_length = 0
+        self.row_round_up = 0
         self.framing = 0
         self.pixel_count = 0
         self.pending = []
@@ -143,7 +144,7 @@ class RankMatchModel:
         equal = self.test_histogram.bins[center]
         if self.plant:
             equal += 1
-        return self.test_histogram.below(center) + equal // 2
+        return self.test_histogram.below(center) + (equal + self.row_round_up) // 2
 
     def mapped_level(self, rank):
         if rank == 0:
@@ -168,6 +169,7 @@ class RankMatchModel:
             self.row_open = True
             self.position = 0
             self.row_length = config_fields(self.core_config)[0]
+            self.row_round_up = config_fields(self.core_config)[3]
         elif self.row_open:
             self.position += 1
         else:
@@ -193,7 +195,7 @@ class RankMatchModel:
         return result
 
     def status_word(self):
-        row_length, enable, clear = config_fields(self.core_config)
+        row_length, enable, clear, _ = config_fields(self.core_config)
         return (row_length
                 | (enable << 16)
                 | (clear << 17)

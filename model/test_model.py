@@ -18,7 +18,7 @@ def check(condition, message):
             print(f"  FAIL {message}")
 
 
-def direct_window_result(history, index):
+def direct_window_result(history, index, round_up=0):
     """Computes one window from the plain column list, by sorting."""
     window = history[index - 15:index + 1]
     test_pixels = sum((test for _, _, test in window), [])
@@ -27,14 +27,19 @@ def direct_window_result(history, index):
     ordered_test = sorted(test_pixels)
     below = bisect.bisect_left(ordered_test, center)
     equal = bisect.bisect_right(ordered_test, center) - below
-    rank = below + equal // 2
+    rank = below + (equal + round_up) // 2
     ordered_ref = sorted(ref_pixels)
     mapped = 0 if rank == 0 else ordered_ref[rank - 1]
     return center, mapped
 
 
-def direct_run(columns, row_length):
-    """Walks the row rules as a table of positions, with one row length."""
+def direct_run(columns, row_length, round_up=0):
+    """Walks the row rules as a table of positions, with one row length.
+
+    round_up is one rule for all rows, or a list with the rule in force at
+    each column, of which a row uses the one at its col_sor column.
+    """
+    rules = round_up if isinstance(round_up, list) else [round_up] * len(columns)
     outputs = []
     framing = 0
     start = None
@@ -49,7 +54,7 @@ def direct_run(columns, row_length):
             continue
         position = index - start
         if position >= 15:
-            center, mapped = direct_window_result(columns, index)
+            center, mapped = direct_window_result(columns, index, rules[start])
             outputs.append((center, mapped, int(position == row_length - 1)))
         if position == row_length - 1:
             start = None
@@ -86,12 +91,12 @@ def random_columns(rng, count, row_length, kind):
     return columns
 
 
-def compare_run(label, columns, row_length, plant):
+def compare_run(label, columns, row_length, plant, round_up=0):
     model = rmm.RankMatchModel(plant=plant)
-    model.ring_write(rmm.pack_config(row_length))
+    model.ring_write(rmm.pack_config(row_length, round_up=round_up))
     model.settle()
     got = model.run(columns)
-    expected, framing = direct_run(columns, row_length)
+    expected, framing = direct_run(columns, row_length, round_up)
     check(len(got) == len(expected), f"{label}: {len(got)} outputs, expected {len(expected)}")
     mismatches = [i for i, (a, b) in enumerate(zip(got, expected)) if a != b]
     check(not mismatches, f"{label}: {len(mismatches)} outputs differ, first at {mismatches[:1]}")
@@ -221,7 +226,7 @@ def ring_cases(plant):
     model.ring_edge(shift=1, ring_in=1)
     check(model.segment == 1 << 31, "fifth edge shifts")
 
-    word = 0xFFFC0000 | rmm.pack_config(555, 1, 0)
+    word = 0xFFF80000 | rmm.pack_config(555, 1, 0)
     model.ring_write(word)
     model.settle()
     check(model.core_config == rmm.pack_config(555), "reserved bits are ignored")
@@ -253,6 +258,123 @@ def random_cases(rng, plant, rounds):
     return total
 
 
+def window_run(ref_pixels, test_pixels, round_up, plant):
+    """Runs one row of 16 columns, whose single output ranks the given window."""
+    columns = [(int(c == 0), ref_pixels[16 * c:16 * c + 16], test_pixels[16 * c:16 * c + 16]) for c in range(16)]
+    model = rmm.RankMatchModel(plant=plant)
+    model.ring_write(rmm.pack_config(16, round_up=round_up))
+    model.settle()
+    return model.run(columns), columns
+
+
+def place_center(pixels, rng, center):
+    """Shuffles the pixels and puts one pixel of value center at the window's center."""
+    pixels = list(pixels)
+    pixels.remove(center)
+    rng.shuffle(pixels)
+    pixels.insert(16 * 8 + 8, center)
+    return pixels
+
+
+def rounding_cases(rng, plant):
+    print("rounding rule")
+    total = 0
+
+    # Rank 256 inside one coarse group
+    for group in (0, 37, 127):
+        low, high = 2 * group, 2 * group + 1
+        ref = [high] * 200 + [low] * 56
+        rng.shuffle(ref)
+        test = place_center([rng.randrange(200) for _ in range(255)] + [255], rng, 255)
+        for round_up, expected in ((1, high), (0, high)):
+            outputs, columns = window_run(ref, test, round_up, plant)
+            check(outputs == [(255, expected, 1)], f"rank {255 + round_up} in group {group}: {outputs}")
+            total += compare_run(f"group {group} rule {round_up}", columns, 16, plant, round_up)
+
+    # Rank 256 reaches a single top pixel
+    ref = [rng.randrange(100) for _ in range(255)] + [200]
+    rng.shuffle(ref)
+    test = place_center([rng.randrange(255) for _ in range(255)] + [255], rng, 255)
+    for round_up, expected in ((1, 200), (0, sorted(ref)[254])):
+        outputs, _ = window_run(ref, test, round_up, plant)
+        check(outputs == [(255, expected, 1)], f"single top pixel, rule {round_up}: {outputs}")
+
+    # Rank 1 or 0 at a unique minimum
+    ref = [rng.randrange(5, 251) for _ in range(256)]
+    test = place_center([rng.randrange(41, 256) for _ in range(255)] + [40], rng, 40)
+    for round_up, expected in ((1, min(ref)), (0, 0)):
+        outputs, _ = window_run(ref, test, round_up, plant)
+        check(outputs == [(40, expected, 1)], f"unique minimum, rule {round_up}: {outputs}")
+
+    # Half of the equal pixels, rounded each way
+    # A reference window of one pixel per level maps rank r to level r - 1.
+    ref = list(range(256))
+    rng.shuffle(ref)
+    for equal in (1, 2, 3, 4, 5, 16, 17, 100):
+        below = rng.randrange(1, 80)
+        test = [rng.randrange(100) for _ in range(below)] + [100] * equal
+        test += [rng.randrange(101, 256) for _ in range(256 - below - equal)]
+        test = place_center(test, rng, 100)
+        for round_up in (0, 1):
+            outputs, columns = window_run(ref, test, round_up, plant)
+            rank = below + (equal + round_up) // 2
+            check(outputs == [(100, rank - 1, 1)], f"{below} below, {equal} equal, rule {round_up}: {outputs}")
+            total += compare_run(f"{equal} equal rule {round_up}", columns, 16, plant, round_up)
+
+    # Rule taken at each row start
+    for _ in range(4):
+        length = rng.choice((20, 33, 40))
+        columns = []
+        for position in range(6 * length):
+            base = rng.randrange(255)
+            columns.append((int(position % length == 0), random_column(rng, "narrow", base),
+                            random_column(rng, "narrow", base)))
+        rules = []
+        rule = rng.randrange(2)
+        model = rmm.RankMatchModel(plant=plant)
+        model.ring_write(rmm.pack_config(length, round_up=rule))
+        model.settle()
+        got = []
+        for position, column in enumerate(columns):
+            if position % 7 == 3 and rng.random() < 0.5:
+                rule = 1 - rule
+                model.ring_write(rmm.pack_config(length, round_up=rule))
+                model.settle()
+            rules.append(rule)
+            result = model.transfer(*column)
+            if result is not None:
+                got.append(model.take_output())
+        expected, _ = direct_run(columns, length, rules)
+        mismatches = [i for i, (a, b) in enumerate(zip(got, expected)) if a != b]
+        check(len(got) == len(expected) and not mismatches,
+              f"rule changes in rows of {length}: {len(mismatches)} outputs differ, first at {mismatches[:1]}")
+        total += len(expected)
+
+    # Random images with the rule set
+    for index in range(8):
+        length = rng.choice((16, 20, 33))
+        kind = rng.choice(("uniform", "few", "narrow"))
+        columns = random_columns(rng, 150, length, kind)
+        total += compare_run(f"random rounded up {index} {kind}", columns, length, plant, 1)
+
+    # Configuration bits and the status word
+    model = rmm.RankMatchModel(plant=plant)
+    model.ring_write(0xFFF80000 | rmm.pack_config(300, round_up=1))
+    model.settle()
+    check(model.core_config == rmm.pack_config(300, round_up=1), "bits 31:19 are ignored")
+    status = model.ring_read()
+    check(status & 0x7FFFF == rmm.pack_config(300) | 1 << 18, f"status {status:08x} with round_up 1")
+    model.ring_write(rmm.pack_config(300))
+    model.settle()
+    status = model.ring_read()
+    check((status >> 18) & 1 == 1, f"status {status:08x}: bit 18 is not init_done")
+    model.ring_edge(capture=1)
+    model.ring_edge(update=1)
+    model.settle()
+    check(rmm.config_fields(model.core_config)[3] == 1, "a status word written back sets round_up")
+    return total
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--plant", action="store_true", help="make the model's rank off by one on ties")
@@ -267,6 +389,7 @@ def main():
     outputs += rows_cases(rng, args.plant)
     ring_cases(args.plant)
     outputs += random_cases(rng, args.plant, args.rounds)
+    outputs += rounding_cases(rng, args.plant)
 
     print(f"{outputs} windows compared, {failures} failures")
     if failures:

@@ -13,6 +13,7 @@ module column_intake #(
     input  logic            enable,
     input  logic            clear,
     input  logic [15:0]     row_length,
+    input  logic            round_up,
     input  logic            entry_free,
     output logic            reserve,
     output logic            framing,
@@ -31,7 +32,8 @@ module column_intake #(
     output logic            fine_start,
     output logic [7:0]      center_pixel,
     output logic            center_output,
-    output logic            center_end_of_row
+    output logic            center_end_of_row,
+    output logic            center_round_up
 );
 
     localparam int FINE_LEVELS   = 256 / COARSE_GROUPS;
@@ -51,6 +53,7 @@ module column_intake #(
     logic                  could_output;
     logic                  column_output;
     logic                  column_end_of_row;
+    logic                  row_round_up;
 
     logic [127:0]          buffer_ref;
     logic [127:0]          buffer_test;
@@ -129,6 +132,7 @@ module column_intake #(
             row_open          <= 1'b0;
             row_remaining     <= '0;
             row_position      <= '0;
+            row_round_up      <= 1'b0;
             column_output     <= 1'b0;
             column_end_of_row <= 1'b0;
         end else if (column_stage[0]) begin
@@ -138,6 +142,7 @@ module column_intake #(
                 row_open      <= row_length > 16'd1;
                 row_remaining <= row_length - 16'd2;
                 row_position  <= 4'd1;
+                row_round_up  <= round_up;
             end else if (row_open) begin
                 row_open      <= row_remaining != 16'd0;
                 row_remaining <= row_remaining - 16'd1;
@@ -261,9 +266,11 @@ module column_intake #(
         if (!rst_n) begin
             center_output     <= 1'b0;
             center_end_of_row <= 1'b0;
+            center_round_up   <= 1'b0;
         end else if (column_stage[5]) begin
             center_output     <= column_output;
             center_end_of_row <= column_end_of_row;
+            center_round_up   <= row_round_up;
         end
     end
 

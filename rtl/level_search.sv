@@ -6,7 +6,7 @@ module level_search #(
     input  logic                          clk,
     input  logic                          rst_n,
     input  logic                          rank_valid,
-    input  logic [7:0]                    rank,
+    input  logic [8:0]                    rank,
     input  logic [7:0]                    center_pixel,
     input  logic                          center_output,
     input  logic                          center_end_of_row,
@@ -40,14 +40,14 @@ module level_search #(
     logic                               sum_valid;
     logic [8:0]                         level_sum;
     logic [FINE_BITS-1:0]               step_index;
-    logic [7:0]                         remaining;
+    logic [8:0]                         remaining;
     logic                               found;
 
     // Compare the rank with every reference counter
     // The last group always reaches the rank, as it counts all 256 pixels.
     always_comb begin
         for (int g = 0; g < COARSE_GROUPS - 1; g++) begin
-            reached[g] = below_counts[g + 1] >= 9'(rank);
+            reached[g] = below_counts[g + 1] >= rank;
         end
         reached[COARSE_GROUPS - 1] = 1'b1;
     end
@@ -145,7 +145,7 @@ module level_search #(
             if (base_pending) begin
                 found <= 1'b0;
             end else if (sum_valid) begin
-                found      <= found || level_sum >= 9'(remaining);
+                found      <= found || level_sum >= remaining;
                 step_index <= step_index + 1'b1;
             end
         end
@@ -153,9 +153,9 @@ module level_search #(
 
     always_ff @(posedge clk) begin
         if (base_pending) begin
-            remaining <= rank - prefix_table[group];
+            remaining <= rank - 9'(prefix_table[group]);
         end else if (sum_valid) begin
-            remaining <= remaining - level_sum[7:0];
+            remaining <= remaining - level_sum;
         end
         if (sum_valid && !found) begin
             result_level <= {group, step_index};

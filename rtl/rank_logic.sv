@@ -7,12 +7,13 @@ module rank_logic #(
     input  logic                          rst_n,
     input  logic                          fine_start,
     input  logic [7:0]                    center_pixel,
+    input  logic                          round_up,
     input  logic [COARSE_GROUPS-1:1][8:0] below_counts,
     input  logic [3:0][6:0]               read_counts,
     output logic                          fine_valid,
     output logic [7:0]                    fine_address,
     output logic                          rank_valid,
-    output logic [7:0]                    rank
+    output logic [8:0]                    rank
 );
 
     localparam int FINE_LEVELS = 256 / COARSE_GROUPS;
@@ -29,10 +30,10 @@ module rank_logic #(
     logic [FINE_BITS-1:0]           center_offset;
     logic                           below_center;
     logic                           at_center;
-    logic [8:0]                     addend_low;
-    logic [8:0]                     addend_high;
-    logic [8:0]                     base;
-    logic [8:0]                     twice_rank;
+    logic [9:0]                     addend_low;
+    logic [9:0]                     addend_high;
+    logic [9:0]                     base;
+    logic [9:0]                     twice_rank;
 
     // Read the center pixel's group from the test banks
     always_ff @(posedge clk or negedge rst_n) begin
@@ -91,7 +92,9 @@ module rank_logic #(
     // Weigh each level against the center pixel
     // The sum is twice the rank. Levels below the center pixel count twice
     // and its own level once, so dropping the last bit rounds the equal half
-    // down.
+    // down. The row's rounding rule enters as the first sum's lowest bit, which
+    // rounds the half up when set. A unique maximum then reaches 512, so the sum
+    // is ten bits wide.
     assign center_offset = center_pixel[FINE_BITS-1:0];
     assign below_center  = pair_index < center_offset;
     assign at_center     = pair_index == center_offset;
@@ -100,15 +103,15 @@ module rank_logic #(
         addend_low  = '0;
         addend_high = '0;
         if (below_center) begin
-            addend_low  = {pair_low, 1'b0};
-            addend_high = {pair_high, 1'b0};
+            addend_low  = {1'b0, pair_low, 1'b0};
+            addend_high = {1'b0, pair_high, 1'b0};
         end else if (at_center) begin
-            addend_low  = {1'b0, pair_low};
-            addend_high = {1'b0, pair_high};
+            addend_low  = {2'b0, pair_low};
+            addend_high = {2'b0, pair_high};
         end
     end
 
-    assign base = pair_index == '0 ? {prefix_count, 1'b0} : twice_rank;
+    assign base = pair_index == '0 ? {1'b0, prefix_count, round_up} : twice_rank;
 
     // Accumulate the levels
     always_ff @(posedge clk or negedge rst_n) begin
@@ -129,6 +132,6 @@ module rank_logic #(
         end
     end
 
-    assign rank = twice_rank[8:1];
+    assign rank = twice_rank[9:1];
 
 endmodule

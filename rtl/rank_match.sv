@@ -31,10 +31,11 @@ module rank_match #(
     logic                          core_rst_n;
     logic                          ring_sync_rst_n;
 
-    logic [17:0]                   ring_config;
+    logic [18:0]                   ring_config;
     logic [31:0]                   ring_status;
-    logic [17:0]                   core_config;
+    logic [18:0]                   core_config;
     logic [13:0]                   core_status;
+    logic                          round_up;
     logic                          clear;
     logic                          enable;
     logic [15:0]                   row_length;
@@ -60,6 +61,7 @@ module rank_match #(
     logic [7:0]                    center_pixel;
     logic                          center_output;
     logic                          center_end_of_row;
+    logic                          center_round_up;
 
     logic                          test_fine_valid;
     logic [7:0]                    test_fine_address;
@@ -71,7 +73,7 @@ module rank_match #(
     logic [COARSE_GROUPS-1:1][8:0] reference_below_counts;
 
     logic                          rank_valid;
-    logic [7:0]                    rank;
+    logic [8:0]                    rank;
     logic                          result_valid;
     logic                          result_end_of_row;
     logic [7:0]                    result_pixel;
@@ -116,7 +118,7 @@ module rank_match #(
         .ring_status(ring_status)
     );
 
-    assign {clear, enable, row_length} = core_config;
+    assign {round_up, clear, enable, row_length} = core_config;
     assign core_status                 = {pixel_count, framing, init_done};
 
     // Column intake
@@ -133,6 +135,7 @@ module rank_match #(
         .enable                   (enable),
         .clear                    (clear),
         .row_length               (row_length),
+        .round_up                 (round_up),
         .entry_free               (entry_free),
         .reserve                  (reserve),
         .framing                  (framing),
@@ -151,7 +154,8 @@ module rank_match #(
         .fine_start               (fine_start),
         .center_pixel             (center_pixel),
         .center_output            (center_output),
-        .center_end_of_row        (center_end_of_row)
+        .center_end_of_row        (center_end_of_row),
+        .center_round_up          (center_round_up)
     );
 
     // Histogram banks
@@ -226,6 +230,7 @@ module rank_match #(
         .rst_n       (core_rst_n),
         .fine_start  (fine_start),
         .center_pixel(center_pixel),
+        .round_up    (center_round_up),
         .below_counts(test_below_counts),
         .read_counts (test_read_counts),
         .fine_valid  (test_fine_valid),

@@ -8,11 +8,11 @@ module ring_node (
     input  logic        ring_capture,
     input  logic        ring_update,
     output logic        ring_out,
-    output logic [17:0] config_word,
+    output logic [18:0] config_word,
     input  logic [31:0] status_word
 );
 
-    localparam logic [17:0] CONFIG_RESET = {1'b0, 1'b1, 16'd1024};
+    localparam logic [18:0] CONFIG_RESET = {1'b0, 1'b0, 1'b1, 16'd1024};
 
     logic [1:0]  wake_stages;
     logic        awake;
@@ -42,7 +42,7 @@ module ring_node (
             end else if (ring_capture) begin
                 segment <= status_word;
             end else if (ring_update) begin
-                config_word <= segment[17:0];
+                config_word <= segment[18:0];
             end
         end
     end

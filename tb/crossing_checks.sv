@@ -151,10 +151,10 @@ module crossing_checks (
     end \
   end
 
-  logic [17:0] config_before;
+  logic [18:0] config_before;
   logic [31:0] status_before;
 
-  `TEAR(18, config_hold, core_config, config_req_sync, rst_n, clk, config_before)
+  `TEAR(19, config_hold, core_config, config_req_sync, rst_n, clk, config_before)
   `TEAR(32, status_hold, ring_status, status_req_sync, ring_rst_n, ring_clk, status_before)
 
   // Check the handshake
@@ -190,9 +190,9 @@ module crossing_checks (
       report({"the ", name, " copy changed with its synchronized request low"}); \
   end
 
-  `SENDER(18, config_req, config_ack_sync, config_hold, ring_rst_n, ring_clk, "configuration")
+  `SENDER(19, config_req, config_ack_sync, config_hold, ring_rst_n, ring_clk, "configuration")
   `SENDER(32, status_req, status_ack_sync, status_hold, rst_n, clk, "status")
-  `RECEIVER(18, config_req_sync, core_config, rst_n, clk, "configuration")
+  `RECEIVER(19, config_req_sync, core_config, rst_n, clk, "configuration")
   `RECEIVER(32, status_req_sync, ring_status, ring_rst_n, ring_clk, "status")
 
   // Record the words held whole
@@ -214,7 +214,7 @@ module crossing_checks (
 
   initial forever begin
     @(`CROSSING.core_status or `CROSSING.core_config);
-    hold_word(source_words, {`CROSSING.core_status, `CROSSING.core_config}, $realtime);
+    hold_word(source_words, {`CROSSING.core_status, `CROSSING.core_config[17:0]}, $realtime);
   end
 
   // Check every configuration the core applies

@@ -5,20 +5,20 @@ module control_crossing (
     input  logic        ring_rst_n,
     input  logic        clk,
     input  logic        rst_n,
-    input  logic [17:0] ring_config,
-    output logic [17:0] core_config,
+    input  logic [18:0] ring_config,
+    output logic [18:0] core_config,
     input  logic [13:0] core_status,
     output logic [31:0] ring_status
 );
 
-    localparam logic [17:0] CONFIG_RESET = {1'b0, 1'b1, 16'd1024};
-    localparam logic [31:0] STATUS_RESET = {14'd0, CONFIG_RESET};
+    localparam logic [18:0] CONFIG_RESET = {1'b0, 1'b0, 1'b1, 16'd1024};
+    localparam logic [31:0] STATUS_RESET = {14'd0, CONFIG_RESET[17:0]};
 
     logic [1:0]  config_armed;
     logic        config_req;
     logic        config_ack_sync;
     logic        config_load;
-    logic [17:0] config_hold;
+    logic [18:0] config_hold;
     logic        config_req_sync;
 
     logic [1:0]  status_armed;
@@ -109,7 +109,7 @@ module control_crossing (
     // Build and hold the status word
     always_ff @(posedge clk) begin
         if (status_load) begin
-            status_hold <= {core_status, core_config};
+            status_hold <= {core_status, core_config[17:0]};
         end
     end
 
