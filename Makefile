@@ -15,20 +15,24 @@ SDC_SHIFT := constraints/rank_match.shift.sdc
 MACRO_MASTERS := RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 NETLIST ?= build/synth/rank_match.v
-export PDK_ROOT KIT_DIR TECH_LEF
+
+# Speed grades: the layout is built at the faster one and signed off at both
+# Each grade's period and budgets stand in constraints/grades.tcl.
+SPEED_GRADE ?= 166
+GRADE_CONFIGS := $(TOP) $(TOP)_166
+export PDK_ROOT KIT_DIR TECH_LEF SPEED_GRADE
 
 .DELETE_ON_ERROR:
-.PHONY: stage-cells signoff-run signoff-record signoff-release signoff-density power-sources power-sources-check
+.PHONY: stage-cells signoff-run signoff-run-166 signoff-record signoff-record-166 signoff-release signoff-release-166 signoff-density power-sources power-sources-check grade-designs
 .PHONY: signoff placed-cells placed-equivalence
 .PHONY: crossing-injection crossing-injection-case
-.PHONY: all kit synth synth-trials check-cells check-cells-case equivalence lint early ci tools-check reset-x-check reset-x-check-case model-test bench random-start docs
+.PHONY: all kit synth synth-trials check-cells check-cells-case equivalence lint early ci tools-check reset-x-check reset-x-check-case model-test bench bench-166 random-start docs
 
 all: synth
 
 include $(wildcard tools/*.mk)
 include flow/flow.mk
 include flow/scan.mk
-include flow/eco.mk
 
 # Apply the approved cell list
 kit: $(KIT_DIR)/dont_use.txt
@@ -62,9 +66,17 @@ lint: $(RTL_FILES)
 	verilator --lint-only -Wno-SPECIFYIGN -Wno-TIMESCALEMOD --timing --top-module $(TOP) -Mdir $(LINT_DIR) \
 	    $(RTL_FILES) $(wildcard tb/macros/*.sv) -v $(CELL_MODELS)/sg13g2_stdcell.v -v $(CELL_MODELS)/sg13g2_udp.v
 
-# Hold the synthesized netlist's constraints to the limits
-early: $(NETLIST)
-	signoff run signoff/$(TOP).toml -j 4 --early $(NETLIST) --out build/signoff/$(TOP).early_synth
+# Write the design description of the 166 MHz grade, whose bench runs at its own period
+grade-designs: build/design_166.json
+
+build/design_166.json: design.json constraints/grades.tcl scripts/grade_design.py
+	$(PYTHON) scripts/grade_design.py --grade 166 --out $@
+
+# Hold the synthesized netlist's constraints to the limits of both grades
+early: $(NETLIST) build/design_166.json
+	for config in $(GRADE_CONFIGS); do \
+	    signoff run signoff/$$config.toml -j 4 --early $(NETLIST) --out build/signoff/$$config.early_synth || exit 1; \
+	done
 
 # Check that no control output is unknown after reset
 reset-x-check:
@@ -77,9 +89,12 @@ reset-x-check-case:
 	if [ $$status -ne 1 ]; then echo "reset-x-check-case: expected exit 1, got $$status"; exit 1; fi; \
 	echo "reset-x-check-case: the planted fault was found"
 
-# Run the testbench, coverage and mutants in sign-off
+# Run the testbench, coverage and mutants in sign-off, at the period of each grade
 bench:
 	signoff run signoff/$(TOP).toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff/$(TOP).function
+
+bench-166: build/design_166.json
+	signoff run signoff/$(TOP)_166.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff/$(TOP)_166.function
 
 # Run the reset runs from random start states
 random-start:
@@ -118,17 +133,26 @@ stage-cells: $(KIT_DIR)/dont_use.txt
 	    $(PYTHON) scripts/check_cells.py --dont-use $(KIT_DIR)/dont_use.txt $$netlist || exit 1; \
 	done
 
-# Run the whole sign-off on the final layout, comparing its figures with the record
+# Run the whole sign-off of each grade on the final layout, comparing its figures with the record
 signoff-run: gds
 	signoff run signoff/$(TOP).toml -j 8
+
+signoff-run-166: gds build/design_166.json
+	signoff run signoff/$(TOP)_166.toml -j 8
 
 # Record the sign-off's figures after a change that moves them
 signoff-record: gds
 	signoff run signoff/$(TOP).toml -j 8 --record
 
+signoff-record-166: gds build/design_166.json
+	signoff run signoff/$(TOP)_166.toml -j 8 --record
+
 # Run the release bars of the sign-off
 signoff-release: gds
 	signoff run signoff/$(TOP).toml -j 8 --release --out build/signoff/$(TOP).release
+
+signoff-release-166: gds build/design_166.json
+	signoff run signoff/$(TOP)_166.toml -j 8 --release --out build/signoff/$(TOP)_166.release
 
 # Run the kit's density rules on the filled block
 signoff-density: gds
@@ -146,22 +170,20 @@ power-sources: $(PNR_DIR)/1_floorplan.odb scripts/power_sources.py
 	$(PYTHON) scripts/power_sources.py --def $(PNR_DIR)/1_floorplan.def --out signoff/$(TOP).power.toml
 
 # Draw the final layout
-doc/layout.png: build/eco/pnr/final.def scripts/layout_picture.py
-	$(PYTHON) scripts/layout_picture.py --def build/eco/pnr/final.def $(addprefix --lef ,$(LAYOUT_LEFS)) --out $@
+doc/layout.png: build/pnr/final.def scripts/layout_picture.py
+	$(PYTHON) scripts/layout_picture.py --def build/pnr/final.def $(addprefix --lef ,$(LAYOUT_LEFS)) --out $@
 
-# Rebuild every result from the RTL to GDS, release 1.0 and its ECO, then run the sign-off and the project's own checks
-SIGNOFF_CHECKS := signoff-run signoff-density power-sources-check stage-cells layout-check hold-buffers \
+# Rebuild every result from the RTL to GDS, then run the sign-off of both grades and the project's own checks
+SIGNOFF_CHECKS := signoff-run signoff-run-166 signoff-density power-sources-check stage-cells layout-check hold-buffers \
 	density-report fill-timing scan-shift scan-shift-case reset-x-check reset-x-check-case random-start \
 	crossing-injection crossing-injection-case model-test timing-model-check timing-model-check-case interface-timing \
-	interface-timing-case handoff handoff-check-case delay-sim delay-sim-case \
-	signoff-eco eco-signoff-density eco-density-report eco-layout-check eco-frozen-check eco-fill-check eco-fill-check-case eco-stage-cells eco-equivalence eco-scan-shift eco-handoff eco-abstract-check \
-	eco-timing-model-check eco-interface-timing eco-reset-x-check eco-random-start eco-crossing-injection eco-crossing-injection-case eco-delay-sim
+	interface-timing-case handoff handoff-check-case delay-sim delay-sim-case
 
-signoff: gds eco-gds
+signoff: gds
 	scripts/run_checks.sh $(SIGNOFF_CHECKS)
 
 # Continuous integration: function, the flow through global placement, its equivalence and constraints
-CI_CHECKS := docs model-test lint check-cells-case bench eco-bench synth place placed-cells placed-equivalence \
+CI_CHECKS := docs model-test lint check-cells-case bench bench-166 synth place placed-cells placed-equivalence \
 	early-place floorplan-check floorplan-check-case hold-buffers-case reset-x-check reset-x-check-case
 
 placed-cells: $(KIT_DIR)/dont_use.txt

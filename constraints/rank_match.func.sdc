@@ -1,8 +1,11 @@
 # Functional mode constraints
 
+# Read the period and budgets of the grade
+source constraints/grades.tcl
+
 # Clocks
-create_clock -name clk -period 7.52 [get_ports clk]
-create_clock -name ring_clk -period 50.0 [get_ports ring_clk]
+create_clock -name clk -period $core_period [get_ports clk]
+create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
 set_clock_uncertainty -setup 0.23 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
@@ -35,16 +38,16 @@ set ring_outside [at_mean_arrival ring_clk]
 
 # Core clock: column feed
 set column_inputs [get_ports {col_valid col_sor col_ref[*] col_test[*]}]
-set_input_delay {*}$core_outside -max 4.9 $column_inputs
+set_input_delay {*}$core_outside -max $column_budget $column_inputs
 set_input_delay {*}$core_outside -min 0.0 $column_inputs
-set_output_delay {*}$core_outside -max 4.9 [get_ports col_ready]
+set_output_delay {*}$core_outside -max $column_budget [get_ports col_ready]
 set_output_delay {*}$core_outside -min 0.0 [get_ports col_ready]
 
 # Core clock: pixel output
 set pixel_outputs [get_ports {pix_valid pix_eor pix_test[*] pix_mapped[*]}]
-set_input_delay {*}$core_outside -max 3.4 [get_ports pix_ready]
+set_input_delay {*}$core_outside -max $pixel_budget [get_ports pix_ready]
 set_input_delay {*}$core_outside -min 0.0 [get_ports pix_ready]
-set_output_delay {*}$core_outside -max 3.4 $pixel_outputs
+set_output_delay {*}$core_outside -max $pixel_budget $pixel_outputs
 set_output_delay {*}$core_outside -min 0.0 $pixel_outputs
 
 # Core clock: scan chains 0 to 7
@@ -54,23 +57,23 @@ set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]
     scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]
     scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_input_delay {*}$core_outside -max 3.4 $core_scan_inputs
+set_input_delay {*}$core_outside -max $pixel_budget $core_scan_inputs
 set_input_delay {*}$core_outside -min 0.0 $core_scan_inputs
-set_output_delay {*}$core_outside -max 3.4 $core_scan_outputs
+set_output_delay {*}$core_outside -max $pixel_budget $core_scan_outputs
 set_output_delay {*}$core_outside -min 0.0 $core_scan_outputs
 
 # Ring clock: control ring
 set ring_inputs [get_ports {ring_in ring_shift ring_capture ring_update}]
-set_input_delay {*}$ring_outside -max 20.0 $ring_inputs
+set_input_delay {*}$ring_outside -max $ring_budget $ring_inputs
 set_input_delay {*}$ring_outside -min 0.0 $ring_inputs
-set_output_delay {*}$ring_outside -max 20.0 [get_ports ring_out]
+set_output_delay {*}$ring_outside -max $ring_budget [get_ports ring_out]
 set_output_delay {*}$ring_outside -min 0.0 [get_ports ring_out]
 
 # Ring clock: scan chain 8
 # Chain 8 takes the ring budget in functional mode for the same reason.
-set_input_delay {*}$ring_outside -max 20.0 [get_ports {scan_in[8]}]
+set_input_delay {*}$ring_outside -max $ring_budget [get_ports {scan_in[8]}]
 set_input_delay {*}$ring_outside -min 0.0 [get_ports {scan_in[8]}]
-set_output_delay {*}$ring_outside -max 20.0 [get_ports {scan_out[8]}]
+set_output_delay {*}$ring_outside -max $ring_budget [get_ports {scan_out[8]}]
 set_output_delay {*}$ring_outside -min 0.0 [get_ports {scan_out[8]}]
 
 # Crossing registers
@@ -90,46 +93,46 @@ set status_capture [get_cells u_control_crossing.ring_status*]
 # Ring clock to core clock: configuration request and status acknowledge
 # Each enters a two-flop synchronizer, so its delay is bounded to one core period
 # instead of being timed against the nearest edge of an unrelated clock.
-set_max_delay 7.52 -ignore_clock_latency -from $config_request -to $config_request_sync
+set_max_delay $core_period -ignore_clock_latency -from $config_request -to $config_request_sync
 # Hold has no meaning between the two unrelated clocks.
 set_false_path -hold -from $config_request -to $config_request_sync
 # The status acknowledge is the ring's synchronized request and takes the same bound.
-set_max_delay 7.52 -ignore_clock_latency -from $status_request_sync -to $status_acknowledge_sync
+set_max_delay $core_period -ignore_clock_latency -from $status_request_sync -to $status_acknowledge_sync
 # Hold has no meaning between the two unrelated clocks.
 set_false_path -hold -from $status_request_sync -to $status_acknowledge_sync
 
 # Ring clock to core clock: configuration word
 # The word is held from its request until the acknowledge and is captured two core
 # edges after the request is first sampled, so one core period of delay keeps it settled.
-set_max_delay 7.52 -ignore_clock_latency -from $config_hold -to $config_capture
+set_max_delay $core_period -ignore_clock_latency -from $config_hold -to $config_capture
 # Hold has no meaning between the two unrelated clocks.
 set_false_path -hold -from $config_hold -to $config_capture
 
 # Core clock to ring clock: status request and configuration acknowledge
 # Each enters a two-flop synchronizer, so its delay is bounded to one core period
 # instead of being timed against the nearest edge of an unrelated clock.
-set_max_delay 7.52 -ignore_clock_latency -from $status_request -to $status_request_sync
+set_max_delay $core_period -ignore_clock_latency -from $status_request -to $status_request_sync
 # Hold has no meaning between the two unrelated clocks.
 set_false_path -hold -from $status_request -to $status_request_sync
 # The configuration acknowledge is the core's synchronized request and takes the same bound.
-set_max_delay 7.52 -ignore_clock_latency -from $config_request_sync -to $config_acknowledge_sync
+set_max_delay $core_period -ignore_clock_latency -from $config_request_sync -to $config_acknowledge_sync
 # Hold has no meaning between the two unrelated clocks.
 set_false_path -hold -from $config_request_sync -to $config_acknowledge_sync
 
 # Core clock to ring clock: status word
 # The word is held from its request until the acknowledge and is captured two ring
 # edges after the request is first sampled, so one core period of delay keeps it settled.
-set_max_delay 7.52 -ignore_clock_latency -from $status_hold -to $status_capture
+set_max_delay $core_period -ignore_clock_latency -from $status_hold -to $status_capture
 # Hold has no meaning between the two unrelated clocks.
 set_false_path -hold -from $status_hold -to $status_capture
 
 # Asynchronous resets
 # Each reset pin reaches only the clears of its own synchronizer, whose release is
 # resampled there, so its delay is bounded to one core period.
-set_max_delay 7.52 -ignore_clock_latency -from [get_ports rst_n] -to [get_cells u_core_reset.*]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n] -to [get_cells u_core_reset.*]
 # Removal is not checked on an assertion that is asynchronous by design.
 set_false_path -hold -from [get_ports rst_n] -to [get_cells u_core_reset.*]
 # The ring reset takes the same bound toward its own synchronizer.
-set_max_delay 7.52 -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_cells u_ring_reset.*]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_cells u_ring_reset.*]
 # Removal is not checked on an assertion that is asynchronous by design.
 set_false_path -hold -from [get_ports ring_rst_n] -to [get_cells u_ring_reset.*]

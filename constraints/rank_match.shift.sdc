@@ -1,9 +1,14 @@
 # Scan shift mode constraints
 
+# Read the period and budgets of the grade
+# Only the crossing bounds take the core period of the grade, so that the
+# layout meets them in either mode.
+source constraints/grades.tcl
+
 # Clocks
 # The tester drives both clocks at 20 MHz, from sources without a fixed phase.
-create_clock -name clk -period 50.0 [get_ports clk]
-create_clock -name ring_clk -period 50.0 [get_ports ring_clk]
+create_clock -name clk -period $ring_period [get_ports clk]
+create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
 set_clock_uncertainty -setup 0.23 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
@@ -39,17 +44,17 @@ set core_inputs [get_ports {rst_n col_valid col_sor col_ref[*] col_test[*] pix_r
     scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_outputs [get_ports {col_ready pix_valid pix_eor pix_test[*] pix_mapped[*]
     scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_input_delay {*}$core_outside -max 20.0 $core_inputs
+set_input_delay {*}$core_outside -max $ring_budget $core_inputs
 set_input_delay {*}$core_outside -min 0.0 $core_inputs
-set_output_delay {*}$core_outside -max 20.0 $core_outputs
+set_output_delay {*}$core_outside -max $ring_budget $core_outputs
 set_output_delay {*}$core_outside -min 0.0 $core_outputs
 
 # Ring clock: chain 8 and the control ring
 set ring_inputs [get_ports {ring_rst_n ring_in ring_shift ring_capture ring_update scan_in[8]}]
 set ring_outputs [get_ports {ring_out scan_out[8]}]
-set_input_delay {*}$ring_outside -max 20.0 $ring_inputs
+set_input_delay {*}$ring_outside -max $ring_budget $ring_inputs
 set_input_delay {*}$ring_outside -min 0.0 $ring_inputs
-set_output_delay {*}$ring_outside -max 20.0 $ring_outputs
+set_output_delay {*}$ring_outside -max $ring_budget $ring_outputs
 set_output_delay {*}$ring_outside -min 0.0 $ring_outputs
 
 # Crossing registers
@@ -69,35 +74,35 @@ set status_capture [get_cells u_control_crossing.ring_status*]
 # Ring clock to core clock: configuration request and status acknowledge
 # Each enters a two-flop synchronizer, so its delay is bounded to one core period
 # instead of being timed against the nearest edge of an unrelated clock.
-set_max_delay 7.52 -ignore_clock_latency -from $config_request -to $config_request_sync
+set_max_delay $core_period -ignore_clock_latency -from $config_request -to $config_request_sync
 # Hold has no meaning between the two unrelated clocks.
 set_false_path -hold -from $config_request -to $config_request_sync
 # The status acknowledge is the ring's synchronized request and takes the same bound.
-set_max_delay 7.52 -ignore_clock_latency -from $status_request_sync -to $status_acknowledge_sync
+set_max_delay $core_period -ignore_clock_latency -from $status_request_sync -to $status_acknowledge_sync
 # Hold has no meaning between the two unrelated clocks.
 set_false_path -hold -from $status_request_sync -to $status_acknowledge_sync
 
 # Ring clock to core clock: configuration word
 # The word is held from its request until the acknowledge and is captured two core
 # edges after the request is first sampled, so one core period of delay keeps it settled.
-set_max_delay 7.52 -ignore_clock_latency -from $config_hold -to $config_capture
+set_max_delay $core_period -ignore_clock_latency -from $config_hold -to $config_capture
 # Hold has no meaning between the two unrelated clocks.
 set_false_path -hold -from $config_hold -to $config_capture
 
 # Core clock to ring clock: status request and configuration acknowledge
 # Each enters a two-flop synchronizer, so its delay is bounded to one core period
 # instead of being timed against the nearest edge of an unrelated clock.
-set_max_delay 7.52 -ignore_clock_latency -from $status_request -to $status_request_sync
+set_max_delay $core_period -ignore_clock_latency -from $status_request -to $status_request_sync
 # Hold has no meaning between the two unrelated clocks.
 set_false_path -hold -from $status_request -to $status_request_sync
 # The configuration acknowledge is the core's synchronized request and takes the same bound.
-set_max_delay 7.52 -ignore_clock_latency -from $config_request_sync -to $config_acknowledge_sync
+set_max_delay $core_period -ignore_clock_latency -from $config_request_sync -to $config_acknowledge_sync
 # Hold has no meaning between the two unrelated clocks.
 set_false_path -hold -from $config_request_sync -to $config_acknowledge_sync
 
 # Core clock to ring clock: status word
 # The word is held from its request until the acknowledge and is captured two ring
 # edges after the request is first sampled, so one core period of delay keeps it settled.
-set_max_delay 7.52 -ignore_clock_latency -from $status_hold -to $status_capture
+set_max_delay $core_period -ignore_clock_latency -from $status_hold -to $status_capture
 # Hold has no meaning between the two unrelated clocks.
 set_false_path -hold -from $status_hold -to $status_capture

@@ -58,9 +58,11 @@ floorplan-check-case: $(KIT_DIR)/dont_use.txt
 		echo "floorplan-check-case: the unstitched chains were not found"; exit 1; fi; \
 	echo "floorplan-check-case: the planted faults were found"
 
-# Hold the placed design's constraints to the limits
-early-place: $(PNR_DIR)/2_place.odb
-	signoff run signoff/rank_match.toml --early $(PNR_DIR)/2_place.def --out build/signoff/rank_match.early_place
+# Hold the placed design's constraints to the limits of both grades
+early-place: $(PNR_DIR)/2_place.odb build/design_166.json
+	for config in $(GRADE_CONFIGS); do \
+	    signoff run signoff/$$config.toml --early $(PNR_DIR)/2_place.def --out build/signoff/$$config.early_place || exit 1; \
+	done
 
 # Draw the placed layout
 $(PNR_DIR)/2_place.png: $(PNR_DIR)/2_place.odb scripts/layout_picture.py

@@ -1,0 +1,42 @@
+#!/usr/bin/env python3
+# Design description of a speed grade
+import argparse
+import json
+import re
+import sys
+from pathlib import Path
+
+
+def grade_period(grades_file, grade):
+    # Read the core period of the grade from the constraints' grade table
+    text = Path(grades_file).read_text()
+    match = re.search(rf"^\s*{re.escape(grade)}\s*\{{[^}}]*\bcore_period\s+([0-9.]+)", text, re.MULTILINE)
+    if not match:
+        sys.exit(f"grade_design: no core period for grade {grade} in {grades_file}")
+    return float(match.group(1))
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the design description of one speed grade.")
+    parser.add_argument("--design", default="design.json")
+    parser.add_argument("--grades", default="constraints/grades.tcl")
+    parser.add_argument("--grade", required=True)
+    parser.add_argument("--out", required=True)
+    arguments = parser.parse_args()
+
+    # Set the core clock of the grade, so that the bench runs at its period
+    design = json.loads(Path(arguments.design).read_text())
+    period = grade_period(arguments.grades, arguments.grade)
+    clocks = [clock for clock in design["clocks"] if clock["port"] == "clk"]
+    if len(clocks) != 1:
+        sys.exit("grade_design: the design has no single clock on port clk")
+    clocks[0]["period_ns"] = period
+    clocks[0]["target_ns"] = period
+    Path(arguments.out).parent.mkdir(parents=True, exist_ok=True)
+    Path(arguments.out).write_text(json.dumps(design, indent=2) + "\n")
+    print(f"grade_design: grade {arguments.grade}, clk at {period} ns, wrote {arguments.out}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
