@@ -5,6 +5,31 @@ read_constraints
 set block [ord::get_db_block]
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
+# Take the memories' clock pins off the core clock, by cluster
+# An SRAM read takes about 5.4 ns at the slow corner with derates, which leaves
+# a 6.0 ns cycle too little for the capture flop's setup. The memories are
+# therefore clocked from short branches of their own, built below, so that
+# they run about a nanosecond ahead of the flops that face them.
+set memory_clock_pins [dict create]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    if {[string match *u_history* [$inst getName]]} {
+        set cluster history
+    } elseif {[string match *u_bank_ref* [$inst getName]]} {
+        set cluster reference
+    } else {
+        set cluster test
+    }
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] in {A_CLK B_CLK}} {
+            $iterm disconnect
+            dict lappend memory_clock_pins $cluster $iterm
+        }
+    }
+}
+
 # Build the trees of clk and ring_clk
 # A leaf drives at most eight pins, the library's fanout limit, which binds
 # clock nets as well.
@@ -13,6 +38,52 @@ set start [clock seconds]
 clock_tree_synthesis -sink_clustering_size 8 -root_buf sg13g2_buf_16 \
     -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 puts "Clock tree: [expr {[clock seconds] - $start}] s"
+
+# Hang each memory cluster on a branch of its own from the clock port
+# A strong buffer beside the port drives the long wire to a buffer at the
+# middle of the cluster's clock pins, which drives them.
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set clock_port [$block findBTerm clk]
+set clock_net [$clock_port getNet]
+set port_box [[lindex [$clock_port getBPins] 0] getBBox]
+set trunk_master [$db findMaster sg13g2_buf_16]
+set leaf_master [$db findMaster sg13g2_buf_8]
+dict for {cluster iterms} $memory_clock_pins {
+    set x_sum 0
+    set y_sum 0
+    foreach iterm $iterms {
+        set box [$iterm getBBox]
+        incr x_sum [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr y_sum [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set leaf_x [expr {$x_sum / [llength $iterms]}]
+    set leaf_y [expr {$y_sum / [llength $iterms]}]
+
+    set trunk [odb::dbInst_create $block $trunk_master memory_clock_trunk_$cluster]
+    $trunk setLocation [expr {([$port_box xMin] + [$port_box xMax]) / 2}] [$core yMin]
+    $trunk setPlacementStatus PLACED
+    set trunk_net [odb::dbNet_create $block memory_clock_trunk_$cluster]
+    $trunk_net setSigType CLOCK
+    [$trunk findITerm A] connect $clock_net
+    [$trunk findITerm X] connect $trunk_net
+
+    set leaf [odb::dbInst_create $block $leaf_master memory_clock_$cluster]
+    $leaf setLocation $leaf_x $leaf_y
+    $leaf setPlacementStatus PLACED
+    set leaf_net [odb::dbNet_create $block memory_clock_$cluster]
+    $leaf_net setSigType CLOCK
+    [$leaf findITerm A] connect $trunk_net
+    [$leaf findITerm X] connect $leaf_net
+    foreach iterm $iterms {
+        $iterm connect $leaf_net
+    }
+    puts [format "Memory clock: %-9s %d pins from a buffer at (%.1f, %.1f)" $cluster [llength $iterms] \
+        [expr {$leaf_x / double($dbu)}] [expr {$leaf_y / double($dbu)}]]
+}
+global_connect
+detailed_placement
 
 # Count the port budgets from the built tree, and time scan shift as well
 set ::clock_tree_built 1
@@ -24,12 +95,9 @@ report_clock_latency
 report_clock_skew
 report_memory_leads
 
-# Repair setup, then hold at both corners in both modes
-# Each end keeps 0.1 ns of hold in hand, mainly for the memories' inputs,
-# whose hold requirement is the largest in the design.
+# Repair setup, then hold
 set start [clock seconds]
-repair_timing -setup
-repair_timing -hold -hold_margin 0.1
+repair_setup_then_hold
 detailed_placement
 puts "Repair: [expr {[clock seconds] - $start}] s"
 report_design_area

@@ -34,7 +34,7 @@ $(PNR_DIR)/1_floorplan.odb: $(PNR_NETLIST) $(PNR_SDC) $(PNR_HOOKS) $(KIT_DIR)/do
 	$(call run_stage,flow/floorplan.tcl)
 
 # Global placement and the checks on it
-$(PNR_DIR)/2_place.odb: $(PNR_DIR)/1_floorplan.odb $(PNR_SDC) $(PNR_HOOKS) flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl
+$(PNR_DIR)/2_place.odb: $(PNR_DIR)/1_floorplan.odb $(PNR_SDC) $(PNR_HOOKS) flow/setup.tcl flow/place.tcl flow/fences.tcl flow/scan_stitch.tcl
 	$(call run_stage,flow/place.tcl,PNR_STAGE_DB=$<)
 
 # Hold the placed design to the floorplan and scan targets

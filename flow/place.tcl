@@ -5,6 +5,8 @@ read_constraints
 set block [ord::get_db_block]
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
+source flow/fences.tcl
+
 # Spread the cells, weighting the nets by timing
 set start [clock seconds]
 global_placement -timing_driven -density 0.60
@@ -18,8 +20,10 @@ buffer_ports
 
 # Buffer long and heavy nets, the scan enable included
 # The functional constraints hold scan_en by case analysis, which would
-# otherwise leave its thousands of loads on one net.
+# otherwise leave its thousands of loads on one net. Delay cells are kept
+# for hold repair.
 estimate_parasitics -placement
+set_dont_use [get_lib_cells */sg13g2_dlygate*]
 repair_design -case_ports
 
 # Put an antenna diode on every input beside its port

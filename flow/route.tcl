@@ -37,8 +37,7 @@ if {$step eq "global"} {
     # Repair timing on the global routes
     set start [clock seconds]
     global_route -start_incremental
-    repair_timing -setup
-    repair_timing -hold -hold_margin 0.1
+    repair_setup_then_hold
     attach_input_diodes
     detailed_placement
     global_route -end_incremental

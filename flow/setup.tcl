@@ -137,3 +137,15 @@ proc attach_input_diodes {} {
     global_connect
     puts "Diodes: $added added and $moved moved back to their input ports"
 }
+
+# Repair setup, then hold at both corners in both modes
+# Delay cells serve hold alone, so setup repair may not use them as buffers.
+# Each end keeps 0.1 ns of hold in hand, mainly for the memories' inputs,
+# whose hold requirement is the largest in the design.
+proc repair_setup_then_hold {} {
+    set delay_cells [get_lib_cells */sg13g2_dlygate*]
+    set_dont_use $delay_cells
+    repair_timing -setup
+    unset_dont_use $delay_cells
+    repair_timing -hold -hold_margin 0.1
+}
