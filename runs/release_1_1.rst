@@ -1,8 +1,7 @@
 Release 1.1
 ===========
 
-Release 1.1 is the rounding option of Release 1.1: the rounding option as an ECO, made as an ECO on release 1.0's
-routed and filled database. Its figures come from one clean checkout. There ``make signoff`` at commit 86c0d8f
+Release 1.1 adds the rounding option for the rank, made as an ECO on release 1.0's routed and filled database. Its figures come from one clean checkout. There ``make signoff`` at commit 86c0d8f
 rebuilt release 1.0 from the RTL and signed it off against ``runs/signoff.csv``, built the ECO from its final
 database, signed that off and ran the project's checks on both. Every release 1.0 check and the ECO's sign-off
 passed, but two ECO checks failed: the scan shift on chains 3, 4 and 8, and the fill-change check (107 um). The
@@ -62,7 +61,7 @@ interface-timing``), release 1.0 against release 1.1. Setup binds at slow and ho
 ==================== ======= ============== ============== ============== ==============
 Group                Check   1.0 slow       1.1 slow       1.0 fast       1.1 fast
 ==================== ======= ============== ============== ============== ==============
-Register to register setup   +1.673         +1.305         +5.003         +4.898
+Register to register setup   +1.673         +1.306         +5.003         +4.898
 Register to register hold    +0.334         +0.310         +0.109         +0.095
 Input to register    setup   +0.781         +1.186         +1.827         +1.919
 Input to register    hold    +0.393         +0.446         +0.114         +0.144
@@ -127,7 +126,7 @@ The worst paths:
 
 Two figures lost more than 50 ps:
 
-- Register to register setup at slow lost 0.368 ns. The new worst path is the search's new remainder bit: from
+- Register to register setup at slow lost 0.367 ns (+1.673 to +1.306 ns). The new worst path is the search's new remainder bit: from
   the found group through the release's prefix select (29 stages) into ``remaining[8]``, a new flop in a free
   site beside the search. Release 1.0's worst path, in the test counters, is unchanged at +1.673 ns.
 - Nothing else lost more than 14 ps. Input to register setup gained 0.405 ns, because the ``col_sor`` port register
