@@ -61,7 +61,7 @@ dict for {cluster iterms} $memory_clock_pins {
     set leaf_x [expr {$x_sum / [llength $iterms]}]
     set leaf_y [expr {$y_sum / [llength $iterms]}]
 
-    set trunk [odb::dbInst_create $block $trunk_master memory_clock_trunk_$cluster]
+    set trunk [odb::dbInst_create $block $trunk_master memory_clock_driver_$cluster]
     $trunk setLocation [expr {([$port_box xMin] + [$port_box xMax]) / 2}] [$core yMin]
     $trunk setPlacementStatus PLACED
     set trunk_net [odb::dbNet_create $block memory_clock_trunk_$cluster]
@@ -69,7 +69,7 @@ dict for {cluster iterms} $memory_clock_pins {
     [$trunk findITerm A] connect $clock_net
     [$trunk findITerm X] connect $trunk_net
 
-    set leaf [odb::dbInst_create $block $leaf_master memory_clock_$cluster]
+    set leaf [odb::dbInst_create $block $leaf_master memory_clock_buffer_$cluster]
     $leaf setLocation $leaf_x $leaf_y
     $leaf setPlacementStatus PLACED
     set leaf_net [odb::dbNet_create $block memory_clock_$cluster]
