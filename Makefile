@@ -20,7 +20,8 @@ NETLIST ?= build/synth/rank_match.v
 # Each grade's period and budgets stand in constraints/grades.tcl.
 SPEED_GRADE ?= 166
 GRADE_CONFIGS := $(TOP) $(TOP)_166
-export PDK_ROOT KIT_DIR TECH_LEF SPEED_GRADE
+CLK_PERIOD_NS := $(shell $(PYTHON) scripts/grade_design.py --grade $(SPEED_GRADE) --print-period)
+export PDK_ROOT KIT_DIR TECH_LEF SPEED_GRADE CLK_PERIOD_NS
 
 .DELETE_ON_ERROR:
 .PHONY: stage-cells signoff-run signoff-run-166 signoff-record signoff-record-166 signoff-release signoff-release-166 signoff-density power-sources power-sources-check grade-designs
@@ -177,7 +178,9 @@ doc/layout.png: build/pnr/final.def scripts/layout_picture.py
 SIGNOFF_CHECKS := signoff-run signoff-run-166 signoff-density power-sources-check stage-cells layout-check hold-buffers \
 	density-report fill-timing scan-shift scan-shift-case reset-x-check reset-x-check-case random-start \
 	crossing-injection crossing-injection-case model-test timing-model-check timing-model-check-case interface-timing \
-	interface-timing-case handoff handoff-check-case delay-sim delay-sim-case
+	interface-timing-case handoff handoff-check-case delay-sim delay-sim-case \
+	signoff-release signoff-release-166 fill-timing-case interface-timing-133 delay-sim-133 abstract-check \
+	abstract-check-case
 
 signoff: gds
 	scripts/run_checks.sh $(SIGNOFF_CHECKS)

@@ -76,7 +76,7 @@ SRAM_GDS_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds
 LAYOUT_GDS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
 	$(SRAM_GDS_DIR)/RM_IHPSG13_1P_64x64_c2_bm_bist.gds $(SRAM_GDS_DIR)/RM_IHPSG13_2P_256x16_c2_bm_bist.gds
 
-.PHONY: cts grt route final gds layout-check hold-buffers hold-buffers-case density-report fill-timing
+.PHONY: cts grt route final gds layout-check hold-buffers hold-buffers-case density-report fill-timing fill-timing-case
 
 cts: $(PNR_DIR)/3_cts.odb
 grt: $(PNR_DIR)/4_grt.odb
@@ -125,19 +125,31 @@ $(PNR_DIR)/final.gds: $(PNR_DIR)/merged.gds scripts/front_end_fill.py
 density-report: $(PNR_DIR)/final.gds scripts/density_report.py
 	$(PYTHON_EXE) scripts/density_report.py --gds $< --out $(PNR_DIR)/density.txt
 
-# Bound the fill's effect on timing: no fill against grounded fill
-FILL_MODELS = none grounded
-FILL_TIMING_LOGS = $(foreach model,$(FILL_MODELS),$(PNR_DIR)/fill_timing_$(model).log)
+# Bound the fill's effect on timing at each grade: no fill against grounded fill
+# Grounded fill loads each wire at least as much as floating fill can, so the
+# check fails where the slow corner's setup slack with it falls below 0.
+FILL_GRADES = 133 166
+FILL_TIMING_LOGS = $(foreach grade,$(FILL_GRADES),$(foreach model,none grounded,$(PNR_DIR)/fill_timing_$(model)_$(grade).log))
 
-fill-timing: $(FILL_TIMING_LOGS)
-	grep -h "^Fill .* scene" $^
+fill-timing: $(FILL_TIMING_LOGS) scripts/judge_fill_timing.py
+	grep -H "^Fill .* scene" $(FILL_TIMING_LOGS)
+	$(PYTHON) scripts/judge_fill_timing.py $(foreach grade,$(FILL_GRADES),$(PNR_DIR)/fill_timing_grounded_$(grade).log)
+
+# Show that the judgement fails on a log whose grounded-fill slack is negative
+fill-timing-case:
+	$(PYTHON) scripts/judge_fill_timing.py tests/cases/fill_timing_grounded_166.log; \
+	status=$$?; \
+	if [ $$status -ne 1 ]; then echo "fill-timing-case: expected exit 1, got $$status"; exit 1; fi; \
+	echo "fill-timing-case: the negative slack was found"
 
 $(FILL_TIMING_LOGS): PNR_THREADS = 4
 
-$(PNR_DIR)/fill_timing_%.log: $(PNR_DIR)/6_final.odb flow/fill_timing.tcl flow/setup.tcl
-	{ $(PNR_ENV) PNR_STAGE_DB=$< FILL_MODEL=$* $(PNR) flow/fill_timing.tcl; echo $$? > $@.status; } > $@.part 2>&1; \
+$(PNR_DIR)/fill_timing_%.log: $(PNR_DIR)/6_final.odb flow/fill_timing.tcl flow/setup.tcl constraints/grades.tcl
+	model=$(word 1,$(subst _, ,$*)); grade=$(word 2,$(subst _, ,$*)); \
+	{ $(PNR_ENV) PNR_STAGE_DB=$< FILL_MODEL=$$model SPEED_GRADE=$$grade $(PNR) flow/fill_timing.tcl; \
+	  echo $$? > $@.status; } > $@.part 2>&1; \
 	status=$$(cat $@.status); rm -f $@.status; \
-	if [ "$$status" -ne 0 ] || ! grep -q "^Fill $* *scene" $@.part; then tail -20 $@.part; exit 1; fi; mv $@.part $@
+	if [ "$$status" -ne 0 ] || ! grep -q "^Fill $$model *scene" $@.part; then tail -20 $@.part; exit 1; fi; mv $@.part $@
 
 # Hold the final layout to the floorplan and scan targets, tracing the chains again
 layout-check: $(PNR_DIR)/final.def
@@ -165,7 +177,8 @@ VIEWS_RCX_RULES = $(KIT_VIEWS)/IHP_rcx_patterns.rules
 VIEW_LIBRARIES = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_CORNERS = $(foreach library,$(VIEW_LIBRARIES),$(firstword $(subst _, ,$(library))))
 VIEW_SPEFS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/rank_match_$(corner).spef)
-VIEW_FILES = rank_match.lef rank_match.v rank_match_pg.v rank_match.sdc rank_match_shift.sdc \
+VIEW_FILES = rank_match.lef rank_match.v rank_match_pg.v rank_match_133.sdc rank_match_shift_133.sdc \
+	rank_match_166.sdc rank_match_shift_166.sdc \
 	$(foreach library,$(VIEW_LIBRARIES),rank_match_$(library).lib) $(notdir $(VIEW_SPEFS))
 CELL_LIBERTY = $(KIT_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(foreach master,$(MACRO_MASTERS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(master)_slow_1p08V_125C.lib)
@@ -180,7 +193,7 @@ views: $(VIEW_SPEFS)
 $(VIEW_SPEFS): PNR_THREADS = 4
 
 # Extract, model and write the views of one corner
-$(VIEWS_DIR)/rank_match_%.spef: $(PNR_DIR)/6_final.odb $(VIEWS_SDC) $(PNR_SDC) $(PNR_SHIFT_SDC) $(PNR_HOOKS) \
+$(VIEWS_DIR)/rank_match_%.spef: $(PNR_DIR)/6_final.odb $(VIEWS_SDC) $(PNR_SDC) $(PNR_SHIFT_SDC) $(PNR_HOOKS) constraints/grades.tcl \
 		flow/views.tcl
 	@mkdir -p $(VIEWS_DIR)
 	$(call run_stage,flow/views.tcl,VIEW_CORNER=$* VIEWS_DIR=$(VIEWS_DIR) VIEWS_SDC=$(VIEWS_SDC) VIEWS_RCX_RULES=$(VIEWS_RCX_RULES))
@@ -199,7 +212,8 @@ $(VIEWS_DIR)/handoff_check.log: $(VIEW_SPEFS) $(PNR_DIR)/final.gds scripts/check
 	$(CHECK_VIEWS) --work $(VIEWS_DIR)/check --gds $(HANDOFF_DIR)/rank_match.gds --lef $(HANDOFF_DIR)/rank_match.lef \
 		$(foreach library,$(VIEW_LIBRARIES),--liberty $(HANDOFF_DIR)/rank_match_$(library).lib) \
 		$(foreach spef,$(notdir $(VIEW_SPEFS)),--spef $(HANDOFF_DIR)/$(spef)) \
-		--sdc $(HANDOFF_DIR)/rank_match.sdc --sdc $(HANDOFF_DIR)/rank_match_shift.sdc > $@.part; \
+		$(foreach grade,166 133,--sdc $(HANDOFF_DIR)/rank_match_$(grade).sdc --sdc $(HANDOFF_DIR)/rank_match_shift_$(grade).sdc) \
+		> $@.part; \
 	status=$$?; cat $@.part; mv $@.part $@; exit $$status
 
 # Show that the view check fails on an abstract without one pin, and on one without a pin's antenna areas
@@ -220,7 +234,27 @@ handoff-check-case: $(VIEWS_DIR)/handoff_check.log
 		echo "handoff-check-case: the pin without antenna areas was not found"; exit 1; fi; \
 	echo "handoff-check-case: the pin without antenna areas was found"
 
-.PHONY: timing-model-check timing-model-check-case interface-timing interface-timing-case
+# Hold the abstract to release 1.1's pins, obstructions and outline
+RELEASE_ABSTRACT = tests/cases/release_1_1_abstract.txt
+
+.PHONY: abstract-check abstract-check-case
+
+abstract-check: $(VIEWS_DIR)/handoff_check.log scripts/compare_abstracts.py
+	$(PYTHON) scripts/compare_abstracts.py --reference $(RELEASE_ABSTRACT) --abstract $(HANDOFF_DIR)/rank_match.lef
+
+# Show that the comparison fails on an abstract without one pin
+abstract-check-case: $(VIEWS_DIR)/handoff_check.log
+	@mkdir -p $(VIEWS_DIR)/case
+	$(PYTHON) tests/cases/abstract_missing_pin.py --lef $(HANDOFF_DIR)/rank_match.lef --pin pix_valid \
+		--out $(VIEWS_DIR)/case/rank_match_release.lef
+	$(PYTHON) scripts/compare_abstracts.py --reference $(RELEASE_ABSTRACT) \
+		--abstract $(VIEWS_DIR)/case/rank_match_release.lef > $(VIEWS_DIR)/case/release.log; \
+	status=$$?; cat $(VIEWS_DIR)/case/release.log; \
+	if [ $$status -ne 1 ] || ! grep -q "FAIL pin pix_valid is missing" $(VIEWS_DIR)/case/release.log; then \
+		echo "abstract-check-case: the missing pin was not found"; exit 1; fi; \
+	echo "abstract-check-case: the missing pin was found"
+
+.PHONY: timing-model-check timing-model-check-case interface-timing interface-timing-133 interface-timing-case
 
 # Hold the timing models to the timer on the routed netlist
 TIMING_CHECK_DIR = build/timing_check
@@ -242,7 +276,10 @@ timing-model-check-case: $(VIEW_SPEFS)
 
 # Report each interface's slack, the clock latencies, the memories' clock leads and each path group's worst path
 interface-timing: $(VIEW_SPEFS)
-	$(PYTHON) scripts/interface_timing.py --views-dir $(VIEWS_DIR) --work $(TIMING_CHECK_DIR)/interface
+	$(PYTHON) scripts/interface_timing.py --views-dir $(VIEWS_DIR) --work $(TIMING_CHECK_DIR)/interface_$(SPEED_GRADE)
+
+interface-timing-133:
+	$(MAKE) interface-timing SPEED_GRADE=133
 
 # Show that the report fails on views without the memories
 INTERFACE_CASE_DIR = $(TIMING_CHECK_DIR)/interface_case
@@ -261,18 +298,22 @@ interface-timing-case: $(VIEW_SPEFS)
 # Netlist simulation with annotated delays
 DELAY_CASE_DIR = build/delay_sim/case
 
-.PHONY: delay-sim delay-sim-case
+.PHONY: delay-sim delay-sim-133 delay-sim-case
 
-# Run the reset, sweep and workload runs at the slow and the fast corner
+# Run the reset, sweep and workload runs at the slow and the fast corner, at the grade's period
 delay-sim: $(VIEW_SPEFS)
 	status=0; \
 	for corner in slow fast; do \
 	    scripts/netlist_delay_sim.sh $(VIEWS_DIR)/rank_match.v $(VIEWS_DIR)/rank_match_$$corner.sdf $$corner \
-	        build/delay_sim/$$corner; \
+	        build/delay_sim/$(SPEED_GRADE)_$$corner; \
 	    result=$$?; \
 	    if [ $$result -gt $$status ]; then status=$$result; fi; \
 	done; \
 	exit $$status
+
+# Run the same at the 133 MHz grade's period
+delay-sim-133:
+	$(MAKE) delay-sim SPEED_GRADE=133
 
 # Show that the check fails on a flop whose clock-to-output delay is far too long
 delay-sim-case: $(VIEW_SPEFS)

@@ -66,10 +66,16 @@ if {$view_corner eq "slow"} {
     write_verilog $views_dir/$design.v
     write_verilog -include_pwr_gnd $views_dir/${design}_pg.v
     write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
-    read_sdc -mode func $::env(PNR_SDC)
-    write_sdc -mode func $views_dir/$design.sdc
-    read_sdc -mode shift $::env(PNR_SHIFT_SDC)
-    write_sdc -mode shift $views_dir/${design}_shift.sdc
+    # Write both modes' constraints for each speed grade
+    set build_grade $::env(SPEED_GRADE)
+    foreach grade {133 166} {
+        set ::env(SPEED_GRADE) $grade
+        read_sdc -mode func_$grade $::env(PNR_SDC)
+        write_sdc -mode func_$grade $views_dir/${design}_$grade.sdc
+        read_sdc -mode shift_$grade $::env(PNR_SHIFT_SDC)
+        write_sdc -mode shift_$grade $views_dir/${design}_shift_$grade.sdc
+    }
+    set ::env(SPEED_GRADE) $build_grade
 }
 
 # Write the cell delays of the corner for the netlist simulation

@@ -17,23 +17,3 @@ rank_match,setup_slack_ns,0.890647
 rank_match,synth_cells,29735
 rank_match,timed_endpoints,25682
 rank_match,wire_length_um,1.89742e+06
-rank_match-eco,bench_coarse_groups,128
-rank_match-eco,bench_column_cycles,10
-rank_match-eco,bench_latency_cycles,24
-rank_match-eco,cell_area_um2,665092
-rank_match-eco,column_cycles_over_cadence,0
-rank_match-eco,column_cycles_worst_over_cadence,0
-rank_match-eco,core_area_um2,1.95289e+06
-rank_match-eco,die_area_um2,2.15256e+06
-rank_match-eco,excepted_endpoints,228
-rank_match-eco,exceptions,32
-rank_match-eco,hold_slack_ns,0.085493
-rank_match-eco,latency_cycles_over_limit,-4
-rank_match-eco,latency_cycles_worst_over_limit,-4
-rank_match-eco,max_delays_ns,7.52
-rank_match-eco,period_ns,7.52
-rank_match-eco,power_mw,74.3528
-rank_match-eco,setup_slack_ns,1.18872
-rank_match-eco,synth_cells,29902
-rank_match-eco,timed_endpoints,25718
-rank_match-eco,wire_length_um,1.95072e+06

@@ -21,8 +21,14 @@ def main():
     parser.add_argument("--design", default="design.json")
     parser.add_argument("--grades", default="constraints/grades.tcl")
     parser.add_argument("--grade", required=True)
-    parser.add_argument("--out", required=True)
+    parser.add_argument("--out")
+    parser.add_argument("--print-period", action="store_true", help="print the grade's core period and stop")
     arguments = parser.parse_args()
+    if arguments.print_period:
+        print(grade_period(arguments.grades, arguments.grade))
+        return 0
+    if not arguments.out:
+        parser.error("--out is required")
 
     # Set the core clock of the grade, so that the bench runs at its period
     design = json.loads(Path(arguments.design).read_text())

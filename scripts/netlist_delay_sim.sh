@@ -22,7 +22,9 @@ ROWS=${DELAY_SIM_ROWS:-4}
 JOBS=${DELAY_SIM_JOBS:-2}
 TIME_LIMIT_S=${DELAY_SIM_TIME_LIMIT_S:-1800}
 SEED=${SEED:-1}
-CLK_PERIOD_NS=7.52
+# Take the core period of the grade that make names
+CLK_PERIOD_NS=${CLK_PERIOD_NS:-}
+[ -n "$CLK_PERIOD_NS" ] || give_up "CLK_PERIOD_NS is not set (make sets it from the speed grade)"
 RING_PERIOD_NS=50.0
 TOP=netlist_delay_top
 SCOPE=$TOP.bench.dut

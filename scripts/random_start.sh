@@ -25,7 +25,8 @@ BENCH=$SOURCE_ROOT/tb/rank_match_tb.sv
 CELL_DIR="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog"
 SEEDS="${SEEDS:-1 2 3}"
 RUNS="${RUNS:-resets sweep_core sweep_ring}"
-PERIOD_NS=7.52
+PERIOD_NS=${CLK_PERIOD_NS:-}
+[ -n "$PERIOD_NS" ] || give_up "CLK_PERIOD_NS is not set (make sets it from the speed grade)"
 OVERRIDES="${RANDOM_START_OVERRIDE:-}"
 EXTRA="${BENCH_EXTRA:-}"
 if [ -n "$OVERRIDES" ]; then
