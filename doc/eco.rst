@@ -6,6 +6,10 @@ made as an ECO on release 1.0's routed and filled database, so that a chip that 
 instances from release 1.0's views only exchanges the views. Release 1.0's RTL, flow scripts and database stay as they
 are, and the build still makes and signs off release 1.0 before it builds the ECO from it.
 
+This page describes the ECO as built at commit 53be49d, where its patches, stage scripts and sign-off
+configuration live. From release 2.0 on, the rounding option is part of the mainline RTL, and the make targets
+named below exist only in a checkout of that commit. A later ECO on a routed database starts from those scripts.
+
 The change
 ----------
 
