@@ -34,6 +34,7 @@ all: synth
 include $(wildcard tools/*.mk)
 include flow/flow.mk
 include flow/scan.mk
+include $(wildcard formal/*.mk)
 
 # Apply the approved cell list
 kit: $(KIT_DIR)/dont_use.txt

@@ -1,0 +1,15 @@
+# Formal checks of mutants
+
+.PHONY: mutant-proofs mutant-proofs-case mutant-bench-cases
+
+# Prove each listed survivor equal to the RTL at every output from reset
+mutant-proofs:
+	formal/run_mutants.sh proof 0
+
+# Show each listed bench case still changing a port
+mutant-bench-cases:
+	formal/run_mutants.sh bench-case 1
+
+# Show that the check fails on the planted write enable
+mutant-proofs-case:
+	formal/run_mutants.sh planted 1

@@ -1,0 +1,21 @@
+// Latch clock gate cell, formal model
+
+module sg13g2_slgcp_1 (
+    input  logic GATE,
+    input  logic SCE,
+    input  logic CLK,
+    output logic GCLK
+);
+
+    logic enable_latched;
+
+    // Hold the enable through the high phase
+    always_latch begin
+        if (!CLK) begin
+            enable_latched = GATE || SCE;
+        end
+    end
+
+    assign GCLK = CLK && enable_latched;
+
+endmodule
