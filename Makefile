@@ -26,7 +26,7 @@ export PDK_ROOT KIT_DIR TECH_LEF SPEED_GRADE CLK_PERIOD_NS
 .DELETE_ON_ERROR:
 .PHONY: stage-cells signoff-run signoff-run-166 signoff-record signoff-record-166 signoff-release signoff-release-166 signoff-density power-sources power-sources-check grade-designs
 .PHONY: signoff placed-cells placed-equivalence
-.PHONY: crossing-injection crossing-injection-case
+.PHONY: crossing-injection crossing-injection-133 crossing-injection-case random-start-133
 .PHONY: all kit synth synth-trials check-cells check-cells-case equivalence lint early ci tools-check reset-x-check reset-x-check-case model-test bench bench-166 random-start docs
 
 all: synth
@@ -98,15 +98,21 @@ bench:
 bench-166: build/design_166.json
 	signoff run signoff/$(TOP)_166.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff/$(TOP)_166.function
 
-# Run the reset runs from random start states
+# Run the reset runs from random start states, at the period of each grade
 random-start:
-	scripts/random_start.sh
+	RUN_NAME=random_start_$(SPEED_GRADE) scripts/random_start.sh
+
+random-start-133:
+	$(MAKE) random-start SPEED_GRADE=133
 
 # Run the crossings with synchronizer latency injection and whole-word checks
-CROSSING_INJECTION = RUN_NAME=crossing_injection BENCH_EXTRA="+define+CROSSING_CHECKS tb/crossing_checks.sv"
+CROSSING_INJECTION = BENCH_EXTRA="+define+CROSSING_CHECKS tb/crossing_checks.sv" RUN_NAME=crossing_injection
 
 crossing-injection:
-	$(CROSSING_INJECTION) RUNS="ring resets sweep_core sweep_ring random" SEEDS="1 2" scripts/random_start.sh
+	$(CROSSING_INJECTION)_$(SPEED_GRADE) RUNS="ring resets sweep_core sweep_ring random" SEEDS="1 2" scripts/random_start.sh
+
+crossing-injection-133:
+	$(MAKE) crossing-injection SPEED_GRADE=133
 
 # Show that the injection build fails on a request dropped before its acknowledge
 crossing-injection-case:
@@ -181,6 +187,7 @@ SIGNOFF_CHECKS := signoff-run signoff-run-166 signoff-density power-sources-chec
 	crossing-injection crossing-injection-case model-test timing-model-check timing-model-check-case interface-timing \
 	interface-timing-case handoff handoff-check-case delay-sim delay-sim-case \
 	signoff-release signoff-release-166 fill-timing-case interface-timing-133 delay-sim-133 abstract-check \
+	random-start-133 crossing-injection-133 \
 	abstract-check-case
 
 signoff: gds
