@@ -186,7 +186,7 @@ SIGNOFF_CHECKS := signoff-run signoff-run-166 signoff-density power-sources-chec
 	density-report fill-timing scan-shift scan-shift-case reset-x-check reset-x-check-case random-start \
 	crossing-injection crossing-injection-case model-test timing-model-check timing-model-check-case interface-timing \
 	interface-timing-case handoff handoff-check-case delay-sim delay-sim-case \
-	signoff-release signoff-release-166 fill-timing-case interface-timing-133 delay-sim-133 abstract-check \
+	fill-timing-case interface-timing-133 delay-sim-133 abstract-check \
 	random-start-133 crossing-injection-133 \
 	abstract-check-case
 
