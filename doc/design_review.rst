@@ -365,3 +365,47 @@ and both resets in mid-row through the patched RTL. None of those cases found a 
        check and the interface report on the ECO.
      - ``make signoff``
      - closed
+
+Review of the 166 MHz plan
+--------------------------
+
+The plan for release 2.0 was read against the requirements, release 1.1's record, specification, constraints,
+bench and floorplan scripts, with every budget worked again at 6.0 ns. The port budgets, the memory read path,
+hold, the hold-buffer area and the rise in power held. These three faults were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 8 30 22 8
+
+   * - Case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - The floorplan script sized the core from the netlist at 53% and 1.4:1. Release 1.1's 176 extra cells
+       alone round the core up to 3,569 sites by 324 rows, a die of 2,162,093 um2, over the locked
+       2,152,560 um2, and every pin moves with it.
+     - high
+     - The floorplan states release 1.1's die, its core of 3,564 sites by 323 rows and every signal pin's layer,
+       position and size, taken from release 1.1's final layout. It fails where the cells at the floorplan fall
+       outside 53% +/- 1% of the core, at most 617,237 um2.
+     - ``make floorplan`` (53.0%, 596,411 um2), the sign-off's die-area goal, ``make abstract-check`` against
+       release 1.1's abstract
+     - closed
+   * - The bench ran at the design's one clock period, and the power check fails where the workload's clock is
+       over 1% slower than the mode's. The 166 MHz grade's power would have been simulated at 7.52 ns, and setting
+       6.0 ns would fail the 133 MHz grade. The netlist runs with delays fixed 7.52 ns as well.
+     - medium
+     - Each grade's sign-off configuration runs its bench at its own period, the 166 MHz one from a design file
+       that make writes from the grade table. The delay, reset and crossing runs take the grade's period from
+       make, and run at both.
+     - The power check of both sign-off runs (92.4 mW at 6.0 ns, 74.1 mW at 7.52 ns), ``make delay-sim`` and
+       ``make delay-sim-133``
+     - closed
+   * - Grounded fill cost 0.30 ns of setup in release 1.0, inside its +0.891 ns. At 6.0 ns the counter update was
+       estimated at +0.15 ns, so the bound as a report would have hidden a miss.
+     - medium
+     - ``make fill-timing`` fails where the slow corner's setup slack with every fill shape grounded falls below
+       0, at each grade, and ``make fill-timing-case`` shows it failing on a negative slack.
+     - ``make fill-timing`` (+0.467 ns at 6.0 ns, +1.307 ns at 7.52 ns)
+     - closed
