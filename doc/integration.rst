@@ -8,6 +8,32 @@ resized, rerouted or changed by an ECO at the chip level. The ports and register
 the rank-order gray-level matching unit, and the design in Rank-order gray-level matching unit: specification. Every
 figure in these notes comes from the release run of the block (runs/release.rst), unless another run is named.
 
+Changes in release 2.0
+----------------------
+
+Release 2.0 adds a 166 MHz speed grade. It is built again from release 1.1's RTL, with the rounding option, and
+one layout is signed off at both grades: ``clk`` at 6.0 ns against the 166 MHz limits and at 7.52 ns against the
+133 MHz limits. If you placed and routed the eight instances from release 1.1's views, exchange the views and
+keep the placement and routing as they are.
+
+These stay as in release 1.1: the outline, every pin's shape, layer and place, the pin order and the
+obstructions (``make abstract-check`` compares the abstract with release 1.1's), the supply straps and their feed
+points, the ring software's rules and every cycle count at the ports (10 cycles a column, a latency of 24 cycles).
+
+These change:
+
+* Every view file, built by ``make handoff`` into ``build/handoff``. The layout inside the outline is new, so the
+  antenna figures of the pins change too, and your antenna check reads them from the new abstract.
+* The SDC comes in one pair of files for each grade (``rank_match_166.sdc`` and ``rank_match_shift_166.sdc``,
+  ``rank_match_133.sdc`` and ``rank_match_shift_133.sdc``). Take the pair of the grade your chip runs.
+* At 166 MHz the port budgets keep their shares of the period, so they tighten (Timing below). The ring and scan
+  shift are unchanged.
+* The memories are clocked from branches of their own, so the timing models' shortest clock path is now the
+  memories' (0.32 ns at slow) and the longest the flops' (1.26 ns at slow).
+* The scan chain lengths (Scan below): chains 0, 1, 3, 4 and 6 hold 612 flops, chains 2, 5 and 7 hold 611, and
+  chain 8 holds 113.
+* Power on the workload at the typical corner is 92.4 mW at 6.0 ns and 74.1 mW at 7.52 ns.
+
 Changes in release 1.1
 ----------------------
 
@@ -240,7 +266,8 @@ pin's figures to the cells on its net in the layout.
 Clocks and resets
 -----------------
 
-``clk`` runs at 133 MHz (7.52 ns), and ``ring_clk`` at 20 MHz (50 ns), asynchronous to it. In scan shift both run
+``clk`` runs at 166 MHz (6.0 ns) or 133 MHz (7.52 ns), as the speed grade says, and ``ring_clk`` at 20 MHz
+(50 ns), asynchronous to it. In scan shift both run
 at 20 MHz. Both clocks must run throughout either reset, because the side that is not in reset carries the
 crossings' handshakes on.
 
@@ -331,50 +358,58 @@ and none for you to add. Join chains of different instances only where they shar
      - Both at 50 ns
 
 In test mode both reset synchronizers are bypassed, so the reset ports reach the reset pins of every flop
-directly. The chains are stitched by location after placement. In release 1.1, chains 0, 2 and 3 hold 612 flops,
-chain 4 holds 613, chains 1, 5, 6 and 7 hold 611 each and chain 8 holds 113 (release 1.0: 611 each and 111), and
-every chain is shifted through end to end in the sign-off's scan shift check. Shift with both resets held high.
+directly. The chains are stitched by location after placement. In release 2.0, chains 0, 1, 3, 4 and 6 hold 612
+flops, chains 2, 5 and 7 hold 611 each and chain 8 holds 113 (release 1.1: 612 in chains 0, 2 and 3, 613 in
+chain 4, 611 in the others and 113; release 1.0: 611 each and 111), and every chain is shifted through end to end
+in the project's scan shift check (``make scan-shift``). Shift with both resets held high.
 The hand-off netlist gives each chain's order.
 
 Timing views and port budgets
 -----------------------------
 
 The Liberty model describes each port's timing against ``clk`` or ``ring_clk`` at the block's pins, with the
-block's clock tree included. The block was closed against the budgets below at the slow corner (1.08 V, 125 C)
-with 5% OCV, a setup uncertainty of 0.23 ns and a hold uncertainty of 0.05 ns, and hold was also checked at the
+block's clock tree included. The block was closed against the budgets below, at each grade, at the slow corner
+(1.08 V, 125 C) with 5% OCV, a setup uncertainty of 0.23 ns and a hold uncertainty of 0.05 ns, and hold was also checked at the
 fast corner. Delays count from the mean clock arrival at the block's port registers. Inputs are assumed driven by
 sg13g2_buf_2 (clocks by sg13g2_buf_8), and outputs loaded with 20 fF.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 12 14 40
+   :widths: 30 10 15 15 30
 
    * - Ports
      - Mode
-     - Delay, max and min
+     - Delay at 166 MHz, max and min
+     - Delay at 133 MHz, max and min
      - What the chip must provide
    * - ``col_valid``, ``col_sor``, ``col_ref``, ``col_test`` (in)
      - func
+     - 3.9 ns, 0 ns
      - 4.9 ns, 0 ns
-     - Arrival at the pins no later than 4.9 ns after the ``clk`` edge
+     - Arrival at the pins no later than this after the ``clk`` edge
    * - ``col_ready`` (out)
      - func
+     - 3.9 ns, 0 ns
      - 4.9 ns, 0 ns
-     - 4.9 ns from the pin through the aligner's stall logic to its register
+     - This much time from the pin through the aligner's stall logic to its register
    * - ``pix_ready`` (in)
      - func
+     - 2.7 ns, 0 ns
      - 3.4 ns, 0 ns
-     - Arrival no later than 3.4 ns after the edge
+     - Arrival no later than this after the edge
    * - ``pix_valid``, ``pix_eor``, ``pix_test``, ``pix_mapped`` (out)
      - func
+     - 2.7 ns, 0 ns
      - 3.4 ns, 0 ns
-     - 3.4 ns from the pin to the defect detector's register
+     - This much time from the pin to the defect detector's register
    * - ``ring_in``, ``ring_shift``, ``ring_capture``, ``ring_update`` (in), ``ring_out`` (out)
      - func
+     - 20 ns, 0 ns
      - 20 ns, 0 ns
      - Against ``ring_clk``
    * - Every port
      - shift
+     - 20 ns, 0 ns
      - 20 ns, 0 ns
      - Against the 50 ns shift clock
 
@@ -383,8 +418,10 @@ at it. ``scan_en`` and ``test_mode`` are constant in functional mode.
 
 The models are written one corner a session from the final layout with its extracted parasitics, and each port's
 setup and hold requirement and each output's clock-to-output delay agree with the timer on the routed netlist to
-within the tolerance that make timing-model-check derives (about 1 ps on checks, 6 to 7 ps on delays). Their
-clock insertion delay is 1.51 ns at slow, 0.98 ns at typical and 0.67 ns at fast. What they leave out must come
+within the tolerance that make timing-model-check derives (about 1 ps on checks, 6 to 7 ps on delays). The
+models serve both grades, since only the constraints depend on the period. Their clock insertion delay runs from
+0.32 ns (the memories' branches) to 1.26 ns (the flops) at slow, 0.20 to 0.80 ns at typical and 0.14 to 0.54 ns
+at fast. What they leave out must come
 from your own constraints.
 
 .. list-table::
@@ -399,9 +436,9 @@ from your own constraints.
      - The same 5% early and late derates at the top
    * - The reset exceptions. The models carry plain recovery and removal checks on ``rst_n`` and ``ring_rst_n``,
        while inside the block each reset reaches only its own two-flop synchronizer.
-     - ``set_max_delay 7.52 -ignore_clock_latency`` and ``set_false_path -hold`` from each reset port to its
-       synchronizer's pins, as in the block's SDC, or a false path on both ports if they are asynchronous at the
-       top
+     - ``set_max_delay`` of one core period with ``-ignore_clock_latency``, and ``set_false_path -hold``, from
+       each reset port to its synchronizer's pins, as in the block's SDC, or a false path on both ports if they
+       are asynchronous at the top
    * - The fast corner's memory views, which the kit characterizes at -55 C, not -40 C. The fast model says
        -55 C.
      - Nothing, but read the fast model's hold figures as those of a memory 15 C colder than its cells

@@ -13,7 +13,7 @@ All signals are active high except the two resets. Every output comes straight f
 =================== ===== ===== ============================================================================
 Port                Dir   Width Meaning
 =================== ===== ===== ============================================================================
-``clk``             in    1     Core clock, 133 MHz (7.52 ns)
+``clk``             in    1     Core clock, 166 MHz (6.0 ns) or 133 MHz (7.52 ns) by speed grade
 ``rst_n``           in    1     Core reset, asserted low asynchronously, released through a synchronizer
 ``ring_clk``        in    1     Ring clock, 20 MHz, asynchronous to ``clk``
 ``ring_rst_n``      in    1     Ring reset, asserted low asynchronously, released through a synchronizer

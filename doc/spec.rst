@@ -14,7 +14,8 @@ reference level whose cumulative count reaches that rank, first among the refere
 fine bins of the group found. A column is taken every C = 8 + F cycles, and its result leaves 20 + 2F cycles after
 it. The block is built with N = 128 (F = 2), so it takes a column every 10 cycles and returns its result 24 cycles
 later. The image-computer ASIC places eight identical instances behind the aligner, and each is hardened flat on IHP
-SG13G2 at 133 MHz (7.52 ns) on the restricted cell list. Everything seen at the ports is given in Interface of the
+SG13G2 on the restricted cell list, in two speed grades that share one layout: 166 MHz (6.0 ns) and 133 MHz
+(7.52 ns). Everything seen at the ports is given in Interface of the
 rank-order gray-level matching unit, called the interface specification below, and is not repeated here.
 
 Function
@@ -819,7 +820,9 @@ Clocking
 --------
 
 ``clk`` enters on the south edge nearest the center. Its tree serves the intake, the eight bank pipelines behind
-their clock gates, the counters, rank, search and output stage, and the macros' clock pins. ``ring_clk`` drives a
+their clock gates, the counters, rank, search and output stage. The macros' clock pins hang on three branches of
+their own, one for each bank cluster and one for the history, each a strong buffer beside the clock port that
+drives a buffer at the middle of its cluster's clock pins. ``ring_clk`` drives a
 small tree in the south-west part for the ring node and the ring side of the crossings. In shift mode both clocks
 run at 50 ns. The two clocks are asynchronous, and the only paths between them are the synchronized request and
 acknowledge and the held words of the two crossings.
@@ -827,60 +830,72 @@ acknowledge and the held words of the two crossings.
 The macros' inputs have a negative setup time but a long hold time, 0.74 to 0.89 ns at the slow corner (up to
 about 1.0 ns on the history's data pins) and about 0.36 ns at the fast corner. A flop's clock to output is about
 0.35 ns at the slow corner, so a flop next to a macro input misses hold by about 0.5 ns there, on some 290 pins.
-The macros' clock pins are therefore fed from a shorter branch of the tree. The tree is built without a skew
-limit, and the tree builder, which weighs the macros' hold by timing, gives their clock pins a lead over the flops
-that face them. In the routed layout the lead is 0.54 to 0.61 ns at the banks and 0.81 ns at the history at the
-slow corner, and 0.22 to 0.33 ns at the fast corner. A skew limit of 0.5 ns would hold the lead to 0.40 to
-0.47 ns but double the hold cells. Hold cells fix what remains, 590 of them or 1.16% of cell area, against the
-limit of 8% for hold buffers. The earlier macro clock adds the same margin to the read path, and the macros'
-negative input setup covers what it takes from the paths into them.
+The macros' clock pins are therefore fed ahead of the flops. The same lead gives the read path its margin at
+6.0 ns, where a read takes 5.3 to 5.7 ns of the period with the derate. The flops' tree is built first without the
+macros, and the macros' branches are then joined to the clock port, which puts them 0.64 to 0.83 ns ahead of the
+flops that face them at the slow corner and 0.22 to 0.33 ns at the fast corner in the routed layout. Release 1.x,
+whose tree builder took the macros into the flops' tree, gave 0.54 to 0.81 ns. Hold cells fix what remains, 188
+of them or 0.35% of cell area, against the limit of 8% for hold buffers. The macros' negative input setup covers
+what the lead takes from the paths into them.
 
 Timing budgets
 --------------
 
 Port budgets are counted from the mean clock arrival at the port registers, so skew among those registers uses up
 the budget. Every budget below is at the slow corner (1.08 V, 125 C) with 5% OCV and a setup uncertainty of
-0.23 ns.
+0.23 ns. The column feed takes 65% of the period and the pixel output 45% at either grade, and each grade's period
+and budgets stand in one table of the constraints.
 
 .. list-table::
    :header-rows: 1
-   :widths: 36 18 46
+   :widths: 32 14 14 40
 
    * - Path
-     - Budget
+     - 166 MHz
+     - 133 MHz
      - Derivation
    * - ``col_*`` input to the port register
+     - 1.87 ns
      - 2.39 ns
-     - 7.52 - 4.9 - 0.23
+     - T - 0.65 T - 0.23
    * - Flop to ``col_ready``
+     - 1.87 ns
      - 2.39 ns
-     - 7.52 - 4.9 - 0.23
+     - T - 0.65 T - 0.23
    * - ``pix_ready`` to a flop, flop to ``pix_*``
+     - 3.07 ns
      - 3.89 ns
-     - 7.52 - 3.4 - 0.23
+     - T - 0.45 T - 0.23
    * - ``ring_*`` in and out, every port in shift mode
+     - 29.77 ns
      - 29.77 ns
      - 50 - 20 - 0.23
    * - Register to register on ``clk``
+     - 5.77 ns
      - 7.29 ns
-     - 7.52 - 0.23, less setup
+     - T - 0.23, less setup
    * - Bank read register through forwarding and the increment to the write register
+     - 5.77 ns
      - 7.29 ns
-     - 7.52 - 0.23, less setup. Port B takes the count from the write register in the next cycle
+     - T - 0.23, less setup. Port B takes the count from the write register in the next cycle
    * - Issue, write and history registers to the macro inputs
-     - 6.48 ns
-     - 7.52 - 0.23 - 0.81 for the history's clock lead, less clock to output, with the macros' negative input
-       setup as margin
+     - 4.94 ns
+     - 6.46 ns
+     - T - 0.23 - 0.83 for the largest clock lead, less clock to output, with the macros' negative input setup
+       as margin
    * - Macro output to the capture flop
-     - 1.25 to 1.4 ns, plus the clock lead
-     - 5.46 ns worst clock to output (history, slowest clock slew, 64 fF), 5.73 ns with the 5% derate.
-       7.52 - 0.23 - 5.73 = 1.56 ns, less the capture flop's setup of 0.15 to 0.3 ns
+     - 0.04 ns, plus the clock lead
+     - 1.56 ns, plus the clock lead
+     - 5.73 ns worst clock to output with the 5% derate (history, slowest clock slew, 64 fF), so T - 0.23 - 5.73,
+       less the capture flop's setup of 0.15 to 0.3 ns
    * - Flop to macro input, hold
      - 0.74 to 0.89 ns at slow, 0.36 ns at fast
+     - the same
      - The macro's hold exceeds a flop's clock to output by about 0.5 ns at slow, covered by the clock lead and
        hold cells
 
-The port register captures every cycle without an enable, because the 256-bit bus has only 2.39 ns after its
-input delay. ``col_ready`` and all ``pix_*`` outputs come straight from flops. Long paths are cut in the RTL until
+The port register captures every cycle without an enable, because the 256-bit bus has only 1.87 ns after its
+input delay at 166 MHz. ``col_ready`` and all ``pix_*`` outputs come straight from flops. Long paths are cut in the RTL until
 the placed slow-corner slack, with scan flops, clock gates, OCV and uncertainty, is within 5% of the period
-(0.38 ns), and the placement and clock tree close the rest.
+(0.30 ns at 6.0 ns), and the placement and clock tree close the rest. Release 1.1's RTL met that at 6.0 ns with no
+cut.
