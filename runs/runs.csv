@@ -25,3 +25,12 @@ signoff_release_rebuild,2026-12-26,86c0d8f,sign-off,128,0.891,0.00,0.085,0,0,657
 signoff_eco_build,2026-12-26,86c0d8f,sign-off,128,1.190,0.00,0.085,0,0,665175,36642,release 1.1 ECO in the same make signoff; SIGNOFF PASS with 32 checks including frozen and record; but the ECO scan shift failed on chains 3 4 and 8 and the fill check read 107 um
 signoff_eco_rebuild,2026-12-26,53be49d,sign-off,128,1.190,0.00,0.086,0,0,665272,36650,ECO rebuilt in the same clean checkout pulled to 53be49d; SIGNOFF PASS with 32 checks including frozen and record; scan shift and fill check pass
 signoff_eco_release,2026-12-26,53be49d,release,128,1.190,0.00,0.086,0,0,665272,36650,signoff run signoff/rank_match_eco.toml --release on the same checkout; SIGNOFF PASS with 32 checks and nothing open
+fold_equivalence,2026-12-26,1fbffbe,equivalence,128,,,,,,,,release 1.1's synthesized netlist proved equal to the folded RTL
+synth_166,2026-12-26,e102635,synthesis,128,0.03,0.00,,,,596411,29931,6.0 ns; 28676 without buffers and ties; area with scan flops; slack by the synthesis estimate
+base166_default_aim,2026-12-26,9c30ccb,final,128,-0.196,,0.091,0,0,666218,,first 6.0 ns layout; router's default aim; placement -0.817 ns; sign-off slack/electrical/clocks on it passed with +0.617 setup and +0.083 hold
+base166_plain_aim,2026-12-26,b0372b8,final,128,0.546,,0.087,0,0,653345,,same flow with the router's plain aim
+rtl_cuts_trial,2026-12-26,880f62f,place,128,-0.28,,,,,589765,27854,scratch branch with search and counter cuts; default aim; test counters -0.23 and a new issue_read path; not merged
+fences_branches,2026-12-26,a42ac2b,final,128,0.524,,0.084,0,0,649825,35182,fences at ports and memory outputs and memory clock branches; sign-off stopped on a buffer named like its net
+signoff_166_first,2026-12-26,cb08ce8,sign-off,128,0.491,0.00,0.071,0,0,649826,35182,working tree; rank_match_166: 26 checks pass; bench fails three runs on its own windows; coverage mutants gatesim rest on them
+signoff_133_first,2026-12-26,1bd0c91,sign-off,128,1.418,0.00,0.071,0,0,649826,35182,working tree; rank_match: 30 checks pass and record fails on the moved figures
+signoff_166_record,2026-12-26,cc6bd1a,sign-off,128,0.491,0.00,0.071,0,0,649826,35182,working tree; --record; SIGNOFF OPEN on the pending bench rows

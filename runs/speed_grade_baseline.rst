@@ -65,6 +65,14 @@ for release 2.0 as folded from release 1.1, at commit 1fbffbe, with no cut of th
 counter update. Either would change logic that the locked bench, the mutant draw and the equivalence proofs have
 passed, for no path that misses.
 
+Both cuts were tried on a scratch branch before the plain aim was set, and judged at placement with the default
+aim. The search selected its group base a cycle after the compare and registered the 127 compare results, the
+rank added the four bank counts of a level in one stage, and the counters stored a leaving step already negated.
+The cadence and latency stayed 10 and 24 cycles, and the bench, coverage and 29 of 30 mutants passed. The search
+went from -0.407 to +0.38 ns and the rank from -0.161 to +0.22 ns, but the test counters' delta stage fell from
++0.26 to -0.23 ns, a new path into the reference banks' ``issue_read`` read -0.28 to +0.48 ns from one synthesis
+run to the next, the cuts added 114 flops, and a new mutant in the search survived. The branch was not merged.
+
 Layout changes that followed
 ----------------------------
 
