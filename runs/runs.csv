@@ -34,3 +34,4 @@ fences_branches,2026-12-26,a42ac2b,final,128,0.524,,0.084,0,0,649825,35182,fence
 signoff_166_first,2026-12-26,cb08ce8,sign-off,128,0.491,0.00,0.071,0,0,649826,35182,working tree; rank_match_166: 26 checks pass; bench fails three runs on its own windows; coverage mutants gatesim rest on them
 signoff_133_first,2026-12-26,1bd0c91,sign-off,128,1.418,0.00,0.071,0,0,649826,35182,working tree; rank_match: 30 checks pass and record fails on the moved figures
 signoff_166_record,2026-12-26,cc6bd1a,sign-off,128,0.491,0.00,0.071,0,0,649826,35182,working tree; --record; SIGNOFF OPEN on the pending bench rows
+signoff_133_record,2026-12-26,632f8d5,sign-off,128,1.418,0.00,0.071,0,0,649826,35182,working tree; --record; SIGNOFF PASS with 30 checks
