@@ -6,7 +6,7 @@ taking one aligned window column per transfer and returning one mapped pixel per
 detector. The block comes placed and routed, and you place it as it is. Nothing inside it is
 resized, rerouted or changed by an ECO at the chip level. The ports and registers are specified in Interface of
 the rank-order gray-level matching unit, and the design in Rank-order gray-level matching unit: specification. Every
-figure in these notes comes from the release run of the block (runs/release.rst), unless another run is named.
+figure in these notes comes from the release run of the block (runs/release_2_0.rst), unless another run is named.
 
 Changes in release 2.0
 ----------------------
@@ -136,9 +136,9 @@ the TopMetal1 straps between the crossings counts.
    * - Feed points
      - 92 on VDD and 88 on VSS (signoff/rank_match.power.toml, written from the floorplan)
 
-With that pattern the worst static drop is 0.061% (0.73 mV) on the worse rail, at 74.1 mW, in the release run
-(runs/release.rst), against the block's 1% share. The pattern is centered on the block, so 96.81 um of each
-strap's ends lie beyond its outermost crossing. If your straps fall elsewhere, keep at least four crossings of
+With that pattern the worst static drop is 0.077% (0.93 mV) on the worse rail at 6.0 ns and 92.4 mW, and
+0.062% (0.75 mV) at 7.52 ns and 74.1 mW, in the release run (runs/release_2_0.rst), against the block's 1% share.
+The pattern is centered on the block, so 96.81 um of each strap's ends lie beyond its outermost crossing. If your straps fall elsewhere, keep at least four crossings of
 each net on every block strap and no more than 300 um of strap beyond the outermost one; the drop then stays of
 the same order, since it is set by the current of a strap's 37.8 um wide share of the rows.
 
@@ -166,37 +166,37 @@ comes within 2 um of. The memories get no fill on their own layers (Metal1 to Me
      - Kit's window limits
    * - Activ
      - 36.1%
-     - 35.3% to 37.6%
+     - 35.0% to 37.5%
      - 35% to 55%
      - 25% to 65%
    * - GatPoly
-     - 19.1%
-     - 18.6% to 22.0%
+     - 19.4%
+     - 19.2% to 21.8%
      - 15% or more
      -
    * - Metal1
-     - 41.9%
-     - 41.2% to 43.1%
+     - 42.0%
+     - 41.6% to 43.4%
      - 35% to 60%
      - 25% to 75%
    * - Metal2
-     - 37.4%
-     - 32.9% to 37.9%
+     - 37.1%
+     - 34.4% to 37.3%
      - 35% to 60%
      - 25% to 75%
    * - Metal3
-     - 39.3%
-     - 35.6% to 40.4%
+     - 39.2%
+     - 36.2% to 39.6%
      - 35% to 60%
      - 25% to 75%
    * - Metal4
-     - 47.3%
-     - 44.3% to 49.2%
+     - 45.8%
+     - 42.6% to 48.7%
      - 35% to 60%
      - 25% to 75%
    * - Metal5
-     - 42.6%
-     - 38.8% to 44.0%
+     - 41.9%
+     - 37.4% to 43.7%
      - 35% to 60%
      - 25% to 75%
    * - TopMetal1
@@ -211,15 +211,16 @@ comes within 2 um of. The memories get no fill on their own layers (Metal1 to Me
      -
 
 The windows are 800 um squares stepped by 400 um, plus one flush with each far edge (make density-report on the
-release build, runs/release.rst). The kit's density deck, run on the filled block through the sign-off
+release build, runs/release_2_0.rst). The kit's density deck, run on the filled block through the sign-off
 (make signoff-density), passes every rule but TM2.c. TopMetal2 belongs to the chip, so the block has none, and
 your straps and fill over the instances must bring TopMetal2 to its 25% minimum. The main sign-off's DRC and LVS
 pass on the filled layout.
 
 The fill adds capacitance to the wires beside it. The sign-off extracts the layout with its fill. As a bound, the
-flow's timer with every fill shape tied to ground, against the same layout without fill, loses 0.30 ns of setup
-slack at the slow corner and 0.03 ns of hold slack at the fast corner (make fill-timing), both inside the block's
-margins in the release run.
+flow's timer with every fill shape tied to ground, against the same layout without fill, loses 0.14 ns of setup
+slack at the slow corner at 6.0 ns (+0.609 to +0.467 ns) and 0.10 ns at 7.52 ns (+1.405 to +1.307 ns), and no
+hold slack at the fast corner (make fill-timing, which fails where the grounded-fill setup slack falls below 0 at
+either grade).
 
 Antennas
 --------
@@ -450,10 +451,17 @@ Netlist simulation with delays
 
 The final netlist runs the testbench's reset runs (``resets``, ``sweep_core``, ``sweep_ring``) and a four-row
 workload with the cell and wire delays of the slow corner (SDF maximum values) and of the fast corner (minimum
-values) annotated, at 7.52 ns and 50 ns (``make delay-sim``). All eight runs pass the testbench, with no unknown
-output and no timing fault. The reset reaches ``col_ready`` and ``pix_valid`` 3.1 ns after ``rst_n`` falls at
-slow and 1.2 ns at fast, within the 5 ns that the interface allows. The workload gives 10 cycles a column and a
-latency of 24 at both corners.
+values) annotated, with ``ring_clk`` at 50 ns and ``clk`` at 7.52 ns (``make delay-sim-133``) and at 6.0 ns
+(``make delay-sim``). At 7.52 ns all eight runs pass the testbench, with no unknown output and no timing fault.
+At 6.0 ns the workload and ``sweep_core`` pass at both corners and ``resets`` at the fast corner. ``sweep_ring``
+fails at both corners on the testbench's own status window, as it does without delays. ``resets`` fails at the
+slow corner in its test-mode phase, where ``test_mode`` bypasses the reset synchronizers at speed and the
+testbench releases ``rst_n`` 3.0 ns before a clock edge: the path from the pin to a counter clock gate's enable
+takes 3.24 ns, so the gate passes one edge too many. Test mode is meant for scan at 50 ns and is timed only there,
+so release ``rst_n`` in test mode with the clocks stopped or at the shift clock (runs/delay_sim_test_mode_reset.rst).
+The reset reaches ``col_ready`` and ``pix_valid`` 3.0 ns after ``rst_n`` falls at slow and 1.2 ns at fast, within
+the 5 ns that the interface allows. The workload gives 10 cycles a column and a latency of 24 at both corners and
+both periods.
 
 Every timing-check violation is listed and sorted. Those at the first stage of a synchronizer, and those at a
 flop within one period after its own domain's reset was asserted, are expected and do not fail a run. Any other

@@ -316,10 +316,13 @@ delay-sim-133:
 	$(MAKE) delay-sim SPEED_GRADE=133
 
 # Show that the check fails on a flop whose clock-to-output delay is far too long
+# The planted clock-to-output ends 0.32 ns before the next edge, inside its setup window at either period.
+SLOW_FLOP_NS = $(shell $(PYTHON) -c 'print(round($(CLK_PERIOD_NS) - 0.32, 2))')
+
 delay-sim-case: $(VIEW_SPEFS)
 	rm -rf $(DELAY_CASE_DIR)
 	mkdir -p $(DELAY_CASE_DIR)
-	$(PYTHON) tests/cases/sdf_slow_flop.py --sdf $(VIEWS_DIR)/rank_match_slow.sdf \
+	$(PYTHON) tests/cases/sdf_slow_flop.py --sdf $(VIEWS_DIR)/rank_match_slow.sdf --delay-ns $(SLOW_FLOP_NS) \
 	    --out $(DELAY_CASE_DIR)/rank_match_slow.sdf
 	DELAY_SIM_RUNS=workload DELAY_SIM_ROWS=1 scripts/netlist_delay_sim.sh $(VIEWS_DIR)/rank_match.v \
 	    $(DELAY_CASE_DIR)/rank_match_slow.sdf slow $(DELAY_CASE_DIR)/run > $(DELAY_CASE_DIR)/run.log 2>&1; \
