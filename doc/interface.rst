@@ -153,7 +153,7 @@ must build each configuration word, with bit 18 set on purpose and bits 31:19 at
 The configuration crosses to ``clk`` and the status crosses back, each as a held word under a four-phase
 request and acknowledge that repeats without pause. A word that the ring updates reaches the core within 0.5 us,
 and a status change reaches the ring's copy within 0.6 us, each with one late edge allowed at every synchronizer
-pass. The status that a capture loads is therefore at most 0.6 us old, except in the first 0.6 us after
+pass, with ``clk`` at 6.0 ns or at 7.52 ns. The status that a capture loads is therefore at most 0.6 us old, except in the first 0.6 us after
 ``ring_rst_n`` is released, when the ring's copy may still hold its reset value: the reset configuration in bits
 17:0 (``row_length`` 1024, ``enable`` 1, ``clear`` 0) and 0 in bits 31:18.
 

@@ -69,9 +69,8 @@ N     Start                                       End                           
 128   ``pix_ready``                               ``u_output_stage.entry[41]``                 +0.687   11
 ===== =========================================== ============================================ ======== ======
 
-Slacks and levels are those of the estimate. The line that synthesis prints for N = 64::
-
-    [FLOW-040] 18952 cells, 3528 of them registers, area 854760.5; the clock of 7.52 ns is met with 0.01 ns to spare
+Slacks and levels are those of the estimate. At N = 64 synthesis reported 18,952 cells, 3,528 of them registers,
+and an area of 854,760.5 um2, and met the 7.52 ns clock with 0.01 ns to spare.
 
 A first build without the crossing bounds in the constraints timed the configuration word from ``config_hold``
 to ``core_config`` against the nearest edges of the two clocks and missed by 0.87 ns. With the bounds in place the
