@@ -465,7 +465,8 @@ both periods.
 
 Every timing-check violation is listed and sorted. Those at the first stage of a synchronizer, and those at a
 flop within one period after its own domain's reset was asserted, are expected and do not fail a run. Any other
-violation does (``make delay-sim-case`` moves one flop's clock-to-output to 7.2 ns and draws 7,173 of them). The
+violation does (``make delay-sim-case`` moves one flop's clock-to-output to 0.32 ns short of the period, 5.68 ns at 6.0 ns,
+and draws 7,244 of them). The
 SRAM models are timed only at their pins, the SDF gives the reset-to-output arcs no delay, and there is no
 derate and no crosstalk. ``scan_out`` is not judged in functional mode, where it shows each chain's last flop.
 

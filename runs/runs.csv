@@ -35,3 +35,5 @@ signoff_166_first,2026-12-26,cb08ce8,sign-off,128,0.491,0.00,0.071,0,0,649826,35
 signoff_133_first,2026-12-26,1bd0c91,sign-off,128,1.418,0.00,0.071,0,0,649826,35182,working tree; rank_match: 30 checks pass and record fails on the moved figures
 signoff_166_record,2026-12-26,cc6bd1a,sign-off,128,0.491,0.00,0.071,0,0,649826,35182,working tree; --record; SIGNOFF OPEN on the pending bench rows
 signoff_133_record,2026-12-26,632f8d5,sign-off,128,1.418,0.00,0.071,0,0,649826,35182,working tree; --record; SIGNOFF PASS with 30 checks
+release_2_0_133,2026-12-26,a1e4f91,sign-off,128,1.418,0.00,0.071,0,0,649826,35182,clean checkout; make signoff: rank_match SIGNOFF PASS with 30 checks; --release SIGNOFF PASS
+release_2_0_166,2026-12-26,a1e4f91,sign-off,128,0.491,0.00,0.071,0,0,649826,35182,clean checkout; make signoff: rank_match_166 SIGNOFF OPEN on the bench rows; --release fails on them; 32 of 35 make signoff checks pass (random-start crossing-injection delay-sim at 6.0 ns pending)
