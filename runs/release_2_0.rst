@@ -3,8 +3,8 @@ Release 2.0
 
 Release 2.0 is the 166 MHz speed grade, built from release 1.1's RTL on release 1.1's outline and pins and signed
 off at 6.0 ns and at 7.52 ns on one layout. Its figures come from one clean checkout, in which ``make signoff``
-rebuilt the layout from the RTL, ran ``signoff run`` on both grades' configurations and ran the project's checks
-. That checkout was made of commit afae307 and pulled to a1e4f91 after its layout was built, since a1e4f91
+rebuilt the layout from the RTL, ran ``signoff run`` on both grades' configurations and ran the project's checks.
+That checkout was made of commit afae307 and pulled to a1e4f91 after its layout was built, since a1e4f91
 changes only a planted case of the netlist runs. Its DEF equals the working build's byte for byte. The release
 bars ran beside it in the same checkout (``make signoff-release`` and ``make signoff-release-166``). The lock
 check had nothing to compare there, because the clone has no lock beside it, and it passes in the working tree.
@@ -52,8 +52,8 @@ Clock skew, slew         0.095 ns, 68 ps          the same
 ======================== ======================== ========================
 
 The 166 MHz configuration stays open on the three bench runs that the locked bench fails at 6.0 ns for reasons
-inside itself (``runs/bench_at_166.rst``), and on coverage, mutants and the netlist runs, which need every run to
-pass. Every layout, timing, power, IR, DRC and LVS check passes in it. Shift mode's setup is lower there only
+inside itself (``runs/bench_at_166.rst``), and on coverage, mutants and the netlist simulations, which need every
+run to pass. Every layout, timing, power, IR, DRC and LVS check passes in it. Shift mode's setup is lower there only
 because the crossings' bounds take the grade's core period.
 
 Worst path of each group
