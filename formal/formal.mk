@@ -13,3 +13,9 @@ mutant-bench-cases:
 # Show that the check fails on the planted write enable
 mutant-proofs-case:
 	formal/run_mutants.sh planted 1
+
+.PHONY: mutant-91-ports
+
+# Show mutant 91 changing a port of the whole block
+mutant-91-ports:
+	formal/mutant_port_check.sh

@@ -5,7 +5,8 @@ Two mutants survive release 1.1's mutant run of the sign-off. Mutant 98 builds `
 bank 2 without its reset, and mutant 91 holds ``config_ack_sync`` at 1 in the term that drops the configuration
 request. Each was checked with a miter of the unchanged module and its mutant, run by ``make mutant-proofs``,
 ``make mutant-bench-cases`` and ``make mutant-proofs-case`` at commit 60f5804, whose RTL is that of 1fbffbe.
-Mutant 98 cannot change a port of the bank from reset on. Mutant 91 changes the crossing's ``core_config``.
+Mutant 98 cannot change a port of the bank from reset on. Mutant 91 changes the crossing's ``core_config``, and a
+simulation of the whole block shows that the change reaches ``ring_out``.
 
 Method
 ------
@@ -86,12 +87,65 @@ The configuration copy must then hold the ring's word at the first core edge aft
 synchronizer releases. The bench's crossing bounds cannot see this, because the mutant still copies the word
 within the allowed time.
 
+Mutant 91 at the block's ports
+------------------------------
+
+Mutant 91 changes ``ring_out`` of ``rank_match``. ``make mutant-91-ports`` simulates the whole block in RTL twice
+from one stimulus, once with the crossing of the RTL and once with a copy that holds ``config_ack_sync`` at 1 on
+line 45, and compares every output port in every ``clk`` cycle. It ran on commit fc5e54b, whose RTL is that of
+1fbffbe, with the harness and script that came in with this section. A cycle is sampled at the falling edge
+of ``clk``, and cycle n follows rising edge n, counted from 0 at 3.76 ns. The first difference comes at the
+first sample after the ring's status capture at 2625 ns::
+
+    mutant_port_check: comparing 2000 cycles of col_ready, pix_valid, pix_eor, pix_test, pix_mapped, ring_out, scan_out
+    mutant_port_check: first difference in cycle 349, sampled at 2632.00 ns
+    mutant_port_check: ring_out: original 1, mutant 0
+    mutant_port_check: 27 of 2000 cycles differ
+    mutant_port_check: PASS (the mutant changes a port)
+
+The clocks run at 7.52 ns and 50 ns. Both resets fall at 1 ns, and ``ring_rst_n`` rises at 300 ns, at a falling
+edge of ``ring_clk``. From the sixth ring edge after the release, 32 shifts bring in the configuration word
+``0x00010015``, which keeps ``enable`` at 1 and sets a row length of 21, and an update at 2175 ns loads it.
+``rst_n`` rises at 2376 ns, 3.44 ns before ``clk`` edge 316, so the core leaves reset at edge 317. The ring
+captures the status at 2625 ns and shifts it out over the next 32 ring periods. After the init sequence the
+harness offers five rows of 21 columns with ``col_valid`` high, and ``pix_ready`` stays high throughout.
+
+The original crossing starts a transfer every six ring periods and keeps its request up for three of them. The
+mutant drops its request one ring period after raising it and raises it again one period later. The core reset
+is released in the ring period from 2375 ns, in which the original's request is up and the mutant's is down.
+The original copies the ring's word at ``clk`` edge 318, and the mutant keeps the reset configuration until edge
+324. The core builds its first status word at edge 320 from its copy of the configuration, so the mutant's word
+carries the row length 1024 where the original's carries 21. That word stands in the ring's copy of the status
+from ring edge 51 until the next status transfer at ring edge 55, and the capture at ring edge 53 loads it. The
+original's segment then holds ``0x00010015`` and the mutant's ``0x00010400``, and ``ring_out`` differs in bits
+0, 2, 4 and 10 as they are shifted out.
+
+Every other port agrees in every cycle. Both copies take 105 columns and give 30 outputs with 5 row ends. The
+mutant's core holds the ring's word six cycles after the original's, long before the init sequence of 256 cycles
+lets ``col_ready`` rise, so after a core reset the later copy can reach a pin only through the status word.
+
+The check was also run with a copy of the unchanged crossing in place of the mutant. Every port was then equal
+in every cycle, and the check failed with exit status 1 as it must::
+
+    mutant_port_check: every port equal in every cycle
+    mutant_port_check: FAIL (no port difference)
+
+Both status words lie within the bounds of Interface of the rank-order gray-level matching unit, section Control
+ring. The update reaches the mutant's core 265 ns after it was made, and the captured status is 215 ns old, so a
+bench that checks only those bounds passes both copies. The next functional release's bench should hold this
+stimulus as a directed case and expect the exact status word that the capture at 2625 ns loads, ``0x00010015``,
+with row length 21 in bits 15:0. More generally, it should release the core reset in the second ring period of
+a configuration transfer that carries a new word, and then expect the first status word after the release to
+carry that word.
+
 Not checked
 -----------
 
-- The check is made on the RTL. It holds no metastability, no delays and no late synchronizer edges, and it
-  does not look at the block's pins. Whether the later ``core_config`` of mutant 91 reaches a pin, through
-  ``col_ready`` or the status word, was not checked.
+- The miter is made on the RTL. It holds no metastability, no delays and no late synchronizer edges, and it
+  does not look at the block's pins. The block's pins were looked at only in the simulation of mutant 91.
+- The simulation of mutant 91 is one RTL stimulus at the 7.52 ns period, without delays, metastability or late
+  synchronizer edges. No other release phase, no 6.0 ns run and no netlist were simulated, and the claim that
+  only the status word carries the later copy to a pin rests on reading the RTL.
 - The macro and clock gate models are the check's own. The macro model inverts the word read and the word
   stored at a collision, as the simulation model does, and leaves out the BIST pins, which the wrapper ties off.
 - The mutants were rebuilt from the sign-off's descriptions, not taken from its mutated netlist.
