@@ -187,7 +187,8 @@ SIGNOFF_CHECKS := signoff-run signoff-run-166 signoff-density power-sources-chec
 	crossing-injection crossing-injection-case model-test timing-model-check timing-model-check-case interface-timing \
 	interface-timing-case handoff handoff-check-case delay-sim delay-sim-case \
 	fill-timing-case interface-timing-133 delay-sim-133 abstract-check \
-	random-start-133 crossing-injection-133 abstract-check-case mutant-proofs mutant-proofs-case mutant-bench-cases
+	random-start-133 crossing-injection-133 abstract-check-case mutant-proofs mutant-proofs-case mutant-bench-cases \
+	mutant-91-ports
 
 signoff: gds
 	scripts/run_checks.sh $(SIGNOFF_CHECKS)

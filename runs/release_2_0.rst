@@ -181,3 +181,5 @@ What was not run or is open
   reset bypasses its synchronizer at speed, and the sweep_ring run on the bench's status window
   (``runs/delay_sim_test_mode_reset.rst``). Both pass at 7.52 ns.
 - Each figure of the interface report rests on the hand-off views' extraction, not on the sign-off's.
+- ``make mutant-91-ports``, which shows mutant 91 reaching ``ring_out``, joined ``make signoff`` after this run
+  and ran on its own at commit fc5e54b (``runs/mutant_proofs.rst``).
