@@ -2,15 +2,15 @@
 # Port check of mutant 91
 # Usage: formal/mutant_port_check.sh [MUTANT_FILE]
 # Simulates the whole block twice from one stimulus, with the RTL crossing and
-# with MUTANT_FILE in its place, and compares every output port in every clk
-# cycle. Exit 0 means a port differs, 1 that none does, 2 that the check could
-# not run.
+# with the mutant in its place, and compares every output port in every clk
+# cycle. The mutant is the RTL crossing with the case's patch applied, or
+# MUTANT_FILE where one is given. Exit 0 means a port differs, 1 that none
+# does, 2 that the check could not run.
 set -uo pipefail
 
 cd "$(dirname "$0")/.." || exit 2
 NAME=mutant_port_check
 CASE_DIR=tests/cases/mutant_91_ports
-MUTANT=${1:-$CASE_DIR/control_crossing.sv}
 HARNESS=$CASE_DIR/port_trace_tb.sv
 WORK=build/formal/mutant_91_ports
 CELL_DIR="${PDK_ROOT:-}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog"
@@ -29,9 +29,23 @@ give_up() {
 [ -x "$SIMULATE" ] || give_up "simulation command '$SIMULATE' not found"
 command -v python3 >/dev/null 2>&1 || give_up "python3 not found"
 [ -n "${PDK_ROOT:-}" ] || give_up "PDK_ROOT is not set"
-for file in "$MUTANT" "$HARNESS" design.json tb/macros/*.sv "$CELL_DIR/sg13g2_stdcell.v" "$CELL_DIR/sg13g2_udp.v"; do
+for file in "$HARNESS" "$CASE_DIR/control_crossing.patch" design.json tb/macros/*.sv "$CELL_DIR/sg13g2_stdcell.v" \
+        "$CELL_DIR/sg13g2_udp.v"; do
     [ -f "$file" ] || give_up "missing file: $file"
 done
+
+# Build the mutant from the RTL crossing and the case's patch
+if [ $# -ge 1 ]; then
+    MUTANT=$1
+    [ -f "$MUTANT" ] || give_up "missing file: $MUTANT"
+else
+    MUTANT=$WORK/patched/control_crossing.sv
+    mkdir -p "$WORK/patched"
+    cp rtl/control_crossing.sv "$MUTANT"
+    patch --quiet --no-backup-if-mismatch "$MUTANT" "$CASE_DIR/control_crossing.patch" \
+        || give_up "the case's patch does not apply to rtl/control_crossing.sv"
+    echo "$NAME: mutant built from rtl/control_crossing.sv and $CASE_DIR/control_crossing.patch"
+fi
 if cmp -s "$MUTANT" rtl/control_crossing.sv; then
     echo "$NAME: $MUTANT is the same text as the RTL crossing"
 fi

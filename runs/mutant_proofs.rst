@@ -92,7 +92,8 @@ Mutant 91 at the block's ports
 
 Mutant 91 changes ``ring_out`` of ``rank_match``. ``make mutant-91-ports`` simulates the whole block in RTL twice
 from one stimulus, once with the crossing of the RTL and once with a copy that holds ``config_ack_sync`` at 1 on
-line 45, and compares every output port in every ``clk`` cycle. It ran on commit fc5e54b, whose RTL is that of
+line 45, and compares every output port in every ``clk`` cycle. The copy is the RTL crossing with the case's
+one-line patch applied at run time, so it follows the RTL. It ran on commit fc5e54b, whose RTL is that of
 1fbffbe, with the harness and script that came in with this section. A cycle is sampled at the falling edge
 of ``clk``, and cycle n follows rising edge n, counted from 0 at 3.76 ns. The first difference comes at the
 first sample after the ring's status capture at 2625 ns::
@@ -124,7 +125,8 @@ Every other port agrees in every cycle. Both copies take 105 columns and give 30
 mutant's core holds the ring's word six cycles after the original's, long before the init sequence of 256 cycles
 lets ``col_ready`` rise, so after a core reset the later copy can reach a pin only through the status word.
 
-The check was also run with a copy of the unchanged crossing in place of the mutant. Every port was then equal
+The check was also run with a copy of the unchanged crossing given in place of the mutant, at commit 4cf5b05
+with the patched build of the mutant, which gave the same difference. Every port was then equal
 in every cycle, and the check failed with exit status 1 as it must::
 
     mutant_port_check: every port equal in every cycle
