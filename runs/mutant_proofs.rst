@@ -125,12 +125,14 @@ Every other port agrees in every cycle. Both copies take 105 columns and give 30
 mutant's core holds the ring's word six cycles after the original's, long before the init sequence of 256 cycles
 lets ``col_ready`` rise, so after a core reset the later copy can reach a pin only through the status word.
 
-The check was also run with a copy of the unchanged crossing given in place of the mutant, at commit 4cf5b05
-with the patched build of the mutant, which gave the same difference. Every port was then equal
+The check was also run with a copy of the unchanged crossing given in place of the mutant. Every port was then equal
 in every cycle, and the check failed with exit status 1 as it must::
 
     mutant_port_check: every port equal in every cycle
     mutant_port_check: FAIL (no port difference)
+
+Once the mutant was built from the patch instead of a stored copy (commit 806c38c), both runs were repeated and
+gave the same results.
 
 Both status words lie within the bounds of Interface of the rank-order gray-level matching unit, section Control
 ring. The update reaches the mutant's core 265 ns after it was made, and the captured status is 215 ns old, so a
