@@ -2,7 +2,7 @@
 
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
-set site_width [[lindex [$block getRows] 0] getSpacing]
+set die [$block getDieArea]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
 # Find the registers behind a net, through buffers
@@ -103,7 +103,6 @@ foreach bterm [$block getBTerms] {
     set box [[lindex [$bterm getBPins] 0] getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set die [$block getDieArea]
     set distances [dict create west [expr {$x - [$die xMin]}] east [expr {[$die xMax] - $x}] \
         south [expr {$y - [$die yMin]}] north [expr {[$die yMax] - $y}]]
     set side [lindex [lsort -stride 2 -index 1 -integer $distances] 0]
