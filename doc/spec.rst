@@ -565,8 +565,15 @@ throughout either reset, because the side not in reset drives the handshake on.
      - Both of the above.
      - Both of the above. The handshakes resume from wherever the later release finds them.
 
-In test mode both reset synchronizers are bypassed, so the reset pins of all flops follow the reset ports, which
-the tester controls.
+In test mode both reset synchronizers are bypassed, so the reset pins of all flops and the reset terms of the
+clock gates' enables follow the reset ports, which the tester controls. Test mode is specified for scan with both
+clocks at the shift period of 50 ns, and the shift-mode constraints time a release in test mode as an input of its
+own clock with an input delay of 20 ns, the same as every other port in that mode. A release therefore comes no
+earlier than a rising edge of its clock and at most 20 ns after it, and the next rising edge follows at least
+30 ns after the release, less the setup uncertainty. A release in test mode with ``clk`` running at a functional
+period is outside this rule, because the path from ``rst_n`` through the bypass to the counters' clock gates takes
+about 3.2 ns at the slow corner, more than half of a 6.0 ns period. The tester therefore holds ``clk`` low from the
+falling edge before the release until 30 ns after it, as the testbench does in its test-mode phase.
 
 Scan and clock gating
 ---------------------
