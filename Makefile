@@ -16,10 +16,17 @@ MACRO_MASTERS := RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 NETLIST ?= build/synth/rank_match.v
 
-# Speed grades: the layout is built at the faster one and signed off at both
-# Each grade's period and budgets stand in constraints/grades.tcl.
+# Speed grades: the layout is built at the faster one and signed off at each
+# Each grade's period, budgets and sign-off configuration stand in constraints/grades.tcl.
 SPEED_GRADE ?= 166
-GRADE_CONFIGS := $(TOP) $(TOP)_166
+SPEED_GRADES := $(shell $(PYTHON) scripts/speed_grades.py)
+GRADE_CONFIGS := $(shell $(PYTHON) scripts/speed_grades.py --field signoff)
+ifeq ($(SPEED_GRADES),)
+$(error constraints/grades.tcl gave no speed grades)
+endif
+ifneq ($(words $(SPEED_GRADES)),$(words $(GRADE_CONFIGS)))
+$(error constraints/grades.tcl gave no sign-off configuration for some speed grades)
+endif
 CLK_PERIOD_NS := $(shell $(PYTHON) scripts/grade_design.py --grade $(SPEED_GRADE) --print-period)
 export PDK_ROOT KIT_DIR TECH_LEF SPEED_GRADE CLK_PERIOD_NS
 
@@ -71,7 +78,7 @@ lint: $(RTL_FILES)
 # Write the design description of the 166 MHz grade, whose bench runs at its own period
 grade-designs: build/design_166.json
 
-build/design_166.json: design.json constraints/grades.tcl scripts/grade_design.py
+build/design_166.json: design.json constraints/grades.tcl scripts/grade_design.py scripts/speed_grades.py
 	$(PYTHON) scripts/grade_design.py --grade 166 --out $@
 
 # Hold the synthesized netlist's constraints to the limits of both grades

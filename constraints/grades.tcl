@@ -1,11 +1,12 @@
 # Speed grades
 
-# Core period and interface budgets of each grade
+# Core period, interface budgets and sign-off configuration of each grade
 # The column feed takes 65% of the core period and the pixel output 45%, at
-# either grade. The ring and the scan shift do not depend on the grade.
+# either grade. The ring and the scan shift do not depend on the grade. The
+# build and the view writer take their list of grades from this table alone.
 set speed_grades {
-    133 {core_period 7.52 column_budget 4.9 pixel_budget 3.4}
-    166 {core_period 6.0 column_budget 3.9 pixel_budget 2.7}
+    133 {core_period 7.52 column_budget 4.9 pixel_budget 3.4 signoff rank_match}
+    166 {core_period 6.0 column_budget 3.9 pixel_budget 2.7 signoff rank_match_166}
 }
 
 # Pick the grade that the run names

@@ -128,12 +128,11 @@ density-report: $(PNR_DIR)/final.gds scripts/density_report.py
 # Bound the fill's effect on timing at each grade: no fill against grounded fill
 # Grounded fill loads each wire at least as much as floating fill can, so the
 # check fails where the slow corner's setup slack with it falls below 0.
-FILL_GRADES = 133 166
-FILL_TIMING_LOGS = $(foreach grade,$(FILL_GRADES),$(foreach model,none grounded,$(PNR_DIR)/fill_timing_$(model)_$(grade).log))
+FILL_TIMING_LOGS = $(foreach grade,$(SPEED_GRADES),$(foreach model,none grounded,$(PNR_DIR)/fill_timing_$(model)_$(grade).log))
 
 fill-timing: $(FILL_TIMING_LOGS) scripts/judge_fill_timing.py
 	grep -H "^Fill .* scene" $(FILL_TIMING_LOGS)
-	$(PYTHON) scripts/judge_fill_timing.py $(foreach grade,$(FILL_GRADES),$(PNR_DIR)/fill_timing_grounded_$(grade).log)
+	$(PYTHON) scripts/judge_fill_timing.py $(foreach grade,$(SPEED_GRADES),$(PNR_DIR)/fill_timing_grounded_$(grade).log)
 
 # Show that the judgement fails on a log whose grounded-fill slack is negative
 fill-timing-case:
@@ -177,8 +176,8 @@ VIEWS_RCX_RULES = $(KIT_VIEWS)/IHP_rcx_patterns.rules
 VIEW_LIBRARIES = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_CORNERS = $(foreach library,$(VIEW_LIBRARIES),$(firstword $(subst _, ,$(library))))
 VIEW_SPEFS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/rank_match_$(corner).spef)
-VIEW_FILES = rank_match.lef rank_match.v rank_match_pg.v rank_match_133.sdc rank_match_shift_133.sdc \
-	rank_match_166.sdc rank_match_shift_166.sdc \
+VIEW_FILES = rank_match.lef rank_match.v rank_match_pg.v \
+	$(foreach grade,$(SPEED_GRADES),rank_match_$(grade).sdc rank_match_shift_$(grade).sdc) \
 	$(foreach library,$(VIEW_LIBRARIES),rank_match_$(library).lib) $(notdir $(VIEW_SPEFS))
 CELL_LIBERTY = $(KIT_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(foreach master,$(MACRO_MASTERS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(master)_slow_1p08V_125C.lib)
@@ -199,6 +198,10 @@ $(VIEWS_DIR)/rank_match_%.spef: $(PNR_DIR)/6_final.odb $(VIEWS_SDC) $(PNR_SDC) $
 	$(call run_stage,flow/views.tcl,VIEW_CORNER=$* VIEWS_DIR=$(VIEWS_DIR) VIEWS_SDC=$(VIEWS_SDC) VIEWS_RCX_RULES=$(VIEWS_RCX_RULES))
 
 # Collect the views with the layout and the cell-list scripts, and check each once
+# The check reads the port clocks of the models from the first constraints
+# file, so the build grade's come first.
+HANDOFF_GRADES = $(SPEED_GRADE) $(filter-out $(SPEED_GRADE),$(SPEED_GRADES))
+
 handoff: $(VIEWS_DIR)/handoff_check.log
 
 $(VIEWS_DIR)/handoff_check.log: $(VIEW_SPEFS) $(PNR_DIR)/final.gds scripts/check_views.py \
@@ -212,7 +215,7 @@ $(VIEWS_DIR)/handoff_check.log: $(VIEW_SPEFS) $(PNR_DIR)/final.gds scripts/check
 	$(CHECK_VIEWS) --work $(VIEWS_DIR)/check --gds $(HANDOFF_DIR)/rank_match.gds --lef $(HANDOFF_DIR)/rank_match.lef \
 		$(foreach library,$(VIEW_LIBRARIES),--liberty $(HANDOFF_DIR)/rank_match_$(library).lib) \
 		$(foreach spef,$(notdir $(VIEW_SPEFS)),--spef $(HANDOFF_DIR)/$(spef)) \
-		$(foreach grade,166 133,--sdc $(HANDOFF_DIR)/rank_match_$(grade).sdc --sdc $(HANDOFF_DIR)/rank_match_shift_$(grade).sdc) \
+		$(foreach grade,$(HANDOFF_GRADES),--sdc $(HANDOFF_DIR)/rank_match_$(grade).sdc --sdc $(HANDOFF_DIR)/rank_match_shift_$(grade).sdc) \
 		> $@.part; \
 	status=$$?; cat $@.part; mv $@.part $@; exit $$status
 

@@ -66,9 +66,10 @@ if {$view_corner eq "slow"} {
     write_verilog $views_dir/$design.v
     write_verilog -include_pwr_gnd $views_dir/${design}_pg.v
     write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
-    # Write both modes' constraints for each speed grade
+    # Write both modes' constraints for each speed grade of the grade table
+    source constraints/grades.tcl
     set build_grade $::env(SPEED_GRADE)
-    foreach grade {133 166} {
+    foreach grade [dict keys $speed_grades] {
         set ::env(SPEED_GRADE) $grade
         read_sdc -mode func_$grade $::env(PNR_SDC)
         write_sdc -mode func_$grade $views_dir/${design}_$grade.sdc

@@ -2,18 +2,18 @@
 # Design description of a speed grade
 import argparse
 import json
-import re
 import sys
 from pathlib import Path
+
+from speed_grades import TableError, field, read_table
 
 
 def grade_period(grades_file, grade):
     # Read the core period of the grade from the constraints' grade table
-    text = Path(grades_file).read_text()
-    match = re.search(rf"^\s*{re.escape(grade)}\s*\{{[^}}]*\bcore_period\s+([0-9.]+)", text, re.MULTILINE)
-    if not match:
-        sys.exit(f"grade_design: no core period for grade {grade} in {grades_file}")
-    return float(match.group(1))
+    try:
+        return float(field(read_table(grades_file), grade, "core_period"))
+    except (OSError, TableError, ValueError) as error:
+        sys.exit(f"grade_design: no core period for grade {grade} in {grades_file}: {error}")
 
 
 def main():
