@@ -9,7 +9,8 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 # An SRAM read takes about 5.4 ns at the slow corner with derates, which leaves
 # a 6.0 ns cycle too little for the capture flop's setup. The memories are
 # therefore clocked from short branches of their own, built below, so that
-# they run about a nanosecond ahead of the flops that face them.
+# they run ahead of the flops that face them, by the lead that the final stage
+# reports and the specification states in its section Clocking.
 set memory_clock_pins [dict create]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
