@@ -298,6 +298,29 @@ interface-timing-case: $(VIEW_SPEFS)
 		echo "interface-timing-case: the missing memory paths were not found"; exit 1; fi; \
 	echo "interface-timing-case: the missing memory paths were found"
 
+# Estimate crosstalk on the final layout at the slow corner, beside the plain reading
+# Sign-off reads no crosstalk, so the estimate bounds nothing and stays out of
+# ci and signoff. It reads the hand-off parasitics unless CROSSTALK_SPEF names
+# others, such as the sign-off's own.
+CROSSTALK_DIR = $(TIMING_CHECK_DIR)/crosstalk_$(SPEED_GRADE)
+CROSSTALK_SPEF ?= $(VIEWS_DIR)/rank_match_slow.spef
+
+.PHONY: crosstalk-estimate
+
+crosstalk-estimate: PNR_THREADS = 4
+crosstalk-estimate: $(PNR_DIR)/6_final.odb $(CROSSTALK_SPEF) scripts/crosstalk_report.py
+	@mkdir -p $(CROSSTALK_DIR)
+	for reading in plain crosstalk; do \
+	    echo "crosstalk-estimate: $$reading reading of $(CROSSTALK_SPEF)"; \
+	    rm -f $(CROSSTALK_DIR)/$$reading.txt; \
+	    $(PNR_ENV) PNR_STAGE_DB=$(PNR_DIR)/6_final.odb TIMING_READING=$$reading READING_SPEF=$(CROSSTALK_SPEF) \
+	        FIGURES=$(CROSSTALK_DIR)/$$reading.txt PATHS_REPORT=$(CROSSTALK_DIR)/$${reading}_paths.rpt \
+	        $(PNR) flow/crosstalk_estimate.tcl > $(CROSSTALK_DIR)/$$reading.log 2>&1 \
+	        || { tail -20 $(CROSSTALK_DIR)/$$reading.log; exit 1; }; \
+	done
+	$(PYTHON) scripts/crosstalk_report.py --plain $(CROSSTALK_DIR)/plain.txt --crosstalk $(CROSSTALK_DIR)/crosstalk.txt \
+	    --spef $(CROSSTALK_SPEF) --out $(CROSSTALK_DIR)/report.txt
+
 # Netlist simulation with annotated delays
 DELAY_CASE_DIR = build/delay_sim/case
 

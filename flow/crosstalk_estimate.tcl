@@ -1,0 +1,79 @@
+# Crosstalk estimate of the final layout
+
+source flow/setup.tcl
+set ::clock_tree_built 1
+read_constraints
+
+# Read the slow corner's extracted parasitics
+read_spef -corner slow $::env(READING_SPEF)
+
+# Sort the register pins into the flops' and the memories' own
+set memories [get_cells -filter "ref_name =~ RM_IHPSG13_*" *]
+set memory_names [lmap memory $memories { get_full_name $memory }]
+proc flop_pins {pins} {
+    lmap pin $pins {
+        if {[get_full_name [get_cells -of_objects $pin]] in $::memory_names} {
+            continue
+        }
+        set pin
+    }
+}
+set flop_clocks [flop_pins [all_registers -clock_pins]]
+set flop_data [flop_pins [all_registers -data_pins]]
+set memory_clocks [get_pins -of_objects $memories -filter "is_register_clock"]
+set memory_inputs [get_pins -of_objects $memories -filter "direction == input && !is_register_clock"]
+set memory_outputs [get_pins -of_objects $memories -filter "direction == output"]
+
+set figures [open $::env(FIGURES) w]
+set report [open $::env(PATHS_REPORT) w]
+puts $figures "reading $::env(TIMING_READING) grade $::env(SPEED_GRADE) scene slow parasitics $::env(READING_SPEF)"
+
+# Write the worst setup path of a group at the slow corner
+proc pin_or_port {name} {
+    set pin [get_pins -quiet $name]
+    expr {$pin eq "" ? [get_ports $name] : $pin}
+}
+proc worst_path {figures report name args} {
+    set worst {}
+    foreach path_end [find_timing_paths {*}$args -path_delay max -scenes slow -group_path_count 1 \
+            -endpoint_path_count 1] {
+        if {$worst eq "" || [$path_end slack] < [$worst slack]} {
+            set worst $path_end
+        }
+    }
+    if {$worst eq ""} {
+        puts $figures "none {$name}"
+        return
+    }
+    set path [$worst path]
+    set slack [expr {[$worst slack] * 1e9}]
+    set start [get_full_name [[$path start_path] pin]]
+    set end [get_full_name [$path pin]]
+    puts $figures [format "group {%s} %.4f %s %s" $name $slack $start $end]
+    puts [format "Group %-26s setup %7.3f ns  %s -> %s" $name $slack $start $end]
+    tee -quiet -variable path_text [list report_checks -through [pin_or_port $start] -to [pin_or_port $end] -path_delay max \
+        -scenes slow -format full_clock -fields {fanout cap slew}]
+    puts $report "Group $name"
+    puts $report $path_text
+}
+
+# Report the groups by the ends they join
+worst_path $figures $report "register to register" -from $flop_clocks -to $flop_data
+worst_path $figures $report "memory to register" -from $memory_clocks -through $memory_outputs -to $flop_data
+worst_path $figures $report "input to register" -from [all_inputs -no_clocks] -to $flop_data
+worst_path $figures $report "register to output" -from $flop_clocks -to [all_outputs]
+worst_path $figures $report "register to memory" -from $flop_clocks -to $memory_inputs
+
+# Report the timer's own path groups
+# The clock groups also hold the clock gates' enables, and the others the
+# resets' recovery and the crossings' bounds. A group is named as a list,
+# because an unknown name would select every path.
+foreach group [sta::path_group_names] {
+    if {$group ne "unconstrained"} {
+        worst_path $figures $report "path group $group" -path_group [list $group]
+    }
+}
+puts $figures [format "worst %.4f" [worst_slack -max -scene slow]]
+puts $figures "end"
+close $figures
+close $report
