@@ -73,7 +73,15 @@ foreach group [sta::path_group_names] {
         worst_path $figures $report "path group $group" -path_group [list $group]
     }
 }
-puts $figures [format "worst %.4f" [worst_slack -max -scene slow]]
+
+# Count the ends below zero
+set failing [find_timing_paths -path_delay max -scenes slow -slack_max 0 -group_path_count 1000000 \
+    -endpoint_path_count 1]
+set total 0.0
+foreach path_end $failing {
+    set total [expr {$total + [$path_end slack] * 1e9}]
+}
+puts $figures [format "worst %.4f failing %d total %.4f" [worst_slack -max -scene slow] [llength $failing] $total]
 puts $figures "end"
 close $figures
 close $report

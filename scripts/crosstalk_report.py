@@ -26,7 +26,7 @@ def read_figures(path, reading, spef):
     for number, line in enumerate(lines[1:-1], 2):
         group = re.match(r"group \{(.+?)\} (-?\d+\.\d+) (\S+) (\S+)$", line)
         missing = re.match(r"none \{(.+?)\}$", line)
-        worst = re.match(r"worst (-?\d+\.\d+)$", line)
+        worst = re.match(r"worst (-?\d+\.\d+) failing (\d+) total (-?\d+\.\d+)$", line)
         if group:
             name, slack, start, end = group.groups()
             figures["group"][name] = (float(slack), start, end)
@@ -34,6 +34,8 @@ def read_figures(path, reading, spef):
             figures["none"].append(missing.group(1))
         elif worst:
             figures["worst"] = float(worst.group(1))
+            figures["failing"] = int(worst.group(2))
+            figures["total"] = float(worst.group(3))
         else:
             raise ReportError(f"{path}:{number}: unparsed line '{line}'")
     if "worst" not in figures:
@@ -84,6 +86,8 @@ def main():
         lines.append(f"{name:<{width}}{before:>9.3f}{after:>10.3f}{after - before:>9.3f}")
     lines.append(f"{'worst of all':<{width}}{plain['worst']:>9.3f}{estimate['worst']:>10.3f}"
                  f"{estimate['worst'] - plain['worst']:>9.3f}")
+    lines.append(f"{'ends below zero':<{width}}{plain['failing']:>9d}{estimate['failing']:>10d}")
+    lines.append(f"{'their sum':<{width}}{plain['total']:>9.3f}{estimate['total']:>10.3f}")
     lines += ["", "Worst path of each group, estimate (plain where it differs)", ""]
     for name in names:
         _, start, end = estimate["group"][name]
