@@ -298,6 +298,33 @@ interface-timing-case: $(VIEW_SPEFS)
 		echo "interface-timing-case: the missing memory paths were not found"; exit 1; fi; \
 	echo "interface-timing-case: the missing memory paths were found"
 
+# Report the reset releases of test mode as shift mode times them
+RESET_RELEASE_DIR = $(TIMING_CHECK_DIR)/reset_release_$(SPEED_GRADE)
+
+.PHONY: reset-release-timing reset-release-timing-case
+
+reset-release-timing: $(VIEW_SPEFS)
+	$(PYTHON) scripts/reset_release_timing.py --views-dir $(VIEWS_DIR) --work $(RESET_RELEASE_DIR)
+
+# Show that the report fails on late releases and on a bypass that test mode leaves off
+reset-release-timing-case: $(VIEW_SPEFS)
+	@mkdir -p $(RESET_RELEASE_DIR)_case
+	$(PYTHON) scripts/reset_release_timing.py --views-dir $(VIEWS_DIR) --sdc tests/cases/shift_late_reset.sdc \
+		--work $(RESET_RELEASE_DIR)_case/late > $(RESET_RELEASE_DIR)_case/late.log; \
+	status=$$?; grep "^FAIL" $(RESET_RELEASE_DIR)_case/late.log; \
+	if [ $$status -ne 1 ] || ! grep -q "^FAIL slow: setup slack -[0-9.]* ns from rst_n to the count gate" \
+		$(RESET_RELEASE_DIR)_case/late.log || ! grep -q "^FAIL slow: setup slack -[0-9.]* ns from ring_rst_n," \
+		$(RESET_RELEASE_DIR)_case/late.log; then \
+		echo "reset-release-timing-case: the late releases were not found"; exit 1; fi; \
+	echo "reset-release-timing-case: the late releases were found"
+	$(PYTHON) scripts/reset_release_timing.py --views-dir $(VIEWS_DIR) --sdc tests/cases/shift_bypass_off.sdc \
+		--work $(RESET_RELEASE_DIR)_case/bypass > $(RESET_RELEASE_DIR)_case/bypass.log; \
+	status=$$?; grep "^FAIL" $(RESET_RELEASE_DIR)_case/bypass.log; \
+	if [ $$status -ne 1 ] || ! grep -q "^FAIL slow: no setup path from rst_n to the count gate" \
+		$(RESET_RELEASE_DIR)_case/bypass.log; then \
+		echo "reset-release-timing-case: the missing bypass path was not found"; exit 1; fi; \
+	echo "reset-release-timing-case: the missing bypass path was found"
+
 # Estimate crosstalk on the final layout at the slow corner, beside the plain reading
 # Sign-off reads no crosstalk, so the estimate bounds nothing and stays out of
 # ci and signoff. It reads the hand-off parasitics unless CROSSTALK_SPEF names

@@ -1,0 +1,70 @@
+# Test-mode reset release of one corner
+
+set design rank_match
+set view_corner $::env(VIEW_CORNER)
+set views_dir $::env(VIEWS_DIR)
+
+# Read the libraries of one corner
+source [file join [file dirname [info script]] corner_libraries.tcl]
+
+# Read the abstracts, the routed netlist and the corner's parasitics
+read_lef $::env(TECH_LEF)
+read_lef $::env(KIT_DIR)/sg13g2_stdcell.lef
+foreach master {RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist} {
+    read_lef $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$master.lef
+}
+read_verilog $views_dir/$design.v
+link_design $design
+read_spef $views_dir/${design}_$view_corner.spef
+
+# Read the shift-mode constraints, which hold test mode high
+set ::clock_tree_built 1
+read_sdc $::env(SHIFT_SDC)
+
+set figures [open $::env(FIGURES) w]
+set report [open $::env(PATHS) w]
+puts $figures "corner $view_corner"
+sta::set_report_path_format full
+
+# Write the worst setup and hold path from a reset port
+# The delay counts from the release at the port, once its input delay has
+# passed, to the end, so that it reads apart from the clock latency.
+proc worst_release {figures report name from args} {
+    foreach {check side} {setup max hold min} {
+        set worst {}
+        foreach path_end [find_timing_paths -from $from {*}$args -path_delay $side -group_path_count 1 \
+                -endpoint_path_count 1] {
+            if {$worst eq "" || [$path_end slack] < [$worst slack]} {
+                set worst $path_end
+            }
+        }
+        if {$worst eq ""} {
+            puts $figures "none path $name $check"
+            continue
+        }
+        set path [$worst path]
+        set start [$path start_path]
+        set delay [expr {[$path arrival] - [$start arrival]}]
+        puts $figures [format "path {%s} %s %.4f %.4f %s %s" $name $check [sta::time_sta_ui [$worst slack]] \
+            [sta::time_sta_ui $delay] [get_full_name [$start pin]] [get_full_name [$path pin]]]
+        sta::redirect_string_begin
+        sta::report_path_end $worst
+        puts $report "report {$name} $check"
+        puts $report [string trimright [sta::redirect_string_end]]
+    }
+}
+
+# Time rst_n to the reference counters' clock gate, and ring_rst_n to every end
+set count_gate [get_pins -quiet u_reference_counters.u_count_gate.u_cell/GATE]
+if {$count_gate eq ""} {
+    puts $figures "none pin u_reference_counters.u_count_gate.u_cell/GATE"
+} else {
+    worst_release $figures $report "rst_n to the count gate" [get_ports rst_n] -to $count_gate
+}
+worst_release $figures $report "rst_n" [get_ports rst_n]
+worst_release $figures $report "ring_rst_n" [get_ports ring_rst_n]
+
+close $report
+puts $figures "end"
+close $figures
+puts "reset_release_timing: wrote $::env(FIGURES)"
