@@ -1,6 +1,6 @@
 # Rank-order gray-level matching unit: sign-off settings of both speed grades
 # Both grades judge the one build, so the files, memories, scan, crossings and
-# planted fault are stated once here.
+# planted faults are stated once here.
 
 [vars]
 synth = "build/synth"
@@ -52,4 +52,14 @@ reason = "each reset is asserted asynchronously and released through a two-flop 
 # A bank that reads the bin its write port writes at the same edge
 [[fault]]
 patch = "tests/cases/faults/bank_collision_read.patch"
+fails = "bench"
+
+# A configuration request raised 15 ring edges after its word is loaded
+[[fault]]
+patch = "tests/cases/faults/config_request_late.patch"
+fails = "bench"
+
+# A row that takes a mid-row change of the row length at once
+[[fault]]
+patch = "tests/cases/faults/row_length_unlatched.patch"
 fails = "bench"
