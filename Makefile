@@ -33,7 +33,7 @@ export PDK_ROOT KIT_DIR TECH_LEF SPEED_GRADE CLK_PERIOD_NS
 .DELETE_ON_ERROR:
 .PHONY: stage-cells signoff-run signoff-run-166 signoff-record signoff-record-166 signoff-release signoff-release-166 signoff-density power-sources power-sources-check grade-designs
 .PHONY: signoff placed-cells placed-equivalence
-.PHONY: crossing-injection crossing-injection-133 crossing-injection-case random-start-133
+.PHONY: crossing-injection crossing-injection-133 crossing-injection-case random-start-133 period-sweep period-sweep-case
 .PHONY: all kit synth synth-trials check-cells check-cells-case equivalence lint early ci tools-check reset-x-check reset-x-check-case model-test bench bench-166 random-start docs
 
 all: synth
@@ -111,6 +111,26 @@ random-start:
 
 random-start-133:
 	$(MAKE) random-start SPEED_GRADE=133
+
+# Run every bench run at periods from 6.0 to 7.52 ns, from two seeds
+period-sweep:
+	scripts/period_sweep.sh
+
+# Show that the sweep fails on a bank that reads the bin its write port writes
+# It runs at 7.52 ns alone, where every run of the unchanged bench passes.
+PERIOD_SWEEP_CASE := build/period_sweep_case
+
+period-sweep-case:
+	rm -rf $(PERIOD_SWEEP_CASE) && mkdir -p $(PERIOD_SWEEP_CASE)/source
+	cp -r design.json rtl tb tests $(PERIOD_SWEEP_CASE)/source/
+	patch -d $(PERIOD_SWEEP_CASE)/source -p1 --batch < tests/cases/faults/bank_collision_read.patch
+	SOURCE_ROOT=$(PERIOD_SWEEP_CASE)/source SWEEP_DIR=$(PERIOD_SWEEP_CASE)/sweep PERIODS=7.52 SEEDS=1 \
+		scripts/period_sweep.sh > $(PERIOD_SWEEP_CASE)/sweep.log 2>&1; \
+	status=$$?; tail -17 $(PERIOD_SWEEP_CASE)/sweep.log; \
+	if [ $$status -ne 1 ]; then echo "period-sweep-case: expected exit 1, got $$status"; exit 1; fi; \
+	if ! grep -q "test=workload at 7.52 ns, seed 1: FAIL" $(PERIOD_SWEEP_CASE)/sweep.log; then \
+		echo "period-sweep-case: the workload run did not fail"; exit 1; fi; \
+	echo "period-sweep-case: the planted bank fault was found"
 
 # Run the crossings with synchronizer latency injection and whole-word checks
 CROSSING_INJECTION = BENCH_EXTRA="+define+CROSSING_CHECKS tb/crossing_checks.sv" RUN_NAME=crossing_injection
