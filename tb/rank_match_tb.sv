@@ -16,6 +16,7 @@ module rank_match_tb;
   localparam int INIT_SLACK = 6;
   localparam int BUFFER_ENTRIES = 4;
   localparam int QUIET_EDGES = 4;
+  localparam int WRITE_EDGES = 34;
   localparam real CONVERGE_NS = 500.0;
   localparam real RESET_NS = 200.0;
 `ifdef BENCH_NETLIST
@@ -439,6 +440,9 @@ module rank_match_tb;
   real capture_time;
   bit last_status_exact = 1'b0;
 
+  // Last configuration change the core can see: an update or a reset release
+  real config_changed_ns = 0.0;
+
   // Window result straight from the window, under both rounding rules
   function automatic void window_result(inout expect_t entry);
     int below;
@@ -836,6 +840,7 @@ module rank_match_tb;
     for (int field = HELD_INIT; field <= HELD_COUNT; field++)
       span_resolve(field, UNTIL_CORE_RELEASE, $realtime);
     span_resolve(HELD_DEFAULT, UNTIL_CORE_RELEASE, $realtime + CONVERGE_NS);
+    config_changed_ns = $realtime;
   end
 
   // Ring reset
@@ -861,6 +866,7 @@ module rank_match_tb;
     status_wild_until = $realtime + status_wild_ns;
     ring_release_time = $realtime;
     ring_edges = 0;
+    config_changed_ns = $realtime;
   end
 
   // Status as captured by the ring
@@ -947,7 +953,7 @@ module rank_match_tb;
     span_close(HELD_CONFIG, now + CONVERGE_NS);
     span_begin(HELD_CONFIG, now + config_lag_ns, value, segment_known[18:0] != '1);
     config_updates++;
-
+    config_changed_ns = now;
 
     // Clear zeroes the count and the flag within the convergence time
     if ((value & MASK_CLEAR) != 0 && (previous & MASK_CLEAR) == 0) begin
@@ -1212,6 +1218,19 @@ module rank_match_tb;
     host_busy = 1'b0;
   endtask
 
+  // Most columns that full rate transfers in a time
+  function automatic int columns_within(real span_ns);
+    return int'($ceil(span_ns / (cadence * period)));
+  endfunction
+
+  // Whether the last update reaches the core before the open row's last column
+  // The core holds the word CONVERGE_NS after the update at the latest, and the
+  // row can move on by at most one column a column slot until then.
+  function automatic bit update_inside_row();
+    return row_open && row_position + columns_within(config_changed_ns + CONVERGE_NS - $realtime) <= row_length - 2;
+  endfunction
+
+  // Writes a word and updates the configuration, within WRITE_EDGES ring periods
   task automatic ring_write(logic [31:0] word);
     logic [31:0] unused;
     host_busy = 1'b1;
@@ -1236,6 +1255,17 @@ module rank_match_tb;
     #(CONVERGE_NS + 10.0);
   endtask
 
+  // Waits until a capture at the next ring edge can be exact
+  // The core may hold the old word for CONVERGE_NS after a change, and a capture
+  // shows a core state up to status_age_ns old, so both count in time whatever
+  // the clk period.
+  task automatic wait_settled();
+    // Step past this instant first, so that a release made in it is counted
+    #0.001;
+    while ($realtime <= config_changed_ns + CONVERGE_NS + status_age_ns)
+      #(config_changed_ns + CONVERGE_NS + status_age_ns - $realtime + 0.001);
+  endtask
+
   // Reads the status once the unit has been quiet for the convergence time
   task automatic settled_status(output logic [31:0] word, input bit with_feed = 1'b1);
     if (with_feed)
@@ -1244,11 +1274,13 @@ module rank_match_tb;
       while (expect_q.size() > 0)
         @(posedge clk);
     #(status_age_ns + 10.0);
+    wait_settled();
     ring_read(word);
     if (!last_status_exact)
       fail("bench: status read was not settled enough to compare exactly");
-    $display("[%0t] status %08h: length %0d enable %0d clear %0d init_done %0d framing %0d count %0d",
-             $realtime, word, word[15:0], word[16], word[17], word[18], word[19], word[31:20]);
+    $display("[%0t] status %08h: length %0d enable %0d clear %0d init_done %0d framing %0d count %0d, captured %0.1f ns after the last change",
+             $realtime, word, word[15:0], word[16], word[17], word[18], word[19], word[31:20],
+             capture_time - config_changed_ns);
   endtask
 
   task automatic expect_status(int length, bit enable, bit clear, bit framing, int count, bit with_feed = 1'b1);
@@ -1423,6 +1455,8 @@ module rank_match_tb;
   // Row framing
   task automatic run_rows();
     int count;
+    int length;
+    int started;
     ready_mode = READY_RANDOM;
     ready_percent = 80;
 
@@ -1475,18 +1509,27 @@ module rank_match_tb;
     drain();
     expect_status(20, 1'b1, 1'b0, 1'b1, outputs_taken - count);
 
+    // Make the first row long enough at this period that the write from
+    // position 6 and the time for its word to reach the core end inside it
     $display("[%0t] rows: ring changes the length inside a row", $realtime);
-    configure(40, 1'b1, 1'b1);
-    configure(40);
+    length = 8 + columns_within(WRITE_EDGES * ring_period) + columns_within(CONVERGE_NS);
+    if (length < 40)
+      length = 40;
+    configure(length, 1'b1, 1'b1);
+    configure(length);
     count = outputs_taken;
     ready_mode = READY_ALWAYS;
-    push_random_row(40);
+    push_random_row(length);
     push_random_row(24);
     push_random_row(24);
     wait (columns_taken > 0 && row_position >= 6 && row_open);
+    started = rows_started;
     ring_write(config_word(24));
-    if (!row_open || row_position > 30)
+    if (rows_started != started || !update_inside_row())
       fail("bench: ring write did not land inside the row");
+    $display("[%0t] rows: update at position %0d of the row of %0d, in the core by position %0d at the latest",
+             $realtime, row_position, length,
+             row_position + columns_within(config_changed_ns + CONVERGE_NS - $realtime));
     drain();
     expect_status(24, 1'b1, 1'b0, 1'b0, outputs_taken - count);
 
@@ -1676,6 +1719,8 @@ module rank_match_tb;
     push_random_row(length);
     wait (columns_taken > 0 && row_open && row_position >= 8);
     ring_reset_pulse(RESET_NS);
+    if (!update_inside_row())
+      fail("bench: ring reset did not land inside the row");
     push_random_row(40);
     drain();
     expect_status(1024, 1'b1, 1'b0, 1'b0, outputs_taken - count);
@@ -2050,7 +2095,7 @@ module rank_match_tb;
       wait (rows_started == started + row && row_position >= position);
       round_rule = !round_rule;
       ring_write(config_word(length));
-      if (rows_started != started + row || !row_open || row_position < land_first || row_position > land_last)
+      if (rows_started != started + row || !update_inside_row() || row_position < land_first || row_position > land_last)
         fail($sformatf("bench: ring write landed at position %0d of row %0d", row_position, rows_started));
       $display("[%0t] round_mid_row: rule %0d written at position %0d of row %0d", $realtime, round_rule,
                row_position, rows_started);
@@ -2095,7 +2140,7 @@ module rank_match_tb;
     push_spread_row(length);
     wait (rows_started == started + 1 && row_position >= 4);
     ring_reset_pulse(RESET_NS);
-    if (rows_started != started + 1 || !row_open)
+    if (rows_started != started + 1 || !update_inside_row())
       fail("bench: ring reset did not land inside the row");
     drain();
     ring_idle(QUIET_EDGES + 2);
@@ -2151,7 +2196,7 @@ module rank_match_tb;
       if (rules[row] != rules[row - 1] || lengths[row] != lengths[row - 1]) begin
         round_rule = rules[row];
         ring_write(config_word(lengths[row]));
-        if (rows_started != started + row)
+        if (rows_started != started + row || !update_inside_row())
           fail("bench: ring write did not land inside the row");
       end
     end
@@ -2362,13 +2407,14 @@ module rank_match_tb;
 
     $display("[%0t] round_status: status read in the init sequence, rounding up", $realtime);
     core_reset_pulse(RESET_NS);
-    #(1300.0);
+    wait_settled();
     ring_read(word);
     if (!last_status_exact)
       fail("bench: status read in the init sequence was not settled enough to compare exactly");
     if (word[18] !== 1'b0)
       fail($sformatf("status %08h read in the init sequence has bit 18 set", word));
-    $display("[%0t] status %08h in the init sequence: length %0d init_done %0d", $realtime, word, word[15:0], word[18]);
+    $display("[%0t] status %08h in the init sequence: length %0d init_done %0d, captured %0.1f ns after the release",
+             $realtime, word, word[15:0], word[18], capture_time - config_changed_ns);
     wait_init();
     count = outputs_taken;
     push_spread_row(length);
@@ -2453,6 +2499,7 @@ module rank_match_tb;
     readback_active = 1'b0;
     readback_bits = 0;
     last_status_exact = 1'b0;
+    config_changed_ns = 0.0;
 
     // Clear the feed and the image settings
     feed_q.delete();
