@@ -19,6 +19,8 @@ module rank_match_tb;
   localparam int WRITE_EDGES = 34;
   localparam real CONVERGE_NS = 500.0;
   localparam real RESET_NS = 200.0;
+  localparam real TEST_INPUT_DELAY_NS = 20.0;
+  localparam real TEST_NEXT_EDGE_NS = 30.0;
 `ifdef BENCH_NETLIST
   localparam real RESET_OUTPUT_NS = 5.0;
 `else
@@ -161,6 +163,7 @@ module rank_match_tb;
   int latency;
   real watchdog_ns = 20.0e6;
   real test_deadline;
+  int clk_held_edges = 0;
 
   // Random streams
   longint unsigned main_state;
@@ -1328,6 +1331,53 @@ module rank_match_tb;
     host_busy = 1'b0;
   endtask
 
+  // Rising edges of a clock from the one before a test-mode release to the one after it
+  function automatic int test_release_edges(real clock_period);
+    return int'($floor((TEST_INPUT_DELAY_NS + TEST_NEXT_EDGE_NS) / clock_period + 1.0e-6));
+  endfunction
+
+  // Releases both resets in test mode as the shift-mode timing allows
+  // Each release comes after a rising edge of its own clock, at most
+  // TEST_INPUT_DELAY_NS after it, and the next rising edge exactly
+  // TEST_NEXT_EDGE_NS after the release, the least that is allowed. The
+  // release falls on the latest point of that range that keeps the clock's
+  // grid. For clk the generator leaves out the rising edges in between, which
+  // holds clk low from the falling edge before the release until 30 ns after it.
+  task automatic test_mode_release();
+    int edges;
+    real edge_time;
+    real release_time;
+
+    // Release the ring reset
+    edges = test_release_edges(ring_period);
+    @(posedge ring_clk);
+    edge_time = $realtime;
+    #(edges * ring_period - TEST_NEXT_EDGE_NS);
+    ring_rst_n = 1'b1;
+    release_time = $realtime;
+    @(posedge ring_clk);
+    test_release_check("ring_rst_n", "ring_clk", edge_time, release_time);
+
+    // Release the core reset with clk held low
+    edges = test_release_edges(period);
+    @(posedge clk);
+    edge_time = $realtime;
+    clk_held_edges = edges - 1;
+    #(edges * period - TEST_NEXT_EDGE_NS);
+    rst_n = 1'b1;
+    release_time = $realtime;
+    @(posedge clk);
+    test_release_check("rst_n", "clk", edge_time, release_time);
+  endtask
+
+  function automatic void test_release_check(string reset, string clock, real edge_time, real release_time);
+    $display("[%0t] test mode: %s released %0.2f ns after a %s rising edge, next rising edge %0.2f ns after the release",
+             $realtime, reset, release_time - edge_time, clock, $realtime - release_time);
+    if (release_time - edge_time < 0.0 || release_time - edge_time > TEST_INPUT_DELAY_NS + 0.0005
+        || $realtime - release_time < TEST_NEXT_EDGE_NS - 0.0005 || $realtime - release_time > TEST_NEXT_EDGE_NS + 0.0005)
+      fail($sformatf("bench: %s released outside the test-mode timing", reset));
+  endfunction
+
   // Workload
   task automatic run_workload(bit round_up = 1'b0);
     int length;
@@ -1783,10 +1833,7 @@ module rank_match_tb;
     #(RESET_NS);
     test_mode = 1'b1;
     #(RESET_NS);
-    @(negedge ring_clk);
-    ring_rst_n = 1'b1;
-    @(negedge clk);
-    rst_n = 1'b1;
+    test_mode_release();
     ring_idle(2 * QUIET_EDGES);
     wait_init();
     if (first_ready < 0 || first_ready >= INIT_CYCLES + SYNC_STAGES)
@@ -2621,8 +2668,21 @@ module rank_match_tb;
     test_header();
 
     // Clocks
+    // A held rising edge of clk is left out on the clock's own grid, so every
+    // later edge comes where the period puts it and the bench's times stay right.
     fork
-      forever #(period / 2.0) clk = ~clk;
+      begin
+        bit level;
+        level = 1'b0;
+        forever begin
+          #(period / 2.0);
+          level = !level;
+          if (level && clk_held_edges > 0)
+            clk_held_edges--;
+          else
+            clk = level;
+        end
+      end
       begin
         #(3.3);
         forever #(ring_period / 2.0) ring_clk = ~ring_clk;
