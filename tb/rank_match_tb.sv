@@ -149,6 +149,19 @@ module rank_match_tb;
     .scan_out(scan_out)
   );
 
+  // Reset levels before the current instant
+  // Each copy takes its reset's change only after the instant's processes
+  // have run, so a clock edge at the very instant of an assertion reads the
+  // level that its flops and outputs still followed.
+  logic rst_n_before = 1'b1;
+  logic ring_rst_n_before = 1'b1;
+
+  always @(rst_n)
+    rst_n_before <= rst_n;
+
+  always @(ring_rst_n)
+    ring_rst_n_before <= ring_rst_n;
+
   // Run settings
   string test_name = "workload";
   string cases_dir = "tests/cases";
@@ -687,6 +700,11 @@ module rank_match_tb;
     if ($isunknown({col_ready, pix_valid}))
       fail("col_ready or pix_valid unknown");
     if (!rst_n) begin
+      // Check from the first edge after the assertion. An edge at the very
+      // instant of the assertion samples the outputs as they stood before it,
+      // and the check 1 ns after the assertion covers that instant.
+      if (rst_n_before)
+        return;
 `ifdef BENCH_NETLIST
       // Let the reset reach the outputs through the netlist's reset tree
       if (now - reset_fall_ns < RESET_OUTPUT_NS)
@@ -978,7 +996,7 @@ module rank_match_tb;
     if ($isunknown(ring_out))
       fail("ring_out unknown");
     if (!ring_rst_n) begin
-      if (ring_out !== 1'b0)
+      if (!ring_rst_n_before && ring_out !== 1'b0)
         fail("ring_out high during ring reset");
       return;
     end
@@ -1327,6 +1345,32 @@ module rank_match_tb;
     @(negedge clk);
     ring_rst_n = 1'b0;
     #(length);
+    ring_rst_n = 1'b1;
+    host_busy = 1'b0;
+  endtask
+
+  // Asserts rst_n at the very instant of a clk rising edge
+  task automatic core_reset_on_edge();
+    @(negedge clk);
+    #(period / 2.0);
+    rst_n = 1'b0;
+    #(RESET_NS);
+    @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  // Asserts ring_rst_n at the very instant of a ring_clk rising edge, with ring_out high
+  task automatic ring_reset_on_edge();
+    logic [31:0] unused;
+    host_busy = 1'b1;
+    ring_shift_word(32'hFFFFFFFF, unused);
+    ring_step(1'b0, 1'b0, 1'b0, 1'b0);
+    if (ring_out !== 1'b1)
+      fail("bench: ring_out low before the ring reset at the ring_clk edge");
+    #(ring_period / 2.0);
+    ring_rst_n = 1'b0;
+    #(RESET_NS);
+    @(negedge ring_clk);
     ring_rst_n = 1'b1;
     host_busy = 1'b0;
   endtask
@@ -1712,6 +1756,11 @@ module rank_match_tb;
     ring_idle(1);
     drain();
     expect_status(0, 1'b0, 1'b0, 1'b0, outputs_taken - count);
+
+    $display("[%0t] ring: ring reset asserted at a ring_clk rising edge, ring_out high", $realtime);
+    ring_reset_on_edge();
+    ring_idle(QUIET_EDGES + 2);
+    expect_status(1024, 1'b1, 1'b0, 1'b0, outputs_taken - count);
     configure(30);
     push_random_row(30);
     drain();
@@ -1825,6 +1874,24 @@ module rank_match_tb;
     ring_reset_and_drive(1'b0, 1'b0, 1'b1, 1'b0);
     ring_idle(8);
     expect_status(1024, 1'b1, 1'b0, 1'b0, length - 15);
+
+    $display("[%0t] resets: core reset asserted at a clk rising edge, col_ready high", $realtime);
+    if (col_ready !== 1'b1)
+      fail("bench: col_ready low before the core reset at the clk edge");
+    core_reset_on_edge();
+    wait_init();
+    expect_status(1024, 1'b1, 1'b0, 1'b0, 0);
+
+    $display("[%0t] resets: core reset asserted at a clk rising edge, pix_valid high", $realtime);
+    ready_mode = READY_RANDOM;
+    ready_percent = 0;
+    push_random_row(length);
+    wait (expect_q.size() == BUFFER_ENTRIES && pix_valid === 1'b1);
+    core_reset_on_edge();
+    ready_mode = READY_ALWAYS;
+    wait_init();
+    drain();
+    expect_status(1024, 1'b1, 1'b0, 1'b1, 0);
 
     $display("[%0t] resets: test mode bypasses both reset synchronizers", $realtime);
     @(negedge clk);
