@@ -17,6 +17,7 @@ module rank_match_tb;
   localparam int BUFFER_ENTRIES = 4;
   localparam int QUIET_EDGES = 4;
   localparam int WRITE_EDGES = 34;
+  localparam int TRANSFER_EDGES = 6;
   localparam real CONVERGE_NS = 500.0;
   localparam real RESET_NS = 200.0;
   localparam real TEST_INPUT_DELAY_NS = 20.0;
@@ -2537,6 +2538,68 @@ module rank_match_tb;
     expect_status(length, 1'b1, 1'b0, 1'b0, outputs_taken - count);
   endtask
 
+  // Core release during a configuration transfer
+  // After a ring reset the configuration crossing loads a word at ring edge
+  // SYNC_STAGES + 3 and every TRANSFER_EDGES edges after that, and keeps its
+  // request up for three edges. A core released in the second ring period of
+  // the transfer that carries a new word copies it at its first edge out of
+  // reset. The status word that the core then builds, SYNC_STAGES + 3 clk
+  // edges after the release, must carry that word exactly. It stands in the
+  // ring's copy from the third ring edge after it is built until the next
+  // transfer's copy at the seventh, so the capture comes at the fifth.
+  task automatic release_in_transfer(logic [31:0] word);
+    logic [31:0] seen;
+    logic [31:0] expected;
+    int update_edge;
+    int transfer_edge;
+    real rise_time;
+
+    // Hold the core in reset while the ring writes the word
+    host_busy = 1'b1;
+    @(negedge clk);
+    rst_n = 1'b0;
+    ring_reset_and_drive(1'b0, 1'b0, 1'b0, 1'b0);
+    host_busy = 1'b1;
+    ring_idle(QUIET_EDGES - 1);
+    ring_write(word);
+    update_edge = QUIET_EDGES + 33;
+
+    // Release the core in the second ring period of the next transfer
+    transfer_edge = SYNC_STAGES + 3;
+    while (transfer_edge <= update_edge)
+      transfer_edge += TRANSFER_EDGES;
+    repeat (transfer_edge - update_edge) @(posedge ring_clk);
+    rise_time = $realtime;
+    @(posedge ring_clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    $display("[%0t] release_in_transfer: word %08h updated at ring edge %0d, core released %0.1f ns after the transfer at edge %0d",
+             $realtime, word, update_edge, $realtime - rise_time, transfer_edge);
+
+    // Capture the first status word after the release
+    repeat (SYNC_STAGES + 3) @(posedge clk);
+    @(posedge ring_clk);
+    ring_idle(3);
+    ring_read(seen);
+    host_busy = 1'b0;
+    expected = {14'd0, word[17:0]};
+    $display("[%0t] release_in_transfer: first status word %08h, captured %0.1f ns after the release", $realtime,
+             seen, capture_time - config_changed_ns);
+    if (seen !== expected)
+      fail($sformatf("first status word after the core release %08h, expected %08h from the ring's word",
+                     seen, expected));
+    wait_init();
+    expect_status(word[15:0], word[16], word[17], 1'b0, 0);
+  endtask
+
+  task automatic run_release_in_transfer();
+    ready_mode = READY_ALWAYS;
+    $display("[%0t] release_in_transfer: core released while the configuration crosses", $realtime);
+    release_in_transfer(32'h00010015);
+    release_in_transfer(config_word(rand_range(16, 1023)));
+    release_in_transfer(config_word(rand_range(1025, 65535), 1'b1, 1'b1));
+  endtask
+
   // Bench state of a fresh run
   function automatic void clear_bench();
     // Return the driven ports to their start values
@@ -2663,6 +2726,7 @@ module rank_match_tb;
       "round_ranks": run_round_ranks();
       "round_sweep": run_round_sweep();
       "round_status": run_round_status();
+      "release_in_transfer": run_release_in_transfer();
       default: fail({"unknown test ", test_name});
     endcase
   endtask
