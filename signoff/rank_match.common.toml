@@ -63,3 +63,8 @@ fails = "bench"
 [[fault]]
 patch = "tests/cases/faults/row_length_unlatched.patch"
 fails = "bench"
+
+# Mutant 91: the configuration request dropped one ring edge after it rises
+[[fault]]
+patch = "tests/cases/mutant_91_ports/control_crossing.patch"
+fails = "bench"
