@@ -6,7 +6,22 @@ taking one aligned window column per transfer and returning one mapped pixel per
 detector. The block comes placed and routed, and you place it as it is. Nothing inside it is
 resized, rerouted or changed by an ECO at the chip level. The ports and registers are specified in Interface of
 the rank-order gray-level matching unit, and the design in Rank-order gray-level matching unit: specification. Every
-figure in these notes comes from the release run of the block (runs/release_2_0.rst), unless another run is named.
+figure in these notes comes from the release run of the block (runs/release_2_1.rst), unless another run is named.
+
+Changes in release 2.1
+----------------------
+
+Release 2.1 signs off the 166 MHz grade on release 2.0's layout. The RTL and the layout are unchanged, and the
+clean rebuild gives the same final DEF, so every view of release 2.0 stays valid and you exchange nothing. Only
+the testbench changed, so that each of its waits follows the period it runs at.
+
+The specification now states how a reset is released in test mode, and section Clocks and resets below gives the
+rule for your test program.
+
+The sign-off reads no crosstalk. An estimate with the router's coupling model puts the 6.0 ns layout's
+register-to-register setup slack at -1.02 ns at slow, on the long nets into the counters' delta stage
+(runs/crosstalk_estimate.rst). If your chip's sign-off reads crosstalk, read it on these nets first. The 133 MHz
+grade has 1.52 ns more on every register path.
 
 Changes in release 2.0
 ----------------------
@@ -294,6 +309,14 @@ crossings' handshakes on.
 Both resets may be asserted together or alone. Each is asserted asynchronously and released through a two-flop
 synchronizer in the block.
 
+In test mode both synchronizers are bypassed, and the shift-mode SDC times a release as an input of the reset's own
+clock with a 20 ns input delay at 50 ns. Release ``rst_n`` and ``ring_rst_n`` no earlier than a rising edge of
+their own clock and at most 20 ns after it, and let the next rising edge come at least 30 ns after the release. If
+your test program runs ``clk`` at a functional period in test mode, hold ``clk`` low from the falling edge before
+the release until 30 ns after it. Under this rule the path from ``rst_n`` through the bypass to the reference
+counters' clock gate has +25.04 ns of setup slack at slow and +1.48 ns of hold at fast
+(``make reset-release-timing``, runs/reset_release_shift.rst).
+
 Control ring
 ------------
 
@@ -452,13 +475,11 @@ Netlist simulation with delays
 The final netlist runs the testbench's reset runs (``resets``, ``sweep_core``, ``sweep_ring``) and a four-row
 workload with the cell and wire delays of the slow corner (SDF maximum values) and of the fast corner (minimum
 values) annotated, with ``ring_clk`` at 50 ns and ``clk`` at 7.52 ns (``make delay-sim-133``) and at 6.0 ns
-(``make delay-sim``). At 7.52 ns all eight runs pass the testbench, with no unknown output and no timing fault.
-At 6.0 ns the workload and ``sweep_core`` pass at both corners and ``resets`` at the fast corner. ``sweep_ring``
-fails at both corners on the testbench's own status window, as it does without delays. ``resets`` fails at the
-slow corner in its test-mode phase, where ``test_mode`` bypasses the reset synchronizers at speed and the
-testbench releases ``rst_n`` 3.0 ns before a clock edge: the path from the pin to a counter clock gate's enable
-takes 3.24 ns, so the gate passes one edge too many. Test mode is meant for scan at 50 ns and is timed only there,
-so release ``rst_n`` in test mode with the clocks stopped or at the shift clock (runs/delay_sim_test_mode_reset.rst).
+(``make delay-sim``). All sixteen runs pass the testbench, with no unknown output and no timing fault. The
+test-mode phase of ``resets`` releases both resets as section Clocks and resets states, with ``clk`` held low
+for 30 ns after the release. Released at speed, 3.0 ns before a ``clk`` edge, ``rst_n`` reached a counter clock
+gate's enable too late at 6.0 ns and the slow corner (runs/delay_sim_test_mode_reset.rst), which the release rule
+now excludes.
 The reset reaches ``col_ready`` and ``pix_valid`` 3.0 ns after ``rst_n`` falls at slow and 1.2 ns at fast, within
 the 5 ns that the interface allows. The workload gives 10 cycles a column and a latency of 24 at both corners and
 both periods.

@@ -570,10 +570,11 @@ clock gates' enables follow the reset ports, which the tester controls. Test mod
 clocks at the shift period of 50 ns, and the shift-mode constraints time a release in test mode as an input of its
 own clock with an input delay of 20 ns, the same as every other port in that mode. A release therefore comes no
 earlier than a rising edge of its clock and at most 20 ns after it, and the next rising edge follows at least
-30 ns after the release, less the setup uncertainty. A release in test mode with ``clk`` running at a functional
-period is outside this rule, because the path from ``rst_n`` through the bypass to the counters' clock gates takes
-about 3.2 ns at the slow corner, more than half of a 6.0 ns period. The tester therefore holds ``clk`` low from the
-falling edge before the release until 30 ns after it, as the testbench does in its test-mode phase.
+30 ns after the release, less the setup uncertainty. The longest such path runs from ``rst_n`` through the bypass
+to the reference counters' clock gate and takes 3.40 ns at the slow corner, which leaves +25.04 ns of setup slack
+in shift mode. A release in test mode with ``clk`` running at a functional period is outside this rule, because
+that path is longer than half of a 6.0 ns period. The tester therefore holds ``clk`` low from the falling edge
+before the release until 30 ns after it, as the testbench does in its test-mode phase.
 
 Scan and clock gating
 ---------------------

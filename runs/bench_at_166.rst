@@ -144,3 +144,9 @@ core reset" at 816080.1 ns, where ``sweep_point`` lowers ``rst_n`` on the same i
 task keeps only the release clear of a clock edge. This run passes at 6.0 ns and the race was not examined
 further. The crossing checks were not run at 6.0 ns for the ``resets``, ``sweep_core`` and ``random`` runs, and
 the scratch measurements have no late synchronizer edges. No netlist or layout timing entered these runs.
+
+Release 2.1
+-----------
+
+Release 2.1 took the bench out of the lock and mended each of these waits, and the reset at a clock edge, at their
+causes (``runs/release_2_1.rst``). The three runs pass at both grades there, with every window unchanged.

@@ -149,3 +149,10 @@ sign-off's static timing in a test-mode set-up at 6.0 ns. Release 1.1's layout w
 gates also hold a reset term in their enable, but the init sequence keeps them open after the release, so no
 edge can be gained or lost there, and this rests on the RTL rather than on a measurement. Whether the chip's test
 program will release ``rst_n`` with ``clk`` running at speed in test mode is not stated in either specification.
+
+Release 2.1
+-----------
+
+The specification now states the release in test mode, as shift mode times it, and the bench releases both resets
+that way at either grade. The delay runs at 6.0 ns pass at both corners, and ``make reset-release-timing`` gives the
+path +25.04 ns of setup slack in shift mode (``runs/release_2_1.rst``, ``runs/reset_release_shift.rst``).

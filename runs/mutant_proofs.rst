@@ -159,3 +159,9 @@ Not checked
   same copy missed after a ring reset that came while the request was up.
 - An earlier run of mutant 98 with one assertion per memory word also passed, in 1251 s, on a tree that was not
   committed.
+
+Release 2.1
+-----------
+
+The bench of release 2.1 holds the case as ``release_in_transfer`` and catches mutant 91 at both grades, and the
+mutant's patch is planted as a fault of both sign-off configurations (``runs/release_2_1.rst``).
