@@ -1,15 +1,13 @@
 #!/usr/bin/env python3
 # Interface timing report
 import argparse
-import os
 import re
-import subprocess
 import sys
 import time
-from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
-DESIGN = "rank_match"
+from timer_sessions import ReportError, add_view_arguments, time_corner, time_corners
+
 SCRIPT = Path(__file__).resolve().parent / "interface_timing.tcl"
 INTERFACES = ["column inputs", "col_ready", "pixel outputs", "pix_ready", "ring inputs", "ring_out"]
 CLOCKS = ["clk", "ring_clk"]
@@ -17,11 +15,6 @@ PATH_GROUPS = ["register to register", "input to register", "register to output"
                "memory to register"]
 STAGE = re.compile(r"\s*(-?\d+\.\d+)\s+-?\d+\.\d+ [\^v] ")
 LARGEST_STAGES = 3
-TIMER_SECONDS = 1200
-
-
-class ReportError(Exception):
-    pass
 
 
 def log(message):
@@ -29,39 +22,10 @@ def log(message):
     sys.stdout.flush()
 
 
-def run_corner(corner, arguments, threads):
-    folder = arguments.work / corner
-    folder.mkdir(parents=True, exist_ok=True)
-    figures = folder / "figures.txt"
-    figures.unlink(missing_ok=True)
-    reports = folder / "paths.rpt"
-    reports.unlink(missing_ok=True)
+def read_corner(corner, arguments, threads):
     excerpts = arguments.work / f"paths_{corner}.txt"
     excerpts.unlink(missing_ok=True)
-    for path in (arguments.views_dir / f"{DESIGN}.v", arguments.views_dir / f"{DESIGN}_{corner}.spef", arguments.sdc,
-                 arguments.tech_lef):
-        if not path.is_file():
-            raise ReportError(f"{corner}: missing {path}")
-    environment = dict(os.environ, VIEW_CORNER=corner, VIEWS_DIR=str(arguments.views_dir),
-                       FUNCTIONAL_SDC=str(arguments.sdc), KIT_DIR=str(arguments.kit_dir),
-                       TECH_LEF=str(arguments.tech_lef), FIGURES=str(figures), PATHS=str(reports))
-    command = ["openroad", "-no_init", "-no_splash", "-threads", str(threads), "-exit", str(SCRIPT)]
-    log(f"{corner}: timing {arguments.views_dir}/{DESIGN}.v with {DESIGN}_{corner}.spef and {arguments.sdc}")
-    started = time.monotonic()
-    with open(folder / "timer.log", "w") as handle:
-        try:
-            result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, env=environment,
-                                    timeout=TIMER_SECONDS)
-        except FileNotFoundError:
-            raise ReportError("the timer (openroad) is not installed")
-        except subprocess.TimeoutExpired:
-            raise ReportError(f"{corner}: the timer did not finish in {TIMER_SECONDS} s")
-    text = (folder / "timer.log").read_text()
-    if result.returncode != 0 or re.search(r"^\[?(error|warning)\b", text, re.M | re.I):
-        tail = "\n".join(text.splitlines()[-5:])
-        raise ReportError(f"{corner}: the timer stopped or warned (exit {result.returncode}), "
-                          f"see {folder}/timer.log:\n{tail}")
-    log(f"{corner}: timer finished in {time.monotonic() - started:.0f} s")
+    figures, reports = time_corner(corner, arguments, threads, SCRIPT, "FUNCTIONAL_SDC", log)
     results = read_figures(figures)
     write_excerpts(corner, results["path"], read_reports(reports), excerpts)
     return results
@@ -174,33 +138,14 @@ def main():
     parser = argparse.ArgumentParser(
         description="Report each interface's worst slack, the clock latencies, the memories' clock leads "
                     "and the worst path of each path group.")
-    parser.add_argument("--views-dir", type=Path, default=Path("build/views"))
-    parser.add_argument("--sdc", type=Path, default=Path("constraints/rank_match.func.sdc"))
-    parser.add_argument("--kit-dir", type=Path, default=Path("build/kit"))
-    parser.add_argument("--tech-lef", type=Path, default=Path(os.environ.get(
-        "TECH_LEF", "/opt/orfs/flow/platforms/ihp-sg13g2/lef/sg13g2_tech.lef")))
-    parser.add_argument("--work", type=Path, default=Path("build/timing_check/interface"))
-    parser.add_argument("--corners", nargs="+", default=["slow", "fast"], choices=["slow", "typ", "fast"])
-    parser.add_argument("--threads", type=int, default=4)
+    add_view_arguments(parser, "constraints/rank_match.func.sdc", "build/timing_check/interface")
     arguments = parser.parse_args()
     arguments.sdc = arguments.sdc.resolve()
 
     # Time each corner in a session of its own
     started = time.monotonic()
-    threads = max(1, arguments.threads // len(arguments.corners))
-    results = {}
-    with ThreadPoolExecutor(max_workers=len(arguments.corners)) as pool:
-        jobs = {corner: pool.submit(run_corner, corner, arguments, threads) for corner in arguments.corners}
-        for corner, job in jobs.items():
-            try:
-                results[corner] = job.result()
-            except ReportError as error:
-                results[corner] = error
-    errors = [str(result) if str(result).startswith(f"{corner}:") else f"{corner}: {result}"
-              for corner, result in results.items() if isinstance(result, ReportError)]
-    if errors:
-        for error in errors:
-            print(f"FAIL {error}")
+    results = time_corners(arguments, lambda corner, threads: read_corner(corner, arguments, threads))
+    if results is None:
         return 1
     corners = arguments.corners
     problems = []
