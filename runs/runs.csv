@@ -37,3 +37,8 @@ signoff_166_record,2026-12-26,cc6bd1a,sign-off,128,0.491,0.00,0.071,0,0,649826,3
 signoff_133_record,2026-12-26,632f8d5,sign-off,128,1.418,0.00,0.071,0,0,649826,35182,working tree; --record; SIGNOFF PASS with 30 checks
 release_2_0_133,2026-12-26,a1e4f91,sign-off,128,1.418,0.00,0.071,0,0,649826,35182,clean checkout; make signoff: rank_match SIGNOFF PASS with 30 checks; --release SIGNOFF PASS
 release_2_0_166,2026-12-26,a1e4f91,sign-off,128,0.491,0.00,0.071,0,0,649826,35182,clean checkout; make signoff: rank_match_166 SIGNOFF OPEN on the bench rows; --release fails on them; 32 of 35 make signoff checks pass (random-start crossing-injection delay-sim at 6.0 ns pending)
+bench_2_1,2026-12-26,b6859bc,bench,128,,,,,,,,working tree; bench and faults of both grades: 12 of 12 runs at 6.0 and 7.52 ns; 4 of 4 planted faults caught at each
+period_sweep_2_1,2026-12-26,6d3d3c0,bench,128,,,,,,,,make period-sweep: 120 of 120 runs at 6.0 6.3 6.6 7.0 7.52 ns from seeds 1 and 2 (release 2.0's bench: 104 of 120)
+crosstalk_estimate_166,2026-12-26,a0c54a5,routed,128,-1.018,-30.0,,,,,,make crosstalk-estimate on the sign-off's parasitics at 6.0 ns; router's coupling estimate; plain reading +0.490; estimate only
+release_2_1_133,2026-12-26,6d3d3c0,sign-off,128,1.418,0.00,0.071,0,0,649826,35182,clean checkout; make signoff: rank_match SIGNOFF PASS with 30 checks; --release SIGNOFF PASS; final DEF equal to release 2.0's
+release_2_1_166,2026-12-26,6d3d3c0,sign-off,128,0.491,0.00,0.071,0,0,649826,35182,clean checkout; make signoff: rank_match_166 SIGNOFF PASS with 30 checks; --release SIGNOFF PASS; final DEF equal to release 2.0's
