@@ -261,6 +261,19 @@ IR drop, worse rail      0.062% (0.745 mV)        0.077% (0.929 mV)
 Power, typical workload  74.1 mW                  92.4 mW
 ======================== ======================== ========================
 
+The verdict lines of the two runs in ``make signoff``::
+
+   SIGNOFF PASS rank_match: 30 passed; not applicable: lock, frozen, rebuilt, levels
+   SIGNOFF PASS rank_match_166: 30 passed; not applicable: lock, frozen, rebuilt, levels
+
+and of the 6.0 ns run's function checks::
+
+   PASS  coverage     3 of 3 items passed, 135 s
+   PASS  bench        16 of 16 items passed, 265 s
+   PASS  gatesim      24 of 24 items passed, 353 s
+   PASS  mutants      2 of 2 items passed, 480 s
+   PASS  faults       4 of 4 items passed, 67 s
+
 The layout, timing, power and IR figures are release 2.0's, as the layout is. The netlist runs are the sign-off's
 own, every bench run on the synthesized and the final netlist from three random starts and from all ones.
 
