@@ -1,19 +1,19 @@
 // Cumulative coarse-group counters
 
 module coarse_counters #(
-    parameter int COARSE_GROUPS = 128
+    parameter int COARSE_GROUPS  = 128,
+    parameter int COUNTER_COPIES = 2
 ) (
     input  logic                               clk,
     input  logic                               rst_n,
     input  logic                               scan_en,
     input  logic                               event_valid,
     input  logic                               event_decrement,
-    input  logic [3:0][7:0]                    event_level,
+    input  logic [COUNTER_COPIES-1:0][3:0][$clog2(COARSE_GROUPS)-1:0] event_group,
     output logic [COARSE_GROUPS-1:1][8:0]      below_counts
 );
 
     localparam int GROUP_BITS = $clog2(COARSE_GROUPS);
-    localparam int FINE_BITS  = 8 - GROUP_BITS;
 
     logic                              delta_clk;
     logic                              count_clk;
@@ -21,7 +21,6 @@ module coarse_counters #(
     logic                              count_enable;
     logic                              delta_decrement;
     logic [COARSE_GROUPS-1:1][2:0]     delta;
-    logic [3:0][GROUP_BITS-1:0]        event_group;
 
     // Gate the delta and count stages
     clock_gate u_delta_gate (
@@ -51,17 +50,14 @@ module coarse_counters #(
     end
 
     // Count the events below each group boundary
-    always_comb begin
-        for (int b = 0; b < 4; b++) begin
-            event_group[b] = event_level[b][7:FINE_BITS];
-        end
-    end
-
+    // Each equal share of the groups reads its own copy of the event groups.
     always_ff @(posedge delta_clk) begin
         delta_decrement <= event_decrement;
         for (int g = 1; g < COARSE_GROUPS; g++) begin
-            delta[g] <= 3'(event_group[0] < g) + 3'(event_group[1] < g) + 3'(event_group[2] < g)
-                + 3'(event_group[3] < g);
+            delta[g] <= 3'(event_group[g * COUNTER_COPIES / COARSE_GROUPS][0] < g)
+                + 3'(event_group[g * COUNTER_COPIES / COARSE_GROUPS][1] < g)
+                + 3'(event_group[g * COUNTER_COPIES / COARSE_GROUPS][2] < g)
+                + 3'(event_group[g * COUNTER_COPIES / COARSE_GROUPS][3] < g);
         end
     end
 

@@ -1,7 +1,8 @@
 // Column intake and window history
 
 module column_intake #(
-    parameter int COARSE_GROUPS = 128
+    parameter int COARSE_GROUPS  = 128,
+    parameter int COUNTER_COPIES = 2
 ) (
     input  logic            clk,
     input  logic            rst_n,
@@ -23,9 +24,10 @@ module column_intake #(
     output logic            test_event_valid,
     output logic            test_event_decrement,
     output logic [3:0][7:0] test_event_level,
+    output logic [COUNTER_COPIES-1:0][3:0][$clog2(COARSE_GROUPS)-1:0] test_counter_group,
     output logic            counter_event_valid,
     output logic            counter_event_decrement,
-    output logic [3:0][7:0] counter_event_level,
+    output logic [COUNTER_COPIES-1:0][3:0][$clog2(COARSE_GROUPS)-1:0] reference_counter_group,
     output logic            reference_event_valid,
     output logic            reference_event_decrement,
     output logic [3:0][7:0] reference_event_level,
@@ -37,6 +39,7 @@ module column_intake #(
 );
 
     localparam int FINE_LEVELS   = 256 / COARSE_GROUPS;
+    localparam int FINE_BITS     = 8 - $clog2(COARSE_GROUPS);
     localparam int COLUMN_CYCLES = 8 + FINE_LEVELS;
     localparam int LAST_STAGE    = 12 + FINE_LEVELS;
 
@@ -72,6 +75,8 @@ module column_intake #(
     logic [3:0][31:0]      reference_leaving;
     logic [3:0][7:0][7:0]  test_source;
     logic [3:0][7:0][7:0]  reference_source;
+    logic [3:0][7:0]       test_counter_level;
+    logic [3:0][7:0]       reference_counter_level;
 
     // Pick one pixel by a one-hot slot
     function automatic logic [7:0] pick(input logic [7:0] slot_hot, input logic [7:0][7:0] pixel);
@@ -317,8 +322,26 @@ module column_intake #(
     always_ff @(posedge clk) begin
         for (int g = 0; g < 4; g++) begin
             test_event_level[g]      <= pick(column_stage[7:0], test_source[g]);
-            counter_event_level[g]   <= pick(column_stage[12:5], reference_source[g]);
             reference_event_level[g] <= pick(column_stage[FINE_LEVELS+12:FINE_LEVELS+5], reference_source[g]);
+        end
+    end
+
+    // Copy the event groups for each part of the counters
+    // Each copy holds only the group bits that the counters read and feeds one
+    // part of them, so that no register drives every counter across the block.
+    always_comb begin
+        for (int g = 0; g < 4; g++) begin
+            test_counter_level[g]      = pick(column_stage[7:0], test_source[g]);
+            reference_counter_level[g] = pick(column_stage[12:5], reference_source[g]);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int c = 0; c < COUNTER_COPIES; c++) begin
+            for (int g = 0; g < 4; g++) begin
+                test_counter_group[c][g]      <= test_counter_level[g][7:FINE_BITS];
+                reference_counter_group[c][g] <= reference_counter_level[g][7:FINE_BITS];
+            end
         end
     end
 

@@ -1,7 +1,8 @@
 // Rank-order gray-level matching unit
 
 module rank_match #(
-    parameter int COARSE_GROUPS = 128
+    parameter int COARSE_GROUPS  = 128,
+    parameter int COUNTER_COPIES = 2
 ) (
     input  logic         clk,
     input  logic         rst_n,
@@ -51,9 +52,10 @@ module rank_match #(
     logic                          test_event_valid;
     logic                          test_event_decrement;
     logic [3:0][7:0]               test_event_level;
+    logic [COUNTER_COPIES-1:0][3:0][$clog2(COARSE_GROUPS)-1:0] test_counter_group;
     logic                          counter_event_valid;
     logic                          counter_event_decrement;
-    logic [3:0][7:0]               counter_event_level;
+    logic [COUNTER_COPIES-1:0][3:0][$clog2(COARSE_GROUPS)-1:0] reference_counter_group;
     logic                          reference_event_valid;
     logic                          reference_event_decrement;
     logic [3:0][7:0]               reference_event_level;
@@ -123,7 +125,8 @@ module rank_match #(
 
     // Column intake
     column_intake #(
-        .COARSE_GROUPS(COARSE_GROUPS)
+        .COARSE_GROUPS (COARSE_GROUPS),
+        .COUNTER_COPIES(COUNTER_COPIES)
     ) u_column_intake (
         .clk                      (clk),
         .rst_n                    (core_rst_n),
@@ -145,9 +148,10 @@ module rank_match #(
         .test_event_valid         (test_event_valid),
         .test_event_decrement     (test_event_decrement),
         .test_event_level         (test_event_level),
+        .test_counter_group       (test_counter_group),
         .counter_event_valid      (counter_event_valid),
         .counter_event_decrement  (counter_event_decrement),
-        .counter_event_level      (counter_event_level),
+        .reference_counter_group  (reference_counter_group),
         .reference_event_valid    (reference_event_valid),
         .reference_event_decrement(reference_event_decrement),
         .reference_event_level    (reference_event_level),
@@ -199,26 +203,28 @@ module rank_match #(
 
     // Coarse counters
     coarse_counters #(
-        .COARSE_GROUPS(COARSE_GROUPS)
+        .COARSE_GROUPS (COARSE_GROUPS),
+        .COUNTER_COPIES(COUNTER_COPIES)
     ) u_test_counters (
         .clk            (clk),
         .rst_n          (core_rst_n),
         .scan_en        (scan_en),
         .event_valid    (test_event_valid),
         .event_decrement(test_event_decrement),
-        .event_level    (test_event_level),
+        .event_group    (test_counter_group),
         .below_counts   (test_below_counts)
     );
 
     coarse_counters #(
-        .COARSE_GROUPS(COARSE_GROUPS)
+        .COARSE_GROUPS (COARSE_GROUPS),
+        .COUNTER_COPIES(COUNTER_COPIES)
     ) u_reference_counters (
         .clk            (clk),
         .rst_n          (core_rst_n),
         .scan_en        (scan_en),
         .event_valid    (counter_event_valid),
         .event_decrement(counter_event_decrement),
-        .event_level    (counter_event_level),
+        .event_group    (reference_counter_group),
         .below_counts   (reference_below_counts)
     );
 
