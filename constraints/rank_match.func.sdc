@@ -20,6 +20,12 @@ set_case_analysis 0 [get_ports scan_en]
 # Hold test mode low, so both reset synchronizers are in the path
 set_case_analysis 0 [get_ports test_mode]
 
+# Data slew limit
+# The router's coupling estimate pushes a late edge by up to about its own
+# transition time, so a tenth of the period keeps what any one stage can lose
+# to crosstalk within a tenth of the cycle.
+set_max_transition -data_path [expr {0.1 * $core_period}] [get_clocks clk]
+
 # Drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {clk ring_clk}]
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs -no_clocks]
