@@ -140,12 +140,14 @@ proc attach_input_diodes {} {
 
 # Repair setup, then hold at both corners in both modes
 # Delay cells serve hold alone, so setup repair may not use them as buffers.
-# Each end keeps 0.1 ns of hold in hand, mainly for the memories' inputs,
-# whose hold requirement is the largest in the design.
+# The router's coupling estimate already hastens early edges, so each end keeps
+# only 0.05 ns of hold in hand, for the step from the global-route estimate to
+# the extracted wires. A larger margin would count the coupling twice and pad
+# the column feed's paths at the cost of their setup slack.
 proc repair_setup_then_hold {} {
     set delay_cells [get_lib_cells */sg13g2_dlygate*]
     set_dont_use $delay_cells
     repair_timing -setup
     unset_dont_use $delay_cells
-    repair_timing -hold -hold_margin 0.1
+    repair_timing -hold -hold_margin 0.05
 }
