@@ -57,13 +57,14 @@ Units
    * - Column intake
      - ``column_intake``, ``history_ram``
      - Port register that captures every cycle without an enable, column buffer, history accesses, row state and
-       framing flag, pixel event streams for the banks and counters, center pixel
+       framing flag, pixel event streams for the banks, copies of the event groups for the counters, center pixel
    * - Histogram banks
      - ``histogram_bank`` (8), ``bank_ram``
      - Read-modify-write pipeline with forwarding and the collision check, init writes, fine reads
    * - Coarse counters
      - ``coarse_counters`` (2)
-     - Cumulative 9-bit counters C[0] to C[N - 2] per image, each behind a delta stage
+     - Cumulative 9-bit counters C[0] to C[N - 2] per image, each behind a delta stage, each half of them
+       reading its own copy of the event groups
    * - Rank
      - ``rank_logic``
      - Test fine reads, C_T[g - 1] register, rank
@@ -318,9 +319,37 @@ their events in cycles 7 to 14 and the next column's from cycle 15 + F, so they 
 and base select.
 
 The intake picks each event's pixel two cycles before its step in the table, one cycle for the event register
-and one for the bank's issue register or the counters' delta stage. It picks the entering column's reference
-pixels from the column buffer until cycle 8 + F. At full rate that is the last cycle before the next column's
-transfer reloads the buffer, so no reference event may move later. The leaving column's reference pixels stay in
+and one for the bank's issue register or the counters' delta stage. The banks and the counters read separate
+event registers that are loaded in the same cycle from the same pick, so their schedules are those of the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Register
+     - Flops
+     - Loads
+   * - ``test_event_level``
+     - 4 x 8
+     - The four test banks' issue registers
+   * - ``reference_event_level``
+     - 4 x 8
+     - The four reference banks' issue registers
+   * - ``test_counter_group[0]``, ``test_counter_group[1]``
+     - 4 x log2 N each
+     - Delta stages of groups 1 to N/2 - 1 and N/2 to N - 1 of ``u_test_counters``
+   * - ``reference_counter_group[0]``, ``reference_counter_group[1]``
+     - 4 x log2 N each
+     - The same halves of ``u_reference_counters``
+
+A counter copy holds only the group number of each bank's pixel, the bits that the delta stage reads, so each
+is 28 flops at N = 128. The copies exist for timing alone. A single level register used to drive every delta
+stage of its image across the block, which made those nets the most exposed to crosstalk (section Crosstalk).
+The parameter ``COUNTER_COPIES`` (2) sets how many copies each counter block reads.
+
+The intake picks the entering column's reference pixels from the column buffer until cycle 8 + F. At full rate
+that is the last cycle before the next column's transfer reloads the buffer, so no reference event may move
+later. The leaving column's reference pixels stay in
 registers of their own, and the last of them is picked in cycle 12 + F.
 
 Latency and cadence
@@ -907,3 +936,45 @@ input delay at 166 MHz. ``col_ready`` and all ``pix_*`` outputs come straight fr
 the placed slow-corner slack, with scan flops, clock gates, OCV and uncertainty, is within 5% of the period
 (0.30 ns at 6.0 ns), and the placement and clock tree close the rest. Release 1.1's RTL met that at 6.0 ns with no
 cut.
+
+Crosstalk
+---------
+
+The sign-off times the layout without crosstalk. The block is therefore also closed against the router's
+coupling estimate at full weight, which slows a late edge and hastens an early one by each net's coupled wire and
+by the neighbours whose switching windows meet it. The estimate is read on the parasitics that the sign-off
+extracts from the final layout, at each grade's period and uncertainties, in both modes, one corner at a time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Check
+     - Corner
+     - Bar, at 6.0 ns and at 7.52 ns
+   * - Setup
+     - Slow
+     - 0 ns or more at every end, in every path group
+   * - Hold
+     - Slow and fast
+     - 0 ns or more at every end, in every path group
+
+``make crosstalk-estimate`` applies these bars to the final layout and fails on any end below zero. Its figures
+are an estimate by the router's model, not sign-off figures.
+
+Every repair of the flow aims at the same reading, the plain sign-off reading with the coupling estimate on top.
+Setup repair then also sizes and splits the nets that coupling slows, and hold repair sees early edges already
+hastened. Hold is repaired to 0.05 ns at global route. That margin covers the step from the global-route wire
+estimate to the sign-off's extraction, which took 0.024 ns from the worst macro input of the final layout, and no
+crosstalk, because the estimate already moves the early edges. A crosstalk margin on top would count the coupling twice and pad the column
+feed's short input paths, whose setup budget is the smallest in the block.
+
+Data nets on ``clk`` must switch within 0.1 T (0.60 ns at 6.0 ns, 0.752 ns at 7.52 ns). On release 2.1's
+layout the coupling estimate added 0.75 ns to an ``o21ai_1`` stage that switched in 1.07 ns and 0.54 ns to a
+level register's output that switched in 0.52 ns, so a stage can lose about its own transition time to
+coupling. The limit therefore keeps what any one stage can lose within a tenth of the cycle. It stands in the
+functional constraints as a data-path limit of ``clk``, so it does not bind the clock tree, whose slew the
+sign-off holds to 150 ps at the typical corner.
+
+No net needs wider spacing. With the counter copies, the repairs and the slew limit, no end of the final layout
+stays below zero with coupling.
