@@ -325,28 +325,31 @@ reset-release-timing-case: $(VIEW_SPEFS)
 		echo "reset-release-timing-case: the missing bypass path was not found"; exit 1; fi; \
 	echo "reset-release-timing-case: the missing bypass path was found"
 
-# Estimate crosstalk on the final layout at the slow corner, beside the plain reading
-# Sign-off reads no crosstalk, so the estimate bounds nothing and stays out of
-# ci and signoff. It reads the hand-off parasitics unless CROSSTALK_SPEF names
-# others, such as the sign-off's own.
-CROSSTALK_DIR = $(TIMING_CHECK_DIR)/crosstalk_$(SPEED_GRADE)
-CROSSTALK_SPEF ?= $(VIEWS_DIR)/rank_match_slow.spef
+# Judge the final layout by the router's coupling estimate at every grade, beside the plain reading
+# The sign-off reads no crosstalk, so these figures are only an estimate, yet
+# the check fails on any end below zero in it: setup at slow, hold at slow and
+# fast, in every mode, each corner on the sign-off's own extraction and in a
+# session of its own.
+CROSSTALK_DIR = $(TIMING_CHECK_DIR)/crosstalk
+CROSSTALK_PARASITICS = $(foreach config,$(GRADE_CONFIGS),build/signoff/$(config).parasitics/report.json)
+CROSSTALK_INPUTS = $(PNR_DIR)/6_final.odb $(PNR_DIR)/final.def $(CROSSTALK_PARASITICS) flow/crosstalk_estimate.tcl \
+	flow/setup.tcl flow/register_pins.tcl $(PNR_SDC) $(PNR_SHIFT_SDC) $(PNR_HOOKS) constraints/grades.tcl \
+	scripts/crosstalk_report.py scripts/speed_grades.py
+CROSSTALK_CHECK = $(PNR_ENV) $(PYTHON) scripts/crosstalk_report.py --timer "$(PNR)" --database $(PNR_DIR)/6_final.odb \
+	--layout-def $(PNR_DIR)/6_final.def --def-file $(PNR_DIR)/final.def
 
 .PHONY: crosstalk-estimate
 
-crosstalk-estimate: PNR_THREADS = 4
-crosstalk-estimate: $(PNR_DIR)/6_final.odb $(CROSSTALK_SPEF) scripts/crosstalk_report.py
-	@mkdir -p $(CROSSTALK_DIR)
-	for reading in plain crosstalk; do \
-	    echo "crosstalk-estimate: $$reading reading of $(CROSSTALK_SPEF)"; \
-	    rm -f $(CROSSTALK_DIR)/$$reading.txt; \
-	    $(PNR_ENV) PNR_STAGE_DB=$(PNR_DIR)/6_final.odb TIMING_READING=$$reading READING_SPEF=$(CROSSTALK_SPEF) \
-	        FIGURES=$(CROSSTALK_DIR)/$$reading.txt PATHS_REPORT=$(CROSSTALK_DIR)/$${reading}_paths.rpt \
-	        $(PNR) flow/crosstalk_estimate.tcl > $(CROSSTALK_DIR)/$$reading.log 2>&1 \
-	        || { tail -20 $(CROSSTALK_DIR)/$$reading.log; exit 1; }; \
+# Extract each grade's parasitics with the sign-off, one run after the other
+$(CROSSTALK_PARASITICS) &: $(PNR_DIR)/final.def build/design_166.json
+	for config in $(GRADE_CONFIGS); do \
+	    signoff run signoff/$$config.toml -j 4 --only parasitics --out build/signoff/$$config.parasitics || \
+	        { echo "FAIL the sign-off did not extract the parasitics of signoff/$$config.toml"; exit 1; }; \
 	done
-	$(PYTHON) scripts/crosstalk_report.py --plain $(CROSSTALK_DIR)/plain.txt --crosstalk $(CROSSTALK_DIR)/crosstalk.txt \
-	    --spef $(CROSSTALK_SPEF) --out $(CROSSTALK_DIR)/report.txt
+
+crosstalk-estimate: PNR_THREADS = 4
+crosstalk-estimate: $(CROSSTALK_INPUTS)
+	$(CROSSTALK_CHECK) --parasitics-root build/signoff --work $(CROSSTALK_DIR)
 
 # Netlist simulation with annotated delays
 DELAY_CASE_DIR = build/delay_sim/case
