@@ -331,6 +331,7 @@ reset-release-timing-case: $(VIEW_SPEFS)
 # fast, in every mode, each corner on the sign-off's own extraction and in a
 # session of its own.
 CROSSTALK_DIR = $(TIMING_CHECK_DIR)/crosstalk
+CROSSTALK_CASE_DIR = $(TIMING_CHECK_DIR)/crosstalk_case
 CROSSTALK_PARASITICS = $(foreach config,$(GRADE_CONFIGS),build/signoff/$(config).parasitics/report.json)
 CROSSTALK_INPUTS = $(PNR_DIR)/6_final.odb $(PNR_DIR)/final.def $(CROSSTALK_PARASITICS) flow/crosstalk_estimate.tcl \
 	flow/setup.tcl flow/register_pins.tcl $(PNR_SDC) $(PNR_SHIFT_SDC) $(PNR_HOOKS) constraints/grades.tcl \
@@ -338,7 +339,7 @@ CROSSTALK_INPUTS = $(PNR_DIR)/6_final.odb $(PNR_DIR)/final.def $(CROSSTALK_PARAS
 CROSSTALK_CHECK = $(PNR_ENV) $(PYTHON) scripts/crosstalk_report.py --timer "$(PNR)" --database $(PNR_DIR)/6_final.odb \
 	--layout-def $(PNR_DIR)/6_final.def --def-file $(PNR_DIR)/final.def
 
-.PHONY: crosstalk-estimate
+.PHONY: crosstalk-estimate crosstalk-estimate-case
 
 # Extract each grade's parasitics with the sign-off, one run after the other
 $(CROSSTALK_PARASITICS) &: $(PNR_DIR)/final.def build/design_166.json
@@ -350,6 +351,44 @@ $(CROSSTALK_PARASITICS) &: $(PNR_DIR)/final.def build/design_166.json
 crosstalk-estimate: PNR_THREADS = 4
 crosstalk-estimate: $(CROSSTALK_INPUTS)
 	$(CROSSTALK_CHECK) --parasitics-root build/signoff --work $(CROSSTALK_DIR)
+
+# Show that the check fails on faulty extractions and on a planted load
+# The first run reads the 133 MHz grade without its fast file and with the net
+# of pix_valid taken out of its slow file, and the 166 MHz grade with its slow
+# file cut after half its nets and a word in its fast file where the timer
+# stops. The second reads the 133 MHz grade alone, with
+# 0.3 in the file's units (0.34 pF) added to the net of col_ready at slow. The
+# plain reading still meets that path, the crosstalk reading does not.
+crosstalk-estimate-case: PNR_THREADS = 4
+crosstalk-estimate-case: $(CROSSTALK_INPUTS) tests/cases/crosstalk_parasitics.py
+	rm -rf $(CROSSTALK_CASE_DIR)
+	$(PYTHON) tests/cases/crosstalk_parasitics.py --source build/signoff/rank_match.parasitics \
+	    --out $(CROSSTALK_CASE_DIR)/faulty/rank_match.parasitics --leave-out fast --drop-net slow:pix_valid
+	$(PYTHON) tests/cases/crosstalk_parasitics.py --source build/signoff/rank_match_166.parasitics \
+	    --out $(CROSSTALK_CASE_DIR)/faulty/rank_match_166.parasitics --cut slow:0.5 --garble fast:col_ready
+	$(CROSSTALK_CHECK) --parasitics-root $(CROSSTALK_CASE_DIR)/faulty --work $(CROSSTALK_CASE_DIR)/faulty/check \
+	    > $(CROSSTALK_CASE_DIR)/faulty.log 2>&1; \
+	status=$$?; grep "^FAIL" $(CROSSTALK_CASE_DIR)/faulty.log; \
+	if [ $$status -ne 1 ]; then echo "crosstalk-estimate-case: expected exit 1 on the faulty files, got $$status"; exit 1; fi; \
+	for expected in "grade 133: no fast parasitics at " "grade 133: corner fast not read" \
+	        "grade 133 corner slow crosstalk: the parasitics hold [0-9]+ nets, the layout [0-9]+ loaded nets" \
+	        "grade 133 corner slow crosstalk: 1 driver of loaded nets without parasitics" \
+	        "grade 133 corner slow crosstalk: 1 loaded net without wire in scene shift_slow max, such as pix_valid" \
+	        "grade 166 corner slow crosstalk: the parasitics hold [0-9]+ nets, the layout [0-9]+ loaded nets" \
+	        "grade 166 corner slow crosstalk: [0-9]+ drivers of loaded nets without parasitics" \
+	        "grade 166 corner fast crosstalk: the session stopped with exit [1-9]"; do \
+	    grep -qE "^FAIL $$expected" $(CROSSTALK_CASE_DIR)/faulty.log || \
+	        { echo "crosstalk-estimate-case: no line FAIL $$expected"; exit 1; }; \
+	done
+	$(PYTHON) tests/cases/crosstalk_parasitics.py --source build/signoff/rank_match.parasitics \
+	    --out $(CROSSTALK_CASE_DIR)/planted/rank_match.parasitics --plant slow:col_ready:0.3
+	$(CROSSTALK_CHECK) --parasitics-root $(CROSSTALK_CASE_DIR)/planted --work $(CROSSTALK_CASE_DIR)/planted/check \
+	    --grades 133 > $(CROSSTALK_CASE_DIR)/planted.log 2>&1; \
+	status=$$?; grep "^FAIL" $(CROSSTALK_CASE_DIR)/planted.log; \
+	if [ $$status -ne 1 ]; then echo "crosstalk-estimate-case: expected exit 1 on the planted load, got $$status"; exit 1; fi; \
+	grep -qF "FAIL grade 133 setup at slow: 1 end from u_column_intake.col_ready to col_ready below zero" \
+	    $(CROSSTALK_CASE_DIR)/planted.log || { echo "crosstalk-estimate-case: the planted load was not found"; exit 1; }
+	echo "crosstalk-estimate-case: the faulty extractions and the planted load were found"
 
 # Netlist simulation with annotated delays
 DELAY_CASE_DIR = build/delay_sim/case
