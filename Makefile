@@ -209,7 +209,8 @@ doc/layout.png: build/pnr/final.def scripts/layout_picture.py
 	$(PYTHON) scripts/layout_picture.py --def build/pnr/final.def $(addprefix --lef ,$(LAYOUT_LEFS)) --out $@
 
 # Rebuild every result from the RTL to GDS, then run the sign-off of both grades and the project's own checks
-SIGNOFF_CHECKS := signoff-run signoff-run-166 signoff-density power-sources-check stage-cells layout-check hold-buffers \
+SIGNOFF_CHECKS := signoff-run signoff-run-166 crosstalk-estimate crosstalk-estimate-case signoff-density \
+	power-sources-check stage-cells layout-check hold-buffers \
 	density-report fill-timing scan-shift scan-shift-case reset-x-check reset-x-check-case random-start \
 	crossing-injection crossing-injection-case model-test timing-model-check timing-model-check-case interface-timing \
 	interface-timing-case handoff handoff-check-case delay-sim delay-sim-case \

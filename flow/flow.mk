@@ -329,7 +329,7 @@ reset-release-timing-case: $(VIEW_SPEFS)
 # The sign-off reads no crosstalk, so these figures are only an estimate, yet
 # the check fails on any end below zero in it: setup at slow, hold at slow and
 # fast, in every mode, each corner on the sign-off's own extraction and in a
-# session of its own.
+# session of its own. It runs in make signoff.
 CROSSTALK_DIR = $(TIMING_CHECK_DIR)/crosstalk
 CROSSTALK_CASE_DIR = $(TIMING_CHECK_DIR)/crosstalk_case
 CROSSTALK_PARASITICS = $(foreach config,$(GRADE_CONFIGS),build/signoff/$(config).parasitics/report.json)
