@@ -42,3 +42,5 @@ period_sweep_2_1,2026-12-26,6d3d3c0,bench,128,,,,,,,,make period-sweep: 120 of 1
 crosstalk_estimate_166,2026-12-26,a0c54a5,routed,128,-1.018,-30.0,,,,,,make crosstalk-estimate on the sign-off's parasitics at 6.0 ns; router's coupling estimate; plain reading +0.490; estimate only
 release_2_1_133,2026-12-26,6d3d3c0,sign-off,128,1.418,0.00,0.071,0,0,649826,35182,clean checkout; make signoff: rank_match SIGNOFF PASS with 30 checks; --release SIGNOFF PASS; final DEF equal to release 2.0's
 release_2_1_166,2026-12-26,6d3d3c0,sign-off,128,0.491,0.00,0.071,0,0,649826,35182,clean checkout; make signoff: rank_match_166 SIGNOFF PASS with 30 checks; --release SIGNOFF PASS; final DEF equal to release 2.0's
+crosstalk_baseline_133,2026-12-26,390d554,final,128,0.516,0.00,0.023,,,,,make crosstalk-estimate on release 2.1's layout; router's coupling estimate on the sign-off's parasitics; setup at slow and hold at slow and fast in both modes; no end below zero; plain setup +1.386; estimate only
+crosstalk_baseline_166,2026-12-26,390d554,final,128,-1.018,-29.994,0.023,,,,,make crosstalk-estimate on release 2.1's layout; the check fails on 105 ends of the functional register paths at slow (87 into the counters' delta stage); plain setup +0.490; estimate only
