@@ -325,6 +325,39 @@ reset-release-timing-case: $(VIEW_SPEFS)
 		echo "reset-release-timing-case: the missing bypass path was not found"; exit 1; fi; \
 	echo "reset-release-timing-case: the missing bypass path was found"
 
+# Report each reset's assertion delay to the outputs that it clears, against the interface's bounds
+# The delays do not depend on the grade, since no clock period enters them.
+RESET_OUTPUTS_DIR = $(TIMING_CHECK_DIR)/reset_outputs
+
+.PHONY: reset-output-delays reset-output-delays-case
+
+reset-output-delays: $(VIEW_SPEFS)
+	$(PYTHON) scripts/reset_output_delays.py --views-dir $(VIEWS_DIR) --work $(RESET_OUTPUTS_DIR)
+
+# Show that the report fails on a slow clear arc and on an interface row without a path
+reset-output-delays-case: $(VIEW_SPEFS)
+	@mkdir -p $(RESET_OUTPUTS_DIR)_case
+	$(PYTHON) tests/cases/sdf_slow_clear.py --sdf $(VIEWS_DIR)/rank_match_slow.sdf \
+		--out $(RESET_OUTPUTS_DIR)_case/slow_clear.sdf
+	$(PYTHON) scripts/reset_output_delays.py --views-dir $(VIEWS_DIR) --corners slow \
+		--extra-sdf $(RESET_OUTPUTS_DIR)_case/slow_clear.sdf --work $(RESET_OUTPUTS_DIR)_case/slow_clear \
+		> $(RESET_OUTPUTS_DIR)_case/slow_clear.log; \
+	status=$$?; grep -E "^(ring_rst_n +ring_out|FAIL)" $(RESET_OUTPUTS_DIR)_case/slow_clear.log; \
+	if [ $$status -ne 1 ] || ! grep -q "^FAIL slow: ring_rst_n clears ring_out [0-9.]* ns after its assertion, over the interface's bound" \
+		$(RESET_OUTPUTS_DIR)_case/slow_clear.log; then \
+		echo "reset-output-delays-case: the slow clear arc was not found"; exit 1; fi; \
+	echo "reset-output-delays-case: the slow clear arc was found"
+	$(PYTHON) tests/cases/interface_reset_row.py --interface doc/interface.rst --reset ring_rst_n --output pix_valid \
+		--out $(RESET_OUTPUTS_DIR)_case/interface.rst
+	$(PYTHON) scripts/reset_output_delays.py --views-dir $(VIEWS_DIR) --corners slow \
+		--interface $(RESET_OUTPUTS_DIR)_case/interface.rst --work $(RESET_OUTPUTS_DIR)_case/extra_row \
+		> $(RESET_OUTPUTS_DIR)_case/extra_row.log; \
+	status=$$?; grep "^FAIL" $(RESET_OUTPUTS_DIR)_case/extra_row.log; \
+	if [ $$status -ne 1 ] || ! grep -q "^FAIL slow: the interface gives a delay from ring_rst_n to pix_valid, which has no timed path" \
+		$(RESET_OUTPUTS_DIR)_case/extra_row.log; then \
+		echo "reset-output-delays-case: the row without a path was not found"; exit 1; fi; \
+	echo "reset-output-delays-case: the row without a path was found"
+
 # Estimate crosstalk on the final layout at the slow corner, beside the plain reading
 # Sign-off reads no crosstalk, so the estimate bounds nothing and stays out of
 # ci and signoff. It reads the hand-off parasitics unless CROSSTALK_SPEF names

@@ -1,0 +1,64 @@
+#!/usr/bin/env python3
+# Slow clear arc case
+"""Write an SDF file that holds one register with a far too slow clear arc.
+
+The file keeps the header of a hand-off SDF and the cell entry of the chosen
+instance alone, with its RESET_B to Q delay set to the given value, so that a
+timer that annotates it over its own delays sees one slow clear. The default is
+the register behind ring_out. The file is generated at build time and is never
+committed.
+"""
+
+import argparse
+import re
+import sys
+
+CELL = "\n (CELL\n"
+
+def sdf_name(name):
+    return re.sub(r"([^A-Za-z0-9_])", r"\\\1", name)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--sdf", required=True)
+    parser.add_argument("--instance", default="u_ring_node.segment[0]$_DFFE_PP0P_")
+    parser.add_argument("--delay-ns", type=float, default=2.5)
+    parser.add_argument("--out", required=True)
+    arguments = parser.parse_args()
+
+    text = open(arguments.sdf).read()
+
+    # Keep the header up to the first cell entry
+    first = text.find(CELL)
+    if first < 0:
+        sys.exit(f"sdf_slow_clear: {arguments.sdf} holds no cell entry")
+    header = text[:first + 1]
+
+    # Name the hierarchy divider as the timer's own
+    # The timer reads an escaped dot under the divider "." as a step down the
+    # hierarchy, and the flat netlist's instance names hold dots.
+    header = header.replace("(DIVIDER .)", "(DIVIDER /)")
+
+    # Cut out the instance's cell entry
+    marker = f"(INSTANCE {sdf_name(arguments.instance)})"
+    found = text.find(marker)
+    if found < 0 or text.find(marker, found + 1) >= 0:
+        sys.exit(f"sdf_slow_clear: {arguments.instance} is not in {arguments.sdf} exactly once")
+    start = text.rfind(CELL, 0, found) + 1
+    end = text.find(CELL, found)
+    entry = text[start:end + 1 if end >= 0 else text.rfind(")")]
+
+    # Slow down its clear arc
+    value = f"({arguments.delay_ns:.4f}::{arguments.delay_ns:.4f})"
+    path = re.compile(r"\(IOPATH RESET_B Q \([^()]*\) \([^()]*\)\)")
+    entry, count = path.subn(f"(IOPATH RESET_B Q {value} {value})", entry)
+    if count == 0:
+        sys.exit(f"sdf_slow_clear: {arguments.instance} has no RESET_B to Q path")
+    with open(arguments.out, "w") as copy:
+        copy.write(header + entry.rstrip() + "\n)\n")
+    print(f"sdf_slow_clear: the clear arc of {arguments.instance} set to {arguments.delay_ns} ns in {arguments.out}")
+
+
+if __name__ == "__main__":
+    main()
