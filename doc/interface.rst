@@ -168,13 +168,38 @@ edges after a release below starts from the first edge at least 1 ns after it.
 =============== ===================================================================================================
 Reset           Effect
 =============== ===================================================================================================
-``rst_n``       All core state is cleared. Outputs in the pipeline and the buffer are dropped, ``pix_valid`` and
-                ``col_ready`` fall within 5 ns of the assertion, no row is open, the framing flag and pixel count are 0. After release the init
-                sequence of 256 cycles rebuilds the empty window, and ``col_ready`` first rises after it. The core
-                then works from the ring's current configuration.
-``ring_rst_n``  The segment and ``ring_out`` are 0, and the configuration returns to its reset values. The core
-                takes those values within 0.5 us after release, and a row that is open keeps its own length and rounding rule.
+``rst_n``       All core state is cleared. Outputs in the pipeline and the buffer are dropped, and ``pix_valid``,
+                ``pix_eor``, ``pix_test``, ``pix_mapped`` and ``col_ready`` fall to 0 within 5 ns of the assertion.
+                No row is open, and the framing flag and pixel count are 0. After release the init sequence of 256
+                cycles rebuilds the empty window, and ``col_ready`` first rises after it. The core then works from
+                the ring's current configuration.
+``ring_rst_n``  The segment is 0, ``ring_out`` falls within 3 ns of the assertion, and the configuration returns to
+                its reset values. The core takes those values within 0.5 us after release, and a row that is open
+                keeps its own length and rounding rule.
 =============== ===================================================================================================
+
+An assertion reaches an output through the reset's synchronizer, its reset tree and the clear of the output's
+flop. The table gives that delay for every output that each reset clears, from the fall at the reset port to
+the fall at the output, as the timer reads the hand-off views of the final layout at the slow and the fast
+corner with the 5% derate of the functional constraints. A bus gives its fastest and its slowest bit. Rely on
+the bound, because the figures change with each layout. The figures come from ``make reset-output-delays`` at
+commit c0a7425, on release 2.1's layout, and that check fails when an output that a reset clears is missing
+here or its delay exceeds the bound.
+
+============== ==================== ================== ================== ==========
+Reset          Output               Slow (ns)          Fast (ns)          Bound (ns)
+============== ==================== ================== ================== ==========
+``rst_n``      ``pix_valid``        3.808              1.475              5
+``rst_n``      ``col_ready``        3.824              1.511              5
+``rst_n``      ``pix_eor``          3.794              1.469              5
+``rst_n``      ``pix_test``         3.727 to 4.060     1.453 to 1.575     5
+``rst_n``      ``pix_mapped``       3.965 to 4.089     1.552 to 1.588     5
+``rst_n``      ``scan_out[3:0]``    1.042 to 3.936     0.414 to 1.557     none
+``ring_rst_n`` ``ring_out``         2.102              0.809              3
+============== ==================== ================== ================== ==========
+
+``scan_out`` has no bound, because it carries no meaning in functional mode. Chains 0 to 3 end in flops that
+``rst_n`` clears, so those four bits fall as well, and the other five chains end in flops without a reset.
 
 The ring ignores ``ring_shift``, ``ring_capture`` and ``ring_update`` at the first four rising edges of
 ``ring_clk`` after ``ring_rst_n`` is released, and acts on them from the fifth. Count from the first edge that
