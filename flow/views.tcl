@@ -80,7 +80,12 @@ if {$view_corner eq "slow"} {
 }
 
 # Write the cell delays of the corner for the netlist simulation
+# The timer leaves the flops' set and clear arcs out unless told, and the file
+# then gives every reset assertion 0 ns through each flop, which made the
+# netlist runs see resets clear the outputs about 0.8 ns early at slow.
+set sta_preset_clear_arcs_enabled 1
 write_sdf -divider . -digits 4 $views_dir/${design}_$view_corner.sdf
+set sta_preset_clear_arcs_enabled 0
 
 # Write the timing model of the corner
 read_sdc -mode views $::env(VIEWS_SDC)
