@@ -182,24 +182,26 @@ An assertion reaches an output through the reset's synchronizer, its reset tree 
 flop. The table gives that delay for every output that each reset clears, from the fall at the reset port to
 the fall at the output, as the timer reads the hand-off views of the final layout at the slow and the fast
 corner with the 5% derate of the functional constraints. A bus gives its fastest and its slowest bit. Rely on
-the bound, because the figures change with each layout. The figures come from ``make reset-output-delays`` at
-commit c0a7425, on release 2.1's layout, and that check fails when an output that a reset clears is missing
+the bound, because the figures change with each layout. The figures come from ``make reset-output-delays`` on
+release 2.2's layout (final DEF 2c2db43cb16b4d0f610c20e608523db9), and that check fails when an output that a reset clears is missing
 here or its delay exceeds the bound.
 
 ============== ==================== ================== ================== ==========
 Reset          Output               Slow (ns)          Fast (ns)          Bound (ns)
 ============== ==================== ================== ================== ==========
-``rst_n``      ``pix_valid``        3.808              1.475              5
-``rst_n``      ``col_ready``        3.824              1.511              5
-``rst_n``      ``pix_eor``          3.794              1.469              5
-``rst_n``      ``pix_test``         3.727 to 4.060     1.453 to 1.575     5
-``rst_n``      ``pix_mapped``       3.965 to 4.089     1.552 to 1.588     5
-``rst_n``      ``scan_out[3:0]``    1.042 to 3.936     0.414 to 1.557     none
-``ring_rst_n`` ``ring_out``         2.102              0.809              3
+``rst_n``      ``pix_valid``        4.082              1.599              5
+``rst_n``      ``col_ready``        3.675              1.467              5
+``rst_n``      ``pix_eor``          3.811              1.494              5
+``rst_n``      ``pix_test``         3.799 to 4.073     1.491 to 1.600     5
+``rst_n``      ``pix_mapped``       3.801 to 4.330     1.493 to 1.701     5
+``rst_n``      ``scan_out[3:1]``    3.840 to 4.465     1.496 to 1.784     none
+``ring_rst_n`` ``ring_out``         1.899              0.747              3
+``ring_rst_n`` ``scan_out[8]``      2.068              0.835              none
 ============== ==================== ================== ================== ==========
 
-``scan_out`` has no bound, because it carries no meaning in functional mode. Chains 0 to 3 end in flops that
-``rst_n`` clears, so those four bits fall as well, and the other five chains end in flops without a reset.
+``scan_out`` has no bound, because it carries no meaning in functional mode. Chains 1 to 3 end in flops that
+``rst_n`` clears and chain 8 in one that ``ring_rst_n`` clears, so those bits fall as well. The other five chains
+end in flops without a reset. Which chains end in such a flop follows the scan stitching of each layout.
 
 The ring ignores ``ring_shift``, ``ring_capture`` and ``ring_update`` at the first four rising edges of
 ``ring_clk`` after ``ring_rst_n`` is released, and acts on them from the fifth. Count from the first edge that
