@@ -134,11 +134,12 @@ def read_log(path, run, period):
 # Three classes are expected by design and listed without failing the run. The
 # first flop of a synchronizer samples an asynchronous request, or a reset
 # synchronizer sees its reset released near the clock edge, and the next flop
-# settles it. An element whose own domain's reset fell less than one clock
-# period before the data event is being reset and drops the sample. A data event
+# settles it. An element is being reset, and drops the sample, from its own
+# domain's reset fall until one clock period after that reset has reached the
+# flops, which takes up to the run's measured reset-to-output delay. A data event
 # before the first reset comes from the unknown start state. Every other
 # violation is a timing fault.
-def classify(violations_path, scope, domains, assertions, periods):
+def classify(violations_path, scope, domains, assertions, periods, reset_delays):
     lines = read_lines(violations_path)
     header = "time_ps\tinstance\tcell\tcheck\treference_ps\tdata_ps\tlimit_ps\tshort_ps"
     if not lines or lines[0] != header:
@@ -162,7 +163,7 @@ def classify(violations_path, scope, domains, assertions, periods):
             kind = "fault"
         elif not falls and assertions[reset]:
             kind = "power-up"
-        elif falls and data_time - falls[-1] <= periods[domain]:
+        elif falls and data_time - falls[-1] <= periods[domain] + reset_delays[reset]:
             kind = "reset assertion"
         else:
             kind = "fault"
@@ -192,7 +193,8 @@ def main():
         found = read_log(arguments.log, arguments.run, arguments.clk_period)
         periods = {"clk": round(arguments.clk_period * 1000), "ring_clk": round(arguments.ring_period * 1000)}
         domains = clock_domains(arguments.netlist)
-        rows = classify(arguments.violations, arguments.scope + ".", domains, found["assertions"], periods)
+        reset_delays = {"rst_n": round(found["reset_delays"][0] * 1000), "ring_rst_n": round(found["reset_delays"][1] * 1000)}
+        rows = classify(arguments.violations, arguments.scope + ".", domains, found["assertions"], periods, reset_delays)
         if len(rows) != found["checks"]:
             raise JudgeError(f"{len(rows)} violations listed, {found['checks']} counted")
     except JudgeError as error:
