@@ -409,3 +409,58 @@ hold, the hold-buffer area and the rise in power held. These three faults were f
        0, at each grade, and ``make fill-timing-case`` shows it failing on a negative slack.
      - ``make fill-timing`` (+0.467 ns at 6.0 ns, +1.307 ns at 7.52 ns)
      - closed
+
+Review of the crosstalk plan
+----------------------------
+
+The plan for release 2.2 was read against the requirements, release 2.1's records, specification, intake and
+counter RTL, constraints and flow. The utilization headroom (20,826 um2), the hold-buffer bound and the cycle
+behaviour of copied registers held. These four faults were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 8 30 22 8
+
+   * - Case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - The sign-off reads no crosstalk, so a first attempt that moved the long wire ahead of the copies and read
+       -1.10 ns would have passed it and been released. Release 2.1 had never been read for hold, at the fast
+       corner or at 7.52 ns, so nothing could rank the two layouts.
+     - high
+     - Release 2.1's layout is read on every bar first, at both grades, setup at slow and hold at slow and fast.
+       A new layout is released only if it passes the sign-off and is no worse on any crosstalk figure.
+     - ``make crosstalk-estimate`` on release 2.1's layout (runs/crosstalk_baseline.rst) and on the released
+       layout, compared in runs/release_2_2.rst
+     - closed
+   * - The named cause, the counters' delta stage, covered 202 of the 238 failing ends on the hand-off
+       parasitics. The other 36 were not named, the 105 on the sign-off's parasitics were never broken down, and
+       the plain reading's worst register paths, ``center_pixel`` to the rank logic (+0.398 ns) and
+       ``twice_rank`` to the search (+0.490 ns), lay within reach of a 1.5 to 1.9 ns coupling loss.
+     - high
+     - Every end below zero is listed by its start and end register class before the first attempt, and each
+       class gets its fix.
+     - The class table of ``make crosstalk-estimate`` on release 2.1's layout (105 ends in seven classes at
+       6.0 ns) and on the released layout (none)
+     - closed
+   * - Slot 0 of the test pick comes from the port registers and the first leaving pixels from ``history_data``,
+       both fenced beside their pins, so copies moved east stretch paths whose start cannot move.
+     - medium
+     - The plan names every start point of the stage ahead of the copies, and each is read with coupling at
+       6.0 ns.
+     - Crosstalk reading of the released layout at 6.0 ns, worst setup into the event registers and copies from
+       each start: ``column_stage`` +1.107 ns, ``buffer_test`` +2.840 ns, ``history_data`` +2.877 ns,
+       ``port_test`` +3.060 ns, ``buffer_ref`` +3.109 ns, ``test_leaving`` +3.265 ns, ``reference_leaving``
+       +3.418 ns (runs/release_2_2.rst)
+     - closed
+   * - At N = 128 the counters read bits 7:1 of each event level, so four flops of a 32-flop copy would have no
+       load.
+     - low
+     - A counter copy holds the group number alone, 4 x log2 N bits. Release 2.1's netlist shows that synthesis
+       had already dropped the four unread flops of ``counter_event_level``, which held 28 flops, so the
+       loadless flops would not have reached the layout, but the RTL now states only what is read.
+     - The synthesis register list, 112 copy flops (4 x 28) at N = 128, and the equivalence proof of the
+       synthesized netlist
+     - closed

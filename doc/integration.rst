@@ -6,7 +6,41 @@ taking one aligned window column per transfer and returning one mapped pixel per
 detector. The block comes placed and routed, and you place it as it is. Nothing inside it is
 resized, rerouted or changed by an ECO at the chip level. The ports and registers are specified in Interface of
 the rank-order gray-level matching unit, and the design in Rank-order gray-level matching unit: specification. Every
-figure in these notes comes from the release run of the block (runs/release_2_1.rst), unless another run is named.
+figure in these notes comes from the release run of the block (runs/release_2_2.rst), unless another run is named.
+
+Changes in release 2.2
+----------------------
+
+Release 2.2 is a new layout of the same function, closed against crosstalk. The sign-off reads no crosstalk, and
+the router's coupling estimate had put release 2.1's 6.0 ns register setup at -1.018 ns. In release 2.2 every
+end of both grades is at 0 ns or more in that estimate, in setup at slow and in hold at slow and fast
+(``make crosstalk-estimate``, runs/release_2_2.rst). The figures are an estimate by the router's model, not
+sign-off figures.
+
+============================== ==================== ====================
+Crosstalk estimate, worst (ns) Release 2.1          Release 2.2
+============================== ==================== ====================
+Setup at slow, 6.0 ns          -1.018 (105 ends)    +0.590
+Setup at slow, 7.52 ns         +0.516               +1.149
+Hold at slow                   +0.181               +0.103
+Hold at fast                   +0.023               +0.034
+============================== ==================== ====================
+
+These stay as in release 2.1: the outline, every pin's shape, layer and place, the pin order and the
+obstructions (``make abstract-check``), the supply straps and their feed points, the ring software's rules and
+every cycle count at the ports.
+
+These change:
+
+* Every view file, built by ``make handoff``. Exchange the views and keep the placement and routing of the
+  instances as they are.
+* The SDF now gives each flop's clear arc its delay. Before, it gave 0 ns, so a netlist simulation saw a reset
+  reach the outputs about 0.8 ns early at slow.
+* The interface now states each reset's delay to the outputs that it clears, with a bound that you may rely on
+  (``ring_out`` within 3 ns of ``ring_rst_n``, the core outputs within 5 ns of ``rst_n``).
+* The clock insertion delay of the flops grows by about 0.07 ns (Timing views below), and the scan chains change
+  length (Scan below).
+* Power on the workload at the typical corner is @P166@ mW at 6.0 ns and @P133@ mW at 7.52 ns.
 
 Changes in release 2.1
 ----------------------
@@ -18,10 +52,9 @@ the testbench changed, so that each of its waits follows the period it runs at.
 The specification now states how a reset is released in test mode, and section Clocks and resets below gives the
 rule for your test program.
 
-The sign-off reads no crosstalk. An estimate with the router's coupling model puts the 6.0 ns layout's
+The sign-off reads no crosstalk. An estimate with the router's coupling model put the 6.0 ns layout's
 register-to-register setup slack at -1.02 ns at slow, on the long nets into the counters' delta stage
-(runs/crosstalk_estimate.rst). If your chip's sign-off reads crosstalk, read it on these nets first. The 133 MHz
-grade has 1.52 ns more on every register path.
+(runs/crosstalk_estimate.rst). Release 2.2 closes it.
 
 Changes in release 2.0
 ----------------------
@@ -382,9 +415,10 @@ and none for you to add. Join chains of different instances only where they shar
      - Both at 50 ns
 
 In test mode both reset synchronizers are bypassed, so the reset ports reach the reset pins of every flop
-directly. The chains are stitched by location after placement. In release 2.0, chains 0, 1, 3, 4 and 6 hold 612
-flops, chains 2, 5 and 7 hold 611 each and chain 8 holds 113 (release 1.1: 612 in chains 0, 2 and 3, 613 in
-chain 4, 611 in the others and 113; release 1.0: 611 each and 111), and every chain is shifted through end to end
+directly. The chains are stitched by location after placement. In release 2.2, chain 0 holds 623 flops, chains 1
+to 7 hold 622 each and chain 8 holds 113 (release 2.0 and 2.1: 612 in chains 0, 1, 3, 4 and 6, 611 in 2, 5 and 7,
+and 113; release 1.1: 612 in chains 0, 2 and 3, 613 in chain 4, 611 in the others and 113; release 1.0: 611 each
+and 111), and every chain is shifted through end to end
 in the project's scan shift check (``make scan-shift``). Shift with both resets held high.
 The hand-off netlist gives each chain's order.
 
@@ -444,7 +478,7 @@ The models are written one corner a session from the final layout with its extra
 setup and hold requirement and each output's clock-to-output delay agree with the timer on the routed netlist to
 within the tolerance that make timing-model-check derives (about 1 ps on checks, 6 to 7 ps on delays). The
 models serve both grades, since only the constraints depend on the period. Their clock insertion delay runs from
-0.32 ns (the memories' branches) to 1.26 ns (the flops) at slow, 0.20 to 0.80 ns at typical and 0.14 to 0.54 ns
+0.31 ns (the memories' branches) to 1.33 ns (the flops) at slow, 0.20 to 0.86 ns at typical and 0.14 to 0.59 ns
 at fast. What they leave out must come
 from your own constraints.
 
@@ -480,16 +514,16 @@ test-mode phase of ``resets`` releases both resets as section Clocks and resets 
 for 30 ns after the release. Released at speed, 3.0 ns before a ``clk`` edge, ``rst_n`` reached a counter clock
 gate's enable too late at 6.0 ns and the slow corner (runs/delay_sim_test_mode_reset.rst), which the release rule
 now excludes.
-The reset reaches ``col_ready`` and ``pix_valid`` 3.0 ns after ``rst_n`` falls at slow and 1.2 ns at fast, within
-the 5 ns that the interface allows. The workload gives 10 cycles a column and a latency of 24 at both corners and
+The reset reaches ``col_ready`` and ``pix_valid`` 3.9 ns after ``rst_n`` falls at slow and 1.5 ns at fast at
+6.0 ns, within the 5 ns that the interface allows. The workload gives 10 cycles a column and a latency of 24 at both corners and
 both periods.
 
 Every timing-check violation is listed and sorted. Those at the first stage of a synchronizer, and those at a
-flop within one period after its own domain's reset was asserted, are expected and do not fail a run. Any other
+flop from its own domain's reset assertion until one period after the reset has reached the flops, are expected
+and do not fail a run. The reset takes up to the run's own reset-to-output delay to reach them. Any other
 violation does (``make delay-sim-case`` moves one flop's clock-to-output to 0.32 ns short of the period, 5.68 ns at 6.0 ns,
 and draws 7,244 of them). The
-SRAM models are timed only at their pins, the SDF gives the reset-to-output arcs no delay, and there is no
-derate and no crosstalk. ``scan_out`` is not judged in functional mode, where it shows each chain's last flop.
+SRAM models are timed only at their pins, and there is no derate and no crosstalk. ``scan_out`` is not judged in functional mode, where it shows each chain's last flop.
 
 Hand-off
 --------

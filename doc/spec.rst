@@ -869,10 +869,11 @@ about 1.0 ns on the history's data pins) and about 0.36 ns at the fast corner. A
 0.35 ns at the slow corner, so a flop next to a macro input misses hold by about 0.5 ns there, on some 290 pins.
 The macros' clock pins are therefore fed ahead of the flops. The same lead gives the read path its margin at
 6.0 ns, where a read takes 5.3 to 5.7 ns of the period with the derate. The flops' tree is built first without the
-macros, and the macros' branches are then joined to the clock port, which puts them 0.64 to 0.83 ns ahead of the
-flops that face them at the slow corner and 0.22 to 0.33 ns at the fast corner in the routed layout. Release 1.x,
-whose tree builder took the macros into the flops' tree, gave 0.54 to 0.81 ns. Hold cells fix what remains, 188
-of them or 0.35% of cell area, against the limit of 8% for hold buffers. The macros' negative input setup covers
+macros, and the macros' branches are then joined to the clock port, which puts them 0.70 to 0.90 ns ahead of the
+flops that face them at the slow corner and 0.26 to 0.38 ns at the fast corner in release 2.2's routed layout
+(0.64 to 0.83 ns and 0.22 to 0.33 ns in release 2.1). Release 1.x, whose tree builder took the macros into the
+flops' tree, gave 0.54 to 0.81 ns. Hold cells fix what remains, 335 of them or 0.58% of cell area, against the
+limit of 8% for hold buffers. The macros' negative input setup covers
 what the lead takes from the paths into them.
 
 Timing budgets
