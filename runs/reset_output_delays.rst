@@ -58,6 +58,9 @@ the log of the views warns that the set or reset rows of all 5,006 flops hold 0.
 clear arcs, 0.235 and 0.545 ns, the timer's ``ring_out`` path takes 1.221 ns, within 0.005 ns of the netlist run's
 1.226 ns. The netlist runs therefore see each assertion about 0.8 ns early at slow.
 
+The views now write the flops' clear arcs into the SDF (commit 2db4f68), and release 2.2's figures stand in the
+interface and in the release record (runs/release_2_2.rst).
+
 The planted cases
 -----------------
 

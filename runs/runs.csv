@@ -44,3 +44,9 @@ release_2_1_133,2026-12-26,6d3d3c0,sign-off,128,1.418,0.00,0.071,0,0,649826,3518
 release_2_1_166,2026-12-26,6d3d3c0,sign-off,128,0.491,0.00,0.071,0,0,649826,35182,clean checkout; make signoff: rank_match_166 SIGNOFF PASS with 30 checks; --release SIGNOFF PASS; final DEF equal to release 2.0's
 crosstalk_baseline_133,2026-12-26,390d554,final,128,0.516,0.00,0.023,,,,,make crosstalk-estimate on release 2.1's layout; router's coupling estimate on the sign-off's parasitics; setup at slow and hold at slow and fast in both modes; no end below zero; plain setup +1.386; estimate only
 crosstalk_baseline_166,2026-12-26,390d554,final,128,-1.018,-29.994,0.023,,,,,make crosstalk-estimate on release 2.1's layout; the check fails on 105 ends of the functional register paths at slow (87 into the counters' delta stage); plain setup +0.490; estimate only
+crosstalk_attempt1_copies,2026-12-26,db66853,final,128,-0.576,-2.310,0.034,,0,651950,34750,counter copies; plain aim; make crosstalk-estimate figures (166 setup and fast hold) on the sign-off's extraction; 11 ends below zero; plain setup +0.549; estimate only
+crosstalk_attempt2_repair,2026-12-26,8ba533e,final,128,0.290,0.00,0.084,,0,659353,35345,plus repair against the coupling estimate; no end below zero; 446 hold buffers; plain setup +0.667; estimate only
+crosstalk_attempt3_slew,2026-12-26,e5e7b7a,final,128,0.390,0.00,0.059,,0,665939,35999,plus data slew limit 0.1 T; no end below zero; column input setup +0.390; 551 hold buffers; estimate only
+crosstalk_attempt4_margin,2026-12-26,e111d60,final,128,0.590,0.00,0.034,,0,663005,35783,plus hold margin 0.05 ns; no end below zero at either grade (7.52 ns +1.149); 335 hold buffers; released as 2.2; estimate only
+release_2_2_133,2026-12-26,921be33,sign-off,128,1.268,0.00,0.041,0,0,663005,35783,clean checkout; make signoff 44 of 44: rank_match SIGNOFF PASS with 30 checks; --release SIGNOFF PASS; crosstalk estimate +1.149 setup and +0.034 hold with no end below zero
+release_2_2_166,2026-12-26,921be33,sign-off,128,0.721,0.00,0.041,0,0,663005,35783,clean checkout; make signoff 44 of 44: rank_match_166 SIGNOFF PASS with 30 checks; --release SIGNOFF PASS; crosstalk estimate +0.590 setup and +0.034 hold with no end below zero
