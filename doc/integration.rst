@@ -40,7 +40,7 @@ These change:
   (``ring_out`` within 3 ns of ``ring_rst_n``, the core outputs within 5 ns of ``rst_n``).
 * The clock insertion delay of the flops grows by about 0.07 ns (Timing views below), and the scan chains change
   length (Scan below).
-* Power on the workload at the typical corner is @P166@ mW at 6.0 ns and @P133@ mW at 7.52 ns.
+* Power on the workload at the typical corner is 93.6 mW at 6.0 ns and 75.1 mW at 7.52 ns.
 
 Changes in release 2.1
 ----------------------
@@ -522,7 +522,7 @@ Every timing-check violation is listed and sorted. Those at the first stage of a
 flop from its own domain's reset assertion until one period after the reset has reached the flops, are expected
 and do not fail a run. The reset takes up to the run's own reset-to-output delay to reach them. Any other
 violation does (``make delay-sim-case`` moves one flop's clock-to-output to 0.32 ns short of the period, 5.68 ns at 6.0 ns,
-and draws 7,244 of them). The
+and draws 4,029 of them in release 2.2). The
 SRAM models are timed only at their pins, and there is no derate and no crosstalk. ``scan_out`` is not judged in functional mode, where it shows each chain's last flop.
 
 Hand-off

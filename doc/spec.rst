@@ -965,10 +965,11 @@ are an estimate by the router's model, not sign-off figures.
 
 Every repair of the flow aims at the same reading, the plain sign-off reading with the coupling estimate on top.
 Setup repair then also sizes and splits the nets that coupling slows, and hold repair sees early edges already
-hastened. Hold is repaired to 0.05 ns at global route. That margin covers the step from the global-route wire
-estimate to the sign-off's extraction, which took 0.024 ns from the worst macro input of the final layout, and no
-crosstalk, because the estimate already moves the early edges. A crosstalk margin on top would count the coupling twice and pad the column
-feed's short input paths, whose setup budget is the smallest in the block.
+hastened. Hold is repaired to 0.05 ns after the clock tree and again at global route. That margin covers the
+step from the global-route wire estimate to the sign-off's extraction, which took 0.024 ns from the worst macro
+input of the final layout, and no crosstalk, because the estimate already moves the early edges. A crosstalk
+margin on top would count the coupling twice and pad the column feed's short input paths, whose setup budget is
+about a third of the cycle.
 
 Data nets on ``clk`` must switch within 0.1 T (0.60 ns at 6.0 ns, 0.752 ns at 7.52 ns). On release 2.1's
 layout the coupling estimate added 0.75 ns to an ``o21ai_1`` stage that switched in 1.07 ns and 0.54 ns to a
