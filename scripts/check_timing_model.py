@@ -3,18 +3,18 @@
 import argparse
 import os
 import re
-import subprocess
 import sys
 import time
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
+
+from timer_sessions import ReportError, run_session
 
 DESIGN = "rank_match"
 LIBRARIES = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m40C"}
 MEMORY_LIBRARIES = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m55C"}
 MACRO_MASTERS = ["RM_IHPSG13_1P_64x64_c2_bm_bist", "RM_IHPSG13_2P_256x16_c2_bm_bist"]
 FIGURES_SCRIPT = Path(__file__).resolve().parent / "timing_model_figures.tcl"
-TIMER_SECONDS = 1200
 
 # Tolerance, in ns
 # The timer and the model writer time the same netlist, parasitics and
@@ -274,21 +274,10 @@ def run_timer(corner, arguments, work, threads, side_slew):
                        VIEWS_SDC=str(arguments.sdc), KIT_DIR=str(arguments.kit_dir), FIGURES=str(figures),
                        SIDE_SLEW=f"{side_slew:.6f}")
     command = ["sta", "-no_init", "-no_splash", "-threads", str(threads), "-exit", str(FIGURES_SCRIPT)]
-    started = time.monotonic()
-    with open(folder / "timer.log", "w") as handle:
-        try:
-            result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, env=environment,
-                                    timeout=TIMER_SECONDS)
-        except FileNotFoundError:
-            raise CheckError("the timer (sta) is not installed")
-        except subprocess.TimeoutExpired:
-            raise CheckError(f"{corner}: the timer did not finish in {TIMER_SECONDS} s")
-    seconds = time.monotonic() - started
-    text = (folder / "timer.log").read_text()
-    if result.returncode != 0 or re.search(r"^\[?(error|warning)\b", text, re.M | re.I):
-        tail = "\n".join(text.splitlines()[-5:])
-        raise CheckError(f"{corner}: the timer stopped or warned (exit {result.returncode}), "
-                         f"see {folder}/timer.log:\n{tail}")
+    try:
+        text, seconds = run_session(command, folder, environment, corner)
+    except ReportError as error:
+        raise CheckError(str(error))
     return figures, text, seconds
 
 

@@ -7,7 +7,7 @@ import sys
 import time
 from pathlib import Path
 
-from timer_sessions import ReportError, add_view_arguments, time_corner, time_corners
+from timer_sessions import ReportError, add_view_arguments, end_report, time_corner, time_corners
 
 SCRIPT = Path(__file__).resolve().parent / "reset_output_delays.tcl"
 RESETS = ["rst_n", "ring_rst_n"]
@@ -336,12 +336,7 @@ def main():
     print(f"Path reports: {', '.join(str(arguments.work / corner / 'paths.rpt') for corner in corners)}")
     print()
 
-    for problem in problems:
-        print(f"FAIL {problem}")
-    if not problems:
-        print("reset output delays: every output that a reset clears is timed and within the interface's bound")
-    log(f"finished in {time.monotonic() - started:.0f} s")
-    return 1 if problems else 0
+    return end_report(problems, "reset output delays: every output that a reset clears is timed and within the interface's bound", started, log)
 
 
 if __name__ == "__main__":

@@ -7,7 +7,7 @@ import sys
 import time
 from pathlib import Path
 
-from timer_sessions import ReportError, add_view_arguments, time_corner, time_corners
+from timer_sessions import ReportError, add_view_arguments, end_report, time_corner, time_corners
 
 SCRIPT = Path(__file__).resolve().parent / "reset_release_timing.tcl"
 RELEASES = ["rst_n to the count gate", "rst_n", "ring_rst_n"]
@@ -86,12 +86,7 @@ def main():
     print(f"Path reports: {', '.join(str(arguments.work / corner / 'paths.rpt') for corner in corners)}")
     print()
 
-    for problem in problems:
-        print(f"FAIL {problem}")
-    if not problems:
-        print("reset release: every release meets setup and hold in shift mode")
-    log(f"finished in {time.monotonic() - started:.0f} s")
-    return 1 if problems else 0
+    return end_report(problems, "reset release: every release meets setup and hold in shift mode", started, log)
 
 
 if __name__ == "__main__":

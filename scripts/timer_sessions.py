@@ -44,13 +44,21 @@ def time_corner(corner, arguments, threads, script, sdc_variable, log):
     environment[sdc_variable] = str(arguments.sdc)
     command = ["openroad", "-no_init", "-no_splash", "-threads", str(threads), "-exit", str(script)]
     log(f"{corner}: timing {arguments.views_dir}/{DESIGN}.v with {DESIGN}_{corner}.spef and {arguments.sdc}")
+    _, seconds = run_session(command, folder, environment, corner)
+    log(f"{corner}: timer finished in {seconds:.0f} s")
+    return figures, reports
+
+
+def run_session(command, folder, environment, corner):
+    # Run one timer session into folder/timer.log and return its text and time
+    # A session that exits badly or prints an error or warning fails.
     started = time.monotonic()
     with open(folder / "timer.log", "w") as handle:
         try:
             result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, env=environment,
                                     timeout=TIMER_SECONDS)
         except FileNotFoundError:
-            raise ReportError("the timer (openroad) is not installed")
+            raise ReportError(f"the timer ({command[0]}) is not installed")
         except subprocess.TimeoutExpired:
             raise ReportError(f"{corner}: the timer did not finish in {TIMER_SECONDS} s")
     text = (folder / "timer.log").read_text()
@@ -58,8 +66,17 @@ def time_corner(corner, arguments, threads, script, sdc_variable, log):
         tail = "\n".join(text.splitlines()[-5:])
         raise ReportError(f"{corner}: the timer stopped or warned (exit {result.returncode}), "
                           f"see {folder}/timer.log:\n{tail}")
-    log(f"{corner}: timer finished in {time.monotonic() - started:.0f} s")
-    return figures, reports
+    return text, time.monotonic() - started
+
+
+def end_report(problems, passed, started, log):
+    # Print each problem, or the passing line, and return the exit code
+    for problem in problems:
+        print(f"FAIL {problem}")
+    if not problems:
+        print(passed)
+    log(f"finished in {time.monotonic() - started:.0f} s")
+    return 1 if problems else 0
 
 
 def time_corners(arguments, read_corner):
