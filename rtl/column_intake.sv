@@ -75,8 +75,8 @@ module column_intake #(
     logic [3:0][31:0]      reference_leaving;
     logic [3:0][7:0][7:0]  test_source;
     logic [3:0][7:0][7:0]  reference_source;
-    logic [3:0][7:0]       test_counter_level;
-    logic [3:0][7:0]       reference_counter_level;
+    logic [3:0][7:0]       test_pick;
+    logic [3:0][7:0]       reference_counter_pick;
 
     // Pick one pixel by a one-hot slot
     function automatic logic [7:0] pick(input logic [7:0] slot_hot, input logic [7:0][7:0] pixel);
@@ -319,9 +319,16 @@ module column_intake #(
 
     assign fine_start = column_stage[8];
 
+    always_comb begin
+        for (int g = 0; g < 4; g++) begin
+            test_pick[g]              = pick(column_stage[7:0], test_source[g]);
+            reference_counter_pick[g] = pick(column_stage[12:5], reference_source[g]);
+        end
+    end
+
     always_ff @(posedge clk) begin
         for (int g = 0; g < 4; g++) begin
-            test_event_level[g]      <= pick(column_stage[7:0], test_source[g]);
+            test_event_level[g]      <= test_pick[g];
             reference_event_level[g] <= pick(column_stage[FINE_LEVELS+12:FINE_LEVELS+5], reference_source[g]);
         end
     end
@@ -329,18 +336,11 @@ module column_intake #(
     // Copy the event groups for each part of the counters
     // Each copy holds only the group bits that the counters read and feeds one
     // part of them, so that no register drives every counter across the block.
-    always_comb begin
-        for (int g = 0; g < 4; g++) begin
-            test_counter_level[g]      = pick(column_stage[7:0], test_source[g]);
-            reference_counter_level[g] = pick(column_stage[12:5], reference_source[g]);
-        end
-    end
-
     always_ff @(posedge clk) begin
         for (int c = 0; c < COUNTER_COPIES; c++) begin
             for (int g = 0; g < 4; g++) begin
-                test_counter_group[c][g]      <= test_counter_level[g][7:FINE_BITS];
-                reference_counter_group[c][g] <= reference_counter_level[g][7:FINE_BITS];
+                test_counter_group[c][g]      <= test_pick[g][7:FINE_BITS];
+                reference_counter_group[c][g] <= reference_counter_pick[g][7:FINE_BITS];
             end
         end
     end
