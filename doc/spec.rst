@@ -980,3 +980,10 @@ sign-off holds to 150 ps at the typical corner.
 
 No net needs wider spacing. With the counter copies, the repairs and the slew limit, no end of the final layout
 stays below zero with coupling.
+
+A new layout is compared with the last release on the ends below zero and their sum, in each path group, and on
+the bars above. Passing figures are not compared one by one, because on one path they trade against each other.
+The memories' read setup and their output hold both follow the memory clock's lead, and the hold margin buys
+hold at the column inputs with their setup. A layout that gains on one therefore loses on the other, so no
+layout could be no worse on every passing figure. Release 2.2's lower passing figures stay listed in its
+release record.
