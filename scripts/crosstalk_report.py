@@ -18,8 +18,8 @@ ROOT = Path(__file__).resolve().parent.parent
 INTERFACE_GROUPS = ["register to register", "memory to register", "input to register", "register to output",
                     "register to memory"]
 READINGS = ["plain", "crosstalk"]
-CORNERS = {"slow": ("slow_1p08V_125C", ["setup", "hold"]), "fast": ("fast_1p32V_m40C", ["hold"])}
-KINDS = [("setup", "slow"), ("hold", "slow"), ("hold", "fast")]
+CORNERS = {"slow": ("slow_1p08V_125C", ["setup", "hold"]), "fast": ("fast_1p32V_m40C", ["setup", "hold"])}
+KINDS = [("setup", "slow"), ("setup", "fast"), ("hold", "slow"), ("hold", "fast")]
 SESSION_SECONDS = 1800
 SYNTHESIS_SUFFIX = re.compile(r"\$_[A-Za-z0-9_]*$")
 INDEX = re.compile(r"\[\d+\]")
@@ -382,6 +382,7 @@ def main():
             estimate = sessions.get((grade, corner, "crosstalk"), ({}, None))[0]
             if not estimate:
                 lines += [f"Grade {grade}, {check} at {corner}: not read", ""]
+                problems.append(f"grade {grade} {check} at {corner}: not read")
                 continue
             title = f"Grade {grade}, {check} at {corner} (ns), modes read: {', '.join(estimate['scenes'])}"
             header = f"{'Group':<30}{'Mode':<7}{'Plain':>9}{'Below':>7}{'Crosstalk':>11}{'Below':>7}{'Sum':>10}"
