@@ -360,9 +360,9 @@ reset-output-delays-case: $(VIEW_SPEFS)
 
 # Judge the final layout by the router's coupling estimate at every grade, beside the plain reading
 # The sign-off reads no crosstalk, so these figures are only an estimate, yet
-# the check fails on any end below zero in it: setup at slow, hold at slow and
-# fast, in every mode, each corner on the sign-off's own extraction and in a
-# session of its own. It runs in make signoff.
+# the check fails on any end below zero in it: setup and hold at slow and fast,
+# in every mode, each corner on the sign-off's own extraction and in a session
+# of its own. It runs in make signoff.
 CROSSTALK_DIR = $(TIMING_CHECK_DIR)/crosstalk
 CROSSTALK_CASE_DIR = $(TIMING_CHECK_DIR)/crosstalk_case
 CROSSTALK_PARASITICS = $(foreach config,$(GRADE_CONFIGS),build/signoff/$(config).parasitics/report.json)
@@ -385,15 +385,17 @@ crosstalk-estimate: PNR_THREADS = 4
 crosstalk-estimate: $(CROSSTALK_INPUTS)
 	$(CROSSTALK_CHECK) --parasitics-root build/signoff --work $(CROSSTALK_DIR)
 
-# Show that the check fails on faulty extractions and on a planted load
+# Show that the check fails on faulty extractions, on a planted load and on an unread reading
 # The first run reads the 133 MHz grade without its fast file and with the net
 # of pix_valid taken out of its slow file, and the 166 MHz grade with its slow
 # file cut after half its nets and a word in its fast file where the timer
 # stops. The second reads the 133 MHz grade alone, with
-# 0.3 in the file's units (0.34 pF) added to the net of col_ready at slow. The
-# plain reading still meets that path, the crosstalk reading does not.
+# 0.3 in the file's units (0.34 pF) added to the net of col_ready at slow and
+# 1.0 (0.88 pF) at fast. The plain reading still meets that path at both
+# corners, the crosstalk reading does not. The third reads the 133 MHz grade
+# with a timer script whose fast sessions leave setup out.
 crosstalk-estimate-case: PNR_THREADS = 4
-crosstalk-estimate-case: $(CROSSTALK_INPUTS) tests/cases/crosstalk_parasitics.py
+crosstalk-estimate-case: $(CROSSTALK_INPUTS) tests/cases/crosstalk_parasitics.py tests/cases/crosstalk_script_drop.py
 	rm -rf $(CROSSTALK_CASE_DIR)
 	$(PYTHON) tests/cases/crosstalk_parasitics.py --source build/signoff/rank_match.parasitics \
 	    --out $(CROSSTALK_CASE_DIR)/faulty/rank_match.parasitics --leave-out fast --drop-net slow:pix_valid
@@ -404,6 +406,7 @@ crosstalk-estimate-case: $(CROSSTALK_INPUTS) tests/cases/crosstalk_parasitics.py
 	status=$$?; grep "^FAIL" $(CROSSTALK_CASE_DIR)/faulty.log; \
 	if [ $$status -ne 1 ]; then echo "crosstalk-estimate-case: expected exit 1 on the faulty files, got $$status"; exit 1; fi; \
 	for expected in "grade 133: no fast parasitics at " "grade 133: corner fast not read" \
+	        "grade 133 setup at fast: not read" "grade 166 setup at fast: not read" \
 	        "grade 133 corner slow crosstalk: the parasitics hold [0-9]+ nets, the layout [0-9]+ loaded nets" \
 	        "grade 133 corner slow crosstalk: 1 driver of loaded nets without parasitics" \
 	        "grade 133 corner slow crosstalk: 1 loaded net without wire in scene shift_slow max, such as pix_valid" \
@@ -414,14 +417,28 @@ crosstalk-estimate-case: $(CROSSTALK_INPUTS) tests/cases/crosstalk_parasitics.py
 	        { echo "crosstalk-estimate-case: no line FAIL $$expected"; exit 1; }; \
 	done
 	$(PYTHON) tests/cases/crosstalk_parasitics.py --source build/signoff/rank_match.parasitics \
-	    --out $(CROSSTALK_CASE_DIR)/planted/rank_match.parasitics --plant slow:col_ready:0.3
+	    --out $(CROSSTALK_CASE_DIR)/planted/rank_match.parasitics --plant slow:col_ready:0.3 --plant fast:col_ready:1.0
 	$(CROSSTALK_CHECK) --parasitics-root $(CROSSTALK_CASE_DIR)/planted --work $(CROSSTALK_CASE_DIR)/planted/check \
 	    --grades 133 > $(CROSSTALK_CASE_DIR)/planted.log 2>&1; \
 	status=$$?; grep "^FAIL" $(CROSSTALK_CASE_DIR)/planted.log; \
 	if [ $$status -ne 1 ]; then echo "crosstalk-estimate-case: expected exit 1 on the planted load, got $$status"; exit 1; fi; \
-	grep -qF "FAIL grade 133 setup at slow: 1 end from u_column_intake.col_ready to col_ready below zero" \
-	    $(CROSSTALK_CASE_DIR)/planted.log || { echo "crosstalk-estimate-case: the planted load was not found"; exit 1; }
-	echo "crosstalk-estimate-case: the faulty extractions and the planted load were found"
+	for corner in slow fast; do \
+	    grep -qF "FAIL grade 133 setup at $$corner: 1 end from u_column_intake.col_ready to col_ready below zero" \
+	        $(CROSSTALK_CASE_DIR)/planted.log || \
+	        { echo "crosstalk-estimate-case: the planted load was not found at $$corner"; exit 1; }; \
+	done
+	$(PYTHON) tests/cases/crosstalk_script_drop.py --corner fast --check setup \
+	    --out $(CROSSTALK_CASE_DIR)/unread/crosstalk_estimate.tcl
+	$(CROSSTALK_CHECK) --script $(CROSSTALK_CASE_DIR)/unread/crosstalk_estimate.tcl --parasitics-root build/signoff \
+	    --work $(CROSSTALK_CASE_DIR)/unread/check --grades 133 > $(CROSSTALK_CASE_DIR)/unread.log 2>&1; \
+	status=$$?; grep "^FAIL" $(CROSSTALK_CASE_DIR)/unread.log; \
+	if [ $$status -ne 1 ]; then echo "crosstalk-estimate-case: expected exit 1 on the unread reading, got $$status"; exit 1; fi; \
+	for expected in "grade 133 corner fast crosstalk: no setup ends listed in mode func" \
+	        "grade 133 corner fast crosstalk: no setup path for register to register in mode func"; do \
+	    grep -qF "FAIL $$expected" $(CROSSTALK_CASE_DIR)/unread.log || \
+	        { echo "crosstalk-estimate-case: no line FAIL $$expected"; exit 1; }; \
+	done
+	echo "crosstalk-estimate-case: the faulty extractions, the planted loads and the unread reading were found"
 
 # Netlist simulation with annotated delays
 DELAY_CASE_DIR = build/delay_sim/case
