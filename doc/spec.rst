@@ -954,14 +954,14 @@ extracts from the final layout, at each grade's period and uncertainties, in bot
      - Corner
      - Bar, at 6.0 ns and at 7.52 ns
    * - Setup
-     - Slow
+     - Slow and fast
      - 0 ns or more at every end, in every path group
    * - Hold
      - Slow and fast
      - 0 ns or more at every end, in every path group
 
-``make crosstalk-estimate`` applies these bars to the final layout and fails on any end below zero. Its figures
-are an estimate by the router's model, not sign-off figures.
+``make crosstalk-estimate`` applies these bars to the final layout, setup at the fast corner among them, and fails
+on any end below zero. Its figures are an estimate by the router's model, not sign-off figures.
 
 Every repair of the flow aims at the same reading, the plain sign-off reading with the coupling estimate on top.
 Setup repair then also sizes and splits the nets that coupling slows, and hold repair sees early edges already
