@@ -50,3 +50,5 @@ crosstalk_attempt3_slew,2026-12-26,e5e7b7a,final,128,0.390,0.00,0.059,,0,665939,
 crosstalk_attempt4_margin,2026-12-26,e111d60,final,128,0.590,0.00,0.034,,0,663005,35783,plus hold margin 0.05 ns; no end below zero at either grade (7.52 ns +1.149); 335 hold buffers; released as 2.2; estimate only
 release_2_2_133,2026-12-26,921be33,sign-off,128,1.268,0.00,0.041,0,0,663005,35783,clean checkout; make signoff 44 of 44: rank_match SIGNOFF PASS with 30 checks; --release SIGNOFF PASS; crosstalk estimate +1.149 setup and +0.034 hold with no end below zero
 release_2_2_166,2026-12-26,921be33,sign-off,128,0.721,0.00,0.041,0,0,663005,35783,clean checkout; make signoff 44 of 44: rank_match_166 SIGNOFF PASS with 30 checks; --release SIGNOFF PASS; crosstalk estimate +0.590 setup and +0.034 hold with no end below zero
+crosstalk_fast_setup_133,2026-12-26,4f94756,final,128,1.934,0.00,0.034,,,,,make crosstalk-estimate on release 2.2's layout; setup at fast with the router's coupling estimate on the sign-off's fast extraction; worst col_test[33] to u_column_intake.port_test[33]; plain +1.973 (sign-off slack run +1.957); no end below zero; estimate only
+crosstalk_fast_setup_166,2026-12-26,4f94756,final,128,1.414,0.00,0.034,,,,,make crosstalk-estimate on release 2.2's layout; setup at fast with the router's coupling estimate on the sign-off's fast extraction; worst col_test[33] to u_column_intake.port_test[33]; plain +1.453 (sign-off slack run +1.437); no end below zero; estimate only
