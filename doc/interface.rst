@@ -210,9 +210,11 @@ release ``ring_rst_n`` near a falling edge of ``ring_clk``.
 
 In test mode (``test_mode`` = 1) both synchronizers are bypassed, so that the scan chains control every reset pin.
 A reset port then reaches the flops' reset pins and the clock gates' enables directly, and its release is timed
-as an input of its own clock in shift mode, where both clocks run at 50 ns. Release ``rst_n`` no earlier than a
-rising edge of ``clk`` and at most 20 ns after it, and ``ring_rst_n`` likewise against ``ring_clk``. The next rising
-edge of that clock must come at least 30 ns after the release. At a functional ``clk`` period this means that
+as an input of its own clock in shift mode, where both clocks run at 50 ns. Release ``rst_n`` no earlier than
+1.5 ns after a rising edge of ``clk`` and at most 20 ns after it, both counted at the block's pins, and
+``ring_rst_n`` likewise against ``ring_clk``. The next rising edge of that clock must come at least 30 ns after the
+release. The 1.5 ns cover the clock's path through the block's tree to its registers, so a release at the edge
+itself can reach a flop's reset pin before the clock does. At a functional ``clk`` period this means that
 you hold ``clk`` low from the falling edge before the release until 30 ns after it. Assertion needs no clock.
 
 Requests that meet

@@ -597,9 +597,14 @@ throughout either reset, because the side not in reset drives the handshake on.
 In test mode both reset synchronizers are bypassed, so the reset pins of all flops and the reset terms of the
 clock gates' enables follow the reset ports, which the tester controls. Test mode is specified for scan with both
 clocks at the shift period of 50 ns, and the shift-mode constraints time a release in test mode as an input of its
-own clock with an input delay of 20 ns, the same as every other port in that mode. A release therefore comes no
-earlier than a rising edge of its clock and at most 20 ns after it, and the next rising edge follows at least
-30 ns after the release, less the setup uncertainty. The longest such path runs from ``rst_n`` through the bypass
+own clock with an input delay of 20 ns at most and 0 ns at least, the same as every other port in that mode. Like
+every port budget, the delay counts from the clock's mean arrival at the port registers, which on release 2.2's
+layout lies 1.403 ns after the edge at the pin at the slow corner and 0.585 ns at the fast corner for ``clk``, and
+0.486 ns and 0.205 ns for ``ring_clk``. A release at the pin therefore comes no earlier than 1.5 ns after a rising
+edge of its clock, which covers the latest of these arrivals, and at most 20 ns after the edge, and the next rising
+edge follows at least 30 ns after the release. A release at the edge itself reaches some flops ahead of the clock.
+In the netlist runs at the fast corner it came 81 ps before the clock at three counter flops, whose recovery time
+is 87 ps. The longest such path runs from ``rst_n`` through the bypass
 to the reference counters' clock gate and takes 3.40 ns at the slow corner, which leaves +25.04 ns of setup slack
 in shift mode. A release in test mode with ``clk`` running at a functional period is outside this rule, because
 that path is longer than half of a 6.0 ns period. The tester therefore holds ``clk`` low from the falling edge
