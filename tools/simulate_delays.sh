@@ -73,11 +73,18 @@ if found["matched"][0] != found["matched"][1] or found["not found"][0] or found[
 if found["paths"][0] != found["paths"][1]:
     faults.append(f"{found['paths'][1]} of {found['paths'][0]} paths applied")
 # Allow only wires to the output ports that round to 0 ps to go unapplied
-port_wire = re.compile(r"\(INTERCONNECT \S+ [^\s.]+ ((?:\([\d.:]*\)\s*)+)\)")
+# A port's name holds no divider, where an instance pin's holds one that is not
+# escaped, whichever divider the file states.
 with open(sdf_path) as sdf:
-    zero_port_wires = sum(
-        1 for values in port_wire.findall(sdf.read())
-        if all(float(value) < 0.0005 for value in re.findall(r"[\d.]+", values)))
+    text = sdf.read()
+divider = re.search(r"\(DIVIDER\s+(\S)\s*\)", text[:2000])
+if divider is None:
+    sys.exit("simulate: the SDF header states no divider")
+plain = r"[^\s\\" + re.escape(divider.group(1)) + "]"
+port_wire = re.compile(r"\(INTERCONNECT \S+ (?:\\.|" + plain + r")+ ((?:\([\d.:]*\)\s*)+)\)")
+zero_port_wires = sum(
+    1 for values in port_wire.findall(text)
+    if all(float(value) < 0.0005 for value in re.findall(r"[\d.]+", values)))
 unapplied = found["wires"][0] - found["wires"][1]
 if found["wires"][2] or unapplied > zero_port_wires:
     faults.append(f"{found['wires'][1]} of {found['wires'][0]} wire delays applied, "
