@@ -83,8 +83,11 @@ if {$view_corner eq "slow"} {
 # The timer leaves the flops' set and clear arcs out unless told, and the file
 # then gives every reset assertion 0 ns through each flop, which made the
 # netlist runs see resets clear the outputs about 0.8 ns early at slow.
+# The divider is /, since under . the sign-off's timer reads each escaped dot
+# of a flat instance name as a step down the hierarchy and finds no such
+# instance.
 set sta_preset_clear_arcs_enabled 1
-write_sdf -divider . -digits 4 $views_dir/${design}_$view_corner.sdf
+write_sdf -divider / -digits 4 $views_dir/${design}_$view_corner.sdf
 set sta_preset_clear_arcs_enabled 0
 
 # Write the timing model of the corner

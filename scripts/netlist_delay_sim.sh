@@ -90,7 +90,7 @@ with open(path) as sdf:
     head = sdf.read(2000)
 expected = {
     "DESIGN": r'\(DESIGN\s+"rank_match"\)',
-    "DIVIDER": r"\(DIVIDER\s+\.\)",
+    "DIVIDER": r"\(DIVIDER\s+/\)",
     "VOLTAGE": r"\(VOLTAGE\s+" + re.escape(voltage) + r"::" + re.escape(voltage) + r"\)",
     "TIMESCALE": r"\(TIMESCALE\s+1\s*ns\)",
 }

@@ -35,10 +35,12 @@ def main():
         sys.exit(f"sdf_slow_clear: {arguments.sdf} holds no cell entry")
     header = text[:first + 1]
 
-    # Name the hierarchy divider as the timer's own
+    # Check the hierarchy divider
     # The timer reads an escaped dot under the divider "." as a step down the
-    # hierarchy, and the flat netlist's instance names hold dots.
-    header = header.replace("(DIVIDER .)", "(DIVIDER /)")
+    # hierarchy, and the flat netlist's instance names hold dots, so the entry
+    # would annotate nothing.
+    if not re.search(r"\(DIVIDER\s+/\s*\)", header):
+        sys.exit(f"sdf_slow_clear: {arguments.sdf} does not use / as its divider")
 
     # Cut out the instance's cell entry
     marker = f"(INSTANCE {sdf_name(arguments.instance)})"
