@@ -183,7 +183,7 @@ CELL_LIBERTY = $(KIT_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(foreach master,$(MACRO_MASTERS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(master)_slow_1p08V_125C.lib)
 CHECK_VIEWS = $(PYTHON_EXE) scripts/check_views.py --netlist $(HANDOFF_DIR)/rank_match.v \
 	--def $(PNR_DIR)/6_final.def --tech-lef $(TECH_LEF) --cell-lef $(KIT_DIR)/sg13g2_stdcell.lef \
-	$(addprefix --cell-liberty ,$(CELL_LIBERTY))
+	$(addprefix --cell-liberty ,$(CELL_LIBERTY)) --kit-dir $(KIT_DIR)
 
 .PHONY: views handoff handoff-check-case
 
@@ -199,12 +199,13 @@ $(VIEWS_DIR)/rank_match_%.spef: $(PNR_DIR)/6_final.odb $(VIEWS_SDC) $(PNR_SDC) $
 
 # Collect the views with the layout and the cell-list scripts, and check each once
 # The check reads the port clocks of the models from the first constraints
-# file, so the build grade's come first.
+# file, so the build grade's come first. It reads each corner's SDF back in
+# the sign-off's timer and fails on any instance not found or arc left out.
 HANDOFF_GRADES = $(SPEED_GRADE) $(filter-out $(SPEED_GRADE),$(SPEED_GRADES))
 
 handoff: $(VIEWS_DIR)/handoff_check.log
 
-$(VIEWS_DIR)/handoff_check.log: $(VIEW_SPEFS) $(PNR_DIR)/final.gds scripts/check_views.py \
+$(VIEWS_DIR)/handoff_check.log: $(VIEW_SPEFS) $(PNR_DIR)/final.gds scripts/check_views.py scripts/corner_libraries.tcl \
 		scripts/cell_list.py scripts/check_cells.py scripts/manifest.py
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
@@ -216,11 +217,13 @@ $(VIEWS_DIR)/handoff_check.log: $(VIEW_SPEFS) $(PNR_DIR)/final.gds scripts/check
 		$(foreach library,$(VIEW_LIBRARIES),--liberty $(HANDOFF_DIR)/rank_match_$(library).lib) \
 		$(foreach spef,$(notdir $(VIEW_SPEFS)),--spef $(HANDOFF_DIR)/$(spef)) \
 		$(foreach grade,$(HANDOFF_GRADES),--sdc $(HANDOFF_DIR)/rank_match_$(grade).sdc --sdc $(HANDOFF_DIR)/rank_match_shift_$(grade).sdc) \
+		$(foreach corner,$(VIEW_CORNERS),--sdf $(VIEWS_DIR)/rank_match_$(corner).sdf) \
 		> $@.part; \
 	status=$$?; cat $@.part; mv $@.part $@; exit $$status
 
-# Show that the view check fails on an abstract without one pin, and on one without a pin's antenna areas
-handoff-check-case: $(VIEWS_DIR)/handoff_check.log
+# Show that the view check fails on an abstract without one pin, on one without a pin's antenna areas and on an
+# SDF with one misnamed instance
+handoff-check-case: $(VIEWS_DIR)/handoff_check.log tests/cases/sdf_misnamed_instance.py
 	@mkdir -p $(VIEWS_DIR)/case
 	$(PYTHON) tests/cases/abstract_missing_pin.py --lef $(HANDOFF_DIR)/rank_match.lef --pin col_ready \
 		--out $(VIEWS_DIR)/case/rank_match.lef
@@ -236,6 +239,14 @@ handoff-check-case: $(VIEWS_DIR)/handoff_check.log
 	if [ $$status -ne 1 ] || ! grep -q "FAIL abstract antennas: input col_ref\[0\] lacks" $(VIEWS_DIR)/case/antenna.log; then \
 		echo "handoff-check-case: the pin without antenna areas was not found"; exit 1; fi; \
 	echo "handoff-check-case: the pin without antenna areas was found"
+	$(PYTHON) tests/cases/sdf_misnamed_instance.py --sdf $(VIEWS_DIR)/rank_match_slow.sdf \
+		--out $(VIEWS_DIR)/case/rank_match_slow.sdf
+	$(CHECK_VIEWS) --work $(VIEWS_DIR)/case --sdf $(VIEWS_DIR)/case/rank_match_slow.sdf > $(VIEWS_DIR)/case/sdf.log; \
+	status=$$?; grep "sdf" $(VIEWS_DIR)/case/sdf.log; \
+	if [ $$status -ne 1 ] || ! grep -qF 'FAIL sdf rank_match_slow.sdf: 1 instance not found, first u_ring_node/segment\[0\]$$_DFFE_PP0P_' \
+		$(VIEWS_DIR)/case/sdf.log; then \
+		echo "handoff-check-case: the misnamed instance was not found"; exit 1; fi; \
+	echo "handoff-check-case: the misnamed instance was found"
 
 # Hold the abstract to release 1.1's pins, obstructions and outline
 RELEASE_ABSTRACT = tests/cases/release_1_1_abstract.txt

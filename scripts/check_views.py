@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Hand-off view check
 import argparse
+import os
 import re
 import shutil
 import subprocess
@@ -15,6 +16,9 @@ CHIP_LAYER = "TopMetal2"
 CLOCK_PORTS = ["clk", "ring_clk"]
 CORNER_ORDER = ["slow", "typ", "fast"]
 LIBERTY_CORNER = re.compile(r"_(slow|typ|fast)_(\d+)p(\d+)V_m?\d+C\.lib$")
+SDF_CORNER = re.compile(r"_(slow|typ|fast)\.sdf$")
+CORNER_LIBRARIES = Path(__file__).resolve().parent / "corner_libraries.tcl"
+LISTED_ARCS = 5
 TOOL_SECONDS = 900
 TOOL_THREADS = 4
 
@@ -473,6 +477,140 @@ def check_spef_and_sdc(args, work):
     return results
 
 
+SDF_SCRIPT = """
+set view_corner {corner}
+source {{{libraries}}}
+read_verilog {{{netlist}}}
+link_design {design}
+puts "SDF READ"
+if {{[catch {{read_sdf {{{sdf}}}}} message]}} {{
+    puts "SDF ERROR [string map {{"\\n" " "}} $message]"
+}}
+puts "SDF REPORT delay"
+report_annotated_delay -cell -net -from_in_ports -to_out_ports -constant_arcs -report_unannotated -max_lines {listed}
+puts "SDF REPORT check"
+report_annotated_check -setup -hold -recovery -removal -nochange -width -period -max_skew -constant_arcs \\
+    -report_unannotated -max_lines {listed}
+puts "DONE"
+"""
+MISSING_OBJECT = re.compile(r"^Warning \d+: .* line (\d+), (instance|pin) (.+) not found\.$")
+REPORT_ROW = re.compile(r"^(\S.*?)\s{2,}(\d+)\s+(\d+)\s+(\d+)$")
+CONSTANT_ROW = re.compile(r"^constant arcs\s+(\d+)\s+(\d+)$")
+TOTAL_ROW = re.compile(r"^\s+(\d+)\s+(\d+)\s+(\d+)$")
+REPORT_FRAME = re.compile(r"^(\s+Not\s*|(Delay|Check) type\s+Total\s+Annotated\s+Annotated|-+|Unannotated Arcs)$")
+REQUIRED_ROWS = {"delay": ["cell arcs", "internal net arcs"], "check": ["cell setup arcs", "cell hold arcs"]}
+
+
+def read_annotation_report(kind, text):
+    # Read one annotation table with its list of arcs left out
+    # Every line must be a part of the table or a listed arc, so that a report
+    # the timer words differently fails instead of passing unread.
+    faults = []
+    rows = {}
+    total = None
+    listed = []
+    in_list = False
+    for line in text.splitlines():
+        if not line.strip():
+            continue
+        if in_list:
+            listed.append(line.strip())
+            continue
+        if line == "Unannotated Arcs":
+            in_list = True
+            continue
+        if REPORT_FRAME.match(line):
+            continue
+        match = CONSTANT_ROW.match(line)
+        if match:
+            _, missing = (int(value) for value in match.groups())
+            if missing:
+                faults.append(f"{missing} {kind} arcs held by constants not annotated")
+            continue
+        match = REPORT_ROW.match(line)
+        if match:
+            name, *counts = match.groups()
+            rows[name] = tuple(int(value) for value in counts)
+            continue
+        match = TOTAL_ROW.match(line)
+        if match and total is None:
+            total = tuple(int(value) for value in match.groups())
+            continue
+        faults.append(f"unparsed line in the {kind} report: '{line.strip()}'")
+    if total is None:
+        return [f"no {kind} report totals"], None
+    faults += [f"no row '{name}' in the {kind} report" for name in REQUIRED_ROWS[kind] if name not in rows]
+    for name, (count, annotated, missing) in rows.items():
+        if annotated + missing != count:
+            faults.append(f"{name}: {annotated} and {missing} do not add up to {count}")
+        if missing:
+            faults.append(f"{name}: {missing} of {count} not annotated")
+    if tuple(sum(row[index] for row in rows.values()) for index in range(3)) != total:
+        faults.append(f"the {kind} report's rows do not add up to its totals")
+    if total[0] == 0:
+        faults.append(f"the {kind} report counts no arcs")
+    faults += [f"not annotated: {' '.join(arc.split())}" for arc in listed[:LISTED_ARCS]]
+    return faults, total
+
+
+def check_sdf(args, work):
+    # Read each corner's SDF back into the timer on the netlist and that corner's libraries
+    if "PDK_ROOT" not in os.environ:
+        raise CheckError("PDK_ROOT is not set, so the memories' Liberty cannot be found")
+    os.environ["KIT_DIR"] = str(Path(args.kit_dir).resolve())
+    results = []
+    for path in args.sdf:
+        name = f"sdf {Path(path).name}"
+        corner = SDF_CORNER.search(Path(path).name)
+        if corner is None:
+            results.append((name, ["the file name gives no corner"], ""))
+            continue
+        corner = corner.group(1)
+        header = read_text_head(path, 1000)
+        divider = re.search(r"\(DIVIDER\s+(\S)\s*\)", header)
+        faults = []
+        if not re.search(rf'\(DESIGN\s+"{DESIGN}"\)', header):
+            faults.append(f"the file is not of {DESIGN}")
+        print(f"check_views: reading {path} back in the timer at {corner}")
+        log = sta(SDF_SCRIPT.format(corner=corner, libraries=CORNER_LIBRARIES, netlist=Path(args.netlist).resolve(),
+                                    design=DESIGN, sdf=Path(path).resolve(), listed=LISTED_ARCS),
+                  work, f"sdf_{corner}")
+        sections = re.split(r"^(?:SDF )?(READ|REPORT delay|REPORT check|DONE)$", log, flags=re.M)
+        parts = dict(zip(sections[1::2], sections[2::2]))
+        if set(parts) != {"READ", "REPORT delay", "REPORT check", "DONE"}:
+            results.append((name, faults + ["the timer did not reach every report"], ""))
+            continue
+        faults += [f"timer: {line}" for line in re.findall(r"^(?:Warning|Error).*$", sections[0], re.M)]
+
+        # Count the instances and pins that the reader could not find
+        missing = {"instance": [], "pin": []}
+        for line in parts["READ"].splitlines():
+            if not line.strip():
+                continue
+            match = MISSING_OBJECT.match(line)
+            if match:
+                missing[match.group(2)].append(f"{match.group(3)} (line {match.group(1)})")
+            elif line.startswith("SDF ERROR "):
+                faults.append(f"the reader stopped: {line[len('SDF ERROR '):]}")
+            else:
+                faults.append(f"timer: {line.strip()}")
+        for kind, objects in missing.items():
+            if objects:
+                faults.append(f"{len(objects)} {kind}{'s' if len(objects) > 1 else ''} not found, "
+                              f"first {objects[0]}")
+
+        # Hold every arc of the netlist to an annotated value
+        delay_faults, delays = read_annotation_report("delay", parts["REPORT delay"])
+        check_faults, checks = read_annotation_report("check", parts["REPORT check"])
+        faults += delay_faults + check_faults
+        note = ""
+        if delays and checks:
+            note = (f"{delays[1]} of {delays[0]} delay arcs and {checks[1]} of {checks[0]} timing checks annotated "
+                    f"at {corner}, every instance found, divider {divider.group(1) if divider else 'unstated'}")
+        results.append((name, faults, note))
+    return results
+
+
 def check_layout(args, die):
     # Open the layout and compare its top cell with the abstract
     print(f"check_views: reading {args.gds}")
@@ -507,6 +645,8 @@ def main():
     parser.add_argument("--sdc", action="append", default=[],
                         help="written constraints; the first gives each port's clock for the models' arcs")
     parser.add_argument("--gds", help="layout")
+    parser.add_argument("--sdf", action="append", default=[], help="delays of one corner, named rank_match_CORNER.sdf")
+    parser.add_argument("--kit-dir", help="folder of the restricted cell Liberty, for reading the SDF back")
     args = parser.parse_args()
     work = Path(args.work)
 
@@ -529,6 +669,10 @@ def main():
             if not args.cell_liberty:
                 raise CheckError("the parasitics and constraints need the cells' Liberty")
             results += check_spef_and_sdc(args, work)
+        if args.sdf:
+            if not args.kit_dir:
+                raise CheckError("reading the SDF back needs the restricted cell Liberty's folder")
+            results += check_sdf(args, work)
         if args.gds:
             results += check_layout(args, die)
         if not results:
