@@ -57,6 +57,19 @@ if {!$scaled} {
 file delete $nominal_spef
 read_spef $spef
 
+# Write the cell delays of the corner for the netlist simulation
+# The timer leaves the flops' set and clear arcs out unless told, and the file
+# then gives every reset assertion 0 ns through each flop, which made the
+# netlist runs see resets clear the outputs about 0.8 ns early at slow.
+# The divider is /, since under . the sign-off's timer reads each escaped dot
+# of a flat instance name as a step down the hierarchy and finds no such
+# instance. The file is written before any mode's constraints are read,
+# because their constants on scan_en and test_mode would leave 0 ns on the
+# arcs of every cell that those ports drive.
+set sta_preset_clear_arcs_enabled 1
+write_sdf -divider / -digits 4 $views_dir/${design}_$view_corner.sdf
+set sta_preset_clear_arcs_enabled 0
+
 # Write the netlist, the abstract and the constraints once, at the slow corner
 # The port budgets then count from the registers nearest the mean clock arrival
 # at the corner where the budgets were closed. The abstract blocks each layer in
@@ -78,17 +91,6 @@ if {$view_corner eq "slow"} {
     }
     set ::env(SPEED_GRADE) $build_grade
 }
-
-# Write the cell delays of the corner for the netlist simulation
-# The timer leaves the flops' set and clear arcs out unless told, and the file
-# then gives every reset assertion 0 ns through each flop, which made the
-# netlist runs see resets clear the outputs about 0.8 ns early at slow.
-# The divider is /, since under . the sign-off's timer reads each escaped dot
-# of a flat instance name as a step down the hierarchy and finds no such
-# instance.
-set sta_preset_clear_arcs_enabled 1
-write_sdf -divider / -digits 4 $views_dir/${design}_$view_corner.sdf
-set sta_preset_clear_arcs_enabled 0
 
 # Write the timing model of the corner
 read_sdc -mode views $::env(VIEWS_SDC)
