@@ -178,6 +178,7 @@ module rank_match_tb;
   real watchdog_ns = 20.0e6;
   real test_deadline;
   int clk_held_edges = 0;
+  real clk_rise_at = -1.0;
 
   // Random streams
   longint unsigned main_state;
@@ -700,7 +701,9 @@ module rank_match_tb;
     now = $realtime;
     if ($isunknown({col_ready, pix_valid}))
       fail("col_ready or pix_valid unknown");
-    if (!rst_n) begin
+    // An edge at the very instant of a release still finds the unit in reset,
+    // because edges are counted from the first one after the release.
+    if (!rst_n || !rst_n_before) begin
       // Check from the first edge after the assertion. An edge at the very
       // instant of the assertion samples the outputs as they stood before it,
       // and the check 1 ns after the assertion covers that instant.
@@ -1423,6 +1426,73 @@ module rank_match_tb;
       fail($sformatf("bench: %s released outside the test-mode timing", reset));
   endfunction
 
+  // Releases both resets in test mode at one end of the shift-mode window
+  // Each release comes AFTER ns after a rising edge of its own clock. At the
+  // edge itself it follows the edge's own updates, since the window counts it
+  // from that edge. clk is held low until exactly TEST_NEXT_EDGE_NS after its
+  // release. ring_clk keeps the 50 ns period that the interface gives it, so
+  // its next edge comes 30 ns after a release at 20 ns and 50 ns after one at
+  // the edge.
+  task automatic test_window_release(real after);
+    real edge_time;
+    real release_time;
+
+    // Release the ring reset
+    @(posedge ring_clk);
+    edge_time = $realtime;
+    if (after > 0.0)
+      #(after);
+    ring_rst_n <= 1'b1;
+    release_time = $realtime;
+    @(posedge ring_clk);
+    test_point_check("ring_rst_n", "ring_clk", after, ring_period - after, edge_time, release_time);
+
+    // Release the core reset with clk held low
+    @(posedge clk);
+    edge_time = $realtime;
+    clk_rise_at = edge_time + after + TEST_NEXT_EDGE_NS;
+    if (after > 0.0)
+      #(after);
+    rst_n <= 1'b1;
+    release_time = $realtime;
+    @(posedge clk);
+    test_point_check("rst_n", "clk", after, TEST_NEXT_EDGE_NS, edge_time, release_time);
+  endtask
+
+  // Reports a release and holds it to its planned point and to the window
+  function automatic void test_point_check(string reset, string clock, real after, real next, real edge_time,
+                                           real release_time);
+    real now;
+    real released;
+    real waited;
+    now = $realtime;
+    released = release_time - edge_time;
+    waited = now - release_time;
+    $display("[%0t] test_mode_release: %s released %0.3f ns after a %s rising edge, next rising edge %0.3f ns after the release",
+             now, reset, released, clock, waited);
+    if (released < after - 0.0005 || released > after + 0.0005 || waited < next - 0.0005 || waited > next + 0.0005)
+      fail($sformatf("bench: %s not released at its planned point, %0.3f ns after the edge and %0.3f ns before the next",
+                     reset, after, next));
+    if (released < 0.0 || released > TEST_INPUT_DELAY_NS + 0.0005 || waited < TEST_NEXT_EDGE_NS - 0.0005)
+      fail($sformatf("bench: %s released outside the test-mode window", reset));
+  endfunction
+
+  // Brings clk back to its grid with one longer low phase
+  // The grid's rising edges come at odd multiples of half a period.
+  task automatic clk_to_grid();
+    longint half_ps;
+    longint edge_ps;
+    longint target_ps;
+    real now;
+    @(posedge clk);
+    now = $realtime;
+    half_ps = longint'($floor(period * 500.0 + 0.5));
+    edge_ps = longint'($floor(now * 1000.0 + 0.5));
+    target_ps = (2 * ((edge_ps + 3 * half_ps - 1) / (2 * half_ps)) + 1) * half_ps;
+    clk_rise_at = target_ps / 1000.0;
+    @(posedge clk);
+  endtask
+
   // Workload
   task automatic run_workload(bit round_up = 1'b0);
     int length;
@@ -1926,6 +1996,57 @@ module rank_match_tb;
     wait_init();
     count = outputs_taken;
     traffic_check("after test mode", 20);
+    expect_status(1024, 1'b1, 1'b0, 1'b0, outputs_taken - count);
+  endtask
+
+  // Test-mode releases at both ends of the window
+  task automatic run_test_mode_release();
+    real ends [2];
+    int count;
+    int length;
+    ends = '{0.0, TEST_INPUT_DELAY_NS};
+    length = 20;
+    ready_mode = READY_ALWAYS;
+    valid_percent = 100;
+    foreach (ends[i]) begin
+      $display("[%0t] test_mode_release: both resets released %0.1f ns after a rising edge of their clocks", $realtime,
+               ends[i]);
+      @(negedge clk);
+      rst_n = 1'b0;
+      ring_rst_n = 1'b0;
+      #(RESET_NS);
+      test_mode = 1'b1;
+      #(RESET_NS);
+      test_window_release(ends[i]);
+      ring_idle(2 * QUIET_EDGES);
+      wait_init();
+      $display("[%0t] test_mode_release: col_ready first rose %0d cycles after the release", $realtime, first_ready);
+      if (first_ready != INIT_CYCLES + 1)
+        fail($sformatf("col_ready first rose %0d cycles after release in test mode, not %0d", first_ready,
+                       INIT_CYCLES + 1));
+      configure(length);
+      count = outputs_taken;
+      traffic_check("after the release in test mode", length);
+      expect_status(length, 1'b1, 1'b0, 1'b0, outputs_taken - count);
+    end
+
+    // Leave test mode under reset, with clk back on its grid
+    $display("[%0t] test_mode_release: functional mode again", $realtime);
+    @(negedge clk);
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    #(RESET_NS);
+    test_mode = 1'b0;
+    clk_to_grid();
+    #(RESET_NS);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    @(negedge clk);
+    rst_n = 1'b1;
+    ring_idle(QUIET_EDGES + 4);
+    wait_init();
+    count = outputs_taken;
+    traffic_check("after test mode", length);
     expect_status(1024, 1'b1, 1'b0, 1'b0, outputs_taken - count);
   endtask
 
@@ -2727,6 +2848,7 @@ module rank_match_tb;
       "round_sweep": run_round_sweep();
       "round_status": run_round_status();
       "release_in_transfer": run_release_in_transfer();
+      "test_mode_release": run_test_mode_release();
       default: fail({"unknown test ", test_name});
     endcase
   endtask
@@ -2801,12 +2923,21 @@ module rank_match_tb;
     // Clocks
     // A held rising edge of clk is left out on the clock's own grid, so every
     // later edge comes where the period puts it and the bench's times stay right.
+    // A rising edge asked for at clk_rise_at comes off the grid instead, with
+    // clk low since the falling edge before it, and the period runs on from it.
     fork
       begin
         bit level;
+        real now;
         level = 1'b0;
         forever begin
-          #(period / 2.0);
+          now = $realtime;
+          if (!level && clk_rise_at > now) begin
+            #(clk_rise_at - now);
+            clk_rise_at = -1.0;
+          end else begin
+            #(period / 2.0);
+          end
           level = !level;
           if (level && clk_held_edges > 0)
             clk_held_edges--;
