@@ -31,8 +31,8 @@
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=backpressure +seed=1 +then=random_round_up", "+test=extremes +then=round_ranks",
                  "+test=rows +then=round_rows,round_mid_row", "+test=ring +then=round_status",
-                 "+test=resets +then=workload_round_up", "+test=sweep_core +then=round_sweep", "+test=sweep_ring",
-                 "+test=review +then=release_in_transfer", "+test=vectors +then=vectors_round_up", "+test=random +seed=2",
+                 "+test=resets +then=workload_round_up", "+test=sweep_core +then=round_sweep",
+                 "+test=sweep_ring +then=test_mode_release", "+test=review +then=release_in_transfer", "+test=vectors +then=vectors_round_up", "+test=random +seed=2",
                  "+test=random +seed=3 +then=random_round_up"],
     "timescale": "1ns/1ps"
   },
