@@ -90,8 +90,8 @@ Test                       Grade      ``rst_n`` (ns)        ``ring_rst_n`` (ns) 
 
 Only the edge 30 ns after a release at the edge at 6.0 ns falls on the clock's grid. The other edges after a
 release come off it, at 7.52 ns 0.08 ns and 2.64 ns before the grid's next edge, and the test brings ``clk`` back
-to its grid under reset as it leaves test mode. The points read "next 50" for ``ring_clk`` because a 30 ns cycle would be
-shorter than the ring clock's period.
+to its grid under reset as it leaves test mode. The points read "next 50" for ``ring_clk`` because a 30 ns cycle
+would be shorter than the ring clock's period.
 
 Results
 -------
