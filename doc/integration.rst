@@ -515,9 +515,9 @@ Clocks and resets states, with ``clk`` held low for 30 ns after the release. ``t
 at the edge and 20 ns after it. Released at a ``clk`` edge, ``rst_n`` reaches three test counter flops 81 ps
 before their clock at the fast corner, within their recovery limit, at either period. The timer meets every
 removal check of both resets when the release comes 1.0 ns or more after the edge at the port (run record
-Test-mode reset release at both ends of the window). Released at speed, 3.0 ns before a ``clk`` edge, ``rst_n`` reached a counter clock
-gate's enable too late at 6.0 ns and the slow corner (runs/delay_sim_test_mode_reset.rst), which the release rule
-now excludes.
+Test-mode reset release at both ends of the window). Released at speed, 3.0 ns before a ``clk`` edge, ``rst_n``
+reached a counter clock gate's enable too late at 6.0 ns and the slow corner (runs/delay_sim_test_mode_reset.rst),
+which the release rule now excludes.
 The reset reaches ``col_ready`` and ``pix_valid`` 3.9 ns after ``rst_n`` falls at slow and 1.5 ns at fast at
 6.0 ns, within the 5 ns that the interface allows. The workload gives 10 cycles a column and a latency of 24 at both corners and
 both periods.

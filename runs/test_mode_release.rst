@@ -1,21 +1,23 @@
 Test-mode reset release at both ends of the window
 ==================================================
 
-In test mode both reset synchronizers are bypassed, and the interface asks you to release ``rst_n`` no earlier
-than a rising edge of ``clk`` and at most 20 ns after it, with the next rising edge at least 30 ns after the
-release, and ``ring_rst_n`` likewise against ``ring_clk``. The bench released the resets only in the test-mode
-phase of ``resets``, at the latest point that keeps the clock's grid: 18 ns after the edge at 6.0 ns and 15.12 ns
-at 7.52 ns. No run released ``rst_n`` at the edge or at 20 ns, or ``ring_rst_n`` at the edge. The new bench test ``test_mode_release`` now releases
-both resets at each end of the window, in the RTL runs of the sign-off and in the netlist runs with delays of both
-grades. At the edge, the fast corner's SDF checks find a recovery fault at three counter flops.
+In test mode both reset synchronizers are bypassed, and the interface asks you to release ``rst_n`` no earlier than
+a rising edge of ``clk`` and at most 20 ns after it, with the next rising edge at least 30 ns after the release,
+and ``ring_rst_n`` likewise against ``ring_clk``. The bench released the resets only in the test-mode phase of
+``resets``, at the latest point that keeps the clock's grid: 18 ns after the edge at 6.0 ns and 15.12 ns at
+7.52 ns. No run released ``rst_n`` at the edge or at 20 ns, or ``ring_rst_n`` at the edge. The new bench test
+``test_mode_release`` now releases both resets at each end of the window, in the RTL runs of the sign-off and in
+the netlist runs with delays of both grades. At the edge, the fast corner's SDF checks find a recovery fault at
+three counter flops.
 
 The test
 --------
 
 ``test_mode_release`` asserts both resets, sets ``test_mode``, releases ``ring_rst_n`` and then ``rst_n`` at the
-edge of their own clocks, and checks that ``col_ready`` first rises 257 cycles after the release. It then writes
-a configuration of 20 columns a row, sends a row, checks its five outputs and reads the status. It repeats this with both releases 20 ns after the edge, and ends by leaving test mode under reset and
-sending a row in functional mode. Every release point is printed and held to its plan and to the window.
+edge of their own clocks, and checks that ``col_ready`` first rises 257 cycles after the release. It then writes a
+configuration of 20 columns a row, sends a row, checks its five outputs and reads the status. It repeats this with
+both releases 20 ns after the edge, and ends by leaving test mode under reset and sending a row in functional mode.
+Every release point is printed and held to its plan and to the window.
 
 The bench changes, case by case. Interface stands for Interface of the rank-order gray-level matching unit, and
 Specification for Rank-order gray-level matching unit: specification.
