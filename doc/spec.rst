@@ -597,9 +597,14 @@ throughout either reset, because the side not in reset drives the handshake on.
 In test mode both reset synchronizers are bypassed, so the reset pins of all flops and the reset terms of the
 clock gates' enables follow the reset ports, which the tester controls. Test mode is specified for scan with both
 clocks at the shift period of 50 ns, and the shift-mode constraints time a release in test mode as an input of its
-own clock with an input delay of 20 ns, the same as every other port in that mode. A release therefore comes no
-earlier than a rising edge of its clock and at most 20 ns after it, and the next rising edge follows at least
-30 ns after the release, less the setup uncertainty. The longest such path runs from ``rst_n`` through the bypass
+own clock with an input delay of 20 ns at most and 0 ns at least, the same as every other port in that mode. Like
+every port budget, the delay counts from the clock's mean arrival at the port registers, which on release 2.2's
+layout lies 1.403 ns after the edge at the pin at the slow corner and 0.585 ns at the fast corner for ``clk``, and
+0.486 ns and 0.205 ns for ``ring_clk``. A release at the pin therefore comes no earlier than 1.5 ns after a rising
+edge of its clock, which covers the latest of these arrivals, and at most 20 ns after the edge, and the next rising
+edge follows at least 30 ns after the release. A release at the edge itself reaches some flops ahead of the clock.
+In the netlist runs at the fast corner it came 81 ps before the clock at three counter flops, whose recovery time
+is 87 ps. The longest such path runs from ``rst_n`` through the bypass
 to the reference counters' clock gate and takes 3.40 ns at the slow corner, which leaves +25.04 ns of setup slack
 in shift mode. A release in test mode with ``clk`` running at a functional period is outside this rule, because
 that path is longer than half of a 6.0 ns period. The tester therefore holds ``clk`` low from the falling edge
@@ -954,14 +959,14 @@ extracts from the final layout, at each grade's period and uncertainties, in bot
      - Corner
      - Bar, at 6.0 ns and at 7.52 ns
    * - Setup
-     - Slow
+     - Slow and fast
      - 0 ns or more at every end, in every path group
    * - Hold
      - Slow and fast
      - 0 ns or more at every end, in every path group
 
-``make crosstalk-estimate`` applies these bars to the final layout and fails on any end below zero. Its figures
-are an estimate by the router's model, not sign-off figures.
+``make crosstalk-estimate`` applies these bars to the final layout, setup at the fast corner among them, and fails
+on any end below zero. Its figures are an estimate by the router's model, not sign-off figures.
 
 Every repair of the flow aims at the same reading, the plain sign-off reading with the coupling estimate on top.
 Setup repair then also sizes and splits the nets that coupling slows, and hold repair sees early edges already
@@ -980,3 +985,10 @@ sign-off holds to 150 ps at the typical corner.
 
 No net needs wider spacing. With the counter copies, the repairs and the slew limit, no end of the final layout
 stays below zero with coupling.
+
+A new layout is compared with the last release on the ends below zero and their sum, in each path group, and on
+the bars above. Passing figures are not compared one by one, because on one path they trade against each other.
+The memories' read setup and their output hold both follow the memory clock's lead, and the hold margin buys
+hold at the column inputs with their setup. A layout that gains on one therefore loses on the other, so no
+layout could be no worse on every passing figure. Release 2.2's lower passing figures stay listed in its
+release record.
