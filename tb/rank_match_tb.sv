@@ -20,6 +20,7 @@ module rank_match_tb;
   localparam int TRANSFER_EDGES = 6;
   localparam real CONVERGE_NS = 500.0;
   localparam real RESET_NS = 200.0;
+  localparam real TEST_RELEASE_EARLY_NS = 1.5;
   localparam real TEST_INPUT_DELAY_NS = 20.0;
   localparam real TEST_NEXT_EDGE_NS = 30.0;
 `ifdef BENCH_NETLIST
@@ -1385,12 +1386,13 @@ module rank_match_tb;
   endfunction
 
   // Releases both resets in test mode as the shift-mode timing allows
-  // Each release comes after a rising edge of its own clock, at most
-  // TEST_INPUT_DELAY_NS after it, and the next rising edge exactly
-  // TEST_NEXT_EDGE_NS after the release, the least that is allowed. The
-  // release falls on the latest point of that range that keeps the clock's
-  // grid. For clk the generator leaves out the rising edges in between, which
-  // holds clk low from the falling edge before the release until 30 ns after it.
+  // Each release comes TEST_RELEASE_EARLY_NS or more after a rising edge of
+  // its own clock, at most TEST_INPUT_DELAY_NS after it, and the next rising
+  // edge exactly TEST_NEXT_EDGE_NS after the release, the least that is
+  // allowed. The release falls on the latest point of that range that keeps
+  // the clock's grid. For clk the generator leaves out the rising edges in
+  // between, which holds clk low from the falling edge before the release
+  // until 30 ns after it.
   task automatic test_mode_release();
     int edges;
     real edge_time;
@@ -1421,42 +1423,42 @@ module rank_match_tb;
   function automatic void test_release_check(string reset, string clock, real edge_time, real release_time);
     $display("[%0t] test mode: %s released %0.2f ns after a %s rising edge, next rising edge %0.2f ns after the release",
              $realtime, reset, release_time - edge_time, clock, $realtime - release_time);
-    if (release_time - edge_time < 0.0 || release_time - edge_time > TEST_INPUT_DELAY_NS + 0.0005
+    if (release_time - edge_time < TEST_RELEASE_EARLY_NS - 0.0005 || release_time - edge_time > TEST_INPUT_DELAY_NS + 0.0005
         || $realtime - release_time < TEST_NEXT_EDGE_NS - 0.0005 || $realtime - release_time > TEST_NEXT_EDGE_NS + 0.0005)
       fail($sformatf("bench: %s released outside the test-mode timing", reset));
   endfunction
 
   // Releases both resets in test mode at one end of the shift-mode window
-  // Each release comes AFTER ns after a rising edge of its own clock. At the
-  // edge itself it follows the edge's own updates, since the window counts it
-  // from that edge. clk is held low until exactly TEST_NEXT_EDGE_NS after its
-  // release. ring_clk keeps the 50 ns period that the interface gives it, so
-  // its next edge comes 30 ns after a release at 20 ns and 50 ns after one at
-  // the edge.
-  task automatic test_window_release(real after);
+  // ring_rst_n comes RING_AFTER ns and rst_n CORE_AFTER ns after a rising edge
+  // of its own clock. A release at the edge itself follows the edge's own
+  // updates, so that no simulator lets that edge take it. clk is held low until
+  // exactly TEST_NEXT_EDGE_NS after its release. ring_clk keeps the 50 ns
+  // period that the interface gives it, so its next edge comes 30 ns after a
+  // release at 20 ns and 48.5 ns after one at 1.5 ns.
+  task automatic test_window_release(real ring_after, real core_after);
     real edge_time;
     real release_time;
 
     // Release the ring reset
     @(posedge ring_clk);
     edge_time = $realtime;
-    if (after > 0.0)
-      #(after);
+    if (ring_after > 0.0)
+      #(ring_after);
     ring_rst_n <= 1'b1;
     release_time = $realtime;
     @(posedge ring_clk);
-    test_point_check("ring_rst_n", "ring_clk", after, ring_period - after, edge_time, release_time);
+    test_point_check("ring_rst_n", "ring_clk", ring_after, ring_period - ring_after, edge_time, release_time);
 
     // Release the core reset with clk held low
     @(posedge clk);
     edge_time = $realtime;
-    clk_rise_at = edge_time + after + TEST_NEXT_EDGE_NS;
-    if (after > 0.0)
-      #(after);
+    clk_rise_at = edge_time + core_after + TEST_NEXT_EDGE_NS;
+    if (core_after > 0.0)
+      #(core_after);
     rst_n <= 1'b1;
     release_time = $realtime;
     @(posedge clk);
-    test_point_check("rst_n", "clk", after, TEST_NEXT_EDGE_NS, edge_time, release_time);
+    test_point_check("rst_n", "clk", core_after, TEST_NEXT_EDGE_NS, edge_time, release_time);
   endtask
 
   // Reports a release and holds it to its planned point and to the window
@@ -1473,7 +1475,8 @@ module rank_match_tb;
     if (released < after - 0.0005 || released > after + 0.0005 || waited < next - 0.0005 || waited > next + 0.0005)
       fail($sformatf("bench: %s not released at its planned point, %0.3f ns after the edge and %0.3f ns before the next",
                      reset, after, next));
-    if (released < 0.0 || released > TEST_INPUT_DELAY_NS + 0.0005 || waited < TEST_NEXT_EDGE_NS - 0.0005)
+    if (released < TEST_RELEASE_EARLY_NS - 0.0005 || released > TEST_INPUT_DELAY_NS + 0.0005
+        || waited < TEST_NEXT_EDGE_NS - 0.0005)
       fail($sformatf("bench: %s released outside the test-mode window", reset));
   endfunction
 
@@ -2002,22 +2005,35 @@ module rank_match_tb;
   // Test-mode releases at both ends of the window
   task automatic run_test_mode_release();
     real ends [2];
+    real core_ends [2];
+    real core_early;
     int count;
     int length;
-    ends = '{0.0, TEST_INPUT_DELAY_NS};
+    ends = '{TEST_RELEASE_EARLY_NS, TEST_INPUT_DELAY_NS};
+    core_ends = ends;
     length = 20;
     ready_mode = READY_ALWAYS;
     valid_percent = 100;
+
+    // Move the early rst_n release where the plusarg asks
+    // Only the failing case of the netlist runs sets it, to release rst_n
+    // outside the window. The window check then fails as well.
+    if ($value$plusargs("core_release_early_ns=%f", core_early)) begin
+      core_ends[0] = core_early;
+      $display("[%0t] test_mode_release: early rst_n release moved to %0.3f ns after the edge",
+               $realtime, core_early);
+    end
+
     foreach (ends[i]) begin
-      $display("[%0t] test_mode_release: both resets released %0.1f ns after a rising edge of their clocks", $realtime,
-               ends[i]);
+      $display("[%0t] test_mode_release: ring_rst_n released %0.1f ns and rst_n %0.1f ns after a rising edge of their clocks",
+               $realtime, ends[i], core_ends[i]);
       @(negedge clk);
       rst_n = 1'b0;
       ring_rst_n = 1'b0;
       #(RESET_NS);
       test_mode = 1'b1;
       #(RESET_NS);
-      test_window_release(ends[i]);
+      test_window_release(ends[i], core_ends[i]);
       ring_idle(2 * QUIET_EDGES);
       wait_init();
       $display("[%0t] test_mode_release: col_ready first rose %0d cycles after the release", $realtime, first_ready);
