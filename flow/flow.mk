@@ -443,7 +443,7 @@ crosstalk-estimate-case: $(CROSSTALK_INPUTS) tests/cases/crosstalk_parasitics.py
 # Netlist simulation with annotated delays
 DELAY_CASE_DIR = build/delay_sim/case
 
-.PHONY: delay-sim delay-sim-133 delay-sim-case
+.PHONY: delay-sim delay-sim-133 delay-sim-case test-mode-release-case
 
 # Run the reset, sweep, workload and test-mode release runs at the slow and the fast corner, at the grade's period
 delay-sim: $(VIEW_SPEFS)
@@ -477,3 +477,22 @@ delay-sim-case: $(VIEW_SPEFS)
 	if ! grep -q 'FAIL (.*timing faults' $(DELAY_CASE_DIR)/run.log; then \
 	    echo "delay-sim-case: the slow flop drew no timing fault"; exit 1; fi; \
 	echo "delay-sim-case: the slow flop was found"
+
+# Show that the test-mode release run fails on an rst_n release at the clock edge at the pin
+# It runs at fast and 6.0 ns, where such a release drew recovery faults at three counter flops.
+RELEASE_CASE_DIR = build/delay_sim/test_mode_release_case
+RELEASE_CASE_PERIOD_NS = $(shell $(PYTHON) scripts/grade_design.py --grade 166 --print-period)
+
+test-mode-release-case: $(VIEW_SPEFS)
+	rm -rf $(RELEASE_CASE_DIR)
+	mkdir -p $(RELEASE_CASE_DIR)
+	DELAY_SIM_RUNS=test_mode_release DELAY_SIM_PLUSARGS=+core_release_early_ns=0 \
+	    CLK_PERIOD_NS=$(RELEASE_CASE_PERIOD_NS) scripts/netlist_delay_sim.sh $(VIEWS_DIR)/rank_match.v \
+	    $(VIEWS_DIR)/rank_match_fast.sdf fast $(RELEASE_CASE_DIR)/run > $(RELEASE_CASE_DIR)/run.log 2>&1; \
+	status=$$?; \
+	cat $(RELEASE_CASE_DIR)/run.log; \
+	if [ $$status -ne 1 ]; then echo "test-mode-release-case: expected exit 1, got $$status"; exit 1; fi; \
+	if ! grep -q 'test_mode_release: timing fault recovery at u_test_counters\.' $(RELEASE_CASE_DIR)/run.log \
+	        || ! grep -q 'test_mode_release: FAIL (.*timing faults' $(RELEASE_CASE_DIR)/run.log; then \
+	    echo "test-mode-release-case: the release at the edge drew no recovery fault at the counter flops"; exit 1; fi; \
+	echo "test-mode-release-case: the release at the edge drew recovery faults at the counter flops"

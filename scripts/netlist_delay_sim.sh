@@ -22,6 +22,8 @@ ROWS=${DELAY_SIM_ROWS:-4}
 JOBS=${DELAY_SIM_JOBS:-2}
 TIME_LIMIT_S=${DELAY_SIM_TIME_LIMIT_S:-1800}
 SEED=${SEED:-1}
+# Extra plusargs of a case, given to every run
+read -r -a EXTRA_PLUSARGS <<< "${DELAY_SIM_PLUSARGS:-}"
 # Take the core period of the grade that make names
 CLK_PERIOD_NS=${CLK_PERIOD_NS:-}
 [ -n "$CLK_PERIOD_NS" ] || give_up "CLK_PERIOD_NS is not set (make sets it from the speed grade)"
@@ -75,6 +77,7 @@ cp "$SOURCE_ROOT/tb/rank_match_tb.sv" "$SOURCE_ROOT/tb/netlist_delay_top.sv" "$W
 cp "${macros[@]}" "$WORK/inputs/macros/" || give_up "cannot copy the memory models"
 WORK=$(realpath "$WORK")
 echo "delay_sim: corner $CORNER, netlist $NETLIST, SDF $SDF"
+[ ${#EXTRA_PLUSARGS[@]} -eq 0 ] || echo "delay_sim: extra plusargs ${EXTRA_PLUSARGS[*]}"
 echo "delay_sim: repository at $(git rev-parse --short HEAD 2>/dev/null || echo unknown) with" \
     "$(git status --porcelain -- tb rtl 2>/dev/null | wc -l) changed or new files in tb and rtl"
 ( cd "$WORK/inputs" && sha256sum rank_match.v rank_match.sdf rank_match_tb.sv netlist_delay_top.sv macros/*.sv ) \
@@ -118,6 +121,7 @@ simulate() {
     local folder="$WORK/$run"
     local plusargs=(+test="$run" +seed="$SEED" +period_ns="$CLK_PERIOD_NS")
     [ "$run" != workload ] || plusargs+=(+rows="$ROWS")
+    plusargs+=("${EXTRA_PLUSARGS[@]}")
     mkdir -p "$folder"
     echo "delay_sim: $CORNER $run started, log in $folder/sim.log"
     local start=$SECONDS
