@@ -306,7 +306,7 @@ RESET_RELEASE_DIR = $(TIMING_CHECK_DIR)/reset_release_$(SPEED_GRADE)
 reset-release-timing: $(VIEW_SPEFS)
 	$(PYTHON) scripts/reset_release_timing.py --views-dir $(VIEWS_DIR) --work $(RESET_RELEASE_DIR)
 
-# Show that the report fails on late releases and on a bypass that test mode leaves off
+# Show that the report fails on late releases, on a bypass that test mode leaves off and on a window that starts too early
 reset-release-timing-case: $(VIEW_SPEFS)
 	@mkdir -p $(RESET_RELEASE_DIR)_case
 	$(PYTHON) scripts/reset_release_timing.py --views-dir $(VIEWS_DIR) --sdc tests/cases/shift_late_reset.sdc \
@@ -324,6 +324,13 @@ reset-release-timing-case: $(VIEW_SPEFS)
 		$(RESET_RELEASE_DIR)_case/bypass.log; then \
 		echo "reset-release-timing-case: the missing bypass path was not found"; exit 1; fi; \
 	echo "reset-release-timing-case: the missing bypass path was found"
+	$(PYTHON) scripts/reset_release_timing.py --views-dir $(VIEWS_DIR) --window-start-ns 1.0 \
+		--work $(RESET_RELEASE_DIR)_case/early > $(RESET_RELEASE_DIR)_case/early.log; \
+	status=$$?; grep -A6 "^Clock" $(RESET_RELEASE_DIR)_case/early.log; grep "^FAIL" $(RESET_RELEASE_DIR)_case/early.log; \
+	if [ $$status -ne 1 ] || ! grep -q "^FAIL slow: clk mean arrival at the port registers 1\.[0-9]* ns, later than the window's early end of 1\.000 ns" \
+		$(RESET_RELEASE_DIR)_case/early.log || [ "$$(grep -c "^FAIL" $(RESET_RELEASE_DIR)_case/early.log)" -ne 2 ]; then \
+		echo "reset-release-timing-case: the clock arrival after the window's early end was not found alone"; exit 1; fi; \
+	echo "reset-release-timing-case: the clock arrival after the window's early end was found"
 
 # Report each reset's assertion delay to the outputs that it clears, against the interface's bounds
 # The delays do not depend on the grade, since no clock period enters them.

@@ -50,6 +50,35 @@ if {$count_gate eq ""} {
 worst_release $figures $report "rst_n" [get_ports rst_n]
 worst_release $figures $report "ring_rst_n" [get_ports ring_rst_n]
 
+# Write each clock's mean arrival at the port registers
+# The port budgets count from the register that at_mean_arrival names, so its
+# early and late arrival are written beside the mean.
+foreach clock {clk ring_clk} {
+    if {[info commands mean_clock_arrival] eq "" || [info commands at_mean_arrival] eq ""} {
+        puts $figures "none arrival $clock, the constraints do not count from the mean clock arrival"
+        continue
+    }
+    set mean [mean_clock_arrival $clock]
+    set words [at_mean_arrival $clock]
+    set at [lsearch -exact $words -reference_pin]
+    if {$at < 0} {
+        puts $figures "none arrival $clock, no reference register"
+        continue
+    }
+    set pin [lindex $words [expr {$at + 1}]]
+    set rise [sta::time_sta_ui [lindex [[lindex [get_clocks $clock] 0] waveform] 0]]
+    sta::redirect_string_begin
+    report_arrival -digits 4 $pin
+    set text [sta::redirect_string_end]
+    if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late]
+            || ![string is double -strict $early] || ![string is double -strict $late]} {
+        puts $figures "none arrival $clock at [get_full_name $pin]"
+        continue
+    }
+    puts $figures [format "arrival %s %.4f %.4f %.4f %s" $clock $mean [expr {$early - $rise}] [expr {$late - $rise}] \
+        [get_full_name $pin]]
+}
+
 close $report
 puts $figures "end"
 close $figures
