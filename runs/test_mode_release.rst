@@ -1,26 +1,55 @@
 Test-mode reset release at both ends of the window
 ==================================================
 
-In test mode both reset synchronizers are bypassed, and the interface asks you to release ``rst_n`` no earlier than
-a rising edge of ``clk`` and at most 20 ns after it, with the next rising edge at least 30 ns after the release,
-and ``ring_rst_n`` likewise against ``ring_clk``. The bench released the resets only in the test-mode phase of
-``resets``, at the latest point that keeps the clock's grid: 18 ns after the edge at 6.0 ns and 15.12 ns at
-7.52 ns. No run released ``rst_n`` at the edge or at 20 ns, or ``ring_rst_n`` at the edge. The new bench test
-``test_mode_release`` now releases both resets at each end of the window, in the RTL runs of the sign-off and in
-the netlist runs with delays of both grades. At the edge, the fast corner's SDF checks find a recovery fault at
-three counter flops.
+In test mode both reset synchronizers are bypassed, and a reset release is timed by the shift-mode constraints
+as an input of its own clock. The interface first asked you to release ``rst_n`` no earlier than a rising edge of
+``clk`` and at most 20 ns after it, with the next rising edge at least 30 ns after the release, and
+``ring_rst_n`` likewise against ``ring_clk``. The bench test ``test_mode_release`` released both resets at each
+end of that window, and at the edge the fast corner's netlist run drew recovery faults at three counter flops.
+That finding moved the window. The interface and the specification, each in section Resets, now ask for the
+release no earlier than 1.5 ns after the rising edge at the block's pin and at most 20 ns after it. The bench
+releases at the new ends, a case keeps the release at the edge as a failing run, and the reset release report
+now reads the clock arrival that the window's early end must cover.
 
-The test
---------
+The finding at the edge
+-----------------------
 
-``test_mode_release`` asserts both resets, sets ``test_mode``, releases ``ring_rst_n`` and then ``rst_n`` at the
-edge of their own clocks, and checks that ``col_ready`` first rises 257 cycles after the release. It then writes a
-configuration of 20 columns a row, sends a row, checks its five outputs and reads the status. It repeats this with
-both releases 20 ns after the edge, and ends by leaving test mode under reset and sending a row in functional mode.
-Every release point is printed and held to its plan and to the window.
+At commit 1c9c353 the bench released ``rst_n`` at 2979.000 ns, at a ``clk`` edge. At the fast corner the release
+reached ``RESET_B`` of three ``sg13g2_sdfrbpq_2`` flops 0.457 ns later and the edge reached their ``CLK`` 0.538 ns
+later. The release thus came 81 ps (82 ps at ``[356]``) before the clock, inside the window between the recovery
+limit of 87 ps and the removal limit of -73 ps, and the flop could leave reset at that edge or at the next. The
+run at 7.52 ns gave the same flops and margins, since no period enters them. ``make delay-sim`` and ``make
+delay-sim-133`` passed 9 of 10 runs each, and both failures were ``test_mode_release`` at fast::
 
-The bench changes, case by case. Interface stands for Interface of the rank-order gray-level matching unit, and
-Specification for Rank-order gray-level matching unit: specification.
+   delay_sim: fast test_mode_release: timing fault recovery at u_test_counters.below_counts[355]$_DFF_PP0_, 1 times from 2979.538 ns, short by up to 6 ps
+   delay_sim: fast test_mode_release: timing fault recovery at u_test_counters.below_counts[373]$_DFF_PP0_, 1 times from 2979.538 ns, short by up to 6 ps
+   delay_sim: fast test_mode_release: timing fault recovery at u_test_counters.below_counts[356]$_DFF_PP0_, 1 times from 2979.539 ns, short by up to 5 ps
+
+The cause lay in the window, not in the layout. The shift-mode constraints count every port budget, the reset
+releases included, from the clock's mean arrival at the port registers, which is 1.403 ns after the edge at the
+pin at slow and 0.585 ns at fast for ``clk``, and 0.486 and 0.205 ns for ``ring_clk``. The interface counted the
+window from the edge at the pin. A scratch run of the reset release report at commit 1c9c353, with both reset
+ports given a minimum input delay of 0 ns from the edge at the pin, put these removal ends below zero:
+
+============== ====== =================== ============ ========================================================
+Release        Corner Removal, worst (ns) Ends below 0 Worst ends
+============== ====== =================== ============ ========================================================
+``rst_n``      slow   -0.932              11           ``u_core_reset.release_stages[0]``, ``[1]`` at -0.737,
+                                                       ``below_counts[373]``, ``[355]`` at -0.152
+``rst_n``      fast   -0.404              85           the same, ``below_counts[373]``, ``[355]`` at -0.142
+``ring_rst_n`` slow   -0.158              2            ``u_ring_reset.release_stages[0]`` and ``[1]``
+``ring_rst_n`` fast   -0.097              2            the same
+============== ====== =================== ============ ========================================================
+
+Counted from 1.0 ns after the edge at the pin, every removal was met, the worst at +0.068 ns at slow, and a
+scratch netlist run releasing at 1.0 ns passed at both corners. The window's early end therefore moved to
+1.5 ns after the edge at the pin, which covers the latest mean arrival, 1.403 ns at slow.
+
+The corrected window
+--------------------
+
+Interface stands for Interface of the rank-order gray-level matching unit, and Specification for Rank-order
+gray-level matching unit: specification.
 
 .. list-table::
    :header-rows: 1
@@ -29,51 +58,34 @@ Specification for Rank-order gray-level matching unit: specification.
    * - Change
      - Rule
      - Document, section
-   * - The new test releases each reset 0 ns and 20 ns after a rising edge of its own clock
-     - Release no earlier than a rising edge and at most 20 ns after it
+   * - ``test_mode_release`` releases each reset 1.5 ns and 20 ns after a rising edge of its own clock. The early
+       end is one constant of the bench, ``TEST_RELEASE_EARLY_NS``
+     - Release no earlier than 1.5 ns after a rising edge at the pin and at most 20 ns after it
      - Interface, section Resets; Specification, section Resets
-   * - The clock generator can hold ``clk`` low after a falling edge until a requested time, and the test asks for
-       the next rising edge exactly 30 ns after each release. Later edges follow that edge at the period
-     - The next rising edge at least 30 ns after the release, with ``clk`` held low from the falling edge before
-       the release until 30 ns after it
+   * - The test's window check and the check of the test-mode phase of ``resets`` both take 1.5 ns as the early
+       end, where they took the edge itself
+     - The same
      - Interface, section Resets
-   * - ``ring_clk`` keeps its 50 ns period, so its next edge comes 30 ns after the release at 20 ns and 50 ns
-       after the release at the edge
-     - ``ring_clk`` runs at 20 MHz, and both clocks at 50 ns in shift mode
-     - Interface, section Ports; Specification, section Scan and clock gating
-   * - A release at the edge is made after the edge's own updates, so no simulator lets that edge take it
-     - The window counts a release from the edge that it follows
+   * - ``clk`` is held low until exactly 30 ns after each release. ``ring_clk`` keeps its 50 ns period, so its
+       next edge comes 48.5 ns after the release at 1.5 ns and 30 ns after the release at 20 ns
+     - The next rising edge at least 30 ns after the release, and ``ring_clk`` at 20 MHz
+     - Interface, sections Resets and Ports
+   * - The plusarg ``+core_release_early_ns`` moves the early ``rst_n`` release. Only the failing case sets it
+     - A release outside the window must show as a failing run
      - Interface, section Resets
-   * - An edge at the very instant of a ``rst_n`` release counts as in reset in every test, so the bench counts
-       the init sequence from the next edge
-     - Every count of edges after a release starts from the first edge at least 1 ns after it
-     - Interface, section Resets
-   * - ``col_ready`` must first rise exactly 257 cycles after each release in this test, where the check of
-       every test allows 256 or 257 after a test-mode release
-     - 256 cycles of init and one for ``col_ready``'s register, with both synchronizer edges bypassed
-     - Specification, section Resets; Interface, sections Resets and Column feed
-   * - A configuration, a row of 20 columns and a status read follow each release
-     - The ring reset restores the configuration, and the core then works from the ring's configuration
-     - Interface, sections Resets and Control ring
-   * - The test leaves test mode with both resets asserted and brings ``clk`` back to its grid there, with one
-       low phase of at most 1.5 periods
-     - ``test_mode`` is 0 in functional mode, and an assertion needs no clock
-     - Interface, sections Ports and Resets
-   * - The sign-off's ``sweep_ring`` run goes on with ``test_mode_release``, which keeps the bench at twelve runs,
-       and the netlist runs with delays list it
-     - The release rule holds with ``clk`` at the functional period of either grade
-     - Specification, section Resets
 
-The test-mode phase of ``resets`` is unchanged and still releases at 18 ns and 15.12 ns.
+The test-mode phase of ``resets`` still releases at the latest grid point within 20 ns, 18 ns after the edge at
+6.0 ns and 15.12 ns at 7.52 ns, and ``ring_rst_n`` at 20 ns. Its check now holds these to 1.5 ns as well, and
+none is earlier at either grade. The period sweep's other periods release ``rst_n`` at 14.10 ns (6.3 ns),
+16.20 ns (6.6 ns) and 19.00 ns (7.0 ns). Any period up to 18.5 ns leaves that release at 1.5 ns or later.
 
 Release points
 --------------
 
-The bench places every release exactly, so the RTL runs and the netlist runs test the same points at each grade.
-The bench prints them as follows (sign-off run at 6.0 ns)::
+The bench prints every release as follows (sign-off bench run at 6.0 ns)::
 
-   test_mode_release: ring_rst_n released 0.000 ns after a ring_clk rising edge, next rising edge 50.000 ns after the release
-   test_mode_release: rst_n released 0.000 ns after a clk rising edge, next rising edge 30.000 ns after the release
+   test_mode_release: ring_rst_n released 1.500 ns after a ring_clk rising edge, next rising edge 48.500 ns after the release
+   test_mode_release: rst_n released 1.500 ns after a clk rising edge, next rising edge 30.000 ns after the release
    test_mode_release: col_ready first rose 257 cycles after the release
    test_mode_release: ring_rst_n released 20.000 ns after a ring_clk rising edge, next rising edge 30.000 ns after the release
    test_mode_release: rst_n released 20.000 ns after a clk rising edge, next rising edge 30.000 ns after the release
@@ -82,107 +94,124 @@ The bench prints them as follows (sign-off run at 6.0 ns)::
 ========================== ========== ===================== ===================== ==================================
 Test                       Grade      ``rst_n`` (ns)        ``ring_rst_n`` (ns)   Runs
 ========================== ========== ===================== ===================== ==================================
-``test_mode_release``      6.0 ns     0 and 20, next 30     0, next 50; 20,       sign-off bench, period sweep,
+``test_mode_release``      6.0 ns     1.5 and 20, next 30   1.5, next 48.5; 20,   sign-off bench, period sweep,
                                                             next 30               delay-sim
-``test_mode_release``      7.52 ns    0 and 20, next 30     the same              sign-off bench, period sweep,
+``test_mode_release``      7.52 ns    1.5 and 20, next 30   the same              sign-off bench, period sweep,
                                                                                   delay-sim-133
-``resets``                 6.0 ns     18, next 30           20, next 30           the same
+``resets``                 6.0 ns     18, next 30           20, next 30           sign-off bench, period sweep
 ``resets``                 7.52 ns    15.12, next 30        20, next 30           the same
 ========================== ========== ===================== ===================== ==================================
-
-Only the edge 30 ns after a release at the edge at 6.0 ns falls on the clock's grid. The other edges after a
-release come off it, at 7.52 ns 0.08 ns and 2.64 ns before the grid's next edge, and the test brings ``clk`` back
-to its grid under reset as it leaves test mode. The points read "next 50" for ``ring_clk`` because a 30 ns cycle
-would be shorter than the ring clock's period.
 
 Results
 -------
 
-``signoff run signoff/rank_match_166.toml --only bench --out build/so166_bench`` and ``signoff run
-signoff/rank_match.toml --only bench --out build/so133_bench`` passed 16 of 16 items each, at commit 1c9c353. The
-run ``test=sweep_ring,then=test_mode_release`` passed at both grades. ``make period-sweep`` passed all 120 runs at
-commit 1c9c353, 12 runs at five periods from 6.0 to 7.52 ns and two seeds. ``make delay-sim`` and ``make
-delay-sim-133`` at commit 1c9c353 passed 9 of 10 runs each. Both failures are ``test_mode_release`` at the fast
-corner.
+All runs below ran at commit f4bfb22. ``signoff run signoff/rank_match_166.toml --only bench --out
+build/so166_bench`` passed 16 of 16 items in 54 s, and ``signoff run signoff/rank_match.toml --only bench --out
+build/so133_bench`` passed 16 of 16 in 52 s. The run ``test=sweep_ring,then=test_mode_release`` passed at both
+grades. ``make period-sweep`` passed all 120 runs, 12 runs at five periods from 6.0 to 7.52 ns and two seeds.
 
-=================== ====== ======= ======== =========================================== ======
-Run                 Corner Grade   Time (s) Timing checks at the four releases          Result
-=================== ====== ======= ======== =========================================== ======
-test_mode_release   slow   6.0 ns  4        none                                        PASS
-test_mode_release   fast   6.0 ns  6        3 recovery, at the release of ``rst_n`` at  FAIL
-                                            the edge
-test_mode_release   slow   7.52 ns 6        none                                        PASS
-test_mode_release   fast   7.52 ns 4        3 recovery, at the release of ``rst_n`` at  FAIL
-                                            the edge
-=================== ====== ======= ======== =========================================== ======
+``make delay-sim DELAY_SIM_RUNS=test_mode_release`` and ``make delay-sim-133 DELAY_SIM_RUNS=test_mode_release``
+passed at both corners. No timing check fired from 1 ns before to 60 ns after any of the four releases.
 
-The bench passed in all four runs, with no unknown output. ``resets``, ``sweep_core``, ``sweep_ring`` and
-``workload`` passed at both corners and both grades, so the change to the count of edges after a release moved
-none of them. The fast run at 6.0 ns reports::
+=================== ====== ======= ======== ============================================ ======
+Run                 Corner Grade   Time (s) Timing checks seen in the run                Result
+=================== ====== ======= ======== ============================================ ======
+test_mode_release   slow   6.0 ns  4        74 at reset assertions                       PASS
+test_mode_release   fast   6.0 ns  5        153 at reset assertions                      PASS
+test_mode_release   slow   7.52 ns 5        187 at reset assertions, 3 at                PASS
+                                            ``u_config_req_sync`` first stage
+test_mode_release   fast   7.52 ns 5        21 at reset assertions, 2 at                 PASS
+                                            ``u_status_ack_sync`` first stage
+=================== ====== ======= ======== ============================================ ======
+
+The checks at reset assertions and at the synchronizers' first stages fall in the classes that the runs list
+without failing. The synchronizer rows at 7.52 ns come with configuration and status transfers, at 11.4 us and
+later at slow and at 5.9 and 10.6 us at fast, away from every release.
+
+The failing case
+----------------
+
+``make test-mode-release-case`` runs ``test_mode_release`` alone at the fast corner at 6.0 ns, in
+``build/delay_sim/test_mode_release_case``, with ``+core_release_early_ns=0``. It expects exit 1 and the recovery
+faults at the counter flops, and it passed at commit f4bfb22 in 6 s with the finding's faults::
 
    delay_sim: fast test_mode_release: timing fault recovery at u_test_counters.below_counts[355]$_DFF_PP0_, 1 times from 2979.538 ns, short by up to 6 ps
    delay_sim: fast test_mode_release: timing fault recovery at u_test_counters.below_counts[373]$_DFF_PP0_, 1 times from 2979.538 ns, short by up to 6 ps
    delay_sim: fast test_mode_release: timing fault recovery at u_test_counters.below_counts[356]$_DFF_PP0_, 1 times from 2979.539 ns, short by up to 5 ps
-   delay_sim: fast test_mode_release: FAIL (timing faults), bench PASS, 0 unknown output samples, 156 violations (3 faults, 0 synchronizer, 153 reset assertion, 0 power-up), reset to outputs 1.359 ns, 6 s
+   delay_sim: fast test_mode_release: bench error: bench: rst_n released outside the test-mode window
+   delay_sim: fast test_mode_release: FAIL (bench, timing faults), bench FAIL, 0 unknown output samples, 156 violations (3 faults, 0 synchronizer, 153 reset assertion, 0 power-up), reset to outputs 1.359 ns, 6 s
 
-The finding
------------
+The bench's own window check fails there too. The case looks for the fault lines and the word ``timing faults``
+in the verdict, so the bench error alone would not pass it.
 
-``rst_n`` is released at 2979.000 ns, at a ``clk`` edge. At the fast corner the release reaches ``RESET_B`` of
-the three ``sg13g2_sdfrbpq_2`` flops 0.457 ns later and the edge reaches their ``CLK`` 0.538 ns later. The release
-thus comes 81 ps (82 ps at ``[356]``) before the clock, inside the window between the recovery limit of 87 ps and
-the removal limit of -73 ps, and the flop may leave reset at that edge or at the next. The run at 7.52 ns gives
-the same flops and margins, since no period enters them. The releases at 20 ns and the releases of ``ring_rst_n``
-drew no check.
+The window in the timer
+-----------------------
 
-``make reset-release-timing`` at commit 1c9c353 passes, with the worst removal from ``rst_n`` at +0.151 ns at fast
-and +0.401 ns at slow, at ``u_core_reset.release_stages[0]``. Its shift-mode constraints count each input delay
-from the mean clock arrival at the registers, which is 1.403 ns after the edge at the port at slow and 0.585 ns at
-fast for ``clk``, and 0.486 and 0.205 ns for ``ring_clk``, as a scratch timer session read them with the
-sign-off's own procedure. A scratch run of the same script, ``SPEED_GRADE=166 python3
-scripts/reset_release_timing.py --views-dir build/views --sdc SCRATCH.sdc``, with a copy of the shift-mode
-constraints whose two reset ports take a minimum input delay of 0 ns from the edge at the port, reads the
-interface's window as written:
+``make reset-release-timing`` now also reads, at each corner, the mean clock arrival at the port registers for
+``clk`` and ``ring_clk`` as the constraints compute it, and the register that the constraints take as the
+reference for their input delays, with its early and late arrival. It fails where the mean or the reference
+register's arrival is later than 1.5 ns after the edge at the pin, since the interface's window then no longer lies
+inside what the constraints time. It also fails where it cannot read them. At commit f4bfb22 it passed, with the
+same release slacks as before (worst hold from ``rst_n`` +0.401 ns at slow and +0.151 ns at fast, from
+``ring_rst_n`` +0.304 and +0.098 ns):
 
-============== ====== =========================== ============== ========================================================
-Release        Corner Removal, worst (ns)         Ends below 0   Worst ends
-============== ====== =========================== ============== ========================================================
-``rst_n``      slow   -0.932                      11             ``u_core_reset.release_stages[0]``, ``[1]`` at -0.737,
-                                                                 ``below_counts[373]``, ``[355]`` at -0.152
-``rst_n``      fast   -0.404                      85             the same, ``below_counts[373]``, ``[355]`` at -0.142
-``ring_rst_n`` slow   -0.158                      2              ``u_ring_reset.release_stages[0]`` and ``[1]``
-``ring_rst_n`` fast   -0.097                      2              the same
-============== ====== =========================== ============== ========================================================
+============ ====== ========= ========== ========= ==============================================
+Clock        Corner Mean (ns) Early (ns) Late (ns) Reference register
+============ ====== ========= ========== ========= ==============================================
+``clk``      slow   1.403     1.333      1.473     ``u_reference_counters.delta[255]``
+``clk``      fast   0.585     0.556      0.614     ``u_test_counters.below_counts[581]``
+``ring_clk`` slow   0.486     0.462      0.511     ``u_control_crossing.ring_status[21]``
+``ring_clk`` fast   0.205     0.195      0.215     ``u_ring_node.segment[14]``
+============ ====== ========= ========== ========= ==============================================
 
-Setup at the 20 ns end stays above +26.4 ns in that run. With the releases counted from 1.0 ns after the edge at the
-port, every removal is met, the worst at +0.068 ns at slow. A scratch netlist run, ``SOURCE_ROOT=COPY
-DELAY_SIM_RUNS=test_mode_release CLK_PERIOD_NS=6.0 scripts/netlist_delay_sim.sh``, with a bench copy that releases
-at 1.0 ns instead of 0 ns, passed at both corners with no check at any release. All scratch runs ran at commit
-1c9c353.
+``make reset-release-timing SPEED_GRADE=133`` gave the same figures. ``make reset-release-timing-case`` passed.
+Its new part runs the report with the early end at 1.0 ns and expects exactly these two failures::
 
-The interface's window is at fault, not the layout. The layout meets the window that its constraints time, which
-starts at the mean clock arrival, but the interface and the specification, each in section Resets, start it at the
-edge at the port, up to 1.40 ns earlier. The timer and the netlist run agree on the flops, and the timer's derate
-and uncertainty explain why it also finds ends that the SDF checks pass. Either the window's early end moves to
-1.0 ns or more after the edge at the port, or the reset paths gain about 1 ns of delay in a new layout.
+   FAIL slow: clk mean arrival at the port registers 1.403 ns, later than the window's early end of 1.000 ns
+   FAIL slow: clk arrival at the reference register u_reference_counters.delta[255]$_DFF_P_/CLK 1.473 ns, later than the window's early end of 1.000 ns
+
+============================================ =============================== ===============================
+Item                                         Before (commit 1c9c353)         After (commit f4bfb22)
+============================================ =============================== ===============================
+Early release in ``test_mode_release``       0 ns, ``ring_clk`` next at 50   1.5 ns, ``ring_clk`` next at
+                                                                             48.5
+Window checks in the bench, early end        0 ns                            1.5 ns
+``test_mode_release`` netlist run, fast      FAIL, 3 recovery faults, both   PASS, both grades
+                                             grades
+``test_mode_release`` netlist run, slow      PASS, both grades               PASS, both grades
+Release at the pin's edge                    the bench test                  ``make test-mode-release-case``,
+                                                                             fails as expected
+Clock arrival against the window's early end not checked                     at most 1.473 ns, checked at
+                                                                             1.5 ns
+============================================ =============================== ===============================
 
 What failed or stays unchecked
 ------------------------------
 
-``test_mode_release`` fails at the fast corner at both grades, so ``make delay-sim`` and ``make delay-sim-133``
-now fail until the window or the layout changes. The run stays in the list as a known miss.
+Nothing failed in these runs except the cases, which failed as expected. Only ``test_mode_release`` was run in
+the netlist runs with delays. ``resets``, ``sweep_core``, ``sweep_ring`` and ``workload`` were not run again at
+commit f4bfb22, although the bench change reaches ``resets`` only through its window check.
 
-At the slow corner the SDF checks find nothing, although the timer puts 11 ends below zero. A release that reaches
-a flop well before its clock edge passes the checks and lets that flop leave reset one edge early, which only the
-bench's outputs could show. They were right in every run, but not every such flop was examined. The judge puts
-recovery and removal at the synchronizers' own flops in a class that never fails, also in test mode, where those
-flops are bypassed. None was reported at a release here.
+The early end leaves little room at the slow corner. The reference register's late arrival of ``clk``,
+1.473 ns, is 27 ps inside 1.5 ns, and the mean 97 ps. A layout whose clock tree comes later fails the report,
+and the window would then have to move again.
 
-The ``ring_clk`` edge after a release at the edge comes 50 ns after it, not 30 ns. The netlist runs take one seed.
-The scratch runs (the port-edge constraints, the 1.0 ns constraints and the 1.0 ns bench) used copies in the
-build folder and are not part of the repository.
+The report holds the mean and the reference register to the early end, since the constraints count from these
+alone. Removal at each register against its own clock arrival is left to the timer's hold check, which times
+the release from the reference register's early arrival, before 1.5 ns.
 
-Two probes in scratch copies showed that the new checks fail. With the bypass removed from ``reset_sync``, the test
-failed on ``col_ready first rose 259 cycles after release in test mode, not 257`` at both releases. With the
-clock's requested edge left out, it failed at 7.52 ns on ``rst_n not released at its planned point`` and
-``released outside the test-mode window``, with the next edge 7.52 ns and 2.56 ns after the releases.
+The check of the test-mode phase of ``resets`` against the new early end was seen to fail only in a scratch run,
+``+test=resets +period_ns=31``, where the release comes 1.0 ns after the edge. The report's failure on
+constraints without the mean arrival was seen in a scratch run with a copy of the shift-mode constraints that
+removes ``at_mean_arrival``, which failed at both clocks and corners. Neither is a case of the repository.
+
+At the slow corner the SDF checks find nothing at the releases. A release that reaches a flop well before its
+clock edge passes the checks and lets that flop leave reset one edge early, which only the bench's outputs could
+show. They were right in every run, but not every such flop was examined. The judge puts recovery and removal at
+the synchronizers' own flops in a class that never fails, also in test mode, where those flops are bypassed. None
+was reported at a release here. The netlist runs take one seed.
+
+Two probes in scratch copies at commit 1c9c353 showed that the test's checks fail. With the bypass removed from
+``reset_sync``, the test failed on ``col_ready first rose 259 cycles after release in test mode, not 257`` at both
+releases. With the clock's requested edge left out, it failed at 7.52 ns on ``rst_n not released at its planned
+point`` and ``released outside the test-mode window``.
