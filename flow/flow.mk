@@ -317,7 +317,7 @@ RESET_RELEASE_DIR = $(TIMING_CHECK_DIR)/reset_release_$(SPEED_GRADE)
 reset-release-timing: $(VIEW_SPEFS)
 	$(PYTHON) scripts/reset_release_timing.py --views-dir $(VIEWS_DIR) --work $(RESET_RELEASE_DIR)
 
-# Show that the report fails on late releases and on a bypass that test mode leaves off
+# Show that the report fails on late releases, on a bypass that test mode leaves off and on a window that starts too early
 reset-release-timing-case: $(VIEW_SPEFS)
 	@mkdir -p $(RESET_RELEASE_DIR)_case
 	$(PYTHON) scripts/reset_release_timing.py --views-dir $(VIEWS_DIR) --sdc tests/cases/shift_late_reset.sdc \
@@ -335,6 +335,13 @@ reset-release-timing-case: $(VIEW_SPEFS)
 		$(RESET_RELEASE_DIR)_case/bypass.log; then \
 		echo "reset-release-timing-case: the missing bypass path was not found"; exit 1; fi; \
 	echo "reset-release-timing-case: the missing bypass path was found"
+	$(PYTHON) scripts/reset_release_timing.py --views-dir $(VIEWS_DIR) --window-start-ns 1.0 \
+		--work $(RESET_RELEASE_DIR)_case/early > $(RESET_RELEASE_DIR)_case/early.log; \
+	status=$$?; grep -A6 "^Clock" $(RESET_RELEASE_DIR)_case/early.log; grep "^FAIL" $(RESET_RELEASE_DIR)_case/early.log; \
+	if [ $$status -ne 1 ] || ! grep -q "^FAIL slow: clk mean arrival at the port registers 1\.[0-9]* ns, later than the window's early end of 1\.000 ns" \
+		$(RESET_RELEASE_DIR)_case/early.log || [ "$$(grep -c "^FAIL" $(RESET_RELEASE_DIR)_case/early.log)" -ne 2 ]; then \
+		echo "reset-release-timing-case: the clock arrival after the window's early end was not found alone"; exit 1; fi; \
+	echo "reset-release-timing-case: the clock arrival after the window's early end was found"
 
 # Report each reset's assertion delay to the outputs that it clears, against the interface's bounds
 # The delays do not depend on the grade, since no clock period enters them.
@@ -454,9 +461,9 @@ crosstalk-estimate-case: $(CROSSTALK_INPUTS) tests/cases/crosstalk_parasitics.py
 # Netlist simulation with annotated delays
 DELAY_CASE_DIR = build/delay_sim/case
 
-.PHONY: delay-sim delay-sim-133 delay-sim-case
+.PHONY: delay-sim delay-sim-133 delay-sim-case test-mode-release-case
 
-# Run the reset, sweep and workload runs at the slow and the fast corner, at the grade's period
+# Run the reset, sweep, workload and test-mode release runs at the slow and the fast corner, at the grade's period
 delay-sim: $(VIEW_SPEFS)
 	status=0; \
 	for corner in slow fast; do \
@@ -488,3 +495,22 @@ delay-sim-case: $(VIEW_SPEFS)
 	if ! grep -q 'FAIL (.*timing faults' $(DELAY_CASE_DIR)/run.log; then \
 	    echo "delay-sim-case: the slow flop drew no timing fault"; exit 1; fi; \
 	echo "delay-sim-case: the slow flop was found"
+
+# Show that the test-mode release run fails on an rst_n release at the clock edge at the pin
+# It runs at fast and 6.0 ns, where such a release drew recovery faults at three counter flops.
+RELEASE_CASE_DIR = build/delay_sim/test_mode_release_case
+RELEASE_CASE_PERIOD_NS = $(shell $(PYTHON) scripts/grade_design.py --grade 166 --print-period)
+
+test-mode-release-case: $(VIEW_SPEFS)
+	rm -rf $(RELEASE_CASE_DIR)
+	mkdir -p $(RELEASE_CASE_DIR)
+	DELAY_SIM_RUNS=test_mode_release DELAY_SIM_PLUSARGS=+core_release_early_ns=0 \
+	    CLK_PERIOD_NS=$(RELEASE_CASE_PERIOD_NS) scripts/netlist_delay_sim.sh $(VIEWS_DIR)/rank_match.v \
+	    $(VIEWS_DIR)/rank_match_fast.sdf fast $(RELEASE_CASE_DIR)/run > $(RELEASE_CASE_DIR)/run.log 2>&1; \
+	status=$$?; \
+	cat $(RELEASE_CASE_DIR)/run.log; \
+	if [ $$status -ne 1 ]; then echo "test-mode-release-case: expected exit 1, got $$status"; exit 1; fi; \
+	if ! grep -q 'test_mode_release: timing fault recovery at u_test_counters\.' $(RELEASE_CASE_DIR)/run.log \
+	        || ! grep -q 'test_mode_release: FAIL (.*timing faults' $(RELEASE_CASE_DIR)/run.log; then \
+	    echo "test-mode-release-case: the release at the edge drew no recovery fault at the counter flops"; exit 1; fi; \
+	echo "test-mode-release-case: the release at the edge drew recovery faults at the counter flops"
