@@ -552,6 +552,8 @@ on any difference.
      - The timing models
    * - rank_match_slow.spef, rank_match_typ.spef, rank_match_fast.spef
      - The block's extracted parasitics, for a flat chip timing run
+   * - rank_match_slow.sdf, rank_match_typ.sdf, rank_match_fast.sdf
+     - Cell and wire delays of each corner for a netlist simulation with timing, with ``/`` as the divider
    * - cell_list.py, check_cells.py
      - The script that applies the approved cell list to the kit's views, and the check that fails on any
        withdrawn cell in a netlist

@@ -178,7 +178,8 @@ VIEW_CORNERS = $(foreach library,$(VIEW_LIBRARIES),$(firstword $(subst _, ,$(lib
 VIEW_SPEFS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/rank_match_$(corner).spef)
 VIEW_FILES = rank_match.lef rank_match.v rank_match_pg.v \
 	$(foreach grade,$(SPEED_GRADES),rank_match_$(grade).sdc rank_match_shift_$(grade).sdc) \
-	$(foreach library,$(VIEW_LIBRARIES),rank_match_$(library).lib) $(notdir $(VIEW_SPEFS))
+	$(foreach library,$(VIEW_LIBRARIES),rank_match_$(library).lib) $(notdir $(VIEW_SPEFS)) \
+	$(foreach corner,$(VIEW_CORNERS),rank_match_$(corner).sdf)
 CELL_LIBERTY = $(KIT_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(foreach master,$(MACRO_MASTERS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(master)_slow_1p08V_125C.lib)
 CHECK_VIEWS = $(PYTHON_EXE) scripts/check_views.py --netlist $(HANDOFF_DIR)/rank_match.v \
@@ -217,7 +218,7 @@ $(VIEWS_DIR)/handoff_check.log: $(VIEW_SPEFS) $(PNR_DIR)/final.gds scripts/check
 		$(foreach library,$(VIEW_LIBRARIES),--liberty $(HANDOFF_DIR)/rank_match_$(library).lib) \
 		$(foreach spef,$(notdir $(VIEW_SPEFS)),--spef $(HANDOFF_DIR)/$(spef)) \
 		$(foreach grade,$(HANDOFF_GRADES),--sdc $(HANDOFF_DIR)/rank_match_$(grade).sdc --sdc $(HANDOFF_DIR)/rank_match_shift_$(grade).sdc) \
-		$(foreach corner,$(VIEW_CORNERS),--sdf $(VIEWS_DIR)/rank_match_$(corner).sdf) \
+		$(foreach corner,$(VIEW_CORNERS),--sdf $(HANDOFF_DIR)/rank_match_$(corner).sdf) \
 		> $@.part; \
 	status=$$?; cat $@.part; mv $@.part $@; exit $$status
 
