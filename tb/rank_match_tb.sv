@@ -22,12 +22,10 @@ module rank_match_tb;
   localparam real RESET_NS = 200.0;
   localparam real TEST_INPUT_DELAY_NS = 20.0;
   localparam real TEST_NEXT_EDGE_NS = 30.0;
-`ifdef BENCH_NETLIST
   localparam real RESET_OUTPUT_NS = 5.0;
-`else
-  localparam real RESET_OUTPUT_NS = 1.0;
-`endif
+  localparam real RING_RESET_OUTPUT_NS = 3.0;
   real reset_fall_ns = -1.0;
+  real ring_reset_fall_ns = -1.0;
   localparam int CONFIG_RESET = 'h10400;
   localparam int MASK_LENGTH = 'hFFFF;
   localparam int MASK_ENABLE = 'h10000;
@@ -703,16 +701,15 @@ module rank_match_tb;
     if (!rst_n) begin
       // Check from the first edge after the assertion. An edge at the very
       // instant of the assertion samples the outputs as they stood before it,
-      // and the check 1 ns after the assertion covers that instant.
+      // and the check at the interface's bound covers that instant.
       if (rst_n_before)
         return;
-`ifdef BENCH_NETLIST
-      // Let the reset reach the outputs through the netlist's reset tree
+
+      // Let the reset reach the outputs within the interface's bound
       if (now - reset_fall_ns < RESET_OUTPUT_NS)
         return;
-`endif
-      if (col_ready !== 1'b0 || pix_valid !== 1'b0)
-        fail("col_ready or pix_valid high during core reset");
+      if ({col_ready, pix_valid, pix_eor, pix_test, pix_mapped} !== '0)
+        fail($sformatf("%s during core reset", reset_outputs_high()));
       return;
     end
 
@@ -850,12 +847,29 @@ module rank_match_tb;
     core_resets++;
   endtask
 
+  // Outputs that the core reset clears and that are not yet 0
+  function automatic string reset_outputs_high();
+    string names;
+    names = "";
+    if (col_ready !== 1'b0)
+      names = {names, " col_ready"};
+    if (pix_valid !== 1'b0)
+      names = {names, " pix_valid"};
+    if (pix_eor !== 1'b0)
+      names = {names, " pix_eor"};
+    if (pix_test !== '0)
+      names = {names, " pix_test"};
+    if (pix_mapped !== '0)
+      names = {names, " pix_mapped"};
+    return names.substr(1, names.len() - 1);
+  endfunction
+
   always @(negedge rst_n) begin
     reset_fall_ns = $realtime;
     core_reset_begin();
     #(RESET_OUTPUT_NS);
-    if (judge && !rst_n && (col_ready !== 1'b0 || pix_valid !== 1'b0))
-      fail($sformatf("col_ready or pix_valid still high %0.1f ns after rst_n fell", RESET_OUTPUT_NS));
+    if (judge && !rst_n && {col_ready, pix_valid, pix_eor, pix_test, pix_mapped} !== '0)
+      fail($sformatf("%s still not 0 %0.1f ns after rst_n fell", reset_outputs_high(), RESET_OUTPUT_NS));
   end
 
   always @(posedge rst_n) begin
@@ -878,9 +892,10 @@ module rank_match_tb;
     readback_active = 1'b0;
     status_wild_until = FOREVER_NS;
     ring_resets++;
-    #1;
+    ring_reset_fall_ns = $realtime;
+    #(RING_RESET_OUTPUT_NS);
     if (judge && !ring_rst_n && ring_out !== 1'b0)
-      fail("ring_out still high 1 ns after ring_rst_n fell");
+      fail($sformatf("ring_out still high %0.1f ns after ring_rst_n fell", RING_RESET_OUTPUT_NS));
   end
 
   always @(posedge ring_rst_n) begin
@@ -997,7 +1012,8 @@ module rank_match_tb;
     if ($isunknown(ring_out))
       fail("ring_out unknown");
     if (!ring_rst_n) begin
-      if (!ring_rst_n_before && ring_out !== 1'b0)
+      // Let the reset reach ring_out within the interface's bound
+      if (!ring_rst_n_before && now - ring_reset_fall_ns >= RING_RESET_OUTPUT_NS && ring_out !== 1'b0)
         fail("ring_out high during ring reset");
       return;
     end
@@ -2616,6 +2632,7 @@ module rank_match_tb;
     test_mode = 1'b0;
     scan_in = '0;
     reset_fall_ns = -1.0;
+    ring_reset_fall_ns = -1.0;
 
     // Clear the counters and figures
     cycle = 0;
