@@ -213,7 +213,7 @@ SIGNOFF_CHECKS := signoff-run signoff-run-166 crosstalk-estimate crosstalk-estim
 	power-sources-check stage-cells layout-check hold-buffers \
 	density-report fill-timing scan-shift scan-shift-case reset-x-check reset-x-check-case random-start \
 	crossing-injection crossing-injection-case model-test timing-model-check timing-model-check-case interface-timing \
-	interface-timing-case handoff handoff-check-case delay-sim delay-sim-case \
+	interface-timing-case handoff handoff-check-case delay-sim delay-sim-case delay-sim-clear-case \
 	fill-timing-case interface-timing-133 delay-sim-133 abstract-check \
 	random-start-133 crossing-injection-133 abstract-check-case mutant-proofs mutant-proofs-case mutant-bench-cases \
 	mutant-91-ports reset-release-timing reset-release-timing-case reset-output-delays reset-output-delays-case \

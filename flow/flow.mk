@@ -426,9 +426,9 @@ crosstalk-estimate-case: $(CROSSTALK_INPUTS) tests/cases/crosstalk_parasitics.py
 # Netlist simulation with annotated delays
 DELAY_CASE_DIR = build/delay_sim/case
 
-.PHONY: delay-sim delay-sim-133 delay-sim-case
+.PHONY: delay-sim delay-sim-133 delay-sim-case delay-sim-clear-case
 
-# Run the reset, sweep and workload runs at the slow and the fast corner, at the grade's period
+# Run the reset, sweep, workload and ring-edge runs at the slow and the fast corner, at the grade's period
 delay-sim: $(VIEW_SPEFS)
 	status=0; \
 	for corner in slow fast; do \
@@ -460,3 +460,21 @@ delay-sim-case: $(VIEW_SPEFS)
 	if ! grep -q 'FAIL (.*timing faults' $(DELAY_CASE_DIR)/run.log; then \
 	    echo "delay-sim-case: the slow flop drew no timing fault"; exit 1; fi; \
 	echo "delay-sim-case: the slow flop was found"
+
+# Show that the ring-edge run fails on a ring_out register whose clear arc alone exceeds the interface's 3 ns
+DELAY_CLEAR_CASE_DIR = build/delay_sim/clear_case
+SLOW_CLEAR_NS = 3.5
+
+delay-sim-clear-case: $(VIEW_SPEFS)
+	rm -rf $(DELAY_CLEAR_CASE_DIR)
+	mkdir -p $(DELAY_CLEAR_CASE_DIR)
+	$(PYTHON) tests/cases/sdf_slow_clear.py --sdf $(VIEWS_DIR)/rank_match_slow.sdf --whole --delay-ns $(SLOW_CLEAR_NS) \
+	    --out $(DELAY_CLEAR_CASE_DIR)/rank_match_slow.sdf
+	DELAY_SIM_RUNS=ring_reset_edge scripts/netlist_delay_sim.sh $(VIEWS_DIR)/rank_match.v \
+	    $(DELAY_CLEAR_CASE_DIR)/rank_match_slow.sdf slow $(DELAY_CLEAR_CASE_DIR)/run > $(DELAY_CLEAR_CASE_DIR)/run.log 2>&1; \
+	status=$$?; \
+	cat $(DELAY_CLEAR_CASE_DIR)/run.log; \
+	if [ $$status -ne 1 ]; then echo "delay-sim-clear-case: expected exit 1, got $$status"; exit 1; fi; \
+	if ! grep -q 'bench error: ring_out still high 3.0 ns after ring_rst_n fell' $(DELAY_CLEAR_CASE_DIR)/run.log; then \
+	    echo "delay-sim-clear-case: the slow clear of ring_out was not found"; exit 1; fi; \
+	echo "delay-sim-clear-case: the slow clear of ring_out was found"

@@ -241,7 +241,8 @@ def main():
           f"{found['unknown_total']} unknown output samples, {len(rows)} violations "
           f"({classes['fault']} faults, {classes['synchronizer']} synchronizer, "
           f"{classes['reset assertion']} reset assertion, {classes['power-up']} power-up), "
-          f"reset to outputs {found['reset_delays'][0]:.3f} ns{figures}, {arguments.seconds} s")
+          f"reset to outputs {found['reset_delays'][0]:.3f} ns (rst_n) and {found['reset_delays'][1]:.3f} ns (ring_rst_n)"
+          f"{figures}, {arguments.seconds} s")
     return 0 if not failures else 1
 
 

@@ -1774,6 +1774,11 @@ module rank_match_tb;
     drain();
     expect_status(0, 1'b0, 1'b0, 1'b0, outputs_taken - count);
 
+    run_ring_reset_edge(count);
+  endtask
+
+  // Ring reset at a ring_clk edge, counting outputs from the given total
+  task automatic run_ring_reset_edge(int count);
     $display("[%0t] ring: ring reset asserted at a ring_clk rising edge, ring_out high", $realtime);
     ring_reset_on_edge();
     ring_idle(QUIET_EDGES + 2);
@@ -2729,6 +2734,7 @@ module rank_match_tb;
       "extremes": run_extremes();
       "rows": run_rows();
       "ring": run_ring();
+      "ring_reset_edge": run_ring_reset_edge(0);
       "resets": run_resets();
       "sweep_core": run_sweep(0, 0, 90);
       "sweep_ring": run_sweep(1, 2, 90);

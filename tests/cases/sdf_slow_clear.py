@@ -4,9 +4,10 @@
 
 The file keeps the header of a hand-off SDF and the cell entry of the chosen
 instance alone, with its RESET_B to Q delay set to the given value, so that a
-timer that annotates it over its own delays sees one slow clear. The default is
-the register behind ring_out. The file is generated at build time and is never
-committed.
+timer that annotates it over its own delays sees one slow clear. With --whole
+it is a full copy of the SDF with that one arc changed, for a simulation that
+annotates every cell from it. The default is the register behind ring_out. The
+file is generated at build time and is never committed.
 """
 
 import argparse
@@ -25,6 +26,7 @@ def main():
     parser.add_argument("--instance", default="u_ring_node.segment[0]$_DFFE_PP0P_")
     parser.add_argument("--delay-ns", type=float, default=2.5)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--whole", action="store_true")
     arguments = parser.parse_args()
 
     text = open(arguments.sdf).read()
@@ -52,11 +54,14 @@ def main():
     # Slow down its clear arc
     value = f"({arguments.delay_ns:.4f}::{arguments.delay_ns:.4f})"
     path = re.compile(r"\(IOPATH RESET_B Q \([^()]*\) \([^()]*\)\)")
-    entry, count = path.subn(f"(IOPATH RESET_B Q {value} {value})", entry)
+    slow_entry, count = path.subn(f"(IOPATH RESET_B Q {value} {value})", entry)
     if count == 0:
         sys.exit(f"sdf_slow_clear: {arguments.instance} has no RESET_B to Q path")
     with open(arguments.out, "w") as copy:
-        copy.write(header + entry.rstrip() + "\n)\n")
+        if arguments.whole:
+            copy.write(text[:start] + slow_entry + text[start + len(entry):])
+        else:
+            copy.write(header + slow_entry.rstrip() + "\n)\n")
     print(f"sdf_slow_clear: the clear arc of {arguments.instance} set to {arguments.delay_ns} ns in {arguments.out}")
 
 
