@@ -136,7 +136,8 @@ period-sweep-case:
 CROSSING_INJECTION = BENCH_EXTRA="+define+CROSSING_CHECKS tb/crossing_checks.sv" RUN_NAME=crossing_injection
 
 crossing-injection:
-	$(CROSSING_INJECTION)_$(SPEED_GRADE) RUNS="ring resets sweep_core sweep_ring random" SEEDS="1 2" scripts/random_start.sh
+	$(CROSSING_INJECTION)_$(SPEED_GRADE) RUNS="ring resets sweep_core sweep_ring random release_in_transfer" SEEDS="1 2" \
+		scripts/random_start.sh
 
 crossing-injection-133:
 	$(MAKE) crossing-injection SPEED_GRADE=133

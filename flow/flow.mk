@@ -428,7 +428,7 @@ DELAY_CASE_DIR = build/delay_sim/case
 
 .PHONY: delay-sim delay-sim-133 delay-sim-case delay-sim-clear-case
 
-# Run the reset, sweep, workload and ring-edge runs at the slow and the fast corner, at the grade's period
+# Run the reset, sweep, workload, core-release and ring-edge runs at the slow and the fast corner, at the grade's period
 delay-sim: $(VIEW_SPEFS)
 	status=0; \
 	for corner in slow fast; do \

@@ -17,7 +17,7 @@ NETLIST=$1
 SDF=$2
 CORNER=$3
 WORK=$4
-RUNS=${DELAY_SIM_RUNS:-resets sweep_core sweep_ring workload ring_reset_edge}
+RUNS=${DELAY_SIM_RUNS:-workload sweep_ring sweep_core resets release_in_transfer ring_reset_edge}
 ROWS=${DELAY_SIM_ROWS:-4}
 JOBS=${DELAY_SIM_JOBS:-2}
 TIME_LIMIT_S=${DELAY_SIM_TIME_LIMIT_S:-1800}
@@ -59,7 +59,7 @@ macros=("$SOURCE_ROOT"/tb/macros/*.sv)
 [ "$JOBS" -ge 1 ] && [ "$JOBS" -le 2 ] || give_up "DELAY_SIM_JOBS must be 1 or 2"
 for run in $RUNS; do
     case "$run" in
-        resets|sweep_core|sweep_ring|workload|ring_reset_edge) ;;
+        resets|sweep_core|sweep_ring|workload|release_in_transfer|ring_reset_edge) ;;
         *) give_up "unknown run '$run'" ;;
     esac
 done

@@ -18,6 +18,7 @@ module rank_match_tb;
   localparam int QUIET_EDGES = 4;
   localparam int WRITE_EDGES = 34;
   localparam int TRANSFER_EDGES = 6;
+  localparam int REQUEST_EDGES = 3;
   localparam real CONVERGE_NS = 500.0;
   localparam real RESET_NS = 200.0;
   localparam real TEST_INPUT_DELAY_NS = 20.0;
@@ -442,6 +443,30 @@ module rank_match_tb;
   real status_lag_ns;
   real status_age_ns = CONVERGE_NS;
   real status_wild_ns = CONVERGE_NS;
+
+  // Late edges at the ring side of the configuration handshake
+  // The core's synchronized request changes within three clk periods of a
+  // ring_clk edge, never in the aperture of the next one, so the ring's
+  // synchronizer takes each change at its first edge. The injection build
+  // holds it one edge late at random.
+`ifdef INSIDE_CHECKS
+  localparam int LATE_RING_EDGES = 1;
+`else
+  localparam int LATE_RING_EDGES = 0;
+`endif
+
+  // Last ring_clk edge before each rise of col_ready
+  real ring_rise_ns = -1.0;
+  real ready_rise_ns = -1.0;
+  real ready_edge_ns = -1.0;
+
+  always @(posedge ring_clk)
+    ring_rise_ns = $realtime;
+
+  always @(posedge col_ready) begin
+    ready_rise_ns = $realtime;
+    ready_edge_ns = ring_rise_ns;
+  end
 
   // Ring state as the specification defines it
   logic [31:0] segment_value = '0;
@@ -2560,54 +2585,90 @@ module rank_match_tb;
   endtask
 
   // Core release during a configuration transfer
-  // After a ring reset the configuration crossing loads a word at ring edge
-  // SYNC_STAGES + 3 and every TRANSFER_EDGES edges after that, and keeps its
-  // request up for three edges. A core released in the second ring period of
-  // the transfer that carries a new word copies it at its first edge out of
-  // reset. The status word that the core then builds, SYNC_STAGES + 3 clk
-  // edges after the release, must carry that word exactly. It stands in the
-  // ring's copy from the third ring edge after it is built until the next
-  // transfer's copy at the seventh, so the capture comes at the fifth.
+  // The core copies the held word at every clk edge while its synchronized
+  // request is high, from its first edge out of reset on, and builds its first
+  // status word SYNC_STAGES + 3 edges after the release from that copy. The
+  // case times one transfer of the word by the rise of col_ready, three to five
+  // clk periods after the ring edge that loaded it. The next transfer loads
+  // TRANSFER_EDGES ring edges later and keeps its request up for REQUEST_EDGES,
+  // each ring-side pass one edge later at most where late edges are injected.
+  // The core is released so that its copy edges fall in the middle of the time
+  // in which its synchronized request is surely high, so it must copy the word.
   task automatic release_in_transfer(logic [31:0] word);
     logic [31:0] seen;
     logic [31:0] expected;
-    int update_edge;
-    int transfer_edge;
-    real rise_time;
+    real now;
+    real load;
+    real sure_from;
+    real sure_to;
+    real target;
+    real asserted;
+    real released;
+    real copies [2];
 
-    // Hold the core in reset while the ring writes the word
+    // Let the core hold the word with enable 0, so that col_ready stays low
     host_busy = 1'b1;
+    ring_write(word & ~MASK_ENABLE);
+    host_busy = 1'b1;
+    #(CONVERGE_NS + 10.0);
+    if (col_ready !== 1'b0)
+      fail("bench: col_ready high with enable 0 before the transfer");
+
+    // Time the transfer that brings enable 1
+    ready_rise_ns = -1.0;
+    ring_write(word);
+    host_busy = 1'b1;
+    for (int i = 0; i < int'(CONVERGE_NS / period) + 2 && col_ready !== 1'b1; i++)
+      @(posedge clk);
+    if (ready_rise_ns < 0.0) begin
+      fail($sformatf("col_ready did not rise within %0.1f ns of an update with enable 1", CONVERGE_NS));
+      host_busy = 1'b0;
+      return;
+    end
+    load = ready_edge_ns;
+    if (ready_rise_ns - load <= 2.0 * period || ready_rise_ns - load >= ring_period)
+      fail($sformatf("bench: col_ready rose %0.1f ns after a ring_clk edge, no transfer's copy", ready_rise_ns - load));
+
+    // Find when the next transfer's request is surely high at the core
+    sure_from = load + (TRANSFER_EDGES + 2 * LATE_RING_EDGES) * ring_period + (SYNC_STAGES + 1) * period;
+    sure_to = load + (TRANSFER_EDGES + REQUEST_EDGES) * ring_period + period;
+    target = (sure_from + sure_to) / 2.0 - period;
+
+    // Hold the core in reset until its copy edges come around the middle
     @(negedge clk);
     rst_n = 1'b0;
-    ring_reset_and_drive(1'b0, 1'b0, 1'b0, 1'b0);
-    host_busy = 1'b1;
-    ring_idle(QUIET_EDGES - 1);
-    ring_write(word);
-    update_edge = QUIET_EDGES + 33;
-
-    // Release the core in the second ring period of the next transfer
-    transfer_edge = SYNC_STAGES + 3;
-    while (transfer_edge <= update_edge)
-      transfer_edge += TRANSFER_EDGES;
-    repeat (transfer_edge - update_edge) @(posedge ring_clk);
-    rise_time = $realtime;
-    @(posedge ring_clk);
+    asserted = $realtime;
+    now = $realtime;
+    #(target - (SYNC_STAGES + 0.5) * period - now);
     @(negedge clk);
     rst_n = 1'b1;
-    $display("[%0t] release_in_transfer: word %08h updated at ring edge %0d, core released %0.1f ns after the transfer at edge %0d",
-             $realtime, word, update_edge, $realtime - rise_time, transfer_edge);
+    released = $realtime;
+    if (released - asserted < RESET_NS)
+      fail($sformatf("bench: core reset of %0.1f ns, shorter than the minimum", released - asserted));
+    repeat (SYNC_STAGES + 1)
+      @(posedge clk);
+    copies[0] = $realtime;
+    @(posedge clk);
+    copies[1] = $realtime;
+    $display("[%0t] release_in_transfer: word %08h loaded at %0.1f ns, core released at %0.1f ns, copy edges at %0.1f and %0.1f ns, request surely up from %0.1f to %0.1f ns",
+             $realtime, word, load, released, copies[0], copies[1], sure_from, sure_to);
+    if (copies[0] <= sure_from || copies[1] > sure_to)
+      fail("bench: the core's first copy edges fall outside the transfer");
 
-    // Capture the first status word after the release
-    repeat (SYNC_STAGES + 3) @(posedge clk);
+    // Capture the first status word, loaded at the next edge
+    // The ring copies it at the third ring edge after the load, or the fourth
+    // with a late edge, and the next word, whose request waits for the
+    // acknowledge to fall and rise again, no sooner than the seventh.
+    @(posedge clk);
     @(posedge ring_clk);
     ring_idle(3);
     ring_read(seen);
     host_busy = 1'b0;
     expected = {14'd0, word[17:0]};
     $display("[%0t] release_in_transfer: first status word %08h, captured %0.1f ns after the release", $realtime,
-             seen, capture_time - config_changed_ns);
+             seen, capture_time - released);
     if (seen !== expected)
-      fail($sformatf("first status word after the core release %08h, expected %08h from the ring's word",
+      fail($sformatf("first status word after the core release %08h, expected %08h from the word in transfer",
                      seen, expected));
     wait_init();
     expect_status(word[15:0], word[16], word[17], 1'b0, 0);
