@@ -428,7 +428,7 @@ DELAY_CASE_DIR = build/delay_sim/case
 
 .PHONY: delay-sim delay-sim-133 delay-sim-case delay-sim-clear-case
 
-# Run the reset, sweep, workload, core-release and ring-edge runs at the slow and the fast corner, at the grade's period
+# Run the reset, sweep, workload, core-release and ring-edge runs at the slow and the fast corner, at the grade's period, from seeds 1 and 2
 delay-sim: $(VIEW_SPEFS)
 	status=0; \
 	for corner in slow fast; do \
@@ -452,7 +452,7 @@ delay-sim-case: $(VIEW_SPEFS)
 	mkdir -p $(DELAY_CASE_DIR)
 	$(PYTHON) tests/cases/sdf_slow_flop.py --sdf $(VIEWS_DIR)/rank_match_slow.sdf --delay-ns $(SLOW_FLOP_NS) \
 	    --out $(DELAY_CASE_DIR)/rank_match_slow.sdf
-	DELAY_SIM_RUNS=workload DELAY_SIM_ROWS=1 scripts/netlist_delay_sim.sh $(VIEWS_DIR)/rank_match.v \
+	DELAY_SIM_RUNS=workload DELAY_SIM_ROWS=1 DELAY_SIM_SEEDS=1 scripts/netlist_delay_sim.sh $(VIEWS_DIR)/rank_match.v \
 	    $(DELAY_CASE_DIR)/rank_match_slow.sdf slow $(DELAY_CASE_DIR)/run > $(DELAY_CASE_DIR)/run.log 2>&1; \
 	status=$$?; \
 	cat $(DELAY_CASE_DIR)/run.log; \
@@ -470,7 +470,7 @@ delay-sim-clear-case: $(VIEW_SPEFS)
 	mkdir -p $(DELAY_CLEAR_CASE_DIR)
 	$(PYTHON) tests/cases/sdf_slow_clear.py --sdf $(VIEWS_DIR)/rank_match_slow.sdf --whole --delay-ns $(SLOW_CLEAR_NS) \
 	    --out $(DELAY_CLEAR_CASE_DIR)/rank_match_slow.sdf
-	DELAY_SIM_RUNS=ring_reset_edge scripts/netlist_delay_sim.sh $(VIEWS_DIR)/rank_match.v \
+	DELAY_SIM_RUNS=ring_reset_edge DELAY_SIM_SEEDS=1 scripts/netlist_delay_sim.sh $(VIEWS_DIR)/rank_match.v \
 	    $(DELAY_CLEAR_CASE_DIR)/rank_match_slow.sdf slow $(DELAY_CLEAR_CASE_DIR)/run > $(DELAY_CLEAR_CASE_DIR)/run.log 2>&1; \
 	status=$$?; \
 	cat $(DELAY_CLEAR_CASE_DIR)/run.log; \

@@ -79,7 +79,7 @@ def clock_domains(netlist_path):
 
 
 # Read what the run printed
-def read_log(path, run, period):
+def read_log(path, run, seed, period):
     lines = read_lines(path)
     found = {
         "annotation": None,
@@ -112,13 +112,15 @@ def read_log(path, run, period):
             found["reset_delays"] = (float(match.group(1)), float(match.group(2)))
         elif match := re.fullmatch(r"FIGURE (\w+) (\d+)", line):
             found["figures"][match.group(1)] = int(match.group(2))
-        elif match := re.match(r"\[0\.0 ns\] test (\w+), seed \d+, coarse_groups \d+, clk ([\d.]+) ns", line):
-            found["header"] = (match.group(1), float(match.group(2)))
+        elif match := re.match(r"\[0\.0 ns\] test (\w+), seed (\d+), coarse_groups \d+, clk ([\d.]+) ns", line):
+            found["header"] = (match.group(1), int(match.group(2)), float(match.group(3)))
 
     if found["header"] is None:
         raise JudgeError("the bench printed no test header")
-    if found["header"][0] != run or abs(found["header"][1] - period) > 0.005:
-        raise JudgeError(f"the bench ran {found['header'][0]} at {found['header'][1]} ns, not {run} at {period} ns")
+    test, test_seed, test_period = found["header"]
+    if test != run or test_seed != seed or abs(test_period - period) > 0.005:
+        raise JudgeError(f"the bench ran {test} from seed {test_seed} at {test_period} ns, "
+                         f"not {run} from seed {seed} at {period} ns")
     if found["annotation"] is None:
         raise JudgeError("no complete annotation reported")
     if found["checks"] is None:
@@ -179,18 +181,19 @@ def main():
     parser.add_argument("--classified", required=True)
     parser.add_argument("--scope", required=True)
     parser.add_argument("--run", required=True)
+    parser.add_argument("--seed", type=int, required=True)
     parser.add_argument("--corner", required=True)
     parser.add_argument("--status", type=int, required=True)
     parser.add_argument("--seconds", type=int, required=True)
     parser.add_argument("--clk-period", type=float, required=True)
     parser.add_argument("--ring-period", type=float, required=True)
     arguments = parser.parse_args()
-    label = f"{arguments.corner} {arguments.run}"
+    label = f"{arguments.corner} {arguments.run} seed {arguments.seed}"
 
     try:
         if arguments.status not in (0, 1):
             raise JudgeError(f"the simulator exited {arguments.status}")
-        found = read_log(arguments.log, arguments.run, arguments.clk_period)
+        found = read_log(arguments.log, arguments.run, arguments.seed, arguments.clk_period)
         periods = {"clk": round(arguments.clk_period * 1000), "ring_clk": round(arguments.ring_period * 1000)}
         domains = clock_domains(arguments.netlist)
         reset_delays = {"rst_n": round(found["reset_delays"][0] * 1000), "ring_rst_n": round(found["reset_delays"][1] * 1000)}

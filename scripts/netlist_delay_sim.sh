@@ -21,7 +21,7 @@ RUNS=${DELAY_SIM_RUNS:-workload sweep_ring sweep_core resets release_in_transfer
 ROWS=${DELAY_SIM_ROWS:-4}
 JOBS=${DELAY_SIM_JOBS:-2}
 TIME_LIMIT_S=${DELAY_SIM_TIME_LIMIT_S:-1800}
-SEED=${SEED:-1}
+SEEDS=${DELAY_SIM_SEEDS:-1 2}
 # Take the core period of the grade that make names
 CLK_PERIOD_NS=${CLK_PERIOD_NS:-}
 [ -n "$CLK_PERIOD_NS" ] || give_up "CLK_PERIOD_NS is not set (make sets it from the speed grade)"
@@ -63,6 +63,10 @@ for run in $RUNS; do
         *) give_up "unknown run '$run'" ;;
     esac
 done
+for seed in $SEEDS; do
+    [[ "$seed" =~ ^[1-9][0-9]*$ ]] || give_up "seed '$seed' is not a positive number"
+done
+[ -n "$SEEDS" ] || give_up "no seed in DELAY_SIM_SEEDS"
 
 # Copy the inputs
 # The runs read private copies, so that a rebuild of the views or an edit of
@@ -112,30 +116,32 @@ EOF
     echo "$WORK/inputs/netlist_delay_top.sv"
 } > "$WORK/files.f"
 
-# Run one bench test
+# Run one bench test from one seed
 simulate() {
-    local run=$1
-    local folder="$WORK/$run"
-    local plusargs=(+test="$run" +seed="$SEED" +period_ns="$CLK_PERIOD_NS")
+    local run=$1 seed=$2
+    local folder="$WORK/${run}_seed$seed"
+    local plusargs=(+test="$run" +seed="$seed" +period_ns="$CLK_PERIOD_NS")
     [ "$run" != workload ] || plusargs+=(+rows="$ROWS")
     mkdir -p "$folder"
-    echo "delay_sim: $CORNER $run started, log in $folder/sim.log"
+    echo "delay_sim: $CORNER $run seed $seed started, log in $folder/sim.log"
     local start=$SECONDS
-    timeout --kill-after=30 "$TIME_LIMIT_S" "$SIMULATE_DELAYS" "$folder" "$WORK/files.f" "$TOP" "$SEED" \
+    timeout --kill-after=30 "$TIME_LIMIT_S" "$SIMULATE_DELAYS" "$folder" "$WORK/files.f" "$TOP" "$seed" \
         "$WORK/inputs/rank_match.sdf" "$SCOPE" "$SELECT" "$folder/violations.tsv" "${plusargs[@]}" \
         > "$folder/sim.log" 2>&1
     local status=$?
     echo "$status $((SECONDS - start))" > "$folder/status"
-    echo "delay_sim: $CORNER $run ended with exit code $status after $((SECONDS - start)) s"
+    echo "delay_sim: $CORNER $run seed $seed ended with exit code $status after $((SECONDS - start)) s"
 }
 
-# Run the tests, at most JOBS side by side
+# Run the tests from each seed, at most JOBS side by side
 export SIMULATE_THREADS=$(( 4 / JOBS ))
 for run in $RUNS; do
-    while [ "$(jobs -rp | wc -l)" -ge "$JOBS" ]; do
-        wait -n
+    for seed in $SEEDS; do
+        while [ "$(jobs -rp | wc -l)" -ge "$JOBS" ]; do
+            wait -n
+        done
+        simulate "$run" "$seed" &
     done
-    simulate "$run" &
 done
 wait
 
@@ -145,33 +151,39 @@ wait
 passed=0
 failed=0
 broken=0
+failures=()
 for run in $RUNS; do
-    folder="$WORK/$run"
-    read -r status seconds < "$folder/status" || { status=2; seconds=0; }
-    if [ "$status" -eq 124 ] || [ "$status" -eq 137 ]; then
-        echo "delay_sim: $CORNER $run: no verdict within $TIME_LIMIT_S s"
-        tail -5 "$folder/sim.log"
-        echo "delay_sim: $CORNER $run: FAIL (time limit), $seconds s"
-        failed=$((failed + 1))
-        broken=$((broken + 1))
-        continue
-    fi
-    python3 scripts/judge_delay_run.py --netlist "$WORK/inputs/rank_match.v" --log "$folder/sim.log" \
-        --violations "$folder/violations.tsv" --classified "$folder/violations_classified.tsv" \
-        --scope "$SCOPE" --run "$run" --corner "$CORNER" --status "$status" --seconds "$seconds" \
-        --clk-period "$CLK_PERIOD_NS" --ring-period "$RING_PERIOD_NS"
-    verdict=$?
-    if [ "$verdict" -eq 0 ]; then
-        passed=$((passed + 1))
-    else
-        if [ "$verdict" -ne 1 ]; then
+    for seed in $SEEDS; do
+        folder="$WORK/${run}_seed$seed"
+        read -r status seconds < "$folder/status" || { status=2; seconds=0; }
+        if [ "$status" -eq 124 ] || [ "$status" -eq 137 ]; then
+            echo "delay_sim: $CORNER $run seed $seed: no verdict within $TIME_LIMIT_S s"
             tail -5 "$folder/sim.log"
+            echo "delay_sim: $CORNER $run seed $seed: FAIL (time limit), $seconds s"
+            failed=$((failed + 1))
             broken=$((broken + 1))
+            failures+=("$run seed $seed")
+            continue
         fi
-        failed=$((failed + 1))
-    fi
+        python3 scripts/judge_delay_run.py --netlist "$WORK/inputs/rank_match.v" --log "$folder/sim.log" \
+            --violations "$folder/violations.tsv" --classified "$folder/violations_classified.tsv" \
+            --scope "$SCOPE" --run "$run" --seed "$seed" --corner "$CORNER" --status "$status" --seconds "$seconds" \
+            --clk-period "$CLK_PERIOD_NS" --ring-period "$RING_PERIOD_NS"
+        verdict=$?
+        if [ "$verdict" -eq 0 ]; then
+            passed=$((passed + 1))
+        else
+            if [ "$verdict" -ne 1 ]; then
+                tail -5 "$folder/sim.log"
+                broken=$((broken + 1))
+            fi
+            failed=$((failed + 1))
+            failures+=("$run seed $seed")
+        fi
+    done
 done
 
 echo "delay_sim: $CORNER: $passed passed, $failed failed"
+[ "$failed" -eq 0 ] || echo "delay_sim: $CORNER: failed: $(IFS=,; echo "${failures[*]}" | sed 's/,/, /g')"
 [ "$broken" -eq 0 ] || exit 2
 [ "$failed" -eq 0 ]
