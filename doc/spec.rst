@@ -549,6 +549,15 @@ loaded at the next ``clk`` edge at the soonest and the request then passes two s
 edge. The ring run reads the status 40 times while pixels stream and toggles ``enable`` 24 times while
 ``col_ready`` waits for a column, so a crossing that copies a word early fails there.
 
+The core copies the held word at every edge while its synchronized request is high, also at its first edges out
+of reset, so a core released inside a transfer builds its first status word from that word. The
+``release_in_transfer`` run writes a word with ``enable`` 1 over one with ``enable`` 0, and the rise of
+``col_ready`` gives the ring edge that loaded it, because the copy and the ``col_ready`` register take three to
+five ``clk`` periods after that edge. By the phases above, the next transfer loads six ring edges later and keeps
+its request high for three, each ring-side pass one edge later at most where late edges are injected. The run
+releases the core so that its copy edges fall in the middle of the time in which its synchronized request is
+surely high, and the first status word, captured at the fifth ring edge after its load, must carry the word.
+
 A closer check reaches inside the design, so it stays out of the sign-off's bench and runs with ``make
 crossing-injection``, which adds ``+define+CROSSING_CHECKS`` and tb/crossing_checks.sv to the RTL bench. When the
 first stage of one of the four synchronizers has just taken a change, the check holds it at its old value for one
@@ -557,7 +566,7 @@ which the word changed, each changed bit keeps its old value or takes its new on
 requires that every configuration the core applies and every status word the ring captures was held whole by its
 sender, that each handshake keeps its four phases, that the core applies an update within 475.20 ns and that the
 ring's status copy is never older than 560.16 ns, the bounds with one late edge at every pass. It runs the ring,
-reset, sweep and random runs at two seeds from random start states.
+reset, sweep, random and ``release_in_transfer`` runs at two seeds from random start states.
 
 Resets
 ------
