@@ -506,10 +506,14 @@ from your own constraints.
 Netlist simulation with delays
 ------------------------------
 
-The final netlist runs the testbench's reset runs (``resets``, ``sweep_core``, ``sweep_ring``) and a four-row
-workload with the cell and wire delays of the slow corner (SDF maximum values) and of the fast corner (minimum
-values) annotated, with ``ring_clk`` at 50 ns and ``clk`` at 7.52 ns (``make delay-sim-133``) and at 6.0 ns
-(``make delay-sim``). All sixteen runs pass the testbench, with no unknown output and no timing fault. The
+The final netlist runs the testbench's reset runs (``resets``, ``sweep_core``, ``sweep_ring``), the core release
+inside a configuration transfer (``release_in_transfer``), the ring reset on a ``ring_clk`` edge
+(``ring_reset_edge``) and a four-row workload, each from seeds 1 and 2, with the cell and wire delays of the slow
+corner (SDF maximum values) and of the fast corner (minimum values) annotated, with ``ring_clk`` at 50 ns and
+``clk`` at 7.52 ns (``make delay-sim-133``) and at 6.0 ns (``make delay-sim``). All 48 runs pass the testbench at
+commit 5a2f1fd, with no unknown output and no timing fault, and the bench holds each output that a reset clears to
+the bound in the interface specification, section Resets. ``ring_out`` falls 1.810 ns after ``ring_rst_n`` at
+slow and 0.681 ns at fast. The
 test-mode phase of ``resets`` releases both resets as section Clocks and resets states, with ``clk`` held low
 for 30 ns after the release. Released at speed, 3.0 ns before a ``clk`` edge, ``rst_n`` reached a counter clock
 gate's enable too late at 6.0 ns and the slow corner (runs/delay_sim_test_mode_reset.rst), which the release rule
