@@ -462,9 +462,10 @@ crosstalk-estimate-case: $(CROSSTALK_INPUTS) tests/cases/crosstalk_parasitics.py
 # Netlist simulation with annotated delays
 DELAY_CASE_DIR = build/delay_sim/case
 
-.PHONY: delay-sim delay-sim-133 delay-sim-case test-mode-release-case
+.PHONY: delay-sim delay-sim-133 delay-sim-case delay-sim-clear-case test-mode-release-case
 
-# Run the reset, sweep, workload and test-mode release runs at the slow and the fast corner, at the grade's period
+# Run the reset, sweep, workload, core-release, ring-edge and test-mode release runs at the slow and the fast
+# corner, at the grade's period, from seeds 1 and 2
 delay-sim: $(VIEW_SPEFS)
 	status=0; \
 	for corner in slow fast; do \
@@ -488,7 +489,7 @@ delay-sim-case: $(VIEW_SPEFS)
 	mkdir -p $(DELAY_CASE_DIR)
 	$(PYTHON) tests/cases/sdf_slow_flop.py --sdf $(VIEWS_DIR)/rank_match_slow.sdf --delay-ns $(SLOW_FLOP_NS) \
 	    --out $(DELAY_CASE_DIR)/rank_match_slow.sdf
-	DELAY_SIM_RUNS=workload DELAY_SIM_ROWS=1 scripts/netlist_delay_sim.sh $(VIEWS_DIR)/rank_match.v \
+	DELAY_SIM_RUNS=workload DELAY_SIM_ROWS=1 DELAY_SIM_SEEDS=1 scripts/netlist_delay_sim.sh $(VIEWS_DIR)/rank_match.v \
 	    $(DELAY_CASE_DIR)/rank_match_slow.sdf slow $(DELAY_CASE_DIR)/run > $(DELAY_CASE_DIR)/run.log 2>&1; \
 	status=$$?; \
 	cat $(DELAY_CASE_DIR)/run.log; \
@@ -505,7 +506,7 @@ RELEASE_CASE_PERIOD_NS = $(shell $(PYTHON) scripts/grade_design.py --grade 166 -
 test-mode-release-case: $(VIEW_SPEFS)
 	rm -rf $(RELEASE_CASE_DIR)
 	mkdir -p $(RELEASE_CASE_DIR)
-	DELAY_SIM_RUNS=test_mode_release DELAY_SIM_PLUSARGS=+core_release_early_ns=0 \
+	DELAY_SIM_RUNS=test_mode_release DELAY_SIM_SEEDS=1 DELAY_SIM_PLUSARGS=+core_release_early_ns=0 \
 	    CLK_PERIOD_NS=$(RELEASE_CASE_PERIOD_NS) scripts/netlist_delay_sim.sh $(VIEWS_DIR)/rank_match.v \
 	    $(VIEWS_DIR)/rank_match_fast.sdf fast $(RELEASE_CASE_DIR)/run > $(RELEASE_CASE_DIR)/run.log 2>&1; \
 	status=$$?; \
@@ -515,3 +516,21 @@ test-mode-release-case: $(VIEW_SPEFS)
 	        || ! grep -q 'test_mode_release: FAIL (.*timing faults' $(RELEASE_CASE_DIR)/run.log; then \
 	    echo "test-mode-release-case: the release at the edge drew no recovery fault at the counter flops"; exit 1; fi; \
 	echo "test-mode-release-case: the release at the edge drew recovery faults at the counter flops"
+
+# Show that the ring-edge run fails on a ring_out register whose clear arc alone exceeds the interface's 3 ns
+DELAY_CLEAR_CASE_DIR = build/delay_sim/clear_case
+SLOW_CLEAR_NS = 3.5
+
+delay-sim-clear-case: $(VIEW_SPEFS)
+	rm -rf $(DELAY_CLEAR_CASE_DIR)
+	mkdir -p $(DELAY_CLEAR_CASE_DIR)
+	$(PYTHON) tests/cases/sdf_slow_clear.py --sdf $(VIEWS_DIR)/rank_match_slow.sdf --whole --delay-ns $(SLOW_CLEAR_NS) \
+	    --out $(DELAY_CLEAR_CASE_DIR)/rank_match_slow.sdf
+	DELAY_SIM_RUNS=ring_reset_edge DELAY_SIM_SEEDS=1 scripts/netlist_delay_sim.sh $(VIEWS_DIR)/rank_match.v \
+	    $(DELAY_CLEAR_CASE_DIR)/rank_match_slow.sdf slow $(DELAY_CLEAR_CASE_DIR)/run > $(DELAY_CLEAR_CASE_DIR)/run.log 2>&1; \
+	status=$$?; \
+	cat $(DELAY_CLEAR_CASE_DIR)/run.log; \
+	if [ $$status -ne 1 ]; then echo "delay-sim-clear-case: expected exit 1, got $$status"; exit 1; fi; \
+	if ! grep -q 'bench error: ring_out still high 3.0 ns after ring_rst_n fell' $(DELAY_CLEAR_CASE_DIR)/run.log; then \
+	    echo "delay-sim-clear-case: the slow clear of ring_out was not found"; exit 1; fi; \
+	echo "delay-sim-clear-case: the slow clear of ring_out was found"
