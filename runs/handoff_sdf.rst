@@ -130,8 +130,9 @@ two cases and the hand-off check itself, none of these reads the SDF.
 What failed or stayed unchecked
 -------------------------------
 
-The SDF is not among the files that ``make handoff`` collects in ``build/handoff``, so its MANIFEST lists no
-SDF. The check reads the three files from ``build/views``, where the netlist runs take them.
+The SDF was not among the files that ``make handoff`` collected in ``build/handoff``, so its MANIFEST listed no
+SDF. Commit 280a1c6 adds the three files to the hand-off and its MANIFEST, and the check now reads the delivered
+copies (238,222 delay arcs and 54,294 timing checks annotated at each corner).
 
 The read-back uses no constraints, so no arc is held by a constant in it. A reading with the functional or shift
 constraints was not checked.
@@ -141,8 +142,9 @@ The writer leaves arcs that constants hold out of timing and writes 0 for them. 
 it writes the file, which hold ``scan_en`` and ``test_mode`` constant. 880 further rows then hold 0, on 874 cell
 inputs of the buffer tree of ``scan_en`` and on the selects of the two bypass multiplexers that ``test_mode``
 drives, where the typical and fast files carry their delays. A netlist run of shift mode, or of the test-mode
-phase, at slow therefore sees those cells switch without delay. This was found by reading the files and was not
-changed, since it changes values and not names.
+phase, at slow therefore saw those cells switch without delay. Commit 5a851dc writes each corner's SDF before
+any mode's constraints are read, and the slow file now holds 3,034 rows of 0, the same count as the typical and
+fast files, instead of 3,914.
 
 Only the divider was tried, since it alone made every reader annotate in full. Other readers that a chip team may
 use were not run.
