@@ -343,8 +343,12 @@ Both resets may be asserted together or alone. Each is asserted asynchronously a
 synchronizer in the block.
 
 In test mode both synchronizers are bypassed, and the shift-mode SDC times a release as an input of the reset's own
-clock with a 20 ns input delay at 50 ns. Release ``rst_n`` and ``ring_rst_n`` no earlier than a rising edge of
-their own clock and at most 20 ns after it, and let the next rising edge come at least 30 ns after the release. If
+clock with a 20 ns input delay at 50 ns, counted like every port budget from the clock's mean arrival at the port
+registers. Release ``rst_n`` and ``ring_rst_n`` no earlier than 1.5 ns after a rising edge of their own clock at
+the block's pin and at most 20 ns after it, and let the next rising edge come at least 30 ns after the release.
+The 1.5 ns cover the clock's path through the block's tree, on average 1.403 ns to the port registers for
+``clk`` at slow, so that no release reaches a flop's reset pin ahead of the clock. ``make reset-release-timing``
+fails if that path grows past 1.5 ns. If
 your test program runs ``clk`` at a functional period in test mode, hold ``clk`` low from the falling edge before
 the release until 30 ns after it. Under this rule the path from ``rst_n`` through the bypass to the reference
 counters' clock gate has +25.04 ns of setup slack at slow and +1.48 ns of hold at fast
