@@ -512,8 +512,8 @@ test-mode-release-case: $(VIEW_SPEFS)
 	status=$$?; \
 	cat $(RELEASE_CASE_DIR)/run.log; \
 	if [ $$status -ne 1 ]; then echo "test-mode-release-case: expected exit 1, got $$status"; exit 1; fi; \
-	if ! grep -q 'test_mode_release: timing fault recovery at u_test_counters\.' $(RELEASE_CASE_DIR)/run.log \
-	        || ! grep -q 'test_mode_release: FAIL (.*timing faults' $(RELEASE_CASE_DIR)/run.log; then \
+	if ! grep -q 'test_mode_release seed 1: timing fault recovery at u_test_counters\.' $(RELEASE_CASE_DIR)/run.log \
+	        || ! grep -q 'test_mode_release seed 1: FAIL (.*timing faults' $(RELEASE_CASE_DIR)/run.log; then \
 	    echo "test-mode-release-case: the release at the edge drew no recovery fault at the counter flops"; exit 1; fi; \
 	echo "test-mode-release-case: the release at the edge drew recovery faults at the counter flops"
 
