@@ -6,7 +6,26 @@ taking one aligned window column per transfer and returning one mapped pixel per
 detector. The block comes placed and routed, and you place it as it is. Nothing inside it is
 resized, rerouted or changed by an ECO at the chip level. The ports and registers are specified in Interface of
 the rank-order gray-level matching unit, and the design in Rank-order gray-level matching unit: specification. Every
-figure in these notes comes from the release run of the block (runs/release_2_2.rst), unless another run is named.
+figure in these notes comes from the release run of the block (runs/release_2_3.rst), unless another run is named.
+
+Changes in release 2.3
+----------------------
+
+Release 2.3 keeps release 2.2's layout, and the clean rebuild gives the same final DEF
+(2c2db43cb16b4d0f610c20e608523db9). The netlist, the abstract, the parasitics, the timing models and the
+constraints are byte for byte release 2.2's, and the sign-off gives the same figures. Keep the placement and
+routing of the instances, and exchange only the SDF.
+
+* The SDF now writes ``/`` as the hierarchy divider. Instance names are unchanged and keep their escaped dots,
+  such as ``u_core_reset\.release_stages\[1\]\$_DFF_PN0_``. Under the old ``.`` divider a timer built on
+  OpenSTA took each escaped dot for a step down the hierarchy and annotated none of the 5,111 flops, clock gates
+  and memories. Every instance and arc is now annotated at each corner, so drop any step that rewrote the divider.
+* The slow corner's SDF now carries the delays of the ``scan_en`` buffer tree and of the bypass multiplexers'
+  selects, where it held 0 ns on 880 arcs. The typical and fast files had them already.
+* The SDFs are now part of the hand-off folder and its MANIFEST.
+* A reset release in test mode must come at least 1.5 ns after the rising edge of its clock at the block's pin,
+  not at the edge itself (section Clocks and resets). The end of the window, 20 ns, and the 30 ns to the next
+  edge stay.
 
 Changes in release 2.2
 ----------------------
@@ -512,26 +531,29 @@ Netlist simulation with delays
 
 The final netlist runs the testbench's reset runs (``resets``, ``sweep_core``, ``sweep_ring``), the core release
 inside a configuration transfer (``release_in_transfer``), the ring reset on a ``ring_clk`` edge
-(``ring_reset_edge``) and a four-row workload, each from seeds 1 and 2, with the cell and wire delays of the slow
-corner (SDF maximum values) and of the fast corner (minimum values) annotated, with ``ring_clk`` at 50 ns and
-``clk`` at 7.52 ns (``make delay-sim-133``) and at 6.0 ns (``make delay-sim``). All 48 runs pass the testbench at
-commit 5a2f1fd, with no unknown output and no timing fault, and the bench holds each output that a reset clears to
-the bound in the interface specification, section Resets. ``ring_out`` falls 1.810 ns after ``ring_rst_n`` at
-slow and 0.681 ns at fast. The
-test-mode phase of ``resets`` releases both resets as section Clocks and resets states, with ``clk`` held low
-for 30 ns after the release. Released at speed, 3.0 ns before a ``clk`` edge, ``rst_n`` reached a counter clock
-gate's enable too late at 6.0 ns and the slow corner (runs/delay_sim_test_mode_reset.rst), which the release rule
-now excludes.
-The reset reaches ``col_ready`` and ``pix_valid`` 3.9 ns after ``rst_n`` falls at slow and 1.5 ns at fast at
-6.0 ns, within the 5 ns that the interface allows. The workload gives 10 cycles a column and a latency of 24 at both corners and
-both periods.
+(``ring_reset_edge``), the test-mode release at both ends of its window (``test_mode_release``) and a four-row
+workload, each from seeds 1 and 2, with the cell and wire delays of the slow corner (SDF maximum values) and of the
+fast corner (minimum values) annotated, with ``ring_clk`` at 50 ns and ``clk`` at 7.52 ns (``make delay-sim-133``)
+and at 6.0 ns (``make delay-sim``). All 56 runs pass the testbench at commit 79d2667, with no unknown output and no
+timing fault, and the bench holds each output that a reset clears to the bound in the interface specification,
+section Resets. The reset reaches ``col_ready`` and ``pix_valid`` 3.793 ns after ``rst_n`` falls at slow and
+1.485 ns at fast, and ``ring_out`` falls 1.734 ns after ``ring_rst_n`` at slow and 0.681 ns at fast. The workload
+gives 10 cycles a column and a latency of 24 at both corners and both periods.
+
+``test_mode_release`` releases both resets in test mode 1.5 ns and 20 ns after a rising edge of their clock at the
+pin, with the next ``clk`` edge 30 ns after each release, and no timing check fires at any release. Released at
+the edge itself, ``rst_n`` draws recovery faults at three test counter flops at fast, which ``make
+test-mode-release-case`` keeps as a failing run. Released at speed, 3.0 ns before a ``clk`` edge, ``rst_n``
+reached a counter clock gate's enable too late at 6.0 ns and the slow corner (runs/delay_sim_test_mode_reset.rst),
+which the release rule also excludes.
 
 Every timing-check violation is listed and sorted. Those at the first stage of a synchronizer, and those at a
 flop from its own domain's reset assertion until one period after the reset has reached the flops, are expected
 and do not fail a run. The reset takes up to the run's own reset-to-output delay to reach them. Any other
-violation does (``make delay-sim-case`` moves one flop's clock-to-output to 0.32 ns short of the period, 5.68 ns at 6.0 ns,
-and draws 4,029 of them in release 2.2). The
-SRAM models are timed only at their pins, and there is no derate and no crosstalk. ``scan_out`` is not judged in functional mode, where it shows each chain's last flop.
+violation does. ``make delay-sim-case`` moves one flop's clock-to-output to 0.32 ns short of the period, 5.68 ns
+at 6.0 ns, and draws 4,029 of them, and ``make delay-sim-clear-case`` sets the clear arc of ``ring_out``'s register
+to 3.5 ns, which fails ``ring_reset_edge``. The SRAM models are timed only at their pins, and there is no derate
+and no crosstalk. ``scan_out`` is not judged in functional mode, where it shows each chain's last flop.
 
 Hand-off
 --------
