@@ -63,12 +63,12 @@ Netlist runs with delays
 ------------------------
 
 ``make delay-sim`` (6.0 ns) and ``make delay-sim-133`` (7.52 ns) now run seven tests at slow and fast from seeds 1
-and 2, 28 runs a grade, where release 2.2 ran four tests from one seed. All 56 runs pass at commit 79d2667, with no timing fault and no unknown output, and the
-workload gives 10 cycles a column and a latency of 24 at both corners and both periods. Each run has its own
-folder ``build/delay_sim/GRADE_CORNER/TEST_seedN``. The delays are the wrapper's, from the fall at the port to
-the fall of ``col_ready`` and ``pix_valid`` for ``rst_n`` and of ``ring_out`` for ``ring_rst_n``, the same at both
-grades and both seeds. Violations are those of seed 1 at 6.0 ns, all sorted as expected, at a synchronizer's first
-stage or at a flop under its own reset.
+and 2, 28 runs a grade, where release 2.2 ran four tests from one seed. All 56 runs pass at commit 79d2667, with no
+timing fault and no unknown output, and the workload gives 10 cycles a column and a latency of 24 at both corners
+and both periods. Each run has its own folder ``build/delay_sim/GRADE_CORNER/TEST_seedN``. The delays are the
+wrapper's, from the fall at the port to the fall of ``col_ready`` and ``pix_valid`` for ``rst_n`` and of
+``ring_out`` for ``ring_rst_n``, the same at both grades and both seeds. Violations are those of seed 1 at 6.0 ns,
+all sorted as expected, at a synchronizer's first stage or at a flop under its own reset.
 
 .. list-table::
    :header-rows: 1
@@ -128,8 +128,9 @@ Against the runs on release 2.2's SDF, the slow delays from ``rst_n`` fell by 0.
 file is now written before any constraints are read, like the typical and fast files always were, so the reset
 ports no longer carry the functional constraints' input driver (``sg13g2_buf_2``) in it. The first buffer after
 ``rst_n`` went from 0.168 ns to 0.138 ns and the port's wire from 0.030 ns to 0.001 ns. The divider alone changed
-nothing: on the same delays, the runs gave the same logs line for line. Each grade's runs took 605 s (6.0 ns) and
-555 s (7.52 ns) in the release run, against 359 s and 581 s for eight runs in release 2.2 on a busier machine.
+nothing: on the same delays, the runs gave the same logs line for line. Each grade's runs took 777 s (6.0 ns) and
+746 s (7.52 ns) in the release run, beside the two release bars, against 359 s and 581 s for eight runs in
+release 2.2. The first clean run, of commit 18aec34, gave every one of these lines the same.
 
 Three cases show the runs failing. ``make delay-sim-case`` moves one flop's clock-to-output near the period, as
 before. ``make delay-sim-clear-case`` sets the clear arc of ``ring_out``'s register to 3.5 ns, and
@@ -220,13 +221,22 @@ Static IR drop, VDD                 0.076%                    0.061%
 Power on the workload, typical      93.55 mW                  75.06 mW
 =================================== ========================= =========================
 
+From the release run::
+
+   SIGNOFF PASS rank_match_166: 30 passed; not applicable: lock, frozen, rebuilt, levels
+   SIGNOFF PASS rank_match: 30 passed; not applicable: lock, frozen, rebuilt, levels
+   PASS  faults       4 of 4 items passed
+   mutants/control: 100 % (at least 70), 20 of 20 caught (3 others proved equivalent, 1 set aside)
+   reset release: every release meets setup and hold in shift mode, and both clocks reach their port registers within 1.500 ns of the edge at the pin
+   46 passed, 0 failed
+
 Mutant 91 fails ``release_in_transfer`` at both grades (``first status word after the core release 00010400,
 expected 00010015``), and the late configuration request fails ``backpressure``.
 
-``make signoff`` on a clean checkout of commit 18aec34 passed @FIRSTRUN@ checks. The one failure was
+``make signoff`` on a clean checkout of commit 18aec34 passed 45 of its 46 checks. The one failure was
 ``test-mode-release-case``: the run drew the three recovery faults as it should, but the case's patterns did not
 name the seed, which every netlist run's lines carry since the runs take two seeds. Commit 79d2667 adds the seed
-to the patterns, and a second clean checkout, of 79d2667, passed @SECONDRUN@. The final DEF is
+to the patterns, and a second clean checkout, of 79d2667, passed all 46 in 109 minutes. The final DEF is
 2c2db43cb16b4d0f610c20e608523db9 in both, and the hand-off's files equal release 2.2's apart from the new SDFs and
 the GDS's date records.
 
@@ -265,6 +275,9 @@ What failed or went unchecked
   drives.
 - In the crossing-injection build the core's copy edges fall where mutant 91's request is high as well, so only
   the plain bench catches that mutant. The case releases the core at one point of each transfer, not over a range.
+  It times the transfer by the rise of ``col_ready`` three to five ``clk`` periods after the ring edge that loaded
+  the word, a delay that the specification's phases give but the interface does not state. The bench fails the
+  run where the rise comes within two ``clk`` periods of the last ring edge or a whole ring period after it.
 - ``ring_clk`` keeps its 50 ns period in ``test_mode_release``, so its next edge comes 48.5 ns after the release at
   1.5 ns, not 30 ns. The release at 20 ns exercises the 30 ns.
 - The window's early end leaves 0.027 ns over the late ``clk`` arrival at the reference register at slow. At slow,

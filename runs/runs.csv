@@ -52,3 +52,6 @@ release_2_2_133,2026-12-26,921be33,sign-off,128,1.268,0.00,0.041,0,0,663005,3578
 release_2_2_166,2026-12-26,921be33,sign-off,128,0.721,0.00,0.041,0,0,663005,35783,clean checkout; make signoff 44 of 44: rank_match_166 SIGNOFF PASS with 30 checks; --release SIGNOFF PASS; crosstalk estimate +0.590 setup and +0.034 hold with no end below zero
 crosstalk_fast_setup_133,2026-12-26,4f94756,final,128,1.934,0.00,0.034,,,,,make crosstalk-estimate on release 2.2's layout; setup at fast with the router's coupling estimate on the sign-off's fast extraction; worst col_test[33] to u_column_intake.port_test[33]; plain +1.973 (sign-off slack run +1.957); no end below zero; estimate only
 crosstalk_fast_setup_166,2026-12-26,4f94756,final,128,1.414,0.00,0.034,,,,,make crosstalk-estimate on release 2.2's layout; setup at fast with the router's coupling estimate on the sign-off's fast extraction; worst col_test[33] to u_column_intake.port_test[33]; plain +1.453 (sign-off slack run +1.437); no end below zero; estimate only
+release_2_3_133,2026-12-27,79d2667,sign-off,128,1.268,0.00,0.041,0,0,663005,35783,clean checkout; release 2.2's layout (same final DEF); make signoff 46 of 46: rank_match SIGNOFF PASS with 30 checks; --release SIGNOFF PASS; netlist runs 28 of 28 at two seeds; crosstalk estimate setup +1.149 slow and +1.934 fast; hold +0.034
+release_2_3_166,2026-12-27,79d2667,sign-off,128,0.721,0.00,0.041,0,0,663005,35783,clean checkout; release 2.2's layout (same final DEF); make signoff 46 of 46: rank_match_166 SIGNOFF PASS with 30 checks; --release SIGNOFF PASS; netlist runs 28 of 28 at two seeds; crosstalk estimate setup +0.590 slow and +1.414 fast; hold +0.034
+release_2_3_first_run,2026-12-27,18aec34,sign-off,128,0.721,0.00,0.041,0,0,663005,35783,clean checkout; make signoff 45 of 46: test-mode-release-case failed on its own patterns without the seed (the run drew its three recovery faults); fixed in 79d2667; both configurations SIGNOFF PASS and both release bars PASS
