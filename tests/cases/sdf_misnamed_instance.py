@@ -13,9 +13,7 @@ import argparse
 import re
 import sys
 
-
-def sdf_name(name):
-    return re.sub(r"([^A-Za-z0-9_])", r"\\\1", name)
+from sdf_text import find_instance, sdf_name
 
 
 def main():
@@ -37,9 +35,7 @@ def main():
         sys.exit(f"sdf_misnamed_instance: {arguments.instance} holds no dot to misread")
 
     # Rename the instance in its cell entry
-    marker = f"(INSTANCE {sdf_name(arguments.instance)})"
-    if text.count(marker) != 1:
-        sys.exit(f"sdf_misnamed_instance: {arguments.instance} is not in {arguments.sdf} exactly once")
+    marker, _ = find_instance(text, arguments.instance, arguments.sdf, "sdf_misnamed_instance")
     wrong = divider.join(sdf_name(part) for part in arguments.instance.split("."))
     text = text.replace(marker, f"(INSTANCE {wrong})")
 

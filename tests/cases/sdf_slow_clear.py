@@ -14,10 +14,9 @@ import argparse
 import re
 import sys
 
-CELL = "\n (CELL\n"
+from sdf_text import find_instance
 
-def sdf_name(name):
-    return re.sub(r"([^A-Za-z0-9_])", r"\\\1", name)
+CELL = "\n (CELL\n"
 
 
 def main():
@@ -45,10 +44,7 @@ def main():
         sys.exit(f"sdf_slow_clear: {arguments.sdf} does not use / as its divider")
 
     # Cut out the instance's cell entry
-    marker = f"(INSTANCE {sdf_name(arguments.instance)})"
-    found = text.find(marker)
-    if found < 0 or text.find(marker, found + 1) >= 0:
-        sys.exit(f"sdf_slow_clear: {arguments.instance} is not in {arguments.sdf} exactly once")
+    _, found = find_instance(text, arguments.instance, arguments.sdf, "sdf_slow_clear")
     start = text.rfind(CELL, 0, found) + 1
     end = text.find(CELL, found)
     entry = text[start:end + 1 if end >= 0 else text.rfind(")")]

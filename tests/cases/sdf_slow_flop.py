@@ -13,9 +13,7 @@ import argparse
 import re
 import sys
 
-
-def sdf_name(name):
-    return re.sub(r"([^A-Za-z0-9_])", r"\\\1", name)
+from sdf_text import find_instance
 
 
 def main():
@@ -29,10 +27,7 @@ def main():
     text = open(arguments.sdf).read()
 
     # Find the instance's cell entry
-    marker = f"(INSTANCE {sdf_name(arguments.instance)})"
-    start = text.find(marker)
-    if start < 0 or text.find(marker, start + 1) >= 0:
-        sys.exit(f"sdf_slow_flop: {arguments.instance} is not in {arguments.sdf} exactly once")
+    _, start = find_instance(text, arguments.instance, arguments.sdf, "sdf_slow_flop")
     end = text.find("(TIMINGCHECK", start)
     next_cell = text.find("(CELL", start)
     if end < 0 or 0 <= next_cell < end:
