@@ -41,6 +41,7 @@ all: synth
 include $(wildcard tools/*.mk)
 include flow/flow.mk
 include flow/scan.mk
+include flow/power.mk
 include $(wildcard formal/*.mk)
 
 # Apply the approved cell list
