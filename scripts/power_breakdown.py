@@ -769,7 +769,7 @@ class Breakdown:
         }
 
     # Table 4
-    def register_table(self):
+    def register_table(self, limit=None):
         groups = defaultdict(list)
         for name in self.flop_clocks:
             groups[register_group(name)].append(name)
@@ -815,7 +815,12 @@ class Breakdown:
         flop_power = sum(entry[0] for entry in entries)
         rest = sum(self.power(name) for name in self.instances if name not in self.flop_clocks)
         self.check_total("By register group", flop_power + rest)
-        rows = [entry[1] for entry in entries]
+        shown = entries if limit is None else entries[:limit]
+        rows = [entry[1] for entry in shown]
+        if len(shown) < len(entries):
+            others = entries[len(shown):]
+            rows.append([f"{len(others)} other register groups", str(sum(int(entry[1][1]) for entry in others)),
+                         "", "", "", "", f"{sum(entry[0] for entry in others):.3f}"])
         rows.append(["all other cells", "", "", "", "", "", f"{rest:.3f}"])
         self.hold_count = hold_count
         return {
@@ -890,7 +895,6 @@ def text_table(table):
 
 def rst_table(table):
     body = [table["header"]] + table["rows"] + [table["total"]]
-    body = [[cell if cell else ".." for cell in row] for row in body]
     widths = [max(len(row[index]) for row in body) for index in range(len(table["header"]))]
     rule = " ".join("=" * width for width in widths)
 
@@ -919,13 +923,14 @@ def main():
     parser.add_argument("--run", required=True, help="sign-off run folder")
     parser.add_argument("--rst", action="store_true", help="print reStructuredText tables")
     parser.add_argument("--tsv", help="also write each table as TSV into this folder")
+    parser.add_argument("--groups", type=int, help="list only this many register groups, the highest first")
     arguments = parser.parse_args()
     try:
         breakdown = Breakdown(arguments.run)
         tables = [breakdown.figures_table()]
         tables.append(breakdown.unit_table())
         tables.append(breakdown.clock_table())
-        tables.append(breakdown.register_table())
+        tables.append(breakdown.register_table(arguments.groups))
     except Failure as error:
         print(f"FAIL {error}", flush=True)
         return 1
