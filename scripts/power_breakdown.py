@@ -775,6 +775,7 @@ class Breakdown:
             groups[register_group(name)].append(name)
         entries = []
         hold_count = 0
+        self.enable_groups = 0
         for group, names in groups.items():
             gates = {self.flop_clocks[name][0] for name in names}
             roots = {self.flop_clocks[name][1] for name in names}
@@ -798,9 +799,10 @@ class Breakdown:
                     hold_count += 1
                 else:
                     loads.append(1.0)
-                    kinds.add("every")
-            if kinds == {"every"}:
-                load = "every cycle"
+                    kinds.add("enable" if re.search(r"\$_\w*DFF\w*E_", name) else "every")
+            if kinds <= {"every", "enable"}:
+                load = "every cycle" + (" (enable)" if "enable" in kinds else "")
+                self.enable_groups += "enable" in kinds
             else:
                 load = f"{sum(loads) / len(loads):.3f}" + ("" if len(kinds) == 1 else " (mixed)")
                 if kinds == {"hold"}:
@@ -834,8 +836,10 @@ class Breakdown:
                 "Load is the share of cycles in which the flops take a new value. For a gated group it is the "
                 "clocked share. Where a mux2 cell feeds D and one of its inputs is the flop's own Q, it is the "
                 "share of time that the select picks the other input, from the select's duty on the workload "
-                f"({hold_count} flops, marked hold). Every other flop loads every cycle, also where synthesis "
-                "built its hold from other gates.",
+                f"({hold_count} flops). A group of such flops alone is marked hold, and one that mixes kinds is "
+                "marked mixed. Every other flop counts as loading every cycle. Where "
+                "synthesis named an ungated flop for an enable but built its hold from other cells, the group is "
+                f"marked enable ({self.enable_groups} groups), and its load share is an upper bound.",
                 "Data change is the largest Q toggle rate of the group's bits over the clock's cycle rate.",
             ],
         }
