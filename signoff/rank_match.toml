@@ -29,3 +29,8 @@ vars = { SPEED_GRADE = "133" }
 name = "shift"
 sdc = ["constraints/rank_match.shift.sdc"]
 vars = { SPEED_GRADE = "133" }
+
+# Power on the bench's workload: 10% below release 2.3's 75.06 mW
+[[goal]]
+figure = "power_mw"
+max = 67.5

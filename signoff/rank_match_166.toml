@@ -30,3 +30,8 @@ vars = { SPEED_GRADE = "166" }
 name = "shift"
 sdc = ["constraints/rank_match.shift.sdc"]
 vars = { SPEED_GRADE = "166" }
+
+# Power on the bench's workload: 10% below release 2.3's 93.55 mW
+[[goal]]
+figure = "power_mw"
+max = 84.19
