@@ -6,6 +6,7 @@ module column_intake #(
 ) (
     input  logic            clk,
     input  logic            rst_n,
+    input  logic            scan_en,
     input  logic            col_valid,
     input  logic            col_sor,
     input  logic [127:0]    col_ref,
@@ -71,12 +72,36 @@ module column_intake #(
     logic [63:0]           history_read_data;
     logic [63:0]           history_data;
 
+    logic [1:0][31:0]      test_leaving_low;
+    logic [1:0][31:0]      test_leaving_high;
+    logic [1:0][31:0]      reference_leaving_low;
+    logic [1:0][31:0]      reference_leaving_high;
     logic [3:0][31:0]      test_leaving;
     logic [3:0][31:0]      reference_leaving;
     logic [3:0][7:0][7:0]  test_source;
     logic [3:0][7:0][7:0]  reference_source;
     logic [3:0][7:0]       test_pick;
     logic [3:0][7:0]       reference_counter_pick;
+
+    logic                  port_clk;
+    logic                  column_clk;
+    logic                  init_clk;
+    logic                  history_write_clk;
+    logic                  history_data_clk;
+    logic                  test_leaving_low_clk;
+    logic                  test_leaving_high_clk;
+    logic                  center_clk;
+    logic                  reference_leaving_low_clk;
+    logic                  reference_leaving_high_clk;
+    logic                  test_event_clk;
+    logic                  counter_event_clk;
+    logic                  reference_event_clk;
+
+    // Gate a register's clock by its load condition
+    // Each gate also runs while reset is asserted, as the other gates do.
+    function automatic logic load(input logic condition, input logic reset_n);
+        load = condition || !reset_n;
+    endfunction
 
     // Pick one pixel by a one-hot slot
     function automatic logic [7:0] pick(input logic [7:0] slot_hot, input logic [7:0][7:0] pixel);
@@ -86,10 +111,18 @@ module column_intake #(
         end
     endfunction
 
-    // Capture the column bus
-    // The port register loads every cycle with no enable in front, because the
-    // bus arrives late in the cycle.
-    always_ff @(posedge clk) begin
+    // Capture the column bus while ready
+    // The port register loads at every edge that can take a transfer and holds
+    // the transferred column in the cycle after it, when ready is low. The bus
+    // arrives late in the cycle, so the gate reads only the ready register.
+    clock_gate u_port_gate (
+        .clk        (clk),
+        .enable     (load(col_ready, rst_n)),
+        .test_enable(scan_en),
+        .gated_clk  (port_clk)
+    );
+
+    always_ff @(posedge port_clk) begin
         port_ref  <= col_ref;
         port_test <= col_test;
         port_sor  <= col_sor;
@@ -109,11 +142,18 @@ module column_intake #(
     // Run the init sequence
     assign init_active = !init_done;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    clock_gate u_init_gate (
+        .clk        (clk),
+        .enable     (load(!init_done, rst_n)),
+        .test_enable(scan_en),
+        .gated_clk  (init_clk)
+    );
+
+    always_ff @(posedge init_clk or negedge rst_n) begin
         if (!rst_n) begin
             init_done    <= 1'b0;
             init_address <= '0;
-        end else if (!init_done) begin
+        end else begin
             init_done    <= &init_address;
             init_address <= init_address + 1'b1;
         end
@@ -132,7 +172,14 @@ module column_intake #(
     end
 
     // Track the row
-    always_ff @(posedge clk or negedge rst_n) begin
+    clock_gate u_column_gate (
+        .clk        (clk),
+        .enable     (load(column_stage[0], rst_n)),
+        .test_enable(scan_en),
+        .gated_clk  (column_clk)
+    );
+
+    always_ff @(posedge column_clk or negedge rst_n) begin
         if (!rst_n) begin
             row_open          <= 1'b0;
             row_remaining     <= '0;
@@ -140,7 +187,7 @@ module column_intake #(
             row_round_up      <= 1'b0;
             column_output     <= 1'b0;
             column_end_of_row <= 1'b0;
-        end else if (column_stage[0]) begin
+        end else begin
             column_output     <= could_output && !port_sor;
             column_end_of_row <= row_remaining == 16'd0;
             if (port_sor) begin
@@ -172,11 +219,9 @@ module column_intake #(
     end
 
     // Copy the transferred column
-    always_ff @(posedge clk) begin
-        if (column_stage[0]) begin
-            buffer_ref  <= port_ref;
-            buffer_test <= port_test;
-        end
+    always_ff @(posedge column_clk) begin
+        buffer_ref  <= port_ref;
+        buffer_test <= port_test;
     end
 
     // Read the leaving column, then write its slot
@@ -220,7 +265,14 @@ module column_intake #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    clock_gate u_history_write_gate (
+        .clk        (clk),
+        .enable     (load(init_active || (|column_stage[8:5]), rst_n)),
+        .test_enable(scan_en),
+        .gated_clk  (history_write_clk)
+    );
+
+    always_ff @(posedge history_write_clk) begin
         if (init_active) begin
             history_write_data <= '0;
         end else if (column_stage[5]) begin
@@ -229,7 +281,7 @@ module column_intake #(
             history_write_data <= buffer_ref[127:64];
         end else if (column_stage[7]) begin
             history_write_data <= buffer_test[63:0];
-        end else if (column_stage[8]) begin
+        end else begin
             history_write_data <= buffer_test[127:64];
         end
     end
@@ -244,35 +296,84 @@ module column_intake #(
         .read_data (history_read_data)
     );
 
-    always_ff @(posedge clk) begin
+    // Register the history words that the column reads
+    // The five words read in stages 1 to 5 are used in stages 3 to 7.
+    clock_gate u_history_data_gate (
+        .clk        (clk),
+        .enable     (load(|column_stage[6:2], rst_n)),
+        .test_enable(scan_en),
+        .gated_clk  (history_data_clk)
+    );
+
+    always_ff @(posedge history_data_clk) begin
         history_data <= history_read_data;
     end
 
     // Hold the leaving pixels and the center pixel
-    always_ff @(posedge clk) begin
-        if (column_stage[3]) begin
-            test_leaving[1:0] <= history_data;
-        end
-        if (column_stage[4]) begin
-            test_leaving[3:2] <= history_data;
-        end
-        if (column_stage[5]) begin
-            center_pixel <= history_data[7:0];
-        end
-        if (column_stage[6]) begin
-            reference_leaving[1:0] <= history_data;
-        end
-        if (column_stage[7]) begin
-            reference_leaving[3:2] <= history_data;
-        end
+    clock_gate u_test_leaving_low_gate (
+        .clk        (clk),
+        .enable     (load(column_stage[3], rst_n)),
+        .test_enable(scan_en),
+        .gated_clk  (test_leaving_low_clk)
+    );
+
+    clock_gate u_test_leaving_high_gate (
+        .clk        (clk),
+        .enable     (load(column_stage[4], rst_n)),
+        .test_enable(scan_en),
+        .gated_clk  (test_leaving_high_clk)
+    );
+
+    clock_gate u_center_gate (
+        .clk        (clk),
+        .enable     (load(column_stage[5], rst_n)),
+        .test_enable(scan_en),
+        .gated_clk  (center_clk)
+    );
+
+    clock_gate u_reference_leaving_low_gate (
+        .clk        (clk),
+        .enable     (load(column_stage[6], rst_n)),
+        .test_enable(scan_en),
+        .gated_clk  (reference_leaving_low_clk)
+    );
+
+    clock_gate u_reference_leaving_high_gate (
+        .clk        (clk),
+        .enable     (load(column_stage[7], rst_n)),
+        .test_enable(scan_en),
+        .gated_clk  (reference_leaving_high_clk)
+    );
+
+    always_ff @(posedge test_leaving_low_clk) begin
+        test_leaving_low <= history_data;
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge test_leaving_high_clk) begin
+        test_leaving_high <= history_data;
+    end
+
+    always_ff @(posedge center_clk) begin
+        center_pixel <= history_data[7:0];
+    end
+
+    always_ff @(posedge reference_leaving_low_clk) begin
+        reference_leaving_low <= history_data;
+    end
+
+    always_ff @(posedge reference_leaving_high_clk) begin
+        reference_leaving_high <= history_data;
+    end
+
+    assign test_leaving      = {test_leaving_high, test_leaving_low};
+    assign reference_leaving = {reference_leaving_high, reference_leaving_low};
+
+    always_ff @(posedge center_clk or negedge rst_n) begin
         if (!rst_n) begin
             center_output     <= 1'b0;
             center_end_of_row <= 1'b0;
             center_round_up   <= 1'b0;
-        end else if (column_stage[5]) begin
+        end else begin
             center_output     <= column_output;
             center_end_of_row <= column_end_of_row;
             center_round_up   <= row_round_up;
@@ -326,9 +427,38 @@ module column_intake #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    // Load the event registers only in their stream's event cycles
+    // Between events they hold the last event, so that the banks' and the
+    // counters' inputs stay steady.
+    clock_gate u_test_event_gate (
+        .clk        (clk),
+        .enable     (load(|column_stage[7:0], rst_n)),
+        .test_enable(scan_en),
+        .gated_clk  (test_event_clk)
+    );
+
+    clock_gate u_counter_event_gate (
+        .clk        (clk),
+        .enable     (load(|column_stage[12:5], rst_n)),
+        .test_enable(scan_en),
+        .gated_clk  (counter_event_clk)
+    );
+
+    clock_gate u_reference_event_gate (
+        .clk        (clk),
+        .enable     (load(|column_stage[FINE_LEVELS+12:FINE_LEVELS+5], rst_n)),
+        .test_enable(scan_en),
+        .gated_clk  (reference_event_clk)
+    );
+
+    always_ff @(posedge test_event_clk) begin
         for (int g = 0; g < 4; g++) begin
-            test_event_level[g]      <= test_pick[g];
+            test_event_level[g] <= test_pick[g];
+        end
+    end
+
+    always_ff @(posedge reference_event_clk) begin
+        for (int g = 0; g < 4; g++) begin
             reference_event_level[g] <= pick(column_stage[FINE_LEVELS+12:FINE_LEVELS+5], reference_source[g]);
         end
     end
@@ -336,10 +466,17 @@ module column_intake #(
     // Copy the event groups for each part of the counters
     // Each copy holds only the group bits that the counters read and feeds one
     // part of them, so that no register drives every counter across the block.
-    always_ff @(posedge clk) begin
+    always_ff @(posedge test_event_clk) begin
         for (int c = 0; c < COUNTER_COPIES; c++) begin
             for (int g = 0; g < 4; g++) begin
-                test_counter_group[c][g]      <= test_pick[g][7:FINE_BITS];
+                test_counter_group[c][g] <= test_pick[g][7:FINE_BITS];
+            end
+        end
+    end
+
+    always_ff @(posedge counter_event_clk) begin
+        for (int c = 0; c < COUNTER_COPIES; c++) begin
+            for (int g = 0; g < 4; g++) begin
                 reference_counter_group[c][g] <= reference_counter_pick[g][7:FINE_BITS];
             end
         end

@@ -5,6 +5,7 @@ module level_search #(
 ) (
     input  logic                          clk,
     input  logic                          rst_n,
+    input  logic                          scan_en,
     input  logic                          rank_valid,
     input  logic [8:0]                    rank,
     input  logic [7:0]                    center_pixel,
@@ -42,6 +43,11 @@ module level_search #(
     logic [FINE_BITS-1:0]               step_index;
     logic [8:0]                         remaining;
     logic                               found;
+    logic                               group_clk;
+    logic                               pair_clk;
+    logic                               sum_clk;
+    logic                               remaining_clk;
+    logic                               level_clk;
 
     // Compare the rank with every reference counter
     // The last group always reaches the rank, as it counts all 256 pixels.
@@ -74,12 +80,17 @@ module level_search #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (rank_valid) begin
-            group             <= reached_group;
-            result_pixel      <= center_pixel;
-            result_end_of_row <= center_end_of_row;
-        end
+    clock_gate u_group_gate (
+        .clk        (clk),
+        .enable     (rank_valid || !rst_n),
+        .test_enable(scan_en),
+        .gated_clk  (group_clk)
+    );
+
+    always_ff @(posedge group_clk) begin
+        group             <= reached_group;
+        result_pixel      <= center_pixel;
+        result_end_of_row <= center_end_of_row;
     end
 
     // Read the group from the reference banks
@@ -124,14 +135,27 @@ module level_search #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (read_valid[2]) begin
-            pair_low  <= 8'(read_counts[0]) + 8'(read_counts[1]);
-            pair_high <= 8'(read_counts[2]) + 8'(read_counts[3]);
-        end
-        if (pair_valid) begin
-            level_sum <= 9'(pair_low) + 9'(pair_high);
-        end
+    clock_gate u_pair_gate (
+        .clk        (clk),
+        .enable     (read_valid[2] || !rst_n),
+        .test_enable(scan_en),
+        .gated_clk  (pair_clk)
+    );
+
+    clock_gate u_sum_gate (
+        .clk        (clk),
+        .enable     (pair_valid || !rst_n),
+        .test_enable(scan_en),
+        .gated_clk  (sum_clk)
+    );
+
+    always_ff @(posedge pair_clk) begin
+        pair_low  <= 8'(read_counts[0]) + 8'(read_counts[1]);
+        pair_high <= 8'(read_counts[2]) + 8'(read_counts[3]);
+    end
+
+    always_ff @(posedge sum_clk) begin
+        level_sum <= 9'(pair_low) + 9'(pair_high);
     end
 
     // Step through the group until the count reaches the rank
@@ -151,15 +175,30 @@ module level_search #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    clock_gate u_remaining_gate (
+        .clk        (clk),
+        .enable     (base_pending || sum_valid || !rst_n),
+        .test_enable(scan_en),
+        .gated_clk  (remaining_clk)
+    );
+
+    clock_gate u_level_gate (
+        .clk        (clk),
+        .enable     ((sum_valid && !found) || !rst_n),
+        .test_enable(scan_en),
+        .gated_clk  (level_clk)
+    );
+
+    always_ff @(posedge remaining_clk) begin
         if (base_pending) begin
             remaining <= rank - 9'(prefix_table[group]);
-        end else if (sum_valid) begin
+        end else begin
             remaining <= remaining - level_sum;
         end
-        if (sum_valid && !found) begin
-            result_level <= {group, step_index};
-        end
+    end
+
+    always_ff @(posedge level_clk) begin
+        result_level <= {group, step_index};
     end
 
 endmodule

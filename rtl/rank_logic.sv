@@ -5,6 +5,7 @@ module rank_logic #(
 ) (
     input  logic                          clk,
     input  logic                          rst_n,
+    input  logic                          scan_en,
     input  logic                          fine_start,
     input  logic [7:0]                    center_pixel,
     input  logic                          round_up,
@@ -34,6 +35,9 @@ module rank_logic #(
     logic [9:0]                     addend_high;
     logic [9:0]                     base;
     logic [9:0]                     twice_rank;
+    logic                           prefix_clk;
+    logic                           pair_clk;
+    logic                           rank_clk;
 
     // Read the center pixel's group from the test banks
     always_ff @(posedge clk or negedge rst_n) begin
@@ -67,10 +71,15 @@ module rank_logic #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (read_valid[0] && !read_valid[1]) begin
-            prefix_count <= prefix_table[center_pixel[7:FINE_BITS]];
-        end
+    clock_gate u_prefix_gate (
+        .clk        (clk),
+        .enable     ((read_valid[0] && !read_valid[1]) || !rst_n),
+        .test_enable(scan_en),
+        .gated_clk  (prefix_clk)
+    );
+
+    always_ff @(posedge prefix_clk) begin
+        prefix_count <= prefix_table[center_pixel[7:FINE_BITS]];
     end
 
     // Add the bank counts in pairs as they arrive
@@ -82,11 +91,16 @@ module rank_logic #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (read_valid[2]) begin
-            pair_low  <= 8'(read_counts[0]) + 8'(read_counts[1]);
-            pair_high <= 8'(read_counts[2]) + 8'(read_counts[3]);
-        end
+    clock_gate u_pair_gate (
+        .clk        (clk),
+        .enable     (read_valid[2] || !rst_n),
+        .test_enable(scan_en),
+        .gated_clk  (pair_clk)
+    );
+
+    always_ff @(posedge pair_clk) begin
+        pair_low  <= 8'(read_counts[0]) + 8'(read_counts[1]);
+        pair_high <= 8'(read_counts[2]) + 8'(read_counts[3]);
     end
 
     // Weigh each level against the center pixel
@@ -126,10 +140,15 @@ module rank_logic #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (pair_valid) begin
-            twice_rank <= base + addend_low + addend_high;
-        end
+    clock_gate u_rank_gate (
+        .clk        (clk),
+        .enable     (pair_valid || !rst_n),
+        .test_enable(scan_en),
+        .gated_clk  (rank_clk)
+    );
+
+    always_ff @(posedge rank_clk) begin
+        twice_rank <= base + addend_low + addend_high;
     end
 
     assign rank = twice_rank[9:1];

@@ -130,6 +130,7 @@ module rank_match #(
     ) u_column_intake (
         .clk                      (clk),
         .rst_n                    (core_rst_n),
+        .scan_en                  (scan_en),
         .col_valid                (col_valid),
         .col_sor                  (col_sor),
         .col_ref                  (col_ref),
@@ -234,6 +235,7 @@ module rank_match #(
     ) u_rank_logic (
         .clk         (clk),
         .rst_n       (core_rst_n),
+        .scan_en     (scan_en),
         .fine_start  (fine_start),
         .center_pixel(center_pixel),
         .round_up    (center_round_up),
@@ -250,6 +252,7 @@ module rank_match #(
     ) u_level_search (
         .clk              (clk),
         .rst_n            (core_rst_n),
+        .scan_en          (scan_en),
         .rank_valid       (rank_valid),
         .rank             (rank),
         .center_pixel     (center_pixel),
@@ -269,6 +272,7 @@ module rank_match #(
     output_stage u_output_stage (
         .clk            (clk),
         .rst_n          (core_rst_n),
+        .scan_en        (scan_en),
         .clear          (clear),
         .reserve        (reserve),
         .push           (result_valid),
