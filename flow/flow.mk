@@ -324,7 +324,7 @@ reset-release-timing-case: $(VIEW_SPEFS)
 	$(PYTHON) scripts/reset_release_timing.py --views-dir $(VIEWS_DIR) --sdc tests/cases/shift_late_reset.sdc \
 		--work $(RESET_RELEASE_DIR)_case/late > $(RESET_RELEASE_DIR)_case/late.log; \
 	status=$$?; grep "^FAIL" $(RESET_RELEASE_DIR)_case/late.log; \
-	if [ $$status -ne 1 ] || ! grep -q "^FAIL slow: setup slack -[0-9.]* ns from rst_n to the count gate" \
+	if [ $$status -ne 1 ] || ! grep -q "^FAIL slow: setup slack -[0-9.]* ns from rst_n to the clock gates" \
 		$(RESET_RELEASE_DIR)_case/late.log || ! grep -q "^FAIL slow: setup slack -[0-9.]* ns from ring_rst_n," \
 		$(RESET_RELEASE_DIR)_case/late.log; then \
 		echo "reset-release-timing-case: the late releases were not found"; exit 1; fi; \
@@ -332,7 +332,7 @@ reset-release-timing-case: $(VIEW_SPEFS)
 	$(PYTHON) scripts/reset_release_timing.py --views-dir $(VIEWS_DIR) --sdc tests/cases/shift_bypass_off.sdc \
 		--work $(RESET_RELEASE_DIR)_case/bypass > $(RESET_RELEASE_DIR)_case/bypass.log; \
 	status=$$?; grep "^FAIL" $(RESET_RELEASE_DIR)_case/bypass.log; \
-	if [ $$status -ne 1 ] || ! grep -q "^FAIL slow: no setup path from rst_n to the count gate" \
+	if [ $$status -ne 1 ] || ! grep -q "^FAIL slow: no setup path from rst_n to the clock gates" \
 		$(RESET_RELEASE_DIR)_case/bypass.log; then \
 		echo "reset-release-timing-case: the missing bypass path was not found"; exit 1; fi; \
 	echo "reset-release-timing-case: the missing bypass path was found"

@@ -10,7 +10,7 @@ from pathlib import Path
 from timer_sessions import ReportError, add_view_arguments, end_report, time_corner, time_corners
 
 SCRIPT = Path(__file__).resolve().parent / "reset_release_timing.tcl"
-RELEASES = ["rst_n to the count gate", "rst_n", "ring_rst_n"]
+RELEASES = ["rst_n to the clock gates", "rst_n", "ring_rst_n"]
 CLOCKS = ["clk", "ring_clk"]
 
 # A test-mode release comes no earlier than this after the clock edge at the pin

@@ -40,12 +40,14 @@ proc worst_release {figures report name from args} {
     }
 }
 
-# Time rst_n to the reference counters' clock gate, and ring_rst_n to every end
-set count_gate [get_pins -quiet u_reference_counters.u_count_gate.u_cell/GATE]
-if {$count_gate eq ""} {
-    puts $figures "none pin u_reference_counters.u_count_gate.u_cell/GATE"
+# Time rst_n to every clock gate's enable, and ring_rst_n to every end
+# Each gate's enable holds the gate open while the core reset is asserted.
+set gate_cells [get_cells -quiet -filter "ref_name == sg13g2_slgcp_1" *]
+set gate_enables [get_pins -quiet -of_objects $gate_cells -filter "lib_pin_name == GATE"]
+if {$gate_enables eq ""} {
+    puts $figures "none pin sg13g2_slgcp_1/GATE"
 } else {
-    worst_release $figures $report "rst_n to the count gate" [get_ports rst_n] -to $count_gate
+    worst_release $figures $report "rst_n to the clock gates" [get_ports rst_n] -to $gate_enables
 }
 worst_release $figures $report "rst_n" [get_ports rst_n]
 worst_release $figures $report "ring_rst_n" [get_ports ring_rst_n]
