@@ -33,24 +33,29 @@ foreach inst [$block getInsts] {
 
 # Build the trees of clk and ring_clk
 # A leaf drives at most eight pins, the library's fanout limit, which binds
-# clock nets as well.
+# clock nets as well. Inverters join the buffers, since one inverter stage
+# costs about half a buffer's delay and power. That keeps the register clocks
+# early enough for the test-mode release window although most registers now
+# sit behind a gate.
 estimate_parasitics -placement
 set start [clock seconds]
 clock_tree_synthesis -sink_clustering_size 8 -root_buf sg13g2_buf_16 \
-    -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+    -buf_list {sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 puts "Clock tree: [expr {[clock seconds] - $start}] s"
 
 # Hang each memory cluster on a branch of its own from the clock port
-# A strong buffer beside the port drives the long wire to a buffer at the
-# middle of the cluster's clock pins, which drives them.
+# An inverter beside the port drives the long wire to a strong inverter at the
+# middle of the cluster's clock pins, which drives them. Two inverter stages
+# keep the memories' lead over the faster register tree. The first is of
+# medium size, since a larger one loads the port and delays every register.
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set clock_port [$block findBTerm clk]
 set clock_net [$clock_port getNet]
 set port_box [[lindex [$clock_port getBPins] 0] getBBox]
-set trunk_master [$db findMaster sg13g2_buf_16]
-set leaf_master [$db findMaster sg13g2_buf_8]
+set trunk_master [$db findMaster sg13g2_inv_8]
+set leaf_master [$db findMaster sg13g2_inv_16]
 dict for {cluster iterms} $memory_clock_pins {
     set x_sum 0
     set y_sum 0
@@ -68,7 +73,7 @@ dict for {cluster iterms} $memory_clock_pins {
     set trunk_net [odb::dbNet_create $block memory_clock_trunk_$cluster]
     $trunk_net setSigType CLOCK
     [$trunk findITerm A] connect $clock_net
-    [$trunk findITerm X] connect $trunk_net
+    [$trunk findITerm Y] connect $trunk_net
 
     set leaf [odb::dbInst_create $block $leaf_master memory_clock_buffer_$cluster]
     $leaf setLocation $leaf_x $leaf_y
@@ -76,7 +81,7 @@ dict for {cluster iterms} $memory_clock_pins {
     set leaf_net [odb::dbNet_create $block memory_clock_$cluster]
     $leaf_net setSigType CLOCK
     [$leaf findITerm A] connect $trunk_net
-    [$leaf findITerm X] connect $leaf_net
+    [$leaf findITerm Y] connect $leaf_net
     foreach iterm $iterms {
         $iterm connect $leaf_net
     }
