@@ -56,15 +56,15 @@ Units
      - Contents
    * - Column intake
      - ``column_intake``, ``history_ram``
-     - Port register that captures every cycle without an enable, column buffer, history accesses, row state and
+     - Port register that loads while ``col_ready`` is high, column buffer, history accesses, row state and
        framing flag, pixel event streams for the banks, copies of the event groups for the counters, center pixel
    * - Histogram banks
      - ``histogram_bank`` (8), ``bank_ram``
      - Read-modify-write pipeline with forwarding and the collision check, init writes, fine reads
    * - Coarse counters
      - ``coarse_counters`` (2)
-     - Cumulative 9-bit counters C[0] to C[N - 2] per image, each behind a delta stage, each half of them
-       reading its own copy of the event groups
+     - Cumulative 9-bit counters C[0] to C[N - 2] per image, each behind a delta stage, the upper half held as
+       complements, each half reading its own copy of the event groups, the count stage clocked in blocks of eight
    * - Rank
      - ``rank_logic``
      - Test fine reads, C_T[g - 1] register, rank
@@ -179,11 +179,26 @@ on port A.
    * - n + 3
      - The write register drives port B, and the macro takes the count at edge n + 4
 
-The write thus lands on the fourth edge after the issue register takes the read. The coarse counters of an image
-take the same pixels as events. A delta stage counts, for every j, the four events whose group floor(v / F) is at
-most j, and at the next edge C[j] moves by that number, up for entering pixels and down for leaving ones. No count
-is cleared at a row start, because subtracting the leaving column keeps every count exact for the last 16
-columns, whatever rows they belong to.
+The write thus lands on the fourth edge after the issue register takes the read.
+
+The coarse counters of an image take the same pixels as events, four in each event cycle. Each counter counts the
+window pixels on the side of its boundary away from the middle level 128, which never spans more levels than the
+other side. A counter whose boundary (j + 1)F lies below 128, C[0] to C[N/2 - 2], counts the window pixels below its
+boundary, which is C[j] itself. A counter whose boundary lies at 128 or above, C[N/2 - 1] to C[N - 2], counts the
+window pixels at or above its boundary and stores 255 plus that count. Once the window holds its 256 pixels, the
+stored value is 511 - C[j], the complement of C[j] in 9 bits, so the counter presents C[j] through inverters and
+every reader sees the same count as before. For every counter a delta stage counts the four events on the counter's
+side of its boundary, and at the next edge the counter moves by that number, up for entering pixels and down for
+leaving ones. An event thus moves only the counters whose boundaries lie between its level and the middle. No count
+is cleared at a row start, because subtracting the leaving column keeps every count exact for the last 16 columns,
+whatever rows they belong to.
+
+The count stage is clocked in blocks of eight neighbouring counters, N/8 blocks in each image, of which the first
+holds only the seven counters C[0] to C[6]. Below the middle a counter's delta grows with j, and above it the
+delta shrinks with j, so a block's outermost counter has the largest delta in the block. That is the highest
+counter of a block below the middle and the lowest counter of a block above it. Each block has a clock gate of its
+own, which opens in an event cycle only where that delta is nonzero. The delta stage of each image has one gate,
+which opens in every event cycle of the image.
 
 A core reset starts an init sequence of 256 cycles with ``col_ready`` low. In cycle i of the sequence every bank
 loads address i into its write register, and port B writes it one cycle later. The history writes word i mod 64
@@ -202,7 +217,7 @@ with zero pixels in the same way, so each of its words is written four times. Th
    * - Bank words 1 to 255
      - 0
    * - C[j] of both images, every j
-     - 256
+     - 256. The core reset stores 256 in each counter below the middle and 255 in each counter above it
    * - Column number (history slot)
      - 0
    * - Row state
@@ -212,11 +227,16 @@ with zero pixels in the same way, so each of its words is written four times. Th
 
 This is exactly the state of a window of 16 columns of level-0 pixels. Each of the first 16 columns after the init
 sequence replaces one of those zero columns. Its leaving pixels are read from the history as level 0 and are taken
-from bin 0 and from every C[j], which hold them. Because a column's entering events come before its leaving
-ones, a count can rise above its window value for a few cycles, by at most four in a bank word (68) and sixteen in
-a counter (272). No count falls below 0, so the 7-bit and 9-bit fields never wrap, and every read is taken while
-the window is complete. After 16 columns the state describes the 16 accepted columns. If the banks were only cleared, the first leaving pixels would subtract counts that were never added,
-and bin 0 would wrap to 127.
+from bin 0 and from every C[j], which hold them. After 16 columns the state describes the 16 accepted columns. If
+the banks were only cleared, the first leaving pixels would subtract counts that were never added, and bin 0 would
+wrap to 127.
+
+Because a column's entering events come before its leaving ones, a count can rise above its window value for a
+few cycles, by at most four in a bank word (68) and sixteen in a counter (272). No count falls below 0, so the
+7-bit bank fields and the counters below the middle never wrap. A counter above the middle stores 255 plus its
+count, so during a column its stored value can pass 511, up to 527, and wrap for a few cycles. Its arithmetic is
+modulo 512, so the leaving events bring it back exactly. Every read is taken while the window is complete, when
+the stored value of such a counter lies between 255 and 511 and its complement is C[j].
 
 Column schedule
 ---------------
@@ -613,11 +633,13 @@ layout lies 1.403 ns after the edge at the pin at the slow corner and 0.585 ns a
 edge of its clock, which covers the latest of these arrivals, and at most 20 ns after the edge, and the next rising
 edge follows at least 30 ns after the release. A release at the edge itself reaches some flops ahead of the clock.
 In the netlist runs at the fast corner it came 81 ps before the clock at three counter flops, whose recovery time
-is 87 ps. The longest such path runs from ``rst_n`` through the bypass
-to the reference counters' clock gate and takes 3.40 ns at the slow corner, which leaves +25.04 ns of setup slack
-in shift mode. A release in test mode with ``clk`` running at a functional period is outside this rule, because
-that path is longer than half of a 6.0 ns period. The tester therefore holds ``clk`` low from the falling edge
-before the release until 30 ns after it, as the testbench does in its test-mode phase.
+is 87 ps. On release 2.1's layout the longest such path ran from ``rst_n`` through the bypass to the reference
+counters' clock gate and took 3.40 ns at the slow corner, which left +25.04 ns of setup slack in shift mode. A
+release in test mode with ``clk`` running at a functional period is outside this rule, because that path took more
+than half of a 6.0 ns period. The tester therefore holds ``clk`` low from the falling edge before the release
+until 30 ns after it, as the testbench does in its test-mode phase. From release 2.4 the enable of every clock gate
+but the two delta gates holds its gate open in reset, so ``make reset-release-timing`` times ``rst_n`` to the
+enables of all clock gates.
 
 Scan and clock gating
 ---------------------
@@ -630,11 +652,74 @@ are stitched by location after the first placement. Until then ``scan_out`` is t
 unread.
 
 Clock gates are sg13g2_slgcp_1 cells behind the ``clock_gate`` wrapper, with the functional enable on ``GATE``
-and ``scan_en`` on ``SCE``, so every gated clock runs during shift. One gate serves each bank's pipeline and is
-enabled while the bank has an event, a fine read or a write in flight, or the init sequence runs. Two more serve
-the delta and count stages of each counter block, enabled while events pass through them. The bank and count
-gates also open while the core reset is asserted, so that a simulation that starts in reset loads every gated
-register.
+and ``scan_en`` on ``SCE``, so every gated clock runs during shift. A register that loads only on a condition sits
+behind a gate enabled by that condition and has no load multiplexer. Each enable is a register or a shallow
+function of registers, because the gate takes the clock ahead of its flops and so leaves the enable less of the
+cycle. Every gate but the two delta gates also opens while the core reset is asserted, so that a simulation that
+starts in reset loads every gated register. Gated flops stay scan flops in the chains, like all others.
+
+The gates below serve ``clk``. A column's stage k is cycle k after its transfer (section Column schedule), and a
+gate enabled in stage k loads its registers at the edge that ends that cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - Gate
+     - Registers
+     - Enabled
+   * - Port, in the intake
+     - ``port_ref``, ``port_test``, ``port_sor``
+     - While ``col_ready`` is high. The port register loads at every edge that can take a transfer and holds the
+       transferred column in stage 0, when ``col_ready`` is low
+   * - Column
+     - Column buffer, row state and the column's output and end-of-row tags
+     - Stage 0
+   * - Init
+     - ``init_done`` and the init address
+     - While ``init_done`` is low
+   * - History write
+     - ``history_write_data``
+     - In the init sequence and in stages 5 to 8
+   * - History read
+     - ``history_data``
+     - Stages 2 to 6, so that it holds the words used in stages 3 to 7
+   * - Leaving pixels, four gates
+     - The two halves of ``test_leaving`` and of ``reference_leaving``
+     - Stages 3 and 4 for the test halves, 6 and 7 for the reference halves
+   * - Center
+     - ``center_pixel`` and its tags
+     - Stage 5
+   * - Test events
+     - ``test_event_level`` and both copies of ``test_counter_group``
+     - Stages 0 to 7, in which the test events are picked
+   * - Reference counter events
+     - Both copies of ``reference_counter_group``
+     - Stages 5 to 12
+   * - Reference bank events
+     - ``reference_event_level``
+     - Stages F + 5 to F + 12
+   * - Bank, one in each of the eight banks
+     - The bank's pipeline
+     - While the bank has an event, a fine read or a write in flight, or the init sequence runs
+   * - Delta, one in each counter block
+     - The delta stage
+     - In every event cycle of the block's image, not in reset
+   * - Count, N/8 in each counter block
+     - Eight counters of the count stage (seven in the first block)
+     - In an event cycle where the block's outermost delta is nonzero (section Histogram update)
+   * - Rank, three gates
+     - C_T[g - 1], the pair sums, the rank sum
+     - Each in the cycle its inputs arrive
+   * - Search, five gates
+     - The group with the result's pixel and tag, the pair sums, the level sum, the remainder, the result level
+     - Each in the cycle its inputs arrive, the result level only until the count reaches the rank
+   * - Output queue
+     - The FIFO's entries and valid bits
+     - At a push or while the head entry is valid
+
+The event registers load only in their stream's event cycles. In between they hold the last event, so that the
+banks' and the counters' inputs stay steady. At N = 128 the design has 64 gates, where release 2.3 had 12.
 
 Cell list
 ---------
@@ -870,25 +955,117 @@ Metal1 to Metal5.
 Clocking
 --------
 
-``clk`` enters on the south edge nearest the center. Its tree serves the intake, the eight bank pipelines behind
-their clock gates, the counters, rank, search and output stage. The macros' clock pins hang on three branches of
-their own, one for each bank cluster and one for the history, each a strong buffer beside the clock port that
-drives a buffer at the middle of its cluster's clock pins. ``ring_clk`` drives a
-small tree in the south-west part for the ring node and the ring side of the crossings. In shift mode both clocks
-run at 50 ns. The two clocks are asynchronous, and the only paths between them are the synchronized request and
-acknowledge and the held words of the two crossings.
+``clk`` enters on the south edge nearest the center. Its tree serves the intake, the eight bank pipelines, the
+counters, rank, search and output stage, most of them behind clock gates (section Scan and clock gating).
+``ring_clk`` drives a small tree in the south-west part for the ring node and the ring side of the crossings. In
+shift mode both clocks run at 50 ns. The two clocks are asynchronous, and the only paths between them are the
+synchronized request and acknowledge and the held words of the two crossings.
 
-The macros' inputs have a negative setup time but a long hold time, 0.74 to 0.89 ns at the slow corner (up to
-about 1.0 ns on the history's data pins) and about 0.36 ns at the fast corner. A flop's clock to output is about
-0.35 ns at the slow corner, so a flop next to a macro input misses hold by about 0.5 ns there, on some 290 pins.
-The macros' clock pins are therefore fed ahead of the flops. The same lead gives the read path its margin at
-6.0 ns, where a read takes 5.3 to 5.7 ns of the period with the derate. The flops' tree is built first without the
-macros, and the macros' branches are then joined to the clock port, which puts them 0.70 to 0.90 ns ahead of the
-flops that face them at the slow corner and 0.26 to 0.38 ns at the fast corner in release 2.2's routed layout
-(0.64 to 0.83 ns and 0.22 to 0.33 ns in release 2.1). Release 1.x, whose tree builder took the macros into the
-flops' tree, gave 0.54 to 0.81 ns. Hold cells fix what remains, 335 of them or 0.58% of cell area, against the
-limit of 8% for hold buffers. The macros' negative input setup covers
-what the lead takes from the paths into them.
+The tree of ``clk`` is built from inverters (sg13g2_inv_4, sg13g2_inv_8 and sg13g2_inv_16) as well as buffers, since
+one inverter stage costs about half a buffer's delay and power. Each gate adds its own delay to the clock of its
+registers, the port registers' among them, and the tree takes inverters to make up for it. The mean clock arrival at
+the port registers must stay at or below 1.40 ns at the slow corner, because a release in test mode may come 1.5 ns
+after the clock edge at the pin (section Resets), and ``make reset-release-timing`` fails where the late arrival at
+the register that the constraints count from passes 1.5 ns.
+
+The macros' clock pins hang on three branches of their own, one for each bank cluster and one for the history.
+Each is an sg13g2_inv_8 beside the clock port that drives the long wire to an sg13g2_inv_16 at the middle of its
+cluster's clock pins, which drives them. The two inversions give the macros the clock's own polarity and keep
+their lead over the faster tree of the flops. The first inverter is of medium size, since a larger one loads the
+port and delays every register.
+
+The macros' inputs have a negative setup time but a long hold time, 0.74 to 0.89 ns at the slow corner (up to about
+1.0 ns on the history's data pins) and about 0.36 ns at the fast corner. A flop's clock to output is about 0.35 ns
+at the slow corner, so a flop next to a macro input misses hold by about 0.5 ns there, on some 290 pins. The macros'
+clock pins are therefore fed ahead of the flops. The same lead gives the read path its margin at 6.0 ns, where a
+read takes 5.3 to 5.7 ns of the period with the derate. The flops' tree is built first without the macros, and the
+macros' branches are then joined to the clock port, which puts them 0.70 to 0.90 ns ahead of the flops that face
+them at the slow corner and 0.26 to 0.38 ns at the fast corner in release 2.2's routed layout, whose branches were
+buffers (0.64 to 0.83 ns and 0.22 to 0.33 ns in release 2.1). Release 1.x, whose tree builder took the macros into
+the flops' tree, gave 0.54 to 0.81 ns. Hold cells fix what remains, 335 of them or 0.58% of cell area, against the
+limit of 8% for hold buffers. The macros' negative input setup covers what the lead takes from the paths into them.
+
+Power
+-----
+
+The power figure is the sign-off's ``power_mw``. The sign-off runs the bench's workload (``+test=workload``) on
+the final netlist at the grade's period, and reads every instance's power with the extracted parasitics at the
+typical corner in functional mode, over the whole run with no time window. The activity covers the clock pins,
+so gated and stopped clocks count, and glitches are not counted. Each grade's goal stands in its sign-off
+configuration and lies 10% below release 2.3's figure, rounded down.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Grade
+     - Period
+     - Release 2.3
+     - Goal
+   * - 166 MHz
+     - 6.0 ns
+     - 93.55 mW
+     - 84.19 mW
+   * - 133 MHz
+     - 7.52 ns
+     - 75.06 mW
+     - 67.5 mW
+
+Release 2.4 must meet both goals with the same function, the same cycle behaviour (10 cycles a column, a latency
+of 24), the same interface and the same outline and pins. Release 2.3's figure breaks down by unit as below, from
+the run record Power breakdown of release 2.3, which reads the release run of commit 79d2667. The clock tree has a
+row of its own, so the other rows leave it out. The rest is the rank, the search, the output stage, the ring with
+the crossings, and the hold and port buffers. Each row adds up the record's rounded rows, so the rows meet the
+total within 0.002 mW.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Units
+     - 133 MHz (mW)
+     - 166 MHz (mW)
+     - Share
+   * - Memories, eight banks and the history
+     - 26.491
+     - 32.914
+     - 35.3%
+   * - Clock tree, buffers and gates
+     - 10.036
+     - 12.538
+     - 13.4%
+   * - Coarse counters, both images
+     - 22.673
+     - 28.296
+     - 30.2%
+   * - Column intake
+     - 7.775
+     - 9.738
+     - 10.4%
+   * - Banks' logic
+     - 5.496
+     - 6.861
+     - 7.3%
+   * - Rest
+     - 2.584
+     - 3.207
+     - 3.4%
+   * - Total, ``power_mw``
+     - 75.056
+     - 93.554
+     - 100%
+
+Outside the memories, the clock tree and the flops draw most of the power. The counters' count stages, 2,159
+flops clocked in 72% of the cycles, drew 11.39 mW at 133 MHz, and their delta stages 4.63 mW. The 1,398 ungated
+``clk`` flops drew 8.22 mW and the buffers of their root 3.53 mW, and 1,137 of those flops are the intake's,
+although none of the intake's port, buffer and leaving bits changes in more than 13% of the cycles.
+
+Release 2.4 takes three measures against these. Clock gates serve every register that loads once a column or
+once a pixel (section Scan and clock gating), so those flops and their leaf buffers are clocked only when they
+load. The counters count on their own side of the middle, so an event moves only the counters between its level
+and the middle, and their count stage is clocked in blocks of eight, each only in the event cycles where one of
+its counters moves (section Histogram update). The clock tree uses inverters as well as buffers, which costs less
+power a stage and keeps the gated registers' clock within the test-mode release window (section Clocking).
 
 Timing budgets
 --------------
@@ -946,8 +1123,9 @@ and budgets stand in one table of the constraints.
      - The macro's hold exceeds a flop's clock to output by about 0.5 ns at slow, covered by the clock lead and
        hold cells
 
-The port register captures every cycle without an enable, because the 256-bit bus has only 1.87 ns after its
-input delay at 166 MHz. ``col_ready`` and all ``pix_*`` outputs come straight from flops. Long paths are cut in the RTL until
+The port register has no load multiplexer, because the 256-bit bus has only 1.87 ns after its input delay at
+166 MHz. Its clock gate reads the ``col_ready`` register alone, so the bus reaches nothing but the flops.
+``col_ready`` and all ``pix_*`` outputs come straight from flops. Long paths are cut in the RTL until
 the placed slow-corner slack, with scan flops, clock gates, OCV and uncertainty, is within 5% of the period
 (0.30 ns at 6.0 ns), and the placement and clock tree close the rest. Release 1.1's RTL met that at 6.0 ns with no
 cut.
