@@ -89,17 +89,17 @@ def check_grade(grade, period, results, corners):
     for corner in corners:
         figures = results[corner]
         if figures["grade"] != grade or abs(figures["period"] - period) > 1e-4:
-            problems.append(f"{corner} {grade}: the session timed grade {figures['grade']} at "
+            problems.append(f"{grade} {corner}: the session timed grade {figures['grade']} at "
                             f"{figures['period']:.3f} ns, not {period:.3f} ns")
         if figures["count"] == 0:
-            problems.append(f"{corner} {grade}: no sg13g2_slgcp_1 clock gate in the netlist")
+            problems.append(f"{grade} {corner}: no sg13g2_slgcp_1 clock gate in the netlist")
         if figures["count"] != len(figures["gates"]):
-            problems.append(f"{corner} {grade}: {figures['count']} gates found, {len(figures['gates'])} reported")
-        problems += [f"{corner} {grade}: {item}" for item in figures["missing"]]
+            problems.append(f"{grade} {corner}: {figures['count']} gates found, {len(figures['gates'])} reported")
+        problems += [f"{grade} {corner}: {item}" for item in figures["missing"]]
         names |= set(figures["gates"])
     for corner in corners:
         for name in sorted(names - set(results[corner]["gates"])):
-            problems.append(f"{corner} {grade}: {name} is not reported")
+            problems.append(f"{grade} {corner}: {name} is not reported")
     return problems, names
 
 
@@ -154,7 +154,7 @@ def main():
                         slack = checks[check][0]
                         cells.append(f"{slack:>11.3f}")
                         if slack < 0:
-                            problems.append(f"{corner} {grade}: gating {check} slack {slack:.3f} ns at {name}/GATE "
+                            problems.append(f"{grade} {corner}: gating {check} slack {slack:.3f} ns at {name}/GATE "
                                             f"from {checks[check][1]}")
                     else:
                         cells.append(f"{'none':>11}")
@@ -166,7 +166,8 @@ def main():
     for grade in grades:
         for corner in corners:
             gates = results[grade][corner]["gates"]
-            line = f"grade {grade} ({periods[grade]:.2f} ns), {corner}: {len(gates)} gates"
+            checked = sum(all(check in checks for check in CHECKS) for checks in gates.values())
+            line = f"grade {grade} ({periods[grade]:.2f} ns), {corner}: {len(gates)} gates, {checked} with both checks"
             for check in CHECKS:
                 timed = [(checks[check][0], name) for name, checks in gates.items() if check in checks]
                 if timed:
