@@ -344,6 +344,43 @@ reset-release-timing-case: $(VIEW_SPEFS)
 		echo "reset-release-timing-case: the clock arrival after the window's early end was not found alone"; exit 1; fi; \
 	echo "reset-release-timing-case: the clock arrival after the window's early end was found"
 
+# Report the clock gating setup and hold at every clock gate's enable, at each grade
+# The views are written at one period, and the constraints give each grade's own.
+GATING_CHECKS_DIR = $(TIMING_CHECK_DIR)/gating_checks
+
+.PHONY: gating-checks gating-checks-case
+
+gating-checks: $(VIEW_SPEFS)
+	@mkdir -p $(GATING_CHECKS_DIR)
+	$(PYTHON) scripts/gating_checks.py --views-dir $(VIEWS_DIR) --work $(GATING_CHECKS_DIR) \
+		> $(GATING_CHECKS_DIR)/report.txt.part; \
+	status=$$?; cat $(GATING_CHECKS_DIR)/report.txt.part; mv $(GATING_CHECKS_DIR)/report.txt.part \
+		$(GATING_CHECKS_DIR)/report.txt; exit $$status
+
+# Show that the report fails on a late enable and on a gate whose check is disabled
+gating-checks-case: $(VIEW_SPEFS)
+	@mkdir -p $(GATING_CHECKS_DIR)_case
+	$(PYTHON) scripts/gating_checks.py --views-dir $(VIEWS_DIR) --sdc tests/cases/gating_late_enable.sdc \
+		--grades $(SPEED_GRADE) --work $(GATING_CHECKS_DIR)_case/late > $(GATING_CHECKS_DIR)_case/late.log; \
+	status=$$?; grep "^FAIL" $(GATING_CHECKS_DIR)_case/late.log; \
+	if [ $$status -ne 1 ] || [ "$$(grep -c "^FAIL" $(GATING_CHECKS_DIR)_case/late.log)" -ne 2 ] \
+		|| ! grep -q "^FAIL $(SPEED_GRADE) slow: gating setup slack -[0-9.]* ns at u_column_intake\.u_port_gate\.u_cell/GATE from " \
+		$(GATING_CHECKS_DIR)_case/late.log \
+		|| ! grep -q "^FAIL $(SPEED_GRADE) fast: gating setup slack -[0-9.]* ns at u_column_intake\.u_port_gate\.u_cell/GATE from " \
+		$(GATING_CHECKS_DIR)_case/late.log; then \
+		echo "gating-checks-case: the late enable was not found alone"; exit 1; fi; \
+	echo "gating-checks-case: the late enable was found"
+	$(PYTHON) scripts/gating_checks.py --views-dir $(VIEWS_DIR) --sdc tests/cases/gating_check_off.sdc \
+		--grades $(SPEED_GRADE) --corners slow --work $(GATING_CHECKS_DIR)_case/off > $(GATING_CHECKS_DIR)_case/off.log; \
+	status=$$?; grep "^FAIL" $(GATING_CHECKS_DIR)_case/off.log; \
+	if [ $$status -ne 1 ] || [ "$$(grep -c "^FAIL" $(GATING_CHECKS_DIR)_case/off.log)" -ne 2 ] \
+		|| ! grep -qx "FAIL $(SPEED_GRADE) slow: no gating setup check at u_rank_logic\.u_pair_gate\.u_cell/GATE, 0 other path ends there" \
+		$(GATING_CHECKS_DIR)_case/off.log \
+		|| ! grep -qx "FAIL $(SPEED_GRADE) slow: no gating hold check at u_rank_logic\.u_pair_gate\.u_cell/GATE, 0 other path ends there" \
+		$(GATING_CHECKS_DIR)_case/off.log; then \
+		echo "gating-checks-case: the gate without a check was not found alone"; exit 1; fi; \
+	echo "gating-checks-case: the gate without a check was found"
+
 # Report each reset's assertion delay to the outputs that it clears, against the interface's bounds
 # The delays do not depend on the grade, since no clock period enters them.
 RESET_OUTPUTS_DIR = $(TIMING_CHECK_DIR)/reset_outputs
