@@ -219,14 +219,15 @@ SIGNOFF_CHECKS := signoff-run signoff-run-166 crosstalk-estimate crosstalk-estim
 	fill-timing-case interface-timing-133 delay-sim-133 abstract-check \
 	random-start-133 crossing-injection-133 abstract-check-case mutant-proofs mutant-proofs-case mutant-bench-cases \
 	mutant-91-ports reset-release-timing reset-release-timing-case reset-output-delays reset-output-delays-case \
-	period-sweep period-sweep-case
+	period-sweep period-sweep-case gating-checks gating-checks-case power-breakdown power-breakdown-case
 
 signoff: gds
 	scripts/run_checks.sh $(SIGNOFF_CHECKS)
 
 # Continuous integration: function, the flow through global placement, its equivalence and constraints
 CI_CHECKS := docs model-test lint check-cells-case bench bench-166 synth place placed-cells placed-equivalence \
-	early-place floorplan-check floorplan-check-case hold-buffers-case reset-x-check reset-x-check-case
+	early-place floorplan-check floorplan-check-case hold-buffers-case reset-x-check reset-x-check-case \
+	power-breakdown-case
 
 placed-cells: $(KIT_DIR)/dont_use.txt
 	$(PYTHON) scripts/check_cells.py --dont-use $(KIT_DIR)/dont_use.txt build/pnr/2_place.v
