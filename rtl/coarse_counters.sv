@@ -62,14 +62,14 @@ module coarse_counters #(
     end
 
     // Apply the deltas, one gated block of counters at a time
-    // A lower counter starts at 256, the count below its boundary in a window
-    // of zero pixels. An upper counter holds 255 plus the count at or above its
-    // boundary and starts at 255. Once the window holds its 256 pixels, that is
-    // the complement of the count below, which every reader sees. A lower
-    // block's deltas grow with the group and an upper block's shrink, so the
-    // block's outermost delta tells whether any counter in it moves. The gates
-    // also run while reset is asserted, so that a simulation that starts with
-    // the reset already low still loads the reset counts.
+    // Every counter starts at 256, the count below its boundary in a window of
+    // zero pixels. An upper counter moves against its events: an entering pixel
+    // at or above the boundary lowers it and a leaving one raises it. Once the
+    // window holds its 256 pixels, it too holds the count below. A lower block's
+    // deltas grow with the group and an upper block's shrink, so the block's
+    // outermost delta tells whether any counter in it moves. The gates also run
+    // while reset is asserted, so that a simulation that starts with the reset
+    // already low still loads the reset counts.
     for (genvar b = 0; b < BLOCKS; b++) begin : g_block
         localparam int FIRST = b == 0 ? 1 : b * BLOCK;
         localparam int LAST  = b * BLOCK + BLOCK - 1;
@@ -91,11 +91,11 @@ module coarse_counters #(
         always_ff @(posedge count_clk or negedge rst_n) begin
             if (!rst_n) begin
                 for (int g = FIRST; g <= LAST; g++) begin
-                    counts[g - FIRST] <= 9'd256 - 9'(g >= SPLIT);
+                    counts[g - FIRST] <= 9'd256;
                 end
             end else begin
                 for (int g = FIRST; g <= LAST; g++) begin
-                    counts[g - FIRST] <= delta_decrement ? counts[g - FIRST] - 9'(delta[g])
+                    counts[g - FIRST] <= delta_decrement ^ (g >= SPLIT) ? counts[g - FIRST] - 9'(delta[g])
                         : counts[g - FIRST] + 9'(delta[g]);
                 end
             end
@@ -103,7 +103,7 @@ module coarse_counters #(
 
         // Present the count below each boundary
         for (genvar g = FIRST; g <= LAST; g++) begin : g_count
-            assign below_counts[g] = counts[g - FIRST] ^ {9{g >= SPLIT}};
+            assign below_counts[g] = counts[g - FIRST];
         end
     end
 
