@@ -63,8 +63,9 @@ Units
      - Read-modify-write pipeline with forwarding and the collision check, init writes, fine reads
    * - Coarse counters
      - ``coarse_counters`` (2)
-     - Cumulative 9-bit counters C[0] to C[N - 2] per image, each behind a delta stage, the upper half held as
-       complements, each half reading its own copy of the event groups, the count stage clocked in blocks of eight
+     - Cumulative 9-bit counters C[0] to C[N - 2] per image, each behind a delta stage, the upper half moved by
+       the events at or above its boundary, each half reading its own copy of the event groups, the count stage
+       clocked in blocks of eight
    * - Rank
      - ``rank_logic``
      - Test fine reads, C_T[g - 1] register, rank
@@ -185,11 +186,12 @@ The coarse counters of an image take the same pixels as events, four in each eve
 window pixels on the side of its boundary away from the middle level 128, which never spans more levels than the
 other side. A counter whose boundary (j + 1)F lies below 128, C[0] to C[N/2 - 2], counts the window pixels below its
 boundary, which is C[j] itself. A counter whose boundary lies at 128 or above, C[N/2 - 1] to C[N - 2], counts the
-window pixels at or above its boundary and stores 255 plus that count. Once the window holds its 256 pixels, the
-stored value is 511 - C[j], the complement of C[j] in 9 bits, so the counter presents C[j] through inverters and
-every reader sees the same count as before. For every counter a delta stage counts the four events on the counter's
-side of its boundary, and at the next edge the counter moves by that number, up for entering pixels and down for
-leaving ones. An event thus moves only the counters whose boundaries lie between its level and the middle. No count
+window pixels at or above its boundary and moves against them: an entering pixel at or above the boundary lowers
+it and a leaving one raises it. Once the window holds its 256 pixels, it holds 256 less the count at or above, which
+is C[j], so every reader sees the same count as before. For every counter a delta stage counts the four events on
+the counter's side of its boundary, and at the next edge the counter moves by that number, up for entering pixels
+and down for leaving ones below the middle, the other way above it. An event thus moves only the counters whose
+boundaries lie between its level and the middle. No count
 is cleared at a row start, because subtracting the leaving column keeps every count exact for the last 16 columns,
 whatever rows they belong to.
 
@@ -217,7 +219,7 @@ with zero pixels in the same way, so each of its words is written four times. Th
    * - Bank words 1 to 255
      - 0
    * - C[j] of both images, every j
-     - 256. The core reset stores 256 in each counter below the middle and 255 in each counter above it
+     - 256. The core reset stores 256 in every counter
    * - Column number (history slot)
      - 0
    * - Row state
@@ -232,11 +234,11 @@ the banks were only cleared, the first leaving pixels would subtract counts that
 wrap to 127.
 
 Because a column's entering events come before its leaving ones, a count can rise above its window value for a
-few cycles, by at most four in a bank word (68) and sixteen in a counter (272). No count falls below 0, so the
-7-bit bank fields and the counters below the middle never wrap. A counter above the middle stores 255 plus its
-count, so during a column its stored value can pass 511, up to 527, and wrap for a few cycles. Its arithmetic is
-modulo 512, so the leaving events bring it back exactly. Every read is taken while the window is complete, when
-the stored value of such a counter lies between 255 and 511 and its complement is C[j].
+few cycles, by at most four in a bank word (68) and sixteen in a counter below the middle (272). No such count
+falls below 0, so the 7-bit bank fields and the counters below the middle never wrap. A counter above the middle
+falls by up to sixteen during a column, so one that holds less than sixteen can pass below 0 and wrap for a few
+cycles. Its arithmetic is modulo 512, so the leaving events bring it back exactly, and every read is taken while
+the window is complete, when it holds C[j].
 
 Column schedule
 ---------------
