@@ -536,8 +536,8 @@ delay-sim-case: $(VIEW_SPEFS)
 	echo "delay-sim-case: the slow flop was found"
 
 # Show that the test-mode release run fails on an rst_n release at the clock edge at the pin
-# Release 2.4's layout brings the clock to every flop before such a release, so the case raises the removal limit
-# of one counter flop in the fast SDF to 0.3 ns. At fast and 6.0 ns rst_n reaches that flop's RESET_B 0.080 ns
+# Release 2.4's layout brings the clock to every test counter flop before such a release, so the case raises the
+# removal limit of one of them in the fast SDF to 0.3 ns. At fast and 6.0 ns rst_n reaches that flop's RESET_B 0.080 ns
 # after its CLK when released at the edge, 0.566 ns after when released through the synchronizer in functional
 # mode and 1.580 ns after when released at 1.5 ns, so the edge release alone falls short of the limit. The second
 # run releases at the window's ends, 1.5 and 20 ns, on the same SDF and must pass.
