@@ -219,91 +219,35 @@ point`` and ``released outside the test-mode window``.
 Release 2.4's layout
 --------------------
 
-Release 2.4 gates the counters' clocks in blocks and builds the tree of ``clk`` from inverters as well as buffers.
-The mean ``clk`` arrival at the port registers is now 1.284 ns at slow and 0.560 ns at fast, from 1.403 and
-0.585 ns. On the hand-off views of its first layout the release of ``rst_n`` at the clock edge at the pin draws no
-timing fault at either corner. The clock now reaches every test counter flop before the release, which arrives
-after the flop's clock edge and outside its removal limit. The run fails only on the bench's window check, so
-``make test-mode-release-case`` failed at commit 1937f28::
+Release 2.4 gates most registers, clocks the counters in blocks and builds the tree of ``clk`` from inverters as
+well as buffers. The mean ``clk`` arrival at the registers fell from 1.403 to 1.284 ns at slow and from 0.585 to
+0.560 ns at fast, so the release of ``rst_n`` at the clock edge at the pin meets each flop at another point of its
+clock. Two layouts of the release were read with the case's command, ``+core_release_early_ns=0`` at 6.0 ns.
 
-   delay_sim: fast test_mode_release seed 1: FAIL (bench), bench FAIL, 0 unknown output samples, 82 violations (0 faults, 0 synchronizer, 82 reset assertion, 0 power-up), reset to outputs 1.154 ns (rst_n) and 0.000 ns (ring_rst_n), 6 s
-   test-mode-release-case: the release at the edge drew no recovery fault at the counter flops
+=============================================== ====== ========================================================
+Layout                                          Corner Release at the edge
+=============================================== ====== ========================================================
+Commit 1937f28, upper counters held as          slow   0 faults, 173 violations at reset assertions
+complements                                     fast   0 faults, 82 violations at reset assertions
+Release 2.4's layout, every counter holding     slow   0 faults, 173 violations at reset assertions
+the count below                                 fast   12 recovery faults, short by 1 to 11 ps
+=============================================== ====== ========================================================
 
-The runs on the unplanted views at commit 1937f28 used the case's command with ``+core_release_early_ns`` at 0
-and 0.3 ns, the early ``rst_n`` release moved to that point:
+On the first layout the release reached every test counter flop 0.080 to 0.791 ns after its clock edge at fast, by
+scratch copies of the SDF with every counter flop's removal limit raised, and the case found no fault to show.
+Commits 5824df7 to 6ac2d2d made it plant a removal limit of 0.3 ns at one counter flop instead. Release 2.4's
+layout, in which the upper counters hold the count below themselves and about 800 inverters left the netlist, puts
+the edge release inside the recovery window of twelve flops again at fast::
 
-====== ======================= ===================== ====== =====================================
-Corner Early release (ns)      Result                Faults Violations
-====== ======================= ===================== ====== =====================================
-slow   0 and 0.3               FAIL, window check    0      173, all at reset assertions
-fast   0 and 0.3               FAIL, window check    0      82, all at reset assertions
-====== ======================= ===================== ====== =====================================
+   delay_sim: fast test_mode_release seed 1: timing fault recovery at u_test_counters.g_block[11].counts[47]$_DFF_PP0_, 1 times from 2979.508 ns, short by up to 1 ps
+   delay_sim: fast test_mode_release seed 1: timing fault recovery at u_test_counters.g_block[8].counts[21]$_DFF_PP0_, 1 times from 2979.514 ns, short by up to 11 ps
+   delay_sim: fast test_mode_release seed 1: timing fault recovery at u_column_intake.row_open$_DFFE_PP0P_, 1 times from 2979.544 ns, short by up to 3 ps
+   delay_sim: fast test_mode_release seed 1: FAIL (bench, timing faults), bench FAIL, 0 unknown output samples, 130 violations (12 faults, 0 synchronizer, 118 reset assertion, 0 power-up)
 
-Scratch copies of the SDF with the removal limit of all 1,016 test counter flops raised, to 1.45 ns at fast and
-3.0 ns at slow, showed how late the edge release comes after each flop's clock. It reaches them 0.080 to
-0.791 ns after their clock edge at fast and 0.391 to 2.222 ns after it at slow. The earliest at both corners are
-``u_test_counters.g_block[13].counts[10]`` and ``counts[19]``. The functional release through the synchronizer
-comes 0.486 ns later than the edge release at every one of these flops at fast.
+The faults fall on four test counter flops and eight row-tracking flops of the intake. The case therefore runs the
+hand-off SDF unplanted again, as in section The failing case, and the planted generator was removed. The window's
+early end at 1.5 ns stays needed, and the releases at 1.5 and 20 ns drew no fault in the netlist runs of the
+release (runs/release_2_4.rst).
 
-The planted removal limit
-~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The case as section The failing case describes it looked for recovery faults that this layout no longer has. ``make
-test-mode-release-case`` now writes a copy of the fast SDF in which the removal limit of ``RESET_B``
-against ``CLK`` of ``u_test_counters.g_block[13].counts[10]$_DFF_PP1_`` is raised from -0.0697 ns to 0.3 ns, and
-runs the edge release on it. The limit has to lie above the edge release's lateness and below that of the
-functional releases, which the same run makes at 408 and 19,308 ns. For this flop at fast the releases compare as
-follows:
-
-===================================== ========================= ====================== ============
-Release of ``rst_n``                  ``RESET_B`` after ``CLK`` Against 0.3 ns         Fault
-===================================== ========================= ====================== ============
-At the edge, 2979.0 ns                0.080 ns                  short by 0.220 ns      removal
-Functional, through the synchronizer  0.566 ns                  clear by 0.266 ns      none
-1.5 ns after the edge                 1.580 ns                  clear by 1.280 ns      none
-20 ns after the edge                  20.080 ns, by the path    clear                  none
-===================================== ========================= ====================== ============
-
-The figure at 1.5 ns comes from a scratch run with the limit at 1.6 ns, which drew a removal fault there short by
-20 ps. The run with the moved release holds no ``rst_n`` release at 1.5 ns, since the plusarg takes its place. The
-case therefore runs ``test_mode_release`` a second time on the same SDF without the plusarg and expects it to pass.
-It expects exit 1 from the first run, one removal fault at the planted flop and none elsewhere, with the fault's
-time within one period after the edge release. At commit 27bae89 ``make test-mode-release-case VIEW_SPEFS=``, which
-takes the views in ``build/views`` without rebuilding them, passed in 14 s and printed::
-
-   sdf_fast_removal: the removal limit of u_test_counters.g_block[13].counts[10]$_DFF_PP1_ raised from -0.0697 ns to 0.3 ns in build/delay_sim/test_mode_release_case/rank_match_fast.sdf
-   delay_sim: fast test_mode_release seed 1: timing fault removal at u_test_counters.g_block[13].counts[10]$_DFF_PP1_, 1 times from 2979.511 ns, short by up to 220 ps
-   delay_sim: fast test_mode_release seed 1: bench error: bench: rst_n released outside the test-mode window
-   delay_sim: fast test_mode_release seed 1: FAIL (bench, timing faults), bench FAIL, 0 unknown output samples, 83 violations (1 faults, 0 synchronizer, 82 reset assertion, 0 power-up), reset to outputs 1.154 ns (rst_n) and 0.000 ns (ring_rst_n), 6 s
-   test-mode-release-case: rst_n released at the edge at 2979.000 ns, removal fault from 2979.511 ns
-   delay_sim: fast test_mode_release seed 1: PASS, bench PASS, 0 unknown output samples, 82 violations (0 faults, 0 synchronizer, 82 reset assertion, 0 power-up), reset to outputs 1.154 ns (rst_n) and 0.000 ns (ring_rst_n), 4 s
-   test-mode-release-case: the release at the edge fell short of the planted removal limit, the window's ends did not
-
-With the limit at 0.05 ns the case failed on ``the release at the edge drew no single removal fault at the planted
-flop``, since the run drew no fault. With the limit at 0.7 ns it failed on the same line, since the fault came
-3 times, from the functional release at 417.511 ns.
-
-========================= ===================================== ============================================
-Item                      Release 2.3's layout (commit f4bfb22) Release 2.4's layout (commit 27bae89)
-========================= ===================================== ============================================
-Edge release at fast      3 recovery faults at ``below_counts`` no fault, earliest 0.080 ns after the clock
-The case's SDF            the hand-off fast SDF                 a copy with one removal limit at 0.3 ns
-The case expects          exit 1, recovery faults at            exit 1, one removal fault at the planted
-                          ``u_test_counters``                   flop after the edge release, then a pass
-                                                                at 1.5 and 20 ns
-The case's result         passed, 6 s                           passed, 14 s
-========================= ===================================== ============================================
-
-What stays unchecked
-~~~~~~~~~~~~~~~~~~~~
-
-The case no longer shows a fault that the layout has. It shows that the judge fails a removal fault at a test-mode
-release, on a limit planted for it. The value fits this layout alone. A layout that moves this flop's clock or
-reset so that the edge release comes 0.220 ns later after its clock, or the functional release 0.266 ns earlier,
-fails the case, and the value must then be chosen again from a run like the scratch one above.
-
-Only the fast corner at 6.0 ns was run on the planted SDF, and neither the slow corner nor the 7.52 ns grade.
-The scratch copies measured the test counter flops alone. The other flops of ``clk`` drew no fault at their own
-limits in the unplanted runs, but their margins were not read.
-Apart from its window check the bench found nothing wrong after the edge release, and ``col_ready`` first rose
-257 cycles after it, but no run here examined at which edge each flop left reset.
+The case depends on the layout. A later tree that brings every flop's clock before the edge release, as the first
+layout above did, would leave it without a fault to show, and it would then need a planted limit again.
