@@ -536,7 +536,7 @@ delay-sim-case: $(VIEW_SPEFS)
 	echo "delay-sim-case: the slow flop was found"
 
 # Show that the test-mode release run fails on an rst_n release at the clock edge at the pin
-# It runs at fast and 6.0 ns, where such a release draws recovery faults at test counter and row flops, twelve on
+# It runs at fast and 6.0 ns, where such a release draws recovery faults at test counter and row flops, ten on
 # release 2.4's layout and three counter flops on release 2.3's.
 RELEASE_CASE_DIR = build/delay_sim/test_mode_release_case
 RELEASE_CASE_PERIOD_NS = $(shell $(PYTHON) scripts/grade_design.py --grade 166 --print-period)

@@ -230,21 +230,22 @@ Layout                                          Corner Release at the edge
 Commit 1937f28, upper counters held as          slow   0 faults, 173 violations at reset assertions
 complements                                     fast   0 faults, 82 violations at reset assertions
 Release 2.4's layout, every counter holding     slow   0 faults, 173 violations at reset assertions
-the count below                                 fast   12 recovery faults, short by 1 to 11 ps
+the count below                                 fast   12 recovery faults at 10 flops, short by 1 to 11 ps
 =============================================== ====== ========================================================
 
 On the first layout the release reached every test counter flop 0.080 to 0.791 ns after its clock edge at fast, by
 scratch copies of the SDF with every counter flop's removal limit raised, and the case found no fault to show.
 Commits 5824df7 to 6ac2d2d made it plant a removal limit of 0.3 ns at one counter flop instead. Release 2.4's
 layout, in which the upper counters hold the count below themselves and about 800 inverters left the netlist, puts
-the edge release inside the recovery window of twelve flops again at fast::
+the edge release inside the recovery window of ten flops again at fast, twelve faults in all::
 
    delay_sim: fast test_mode_release seed 1: timing fault recovery at u_test_counters.g_block[11].counts[47]$_DFF_PP0_, 1 times from 2979.508 ns, short by up to 1 ps
    delay_sim: fast test_mode_release seed 1: timing fault recovery at u_test_counters.g_block[8].counts[21]$_DFF_PP0_, 1 times from 2979.514 ns, short by up to 11 ps
    delay_sim: fast test_mode_release seed 1: timing fault recovery at u_column_intake.row_open$_DFFE_PP0P_, 1 times from 2979.544 ns, short by up to 3 ps
    delay_sim: fast test_mode_release seed 1: FAIL (bench, timing faults), bench FAIL, 0 unknown output samples, 130 violations (12 faults, 0 synchronizer, 118 reset assertion, 0 power-up)
 
-The faults fall on four test counter flops and eight row-tracking flops of the intake. The case therefore runs the
+The faults fall on four test counter flops and six row-tracking flops of the intake, ``row_open`` and five bits
+of ``row_remaining``. The case therefore runs the
 hand-off SDF unplanted again, as in section The failing case, and the planted generator was removed. The window's
 early end at 1.5 ns stays needed, and the releases at 1.5 and 20 ns drew no fault in the netlist runs of the
 release (runs/release_2_4.rst).
