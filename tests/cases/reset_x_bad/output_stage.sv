@@ -3,6 +3,7 @@
 module output_stage (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        clear,
     input  logic        reserve,
     input  logic        push,
@@ -27,6 +28,7 @@ module output_stage (
     logic [DEPTH-1:0][16:0]  kept_entry;
     logic [DEPTH-1:0]        free_slot;
     logic [2:0]              outstanding;
+    logic                    entry_clk;
 
     // Move the queue up when the head leaves
     assign take       = entry_valid[0] && pix_ready;
@@ -36,11 +38,19 @@ module output_stage (
     // Fill the first free entry
     assign free_slot = ~kept_valid & {kept_valid[DEPTH-2:0], 1'b1};
 
-    always_ff @(posedge clk) begin
+    // Clock the queue only while it holds an entry or takes one
+    clock_gate u_entry_gate (
+        .clk        (clk),
+        .enable     (push || entry_valid[0] || !rst_n),
+        .test_enable(scan_en),
+        .gated_clk  (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
         entry_valid <= kept_valid | ({DEPTH{push}} & free_slot);
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge entry_clk or negedge rst_n) begin
         if (!rst_n) begin
             entry <= '0;
         end else begin
