@@ -390,7 +390,7 @@ def owner_unit(name):
         return f"{match.group(1)} bank {match.group(2)}"
     match = re.match(r"u_(test|reference)_counters\.(\S+)", name)
     if match:
-        stage = "count" if re.match(r"(below_counts|u_count_gate)\b", match.group(2)) else "delta"
+        stage = "count" if re.match(r"(below_counts|u_count_gate)\b|g_block\[\d+\]\.", match.group(2)) else "delta"
         return f"{match.group(1)} counters, {stage} stage"
     for prefix, unit in (("u_column_intake.", "intake"), ("u_rank_logic.", "rank"), ("u_level_search.", "search"),
                          ("u_output_stage.", "output stage"), ("u_control_crossing.", "crossings and ring"),
@@ -676,7 +676,7 @@ class Breakdown:
                 f"Cells whose cones reach none of these stand in a row of their own ({len(self.unloaded)} cells). "
                 "The Logic column gives the walked cells' part of each row.",
                 "Area is the masters' LEF size. A counter block's delta stage holds delta, delta_decrement and "
-                "delta_valid, its count stage below_counts.",
+                "delta_valid, its count stage the counters and their gates (below_counts, or g_block[*] from release 2.4).",
             ],
         }
 
