@@ -6,7 +6,32 @@ taking one aligned window column per transfer and returning one mapped pixel per
 detector. The block comes placed and routed, and you place it as it is. Nothing inside it is
 resized, rerouted or changed by an ECO at the chip level. The ports and registers are specified in Interface of
 the rank-order gray-level matching unit, and the design in Rank-order gray-level matching unit: specification. Every
-figure in these notes comes from the release run of the block (runs/release_2_3.rst), unless another run is named.
+figure in these notes comes from the release run of the block (runs/release_2_4.rst), unless another run is named.
+
+Changes in release 2.4
+----------------------
+
+Release 2.4 is a new layout of the same function, with 17.7% less power on the workload at both grades: 76.98 mW
+at 6.0 ns and 61.79 mW at 7.52 ns, against 93.55 and 75.06 mW. Most registers that load once a column or once a
+pixel now sit behind clock gates, the coarse counters are clocked only in the blocks that an event moves, and the
+clock tree is built from inverters as well as buffers. The cycle behaviour at the ports is unchanged.
+
+These stay as in release 2.3: the outline, every pin's shape, layer and place, the pin order and the obstructions
+(``make abstract-check``), the supply straps and their feed points, the ring software's rules, every cycle count
+at the ports, the test-mode release window and the scan chains' lengths.
+
+These change:
+
+* Every view file, built by ``make handoff``. Exchange the views and keep the placement and routing of the
+  instances as they are.
+* The clock insertion delay of the flops falls by about 0.11 ns at slow (Timing views below), and the mean
+  ``clk`` arrival at the registers from 1.403 to 1.317 ns at slow. Balance your tree to the new models.
+* Power on the workload and the static IR drop fall (section Power). Budget 77.0 mW an instance at 6.0 ns and
+  61.8 mW at 7.52 ns, of which about 33 and 26 mW are the memories'.
+* The scan chains keep their lengths but change their order. Take each chain's order from the new netlist. Of the
+  ``clk`` chains only chain 2 now ends in a flop that ``rst_n`` clears, where chains 1 to 3 did, and the reset
+  delays to the outputs changed within their bounds (Interface of the rank-order gray-level matching unit, section
+  Resets).
 
 Changes in release 2.3
 ----------------------
@@ -203,14 +228,29 @@ the TopMetal1 straps between the crossings counts.
    * - Feed points
      - 92 on VDD and 88 on VSS (signoff/rank_match.power.toml, written from the floorplan)
 
-With that pattern the worst static drop is 0.077% (0.93 mV) on the worse rail at 6.0 ns and 92.4 mW, and
-0.062% (0.75 mV) at 7.52 ns and 74.1 mW, in the release run (runs/release_2_0.rst), against the block's 1% share.
+With that pattern the worst static drop is 0.063% (0.76 mV) on the worse rail at 6.0 ns and 77.0 mW, and
+0.050% (0.61 mV) at 7.52 ns and 61.8 mW, against the block's 1% share.
 The pattern is centered on the block, so 96.81 um of each strap's ends lie beyond its outermost crossing. If your straps fall elsewhere, keep at least four crossings of
 each net on every block strap and no more than 300 um of strap beyond the outermost one; the drop then stays of
 the same order, since it is set by the current of a strap's 37.8 um wide share of the rows.
 
-The nine SRAM macros draw most of the block's current, about 3.9 mW a bank at the full column rate by the
-library's typical access energies (an estimate).
+The nine SRAM macros draw 43% of the block's power on the workload. The sign-off's figure, the bench's workload at
+the typical corner in functional mode (two rows of 1,024 columns at full rate), breaks down as follows
+(``make power-breakdown``, mW):
+
+=================================== ============= ==============
+Unit                                6.0 ns        7.52 ns
+=================================== ============= ==============
+Eight banks with their memories     35.11         28.24
+History memory                      4.56          3.67
+Coarse counters, both images        21.28         17.05
+Intake                              5.33          4.25
+Rank, search and output stage       1.33          1.06
+Crossings and ring                  0.52          0.44
+Clock tree buffers and gates        8.71          6.97
+Hold and port buffers               0.15          0.12
+Total                               76.98         61.79
+=================================== ============= ==============
 
 Fill and density
 ----------------
@@ -365,13 +405,13 @@ In test mode both synchronizers are bypassed, and the shift-mode SDC times a rel
 clock with a 20 ns input delay at 50 ns, counted like every port budget from the clock's mean arrival at the port
 registers. Release ``rst_n`` and ``ring_rst_n`` no earlier than 1.5 ns after a rising edge of their own clock at
 the block's pin and at most 20 ns after it, and let the next rising edge come at least 30 ns after the release.
-The 1.5 ns cover the clock's path through the block's tree, on average 1.403 ns to the port registers for
-``clk`` at slow, so that no release reaches a flop's reset pin ahead of the clock. ``make reset-release-timing``
+The 1.5 ns cover the clock's path through the block's tree, on average 1.317 ns to the registers for ``clk`` at
+slow (1.403 ns in release 2.3), so that no release reaches a flop's reset pin ahead of the clock. ``make reset-release-timing``
 fails if that path grows past 1.5 ns. If
 your test program runs ``clk`` at a functional period in test mode, hold ``clk`` low from the falling edge before
-the release until 30 ns after it. Under this rule the path from ``rst_n`` through the bypass to the reference
-counters' clock gate has +25.04 ns of setup slack at slow and +1.48 ns of hold at fast
-(``make reset-release-timing``, runs/reset_release_shift.rst).
+the release until 30 ns after it. Under this rule the paths from ``rst_n`` through the bypass to every clock
+gate's enable have +25.38 ns of setup slack at slow and +0.67 ns of hold at fast, and removal at the flops holds
+by +0.288 ns at slow and +0.097 ns at fast (``make reset-release-timing``).
 
 Control ring
 ------------
@@ -438,8 +478,8 @@ and none for you to add. Join chains of different instances only where they shar
      - Both at 50 ns
 
 In test mode both reset synchronizers are bypassed, so the reset ports reach the reset pins of every flop
-directly. The chains are stitched by location after placement. In release 2.2, chain 0 holds 623 flops, chains 1
-to 7 hold 622 each and chain 8 holds 113 (release 2.0 and 2.1: 612 in chains 0, 1, 3, 4 and 6, 611 in 2, 5 and 7,
+directly. The chains are stitched by location after placement. In release 2.4, as in 2.2 and 2.3, chain 0 holds
+623 flops, chains 1 to 7 hold 622 each and chain 8 holds 113 (release 2.0 and 2.1: 612 in chains 0, 1, 3, 4 and 6, 611 in 2, 5 and 7,
 and 113; release 1.1: 612 in chains 0, 2 and 3, 613 in chain 4, 611 in the others and 113; release 1.0: 611 each
 and 111), and every chain is shifted through end to end
 in the project's scan shift check (``make scan-shift``). Shift with both resets held high.
@@ -501,8 +541,8 @@ The models are written one corner a session from the final layout with its extra
 setup and hold requirement and each output's clock-to-output delay agree with the timer on the routed netlist to
 within the tolerance that make timing-model-check derives (about 1 ps on checks, 6 to 7 ps on delays). The
 models serve both grades, since only the constraints depend on the period. Their clock insertion delay runs from
-0.31 ns (the memories' branches) to 1.33 ns (the flops) at slow, 0.20 to 0.86 ns at typical and 0.14 to 0.59 ns
-at fast. What they leave out must come
+0.19 ns (the memories' branches) to 1.22 ns (the flops) at slow, 0.13 to 0.78 ns at typical and 0.10 to 0.54 ns
+at fast (release 2.3: 0.31 to 1.33, 0.20 to 0.86 and 0.14 to 0.59 ns). What they leave out must come
 from your own constraints.
 
 .. list-table::

@@ -183,24 +183,24 @@ flop. The table gives that delay for every output that each reset clears, from t
 the fall at the output, as the timer reads the hand-off views of the final layout at the slow and the fast
 corner with the 5% derate of the functional constraints. A bus gives its fastest and its slowest bit. Rely on
 the bound, because the figures change with each layout. The figures come from ``make reset-output-delays`` on
-release 2.2's layout (final DEF 2c2db43cb16b4d0f610c20e608523db9), and that check fails when an output that a reset clears is missing
+release 2.4's layout (final DEF 75a7929503e98ce573e5167e3714b0ff), and that check fails when an output that a reset clears is missing
 here or its delay exceeds the bound.
 
 ============== ==================== ================== ================== ==========
 Reset          Output               Slow (ns)          Fast (ns)          Bound (ns)
 ============== ==================== ================== ================== ==========
-``rst_n``      ``pix_valid``        4.082              1.599              5
-``rst_n``      ``col_ready``        3.675              1.467              5
-``rst_n``      ``pix_eor``          3.811              1.494              5
-``rst_n``      ``pix_test``         3.799 to 4.073     1.491 to 1.600     5
-``rst_n``      ``pix_mapped``       3.801 to 4.330     1.493 to 1.701     5
-``rst_n``      ``scan_out[3:1]``    3.840 to 4.465     1.496 to 1.784     none
-``ring_rst_n`` ``ring_out``         1.899              0.747              3
-``ring_rst_n`` ``scan_out[8]``      2.068              0.835              none
+``rst_n``      ``pix_valid``        4.213              1.679              5
+``rst_n``      ``col_ready``        3.826              1.506              5
+``rst_n``      ``pix_eor``          4.274              1.702              5
+``rst_n``      ``pix_test``         4.043 to 4.258     1.608 to 1.694     5
+``rst_n``      ``pix_mapped``       3.981 to 4.272     1.585 to 1.701     5
+``rst_n``      ``scan_out[2]``      3.461              1.374              none
+``ring_rst_n`` ``ring_out``         2.254              0.894              3
+``ring_rst_n`` ``scan_out[8]``      2.078              0.833              none
 ============== ==================== ================== ================== ==========
 
-``scan_out`` has no bound, because it carries no meaning in functional mode. Chains 1 to 3 end in flops that
-``rst_n`` clears and chain 8 in one that ``ring_rst_n`` clears, so those bits fall as well. The other five chains
+``scan_out`` has no bound, because it carries no meaning in functional mode. Chain 2 ends in a flop that
+``rst_n`` clears and chain 8 in one that ``ring_rst_n`` clears, so those bits fall as well. The other seven chains
 end in flops without a reset. Which chains end in such a flop follows the scan stitching of each layout.
 
 The ring ignores ``ring_shift``, ``ring_capture`` and ``ring_update`` at the first four rising edges of

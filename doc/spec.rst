@@ -981,11 +981,12 @@ The macros' inputs have a negative setup time but a long hold time, 0.74 to 0.89
 at the slow corner, so a flop next to a macro input misses hold by about 0.5 ns there, on some 290 pins. The macros'
 clock pins are therefore fed ahead of the flops. The same lead gives the read path its margin at 6.0 ns, where a
 read takes 5.3 to 5.7 ns of the period with the derate. The flops' tree is built first without the macros, and the
-macros' branches are then joined to the clock port, which puts them 0.70 to 0.90 ns ahead of the flops that face
-them at the slow corner and 0.26 to 0.38 ns at the fast corner in release 2.2's routed layout, whose branches were
-buffers (0.64 to 0.83 ns and 0.22 to 0.33 ns in release 2.1). Release 1.x, whose tree builder took the macros into
-the flops' tree, gave 0.54 to 0.81 ns. Hold cells fix what remains, 335 of them or 0.58% of cell area, against the
-limit of 8% for hold buffers. The macros' negative input setup covers what the lead takes from the paths into them.
+macros' branches are then joined to the clock port, which puts them 0.70 to 0.92 ns ahead of the flops that face
+them at the slow corner and 0.26 to 0.37 ns at the fast corner in release 2.4's final stage report (0.70 to 0.90 ns
+and 0.27 to 0.35 ns in the same report of release 2.2, whose branches were buffers). Release 2.1 gave 0.64 to
+0.83 ns, and release 1.x, whose tree builder took the macros into the flops' tree, 0.54 to 0.81 ns. Hold cells fix
+what remains, 40 of them or 0.07% of cell area in release 2.4 (335 or 0.58% in release 2.2), against the limit of
+8% for hold buffers. The macros' negative input setup covers what the lead takes from the paths into them.
 
 Power
 -----
@@ -1068,6 +1069,10 @@ load. The counters count on their own side of the middle, so an event moves only
 and the middle, and their count stage is clocked in blocks of eight, each only in the event cycles where one of
 its counters moves (section Histogram update). The clock tree uses inverters as well as buffers, which costs less
 power a stage and keeps the gated registers' clock within the test-mode release window (section Clocking).
+
+Release 2.4's layout reads 61.79 mW at 7.52 ns and 76.98 mW at 6.0 ns, 17.7% below release 2.3 at both grades, with
+the memories unchanged at 26.49 and 32.91 mW. The gates saved 6.59 and 8.25 mW, the counters 6.00 and 7.48 mW and
+the inverter tree 0.68 and 0.85 mW (runs/release_2_4.rst).
 
 Timing budgets
 --------------

@@ -220,8 +220,8 @@ Release 2.4's layout
 --------------------
 
 Release 2.4 gates most registers, clocks the counters in blocks and builds the tree of ``clk`` from inverters as
-well as buffers. The mean ``clk`` arrival at the registers fell from 1.403 to 1.284 ns at slow and from 0.585 to
-0.560 ns at fast, so the release of ``rst_n`` at the clock edge at the pin meets each flop at another point of its
+well as buffers. The mean ``clk`` arrival at the registers fell from 1.403 to 1.317 ns at slow and from 0.585 to
+0.559 ns at fast, so the release of ``rst_n`` at the clock edge at the pin meets each flop at another point of its
 clock. Two layouts of the release were read with the case's command, ``+core_release_early_ns=0`` at 6.0 ns.
 
 =============================================== ====== ========================================================
