@@ -16,7 +16,7 @@ FORMAL = ROOT / "formal"
 MODELS = sorted((FORMAL / "models").glob("*.sv"))
 FLIP_FLOPS = {"$dff", "$dffe", "$adff", "$adffe", "$aldff", "$aldffe", "$sdff", "$sdffe", "$sdffce",
               "$dffsr", "$dffsre", "$dlatch", "$adlatch", "$ff"}
-KINDS = ("lost-reset", "stuck-0", "stuck-1", "inverted")
+KINDS = ("lost-reset", "stuck-0", "stuck-1", "inverted", "term-stuck-0", "term-stuck-1")
 PROVED, DIFFERS, UNDECIDED = 0, 1, 2
 
 
@@ -83,8 +83,82 @@ def input_ports(cell):
     return [port for port in cell["connections"] if directions.get(port, "input") == "input"]
 
 
+# Find the columns of a term on its source line
+def term_span(module_file, line, term):
+    lines = module_file.read_text().splitlines()
+    if not 0 < line <= len(lines):
+        stop(f"no line {line} in {module_file.name}")
+    text = lines[line - 1]
+    columns = [index for index, character in enumerate(text) if not character.isspace()]
+    packed = "".join(text[index] for index in columns)
+    wanted = "".join(term.split())
+    start = packed.find(wanted)
+    if start < 0 or packed.find(wanted, start + 1) >= 0:
+        stop(f"'{term}' does not occur exactly once on line {line}")
+    first, last = columns[start] + 1, columns[start + len(wanted) - 1] + 2
+    return first, last, text[first - 1:last - 1]
+
+
+# Hold one term in the logic of a signal at a constant
+# The list gives the term without spaces, so it is matched on the line with
+# whitespace ignored. Only the cell whose source span is the term's own is
+# mutated, which tells it apart from the same text in other instances.
+def mutate_term(module, args):
+    if not args.line or not args.term:
+        stop(f"{args.kind} needs --line and --term")
+    if args.register not in module["netnames"]:
+        stop(f"no signal {args.register} in the elaborated module")
+    first, last, source = term_span(args.module_file, args.line, args.term)
+    span = re.compile(rf"(^|/){re.escape(args.module_file.name)}:{args.line}\.{first}-{args.line}\.{last}$")
+
+    drivers = {}
+    for name, cell in module["cells"].items():
+        for port, bits in cell["connections"].items():
+            if cell.get("port_directions", {}).get(port) == "output":
+                drivers.update((bit, name) for bit in bits if isinstance(bit, int))
+
+    # Walk back through the signal's logic on the line
+    pending = [bit for bit in module["netnames"][args.register]["bits"] if isinstance(bit, int)]
+    seen, terms = set(), []
+    while pending:
+        name = drivers.get(pending.pop())
+        if name is None or name in seen:
+            continue
+        seen.add(name)
+        cell = module["cells"][name]
+        if not source_line_matches(cell, args.module_file, args.line):
+            continue
+        if any(span.search(part) for part in cell["attributes"].get("src", "").split("|")):
+            terms.append(name)
+        for port in input_ports(cell):
+            pending += [bit for bit in cell["connections"][port] if isinstance(bit, int)]
+    if len(terms) != 1:
+        stop(f"{len(terms)} cells for '{source}' in the logic of {args.register} on line {args.line}")
+    term_bits = module["cells"][terms[0]]["connections"]["Y"]
+    if len(term_bits) != 1:
+        stop(f"'{source}' is {len(term_bits)} bits wide, not one")
+
+    constant = args.kind[-1]
+    readers = 0
+    for name, cell in module["cells"].items():
+        for port in input_ports(cell):
+            bits = cell["connections"][port]
+            if term_bits[0] in bits:
+                cell["connections"][port] = [constant if bit == term_bits[0] else bit for bit in bits]
+                readers += 1
+    for port in module["ports"].values():
+        if port["direction"] == "output":
+            port["bits"] = [constant if bit == term_bits[0] else bit for bit in port["bits"]]
+    if readers == 0:
+        stop(f"no reader of '{source}' ({terms[0]})")
+    return [], (f"'{source}' stuck at {constant} in the logic of {args.register} on line {args.line}, "
+                f"{readers} reader(s)")
+
+
 # Apply the mutation to one copy
 def mutate(module, args):
+    if args.kind.startswith("term-"):
+        return mutate_term(module, args)
     if args.register not in module["netnames"]:
         stop(f"no register {args.register} in the elaborated module")
     register_bits = [bit for bit in module["netnames"][args.register]["bits"] if isinstance(bit, int)]
@@ -438,6 +512,7 @@ def main():
     parser.add_argument("register")
     parser.add_argument("kind", choices=KINDS)
     parser.add_argument("--line", type=int, help="mutate only the readers on this source line")
+    parser.add_argument("--term", help="for the term kinds, the term's text on the line, spaces optional")
     parser.add_argument("--parameter", action="append", default=[], help="NAME=VALUE of the module")
     parser.add_argument("--clock", action="append", default=[], help="PORT=PERIOD_NS")
     parser.add_argument("--reset", action="append", default=[], help="PORT=CLOCK:EDGES, the minimum rising edges")
@@ -453,7 +528,8 @@ def main():
     name = args.name or f"{top}_{args.register.replace('.', '_')}_{args.kind}"
     work = ROOT / "build" / "formal" / name
     work.mkdir(parents=True, exist_ok=True)
-    say(f"{name}: {top} with {args.register} {args.kind}" + (f" on line {args.line}" if args.line else ""))
+    say(f"{name}: {top} with {args.register} {args.kind}" + (f" on line {args.line}" if args.line else "")
+        + (f", term {args.term}" if args.term else ""))
 
     say("elaborating the module")
     original = elaborate(args, top, work)
