@@ -10,7 +10,7 @@ mutant-proofs:
 mutant-bench-cases:
 	formal/run_mutants.sh bench-case 1
 
-# Show that the check fails on the planted write enable
+# Show that the check fails on each planted mutant
 mutant-proofs-case:
 	formal/run_mutants.sh planted 1
 

@@ -5,6 +5,9 @@ cd "$(dirname "$0")/.." || exit 2
 group=${1:?usage: formal/run_mutants.sh GROUP EXPECTED_STATUS}
 expected=${2:?usage: formal/run_mutants.sh GROUP EXPECTED_STATUS}
 mkdir -p build/formal
+
+# Keep the brackets of the list's names and terms from matching file names
+set -f
 runs=0
 failures=0
 while read -r name kind arguments; do
