@@ -165,3 +165,151 @@ Release 2.1
 
 The bench of release 2.1 holds the case as ``release_in_transfer`` and catches mutant 91 at both grades, and the
 mutant's patch is planted as a fault of both sign-off configurations (``runs/release_2_1.rst``).
+
+Release 2.4
+-----------
+
+Release 2.4 puts the registers that load once a column or once a pixel behind clock gates, and each coarse
+counter block now counts its lower half below their boundaries and its upper half at or above them, in gated
+blocks of eight counters (commit c7ff62d). The histogram bank, its macro wrapper and the clock gate wrapper are
+unchanged since release 1.1. The sign-off's mutant run on this RTL meets both bars and leaves four survivors in
+the control draw.
+
+========= ============================================= ==================================================
+Survivor  Instance and line                             Change
+========= ============================================= ==================================================
+96        ``g_reference[1].u_bank``, bank line 77       ``issue_valid`` stuck at 1
+97        ``g_reference[2].u_bank``, bank line 95       ``access_write`` is never reset
+104       ``g_reference[1].u_bank``, bank line 165      ``written_valid`` is never reset
+106       ``u_reference_counters``, counters line 82    ``delta[KEY] != 3'd0`` stuck at 1 in the
+                                                        ``count_enable`` of ``g_block[8]``
+========= ============================================= ==================================================
+
+Mutant 97 is release 1.1's mutant 98 on the same module, so the row ``mutant_98`` checks it and the list holds
+no second row for it. The sign-off proved mutant 104 equivalent in earlier releases, from a start of zeros, and
+set mutant 96 aside by its rule for a RAM's idle pins (Release 2.1, section Mutant 91).
+
+Term kind
+~~~~~~~~~
+
+Mutant 106 holds a term of an expression at 1, where the earlier kinds change a register. The miter's term kinds,
+``term-stuck-0`` and ``term-stuck-1``, take the signal in whose logic the term stands, the source line and the
+term's text. The script walks back from the signal through the cells of that line and takes the one cell whose
+source span covers exactly the term's columns. Every reader of that cell's output then reads the constant. With
+no such cell, more than one, or a term wider than one bit, the check stops as undecided. The list splits its
+rows at spaces, so a row gives the term without them and the script ignores whitespace when it finds the term
+on the line.
+
+For mutant 106 the counters are elaborated alone with ``COARSE_GROUPS = 128`` and ``COUNTER_COPIES = 2``, and block
+8's enable becomes ``(delta_valid && 1) || !rst_n``. The gate then opens on every event cycle, where the original
+opens it only when ``delta[64]`` is nonzero. Block 8 is the first upper block, so ``delta[64]`` is its largest
+delta, and the extra edges add deltas of zero.
+
+The planted row ``planted_enable_stuck`` holds the same term at 0, so block 8's gate stays shut whenever the
+reset is high and scan is off. The check fails on it as it must::
+
+    mutant_miter: mutant: 'delta[KEY] != 3'd0' stuck at 0 in the logic of g_block[8].count_enable on line 82, 1 reader(s)
+    mutant_miter: proof with abc pdr: FAIL, 423 s
+    mutant_miter: first difference at step 5, after 3 rising edges of clk
+
+The script prints the two values of ``below_counts`` whole, as 1143 bits each. Decoded, every counter that
+differs is one of block 8's, groups 64 to 71. Group 64, for example, reads 259 in the original and 255 in the
+mutant.
+
+Results of release 2.4
+~~~~~~~~~~~~~~~~~~~~~~
+
+The results come from ``make mutant-proofs`` and ``make mutant-proofs-case`` at commit 57b0f1a, run side by side
+with ``make mutant-bench-cases``, one thread each. The time is that of the proof itself.
+
+=============================== ============================================== ================== ========
+Check                           Change in the netlist                          Result             Time
+=============================== ============================================== ================== ========
+Mutant 96                       ``issue_valid`` stuck at 1 in its 2 readers    ``read_count``     267 s
+                                                                               differs
+Mutant 97 (row ``mutant_98``)   ``access_write`` is never reset                proved equal       942 s
+Mutant 104                      ``written_valid`` is never reset               ``read_count``     76 s
+                                                                               differs
+Mutant 106                      ``delta[KEY] != 3'd0`` stuck at 1 in block 8   proved equal       477 s
+Planted count enable term       ``delta[KEY] != 3'd0`` stuck at 0 in block 8   ``below_counts``   423 s
+                                                                               differs
+Planted write enable            ``write_valid`` stuck at 0                     ``read_count``     102 s
+                                                                               differs
+=============================== ============================================== ================== ========
+
+``make mutant-proofs`` fails, because two of its four rows differ::
+
+    run_mutants: mutant_98: status 0 as expected, 957 s
+    run_mutants: mutant_96: status 1, expected 0
+    run_mutants: mutant_104: status 1, expected 0
+    run_mutants: mutant_106: status 0 as expected, 485 s
+    run_mutants: proof, 2 of 4 as expected
+
+``make mutant-proofs-case`` passes with 2 of 2 planted rows failing as they must, and ``make mutant-bench-cases``
+still shows mutant 91 changing ``core_config``. A first run of the same rows, four at a time with the script on
+single rows, gave the same verdicts in 205, 843, 61, 372, 343 and 112 s, with another trace for mutant 96.
+
+The lines of mutant 106's proof::
+
+    mutant_miter: 273 state elements start equal, 0 start free, 0 memory words shared; outputs below_counts
+    mutant_miter: cover of the last release of every reset: PASS, 6 s
+    mutant_miter: proof with abc pdr: PASS, 477 s
+    mutant_miter: every output equal in every step from reset
+    engine_0: Proved output 0 in frame 5.
+    engine_0: Property proved.  Time =   458.86 sec
+
+The lines of mutant 97's proof, the same check as mutant 98's in release 1.1, again closed at frame 13::
+
+    mutant_miter: 22 state elements start equal, 1 start free, 256 memory words shared; outputs read_count
+    mutant_miter: cover of the last release of every reset: PASS, 14 s
+    mutant_miter: proof with abc pdr: PASS, 942 s
+    mutant_miter: every output equal in every step from reset
+    engine_0: Proved output 1 in frame 13.
+    engine_0: Property proved.  Time =   929.87 sec
+
+Mutants 96 and 104
+~~~~~~~~~~~~~~~~~~
+
+Both mutants change ``read_count`` of the bank, so neither is proved equal, and both stay survivors of the
+sign-off. The bench of this release does not change, so no bench case holds them. They stay in the list as
+proof rows that fail, and they are the two misses of this release's mutant checks.
+
+Mutant 104's written flag powers up at 1. The first edge of the reset loads ``data_match[2]``, which has no
+reset, from that flag, and the stale addresses match. The mutant then gives ``settled_count`` where the original
+gives ``data_count``, while the reset is still low::
+
+    mutant_miter: first difference at step 1, after 1 rising edges of clk
+    mutant_miter: read_count: original 0000000, mutant 0010000
+    mutant_miter: rst_n = 0
+
+The same edge loads the mutant's flag from ``write_valid``, which the reset holds at 0, so the second edge of a
+reset clears ``data_match[2]`` in both copies. Read this way, the difference lasts from the first edge of a reset
+to the second, or after a reset of one edge until the bank's clock next runs. The core reset comes through the
+reset synchronizer, which holds it for two edges after ``rst_n`` rises, except in test mode, where it passes
+``rst_n`` through. The sign-off's proof started the flag at 0, where this cannot show.
+
+Mutant 96 holds the bank's clock gate open. In the trace the reset is released after the first edge of ``clk``.
+No request comes before the second edge, so only the mutant's gate passes it, and the mutant's address pipeline
+moves on by one stage. An event and an init write come before the third edge, and both copies take them. The
+reset falls again before the fourth edge, at which the data stage compares the address in its access stage,
+which belongs to no request, with the init write's address. The original's stale address matches and the
+mutant's does not, so the original gives the written count and the mutant the count held at the macro's output::
+
+    mutant_miter: first difference at step 7, after 4 rising edges of clk
+    mutant_miter: read_count: original 0000000, mutant 0010000
+    mutant_miter: rst_n = 0
+
+Each register that a read passes through loads at an edge where a request, a write or the init sequence opens the
+original's gate as well, so a cycle that carries the result of a read should give the same count in both. This
+rests on reading the RTL and was not proved. The miter compares ``read_count`` in every step, valid or not, as the
+sign-off counts an output in every cycle.
+
+Not checked in release 2.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Whether mutant 96 or 104 reaches a pin of the block was not checked. No whole-block run like mutant 91's was
+  made for them.
+- That mutant 96 differs only in cycles without a read result, and mutant 104 only between the first and second
+  edge of a reset, rests on reading the RTL and the two traces.
+- The term kind was seen to catch one planted change, in the counters. It was not tried on a term of another
+  module.
