@@ -355,8 +355,28 @@ def reset_plan(args, ports, clocks):
     return plan
 
 
+# Find the steps where the block reads the outputs
+def read_plan(args, ports, clocks, resets):
+    if not args.read_after:
+        return None
+    match = re.fullmatch(r"(\w+)=(\w+):(\d+)", args.read_after)
+    if not match:
+        stop(f"--read-after {args.read_after} is not PORT=CLOCK:EDGES")
+    port, clock, edges = match.group(1), match.group(2), int(match.group(3))
+    if port not in ports:
+        stop(f"no input {port} for --read-after")
+    if clock not in clocks:
+        stop(f"no clock {clock} for --read-after")
+    if edges < 1:
+        stop("--read-after needs at least one edge")
+    owners = [reset for reset, (owner, _) in resets.items() if owner == clock]
+    if len(owners) != 1:
+        stop(f"{len(owners)} resets of {clock} for --read-after, not one")
+    return port, clock, edges, owners[0]
+
+
 # Write the top with its clocks, resets and output checks
-def write_top(path, core, clocks, resets, title, reset_once):
+def write_top(path, core, clocks, resets, title, reset_once, read=None):
     ports = core["modules"]["miter_core"]["ports"]
     data = [name for name, port in ports.items() if port["direction"] == "input"
             and name not in clocks and name not in resets]
@@ -413,17 +433,42 @@ def write_top(path, core, clocks, resets, title, reset_once):
     connections += [f"        .mutant_{name}(mutant_{name})" for name in outputs]
     lines += ["    miter_core core (", ",\n".join(connections), "    );", ""]
 
-    lines.append("    // Compare every output in every step")
-    lines.append("    always @* begin")
-    for name in outputs:
-        lines.append(f"        output_{name}: assert (original_{name} == mutant_{name});")
-    lines.append("    end")
-    lines.append("")
     releases = 1 if reset_once else 2
+    if read:
+        port, clock, edges, reset = read
+        shift = port if edges == 1 else f"{{read_flags[{edges - 2}:0], {port}}}"
+        declare_flags = f"[{edges - 1}:0] " if edges > 1 else ""
+        lines.append("    // Follow each read to the edge at which the block takes its result")
+        lines.append("    // The flags copy the reader's valid chain, which samples the input at each")
+        lines.append("    // rising edge and clears while the reset is asserted. The outputs are")
+        lines.append("    // compared only in the step before an edge at which the last flag is set.")
+        lines.append(f"    reg {declare_flags}read_flags;")
+        lines.append(f"    always @(posedge {clock} or negedge {reset}) begin")
+        lines.append(f"        if (!{reset}) read_flags <= 0;")
+        lines.append(f"        else read_flags <= {shift};")
+        lines.append("    end")
+        lines.append(f"    wire read_step = read_flags[{edges - 1}] && {reset} && !{clock} && {clock}_next;")
+        lines.append("")
+        lines.append("    // Compare every output in each step where the block reads it")
+        lines.append("    always @* begin")
+        lines.append("        if (read_step) begin")
+        for name in outputs:
+            lines.append(f"            output_{name}: assert (original_{name} == mutant_{name});")
+        lines.append("        end")
+        lines.append("    end")
+    else:
+        lines.append("    // Compare every output in every step")
+        lines.append("    always @* begin")
+        for name in outputs:
+            lines.append(f"        output_{name}: assert (original_{name} == mutant_{name});")
+        lines.append("    end")
+    lines.append("")
     lines.append("    // Reach the last release of every reset")
     lines.append("    always @* begin")
     for port in resets:
         lines.append(f"        release_{port}: cover ({port}_releases == {releases} && {port});")
+    if read:
+        lines.append(f"        read_after_release: cover (read_step && {read[3]}_releases == {releases});")
     lines += ["    end", "", "endmodule", ""]
     path.write_text("\n".join(lines))
     return outputs
@@ -483,8 +528,8 @@ def value(state, name):
     return state.get(name, state.get(f"core.{name}"))
 
 
-# Find the first step at which an output differs
-def explain(trace, outputs, clocks, resets):
+# Find the first compared step at which an output differs
+def explain(trace, outputs, clocks, resets, read=None):
     fastest = min(clocks, key=lambda port: clocks[port][0])
     edges = {port: 0 for port in clocks}
     previous = None
@@ -493,9 +538,17 @@ def explain(trace, outputs, clocks, resets):
             for port in clocks:
                 if value(previous, port) == "0" and value(state, port) == "1":
                     edges[port] += 1
+        if read:
+            compared = value(state, "read_step")
+            if compared is None:
+                stop(f"no read_step in step {step} of the trace")
+            if compared != "1":
+                previous = state
+                continue
         differing = [name for name in outputs if value(state, f"original_{name}") != value(state, f"mutant_{name}")]
         if differing:
-            lines = [f"first difference at step {step}, after {edges[fastest]} rising edges of {fastest}"
+            where = " read by the block" if read else ""
+            lines = [f"first difference{where} at step {step}, after {edges[fastest]} rising edges of {fastest}"
                      + "".join(f", {edges[port]} of {port}" for port in clocks if port != fastest)]
             for name in differing:
                 lines.append(f"{name}: original {value(state, 'original_' + name)}, mutant {value(state, 'mutant_' + name)}")
@@ -521,6 +574,10 @@ def main():
     parser.add_argument("--timeout", type=int, default=1800)
     parser.add_argument("--reset-once", action="store_true", help="release each reset once and keep it released")
     parser.add_argument("--search", type=int, default=60, help="steps past the proof's trace to search for a port")
+    parser.add_argument("--read-after", metavar="PORT=CLOCK:EDGES",
+                        help="compare the outputs only in the step before the rising edge of CLOCK that comes EDGES "
+                             "edges after the one that took PORT high, with the reset released throughout; memory "
+                             "words stay compared in every step")
     args = parser.parse_args()
     args.module_file = (ROOT / args.module_file).resolve() if not args.module_file.is_absolute() else args.module_file
 
@@ -541,12 +598,17 @@ def main():
     resets = reset_plan(args, port_names, clocks)
     say("clocks " + ", ".join(f"{port} half period {low}-{high} steps" for port, (low, high) in clocks.items())
         + "; resets " + ", ".join(f"{port} over {edges} {clock} edge(s)" for port, (clock, edges) in resets.items()))
+    read = read_plan(args, port_names, clocks, resets)
+    if read:
+        say(f"outputs compared only where the block reads them, in the step before a rising edge of {read[1]} "
+            f"that comes {read[2]} edge(s) after one that took {read[0]} at 1, with {read[3]} high throughout; "
+            "memory words compared in every step")
 
     def model(folder, share_memories):
         folder.mkdir(parents=True, exist_ok=True)
         core, pairs, words = build_core(original, mutant, set(unpaired), share_memories)
         (folder / "core.json").write_text(json.dumps(core))
-        outputs = write_top(folder / "miter.sv", core, clocks, resets, f"{top} and {change}", args.reset_once)
+        outputs = write_top(folder / "miter.sv", core, clocks, resets, f"{top} and {change}", args.reset_once, read)
         say(f"{pairs} state elements start equal, {len(unpaired)} start free, {words} memory words shared; "
             f"outputs {', '.join(outputs)}")
         return outputs
@@ -556,9 +618,10 @@ def main():
     # Reach past reset first, so that the proof cannot hold for want of a trace
     write_job(work / "cover.sby", "miter.sby", "cover", "smtbmc yices", args.timeout, 24)
     verdict, seconds = run_job(work / "cover.sby", work, args.timeout)
-    say(f"cover of the last release of every reset: {verdict}, {seconds:.0f} s")
+    reached = "the last release of every reset" + (" and a read after it" if read else "")
+    say(f"cover of {reached}: {verdict}, {seconds:.0f} s")
     if verdict != "PASS":
-        say(f"UNDECIDED: the environment does not reach the last release, see {work / 'cover'}")
+        say(f"UNDECIDED: the environment does not reach {reached}, see {work / 'cover'}")
         return UNDECIDED
 
     say(f"proving with {args.engine}")
@@ -567,11 +630,15 @@ def main():
     summary = [f"{name}: {change}", f"proof with {args.engine}: {verdict}, {seconds:.0f} s"]
     result = UNDECIDED
     if verdict == "PASS":
-        summary.append("every output equal in every step from reset")
+        if read:
+            summary.append("every output equal in every step where the block reads it, every memory word in "
+                           "every step")
+        else:
+            summary.append("every output equal in every step from reset")
         result = PROVED
     elif verdict == "FAIL":
         traces = sorted((work / "prove").glob("engine_*/trace*.vcd"))
-        found = explain(read_vcd(traces[0]), outputs, clocks, resets) if traces else None
+        found = explain(read_vcd(traces[0]), outputs, clocks, resets, read) if traces else None
         if found:
             summary += found + [f"trace {traces[0].relative_to(ROOT)}"]
             result = DIFFERS
@@ -587,7 +654,7 @@ def main():
             verdict, seconds = run_job(separate / "search.sby", separate, args.timeout)
             summary.append(f"search with smtbmc yices: {verdict}, {seconds:.0f} s")
             traces = sorted((separate / "search").glob("engine_*/trace*.vcd"))
-            found = explain(read_vcd(traces[0]), outputs, clocks, resets) if verdict == "FAIL" and traces else None
+            found = explain(read_vcd(traces[0]), outputs, clocks, resets, read) if verdict == "FAIL" and traces else None
             if found:
                 summary += found + [f"trace {traces[0].relative_to(ROOT)}"]
                 result = DIFFERS
