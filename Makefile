@@ -218,8 +218,9 @@ SIGNOFF_CHECKS := signoff-run signoff-run-166 crosstalk-estimate crosstalk-estim
 	interface-timing-case handoff handoff-check-case delay-sim delay-sim-case delay-sim-clear-case test-mode-release-case \
 	fill-timing-case interface-timing-133 delay-sim-133 abstract-check \
 	random-start-133 crossing-injection-133 abstract-check-case mutant-proofs mutant-proofs-case mutant-bench-cases \
-	mutant-91-ports reset-release-timing reset-release-timing-case reset-output-delays reset-output-delays-case \
-	period-sweep period-sweep-case gating-checks gating-checks-case power-breakdown power-breakdown-case
+	mutant-module-differences mutant-91-ports reset-release-timing reset-release-timing-case reset-output-delays \
+	reset-output-delays-case period-sweep period-sweep-case gating-checks gating-checks-case power-breakdown \
+	power-breakdown-case
 
 signoff: gds
 	scripts/run_checks.sh $(SIGNOFF_CHECKS)

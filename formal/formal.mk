@@ -1,10 +1,14 @@
 # Formal checks of mutants
 
-.PHONY: mutant-proofs mutant-proofs-case mutant-bench-cases
+.PHONY: mutant-proofs mutant-proofs-case mutant-bench-cases mutant-module-differences
 
-# Prove each listed survivor equal to the RTL at every output from reset
+# Prove each listed survivor equal to the RTL at every compared output
 mutant-proofs:
 	formal/run_mutants.sh proof 0
+
+# Show each listed survivor still changing an output of its module in some step
+mutant-module-differences:
+	formal/run_mutants.sh module-difference 1
 
 # Show each listed bench case still changing a port
 mutant-bench-cases:
