@@ -189,6 +189,11 @@ Mutant 97 is release 1.1's mutant 98 on the same module, so the row ``mutant_98`
 no second row for it. The sign-off proved mutant 104 equivalent in earlier releases, from a start of zeros, and
 set mutant 96 aside by its rule for a RAM's idle pins (Release 2.1, section Mutant 91).
 
+A later change to the counters (commit 888e0fd) lets each upper counter move against its events, so that it too
+holds the count below its boundary. Line 82 still reads ``(delta_valid && delta[KEY] != 3'd0) || !rst_n``, so
+mutant 106 and its planted row stand as they were, and both were run again on the new counters. The
+sign-off's mutant run was not repeated on that RTL.
+
 Term kind
 ~~~~~~~~~
 
@@ -203,76 +208,177 @@ on the line.
 For mutant 106 the counters are elaborated alone with ``COARSE_GROUPS = 128`` and ``COUNTER_COPIES = 2``, and block
 8's enable becomes ``(delta_valid && 1) || !rst_n``. The gate then opens on every event cycle, where the original
 opens it only when ``delta[64]`` is nonzero. Block 8 is the first upper block, so ``delta[64]`` is its largest
-delta, and the extra edges add deltas of zero.
+delta, and the extra edges add or take away deltas of zero.
 
 The planted row ``planted_enable_stuck`` holds the same term at 0, so block 8's gate stays shut whenever the
-reset is high and scan is off. The check fails on it as it must::
+reset is high and scan is off. The check fails on it as it must. On the new counters, in the run of ``make
+mutant-proofs-case`` below::
 
     mutant_miter: mutant: 'delta[KEY] != 3'd0' stuck at 0 in the logic of g_block[8].count_enable on line 82, 1 reader(s)
-    mutant_miter: proof with abc pdr: FAIL, 423 s
+    mutant_miter: proof with abc pdr: FAIL, 278 s
     mutant_miter: first difference at step 5, after 3 rising edges of clk
 
 The script prints the two values of ``below_counts`` whole, as 1143 bits each. Decoded, every counter that
-differs is one of block 8's, groups 64 to 71. Group 64, for example, reads 259 in the original and 255 in the
-mutant.
+differs is one of block 8's, groups 64 to 71. Group 64 reads 260 in the original and 257 in the mutant, and
+groups 65 to 70 read 259 against 256.
+
+Where the block reads the bank's count
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off counts a mutant as caught only at the block's pins, so a difference of ``read_count`` matters only
+where the block takes the count. This was checked by reading ``rank_match``, ``rank_logic``, ``level_search`` and
+``histogram_bank`` at commit eb11cdc.
+
+Outside the bank, ``read_count`` goes only to the pair registers ``pair_low`` and ``pair_high``, which add the
+four banks' counts. The rank logic has them for the test banks and the level search for the reference banks.
+Both units drive the banks' ``fine_valid`` from a register of their own and follow it with ``read_valid``, a
+chain of three flags that the core reset clears. The pair gate's enable is ``read_valid[2] || !rst_n``. Out of
+reset, the pair registers therefore load only at the edge that comes three edges after the one that took
+``fine_valid`` at 1. In the bank, that first edge takes the read into the issue stage, the next two move it
+through the access and data stages, and the count then waiting at ``read_count`` is the read's own.
+
+========================= ===================================================================================
+Rising edge of ``clk``    What loads
+========================= ===================================================================================
+0                         ``issue_*`` and ``read_valid[0]`` take the read
+1                         ``access_*`` and ``read_valid[1]``
+2                         the data stage and ``read_valid[2]``, and ``read_count`` shows the read's count
+3                         ``pair_low`` and ``pair_high`` take ``read_count``, and ``pair_valid`` rises
+========================= ===================================================================================
+
+While the core reset is low, every gate of the two units opens, so the pair registers also load whatever
+``read_count`` holds. Those values go on, still in reset, to ``twice_rank`` in the rank logic and to
+``level_sum`` and ``remaining`` in the level search, and through ``rank`` to ``group`` and ``result_level``.
+None of them is read before it loads again after the release. ``pair_valid`` is reset and rises only at an edge
+that loads the pair registers. ``pair_index`` is reset to 0, so the first sum after a reset starts from
+``prefix_count`` and not from ``twice_rank``. ``group`` loads at ``rank_valid``, ``remaining`` at ``base_pending``
+and ``result_level`` at the first ``sum_valid`` of each search, each before it is used.
+
+Inside the bank, ``read_count`` also feeds ``updated_count`` and so ``write_count``. A count that reaches the macro
+is then seen by every later read of that bin, and a count in the write, written or settled stage is seen by a
+later read through the forwarding path.
+
+The reading holds in functional mode, where ``scan_en`` is 0 (Interface of the rank-order gray-level matching
+unit, section Ports). With ``scan_en`` at 1 every gate is open, and the pair registers load at every edge.
+
+Read kind
+~~~~~~~~~
+
+``--read-after PORT=CLOCK:EDGES`` makes the miter compare the outputs only where the block reads them. The top
+holds a copy of the readers' chain, ``EDGES`` flags on the rising edge of ``CLOCK`` that shift ``PORT`` in and clear
+while that clock's reset is low. The outputs are compared in the step before a rising edge at which the last
+flag is set. That is the low phase in which the pair gate's latch takes its enable, and the pair registers take
+its values at the edge. ``read_count`` is built from the bank's registers alone, so it holds its value through the
+cycle. The words of the memory stay compared in every step, as before, so a write that the mutant makes
+differently fails the check at once. A count that differs only in the forwarding stages is compared when a
+later read returns it. A second cover statement must reach a compared step after the last release of the
+reset, so that a proof cannot hold for want of a compared step.
+
+Rows ``mutant_96_read`` and ``mutant_104_read`` give ``--read-after fine_valid=clk:3``. The planted row
+``planted_write_stuck_read`` holds the bank's write enable at 0 with the same option, and the check must fail
+on it.
 
 Results of release 2.4
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The results come from ``make mutant-proofs`` and ``make mutant-proofs-case`` at commit 57b0f1a, run side by side
-with ``make mutant-bench-cases``, one thread each. The time is that of the proof itself.
+``make mutant-proofs`` ran at commit be5eb11, with no other run of these checks beside it. ``make
+mutant-proofs-case``, ``make mutant-bench-cases`` and ``make mutant-module-differences`` ran side by side at commit
+6567884, which differs from be5eb11 only in the time limit of the two read rows. Each row takes one thread. The
+time is that of the proof itself, without the cover run, and for the planted read row it is that of the proof
+and then of the search.
 
 =============================== ============================================== ================== ========
 Check                           Change in the netlist                          Result             Time
 =============================== ============================================== ================== ========
-Mutant 96                       ``issue_valid`` stuck at 1 in its 2 readers    ``read_count``     267 s
+Mutant 96, read kind            ``issue_valid`` stuck at 1 in its 2 readers    proved equal       913 s
+Mutant 97 (row ``mutant_98``)   ``access_write`` is never reset                proved equal       840 s
+Mutant 104, read kind           ``written_valid`` is never reset               proved equal       1959 s
+Mutant 106                      ``delta[KEY] != 3'd0`` stuck at 1 in block 8   proved equal       296 s
+Mutant 96, every step           ``issue_valid`` stuck at 1 in its 2 readers    ``read_count``     305 s
                                                                                differs
-Mutant 97 (row ``mutant_98``)   ``access_write`` is never reset                proved equal       942 s
-Mutant 104                      ``written_valid`` is never reset               ``read_count``     76 s
+Mutant 104, every step          ``written_valid`` is never reset               ``read_count``     44 s
                                                                                differs
-Mutant 106                      ``delta[KEY] != 3'd0`` stuck at 1 in block 8   proved equal       477 s
-Planted count enable term       ``delta[KEY] != 3'd0`` stuck at 0 in block 8   ``below_counts``   423 s
+Mutant 91                       ``config_ack_sync`` stuck at 1 on line 45      ``core_config``    16 s
                                                                                differs
-Planted write enable            ``write_valid`` stuck at 0                     ``read_count``     102 s
+Planted count enable term       ``delta[KEY] != 3'd0`` stuck at 0 in block 8   ``below_counts``   278 s
                                                                                differs
+Planted write enable            ``write_valid`` stuck at 0                     ``read_count``     115 s
+                                                                               differs
+Planted write enable, read      ``write_valid`` stuck at 0                     ``read_count``     138 s and
+kind                                                                           differs            11 s
 =============================== ============================================== ================== ========
 
-``make mutant-proofs`` fails, because two of its four rows differ::
+Every target passes::
 
-    run_mutants: mutant_98: status 0 as expected, 957 s
-    run_mutants: mutant_96: status 1, expected 0
-    run_mutants: mutant_104: status 1, expected 0
-    run_mutants: mutant_106: status 0 as expected, 485 s
-    run_mutants: proof, 2 of 4 as expected
+    run_mutants: mutant_98: status 0 as expected, 854 s
+    run_mutants: mutant_106: status 0 as expected, 300 s
+    run_mutants: mutant_96_read: status 0 as expected, 935 s
+    run_mutants: mutant_104_read: status 0 as expected, 1986 s
+    run_mutants: proof, 4 of 4 as expected
+    run_mutants: mutant_96: status 1 as expected, 320 s
+    run_mutants: mutant_104: status 1 as expected, 56 s
+    run_mutants: module-difference, 2 of 2 as expected
+    run_mutants: planted, 3 of 3 as expected
+    run_mutants: bench-case, 1 of 1 as expected
 
-``make mutant-proofs-case`` passes with 2 of 2 planted rows failing as they must, and ``make mutant-bench-cases``
-still shows mutant 91 changing ``core_config``. A first run of the same rows, four at a time with the script on
-single rows, gave the same verdicts in 205, 843, 61, 372, 343 and 112 s, with another trace for mutant 96.
+The lines of the two read proofs::
 
-The lines of mutant 106's proof::
+    mutant_miter: mutant_96_read: issue_valid stuck at 1 in 2 reader(s)
+    mutant_miter: cover of the last release of every reset and a read after it: PASS, 21 s
+    mutant_miter: proof with abc pdr: PASS, 913 s
+    mutant_miter: every output equal in every step where the block reads it, every memory word in every step
+    engine_0: Property proved.  Time =   903.10 sec
 
-    mutant_miter: 273 state elements start equal, 0 start free, 0 memory words shared; outputs below_counts
-    mutant_miter: cover of the last release of every reset: PASS, 6 s
-    mutant_miter: proof with abc pdr: PASS, 477 s
-    mutant_miter: every output equal in every step from reset
+    mutant_miter: mutant_104_read: written_valid is never reset
+    mutant_miter: cover of the last release of every reset and a read after it: PASS, 25 s
+    mutant_miter: proof with abc pdr: PASS, 1959 s
+    mutant_miter: every output equal in every step where the block reads it, every memory word in every step
+    engine_0: Property proved.  Time =  1946.15 sec
+
+PDR ran these two in several passes that reuse the clauses of the last, so the frame in which it reports each
+assertion proved belongs to its last pass and says little about depth.
+
+Mutant 106 on the new counters, and mutant 97, closed as before::
+
+    mutant_miter: mutant_106: 'delta[KEY] != 3'd0' stuck at 1 in the logic of g_block[8].count_enable on line 82, 1 reader(s)
+    mutant_miter: proof with abc pdr: PASS, 296 s
     engine_0: Proved output 0 in frame 5.
-    engine_0: Property proved.  Time =   458.86 sec
 
-The lines of mutant 97's proof, the same check as mutant 98's in release 1.1, again closed at frame 13::
-
-    mutant_miter: 22 state elements start equal, 1 start free, 256 memory words shared; outputs read_count
-    mutant_miter: cover of the last release of every reset: PASS, 14 s
-    mutant_miter: proof with abc pdr: PASS, 942 s
-    mutant_miter: every output equal in every step from reset
+    mutant_miter: mutant_98: access_write is never reset
+    mutant_miter: proof with abc pdr: PASS, 840 s
+    engine_0: Proved output 0 in frame 13.
     engine_0: Proved output 1 in frame 13.
-    engine_0: Property proved.  Time =   929.87 sec
 
-Mutants 96 and 104
-~~~~~~~~~~~~~~~~~~
+Earlier single runs gave the same verdicts. ``mutant_96_read`` ran at commit 6567884 and its proof took 1761 s.
+The options of ``mutant_104_read`` ran on a tree between eb11cdc and 51c433e whose miter is the same, and the proof
+took 1389 s. Under the usual limit of 1800 s, the first came within 40 s of it and the run of 1986 s above would
+have stopped undecided, so both read rows now have a limit of 5400 s. The two counter rows ran at commit eb11cdc,
+the merge of the new counters, where mutant 106 was proved in 313 s and the planted term failed in 273 s.
 
-Both mutants change ``read_count`` of the bank, so neither is proved equal, and both stay survivors of the
-sign-off. The bench of this release does not change, so no bench case holds them. They stay in the list as
-proof rows that fail, and they are the two misses of this release's mutant checks.
+Planted write enable, read kind
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+PDR first fails the shared memory words, as the mutant drops a write. The script then searches the two separate
+memories and finds a count that the block reads. The reset is released after the first edge of ``clk``. A fine
+read of bin 0 is taken at the second edge and the init sequence writes 64 to bin 0 at the third. At the fourth
+edge the read's data stage meets that write in the write stage. The original forwards 64, and the mutant, whose
+match reads the write enable as 0, gives the macro's count::
+
+    mutant_miter: first difference read by the block at step 8, after 4 rising edges of clk
+    mutant_miter: read_count: original 1000000, mutant 0000000
+    mutant_miter: rst_n = 1
+
+The strict planted row still fails as well, now at a step inside a reset, which the read kind does not compare.
+
+Mutants 96 and 104 in their module
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both mutants change ``read_count`` of the bank in steps the block does not read. Their strict rows keep their
+options and now form the group ``module-difference``, which ``make mutant-module-differences`` runs and which
+passes only if each row still finds a difference. ``make signoff`` runs that target with the other mutant checks.
+With the reading above, the proofs of the read kind show that in functional mode the two mutants give the same
+count wherever the block reads it, and the same memory words throughout, so neither reaches a pin of the block.
+The sign-off's record still lists both as survivors, which these checks do not change.
 
 Mutant 104's written flag powers up at 1. The first edge of the reset loads ``data_match[2]``, which has no
 reset, from that flag, and the stale addresses match. The mutant then gives ``settled_count`` where the original
@@ -283,33 +389,38 @@ gives ``data_count``, while the reset is still low::
     mutant_miter: rst_n = 0
 
 The same edge loads the mutant's flag from ``write_valid``, which the reset holds at 0, so the second edge of a
-reset clears ``data_match[2]`` in both copies. Read this way, the difference lasts from the first edge of a reset
-to the second, or after a reset of one edge until the bank's clock next runs. The core reset comes through the
-reset synchronizer, which holds it for two edges after ``rst_n`` rises, except in test mode, where it passes
-``rst_n`` through. The sign-off's proof started the flag at 0, where this cannot show.
+reset clears ``data_match[2]`` in both copies. The difference lasts from the first edge of a reset to the
+second, or after a reset of one edge until the bank's clock next runs. The sign-off's proof started the flag at
+0, where this cannot show.
 
-Mutant 96 holds the bank's clock gate open. In the trace the reset is released after the first edge of ``clk``.
-No request comes before the second edge, so only the mutant's gate passes it, and the mutant's address pipeline
-moves on by one stage. An event and an init write come before the third edge, and both copies take them. The
-reset falls again before the fourth edge, at which the data stage compares the address in its access stage,
-which belongs to no request, with the init write's address. The original's stale address matches and the
-mutant's does not, so the original gives the written count and the mutant the count held at the macro's output::
+Mutant 96 holds the bank's clock gate open. In the trace both copies take an event at the first edge of ``clk``,
+inside the reset, and the reset is released after that edge. No request comes before the second edge, so only
+the mutant's gate passes it, and the mutant's address pipeline moves on by one stage. An init write comes before
+the third edge, and both copies take it. The reset falls again at the fourth edge, at which the data stage compares the address in its access stage, which belongs to no
+request, with the init write's address. The original's stale address matches and the mutant's does not, so the
+original gives the written count and the mutant the count held at the macro's output::
 
     mutant_miter: first difference at step 7, after 4 rising edges of clk
     mutant_miter: read_count: original 0000000, mutant 0010000
     mutant_miter: rst_n = 0
 
-Each register that a read passes through loads at an edge where a request, a write or the init sequence opens the
-original's gate as well, so a cycle that carries the result of a read should give the same count in both. This
-rests on reading the RTL and was not proved. The miter compares ``read_count`` in every step, valid or not, as the
-sign-off counts an output in every cycle.
+Both first differences are those of the run at commit 57b0f1a. Mutant 96's trace there had its event before the
+third edge, beside the init write, and otherwise took the same course.
 
 Not checked in release 2.4
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- Whether mutant 96 or 104 reaches a pin of the block was not checked. No whole-block run like mutant 91's was
-  made for them.
-- That mutant 96 differs only in cycles without a read result, and mutant 104 only between the first and second
-  edge of a reset, rests on reading the RTL and the two traces.
+- No pin of the whole block was simulated for mutant 96 or 104. That ``read_count`` reaches the pins only
+  through the pair registers at the compared steps rests on reading the RTL, as does the claim that every
+  register loaded in reset from the pair registers loads again before it is read.
+- The read kind's three edges are a figure in the list. Nothing checks it against the depth of ``read_valid`` in
+  the rank logic and the level search, so a change there needs the rows changed by hand.
+- The miter takes the bank alone, with ``fine_valid``, ``fine_address``, ``scan_en`` and every other input free
+  at every step. That is wider than the block, so it can only add traces. The reading above holds only with
+  ``scan_en`` at 0, and the scan chains, which are stitched after placement, were not looked at.
+- The read rows were run on ``g_reference[1].u_bank`` alone, where both mutants sit.
+- The read kind was seen to fail on one planted change, whose count the forwarding path gives to the first read.
+  No planted change that a block read sees only through a memory word was tried, although the words are compared
+  in every step.
 - The term kind was seen to catch one planted change, in the counters. It was not tried on a term of another
   module.
