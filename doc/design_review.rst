@@ -473,8 +473,8 @@ Review of the release 2.4 plan
 
 The plan for release 2.4 lowers the block's power on the bench's workload by more than 10% at both grades, with
 the same function, cycle behaviour, interface, outline and pins (specification, section Power). Its review found
-the first three faults below, and the fourth was found while the layout was built. The rows stay open until the
-release run covers them.
+the first three faults below, and the fourth was found while the layout was built. The rows were closed by the
+sign-off runs of release 2.4's layout and the release run (runs/release_2_4.rst).
 
 .. list-table::
    :header-rows: 1
@@ -491,28 +491,29 @@ release run covers them.
      - high
      - Every measure has an area budget, and gated registers lose their load multiplexers. The signed delta is
        built only if it fits, and the goal is reached by a saving that the power breakdown finds.
-     - The floorplan's utilization check, and each measure's estimate against its measured figure in the release
-       record
-     - open
+     - The floorplan's utilization check (584,231 um2 of cells, 52.4%, within 617,237 um2), and each measure's
+       estimate against its measured figure in the release record. The signed delta was not built.
+     - closed
    * - New gates push the clock past the test-mode release window. Moving about 1,070 flops behind gates of
        0.22 to 0.29 ns raises the mean ``clk`` arrival from 1.403 to about 1.450 ns, so the late arrival at the
        reference register reaches about 1.52 ns, past the window's early end of 1.5 ns.
      - medium
      - The mean arrival at slow stays at or below 1.40 ns. Each gate replaces its flops' leaf driver, or the tree
        above it is shortened, and the check runs on every clock-tree trial.
-     - ``make reset-release-timing`` on each trial and in the release run
-     - open
+     - ``make reset-release-timing`` on the routed trials and in the release run: mean arrival 1.317 ns at slow,
+       late 1.382 ns at the reference register
+     - closed
    * - The 6.0 ns goal was rounded up, so it asked for less than 10%. Release 2.3 draws 93.5544 mW at 6.0 ns,
        and 93.5544 x 0.9 = 84.199 mW.
      - low
      - The goal is 84.19 mW.
-     - The power goal in the 166 MHz configuration
-     - open
+     - The power goal in the 166 MHz configuration, met at 76.98 mW
+     - closed
    * - The first layout with the new gates, on a tree of buffers alone, put the mean ``clk`` arrival at 1.468 ns
        at slow and the late arrival at the reference register at 1.541 ns, and failed the reset-release timing
        check.
      - medium
      - The clock tree takes inverters as well as buffers, and each memory branch is a pair of inverters
        (specification, section Clocking).
-     - ``make reset-release-timing`` on the release layout
-     - open
+     - ``make reset-release-timing`` on the release layout, 1.317 ns
+     - closed

@@ -7,8 +7,8 @@ grades: 61.79 mW at 7.52 ns against 75.06 mW, and 76.98 mW at 6.0 ns against 93.
 84.19 mW, stand in each grade's sign-off configuration, which judges them. Three measures made the saving: clock
 gates on the registers that load once a column or once a pixel, counters that count on their nearer side in gated
 blocks of eight, and a clock tree with inverters. The memories' 30 mW did not move, as planned. The figures
-below come from the sign-off runs of commit COMMIT_RECORD (``make signoff-record`` and ``make
-signoff-record-166``), and from one clean checkout of commit COMMIT_CLEAN, in which ``make signoff`` rebuilt the
+below come from the sign-off runs recorded in commit 1bce72e (``make signoff-record`` and ``make
+signoff-record-166``), and from one clean checkout of commit c87f4ad, in which ``make signoff`` rebuilt the
 layout from the RTL and ran both sign-offs and the project's checks.
 
 The power figure
@@ -31,8 +31,9 @@ Measures, estimated and measured
 --------------------------------
 
 Each measure was estimated from release 2.3's instance power and activity before it was built, and measured on a
-layout that adds it to those before it. Measure 1 was read on a layout with release 2.3's counters and clock tree
-script, measure 2 on one with release 2.3's clock tree script, both otherwise at this release's RTL and flow.
+layout that adds it to those before it. Measure 1 was read on commit b786d3d with release 2.3's counters and clock
+tree script, measure 2 on commit 888e0fd with release 2.3's clock tree script, each through the flow and the
+sign-off's power check alone (``signoff run ... --only power``) at both grades (runs/runs.csv).
 
 .. list-table::
    :header-rows: 1
@@ -128,14 +129,30 @@ stays a scan flop on the chains (5,090 flops, nine chains, ``make scan-shift``).
 ``make gating-checks`` reads the timer's clock gating checks on every gate at both grades, slow and fast:
 every gate has both checks at every grade and corner, and none is below zero.
 
-====== ====== ================================================== ==================================================
-Grade  Corner Worst setup                                        Worst hold
-====== ====== ================================================== ==================================================
-6.0    slow   +1.349 ns, ``u_column_intake.u_counter_event_gate`` +0.903 ns, ``u_level_search.u_sum_gate``
-6.0    fast   +4.063 ns, ``u_column_intake.u_counter_event_gate`` +0.328 ns, ``u_rank_logic.u_pair_gate``
-7.52   slow   +2.869 ns, ``u_column_intake.u_counter_event_gate`` +0.903 ns, ``u_level_search.u_sum_gate``
-7.52   fast   +5.583 ns, ``u_column_intake.u_counter_event_gate`` +0.328 ns, ``u_rank_logic.u_pair_gate``
-====== ====== ================================================== ==================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 40 40
+
+   * - Grade
+     - Corner
+     - Worst setup
+     - Worst hold
+   * - 6.0 ns
+     - slow
+     - +1.349 ns, ``u_column_intake.u_counter_event_gate``
+     - +0.903 ns, ``u_level_search.u_sum_gate``
+   * - 6.0 ns
+     - fast
+     - +4.063 ns, ``u_column_intake.u_counter_event_gate``
+     - +0.328 ns, ``u_rank_logic.u_pair_gate``
+   * - 7.52 ns
+     - slow
+     - +2.869 ns, ``u_column_intake.u_counter_event_gate``
+     - +0.903 ns, ``u_level_search.u_sum_gate``
+   * - 7.52 ns
+     - fast
+     - +5.583 ns, ``u_column_intake.u_counter_event_gate``
+     - +0.328 ns, ``u_rank_logic.u_pair_gate``
 
 The table of every gate stands in ``build/timing_check/gating_checks/report.txt``. Most gates' worst setup path
 starts at the core reset synchronizer, which holds each gate open in reset, and ends at the gate's enable, whose
@@ -152,91 +169,44 @@ third level of the tree and add 0.21 to 0.26 ns, and the tree balanced the ungat
 buffers. Trials at the clock tree stage on that layout (mean arrival at slow by the flow's estimate, before
 repair):
 
-===================================================== ========== ================= ========================
-Tree                                                  Mean (ns)  Tree latency (ps) Memory lead, slow (ns)
-===================================================== ========== ================= ========================
-Buffers, memory branches buf_16 and buf_8              1.358      1236 to 1357      0.690 to 0.914
-Inverters and buffers, memory branches as before       1.173      1080 to 1172      0.557 to 0.747
-Inverters only                                         not read   1128 to 1210      not read
-Inverters and buffers, memory branches inv_16, inv_16  1.250      1080 to 1172      0.713 to 0.902
-Inverters and buffers, memory branches inv_8, inv_16   1.190      1080 to 1172      0.661 to 0.850
-===================================================== ========== ================= ========================
-
-An inverter stage costs about half a buffer's delay, which took 160 ps from the tree. Inverters on the memory
-branches kept the memories' lead, but an sg13g2_inv_16 beside the port loads the clock port and delayed every
-register by 77 ps, so the first inverter is an sg13g2_inv_8. The flow takes the last row (flow/cts.tcl).
-``make reset-release-timing`` ran on the two routed trials: the buffer tree failed as above, and the final tree
-gives a mean ``clk`` arrival of 1.317 ns at slow (late 1.382 ns at the register that the constraints count from)
-and 0.559 ns at fast, against 1.403 and 0.585 ns in release 2.3, within the 1.40 ns bound. The first routed
-trial of the inverter tree, with the counters still held as complements, gave 1.284 ns. The memories' lead over the flops that face them is 0.703 to 0.922 ns at slow and 0.263
-to 0.368 ns at fast in the final stage's report (release 2.2: 0.695 to 0.898 and 0.269 to 0.351 ns in the same
-report), so hold into the macros did not grow: the layout holds 40 hold buffers (439 um2, 0.07% of cell area, ``make
-hold-buffers``) against release 2.3's 335.
-
-Closure
--------
-
-Both configurations give SIGNOFF PASS with 30 checks each, with the power goals (``make signoff-record`` and
-``make signoff-record-166``), and RELEASE_BARS.
-
-=================================== ========================= =========================
-Figure                              166 MHz grade (6.0 ns)    133 MHz grade (7.52 ns)
-=================================== ========================= =========================
-Power on the workload, typical      76.98 mW (goal 84.19)     61.79 mW (goal 67.5)
-Setup, slow, worst                  +0.625 ns (2.3: +0.721)   +1.450 ns (2.3: +1.268)
-Hold, fast, worst                   +0.041 ns                 +0.041 ns
-Shift mode setup, slow              +4.966 ns                 +6.486 ns
-Static IR drop, VDD                 0.063% (0.757 mV)         0.050% (0.605 mV)
-Bench, coverage                     16 items, 100% lines and branches, at both grades
-Mutants, all and in control         30 of 30, 16 of 20        30 of 30, 16 of 20
-Gate-level runs, planted faults     24 of 24, 4 of 4          24 of 24, 4 of 4
-Synthesized cells                   27,889 (2.3: 29,852)      27,889 (2.3: 29,852)
-=================================== ========================= =========================
-
-The project's checks on the same layout (the list of ``make signoff``):
-
-.. list-table::
+=======.. list-table::
    :header-rows: 1
-   :widths: 35 65
+   :widths: 30 50 20
 
-   * - Check
+   * - Survivor
      - Result
-   * - ``crosstalk-estimate``
-     - no end below zero in any reading, setup at slow +0.233 ns at 6.0 ns (``u_level_search.group`` to
-       ``remaining``) and +1.231 ns at 7.52 ns, at fast +1.469 and +1.989 ns, hold +0.090 ns at slow and +0.034 ns
-       at fast
-   * - ``fill-timing``
-     - setup at slow with grounded fill +0.132 ns at 6.0 ns and +1.089 ns at 7.52 ns
-   * - ``hold-buffers``
-     - 40 cells, 0.07%
-   * - ``reset-release-timing``
-     - setup from ``rst_n`` to every clock gate +25.378 ns, removal from ``rst_n`` +0.288 ns at slow and +0.097 ns
-       at fast, ``clk`` at 1.317 ns
-   * - ``reset-output-delays``
-     - ``rst_n`` to the cleared outputs at most 4.274 ns, ``ring_rst_n`` to ``ring_out`` 2.254 ns at slow, within
-       5 and 3 ns; the interface's table now gives this layout's figures
-   * - ``delay-sim``, ``delay-sim-133``
-     - 28 of 28 runs at each grade, slow and fast, seeds 1 and 2
-   * - ``test-mode-release-case``
-     - the release at the edge draws twelve recovery faults at ten flops at fast (runs/test_mode_release.rst)
-   * - ``handoff``, ``abstract-check``
-     - every SDF instance and arc read back (226,105 delay arcs and 54,554 checks at each corner); pins,
-       obstructions and outline equal release 1.1's
-   * - ``gating-checks``
-     - as above
-   * - ``period-sweep``
-     - 120 of 120 runs
+     - Rows
+   * - 106, block 8's count enable term stuck at 1
+     - proved equal: the block's gate opens more often and adds deltas of zero
+     - ``mutant_106``
+   * - 97, ``access_write`` never reset
+     - proved equal, as release 1.1's mutant 98
+     - ``mutant_98``
+   * - 96, ``issue_valid`` stuck at 1
+     - the bank's ``read_count`` differs in a cycle that no reader takes, and is proved equal at every step where the block reads it
+     - ``mutant_96``, ``mutant_96_read``
+   * - 104, ``written_valid`` never reset
+     - ``read_count`` differs between the first and second edge of a reset, and is proved equal at every read step
+     - ``mutant_104``, ``mutant_104_read``
 
-Against release 2.3 on the crosstalk estimate, no group has an end below zero at either release, so the sums per
-group are 0 at both; the worst setup at slow and 6.0 ns fell from +0.590 to +0.233 ns, and it now ends on the search's base
-subtraction, from the group register to ``remaining``.
-
-Mutants
--------
-
-MUTANT_SECTION
+Mutants 96 and 104 are in the unchanged bank, which release 2.3's sign-off proved equivalent or set aside; this
+run left them undecided. The rows that compare the bank's output in every step stay in, and must still show the
+difference. The read rows compare it only where the rank or the search loads it, three edges after the bank took
+``fine_valid``, which rests on reading those units' RTL. The proofs run four at a time since commit c87f4ad.
 
 What failed or went unchecked
 -----------------------------
 
-OPEN_SECTION
+- The plan's signed delta, an entering and a leaving pixel in one counter event, was not built. The goal was met
+  without it.
+- The inverter tree's power was not estimated before its trial, and its trials at the clock tree stage read the
+  flow's mean arrival, not ``make reset-release-timing``, which ran on the routed trials alone.
+- The crosstalk estimate keeps +0.233 ns of setup at slow at 6.0 ns and the grounded fill +0.132 ns, less than
+  release 2.3's +0.590 and +0.434 ns. Both remain the router's model.
+- ``make test-mode-release-case`` needs a layout on which a release at the edge draws a fault. Release 2.4's first
+  layout drew none, and the next may not either (runs/test_mode_release.rst).
+- Mutants 96 and 104 are proved equal only at the steps where the block reads the bank, by a depth typed in the
+  list and with ``scan_en`` at 0. No whole-block run shows them.
+- The measures were read on the workload alone. Power with no column flowing was not read.
+- The clock gating checks were read in functional mode at slow and fast; the typical corner, shift mode and
+  crosstalk on the enables were not read.
