@@ -169,7 +169,99 @@ third level of the tree and add 0.21 to 0.26 ns, and the tree balanced the ungat
 buffers. Trials at the clock tree stage on that layout (mean arrival at slow by the flow's estimate, before
 repair):
 
-=======.. list-table::
+===================================================== ========== ================= ========================
+Tree                                                  Mean (ns)  Tree latency (ps) Memory lead, slow (ns)
+===================================================== ========== ================= ========================
+Buffers, memory branches buf_16 and buf_8              1.358      1236 to 1357      0.690 to 0.914
+Inverters and buffers, memory branches as before       1.173      1080 to 1172      0.557 to 0.747
+Inverters only                                         not read   1128 to 1210      not read
+Inverters and buffers, memory branches inv_16, inv_16  1.250      1080 to 1172      0.713 to 0.902
+Inverters and buffers, memory branches inv_8, inv_16   1.190      1080 to 1172      0.661 to 0.850
+===================================================== ========== ================= ========================
+
+An inverter stage costs about half a buffer's delay, which took 160 ps from the tree. Inverters on the memory
+branches kept the memories' lead, but an sg13g2_inv_16 beside the port loads the clock port and delayed every
+register by 77 ps, so the first inverter is an sg13g2_inv_8. The flow takes the last row (flow/cts.tcl).
+``make reset-release-timing`` ran on the two routed trials: the buffer tree failed as above, and the final tree
+gives a mean ``clk`` arrival of 1.317 ns at slow (late 1.382 ns at the register that the constraints count from)
+and 0.559 ns at fast, against 1.403 and 0.585 ns in release 2.3, within the 1.40 ns bound. The first routed
+trial of the inverter tree, with the counters still held as complements, gave 1.284 ns. The memories' lead over the flops that face them is 0.703 to 0.922 ns at slow and 0.263
+to 0.368 ns at fast in the final stage's report (release 2.2: 0.695 to 0.898 and 0.269 to 0.351 ns in the same
+report), so hold into the macros did not grow: the layout holds 40 hold buffers (439 um2, 0.07% of cell area, ``make
+hold-buffers``) against release 2.3's 335.
+
+Closure
+-------
+
+Both configurations give SIGNOFF PASS with 30 checks each, with the power goals (``make signoff-record`` and
+``make signoff-record-166``), and both release bars (``make signoff-release`` and ``make signoff-release-166``) give SIGNOFF PASS on the clean
+checkout's build. From the release run::
+
+   SIGNOFF PASS rank_match_166: 30 passed; not applicable: lock, frozen, rebuilt, levels
+   SIGNOFF PASS rank_match: 30 passed; not applicable: lock, frozen, rebuilt, levels
+
+The clean checkout's final DEF is 75a7929503e98ce573e5167e3714b0ff, the same as the recorded build's.
+
+=================================== ========================= =========================
+Figure                              166 MHz grade (6.0 ns)    133 MHz grade (7.52 ns)
+=================================== ========================= =========================
+Power on the workload, typical      76.98 mW (goal 84.19)     61.79 mW (goal 67.5)
+Setup, slow, worst                  +0.625 ns (2.3: +0.721)   +1.450 ns (2.3: +1.268)
+Hold, fast, worst                   +0.041 ns                 +0.041 ns
+Shift mode setup, slow              +4.966 ns                 +6.486 ns
+Static IR drop, VDD                 0.063% (0.757 mV)         0.050% (0.605 mV)
+Bench and coverage                  16 items, 100% and 100%   16 items, 100% and 100%
+Mutants, all and in control         30 of 30, 16 of 20        30 of 30, 16 of 20
+Gate-level runs, planted faults     24 of 24, 4 of 4          24 of 24, 4 of 4
+Synthesized cells                   27,889 (2.3: 29,852)      27,889 (2.3: 29,852)
+=================================== ========================= =========================
+
+The project's checks on the same layout (the list of ``make signoff``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Check
+     - Result
+   * - ``crosstalk-estimate``
+     - no end below zero in any reading, setup at slow +0.233 ns at 6.0 ns (``u_level_search.group`` to
+       ``remaining``) and +1.231 ns at 7.52 ns, at fast +1.469 and +1.989 ns, hold +0.090 ns at slow and +0.034 ns
+       at fast
+   * - ``fill-timing``
+     - setup at slow with grounded fill +0.132 ns at 6.0 ns and +1.089 ns at 7.52 ns
+   * - ``hold-buffers``
+     - 40 cells, 0.07%
+   * - ``reset-release-timing``
+     - setup from ``rst_n`` to every clock gate +25.378 ns, removal from ``rst_n`` +0.288 ns at slow and +0.097 ns
+       at fast, ``clk`` at 1.317 ns
+   * - ``reset-output-delays``
+     - ``rst_n`` to the cleared outputs at most 4.274 ns, ``ring_rst_n`` to ``ring_out`` 2.254 ns at slow, within
+       5 and 3 ns; the interface's table now gives this layout's figures
+   * - ``delay-sim``, ``delay-sim-133``
+     - 28 of 28 runs at each grade, slow and fast, seeds 1 and 2
+   * - ``test-mode-release-case``
+     - the release at the edge draws twelve recovery faults at ten flops at fast (runs/test_mode_release.rst)
+   * - ``handoff``, ``abstract-check``
+     - every SDF instance and arc read back (226,105 delay arcs and 54,554 checks at each corner); pins,
+       obstructions and outline equal release 1.1's
+   * - ``gating-checks``
+     - as above
+   * - ``period-sweep``
+     - 120 of 120 runs
+
+Against release 2.3 on the crosstalk estimate, no group has an end below zero at either release, so the sums per
+group are 0 at both; the worst setup at slow and 6.0 ns fell from +0.590 to +0.233 ns, and it now ends on the search's base
+subtraction, from the group register to ``remaining``.
+
+Mutants
+-------
+
+The sign-off's mutant run draws four survivors in the control draw at both grades, where release 2.3's run drew
+none (16 of 20 caught, against the bar of 14). The bench is locked for this release, so each got a proof with the
+project's miter instead (runs/mutant_proofs.rst, ``make mutant-proofs`` and ``make mutant-module-differences``).
+
+.. list-table::
    :header-rows: 1
    :widths: 30 50 20
 
