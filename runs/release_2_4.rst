@@ -202,6 +202,13 @@ checkout's build. From the release run::
 
 The clean checkout's final DEF is 75a7929503e98ce573e5167e3714b0ff, the same as the recorded build's.
 
+``make signoff`` on the clean checkout passed 50 of its 51 checks in 182 minutes. The miss was
+``mutant-proofs``: with the rows now four at a time, and the release bars and CI running beside them, mutant 98's
+proof ran out at its limit of 1,800 s and stopped undecided (``proof with abc pdr: TIMEOUT, 1802 s``), while the
+other three rows proved equal in 678, 3,339 and 3,734 s. It took 840 to 1,378 s alone. Commit c17aaff gives the
+row a limit of 5,400 s, and ``make mutant-proofs`` on a clean checkout of c17aaff proved all four rows in
+29 minutes: mutant 98 in 1,005 s, 106 in 470 s, the read rows of 96 and 104 in 1,658 and 1,756 s.
+
 =================================== ========================= =========================
 Figure                              166 MHz grade (6.0 ns)    133 MHz grade (7.52 ns)
 =================================== ========================= =========================
