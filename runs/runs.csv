@@ -58,5 +58,5 @@ release_2_3_first_run,2026-12-27,18aec34,sign-off,128,0.721,0.00,0.041,0,0,66300
 power_trial_gates,2026-12-27,b786d3d,sign-off power,128,,,,,,589384,,b786d3d with release 2.3's coarse_counters.sv and cts.tcl; cell_area is the cells at the floorplan; signoff --only power 68.47 mW at 7.52 ns and 85.31 mW at 6.0 ns (release 2.3: 75.06 and 93.55)
 power_trial_counters_complement,2026-12-27,c7ff62d,sign-off power,128,0.591,0.00,0.059,0,0,597417,29564,first layout with the counter blocks (upper counters held as complements) and the buffer tree; 63.23 and 78.77 mW; mean clk arrival 1.468 ns at slow failed reset-release-timing; wns at 6.0 ns from its signoff run
 power_trial_counters,2026-12-27,888e0fd,sign-off power,128,,,,,,584231,27889,888e0fd with release 2.3's cts.tcl (buffer tree); 62.47 and 77.83 mW
-release_2_4_133,2026-12-27,c87f4ad,sign-off,128,1.450,0.00,0.041,0,0,641634,33895,clean checkout; make signoff; rank_match SIGNOFF PASS with 30 checks and the power goal; 61.79 mW (goal 67.5); final DEF 75a7929503e98ce573e5167e3714b0ff; crosstalk estimate setup +1.231 slow and +1.989 fast
-release_2_4_166,2026-12-27,c87f4ad,sign-off,128,0.625,0.00,0.041,0,0,641634,33895,clean checkout; make signoff; rank_match_166 SIGNOFF PASS with 30 checks and the power goal; 76.98 mW (goal 84.19); crosstalk estimate setup +0.233 slow and +1.469 fast; hold +0.034
+release_2_4_133,2026-12-27,c87f4ad,sign-off,128,1.450,0.00,0.041,0,0,641634,33895,clean checkout; make signoff 50 of 51 (mutant-proofs: mutant 98 out of time at 1800 s; c17aaff raises the limit and make mutant-proofs passes 4 of 4 on its clean checkout); --release SIGNOFF PASS; rank_match SIGNOFF PASS with 30 checks and the power goal; 61.79 mW (goal 67.5); final DEF 75a7929503e98ce573e5167e3714b0ff; crosstalk estimate setup +1.231 slow and +1.989 fast
+release_2_4_166,2026-12-27,c87f4ad,sign-off,128,0.625,0.00,0.041,0,0,641634,33895,clean checkout; make signoff 50 of 51 (mutant-proofs: mutant 98 out of time at 1800 s; c17aaff raises the limit and make mutant-proofs passes 4 of 4 on its clean checkout); --release SIGNOFF PASS; rank_match_166 SIGNOFF PASS with 30 checks and the power goal; 76.98 mW (goal 84.19); crosstalk estimate setup +0.233 slow and +1.469 fast; hold +0.034
