@@ -4,7 +4,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.." || exit 2
 group=${1:?usage: formal/run_mutants.sh GROUP EXPECTED_STATUS}
 expected=${2:?usage: formal/run_mutants.sh GROUP EXPECTED_STATUS}
-jobs=${FORMAL_JOBS:-4}
+limit=${FORMAL_JOBS:-4}
 mkdir -p build/formal
 
 # Keep the brackets of the list's names and terms from matching file names
@@ -16,7 +16,7 @@ set -f
 names=()
 while read -r name kind arguments; do
     [[ -z "$name" || "$name" == \#* || "$kind" != "$group" ]] && continue
-    while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
+    while [ "$(jobs -rp | wc -l)" -ge "$limit" ]; do
         wait -n
     done
     names+=("$name")
