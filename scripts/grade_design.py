@@ -23,6 +23,8 @@ def main():
     parser.add_argument("--grade", required=True)
     parser.add_argument("--out")
     parser.add_argument("--print-period", action="store_true", help="print the grade's core period and stop")
+    parser.add_argument("--bench", help="replace the bench with this file, its top named after it")
+    parser.add_argument("--plusargs", action="append", help="a run of the replacing bench, once for each run")
     arguments = parser.parse_args()
     if arguments.print_period:
         print(grade_period(arguments.grades, arguments.grade))
@@ -38,6 +40,18 @@ def main():
         sys.exit("grade_design: the design has no single clock on port clk")
     clocks[0]["period_ns"] = period
     clocks[0]["target_ns"] = period
+
+    # Swap in another bench of the same top, for an analysis run
+    if arguments.bench:
+        if not Path(arguments.bench).is_file():
+            sys.exit(f"grade_design: no bench {arguments.bench}")
+        if not arguments.plusargs:
+            sys.exit("grade_design: a replacing bench needs --plusargs")
+        design["bench"]["top"] = Path(arguments.bench).stem
+        design["bench"]["files"] = [arguments.bench]
+        design["bench"]["plusargs"] = arguments.plusargs
+    elif arguments.plusargs:
+        parser.error("--plusargs needs --bench")
     Path(arguments.out).parent.mkdir(parents=True, exist_ok=True)
     Path(arguments.out).write_text(json.dumps(design, indent=2) + "\n")
     print(f"grade_design: grade {arguments.grade}, clk at {period} ns, wrote {arguments.out}")

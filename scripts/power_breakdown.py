@@ -11,7 +11,8 @@ from collections import defaultdict
 
 FIGURES = ["internal_power_mw", "switching_power_mw", "leakage_power_mw", "clock_power_mw",
            "sequential_power_mw", "combinational_power_mw", "macro_power_mw"]
-REPORT_KEYS = ["power_mw", "workload_ns", "period_clk_ns", "registers", "cell_area_um2", "macro_area_um2"] + FIGURES
+LAYOUT_KEYS = ["period_clk_ns", "registers", "cell_area_um2", "macro_area_um2"]
+REPORT_KEYS = ["power_mw", "workload_ns"] + LAYOUT_KEYS + FIGURES
 AREA_TOLERANCE_UM2 = 1.0
 TOLERANCE_MW = 0.01
 CLOCK_PORTS = ["clk", "ring_clk"]
@@ -38,14 +39,34 @@ def progress(message):
 
 
 # Read the sign-off's figures
-def read_report(path):
+# A run that read power alone takes its layout's figures from a whole run of the
+# same grade, which must have judged the same final DEF.
+def read_json(path):
     if not os.path.isfile(path):
         fail(f"{path}: missing")
     try:
         with open(path) as handle:
-            figures = json.load(handle)["figures"]
+            report = json.load(handle)
+        return report["figures"], report.get("inputs", {})
     except (ValueError, KeyError) as error:
         fail(f"{path}: no figures ({error})")
+
+
+def read_report(path, layout_path=None):
+    figures, inputs = read_json(path)
+    if layout_path:
+        layout_figures, layout_inputs = read_json(layout_path)
+        layouts = [name for name in inputs if name.endswith(".def")]
+        if not layouts:
+            fail(f"{path}: no final DEF among the run's inputs")
+        for name in layouts:
+            if layout_inputs.get(name) != inputs[name]:
+                fail(f"{path}: {name} differs from the one that {layout_path} judged")
+        for key in LAYOUT_KEYS:
+            if key in figures:
+                fail(f"{path}: figure {key} is in the run itself, so --layout-run is not needed")
+            if key in layout_figures:
+                figures[key] = layout_figures[key]
     for key in REPORT_KEYS:
         if not isinstance(figures.get(key), (int, float)):
             fail(f"{path}: figure {key} is missing")
@@ -402,9 +423,10 @@ def owner_unit(name):
 
 
 class Breakdown:
-    def __init__(self, run):
+    def __init__(self, run, layout_run=None):
         self.run = run
-        self.report = read_report(os.path.join(run, "report.json"))
+        self.report = read_report(os.path.join(run, "report.json"),
+                                  layout_run and os.path.join(layout_run, "report.json"))
         progress(f"read {run}/report.json: power_mw {self.report['power_mw']:.4f}")
         self.instances = read_instances(os.path.join(run, "power", "instances.tsv"))
         progress(f"read {len(self.instances)} instances from power/instances.tsv")
@@ -928,9 +950,10 @@ def main():
     parser.add_argument("--rst", action="store_true", help="print reStructuredText tables")
     parser.add_argument("--tsv", help="also write each table as TSV into this folder")
     parser.add_argument("--groups", type=int, help="list only this many register groups, the highest first")
+    parser.add_argument("--layout-run", help="whole sign-off run of the same layout, for a run that read power alone")
     arguments = parser.parse_args()
     try:
-        breakdown = Breakdown(arguments.run)
+        breakdown = Breakdown(arguments.run, arguments.layout_run)
         tables = [breakdown.figures_table()]
         tables.append(breakdown.unit_table())
         tables.append(breakdown.clock_table())
