@@ -517,3 +517,51 @@ sign-off runs of release 2.4's layout and the release run (runs/release_2_4.rst)
        (specification, section Clocking).
      - ``make reset-release-timing`` on the release layout, 1.317 ns
      - closed
+
+Review of a plan for a smaller outline, withdrawn
+-------------------------------------------------
+
+A plan put the same design, function, pins and grades on an outline 15% smaller than release 2.4's, at most
+1,829,000 um2 against 2,152,557 um2. Its review recomputed the outline, the macro arrangement, the pin spans,
+the clock arrival, the feed and the power grid. The first fault ended the plan before any work, so no layout was
+built and no row needed a new run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 8 30 22 8
+
+   * - Case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - The smaller outline breaks the starting utilization. The floorplan counts the cells at the floorplan and
+       the macros over the core, (584,231 + 510,654) um2 = 1,094,885 um2, which is 61.9% of the planned core
+       of 1,769,926 um2, against 53% +/- 1%. At 54% the core must be at least 2,027,565 um2, so at today's cell
+       area the outline can shrink by about 2.9% at most. A 15% outline needs the cells at or below about
+       445,000 um2, 24% less than release 2.4's.
+     - high
+     - The plan is withdrawn and no requirement is eased. An outline derivative is planned only after a measured
+       reduction of cell area, with its outline derived at 53% again.
+     - The floorplan check (``scripts/check_floorplan.py``, 53% +/- 1%), which fails on a core this small
+     - closed, plan withdrawn
+   * - The history was read as standing in the west part of the center band, and the pair of the history and
+       the test cluster as 1,744 um wide.
+     - rejected
+     - None. The history stands in the north-west corner, 10.08 to 794.56 um east and 26.24 um west of the test
+       cluster, as it has since the first layout, and the pair is 784.48 + 26.24 + 899.95 = 1,710.67 um wide.
+     - The specification's floorplan section and the layout picture
+     - closed, plan withdrawn
+   * - In the plan's corner arrangement, the test cluster lowered by only 84 um left 105 to 135 um of the
+       history's pin edge over test bank 0's north side, across a 19.64 um halo with no rows for the history's
+       registers.
+     - medium
+     - None needed with the plan withdrawn. A later outline plan lowers the cluster by the history's height,
+       halo and fence depth, or keeps rows along the whole pin edge.
+     - No run, as nothing was built
+     - closed, plan withdrawn
+   * - The plan's IR bar was the chip's 3%, not the block's share of it.
+     - low
+     - Later plans state the block's share of 1% per rail, as set in release 2.0.
+     - The IR figures of every release (0.063% and 0.050% in release 2.4)
+     - closed

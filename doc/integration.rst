@@ -6,7 +6,17 @@ taking one aligned window column per transfer and returning one mapped pixel per
 detector. The block comes placed and routed, and you place it as it is. Nothing inside it is
 resized, rerouted or changed by an ECO at the chip level. The ports and registers are specified in Interface of
 the rank-order gray-level matching unit, and the design in Rank-order gray-level matching unit: specification. Every
-figure in these notes comes from the release run of the block (runs/release_2_4.rst), unless another run is named.
+figure in these notes comes from the release run of the block (runs/release_2_4_1.rst), unless another run is named.
+
+Changes in release 2.4.1
+------------------------
+
+Release 2.4.1 keeps release 2.4's RTL, constraints and layout, and its clean rebuild gives the same final DEF
+(75a7929503e98ce573e5167e3714b0ff). No view changes, so keep release 2.4's views and instances as they are.
+
+The power section now gives the block in two more states, read on release 2.4's final netlist and parasitics:
+budget 5.5 mW at 6.0 ns and 4.4 mW at 7.52 ns for a unit that waits for columns, and 44.1 and 35.2 mW for a unit
+held in reset with its clocks running (section Power).
 
 Changes in release 2.4
 ----------------------
@@ -234,23 +244,53 @@ The pattern is centered on the block, so 96.81 um of each strap's ends lie beyon
 each net on every block strap and no more than 300 um of strap beyond the outermost one; the drop then stays of
 the same order, since it is set by the current of a strap's 37.8 um wide share of the rows.
 
-The nine SRAM macros draw 43% of the block's power on the workload. The sign-off's figure, the bench's workload at
-the typical corner in functional mode (two rows of 1,024 columns at full rate), breaks down as follows
-(``make power-breakdown``, mW):
+The block's power depends on what its neighbours do. The table gives it in three states, each grade at its own
+period, at the typical corner in functional mode, from the sign-off's power check on the final netlist and
+parasitics:
 
-=================================== ============= ==============
-Unit                                6.0 ns        7.52 ns
-=================================== ============= ==============
-Eight banks with their memories     35.11         28.24
-History memory                      4.56          3.67
-Coarse counters, both images        21.28         17.05
-Intake                              5.33          4.25
-Rank, search and output stage       1.33          1.06
-Crossings and ring                  0.52          0.44
-Clock tree buffers and gates        8.71          6.97
-Hold and port buffers               0.15          0.12
-Total                               76.98         61.79
-=================================== ============= ==============
+* Workload: the sign-off's figure, the bench's workload run (two rows of 1,024 columns at full rate) over the
+  whole run.
+* No column: out of reset and configured, both clocks running, ``col_valid`` low and ``pix_ready`` high, read
+  over 2,000 ``clk`` cycles that start 200 cycles after the last output has left. The column bus holds the last
+  column's data.
+* In reset: ``rst_n`` asserted and ``ring_rst_n`` released, both clocks running, read over 2,000 ``clk`` cycles
+  that start 200 cycles after the assertion.
+
+The last two come from windows of one run of an own bench (``make power-states``, after ``make signoff``), which
+streams a row, drains and waits, and then asserts ``rst_n``. Each row adds up the breakdown's rows by unit
+(``make power-breakdown``), in mW:
+
+=================================== ========= ========= ========= ========= ========= =========
+Unit                                Workload  No column In reset  Workload  No column In reset
+                                    6.0 ns    6.0 ns    6.0 ns    7.52 ns   7.52 ns   7.52 ns
+=================================== ========= ========= ========= ========= ========= =========
+Eight banks with their memories     35.11     0.00      4.70      28.24     0.00      3.75
+History memory                      4.56      0.00      0.00      3.67      0.00      0.00
+Coarse counters, both images        21.28     0.02      15.24     17.05     0.02      12.16
+Intake                              5.33      2.11      8.18      4.25      1.69      6.52
+Rank, search and output stage       1.33      0.25      1.46      1.06      0.20      1.16
+Crossings and ring                  0.52      0.54      0.53      0.44      0.45      0.44
+Clock tree buffers and gates        8.71      2.56      13.97     6.97      2.05      11.16
+Hold and port buffers               0.15      0.00      0.00      0.12      0.00      0.00
+Total                               76.98     5.49      44.08     61.79     4.41      35.20
+=================================== ========= ========= ========= ========= ========= =========
+
+The nine SRAM macros draw 43% of the block's power on the workload. Mid-row at the full column rate, a window of
+the same bench reads 91.39 mW at 6.0 ns and 72.94 mW at 7.52 ns. That is 19% above the workload's figure, which
+averages in the start-up, the configuration and the drain, so budget the peak of a long row from it.
+
+While a unit waits for columns, budget 5.5 mW at 6.0 ns and 4.4 mW at 7.52 ns. Nearly all of it is clock. The 133
+ungated ``clk`` flops (crossings, synchronizers, handshake and output registers) and the buffers of the clock
+root draw about half. The port register's 257 flops draw the rest, because their gate follows ``col_ready``,
+which stays high while the unit waits. The memories draw leakage alone. The port flops load the bus at every
+edge while ``col_ready`` is high, so if your column bus toggles while ``col_valid`` is low, the figure rises.
+Hold the bus steady between columns where you can.
+
+While a unit is held in reset with its clocks running, budget 44.1 mW at 6.0 ns and 35.2 mW at 7.52 ns, 57% of
+the workload's figure. Every clock gate except the counters' two delta gates opens while ``rst_n`` is asserted,
+so 4,213 of the 4,977 ``clk`` flops are clocked in every cycle, though their data stays steady. The memories are not accessed.
+To hold a unit in reset at low power, stop its ``clk`` as well. Its flops are cleared asynchronously, and
+``clk`` must run again for the release (section Clocks and resets).
 
 Fill and density
 ----------------

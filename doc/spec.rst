@@ -1074,6 +1074,61 @@ Release 2.4's layout reads 61.79 mW at 7.52 ns and 76.98 mW at 6.0 ns, 17.7% bel
 the memories unchanged at 26.49 and 32.91 mW. The gates saved 6.59 and 8.25 mW, the counters 6.00 and 7.48 mW and
 the inverter tree 0.68 and 0.85 mW (runs/release_2_4.rst).
 
+The chip also needs the block's power while no column flows and while the core is held in reset, both clocks
+running. The clock gates set both figures. The table gives each gate's state, and the share of ``clk`` cycles in
+which it is open on the workload at 7.52 ns, from ``make power-states``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Gate
+     - Workload
+     - No column flowing
+     - Core reset asserted
+   * - Port
+     - Open while ``col_ready`` is high, 18% of the cycles
+     - Open, since ``col_ready`` stays high
+     - Open
+   * - Column, center, the four leaving-pixel gates, rank and search
+     - Open in their stages, 9 to 27% of the cycles
+     - Closed
+     - Open
+   * - Init
+     - Open during the init sequence
+     - Closed
+     - Open
+   * - History write and history read
+     - 37% and 45%
+     - Closed
+     - Open
+   * - Test, reference and counter events
+     - Open in the event cycles, 72%
+     - Closed
+     - Open
+   * - Bank, one in each bank
+     - Open while the bank has work, 91%
+     - Closed
+     - Open
+   * - Delta, one in each counter block
+     - Open in the event cycles, 72%
+     - Closed
+     - Closed
+   * - Count, 16 in each counter block
+     - Open in the event cycles that move the block, 15 to 68%
+     - Closed
+     - Open
+   * - Output queue
+     - Open at a push or while the head entry is valid, 18%
+     - Closed
+     - Open
+
+The 133 ungated ``clk`` flops and the 113 ``ring_clk`` flops are clocked in every state, and every memory is
+enabled only on an access, so the memories draw leakage alone in both waiting states. With no column flowing the
+block reads 4.41 mW at 7.52 ns and 5.49 mW at 6.0 ns, about half in the ungated flops with the clock root and half
+in the port register's branch. In reset it reads 35.20 and 44.08 mW, because 62 of the 64 gates are open and
+4,213 of the 4,977 ``clk`` flops are clocked with steady data. The integration notes give both states by unit.
+
 Timing budgets
 --------------
 
