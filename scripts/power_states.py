@@ -7,6 +7,8 @@ import os
 import re
 import sys
 
+from power_breakdown import text_table
+
 STATES = ["workload", "stream", "idle", "reset"]
 WINDOW = re.compile(r"activity is counted from ([0-9.e+]+) to ([0-9.e+]+) ns")
 MIN_WINDOW_NS = 10000.0
@@ -106,18 +108,6 @@ def read_tables(folder, run_power):
     return units, gates
 
 
-def text_table(title, header, rows):
-    widths = [max(len(str(row[index])) for row in [header] + rows) for index in range(len(header))]
-    lines = [title, "=" * len(title), ""]
-    lines.append("  ".join(str(cell).ljust(width) if index == 0 else str(cell).rjust(width)
-                           for index, (cell, width) in enumerate(zip(header, widths))))
-    lines.append("  ".join("-" * width for width in widths))
-    for row in rows:
-        lines.append("  ".join(str(cell).ljust(width) if index == 0 else str(cell).rjust(width)
-                               for index, (cell, width) in enumerate(zip(row, widths))))
-    return "\n".join(lines) + "\n"
-
-
 def grade_report(config, grade, signoff_dir, tables_dir):
     runs, units, gates = {}, {}, {}
     for state in STATES:
@@ -139,15 +129,20 @@ def grade_report(config, grade, signoff_dir, tables_dir):
     header = ["Unit"] + [f"{state} mW" for state in STATES]
     rows = [[unit] + [f"{units[state][unit]:.3f}" for state in STATES]
             for unit in units["workload"] if unit != "Total" and unit != "fill"]
-    rows.append(["Total"] + [f"{runs[state]['figures']['power_mw']:.3f}" for state in STATES])
-    for key, label in FIGURES:
-        rows.append([f"of which {label}"] + [f"{runs[state]['figures'][key]:.3f}" for state in STATES])
-    text = text_table(f"Power by unit and state at grade {grade}", header, rows)
+    total = ["Total"] + [f"{runs[state]['figures']['power_mw']:.3f}" for state in STATES]
+    notes = ["Of the total: " + ", ".join(
+        f"{label} " + "/".join(f"{runs[state]['figures'][key]:.3f}" for state in STATES) for key, label in FIGURES)
+        + f" mW, in the order {', '.join(STATES)}."]
+    text = text_table({"title": f"Power by unit and state at grade {grade}", "header": header, "rows": rows,
+                       "total": total, "notes": notes})
 
     # Clocked share of every gate
     header = ["Clock gate"] + [f"{state} clocked" for state in STATES]
     rows = [[gate] + [f"{gates[state].get(gate, 0.0):.3f}" for state in STATES] for gate in sorted(gates["workload"])]
-    text += "\n" + text_table(f"Clock gates by state at grade {grade}", header, rows)
+    total = ["Gates open in every cycle"] + [str(sum(gates[state].get(gate, 0.0) > 0.999 for gate in gates["workload"]))
+                                             for state in STATES]
+    text += "\n" + text_table({"title": f"Clock gates by state at grade {grade}", "header": header, "rows": rows,
+                               "total": total, "notes": []})
     return text
 
 
