@@ -220,7 +220,7 @@ SIGNOFF_CHECKS := signoff-run signoff-run-166 crosstalk-estimate crosstalk-estim
 	random-start-133 crossing-injection-133 abstract-check-case mutant-proofs mutant-proofs-case mutant-bench-cases \
 	mutant-module-differences mutant-91-ports reset-release-timing reset-release-timing-case reset-output-delays \
 	reset-output-delays-case period-sweep period-sweep-case gating-checks gating-checks-case power-breakdown \
-	power-breakdown-case
+	power-breakdown-case power-states power-states-case
 
 signoff: gds
 	scripts/run_checks.sh $(SIGNOFF_CHECKS)

@@ -256,7 +256,7 @@ parasitics:
 * In reset: ``rst_n`` asserted and ``ring_rst_n`` released, both clocks running, read over 2,000 ``clk`` cycles
   that start 200 cycles after the assertion.
 
-The last two come from windows of one run of an own bench (``make power-states``, after ``make signoff``), which
+The last two come from windows of one run of an own bench (``make power-states``, part of ``make signoff``), which
 streams a row, drains and waits, and then asserts ``rst_n``. Each row adds up the breakdown's rows by unit
 (``make power-breakdown``), in mW:
 

@@ -41,8 +41,8 @@ power-breakdown-case:
 # Power with no column flowing and in reset, by unit, beside the workload's
 # The sign-off's power check reads windows of an own bench's run on the final
 # layout: mid-row at the full column rate, idle after the row has drained, and
-# with the core reset asserted. Each grade's whole run of make signoff gives the
-# workload's figure and the layout's figures, so run this after make signoff.
+# with the core reset asserted. Each grade's whole sign-off run gives the
+# workload's figure and the layout's figures, so this runs after both.
 STATE_DIR = build/power_states
 STATES = stream idle reset
 STATE_BENCH = tests/cases/power_states_tb.sv
