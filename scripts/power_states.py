@@ -7,7 +7,7 @@ import os
 import re
 import sys
 
-from power_breakdown import text_table
+from power_breakdown import Failure, fail, text_table
 
 STATES = ["workload", "stream", "idle", "reset"]
 WINDOW = re.compile(r"activity is counted from ([0-9.e+]+) to ([0-9.e+]+) ns")
@@ -17,14 +17,6 @@ DEF_INPUT = "build/pnr/final.def"
 FIGURES = [("clock_power_mw", "clock"), ("sequential_power_mw", "sequential"),
            ("combinational_power_mw", "combinational"), ("macro_power_mw", "macro"),
            ("leakage_power_mw", "leakage")]
-
-
-class Failure(Exception):
-    pass
-
-
-def fail(message):
-    raise Failure(message)
 
 
 def progress(message):
