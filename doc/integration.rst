@@ -276,7 +276,7 @@ Total                               76.98     5.49      44.08     61.79     4.41
 =================================== ========= ========= ========= ========= ========= =========
 
 The nine SRAM macros draw 43% of the block's power on the workload. Mid-row at the full column rate, a window of
-the same bench reads 91.39 mW at 6.0 ns and 72.94 mW at 7.52 ns. That is 19% above the workload's figure, which
+the same bench reads 91.39 mW at 6.0 ns and 72.94 mW at 7.52 ns. That is 18% (7.52 ns) and 19% (6.0 ns) above the workload's figure, which
 averages in the start-up, the configuration and the drain, so budget the peak of a long row from it.
 
 While a unit waits for columns, budget 5.5 mW at 6.0 ns and 4.4 mW at 7.52 ns. Nearly all of it is clock. The 133

@@ -424,3 +424,24 @@ Not checked in release 2.4
   in every step.
 - The term kind was seen to catch one planted change, in the counters. It was not tried on a term of another
   module.
+
+Release 2.4.1
+-------------
+
+Release 2.4's release run stopped mutant 98's proof at its limit of 1,800 s, with four proofs side by side
+beside the rest of the sign-off. Each proof row now has a limit of at least twice its longest time in a release
+run, and the list gives the times above each row. In release 2.4.1's release run (commit c100ebe) all four rows
+proved equal, again four at a time:
+
+=================== ============ ============= ============= =========
+Row                 Release 2.4  Release 2.4.1 Alone         Limit
+=================== ============ ============= ============= =========
+``mutant_98``       over 1,802 s 884 s         1,005 s       5,400 s
+``mutant_106``      678 s        327 s         470 s         2,700 s
+``mutant_96_read``  3,339 s      1,743 s       1,658 s       7,200 s
+``mutant_104_read`` 3,734 s      3,992 s       1,756 s       8,400 s
+=================== ============ ============= ============= =========
+
+The read row of mutant 104 took longer in release 2.4.1's run than in release 2.4's, with less beside it, so its
+time depends on more than the load. Its limit was 7,800 s in the release run and is 8,400 s from the next
+commit on, twice the longer time.

@@ -60,3 +60,5 @@ power_trial_counters_complement,2026-12-27,c7ff62d,sign-off power,128,0.591,0.00
 power_trial_counters,2026-12-27,888e0fd,sign-off power,128,,,,,,584231,27889,888e0fd with release 2.3's cts.tcl (buffer tree); 62.47 and 77.83 mW
 release_2_4_133,2026-12-27,c87f4ad,sign-off,128,1.450,0.00,0.041,0,0,641634,33895,clean checkout; make signoff 50 of 51 (mutant-proofs: mutant 98 out of time at 1800 s; c17aaff raises the limit and make mutant-proofs passes 4 of 4 on its clean checkout); --release SIGNOFF PASS; rank_match SIGNOFF PASS with 30 checks and the power goal; 61.79 mW (goal 67.5); final DEF 75a7929503e98ce573e5167e3714b0ff; crosstalk estimate setup +1.231 slow and +1.989 fast
 release_2_4_166,2026-12-27,c87f4ad,sign-off,128,0.625,0.00,0.041,0,0,641634,33895,clean checkout; make signoff 50 of 51 (mutant-proofs: mutant 98 out of time at 1800 s; c17aaff raises the limit and make mutant-proofs passes 4 of 4 on its clean checkout); --release SIGNOFF PASS; rank_match_166 SIGNOFF PASS with 30 checks and the power goal; 76.98 mW (goal 84.19); crosstalk estimate setup +0.233 slow and +1.469 fast; hold +0.034
+release_2_4_1_133,2026-12-27,c100ebe,sign-off,128,1.450,0.00,0.041,0,0,641634,33895,clean checkout beside the lock; make signoff 53 of 53 in 184 min; rank_match SIGNOFF PASS with 31 checks (lock judged); 61.79 mW; no column 4.41 mW; in reset 35.20 mW; final DEF 75a7929503e98ce573e5167e3714b0ff; proofs 884/327/1743/3992 s
+release_2_4_1_166,2026-12-27,c100ebe,sign-off,128,0.625,0.00,0.041,0,0,641634,33895,clean checkout beside the lock; make signoff 53 of 53 in 184 min; rank_match_166 SIGNOFF PASS with 31 checks (lock judged); 76.98 mW; no column 5.49 mW; in reset 44.08 mW; crosstalk estimate setup +0.233 slow
