@@ -43,6 +43,7 @@ include flow/flow.mk
 include flow/scan.mk
 include flow/power.mk
 include $(wildcard formal/*.mk)
+include flow/eco.mk
 
 # Apply the approved cell list
 kit: $(KIT_DIR)/dont_use.txt
