@@ -19,9 +19,11 @@ command -v python3 >/dev/null 2>&1 || give_up "python3 not found"
 [ -n "${PDK_ROOT:-}" ] || give_up "PDK_ROOT is not set"
 
 # Read the sources from a patched copy where SOURCE_ROOT names one
+# BENCH_ROOT names the folder of the bench where it is not the copy's own.
 export SOURCE_ROOT="${SOURCE_ROOT:-.}"
+BENCH_ROOT="${BENCH_ROOT:-$SOURCE_ROOT}"
 
-BENCH=$SOURCE_ROOT/tb/rank_match_tb.sv
+BENCH=$BENCH_ROOT/tb/rank_match_tb.sv
 CELL_DIR="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog"
 SEEDS="${SEEDS:-1 2 3}"
 RUNS="${RUNS:-resets sweep_core sweep_ring}"
@@ -35,7 +37,7 @@ else
     WORK=build/$NAME/rtl
 fi
 
-for file in "$BENCH" "$SOURCE_ROOT/design.json" "$SOURCE_ROOT"/tb/macros/*.sv "$CELL_DIR/sg13g2_stdcell.v" "$CELL_DIR/sg13g2_udp.v" $OVERRIDES \
+for file in "$BENCH" "$SOURCE_ROOT/design.json" "$BENCH_ROOT"/tb/macros/*.sv "$CELL_DIR/sg13g2_stdcell.v" "$CELL_DIR/sg13g2_udp.v" $OVERRIDES \
         $(printf '%s\n' $EXTRA | grep -v '^+'); do
     [ -f "$file" ] || give_up "missing file: $file"
 done
@@ -86,7 +88,7 @@ for seed in $SEEDS; do
         mkdir -p "$folder"
         {
             echo "$RTL_LIST"
-            for macro in "$SOURCE_ROOT"/tb/macros/*.sv; do
+            for macro in "$BENCH_ROOT"/tb/macros/*.sv; do
                 realpath "$macro"
             done
             echo "-v $CELL_DIR/sg13g2_stdcell.v"

@@ -18,12 +18,15 @@ command -v python3 >/dev/null 2>&1 || give_up "python3 not found"
 [ -n "${PDK_ROOT:-}" ] || give_up "PDK_ROOT is not set"
 
 # Read the sources from a patched copy where SOURCE_ROOT names one
+# BENCH_ROOT names the folder of the bench where it is not the copy's own.
 export SOURCE_ROOT="${SOURCE_ROOT:-.}"
+BENCH_ROOT="${BENCH_ROOT:-$SOURCE_ROOT}"
 
-BENCH=$SOURCE_ROOT/tb/reset_x_tb.sv
+BENCH=$BENCH_ROOT/tb/reset_x_tb.sv
 CELL_DIR="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog"
 SEED="${SEED:-1}"
 OVERRIDES="${RESET_X_OVERRIDE:-}"
+PLUSARGS="${RESET_X_PLUSARGS:-}"
 
 if [ -n "$OVERRIDES" ]; then
     WORK=build/${RUN_NAME:-xcheck}/override
@@ -31,7 +34,7 @@ else
     WORK=build/${RUN_NAME:-xcheck}/rtl
 fi
 
-for file in "$BENCH" "$SOURCE_ROOT/design.json" "$SOURCE_ROOT"/tb/macros/*.sv "$CELL_DIR/sg13g2_stdcell.v" "$CELL_DIR/sg13g2_udp.v" $OVERRIDES; do
+for file in "$BENCH" "$SOURCE_ROOT/design.json" "$BENCH_ROOT"/tb/macros/*.sv "$CELL_DIR/sg13g2_stdcell.v" "$CELL_DIR/sg13g2_udp.v" $OVERRIDES; do
     [ -f "$file" ] || give_up "missing file: $file"
 done
 
@@ -73,16 +76,25 @@ EOF
 FILE_LIST="$WORK/files.f"
 {
     echo "$RTL_LIST"
-    for macro in "$SOURCE_ROOT"/tb/macros/*.sv; do
+    for macro in "$BENCH_ROOT"/tb/macros/*.sv; do
         realpath "$macro"
     done
     echo "-v $CELL_DIR/sg13g2_stdcell.v"
     echo "-v $CELL_DIR/sg13g2_udp.v"
     realpath "$BENCH"
+    for plusarg in $PLUSARGS; do
+        echo "$plusarg"
+    done
 } > "$FILE_LIST"
 echo "reset_x_check: $(grep -c . "$FILE_LIST") entries in $FILE_LIST"
 for override in $OVERRIDES; do
     echo "reset_x_check: $override replaces the RTL file of its module"
+done
+for plusarg in $PLUSARGS; do
+    case "$plusarg" in
+        +*) echo "reset_x_check: bench runs with $plusarg" ;;
+        *) give_up "RESET_X_PLUSARGS holds '$plusarg', which is not a plusarg" ;;
+    esac
 done
 
 # Compile and run in four states
@@ -105,7 +117,15 @@ if grep -qx 'XCHECK FAIL' "$LOG"; then
     if [ "$status" -eq 0 ]; then
         give_up "the bench failed but the simulator exited 0"
     fi
-    echo "reset_x_check: FAIL (unknown outputs, see $LOG)"
+    cause="unknown outputs"
+    if grep -q '^XCHECK [0-9]* samples of gate ' "$LOG"; then
+        if grep -q '^XCHECK [0-9]* unknown samples of ' "$LOG"; then
+            cause="unknown outputs and clock gate enables not 0 in core reset"
+        else
+            cause="clock gate enables not 0 in core reset"
+        fi
+    fi
+    echo "reset_x_check: FAIL ($cause, see $LOG)"
     exit 1
 fi
 if [ "$status" -ne 0 ]; then
