@@ -13,6 +13,9 @@ module reset_x_tb;
   localparam int REPORT_LIMIT = 10;
   localparam int WAIT_LIMIT = 2000;
   localparam real TIME_LIMIT_NS = 200000.0;
+  localparam int GATE_COUNT = 64;
+  localparam int CORE_RESETS = 2;
+  localparam int STREAM_COLUMNS = 20;
 
   // Ports
   logic clk = 1'b0;
@@ -80,6 +83,24 @@ module reset_x_tb;
   int unknown_total = 0;
   int unknown_count [string];
 
+  // Clock gate enables in core reset
+  // With +gates_shut_in_reset, a probe bound into every clock gate reads its
+  // enable. The interval is bounded by dut.core_rst_n, the synchronized reset
+  // that the core's flops and every enable see. It falls with rst_n, in the
+  // same time step, through the synchronizer's asynchronous clear, and rises at
+  // the second clk edge after rst_n's release. Until then no gate may pass the
+  // clock, that edge included. From the next edge on, the init term opens the
+  // init, history write and bank gates.
+  bit gates_checked = 1'b0;
+  string gate_names [$];
+  int gate_faults = 0;
+  int gate_fault_count [string];
+  int gate_samples = 0;
+  int running_samples = 0;
+  int gate_resets = 0;
+  event gate_sample;
+  bit traffic_reached = 1'b0;
+
   // Report one unknown sample
   function automatic void flag_unknown(string name, string value);
     if (!unknown_count.exists(name))
@@ -90,6 +111,61 @@ module reset_x_tb;
       $display("XCHECK unknown %s = %s at %t", name, value, $realtime);
     if (unknown_count[name] == REPORT_LIMIT)
       $display("XCHECK further unknown samples of %s are counted only", name);
+  endfunction
+
+  // Register a clock gate probe
+  function automatic int add_gate(string probe_path);
+    string name;
+    name = probe_path;
+    if (name.len() > 13 && name.substr(name.len() - 13, name.len() - 1) == ".u_shut_probe")
+      name = name.substr(0, name.len() - 14);
+    if (name.len() > 15 && name.substr(0, 14) == "reset_x_tb.dut.")
+      name = name.substr(15, name.len() - 1);
+    gate_names.push_back(name);
+    return gate_names.size() - 1;
+  endfunction
+
+  // Tell whether the enables must be shut now
+  function automatic bit in_core_reset();
+    return gates_checked && dut.core_rst_n === 1'b0;
+  endfunction
+
+  // Tell whether the enables must be known now
+  function automatic bit core_running();
+    return gates_checked && gate_resets > 0 && dut.core_rst_n === 1'b1;
+  endfunction
+
+  // Judge one enable sample after a release
+  function automatic void check_known(int index, logic enable);
+    running_samples++;
+    if ($isunknown(enable))
+      flag_unknown({gate_names[index], " enable"}, $sformatf("%b", enable));
+  endfunction
+
+  // Judge one enable sample
+  function automatic void check_gate(int index, logic enable);
+    string name;
+    name = gate_names[index];
+    gate_samples++;
+    if (enable === 1'b0)
+      return;
+    if (!gate_fault_count.exists(name))
+      gate_fault_count[name] = 0;
+    gate_fault_count[name]++;
+    gate_faults++;
+    if (gate_fault_count[name] == 1)
+      $display("XCHECK gate %s enable = %b in core reset at %t, further samples counted only", name, enable, $realtime);
+  endfunction
+
+  // Name what keeps the gate check from being complete
+  function automatic string gate_shortfall(bit at_end);
+    if (gate_names.size() != GATE_COUNT)
+      return $sformatf("found %0d clock gate enables, not %0d", gate_names.size(), GATE_COUNT);
+    if (at_end && gate_resets != CORE_RESETS)
+      return $sformatf("enables checked through %0d core resets, not %0d", gate_resets, CORE_RESETS);
+    if (at_end && !traffic_reached)
+      return "no core reset came at full column rate with an output queued";
+    return "";
   endfunction
 
   // Check the core outputs at every clk edge
@@ -128,6 +204,35 @@ module reset_x_tb;
     end
   end
 
+  // Sample every enable from the assertion to the edge that releases the core
+  // The first sample waits 1 ps for the assertion's time step to settle. At
+  // each later clk edge the probes read the enables before the edge's updates,
+  // which is what each gate's latch holds. Changes in between are caught by
+  // the probes themselves.
+  task automatic watch_gates();
+    realtime asserted;
+    realtime released;
+    logic port;
+    int edges;
+    asserted = $realtime;
+    port = rst_n;
+    released = $realtime;
+    edges = 0;
+    #0.001;
+    -> gate_sample;
+    while (dut.core_rst_n === 1'b0) begin
+      @(posedge clk);
+      if (dut.core_rst_n === 1'b0) begin
+        edges++;
+        released = $realtime;
+        -> gate_sample;
+      end
+    end
+    gate_resets++;
+    $display("XCHECK %t enables checked from %t (rst_n %b) to the releasing edge at %t, %0d clk edges", $realtime,
+             asserted, port, released, edges);
+  endtask
+
   // Count transfers
   always @(posedge clk) begin
     if (col_valid === 1'b1 && col_ready === 1'b1)
@@ -148,22 +253,40 @@ module reset_x_tb;
   // Give the verdict
   // A bench that stalls on an unknown col_ready still fails on the unknown
   // samples, and only a stall without them is an error of the run.
+  // A gate check that found fewer or more gates than the design has, or that
+  // missed a core reset, is an error of the run unless it already failed.
   function automatic void conclude(string stall);
+    string shortfall;
+    string message;
     $display("XCHECK checked %0d clk edges and %0d ring_clk edges", core_edges, ring_edges);
     $display("XCHECK %0d columns taken, %0d outputs taken, %0d row ends", columns_taken, outputs_taken, rows_ended);
-    if (unknown_total == 0 && stall == "") begin
+    shortfall = "";
+    if (gates_checked) begin
+      $display("XCHECK %0d clock gate enables checked through %0d core resets, %0d samples, %0d not 0", gate_names.size(),
+               gate_resets, gate_samples, gate_faults);
+      $display("XCHECK %0d enable samples at clk edges after the releases", running_samples);
+      shortfall = gate_shortfall(stall == "");
+    end
+    if (unknown_total == 0 && gate_faults == 0 && stall == "" && shortfall == "") begin
       $display("XCHECK PASS");
       $finish;
-    end else if (unknown_total == 0) begin
-      $display("XCHECK ERROR %s at %t", stall, $realtime);
-      $fatal(1, "bench stalled");
+    end else if (unknown_total == 0 && gate_faults == 0) begin
+      message = stall != "" ? stall : shortfall;
+      $display("XCHECK ERROR %s at %t", message, $realtime);
+      message = stall != "" ? "bench stalled" : "clock gate check incomplete";
+      $fatal(1, message);
     end else begin
       if (stall != "")
         $display("XCHECK stopped early: %s at %t", stall, $realtime);
+      if (shortfall != "")
+        $display("XCHECK gate check incomplete: %s", shortfall);
       foreach (unknown_count[name])
         $display("XCHECK %0d unknown samples of %s", unknown_count[name], name);
+      foreach (gate_fault_count[name])
+        $display("XCHECK %0d samples of gate %s open or unknown in core reset", gate_fault_count[name], name);
       $display("XCHECK FAIL");
-      $fatal(1, "unknown control outputs after reset");
+      message = unknown_total != 0 ? "unknown control outputs after reset" : "clock gates open in core reset";
+      $fatal(1, message);
     end
   endfunction
 
@@ -250,6 +373,57 @@ module reset_x_tb;
     rst_n = 1'b1;
   endtask
 
+  // Reset the core at full column rate with an output queued
+  // Columns are offered back to back from a row start, so each is taken as
+  // soon as its slot opens. Once the row has outputs, the reset falls 2 ns
+  // after the first edge that leaves a column in its stages and an entry in
+  // the output buffer.
+  task automatic traffic_reset();
+    int streamed;
+    int waited;
+    int last_transfer;
+    int gap;
+    streamed = 0;
+    waited = 0;
+    last_transfer = 0;
+    gap = 0;
+    col_valid = 1'b1;
+    col_sor = 1'b1;
+    for (int w = 0; w < 4; w++) begin
+      col_ref[32*w +: 32] = $urandom();
+      col_test[32*w +: 32] = $urandom();
+    end
+    do begin
+      @(posedge clk);
+      waited++;
+      if (col_ready === 1'b1) begin
+        streamed++;
+        gap = waited - last_transfer;
+        last_transfer = waited;
+        #1;
+        col_sor = 1'b0;
+        for (int w = 0; w < 4; w++) begin
+          col_ref[32*w +: 32] = $urandom();
+          col_test[32*w +: 32] = $urandom();
+        end
+      end else begin
+        #1;
+      end
+      if (waited > WAIT_LIMIT)
+        conclude($sformatf("no full-rate state with a queued output within %0d cycles", WAIT_LIMIT));
+    end while (!(streamed >= STREAM_COLUMNS && dut.u_column_intake.column_stage !== '0
+                 && dut.u_output_stage.entry_valid[0] === 1'b1));
+    #1;
+    rst_n = 1'b0;
+    traffic_reached = 1'b1;
+    $display("XCHECK %t core reset after %0d columns at full rate, the last two %0d cycles apart", $realtime, streamed,
+             gap);
+    $display("XCHECK %t column stages %b, output entries %b, %0d outputs outstanding", $realtime,
+             dut.u_column_intake.column_stage, dut.u_output_stage.entry_valid, dut.u_output_stage.outstanding);
+    #(RESET_NS);
+    rst_n = 1'b1;
+  endtask
+
   // Hold the ring reset alone and release it at a falling edge
   task automatic ring_reset();
     @(negedge ring_clk);
@@ -286,10 +460,18 @@ module reset_x_tb;
     logic [31:0] status;
 
     $timeformat(-9, 2, " ns", 12);
+    gates_checked = $test$plusargs("gates_shut_in_reset");
     progress("start from unknown state, inputs known");
     #(POWER_UP_NS);
     $display("XCHECK %t before reset: col_ready %b, pix_valid %b, pix_eor %b, ring_out %b", $realtime, col_ready,
              pix_valid, pix_eor, ring_out);
+    if (gates_checked) begin
+      foreach (gate_names[i])
+        $display("GATE %0d %s", i, gate_names[i]);
+      $display("XCHECK %0d clock gate enables found, to be shut in core reset", gate_names.size());
+      if (gate_names.size() != GATE_COUNT)
+        conclude("");
+    end
 
     // Assert both resets together
     rst_n = 1'b0;
@@ -321,10 +503,14 @@ module reset_x_tb;
     progress("two rows fed");
 
     // Reset the core alone with outputs in flight
-    feed_columns(ROW_LENGTH / 2, 1'b1);
-    clk_cycles(3);
-    col_valid = 1'b1;
-    core_reset();
+    if (gates_checked) begin
+      traffic_reset();
+    end else begin
+      feed_columns(ROW_LENGTH / 2, 1'b1);
+      clk_cycles(3);
+      col_valid = 1'b1;
+      core_reset();
+    end
     col_valid = 1'b0;
     progress("core reset alone released");
     wait_ready();
@@ -354,5 +540,42 @@ module reset_x_tb;
     // Judge
     conclude("");
   end
+
+  // Watch each core reset
+  // This block and the bound probes stand after the stimulus, so that the
+  // stimulus and the output stalls draw the same random values as without them.
+  always @(negedge dut.core_rst_n)
+    if (gates_checked)
+      watch_gates();
+
+  bind clock_gate reset_x_gate_probe u_shut_probe (.enable(enable));
+
+endmodule
+
+// Clock gate enable probe
+module reset_x_gate_probe (
+  input logic enable
+);
+
+  int index;
+
+  initial index = reset_x_tb.add_gate($sformatf("%m"));
+
+  // Sample at the bench's moments
+  always @(reset_x_tb.gate_sample)
+    reset_x_tb.check_gate(index, enable);
+
+  // Sample each change in core reset once its time step has settled
+  always @(enable)
+    if (reset_x_tb.in_core_reset()) begin
+      #0.001;
+      if (reset_x_tb.in_core_reset())
+        reset_x_tb.check_gate(index, enable);
+    end
+
+  // Check that the enable is known at every clk edge after a release
+  always @(posedge reset_x_tb.clk)
+    if (reset_x_tb.core_running())
+      reset_x_tb.check_known(index, enable);
 
 endmodule
