@@ -1,10 +1,7 @@
-# Rank-order gray-level matching unit: sign-off settings of both speed grades
-# Both grades judge the one build, so the files, memories, scan, crossings and
-# planted faults are stated once here.
-
-[vars]
-synth = "build/synth"
-layout = "build/pnr"
+# Rank-order gray-level matching unit: sign-off settings of both releases and both speed grades
+# Release 2.4 and its ECO share the memories, scan, crossings and file names.
+# Each configuration picks its build's folders, synth and layout, in an
+# included build file.
 
 [files]
 synth = "$synth/rank_match.v"
@@ -48,23 +45,3 @@ scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "each reset is asserted asynchronously and released through a two-flop synchronizer of its own clock"
-
-# A bank that reads the bin its write port writes at the same edge
-[[fault]]
-patch = "tests/cases/faults/bank_collision_read.patch"
-fails = "bench"
-
-# A configuration request raised 15 ring edges after its word is loaded
-[[fault]]
-patch = "tests/cases/faults/config_request_late.patch"
-fails = "bench"
-
-# A row that takes a mid-row change of the row length at once
-[[fault]]
-patch = "tests/cases/faults/row_length_unlatched.patch"
-fails = "bench"
-
-# Mutant 91: the configuration request dropped one ring edge after it rises
-[[fault]]
-patch = "tests/cases/mutant_91_ports/control_crossing.patch"
-fails = "bench"

@@ -1,36 +1,5 @@
 # Rank-order gray-level matching unit: sign-off of the 133 MHz grade
 
-include = ["signoff/rank_match.limits.toml", "signoff/rank_match.power.toml", "signoff/rank_match.common.toml"]
+include = ["signoff/rank_match.limits.toml", "signoff/rank_match.power.toml", "signoff/rank_match.common.toml",
+           "signoff/rank_match.grade.toml", "signoff/rank_match.build.toml"]
 design = "design.json"
-
-# The specification budgets the scan ports only in shift mode. In functional
-# mode scan_en holds every chain still, and the ports take the budget of the
-# interface whose clock runs their chain: the pixel budget for chains 0 to 7
-# and the ring's for chain 8.
-[[timing.port]]
-name = ["scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_in[3]", "scan_in[4]", "scan_in[5]", "scan_in[6]", "scan_in[7]",
-        "scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[3]", "scan_out[4]", "scan_out[5]", "scan_out[6]", "scan_out[7]"]
-modes = ["func"]
-input_ns = [0.0, 3.4]
-output_ns = [0.0, 3.4]
-
-[[timing.port]]
-name = ["scan_in[8]", "scan_out[8]"]
-modes = ["func"]
-input_ns = [0.0, 20.0]
-output_ns = [0.0, 20.0]
-
-[[mode]]
-name = "func"
-sdc = ["constraints/rank_match.func.sdc"]
-vars = { SPEED_GRADE = "133" }
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/rank_match.shift.sdc"]
-vars = { SPEED_GRADE = "133" }
-
-# Power on the bench's workload: 10% below release 2.3's 75.06 mW
-[[goal]]
-figure = "power_mw"
-max = 67.5

@@ -3,17 +3,10 @@
 # drains, waits with no column flowing and then holds the core in reset, and
 # the power check reads one of its windows: stream, idle or reset.
 
-include = ["signoff/rank_match.limits.toml", "signoff/rank_match.power.toml", "signoff/rank_match.common.toml"]
+include = ["signoff/rank_match.limits.toml", "signoff/rank_match.power.toml", "signoff/rank_match.common.toml",
+           "signoff/rank_match.build.toml", "signoff/rank_match.states.toml"]
 name = "rank_match_state_$state"
 design = "build/power_states/design_133.json"
-
-[vars]
-state = "idle"
-
-[power]
-workload = "seed=1"
-from_ns = "${state}_from_ns"
-to_ns = "${state}_to_ns"
 
 [[mode]]
 name = "func"
