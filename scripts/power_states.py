@@ -2,6 +2,7 @@
 # Power of the waiting states
 
 import argparse
+import hashlib
 import json
 import os
 import re
@@ -40,7 +41,7 @@ def column(header, name, path):
 
 
 # Read one run's report and judge its window
-def read_run(folder, state):
+def read_run(folder, state, def_input):
     path = os.path.join(folder, "report.json")
     if not os.path.isfile(path):
         fail(f"{path}: missing")
@@ -49,7 +50,7 @@ def read_run(folder, state):
             report = json.load(handle)
         power = report["checks"]["power"]
         figures = report["figures"]
-        digest = report["inputs"][DEF_INPUT]
+        digest = report["inputs"][def_input]
     except (ValueError, KeyError) as error:
         fail(f"{path}: no power check, figures or final DEF ({error})")
     if power.get("status") != "pass":
@@ -100,11 +101,19 @@ def read_tables(folder, run_power):
     return units, gates
 
 
-def grade_report(config, grade, signoff_dir, tables_dir):
+def file_digest(path):
+    hasher = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            hasher.update(block)
+    return hasher.hexdigest()
+
+
+def grade_report(config, grade, signoff_dir, tables_dir, def_input):
     runs, units, gates = {}, {}, {}
     for state in STATES:
         run = config if state == "workload" else f"{config}_state_{state}"
-        runs[state] = read_run(os.path.join(signoff_dir, run), state)
+        runs[state] = read_run(os.path.join(signoff_dir, run), state, def_input)
         units[state], gates[state] = read_tables(os.path.join(tables_dir, f"tables_{config}_{state}"),
                                                  runs[state]["figures"]["power_mw"])
         window = runs[state]["window"]
@@ -135,7 +144,45 @@ def grade_report(config, grade, signoff_dir, tables_dir):
                                              for state in STATES]
     text += "\n" + text_table({"title": f"Clock gates by state at grade {grade}", "header": header, "rows": rows,
                                "total": total, "notes": []})
-    return text
+    return text, {state: runs[state]["figures"]["power_mw"] for state in STATES}
+
+
+# Compare each listed state with the same state of the baseline, on the baseline's own layout
+def baseline_misses(config, grade, baseline, states, figures, signoff_dir):
+    if not os.path.isfile(DEF_INPUT):
+        fail(f"{DEF_INPUT}: missing, so {baseline}'s runs cannot be held to it")
+    layout = file_digest(DEF_INPUT)
+    misses = []
+    for state, percent in states:
+        run = baseline if state == "workload" else f"{baseline}_state_{state}"
+        reference = read_run(os.path.join(signoff_dir, run), state, DEF_INPUT)
+        if reference["digest"] != layout:
+            fail(f"{run}: it judged another DEF than the present {DEF_INPUT}")
+        reference_mw = reference["figures"]["power_mw"]
+        change = 100.0 * (figures[state] - reference_mw) / reference_mw
+        progress(f"{grade}: {state} {figures[state]:.3f} mW against {reference_mw:.3f} mW of {baseline}, "
+                 f"{change:+.2f}%")
+        if abs(change) > percent:
+            misses.append(f"{config} {state} at grade {grade}: {figures[state]:.3f} mW lies {change:+.2f}% from "
+                          f"{baseline}'s {reference_mw:.3f} mW, beyond {percent}%")
+    return misses
+
+
+def parse_entries(values, option, fields):
+    entries = []
+    for value in values or []:
+        parts = value.split(":")
+        if len(parts) != len(fields):
+            fail(f"{option} {value}: expected {':'.join(fields)}")
+        entries.append(parts)
+    return entries
+
+
+def parse_number(value, option):
+    try:
+        return float(value)
+    except ValueError:
+        fail(f"{option}: {value} is no number")
 
 
 def main():
@@ -143,17 +190,53 @@ def main():
     parser.add_argument("--signoff-dir", default="build/signoff")
     parser.add_argument("--tables-dir", required=True, help="breakdown tables, one folder tables_CONFIG_STATE each")
     parser.add_argument("--config", action="append", required=True, help="CONFIG:GRADE, once for each grade")
+    parser.add_argument("--def", dest="def_input", default=DEF_INPUT, help="final DEF that every run must have judged")
+    parser.add_argument("--max", action="append", help="STATE:GRADE:MW, the most power a state may draw at a grade")
+    parser.add_argument("--baseline", action="append",
+                        help=f"CONFIG:GRADE, runs of the same states on {DEF_INPUT} to compare with")
+    parser.add_argument("--within", action="append", help="STATE:PERCENT, how far a state may lie from the baseline's")
     arguments = parser.parse_args()
+    misses = []
     try:
-        for entry in arguments.config:
-            config, _, grade = entry.partition(":")
-            if not grade:
-                fail(f"--config {entry}: expected CONFIG:GRADE")
-            print(grade_report(config, grade, arguments.signoff_dir, arguments.tables_dir), flush=True)
+        goals = [(state, grade, parse_number(value, "--max"))
+                 for state, grade, value in parse_entries(arguments.max, "--max", ["STATE", "GRADE", "MW"])]
+        baselines = dict((grade, config) for config, grade in
+                         parse_entries(arguments.baseline, "--baseline", ["CONFIG", "GRADE"]))
+        within = [(state, parse_number(value, "--within"))
+                  for state, value in parse_entries(arguments.within, "--within", ["STATE", "PERCENT"])]
+        configs = parse_entries(arguments.config, "--config", ["CONFIG", "GRADE"])
+        for state, grade, _ in goals:
+            if state not in STATES or grade not in [grade for _, grade in configs]:
+                fail(f"--max {state}:{grade}: no such state or grade in this table")
+        for state, _ in within:
+            if state not in STATES:
+                fail(f"--within {state}: no such state in this table")
+        if bool(baselines) != bool(within) or set(baselines) - {grade for _, grade in configs}:
+            fail("--baseline and --within go together, with a baseline for a grade of this table")
+        for config, grade in configs:
+            text, figures = grade_report(config, grade, arguments.signoff_dir, arguments.tables_dir,
+                                         arguments.def_input)
+            print(text, flush=True)
+
+            # Hold each state to its goal and to the baseline
+            for state, goal_grade, limit in goals:
+                if goal_grade == grade:
+                    verdict = "over" if figures[state] > limit else "within"
+                    progress(f"{grade}: {state} {figures[state]:.3f} mW, {verdict} the goal of {limit} mW")
+                    if figures[state] > limit:
+                        misses.append(f"{config} {state} at grade {grade}: {figures[state]:.3f} mW, "
+                                      f"over the goal of {limit} mW")
+            if grade in baselines:
+                misses += baseline_misses(config, grade, baselines[grade], within, figures, arguments.signoff_dir)
     except Failure as error:
         print(f"FAIL {error}", flush=True)
         return 1
-    progress(f"every state of {len(arguments.config)} grade(s) read over its window on one final DEF")
+    for miss in misses:
+        print(f"FAIL {miss}", flush=True)
+    if misses:
+        return 1
+    progress(f"every state of {len(arguments.config)} grade(s) read over its window on one final DEF"
+             + (", and every goal met" if goals or baselines else ""))
     return 0
 
 
