@@ -421,7 +421,8 @@ reset-output-delays-case: $(VIEW_SPEFS)
 # of its own. It runs in make signoff.
 CROSSTALK_DIR = $(TIMING_CHECK_DIR)/crosstalk
 CROSSTALK_CASE_DIR = $(TIMING_CHECK_DIR)/crosstalk_case
-CROSSTALK_PARASITICS = $(foreach config,$(GRADE_CONFIGS),build/signoff/$(config).parasitics/report.json)
+PARASITICS_ROOT = build/signoff
+CROSSTALK_PARASITICS = $(foreach config,$(GRADE_CONFIGS),$(PARASITICS_ROOT)/$(config).parasitics/report.json)
 CROSSTALK_INPUTS = $(PNR_DIR)/6_final.odb $(PNR_DIR)/final.def $(CROSSTALK_PARASITICS) flow/crosstalk_estimate.tcl \
 	flow/setup.tcl flow/register_pins.tcl $(PNR_SDC) $(PNR_SHIFT_SDC) $(PNR_HOOKS) constraints/grades.tcl \
 	scripts/crosstalk_report.py scripts/speed_grades.py
@@ -433,13 +434,13 @@ CROSSTALK_CHECK = $(PNR_ENV) $(PYTHON) scripts/crosstalk_report.py --timer "$(PN
 # Extract each grade's parasitics with the sign-off, one run after the other
 $(CROSSTALK_PARASITICS) &: $(PNR_DIR)/final.def build/design_166.json
 	for config in $(GRADE_CONFIGS); do \
-	    signoff run signoff/$$config.toml -j 4 --only parasitics --out build/signoff/$$config.parasitics || \
+	    signoff run signoff/$$config.toml -j 4 --only parasitics --out $(PARASITICS_ROOT)/$$config.parasitics || \
 	        { echo "FAIL the sign-off did not extract the parasitics of signoff/$$config.toml"; exit 1; }; \
 	done
 
 crosstalk-estimate: PNR_THREADS = 4
 crosstalk-estimate: $(CROSSTALK_INPUTS)
-	$(CROSSTALK_CHECK) --parasitics-root build/signoff --work $(CROSSTALK_DIR)
+	$(CROSSTALK_CHECK) --parasitics-root $(PARASITICS_ROOT) --work $(CROSSTALK_DIR)
 
 # Show that the check fails on faulty extractions, on a planted load and on an unread reading
 # The first run reads the 133 MHz grade without its fast file and with the net
@@ -453,9 +454,9 @@ crosstalk-estimate: $(CROSSTALK_INPUTS)
 crosstalk-estimate-case: PNR_THREADS = 4
 crosstalk-estimate-case: $(CROSSTALK_INPUTS) tests/cases/crosstalk_parasitics.py tests/cases/crosstalk_script_drop.py
 	rm -rf $(CROSSTALK_CASE_DIR)
-	$(PYTHON) tests/cases/crosstalk_parasitics.py --source build/signoff/rank_match.parasitics \
+	$(PYTHON) tests/cases/crosstalk_parasitics.py --source $(PARASITICS_ROOT)/rank_match.parasitics \
 	    --out $(CROSSTALK_CASE_DIR)/faulty/rank_match.parasitics --leave-out fast --drop-net slow:pix_valid
-	$(PYTHON) tests/cases/crosstalk_parasitics.py --source build/signoff/rank_match_166.parasitics \
+	$(PYTHON) tests/cases/crosstalk_parasitics.py --source $(PARASITICS_ROOT)/rank_match_166.parasitics \
 	    --out $(CROSSTALK_CASE_DIR)/faulty/rank_match_166.parasitics --cut slow:0.5 --garble fast:col_ready
 	$(CROSSTALK_CHECK) --parasitics-root $(CROSSTALK_CASE_DIR)/faulty --work $(CROSSTALK_CASE_DIR)/faulty/check \
 	    > $(CROSSTALK_CASE_DIR)/faulty.log 2>&1; \
@@ -472,7 +473,7 @@ crosstalk-estimate-case: $(CROSSTALK_INPUTS) tests/cases/crosstalk_parasitics.py
 	    grep -qE "^FAIL $$expected" $(CROSSTALK_CASE_DIR)/faulty.log || \
 	        { echo "crosstalk-estimate-case: no line FAIL $$expected"; exit 1; }; \
 	done
-	$(PYTHON) tests/cases/crosstalk_parasitics.py --source build/signoff/rank_match.parasitics \
+	$(PYTHON) tests/cases/crosstalk_parasitics.py --source $(PARASITICS_ROOT)/rank_match.parasitics \
 	    --out $(CROSSTALK_CASE_DIR)/planted/rank_match.parasitics --plant slow:col_ready:0.3 --plant fast:col_ready:1.0
 	$(CROSSTALK_CHECK) --parasitics-root $(CROSSTALK_CASE_DIR)/planted --work $(CROSSTALK_CASE_DIR)/planted/check \
 	    --grades 133 > $(CROSSTALK_CASE_DIR)/planted.log 2>&1; \
@@ -485,7 +486,7 @@ crosstalk-estimate-case: $(CROSSTALK_INPUTS) tests/cases/crosstalk_parasitics.py
 	done
 	$(PYTHON) tests/cases/crosstalk_script_drop.py --corner fast --check setup \
 	    --out $(CROSSTALK_CASE_DIR)/unread/crosstalk_estimate.tcl
-	$(CROSSTALK_CHECK) --script $(CROSSTALK_CASE_DIR)/unread/crosstalk_estimate.tcl --parasitics-root build/signoff \
+	$(CROSSTALK_CHECK) --script $(CROSSTALK_CASE_DIR)/unread/crosstalk_estimate.tcl --parasitics-root $(PARASITICS_ROOT) \
 	    --work $(CROSSTALK_CASE_DIR)/unread/check --grades 133 > $(CROSSTALK_CASE_DIR)/unread.log 2>&1; \
 	status=$$?; grep "^FAIL" $(CROSSTALK_CASE_DIR)/unread.log; \
 	if [ $$status -ne 1 ]; then echo "crosstalk-estimate-case: expected exit 1 on the unread reading, got $$status"; exit 1; fi; \
