@@ -30,3 +30,242 @@ eco-synth: $(ECO_DIR)/synth/rank_match.v
 $(ECO_DIR)/synth/rank_match.v: private RTL_FILES = $(ECO_RTL_FILES)
 $(ECO_DIR)/synth/rank_match.v: $(ECO_SRC)/design.json $(SDC_FUNC) tools/synth.tcl $(KIT_DIR)/dont_use.txt
 	$(call synthesize,$(ECO_DIR)/synth,$(COARSE_GROUPS))
+
+# Checks of the ECO layout
+# Each check of release 2.4's layout runs again on the ECO's and writes under
+# build/eco or an eco folder of its own check. A check whose rule takes its
+# folders from variables runs in a second make with the ECO's folders, which
+# takes the ECO's layout files as old so that it never rebuilds them from
+# release stages. Make passes no -o option on to a further make, so a check
+# that calls make again has a rule of its own here.
+ECO_VIEWS = $(ECO_DIR)/views
+ECO_HANDOFF = $(ECO_DIR)/handoff
+ECO_GDS = $(ECO_PNR)/final.gds
+ECO_CONFIGS = $(patsubst $(TOP)%,$(TOP)_eco%,$(GRADE_CONFIGS))
+ECO_LAYOUT = $(addprefix $(ECO_PNR)/,1_floorplan.odb 2_place.odb 3_cts.odb 4_grt.odb 5_route.odb 6_final.odb final.def \
+	merged.gds final.gds)
+ECO_PARASITICS_ROOT = build/signoff/eco
+ECO_PARASITICS = $(foreach config,$(GRADE_CONFIGS),$(ECO_PARASITICS_ROOT)/$(config).parasitics/report.json)
+ECO_CHECK_FOLDERS = PNR_DIR=$(ECO_PNR) PNR_NETLIST=$(ECO_DIR)/synth/rank_match.v VIEWS_DIR=$(ECO_VIEWS) \
+	HANDOFF_DIR=$(ECO_HANDOFF) TIMING_CHECK_DIR=build/timing_check/eco PARASITICS_ROOT=$(ECO_PARASITICS_ROOT) \
+	SCAN_NETLIST=$(ECO_PNR)/6_final.v SCAN_CHAINS=$(ECO_PNR)/scan_chains.json SCAN_CASE_DIR=build/scan/eco/case \
+	DELAY_CASE_DIR=build/delay_sim/eco/case DELAY_CLEAR_CASE_DIR=build/delay_sim/eco/clear_case \
+	RELEASE_CASE_DIR=build/delay_sim/eco/test_mode_release_case
+ECO_CHECK_OPTIONS = $(ECO_CHECK_FOLDERS) $(addprefix -o ,$(ECO_LAYOUT) $(ECO_PARASITICS))
+
+# Run the release's layout checks on the ECO's folders
+ECO_LAYOUT_CHECKS = hold-buffers density-report fill-timing scan-shift-case timing-model-check timing-model-check-case \
+	interface-timing interface-timing-case handoff handoff-check-case abstract-check-case delay-sim-case \
+	delay-sim-clear-case test-mode-release-case reset-release-timing reset-release-timing-case reset-output-delays \
+	reset-output-delays-case gating-checks gating-checks-case
+
+.PHONY: $(addprefix eco-,$(ECO_LAYOUT_CHECKS)) eco-views eco-interface-timing-133 eco-crosstalk-estimate
+.PHONY: eco-crosstalk-estimate-case eco-power-breakdown eco-faults eco-signoff-run eco-signoff-run-166
+.PHONY: eco-signoff-record eco-signoff-record-166 eco-signoff-release eco-signoff-release-166 eco-signoff-density
+.PHONY: eco-frozen eco-frozen-check eco-power-sources-check eco-stage-cells eco-layout-check eco-scan-shift
+.PHONY: eco-delay-sim eco-delay-sim-133 eco-abstract-check eco-equivalence eco-power-states eco-power-states-case
+.PHONY: eco-checks
+
+$(addprefix eco-,$(ECO_LAYOUT_CHECKS)): eco-%: $(ECO_GDS)
+	$(MAKE) $(ECO_CHECK_OPTIONS) $*
+
+eco-views: $(ECO_GDS)
+	$(MAKE) $(ECO_CHECK_OPTIONS) views
+
+eco-interface-timing-133: $(ECO_GDS)
+	$(MAKE) $(ECO_CHECK_OPTIONS) interface-timing SPEED_GRADE=133
+
+# Extract each grade's parasitics of the ECO layout with the ECO's configurations
+# The crosstalk estimate finds a grade's extraction by the release configuration's name, so the folders keep it.
+# In the second make the release's rule names the same files, and the -o options hold them.
+ifneq ($(PARASITICS_ROOT),$(ECO_PARASITICS_ROOT))
+$(ECO_PARASITICS) &: $(ECO_PNR)/final.def $(ECO_SRC)/design.json $(ECO_SRC)/design_166.json
+	set -- $(ECO_CONFIGS); \
+	for config in $(GRADE_CONFIGS); do \
+	    signoff run signoff/$$1.toml -j 4 --only parasitics --out $(ECO_PARASITICS_ROOT)/$$config.parasitics || \
+	        { echo "FAIL the sign-off did not extract the parasitics of signoff/$$1.toml"; exit 1; }; \
+	    shift; \
+	done
+endif
+
+eco-crosstalk-estimate: $(ECO_GDS) $(ECO_PARASITICS)
+	$(MAKE) $(ECO_CHECK_OPTIONS) crosstalk-estimate
+
+eco-crosstalk-estimate-case: $(ECO_GDS) $(ECO_PARASITICS)
+	$(MAKE) $(ECO_CHECK_OPTIONS) crosstalk-estimate-case
+
+# Break down the ECO's whole runs, in the order of the grades
+eco-power-breakdown:
+	$(MAKE) power-breakdown POWER_RUNS="$(addprefix build/signoff/,$(ECO_CONFIGS))" POWER_DIR=build/power/eco
+
+# Write release 2.4's faults again as patches of the patched copy
+ECO_FAULTS = $(addprefix $(ECO_DIR)/faults/,bank_collision_read.patch config_request_late.patch \
+	row_length_unlatched.patch mutant_91_control_crossing.patch)
+ECO_FAULT = $(PYTHON) scripts/eco_fault.py --source-root $(ECO_SRC) --patch $< --out $@
+
+eco-faults: $(ECO_FAULTS)
+
+$(ECO_DIR)/faults/mutant_91_%.patch: tests/cases/mutant_91_ports/%.patch $(ECO_SRC)/design.json scripts/eco_fault.py
+	$(ECO_FAULT)
+
+$(ECO_DIR)/faults/%.patch: tests/cases/faults/%.patch $(ECO_SRC)/design.json scripts/eco_fault.py
+	$(ECO_FAULT)
+
+# Run the ECO's whole sign-off at each grade, its record and its release bars
+ECO_SIGNOFF_INPUTS = $(ECO_GDS) $(ECO_SRC)/design.json $(ECO_SRC)/design_166.json $(ECO_FAULTS) \
+	signoff/$(TOP)_eco.frozen.toml
+
+eco-signoff-run: $(ECO_SIGNOFF_INPUTS)
+	signoff run signoff/$(TOP)_eco.toml -j 8
+
+eco-signoff-run-166: $(ECO_SIGNOFF_INPUTS)
+	signoff run signoff/$(TOP)_eco_166.toml -j 8
+
+eco-signoff-record: $(ECO_SIGNOFF_INPUTS)
+	signoff run signoff/$(TOP)_eco.toml -j 8 --record
+
+eco-signoff-record-166: $(ECO_SIGNOFF_INPUTS)
+	signoff run signoff/$(TOP)_eco_166.toml -j 8 --record
+
+eco-signoff-release: $(ECO_SIGNOFF_INPUTS)
+	signoff run signoff/$(TOP)_eco.toml -j 8 --release --out build/signoff/$(TOP)_eco.release
+
+eco-signoff-release-166: $(ECO_SIGNOFF_INPUTS)
+	signoff run signoff/$(TOP)_eco_166.toml -j 8 --release --out build/signoff/$(TOP)_eco_166.release
+
+# Run the kit's density rules on the ECO's filled layout
+# The release's density configuration reads the ECO's files through its layout variable, so that its one
+# open row, the chip's TopMetal2, stands for both layouts.
+eco-signoff-density: $(ECO_GDS)
+	signoff run signoff/$(TOP)_density.toml -D layout=$(ECO_PNR) -j 8 --only drc --out build/signoff/$(TOP)_eco.density
+
+# Write the frozen table's exceptions from the ECO stage's lists
+ECO_CELL_LISTS = $(addprefix $(ECO_PNR)/,removed_cells.txt added_cells.txt moved_cells.txt)
+
+eco-frozen: $(ECO_CELL_LISTS) scripts/eco_frozen.py
+	$(PYTHON) scripts/eco_frozen.py --eco-dir $(ECO_PNR) --out signoff/$(TOP)_eco.frozen.toml
+
+# Check that the committed frozen table names what the ECO stage changed
+eco-frozen-check: $(ECO_CELL_LISTS) scripts/eco_frozen.py
+	$(PYTHON) scripts/eco_frozen.py --eco-dir $(ECO_PNR) --out $(ECO_DIR)/frozen.toml
+	diff signoff/$(TOP)_eco.frozen.toml $(ECO_DIR)/frozen.toml || \
+		{ echo "eco-frozen-check: signoff/$(TOP)_eco.frozen.toml is out of date; run make eco-frozen"; exit 1; }
+	echo "eco-frozen-check: the frozen table names what the ECO stage changed"
+
+# Check that the ECO keeps the supply straps that the feed points sit on
+eco-power-sources-check: $(ECO_PNR)/final.def scripts/power_sources.py
+	$(PYTHON) scripts/power_sources.py --def $(ECO_PNR)/final.def --out $(ECO_PNR)/power_sources.toml
+	diff -I '^# Generated' signoff/$(TOP).power.toml $(ECO_PNR)/power_sources.toml || \
+		{ echo "eco-power-sources-check: the ECO's straps no longer give signoff/$(TOP).power.toml"; exit 1; }
+	echo "eco-power-sources-check: the feed points follow the ECO's straps"
+
+# Check the ECO's synthesized netlist and every netlist of its layout for withdrawn cells
+eco-stage-cells: $(KIT_DIR)/dont_use.txt $(ECO_DIR)/synth/rank_match.v $(ECO_GDS)
+	for netlist in $(sort $(ECO_DIR)/synth/rank_match.v $(ECO_PNR)/6_final.v $(wildcard $(ECO_PNR)/*.v)); do \
+	    $(CHECK_CELLS) $$netlist || exit 1; \
+	done
+
+# Hold the ECO's layout to release 2.4's floorplan and the scan targets, tracing its chains
+eco-layout-check: $(ECO_GDS)
+	$(PYTHON) scripts/check_floorplan.py --def $(ECO_PNR)/final.def --floorplan-def $(RELEASE_PNR)/1_floorplan.def \
+		--flow flow --require-chains --chains $(ECO_PNR)/scan_chains.json $(addprefix --lef ,$(LAYOUT_LEFS))
+
+# Shift a pattern through every chain of the ECO's final netlist
+eco-scan-shift: $(ECO_GDS)
+	scripts/scan_shift.sh $(ECO_PNR)/6_final.v $(ECO_PNR)/scan_chains.json build/scan/eco/final
+
+# Run the netlist with the ECO's delays at both corners, at each grade's period
+eco-delay-sim: eco-views
+	status=0; \
+	for corner in slow fast; do \
+	    scripts/netlist_delay_sim.sh $(ECO_VIEWS)/rank_match.v $(ECO_VIEWS)/rank_match_$$corner.sdf $$corner \
+	        build/delay_sim/eco/$(SPEED_GRADE)_$$corner; \
+	    result=$$?; \
+	    if [ $$result -gt $$status ]; then status=$$result; fi; \
+	done; \
+	exit $$status
+
+eco-delay-sim-133:
+	$(MAKE) eco-delay-sim SPEED_GRADE=133
+
+# Hold the ECO's abstract to release 2.4's, and to release 1.1's as the release's own check does
+RELEASE_HANDOFF = build/handoff
+
+eco-abstract-check: eco-handoff scripts/compare_abstracts.py
+	test -f $(RELEASE_HANDOFF)/rank_match.lef || { echo "eco-abstract-check: no release abstract $(RELEASE_HANDOFF)/rank_match.lef"; exit 1; }
+	$(PYTHON) scripts/compare_abstracts.py --write "release 2.4 ($(RELEASE_HANDOFF)/rank_match.lef)" \
+		--abstract $(RELEASE_HANDOFF)/rank_match.lef --reference $(ECO_DIR)/release_abstract.txt
+	$(PYTHON) scripts/compare_abstracts.py --reference $(ECO_DIR)/release_abstract.txt --abstract $(ECO_HANDOFF)/rank_match.lef
+	$(PYTHON) scripts/compare_abstracts.py --reference $(RELEASE_ABSTRACT) --abstract $(ECO_HANDOFF)/rank_match.lef
+
+# Prove the ECO layout's netlist equal to the patched RTL
+eco-equivalence: $(ECO_GDS) $(ECO_DIR)/synth/rank_match.v
+	$(MAKE) equivalence NETLIST=$(ECO_PNR)/6_final.v RTL_FILES="$(ECO_RTL_FILES)" EQ_STAGES=$(ECO_DIR)/synth/stages \
+		EQ_DIR=$(realpath build)/eco/eq
+
+# Power with no column flowing and in reset on the ECO layout, beside release 2.4's
+# The table fails where the reset window draws more than its goal at a grade,
+# or the idle window lies more than 1% from release 2.4's idle run of the same
+# make signoff. It reads the ECO's whole runs, so it runs after both.
+ECO_STATE_DIR = $(STATE_DIR)/eco
+ECO_RESET_GOALS = reset:133:4.41 reset:166:5.49
+ECO_IDLE_PERCENT = 1
+
+$(ECO_STATE_DIR)/design_%.json: $(ECO_SRC)/design.json constraints/grades.tcl scripts/grade_design.py $(STATE_BENCH)
+	$(PYTHON) scripts/grade_design.py --design $(ECO_SRC)/design.json --grade $* --bench $(STATE_BENCH) \
+		--plusargs "+seed=1" --out $@
+
+eco-power-states: $(ECO_GDS) $(foreach grade,$(SPEED_GRADES),$(ECO_STATE_DIR)/design_$(grade).json)
+	@mkdir -p $(ECO_STATE_DIR)
+	for config in $(ECO_CONFIGS); do \
+	    for state in $(STATES); do \
+	        echo "eco-power-states: $$config, $$state"; \
+	        signoff run signoff/$${config}_states.toml -D state=$$state --only power -j 4 \
+	            --out build/signoff/$${config}_state_$$state > $(ECO_STATE_DIR)/$${config}_$$state.log 2>&1; \
+	        status=$$?; tail -n 4 $(ECO_STATE_DIR)/$${config}_$$state.log; \
+	        [ $$status -eq 0 ] || exit 1; \
+	        $(POWER_BREAKDOWN) --run build/signoff/$${config}_state_$$state --layout-run build/signoff/$$config \
+	            --tsv $(ECO_STATE_DIR)/tables_$${config}_$$state > $(ECO_STATE_DIR)/breakdown_$${config}_$$state.txt || \
+	            { tail -n 3 $(ECO_STATE_DIR)/breakdown_$${config}_$$state.txt; exit 1; }; \
+	    done; \
+	    $(POWER_BREAKDOWN) --run build/signoff/$$config --tsv $(ECO_STATE_DIR)/tables_$${config}_workload \
+	        > $(ECO_STATE_DIR)/breakdown_$${config}_workload.txt || \
+	        { tail -n 3 $(ECO_STATE_DIR)/breakdown_$${config}_workload.txt; exit 1; }; \
+	done
+	set -- $(ECO_CONFIGS); \
+	configs=""; \
+	for grade in $(SPEED_GRADES); do configs="$$configs --config $$1:$$grade"; shift; done; \
+	set -- $(GRADE_CONFIGS); \
+	baselines=""; \
+	for grade in $(SPEED_GRADES); do baselines="$$baselines --baseline $$1:$$grade"; shift; done; \
+	$(PYTHON) scripts/power_states.py --tables-dir $(ECO_STATE_DIR) --def $(ECO_PNR)/final.def $$configs \
+	    $(addprefix --max ,$(ECO_RESET_GOALS)) $$baselines --within idle:$(ECO_IDLE_PERCENT) > $(ECO_STATE_DIR)/states.txt; \
+	status=$$?; cat $(ECO_STATE_DIR)/states.txt; exit $$status
+
+# Show that the table fails on release 2.4's own runs, whose gates stay open in reset
+eco-power-states-case:
+	@mkdir -p $(ECO_STATE_DIR)/case
+	set -- $(GRADE_CONFIGS); \
+	configs=""; \
+	for grade in $(SPEED_GRADES); do configs="$$configs --config $$1:$$grade"; shift; done; \
+	$(PYTHON) scripts/power_states.py --tables-dir $(STATE_DIR) $$configs $(addprefix --max ,$(ECO_RESET_GOALS)) \
+	    > $(ECO_STATE_DIR)/case/release.log; \
+	status=$$?; grep -E "over the goal|^FAIL" $(ECO_STATE_DIR)/case/release.log; \
+	if [ $$status -ne 1 ] || [ "$$(grep -c '^FAIL .* reset at grade [0-9]*: [0-9.]* mW, over the goal of' \
+	        $(ECO_STATE_DIR)/case/release.log)" -ne $(words $(SPEED_GRADES)) ]; then \
+	    echo "eco-power-states-case: the release's reset power was not found over the goal at every grade"; exit 1; fi; \
+	echo "eco-power-states-case: the release's reset power was found over the goal at every grade"
+
+# Run the ECO's checks after release 2.4's
+SIGNOFF_ECO_CHECKS := eco-signoff-run eco-signoff-run-166 eco-frozen-check eco-crosstalk-estimate \
+	eco-crosstalk-estimate-case eco-signoff-density eco-power-sources-check eco-stage-cells eco-layout-check \
+	eco-hold-buffers eco-density-report eco-fill-timing eco-scan-shift eco-scan-shift-case eco-timing-model-check \
+	eco-timing-model-check-case eco-interface-timing eco-interface-timing-case eco-interface-timing-133 eco-handoff \
+	eco-handoff-check-case eco-delay-sim eco-delay-sim-case eco-delay-sim-clear-case eco-test-mode-release-case \
+	eco-delay-sim-133 eco-abstract-check eco-abstract-check-case eco-equivalence eco-reset-release-timing \
+	eco-reset-release-timing-case eco-reset-output-delays eco-reset-output-delays-case eco-gating-checks \
+	eco-gating-checks-case eco-power-breakdown eco-power-states eco-power-states-case
+# eco-reset-x-check eco-random-start eco-random-start-133 eco-crossing-injection eco-crossing-injection-133 eco-period-sweep
+
+eco-checks:
+	scripts/run_checks.sh $(SIGNOFF_ECO_CHECKS)
