@@ -1,0 +1,406 @@
+Release 2.5: clock gates shut in reset
+======================================
+
+Release 2.5 keeps release 2.4's function, cycle behaviour, interface, outline and pins, and keeps every one of the
+64 clock gates shut while the core reset is asserted. Release 2.4.1's run read the block at 35.20 mW at 7.52 ns
+and 44.08 mW at 6.0 ns in reset, because 62 of the gates opened for the whole assertion and clocked 4,080 flops
+with steady data (the run record Release 2.4.1, section Power with no column flowing and in reset). The change is
+made as an ECO on release 2.4's routed database (final DEF 75a7929503e98ce573e5167e3714b0ff), so that a chip
+that has placed the eight instances exchanges only the views.
+
+The RTL change is the patch ``eco/rtl.patch`` of commit 5eb3d0c. It takes the reset term out of every enable
+that had one, and the init term becomes ``init_running = rst_n && !init_done`` in the intake and
+``(rst_n && init_active)`` in each bank's ``busy``. ``make eco-synth`` gives 27,996 cells on the patched copy,
+none of them withdrawn. The sections below read the patched RTL before any layout run, and estimate the reset
+power from release 2.4.1's breakdowns.
+
+Read first
+----------
+
+The clock gates
+~~~~~~~~~~~~~~~
+
+Every enable of release 2.5 reads only registers that the core reset clears, except the 32 count gates, which
+also read their block's outermost delta. With the reset asserted every one of them is 0. Stages are counted from
+the column's transfer (specification, section Column schedule), and at N = 128 the reference events take stages
+7 to 14.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 6 24 24 26
+
+   * - Gate
+     - Count
+     - Enable in release 2.4
+     - Enable in release 2.5
+     - Registers read, all with reset unless named
+   * - Port (intake)
+     - 1
+     - ``col_ready || !rst_n``
+     - ``col_ready``
+     - ``col_ready``
+   * - Init (intake)
+     - 1
+     - ``!init_done || !rst_n``
+     - ``rst_n && !init_done``
+     - ``init_done``, and the core reset itself
+   * - Column (intake)
+     - 1
+     - ``column_stage[0] || !rst_n``
+     - ``column_stage[0]``
+     - ``column_stage``
+   * - History write (intake)
+     - 1
+     - ``!init_done || |column_stage[8:5] || !rst_n``
+     - ``init_running || |column_stage[8:5]``
+     - ``init_done``, ``column_stage``, and the core reset itself
+   * - History read (intake)
+     - 1
+     - ``|column_stage[6:2] || !rst_n``
+     - ``|column_stage[6:2]``
+     - ``column_stage``
+   * - Leaving pixels (intake), test low and high, reference low and high
+     - 4
+     - ``column_stage[k] || !rst_n``, k = 3, 4, 6, 7
+     - ``column_stage[k]``
+     - ``column_stage``
+   * - Center (intake)
+     - 1
+     - ``column_stage[5] || !rst_n``
+     - ``column_stage[5]``
+     - ``column_stage``
+   * - Test, counter and reference events (intake)
+     - 3
+     - ``|column_stage[7:0]``, ``[12:5]`` and ``[14:7]``, each ``|| !rst_n``
+     - The same without ``|| !rst_n``
+     - ``column_stage``
+   * - Bank, one in each of the eight banks
+     - 8
+     - ``!rst_n || init_active || event_valid || fine_valid`` or any of the bank's five valid flags
+     - ``(rst_n && init_active) || event_valid || fine_valid`` or any of the five flags
+     - ``init_done``, the intake's event valid, the rank's or the search's ``fine_valid``, the bank's
+       ``issue_valid``, ``access_valid``, ``data_write``, ``write_valid`` and ``written_valid``, and the core
+       reset itself
+   * - Delta, one in each counter block
+     - 2
+     - ``event_valid``
+     - ``event_valid``, unchanged
+     - ``test_event_valid`` or ``counter_event_valid``
+   * - Count, 16 in each counter block
+     - 32
+     - ``(delta_valid && delta[KEY] != 0) || !rst_n``
+     - ``delta_valid && delta[KEY] != 0``
+     - ``delta_valid``, and ``delta[KEY]``, which has no reset
+   * - Rank prefix, pair and rank sum
+     - 3
+     - ``read_valid[0] && !read_valid[1]``, ``read_valid[2]``, ``pair_valid``, each ``|| !rst_n``
+     - The same without ``|| !rst_n``
+     - ``read_valid``, ``pair_valid``
+   * - Search group, pair, sum and remainder
+     - 4
+     - ``rank_valid``, ``read_valid[2]``, ``pair_valid``, ``base_pending || sum_valid``, each ``|| !rst_n``
+     - The same without ``|| !rst_n``
+     - The rank's ``rank_valid``, ``read_valid``, ``pair_valid``, ``base_pending``, ``sum_valid``
+   * - Search level
+     - 1
+     - ``(sum_valid && !found) || !rst_n``
+     - ``sum_valid && !found``
+     - ``sum_valid``, ``found``
+   * - Output queue
+     - 1
+     - ``push || entry_valid[0] || !rst_n``
+     - ``push || entry_valid[0]``
+     - The search's ``result_valid`` (``push``), ``entry_valid``
+
+Only the ten enables with the init term still read the core reset, and they read it to stay shut. In test mode
+that term follows ``rst_n`` through the synchronizer's bypass, and it rises at the release, while every other
+enable stays 0 across the release until a register behind it is loaded.
+
+The gated registers
+~~~~~~~~~~~~~~~~~~~
+
+Bits are the RTL's. Flops are release 2.4's layout's, from the clock tree table of release 2.4.1's power-states
+run, and differ where synthesis dropped bits that nothing reads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 34 9 9
+
+   * - Gate
+     - With reset (bits)
+     - Without reset (bits)
+     - Bits
+     - Flops
+   * - Port
+     - none
+     - ``port_ref`` 128, ``port_test`` 128, ``port_sor`` 1
+     - 257
+     - 257
+   * - Init
+     - ``init_done`` 1, ``init_address`` 8
+     - none
+     - 9
+     - 9
+   * - Column
+     - ``row_open`` 1, ``row_remaining`` 16, ``row_position`` 4, ``row_round_up`` 1, ``column_output`` 1,
+       ``column_end_of_row`` 1
+     - ``buffer_ref`` 128, ``buffer_test`` 128
+     - 280
+     - 280
+   * - History write
+     - none
+     - ``history_write_data`` 64
+     - 64
+     - 64
+   * - History read
+     - none
+     - ``history_data`` 64
+     - 64
+     - 64
+   * - Leaving pixels, four gates
+     - none
+     - ``test_leaving_low``, ``test_leaving_high``, ``reference_leaving_low``, ``reference_leaving_high``, 64
+       each
+     - 256
+     - 240
+   * - Center
+     - ``center_output``, ``center_end_of_row``, ``center_round_up``, 1 each
+     - ``center_pixel`` 8
+     - 11
+     - 11
+   * - Test events
+     - none
+     - ``test_event_level`` 32, ``test_counter_group`` 56
+     - 88
+     - 88
+   * - Counter events
+     - none
+     - ``reference_counter_group`` 56
+     - 56
+     - 56
+   * - Reference events
+     - none
+     - ``reference_event_level`` 32
+     - 32
+     - 32
+   * - Bank, each of eight
+     - ``issue_valid``, ``issue_write``, ``issue_read``, ``access_valid``, ``access_write``, ``data_write``,
+       ``write_valid``, ``written_valid``, 1 each
+     - ``issue_address``, ``access_address``, ``data_address``, ``write_address``, ``written_address`` 8 each,
+       ``issue_decrement``, ``access_decrement``, ``data_decrement`` 1 each, ``data_match`` 3, ``data_count``,
+       ``write_count``, ``written_count``, ``settled_count`` 7 each
+     - 82
+     - 82
+   * - Delta, each of two
+     - none
+     - ``delta`` 381 (127 x 3), ``delta_decrement`` 1
+     - 382
+     - 382
+   * - Count, each of 32
+     - ``counts``, 9 bits for each of the block's 8 counters (7 in block 0), reset to 256
+     - none
+     - 72 or 63
+     - 72 or 63, test side 64 or 56
+   * - Rank prefix, pair, rank sum
+     - none
+     - ``prefix_count`` 8, ``pair_low`` and ``pair_high`` 16, ``twice_rank`` 10
+     - 34
+     - 34
+   * - Search group, pair, sum, remainder, level
+     - none
+     - ``group`` 7 with ``result_pixel`` 8 and ``result_end_of_row`` 1, ``pair_low`` and ``pair_high`` 16,
+       ``level_sum`` 9, ``remaining`` 9, ``result_level`` 8
+     - 58
+     - 58
+   * - Output queue
+     - ``entry_valid`` 4, ``entry`` 68 (4 x 17)
+     - none
+     - 72
+     - 72
+
+``test_leaving_high`` keeps 48 flops, because banks 2 and 3 take their first leaving test pixel straight from
+``history_data``. The test counters keep 8 bits each, because the rank reads bits 7:0 of their counts. Of the
+4,844 gated flops, 2,331 have a reset and 2,513 have none, and 133 ``clk`` flops are ungated.
+
+Enables that read a register without reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The count gates alone do. Each reads ``delta[KEY]``, three bits of the delta stage, which has no reset. The AND
+with ``delta_valid`` masks it. The reset clears ``delta_valid``, and after the release it is set only at the
+edge that loads the delta stage, since both follow the event valid. The delta gates never had a reset term, so
+the delta stage already went unloaded through every reset of release 2.4, and release 2.4's four-state reset
+check passed with the same mask in place.
+
+The search's level gate reads ``found``, which has a reset, and ``sum_valid``, which has one too. Every other
+enable reads only flags and stage bits with a reset, and no enable reads a port.
+
+Registers that the reset leaves unloaded
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the gates shut, a register without reset keeps its value through the reset. After power-up it holds
+whatever the flop came up with, and after a reset in mid-traffic the last value that it loaded. In release 2.4
+the open gates loaded these registers in every reset cycle, but mostly from other registers without reset, so few
+of them held a defined value even then. The history write data took 0 and the banks' write registers their
+first init word. The table follows each register to its first reader and names what keeps a held value out of
+every register with reset, every enable and every output until the register's first functional load.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 30 28
+
+   * - Registers
+     - First load after the release
+     - Read before that load by
+     - Masked by
+   * - Port register
+     - Every edge while ``col_ready`` is high, from the init sequence's end. The transfer's edge loads it
+     - The framing flag, the row state and the test pick of stage 0
+     - ``column_stage[0]``, set by the same edge. The row state sits behind the column gate
+   * - Column buffer
+     - Stage 0 of the first column
+     - The picks and the history write data
+     - The one-hot picks by ``column_stage``, and the write data's own stages
+   * - ``history_write_data``
+     - The first edge after the release, with 0
+     - The history macro's data input
+     - ``history_write``, set by the same edge, so the first write, one edge later, writes 0
+   * - ``history_data``, the leaving pixels, ``center_pixel``
+     - Stages 2 to 7 of the first column
+     - The picks, the rank's ``fine_address`` into the test banks, the rank's prefix and sums, the search's
+       ``result_pixel``
+     - ``column_stage`` in the picks, ``issue_read`` at the macros, each gated register's own valid flag
+   * - Event levels and event groups
+     - The first event cycle
+     - The banks' request address and collision compare, the delta stage
+     - ``event_valid`` and ``data_write`` in the bank, the delta gate's ``event_valid``
+   * - Delta stage
+     - The first event cycle
+     - The count gates' enable and the counts
+     - ``delta_valid``, as above
+   * - Banks' pipeline registers
+     - Every edge of the init sequence, which clocks each bank throughout
+     - Port A's address, the collision compare, ``data_match``, ``read_count``
+     - ``issue_read`` (port A stays disabled), ``data_write``, ``write_valid`` and ``written_valid``. The rank
+       and search read ``read_count`` only after ``read_valid[2]``
+   * - Rank's prefix, pair sums, ``twice_rank``
+     - The first center pixel's fine reads
+     - The search's compare and ``group``, and its remainder
+     - ``rank_valid`` and ``base_pending``, which follow the loads
+   * - Search's ``group``, ``result_pixel``, ``result_end_of_row``
+     - The first ``rank_valid``
+     - The reference banks' ``fine_address``, the remainder, ``result_level``, the output queue's push data
+     - ``issue_read`` at the macros, ``base_pending``, ``sum_valid`` and ``found``, ``result_valid`` (``push``)
+   * - Search's pair sums, ``level_sum``, ``remaining``, ``result_level``
+     - The first group's fine reads
+     - ``found``, the remainder's own update, the push data
+     - ``sum_valid``, with ``base_pending`` ahead of it, and ``result_valid``
+
+The level search's ``group`` is the case that the plan named. It holds the group of the last rank before the
+reset, or the power-up value. During the init sequence it reaches the reference banks' ``issue_address`` at every
+edge, through ``fine_address``, while ``issue_read`` is 0, so port A of each reference macro sees an address and
+no enable. The remainder reads it only at ``base_pending``, and ``result_level`` only while ``sum_valid`` is
+high, both after the edge that loads it. The banks' pipeline addresses are the other case. They are loaded at
+every init edge, but from the event levels and the fine addresses, which are themselves held values, so after
+the init sequence they hold stale addresses. Each is masked as the table says until the first event or fine
+read.
+
+By this reading no held value reaches a register with reset, an enable or a control output before its first
+functional load. Held values do reach port A's address pins with the port disabled, the ``read_count`` buses and
+the pick network, and in the layout a chain's last flop drives its ``scan_out`` bit, which carries no meaning in
+functional mode. The four-state reset check and the netlist runs from random starts decide it.
+
+The output queue
+~~~~~~~~~~~~~~~~
+
+The plan has the output queue's entries without a reset. The RTL gives them one. ``entry`` and ``entry_valid``
+share an asynchronous reset to 0 in ``output_stage.sv``, so the reset clears the queue with its gate shut, as it
+did with the gate open. ``pix_test``, ``pix_mapped`` and ``pix_eor`` are the head entry and read 0 in reset.
+
+Power in reset, estimated
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The estimate takes release 2.4.1's reset window (release run of commit c100ebe, ``make power-states``, typical
+corner) and removes what the 62 open gates clocked, using the power-states run's clock tree and unit tables of its
+reset and idle windows. Each open gate's branch stops: its flops, its buffers and its own clock output. Its clock
+input stays, at the 0.002 mW that a shut gate draws in the idle window (0.002 to 0.003 mW at 6.0 ns). At 7.52 ns
+that takes off 23.158 mW of 4,080 flops, 9.177 mW of branch buffers and 0.349 mW of gate output:
+
+   35.197 - 23.158 - 9.177 - 0.349 = 2.513 mW
+
+At 6.0 ns the same terms are 29.027, 11.506 and 0.447 mW, which leaves 3.096 mW. What stays is the ``clk`` root's
+68 buffers and its 133 ungated flops (2.059 and 2.579 mW), the memories' six clock inverters (0.165 and
+0.206 mW), the ``ring_clk`` root with its 113 flops (0.134 and 0.135 mW), the 64 shut gates (0.128 and
+0.141 mW) and the other cells (0.028 and 0.033 mW). The memories themselves draw 0.001 mW and the leakage of the
+whole block is 0.009 mW, both inside those figures. The idle window gives the same result from the other side.
+There only the port gate is open, and taking its branch off leaves 2.517 mW at 7.52 ns and 3.113 mW at 6.0 ns,
+since a reset holds ``col_ready`` low and shuts the port gate too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 16 16 16
+
+   * - Unit (mW)
+     - Reset, release 2.4, 7.52 ns
+     - Estimate, 7.52 ns
+     - Reset, release 2.4, 6.0 ns
+     - Estimate, 6.0 ns
+   * - Eight banks with their memories
+     - 3.75
+     - 0.00
+     - 4.70
+     - 0.00
+   * - History memory
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+   * - Coarse counters, both images
+     - 12.16
+     - 0.02
+     - 15.24
+     - 0.02
+   * - Intake
+     - 6.52
+     - 0.20
+     - 8.18
+     - 0.26
+   * - Rank, search and output stage
+     - 1.16
+     - 0.22
+     - 1.46
+     - 0.27
+   * - Crossings and ring
+     - 0.44
+     - 0.44
+     - 0.53
+     - 0.53
+   * - Clock tree buffers and gates
+     - 11.16
+     - 1.63
+     - 13.97
+     - 2.02
+   * - Hold and port buffers
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+   * - Total
+     - 35.20
+     - 2.51
+     - 44.08
+     - 3.10
+
+The estimate lies 1.90 mW under the bar of 4.41 mW at 7.52 ns and 2.39 mW under 5.49 mW at 6.0 ns. It leaves
+out the ECO's added cells and rerouted nets, and it assumes the ungated flops keep the activity that they had in
+release 2.4's reset window. With ``rst_n`` high every enable equals release 2.4's, so the no-column figure should
+move only by the ECO's cells, and the workload's figure only by the bench's reset at its start.
+
+What failed or went unchecked
+-----------------------------
+
+- Nothing of this section was run on the ECO layout. The four-state reset check with all 64 enables asserted
+  from power-up and in mid-traffic, the netlist runs from random starts, ``make power-states`` on both layouts
+  and the sign-off of both ECO configurations are the release run's.
+- The reading of the held values covers the RTL. Synthesis may merge a mask into deeper logic, where a
+  four-state netlist simulation can be more pessimistic than the RTL.
+- The estimate comes from release 2.4's layout and breakdown, not from the ECO layout.
