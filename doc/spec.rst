@@ -625,6 +625,24 @@ throughout either reset, because the side not in reset drives the handshake on.
      - Both of the above.
      - Both of the above. The handshakes resume from wherever the later release finds them.
 
+A core reset stops every gated clock. Each gate's enable reads only registers that the reset clears, or a
+register without reset behind a flag that it clears, so every enable falls to 0 with the clear and stays there
+until the release (section Scan and clock gating). A gated register without reset therefore keeps its value
+through the reset. After power-up it holds whatever the flop came up with, and after a reset in mid-traffic the
+last value that it loaded. No such value is used. A stage flag or valid bit that the reset clears keeps each of
+them out of every register with reset, every enable and every output until its first load after the release.
+The port register, for example, first loads while ``col_ready`` is high, and the column's stage 0, which lets the
+row state and the framing flag read ``port_sor``, is set by the same edge. The counters' delta stage has never
+been loaded in reset, and ``delta_valid`` masks it in the count gates' enables.
+
+The init sequence starts at the first ``clk`` edge after the synchronizer releases. The init gate, the history
+write gate and the eight bank gates carry the init term ``rst_n && !init_done``, which opens them at that edge and
+not before. The same edge loads the history write data with 0 and each bank's write registers with address 0 and
+count 64, and sets the write flags, so the first writes, one edge later, write those values and nothing held
+through the reset. The banks' pipeline is clocked at every edge of the sequence, and its address registers load
+the fine addresses, whose values are held ones, while port A stays disabled. The cycle counts are those of the
+table above.
+
 In test mode both reset synchronizers are bypassed, so the reset pins of all flops and the reset terms of the
 clock gates' enables follow the reset ports, which the tester controls. Test mode is specified for scan with both
 clocks at the shift period of 50 ns, and the shift-mode constraints time a release in test mode as an input of its
@@ -639,9 +657,11 @@ is 87 ps. On release 2.1's layout the longest such path ran from ``rst_n`` throu
 counters' clock gate and took 3.40 ns at the slow corner, which left +25.04 ns of setup slack in shift mode. A
 release in test mode with ``clk`` running at a functional period is outside this rule, because that path took more
 than half of a 6.0 ns period. The tester therefore holds ``clk`` low from the falling edge before the release
-until 30 ns after it, as the testbench does in its test-mode phase. From release 2.4 the enable of every clock gate
-but the two delta gates holds its gate open in reset, so ``make reset-release-timing`` times ``rst_n`` to the
-enables of all clock gates.
+until 30 ns after it, as the testbench does in its test-mode phase. In release 2.4 the enable of every clock gate
+but the two delta gates read the reset and held its gate open in reset. From release 2.5 only the init term reads
+it, in the enables of the init gate, the history write gate and the eight bank gates, and those enables rise at
+the release. Every other enable follows the reset through the clear of the registers that it reads and stays 0
+across the release. ``make reset-release-timing`` times ``rst_n`` to the enables of the clock gates.
 
 Scan and clock gating
 ---------------------
@@ -657,71 +677,98 @@ Clock gates are sg13g2_slgcp_1 cells behind the ``clock_gate`` wrapper, with the
 and ``scan_en`` on ``SCE``, so every gated clock runs during shift. A register that loads only on a condition sits
 behind a gate enabled by that condition and has no load multiplexer. Each enable is a register or a shallow
 function of registers, because the gate takes the clock ahead of its flops and so leaves the enable less of the
-cycle. Every gate but the two delta gates also opens while the core reset is asserted, so that a simulation that
-starts in reset loads every gated register. Gated flops stay scan flops in the chains, like all others.
+cycle. Gated flops stay scan flops in the chains, like all others.
+
+No gate opens while the core reset is asserted. Every enable reads registers that the reset clears, and the count
+gates read the delta stage, which has no reset, only under ``delta_valid``, which it clears. The init term,
+``init_running = rst_n && !init_done`` in the intake and ``rst_n && init_active`` in each bank, holds the init,
+history write and bank gates shut until the release. Release 2.4 opened every gate but the two delta gates in
+reset, so that a simulation starting in reset loaded every gated register, and section Resets says why release
+2.5 needs no such load.
 
 The gates below serve ``clk``. A column's stage k is cycle k after its transfer (section Column schedule), and a
-gate enabled in stage k loads its registers at the edge that ends that cycle.
+gate enabled in stage k loads its registers at the edge that ends that cycle. At N = 128 the reference bank
+events take stages 7 to 14.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 40 36
+   :widths: 20 28 24 28
 
    * - Gate
      - Registers
-     - Enabled
+     - Enable
+     - Open
    * - Port, in the intake
      - ``port_ref``, ``port_test``, ``port_sor``
+     - ``col_ready``
      - While ``col_ready`` is high. The port register loads at every edge that can take a transfer and holds the
        transferred column in stage 0, when ``col_ready`` is low
    * - Column
      - Column buffer, row state and the column's output and end-of-row tags
+     - ``column_stage[0]``
      - Stage 0
    * - Init
      - ``init_done`` and the init address
-     - While ``init_done`` is low
+     - ``init_running``
+     - From the release until ``init_done`` rises
    * - History write
      - ``history_write_data``
+     - ``init_running || |column_stage[8:5]``
      - In the init sequence and in stages 5 to 8
    * - History read
      - ``history_data``
+     - ``|column_stage[6:2]``
      - Stages 2 to 6, so that it holds the words used in stages 3 to 7
    * - Leaving pixels, four gates
      - The two halves of ``test_leaving`` and of ``reference_leaving``
+     - ``column_stage[3]``, ``[4]``, ``[6]``, ``[7]``
      - Stages 3 and 4 for the test halves, 6 and 7 for the reference halves
    * - Center
      - ``center_pixel`` and its tags
+     - ``column_stage[5]``
      - Stage 5
    * - Test events
      - ``test_event_level`` and both copies of ``test_counter_group``
+     - ``|column_stage[7:0]``
      - Stages 0 to 7, in which the test events are picked
    * - Reference counter events
      - Both copies of ``reference_counter_group``
+     - ``|column_stage[12:5]``
      - Stages 5 to 12
    * - Reference bank events
      - ``reference_event_level``
+     - ``|column_stage[F+12:F+5]``
      - Stages F + 5 to F + 12
    * - Bank, one in each of the eight banks
      - The bank's pipeline
+     - ``(rst_n && init_active)``, the image's event valid, the fine read's valid, or any of the bank's five valid
+       flags
      - While the bank has an event, a fine read or a write in flight, or the init sequence runs
    * - Delta, one in each counter block
      - The delta stage
-     - In every event cycle of the block's image, not in reset
+     - The valid flag of the counters' event stream
+     - In every event cycle of the block's image
    * - Count, N/8 in each counter block
      - Eight counters of the count stage (seven in the first block)
+     - ``delta_valid && delta[KEY] != 0``
      - In an event cycle where the block's outermost delta is nonzero (section Histogram update)
    * - Rank, three gates
      - C_T[g - 1], the pair sums, the rank sum
+     - ``read_valid[0] && !read_valid[1]``, ``read_valid[2]``, ``pair_valid``
      - Each in the cycle its inputs arrive
    * - Search, five gates
      - The group with the result's pixel and tag, the pair sums, the level sum, the remainder, the result level
+     - ``rank_valid``, ``read_valid[2]``, ``pair_valid``, ``base_pending || sum_valid``, ``sum_valid && !found``
      - Each in the cycle its inputs arrive, the result level only until the count reaches the rank
    * - Output queue
      - The FIFO's entries and valid bits
+     - ``push || entry_valid[0]``
      - At a push or while the head entry is valid
 
 The event registers load only in their stream's event cycles. In between they hold the last event, so that the
-banks' and the counters' inputs stay steady. At N = 128 the design has 64 gates, where release 2.3 had 12.
+banks' and the counters' inputs stay steady. At N = 128 the design has 64 gates, where release 2.3 had 12. No
+enable may be 1 or unknown while the core reset is asserted, whether the reset follows power-up or comes in
+mid-traffic.
 
 Cell list
 ---------
@@ -1075,59 +1122,77 @@ the memories unchanged at 26.49 and 32.91 mW. The gates saved 6.59 and 8.25 mW, 
 the inverter tree 0.68 and 0.85 mW (runs/release_2_4.rst).
 
 The chip also needs the block's power while no column flows and while the core is held in reset, both clocks
-running. The clock gates set both figures. The table gives each gate's state, and the share of ``clk`` cycles in
-which it is open on the workload at 7.52 ns, from ``make power-states``.
+running. The clock gates set both figures. In reset, release 2.5 must draw at most 4.41 mW at 7.52 ns and
+5.49 mW at 6.0 ns, release 2.4's figures with no column flowing. With no column flowing it must stay within 1% of
+release 2.4's figure read in the same run. ``make power-states`` reads both over windows of its own bench at the
+typical corner.
+
+The table gives each gate's state in the bench's three windows, mid-row at the full column rate, with no column
+flowing and with the core reset asserted. The shares mid-row are those of the column schedule at 10 cycles a
+column, as release 2.4.1's run of ``make power-states`` read them at 7.52 ns. While ``rst_n`` is high, release
+2.5's enables equal release 2.4's, so only the last column differs.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 24 24 24
+   :widths: 28 28 20 24
 
    * - Gate
-     - Workload
+     - Mid-row
      - No column flowing
      - Core reset asserted
    * - Port
-     - Open while ``col_ready`` is high, 18% of the cycles
+     - Open while ``col_ready`` is high, 1 cycle in 10
      - Open, since ``col_ready`` stays high
-     - Open
-   * - Column, center, the four leaving-pixel gates, rank and search
-     - Open in their stages, 9 to 27% of the cycles
+     - Closed, since the reset holds ``col_ready`` low
+   * - Column, center and the four leaving-pixel gates
+     - Open in their stage, 1 cycle in 10
      - Closed
-     - Open
+     - Closed
    * - Init
-     - Open during the init sequence
      - Closed
-     - Open
+     - Closed
+     - Closed until the release
    * - History write and history read
-     - 37% and 45%
+     - 4 and 5 cycles in 10
      - Closed
-     - Open
+     - Closed
    * - Test, reference and counter events
-     - Open in the event cycles, 72%
+     - Open in the event cycles, 8 in 10
      - Closed
-     - Open
+     - Closed
    * - Bank, one in each bank
-     - Open while the bank has work, 91%
+     - Open in every cycle
      - Closed
-     - Open
+     - Closed
    * - Delta, one in each counter block
-     - Open in the event cycles, 72%
+     - Open in the event cycles, 8 in 10
      - Closed
      - Closed
    * - Count, 16 in each counter block
-     - Open in the event cycles that move the block, 15 to 68%
+     - Open in the event cycles that move the block, 16.5 to 75%
      - Closed
-     - Open
+     - Closed
+   * - Rank, three gates
+     - 1, 2 and 2 cycles in 10
+     - Closed
+     - Closed
+   * - Search, five gates
+     - 1 to 3 cycles in 10, the result level 15%
+     - Closed
+     - Closed
    * - Output queue
-     - Open at a push or while the head entry is valid, 18%
+     - Open at a push or while the head entry is valid, 2 in 10
      - Closed
-     - Open
+     - Closed
 
 The 133 ungated ``clk`` flops and the 113 ``ring_clk`` flops are clocked in every state, and every memory is
-enabled only on an access, so the memories draw leakage alone in both waiting states. With no column flowing the
-block reads 4.41 mW at 7.52 ns and 5.49 mW at 6.0 ns, about half in the ungated flops with the clock root and half
-in the port register's branch. In reset it reads 35.20 and 44.08 mW, because 62 of the 64 gates are open and
-4,213 of the 4,977 ``clk`` flops are clocked with steady data. The integration notes give both states by unit.
+enabled only on an access, so the memories draw leakage alone in both waiting states. With no column flowing,
+release 2.4's layout read 4.41 mW at 7.52 ns and 5.49 mW at 6.0 ns, about half in the ungated flops with the clock
+root and half in the port register's branch. In reset it read 35.20 and 44.08 mW, because 62 of the 64 gates were
+open and 4,213 of the 4,977 ``clk`` flops were clocked with steady data. In release 2.5 the reset also shuts the
+port gate, so a unit in reset clocks only its 133 ungated ``clk`` flops, the memories' clock pins, the gates' own
+clock inputs and the ring side, fewer than a unit that waits for columns. The integration notes give the states
+by unit.
 
 Timing budgets
 --------------
