@@ -103,6 +103,19 @@ outputs that have been produced and not yet taken, counting those still in the p
 nothing stalls inside the unit. ``pix_test``, ``pix_mapped`` and ``pix_eor`` hold their values while ``pix_valid``
 is high and ``pix_ready`` is low.
 
+While ``pix_valid`` is low, ``pix_test``, ``pix_mapped`` and ``pix_eor`` are 0. They are the head entry of the
+buffer. A core reset clears every entry to 0 asynchronously, a new output is written only into the entry that it
+makes valid, and each take moves the entries down one place and fills the top entry with 0. An entry that holds no
+output therefore holds 0, and no earlier output stays visible once it has been taken. Only before the first core
+reset after power-up, and after a scan test until the next core reset, can they show other values with
+``pix_valid`` low. Read them only at a transfer.
+
+Release 2.5 keeps every clock gate shut during a core reset. It changes no transfer and no control output:
+``col_ready``, ``pix_valid`` and ``ring_out`` take the same values in the same cycles, and the pixel outputs carry
+the same values whether ``pix_valid`` is high or low, because the buffer's entries and valid bits have their own
+asynchronous reset and need no clock to clear. Only ``scan_out``, which carries no meaning in functional mode, may
+show other values during and after a reset, where a chain ends in a gated flop without reset.
+
 Control ring
 ------------
 
@@ -209,7 +222,8 @@ comes at least 1 ns after the release. An edge closer to the release than that m
 release ``ring_rst_n`` near a falling edge of ``ring_clk``.
 
 In test mode (``test_mode`` = 1) both synchronizers are bypassed, so that the scan chains control every reset pin.
-A reset port then reaches the flops' reset pins and the clock gates' enables directly, and its release is timed
+A reset port then reaches the flops' reset pins directly, and ``rst_n`` also reaches the enables of the init,
+history write and bank clock gates, which open at its release. Its release is timed
 as an input of its own clock in shift mode, where both clocks run at 50 ns. Release ``rst_n`` no earlier than
 1.5 ns after a rising edge of ``clk`` and at most 20 ns after it, both counted at the block's pins, and
 ``ring_rst_n`` likewise against ``ring_clk``. The next rising edge of that clock must come at least 30 ns after the
