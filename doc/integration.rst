@@ -8,6 +8,31 @@ resized, rerouted or changed by an ECO at the chip level. The ports and register
 the rank-order gray-level matching unit, and the design in Rank-order gray-level matching unit: specification. Every
 figure in these notes comes from the release run of the block (runs/release_2_4_1.rst), unless another run is named.
 
+Changes in release 2.5
+----------------------
+
+Release 2.5 keeps every clock gate of the block shut while ``rst_n`` is asserted, where release 2.4 opened 62 of
+the 64 for the whole reset. It is made as an ECO on release 2.4's routed and filled database, so exchange the
+views and keep the placement and routing of the instances as they are. The function, every cycle count at the
+ports, every transfer and every control output stay as in release 2.4 (Interface of the rank-order gray-level
+matching unit, section Pixel output).
+
+These stay as in release 2.4: the outline, every pin's shape, layer and place, the pin order and the obstructions
+(the abstract's pins and blockages are compared with release 2.4's), the supply straps and their feed points, the
+ring software's rules, the test-mode release window, and the scan chains' lengths and order, since no register
+is added or removed.
+
+These change:
+
+* The GDS and both netlists, ``rank_match.v`` and ``rank_match_pg.v``, which hold the ECO's cells and the
+  reconnected enables of the clock gates.
+* The final DEF and the parasitics of each corner (SPEF), where nets were rerouted.
+* The timing models (Liberty) and the SDF of each corner, written again from the ECO layout. Take both together
+  with the new netlist.
+* The abstract (LEF) is written again. Its pins and blockages equal release 2.4's.
+* A unit held in reset with its clocks running now clocks only its ungated flops and the memories' clock pins.
+  Budget no more for it than for a unit that waits for columns (section Power).
+
 Changes in release 2.4.1
 ------------------------
 
@@ -245,8 +270,8 @@ each net on every block strap and no more than 300 um of strap beyond the outerm
 the same order, since it is set by the current of a strap's 37.8 um wide share of the rows.
 
 The block's power depends on what its neighbours do. The table gives it in three states, each grade at its own
-period, at the typical corner in functional mode, from the sign-off's power check on the final netlist and
-parasitics:
+period, at the typical corner in functional mode, from the sign-off's power check on release 2.4's final netlist
+and parasitics (the run record Release 2.4.1). Release 2.5 changes only the reset state. The three states are:
 
 * Workload: the sign-off's figure, the bench's workload run (two rows of 1,024 columns at full rate) over the
   whole run.
@@ -286,11 +311,13 @@ which stays high while the unit waits. The memories draw leakage alone. The port
 edge while ``col_ready`` is high, so if your column bus toggles while ``col_valid`` is low, the figure rises.
 Hold the bus steady between columns where you can.
 
-While a unit is held in reset with its clocks running, budget 44.1 mW at 6.0 ns and 35.2 mW at 7.52 ns, 57% of
-the workload's figure. Every clock gate except the counters' two delta gates opens while ``rst_n`` is asserted,
-so 4,213 of the 4,977 ``clk`` flops are clocked in every cycle, though their data stays steady. The memories are not accessed.
-To hold a unit in reset at low power, stop its ``clk`` as well. Its flops are cleared asynchronously, and
-``clk`` must run again for the release (section Clocks and resets).
+While a unit is held in reset with its clocks running, release 2.5 keeps every clock gate shut, the port gate
+too, because the reset holds ``col_ready`` low. Only the 133 ungated ``clk`` flops with the clock root, the
+memories' clock pins, the gates' own clock inputs and the ring side are clocked, and the memories are not
+accessed. Budget no more for it than for a unit that waits for columns. Release 2.4 opened every gate but the
+counters' two delta gates in reset and read 44.08 mW at 6.0 ns and 35.20 mW at 7.52 ns there, 57% of the
+workload's figure. To save the clock root's share as well, stop ``clk`` during the reset. Its flops are cleared
+asynchronously, and ``clk`` must run again for the release (section Clocks and resets).
 
 Fill and density
 ----------------
@@ -449,9 +476,11 @@ The 1.5 ns cover the clock's path through the block's tree, on average 1.317 ns 
 slow (1.403 ns in release 2.3), so that no release reaches a flop's reset pin ahead of the clock. ``make reset-release-timing``
 fails if that path grows past 1.5 ns. If
 your test program runs ``clk`` at a functional period in test mode, hold ``clk`` low from the falling edge before
-the release until 30 ns after it. Under this rule the paths from ``rst_n`` through the bypass to every clock
-gate's enable have +25.38 ns of setup slack at slow and +0.67 ns of hold at fast, and removal at the flops holds
-by +0.288 ns at slow and +0.097 ns at fast (``make reset-release-timing``).
+the release until 30 ns after it. Under this rule, on release 2.4's layout, the paths from ``rst_n`` through the
+bypass to every clock gate's enable had +25.38 ns of setup slack at slow and +0.67 ns of hold at fast, and
+removal at the flops held by +0.288 ns at slow and +0.097 ns at fast (``make reset-release-timing``). From
+release 2.5 ``rst_n`` reaches only the enables of the init, history write and bank clock gates, which open at the
+release.
 
 Control ring
 ------------
