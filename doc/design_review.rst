@@ -293,8 +293,9 @@ them. The rows below were closed by the release run (runs/release.rst) and the c
 Review of the release 1.1 change
 --------------------------------
 
-The rounding option (Release 1.1: the rounding option as an ECO) was reviewed before any work on it. The first
-four rows were found when the change was specified and were fixed in the plan. The other four come from a fresh
+The rounding option (ECOs on a routed database, section Release 1.1: the rounding option) was reviewed before
+any work on it. The first four rows were found when the change was specified and were fixed in the plan. The
+other four come from a fresh
 reading of the requirements, the specifications, the plan and the RTL patch, which worked rank 256, rank 0 and 1,
 single and full equal counts, a rule change at a row start at full rate, the bit crossing in the row start's cycle,
 and both resets in mid-row through the patched RTL. None of those cases found a fault in the RTL.
