@@ -566,3 +566,48 @@ built and no row needed a new run.
      - Later plans state the block's share of 1% per rail, as set in release 2.0.
      - The IR figures of every release (0.063% and 0.050% in release 2.4)
      - closed
+
+Release 2.5 plan (clock gates shut in reset, as an ECO)
+-------------------------------------------------------
+
+The plan for release 2.5 keeps all 64 clock gates shut while the core reset is asserted, as an ECO on release
+2.4's routed database, with the same function, cycle behaviour, interface, outline and pins (ECOs on a routed
+database, section Release 2.5: clock gates shut in reset). Its review found the three faults below. Each row stays
+open until its run on the ECO layout passes in the release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 8 30 22 8
+
+   * - Case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - Shutting a gate in reset is only safe if every enable is known and 0 throughout the reset. An enable that
+       read a register without reset could be unknown from power-up, or 1 after a reset in mid-traffic, and a
+       gated register with reset would then be clocked, or one without reset loaded, while the reset is
+       asserted.
+     - high
+     - The reset term is removed from every enable, and the init term becomes ``rst_n && !init_done``. Every
+       enable reads registers with reset. The count gates also read ``delta[KEY]``, which has none, masked by
+       ``delta_valid``, which has one. The level gate's ``found`` has a reset.
+     - The four-state reset check, asserting all 64 enables at 0 through a reset from power-up and through one
+       asserted in mid-traffic
+     - open
+   * - The plan's bar for the block with no column flowing had no margin. The ECO's cells and rerouted nets move
+       that figure a little, and a figure read in another run may differ as well, so a bar at release 2.4's
+       4.41 and 5.49 mW can fail by a fraction of a percent with nothing wrong.
+     - medium
+     - The no-column figure must stay within 1% of release 2.4's figure read in the same release run, on both
+       layouts.
+     - ``make power-states`` on release 2.4's and the ECO layout in the release run
+     - open
+   * - The plan claimed that no port changes. The enables change only in reset, but the interface did not say
+       what the pixel outputs carry while ``pix_valid`` is low, so the claim could not be checked there, and
+       ``scan_out`` shows a chain's last flop, which may now keep its value through a reset.
+     - low
+     - The claim covers the transfers and the control outputs, and the interface states what ``pix_test``,
+       ``pix_mapped`` and ``pix_eor`` carry while ``pix_valid`` is low.
+     - The locked bench and the four-state reset check
+     - open
