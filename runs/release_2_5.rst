@@ -323,7 +323,8 @@ The estimate takes release 2.4.1's reset window (release run of commit c100ebe, 
 corner) and removes what the 62 open gates clocked, using the power-states run's clock tree and unit tables of its
 reset and idle windows. Each open gate's branch stops: its flops, its buffers and its own clock output. Its clock
 input stays, at the 0.002 mW that a shut gate draws in the idle window (0.002 to 0.003 mW at 6.0 ns). At 7.52 ns
-that takes off 23.158 mW of 4,080 flops, 9.177 mW of branch buffers and 0.349 mW of gate output:
+that takes off 23.158 mW of 4,080 flops, 9.177 mW of branch buffers and 0.349 mW of gate output from the
+window's 35.197 mW::
 
    35.197 - 23.158 - 9.177 - 0.349 = 2.513 mW
 
