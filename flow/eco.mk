@@ -86,6 +86,61 @@ eco-period-sweep: $(ECO_SRC)/design.json
 	cp -r $(ECO_SRC)/rtl $(ECO_SWEEP_DIR)/source/
 	SOURCE_ROOT=$(ECO_SWEEP_DIR)/source SWEEP_DIR=$(ECO_SWEEP_DIR)/sweep scripts/period_sweep.sh
 
+# The ECO's layout
+# The edits are derived from the release layout's netlist, applied to its final
+# database, routed, filled again where they changed and streamed.
+ECO_STAGE_ENV = ECO_DIR=$(ECO_PNR) ECO_EDITS=$(ECO_PNR)/edits.json
+
+.PHONY: eco eco-gds
+
+$(ECO_PNR)/edits.json: $(RELEASE_PNR)/6_final.odb scripts/eco_edits.py $(KIT_DIR)/dont_use.txt
+	@mkdir -p $(ECO_PNR)
+	$(PYTHON) scripts/eco_edits.py --netlist $(RELEASE_PNR)/6_final.v --def $(RELEASE_PNR)/6_final.def \
+		--liberty $(KIT_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib --chains $(RELEASE_PNR)/scan_chains.json \
+		--chains-out $(ECO_PNR)/scan_chains.json --out $@ > $(ECO_PNR)/edits.log; \
+	status=$$?; cat $(ECO_PNR)/edits.log; exit $$status
+
+$(ECO_PNR)/4_grt.odb $(ECO_PNR)/5_route.odb $(ECO_PNR)/5_fillers.odb $(ECO_PNR)/6_final.odb: private PNR_DIR = $(ECO_PNR)
+$(ECO_PNR)/4_grt.odb $(ECO_PNR)/5_route.odb $(ECO_PNR)/6_final.odb: private PNR_THREADS = $(LONG_STAGE_THREADS)
+
+# Edit the release layout, place the new cells and route globally
+$(ECO_PNR)/4_grt.odb: $(ECO_PNR)/edits.json $(RELEASE_PNR)/6_final.odb $(PNR_SDC) $(PNR_SHIFT_SDC) flow/setup.tcl \
+		flow/eco.tcl
+	$(call run_stage,flow/eco.tcl,PNR_STAGE_DB=$(RELEASE_PNR)/6_final.odb $(ECO_STAGE_ENV))
+	$(CHECK_CELLS) $(ECO_PNR)/4_grt.v
+
+# Route the touched nets in detail
+$(ECO_PNR)/5_route.odb: $(ECO_PNR)/4_grt.odb flow/route.tcl
+	$(call run_stage,flow/route.tcl,PNR_STAGE_DB=$< ROUTE_STEP=detailed)
+	$(CHECK_CELLS) $(ECO_PNR)/5_route.v
+
+# List the kept fill shapes that the new wires came too close to
+$(ECO_PNR)/fill_clearance.txt: $(ECO_PNR)/5_route.odb scripts/eco_fill_clearance.py
+	$(PYTHON) scripts/eco_fill_clearance.py --release $(RELEASE_PNR)/6_final.def --routed $(ECO_PNR)/5_route.def --out $@
+
+# Put the start filler cells back where they still fit, and take those fill shapes off
+$(ECO_PNR)/5_fillers.odb: $(ECO_PNR)/5_route.odb $(ECO_PNR)/fill_clearance.txt flow/eco_fillers.tcl
+	$(call run_stage,flow/eco_fillers.tcl,PNR_STAGE_DB=$< ECO_DIR=$(ECO_PNR) ECO_FILL_CLEARANCE=$(ECO_PNR)/fill_clearance.txt)
+
+# Fill, check and save with the release's finish stage
+$(ECO_PNR)/6_final.odb: $(ECO_PNR)/5_fillers.odb flow/finish.tcl flow/fill.json
+	$(call run_stage,flow/finish.tcl,PNR_STAGE_DB=$<)
+	$(CHECK_CELLS) $(ECO_PNR)/6_final.v
+	$(HOLD_BUFFERS) --def $(ECO_PNR)/6_final.def
+
+$(ECO_PNR)/final.def: $(ECO_PNR)/6_final.odb
+	cp $(ECO_PNR)/6_final.def $@
+
+$(ECO_PNR)/merged.gds: $(ECO_PNR)/final.def scripts/gds_merge.py
+	$(PYTHON_EXE) scripts/gds_merge.py --def $< --out $@ --tech $(KIT_VIEWS)/sg13g2.lyt \
+		$(addprefix --lef ,$(LAYOUT_LEFS)) $(addprefix --gds ,$(LAYOUT_GDS))
+
+$(ECO_PNR)/final.gds: $(ECO_PNR)/merged.gds scripts/front_end_fill.py
+	$(PYTHON_EXE) scripts/front_end_fill.py --gds $< --out $@
+
+eco: $(ECO_PNR)/final.def
+eco-gds: $(ECO_PNR)/final.gds
+
 # Checks of the ECO layout
 # Each check of release 2.4's layout runs again on the ECO's and writes under
 # build/eco or an eco folder of its own check. A check whose rule takes its

@@ -85,12 +85,13 @@ module reset_x_tb;
 
   // Clock gate enables in core reset
   // With +gates_shut_in_reset, a probe bound into every clock gate reads its
-  // enable. The interval is bounded by dut.core_rst_n, the synchronized reset
-  // that the core's flops and every enable see. It falls with rst_n, in the
-  // same time step, through the synchronizer's asynchronous clear, and rises at
-  // the second clk edge after rst_n's release. Until then no gate may pass the
-  // clock, that edge included. From the next edge on, the init term opens the
-  // init, history write and bank gates.
+  // enable. The reset is held from rst_n's assertion until the synchronizer's
+  // last stage rises, at the second clk edge after the release. Until then no
+  // gate may pass the clock, that edge included. The core's own reset is
+  // released one edge later, and for that edge every gate but the two delta
+  // gates must open, so that the gated registers with a reset also take it at
+  // a clock edge. From the next edge on, the init term opens the init, history
+  // write and bank gates.
   bit gates_checked = 1'b0;
   string gate_names [$];
   int gate_faults = 0;
@@ -98,7 +99,10 @@ module reset_x_tb;
   int gate_samples = 0;
   int running_samples = 0;
   int gate_resets = 0;
+  int sweeps = 0;
+  int sweep_faults = 0;
   event gate_sample;
+  event sweep_sample;
   bit traffic_reached = 1'b0;
 
   // Report one unknown sample
@@ -127,7 +131,19 @@ module reset_x_tb;
 
   // Tell whether the enables must be shut now
   function automatic bit in_core_reset();
-    return gates_checked && dut.core_rst_n === 1'b0;
+    return gates_checked && dut.u_core_reset.release_stages[1] === 1'b0;
+  endfunction
+
+  // Judge one enable at the edge that releases the core
+  function automatic void check_sweep(int index, logic enable);
+    string name;
+    name = gate_names[index];
+    if (name.len() > 12 && name.substr(name.len() - 12, name.len() - 1) == "u_delta_gate")
+      return;
+    if (enable !== 1'b1) begin
+      sweep_faults++;
+      $display("XCHECK gate %s enable = %b at the edge that releases the core at %t", name, enable, $realtime);
+    end
   endfunction
 
   // Tell whether the enables must be known now
@@ -165,6 +181,8 @@ module reset_x_tb;
       return $sformatf("enables checked through %0d core resets, not %0d", gate_resets, CORE_RESETS);
     if (at_end && !traffic_reached)
       return "no core reset came at full column rate with an output queued";
+    if (at_end && sweeps != CORE_RESETS)
+      return $sformatf("%0d sweep edges seen, not %0d", sweeps, CORE_RESETS);
     return "";
   endfunction
 
@@ -208,7 +226,8 @@ module reset_x_tb;
   // The first sample waits 1 ps for the assertion's time step to settle. At
   // each later clk edge the probes read the enables before the edge's updates,
   // which is what each gate's latch holds. Changes in between are caught by
-  // the probes themselves.
+  // the probes themselves. The edge that releases the core, after the
+  // synchronizer's last stage has risen, is the sweep.
   task automatic watch_gates();
     realtime asserted;
     realtime released;
@@ -222,10 +241,13 @@ module reset_x_tb;
     -> gate_sample;
     while (dut.core_rst_n === 1'b0) begin
       @(posedge clk);
-      if (dut.core_rst_n === 1'b0) begin
+      if (dut.u_core_reset.release_stages[1] === 1'b0) begin
         edges++;
         released = $realtime;
         -> gate_sample;
+      end else if (dut.core_rst_n === 1'b0) begin
+        sweeps++;
+        -> sweep_sample;
       end
     end
     gate_resets++;
@@ -265,12 +287,13 @@ module reset_x_tb;
       $display("XCHECK %0d clock gate enables checked through %0d core resets, %0d samples, %0d not 0", gate_names.size(),
                gate_resets, gate_samples, gate_faults);
       $display("XCHECK %0d enable samples at clk edges after the releases", running_samples);
+      $display("XCHECK %0d sweep edges, %0d enables shut at a sweep", sweeps, sweep_faults);
       shortfall = gate_shortfall(stall == "");
     end
-    if (unknown_total == 0 && gate_faults == 0 && stall == "" && shortfall == "") begin
+    if (unknown_total == 0 && gate_faults == 0 && sweep_faults == 0 && stall == "" && shortfall == "") begin
       $display("XCHECK PASS");
       $finish;
-    end else if (unknown_total == 0 && gate_faults == 0) begin
+    end else if (unknown_total == 0 && gate_faults == 0 && sweep_faults == 0) begin
       message = stall != "" ? stall : shortfall;
       $display("XCHECK ERROR %s at %t", message, $realtime);
       message = stall != "" ? "bench stalled" : "clock gate check incomplete";
@@ -285,7 +308,8 @@ module reset_x_tb;
       foreach (gate_fault_count[name])
         $display("XCHECK %0d samples of gate %s open or unknown in core reset", gate_fault_count[name], name);
       $display("XCHECK FAIL");
-      message = unknown_total != 0 ? "unknown control outputs after reset" : "clock gates open in core reset";
+      message = unknown_total != 0 ? "unknown control outputs after reset"
+          : gate_faults != 0 ? "clock gates open in core reset" : "clock gates shut at the sweep";
       $fatal(1, message);
     end
   endfunction
@@ -564,6 +588,9 @@ module reset_x_gate_probe (
   // Sample at the bench's moments
   always @(reset_x_tb.gate_sample)
     reset_x_tb.check_gate(index, enable);
+
+  always @(reset_x_tb.sweep_sample)
+    reset_x_tb.check_sweep(index, enable);
 
   // Sample each change in core reset once its time step has settled
   always @(enable)
