@@ -54,7 +54,7 @@ eco-reset-x-check-case: $(ECO_SRC)/design.json
 	if [ $$status -ne 1 ] || ! grep -q '^XCHECK gate u_[a-z_]*\.u_[a-z_]*gate enable = 1 in core reset' \
 	        build/eco_xcheck_case_gates.log; then \
 	    echo "eco-reset-x-check-case: release 2.4's open gates were not found (exit $$status)"; exit 1; fi
-	$(ECO_SIM_SOURCE) $(ECO_GATE_CHECK) RESET_X_OVERRIDE=tests/cases/reset_x_bad/output_stage.sv \
+	$(ECO_SIM_SOURCE) $(ECO_GATE_CHECK) RESET_X_OVERRIDE=tests/cases/reset_x_bad/output_stage_eco.sv \
 	    RUN_NAME=eco_xcheck_case_output scripts/reset_x_check.sh > build/eco_xcheck_case_output.log 2>&1; \
 	status=$$?; grep '^XCHECK [0-9]* unknown samples of \(col_ready\|pix_valid\|pix_eor\)$$' build/eco_xcheck_case_output.log; \
 	tail -2 build/eco_xcheck_case_output.log; \

@@ -52,13 +52,25 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
-# Find or make a net by name
+# Find a net by the name the netlist gives, or make one the edits add
+# The database keeps bus brackets escaped in the names of nets.
 proc net_named {name} {
     set net [$::block findNet $name]
     if {$net eq "NULL"} {
+        set net [$::block findNet [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$net eq "NULL"} {
+        if {![dict exists $::new_nets $name]} {
+            error "no net $name in the layout"
+        }
         set net [odb::dbNet_create $::block $name]
     }
     return $net
+}
+
+# Give a name without the database's escapes
+proc plain_name {name} {
+    return [string map {\\ ""} $name]
 }
 
 # Connect one pin of an instance, noting both nets as touched
@@ -77,6 +89,16 @@ proc connect_pin {inst pin net_name} {
 }
 
 set touched_nets [dict create]
+
+# Note the nets that the new cells drive
+set new_nets [dict create]
+foreach cell [dict get $edits new_cells] {
+    dict for {pin net_name} [dict get $cell pins] {
+        if {$pin in {X Y Q L_HI L_LO}} {
+            dict set new_nets $net_name 1
+        }
+    }
+}
 
 # Add the new cells at the places the edits give
 # Each lands on the nearest row and site, and the legalizer then moves it to
@@ -112,7 +134,7 @@ foreach edit [dict get $edits connections] {
         error "the edits name [dict get $edit instance], which the layout lacks"
     }
     set iterm [$inst findITerm [dict get $edit pin]]
-    if {[[$iterm getNet] getName] ne [dict get $edit old_net]} {
+    if {[plain_name [[$iterm getNet] getName]] ne [dict get $edit old_net]} {
         error "[dict get $edit instance]/[dict get $edit pin] is on [[$iterm getNet] getName], not [dict get $edit old_net]"
     }
     connect_pin $inst [dict get $edit pin] [dict get $edit net]
@@ -155,6 +177,66 @@ global_route -end_incremental -verbose
 
 # Read the constraints again, so that they take in the new register
 read_constraints
+estimate_parasitics -global_routing
+report_scenes
+
+# Repair what the new wires broke
+# The release met every limit and path, so the repairs act only on the nets
+# that the ECO touched, with every start cell held in place and size. The
+# global route's estimate is rougher than the release's extraction, and
+# repairs left free elsewhere buffered 75 nets that met every limit. Delay
+# cells serve hold alone.
+set held {}
+foreach inst [$block getInsts] {
+    if {[dict exists $start_state [$inst getName]] && ![$inst isDoNotTouch]
+            && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setDoNotTouch 1
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+}
+set held_nets {}
+foreach net [$block getNets] {
+    if {![dict exists $touched_nets [$net getName]] && ![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend held_nets $net
+    }
+}
+puts "ECO: [llength $held] start cells and [llength $held_nets] untouched nets held for the repairs"
+set delay_cells [get_lib_cells */sg13g2_dlygate4sd1_1]
+set_dont_use $delay_cells
+global_route -start_incremental
+repair_design
+repair_timing -setup -skip_buffer_removal -setup_margin 0.3
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin 0.05
+foreach inst $held {
+    $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+    $net setDoNotTouch 0
+}
+
+# Legalize what the repairs added, with the start cells still locked
+set changed_insts {}
+foreach inst [$block getInsts] {
+    if {![dict exists $start_state [$inst getName]] && $inst ni $new_insts} {
+        lappend changed_insts $inst
+    }
+}
+detailed_placement
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+foreach inst $changed_insts {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+            dict set touched_nets [[$iterm getNet] getName] 1
+        }
+    }
+}
+puts "ECO: [llength $changed_insts] cells added by the repairs, wires taken off [clear_wires [dict keys $touched_nets]] more nets"
+global_route -end_incremental -verbose
 estimate_parasitics -global_routing
 report_scenes
 
