@@ -223,8 +223,22 @@ SIGNOFF_CHECKS := signoff-run signoff-run-166 crosstalk-estimate crosstalk-estim
 	reset-output-delays-case period-sweep period-sweep-case gating-checks gating-checks-case power-breakdown \
 	power-breakdown-case power-states power-states-case
 
-signoff: gds
-	scripts/run_checks.sh $(SIGNOFF_CHECKS)
+# Release 2.4's checks and the ECO's run in three lanes side by side, so that
+# one run fits a working day: the whole sign-off runs with the power tables that
+# read them, the mutant proofs with the density runs, and every other check.
+# The shared inputs are built first, so that no two lanes make the same file.
+SIGNOFF_LANE_RUNS := signoff-run signoff-run-166 eco-signoff-run eco-signoff-run-166 power-breakdown \
+	power-breakdown-case power-states power-states-case eco-power-breakdown eco-power-states eco-power-states-case
+SIGNOFF_LANE_FORMAL := mutant-proofs mutant-proofs-case mutant-bench-cases mutant-module-differences mutant-91-ports \
+	signoff-density eco-signoff-density
+SIGNOFF_LANE_OTHER := $(filter-out $(SIGNOFF_LANE_RUNS) $(SIGNOFF_LANE_FORMAL),$(SIGNOFF_CHECKS) $(SIGNOFF_ECO_CHECKS))
+SIGNOFF_INPUTS := gds build/design_166.json $(VIEW_SPEFS) $(ECO_SIGNOFF_INPUTS) eco-views
+
+signoff: $(SIGNOFF_INPUTS)
+	@listed=$$(echo $(SIGNOFF_LANE_RUNS) $(SIGNOFF_LANE_FORMAL) $(SIGNOFF_LANE_OTHER) | wc -w); \
+	wanted=$$(echo $(SIGNOFF_CHECKS) $(SIGNOFF_ECO_CHECKS) | wc -w); \
+	if [ $$listed -ne $$wanted ]; then echo "signoff: the lanes hold $$listed checks, not $$wanted"; exit 1; fi
+	scripts/run_lanes.sh "$(SIGNOFF_LANE_RUNS)" "$(SIGNOFF_LANE_FORMAL)" "$(SIGNOFF_LANE_OTHER)"
 
 # Continuous integration: function, the flow through global placement, its equivalence and constraints
 CI_CHECKS := docs model-test lint check-cells-case bench bench-166 synth place placed-cells placed-equivalence \

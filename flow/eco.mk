@@ -141,6 +141,27 @@ $(ECO_PNR)/final.gds: $(ECO_PNR)/merged.gds scripts/front_end_fill.py
 eco: $(ECO_PNR)/final.def
 eco-gds: $(ECO_PNR)/final.gds
 
+# Hold the ECO's metal fill changes to the edits: new cells and rerouted nets
+# Fill is taken off within 2 um of each new cell and touched net's route
+# guides, and a guide is a gcell wide, so no changed shape may lie over 40 um
+# from an edit.
+ECO_FILL_LIMIT_UM = 40
+
+.PHONY: eco-fill-check eco-fill-check-case
+
+eco-fill-check: $(ECO_PNR)/final.def scripts/compare_fill.py
+	$(PYTHON) scripts/compare_fill.py --release $(RELEASE_PNR)/final.def --eco $(ECO_PNR)/final.def \
+		--limit $(ECO_FILL_LIMIT_UM)
+
+# Show that the check fails on one fill shape added far from every edit
+eco-fill-check-case: $(ECO_PNR)/final.def scripts/compare_fill.py tests/cases/fill_far_change.py
+	$(PYTHON) tests/cases/fill_far_change.py --def $(ECO_PNR)/final.def --out $(ECO_DIR)/fill_case.def
+	$(PYTHON) scripts/compare_fill.py --release $(RELEASE_PNR)/final.def --eco $(ECO_DIR)/fill_case.def \
+		--limit $(ECO_FILL_LIMIT_UM) > $(ECO_DIR)/fill_case.log; \
+	status=$$?; tail -2 $(ECO_DIR)/fill_case.log; \
+	if [ $$status -ne 1 ]; then echo "eco-fill-check-case: expected exit 1, got $$status"; exit 1; fi; \
+	echo "eco-fill-check-case: the far fill change was found"
+
 # Checks of the ECO layout
 # Each check of release 2.4's layout runs again on the ECO's and writes under
 # build/eco or an eco folder of its own check. A check whose rule takes its
@@ -367,7 +388,7 @@ eco-power-states-case:
 	echo "eco-power-states-case: the release's reset power was found over the goal at every grade"
 
 # Run the ECO's checks after release 2.4's
-SIGNOFF_ECO_CHECKS := eco-signoff-run eco-signoff-run-166 eco-frozen-check eco-crosstalk-estimate \
+SIGNOFF_ECO_CHECKS := eco-signoff-run eco-signoff-run-166 eco-frozen-check eco-fill-check eco-fill-check-case eco-crosstalk-estimate \
 	eco-crosstalk-estimate-case eco-signoff-density eco-power-sources-check eco-stage-cells eco-layout-check \
 	eco-hold-buffers eco-density-report eco-fill-timing eco-scan-shift eco-scan-shift-case eco-timing-model-check \
 	eco-timing-model-check-case eco-interface-timing eco-interface-timing-case eco-interface-timing-133 eco-handoff \
@@ -375,7 +396,8 @@ SIGNOFF_ECO_CHECKS := eco-signoff-run eco-signoff-run-166 eco-frozen-check eco-c
 	eco-delay-sim-133 eco-abstract-check eco-abstract-check-case eco-equivalence eco-reset-release-timing \
 	eco-reset-release-timing-case eco-reset-output-delays eco-reset-output-delays-case eco-gating-checks \
 	eco-gating-checks-case eco-power-breakdown eco-power-states eco-power-states-case
-# eco-reset-x-check eco-random-start eco-random-start-133 eco-crossing-injection eco-crossing-injection-133 eco-period-sweep
+SIGNOFF_ECO_CHECKS += eco-reset-x-check eco-reset-x-check-case eco-random-start eco-random-start-133 eco-crossing-injection \
+	eco-crossing-injection-133 eco-period-sweep
 
 eco-checks:
 	scripts/run_checks.sh $(SIGNOFF_ECO_CHECKS)
