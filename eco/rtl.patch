@@ -322,41 +322,62 @@ diff -ru a/rtl/rank_logic.sv b/rtl/rank_logic.sv
 diff -ru a/rtl/rank_match.sv b/rtl/rank_match.sv
 --- a/rtl/rank_match.sv
 +++ b/rtl/rank_match.sv
-@@ -31,6 +31,7 @@
+@@ -31,6 +31,8 @@
  
      logic                          core_rst_n;
      logic                          ring_sync_rst_n;
 +    logic                          reset_sweep;
++    logic                          core_sync_rst_n;
  
      logic [18:0]                   ring_config;
      logic [31:0]                   ring_status;
-@@ -82,18 +83,22 @@
+@@ -82,18 +84,27 @@
      logic [7:0]                    result_level;
  
      // Reset synchronizers
 -    reset_sync u_core_reset (
+-        .clk      (clk),
+-        .rst_in_n (rst_n),
+-        .test_mode(test_mode),
+-        .rst_out_n(core_rst_n)
++    // The crossing's core side leaves reset with the synchronizer, one edge
++    // ahead of the core, so that a status request after a release starts at
++    // the same edge as before.
 +    reset_sync #(
 +        .SWEEP(1'b1)
 +    ) u_core_reset (
-         .clk      (clk),
-         .rst_in_n (rst_n),
-         .test_mode(test_mode),
--        .rst_out_n(core_rst_n)
-+        .rst_out_n(core_rst_n),
-+        .sweep    (reset_sweep)
++        .clk       (clk),
++        .rst_in_n  (rst_n),
++        .test_mode (test_mode),
++        .rst_out_n (core_rst_n),
++        .rst_sync_n(core_sync_rst_n),
++        .sweep     (reset_sweep)
      );
  
      reset_sync u_ring_reset (
-         .clk      (ring_clk),
-         .rst_in_n (ring_rst_n),
-         .test_mode(test_mode),
+-        .clk      (ring_clk),
+-        .rst_in_n (ring_rst_n),
+-        .test_mode(test_mode),
 -        .rst_out_n(ring_sync_rst_n)
-+        .rst_out_n(ring_sync_rst_n),
-+        .sweep    ()
++        .clk       (ring_clk),
++        .rst_in_n  (ring_rst_n),
++        .test_mode (test_mode),
++        .rst_out_n (ring_sync_rst_n),
++        .rst_sync_n(),
++        .sweep     ()
      );
  
      // Control ring
-@@ -130,6 +135,7 @@
+@@ -113,7 +124,7 @@
+         .ring_clk   (ring_clk),
+         .ring_rst_n (ring_sync_rst_n),
+         .clk        (clk),
+-        .rst_n      (core_rst_n),
++        .rst_n      (core_sync_rst_n),
+         .ring_config(ring_config),
+         .core_config(core_config),
+         .core_status(core_status),
+@@ -130,6 +141,7 @@
      ) u_column_intake (
          .clk                      (clk),
          .rst_n                    (core_rst_n),
@@ -364,7 +385,7 @@ diff -ru a/rtl/rank_match.sv b/rtl/rank_match.sv
          .scan_en                  (scan_en),
          .col_valid                (col_valid),
          .col_sor                  (col_sor),
-@@ -171,6 +177,7 @@
+@@ -171,6 +183,7 @@
          ) u_bank (
              .clk            (clk),
              .rst_n          (core_rst_n),
@@ -372,7 +393,7 @@ diff -ru a/rtl/rank_match.sv b/rtl/rank_match.sv
              .scan_en        (scan_en),
              .init_active    (init_active),
              .init_address   (init_address),
-@@ -190,6 +197,7 @@
+@@ -190,6 +203,7 @@
          ) u_bank (
              .clk            (clk),
              .rst_n          (core_rst_n),
@@ -380,7 +401,7 @@ diff -ru a/rtl/rank_match.sv b/rtl/rank_match.sv
              .scan_en        (scan_en),
              .init_active    (init_active),
              .init_address   (init_address),
-@@ -209,6 +217,7 @@
+@@ -209,6 +223,7 @@
      ) u_test_counters (
          .clk            (clk),
          .rst_n          (core_rst_n),
@@ -388,7 +409,7 @@ diff -ru a/rtl/rank_match.sv b/rtl/rank_match.sv
          .scan_en        (scan_en),
          .event_valid    (test_event_valid),
          .event_decrement(test_event_decrement),
-@@ -222,6 +231,7 @@
+@@ -222,6 +237,7 @@
      ) u_reference_counters (
          .clk            (clk),
          .rst_n          (core_rst_n),
@@ -396,7 +417,7 @@ diff -ru a/rtl/rank_match.sv b/rtl/rank_match.sv
          .scan_en        (scan_en),
          .event_valid    (counter_event_valid),
          .event_decrement(counter_event_decrement),
-@@ -235,6 +245,7 @@
+@@ -235,6 +251,7 @@
      ) u_rank_logic (
          .clk         (clk),
          .rst_n       (core_rst_n),
@@ -404,7 +425,7 @@ diff -ru a/rtl/rank_match.sv b/rtl/rank_match.sv
          .scan_en     (scan_en),
          .fine_start  (fine_start),
          .center_pixel(center_pixel),
-@@ -252,6 +263,7 @@
+@@ -252,6 +269,7 @@
      ) u_level_search (
          .clk              (clk),
          .rst_n            (core_rst_n),
@@ -412,7 +433,7 @@ diff -ru a/rtl/rank_match.sv b/rtl/rank_match.sv
          .scan_en          (scan_en),
          .rank_valid       (rank_valid),
          .rank             (rank),
-@@ -272,6 +284,7 @@
+@@ -272,6 +290,7 @@
      output_stage u_output_stage (
          .clk            (clk),
          .rst_n          (core_rst_n),
@@ -423,7 +444,7 @@ diff -ru a/rtl/rank_match.sv b/rtl/rank_match.sv
 diff -ru a/rtl/reset_sync.sv b/rtl/reset_sync.sv
 --- a/rtl/reset_sync.sv
 +++ b/rtl/reset_sync.sv
-@@ -1,13 +1,17 @@
+@@ -1,13 +1,18 @@
  // Reset synchronizer
  
 -module reset_sync (
@@ -435,6 +456,7 @@ diff -ru a/rtl/reset_sync.sv b/rtl/reset_sync.sv
      input  logic test_mode,
 -    output logic rst_out_n
 +    output logic rst_out_n,
++    output logic rst_sync_n,
 +    output logic sweep
  );
  
@@ -443,12 +465,13 @@ diff -ru a/rtl/reset_sync.sv b/rtl/reset_sync.sv
  
      // Assert at once and release after two edges
      always_ff @(posedge clk or negedge rst_in_n) begin
-@@ -19,6 +23,28 @@
+@@ -19,6 +24,29 @@
      end
  
      // Bypass in test mode
 -    assign rst_out_n = test_mode ? rst_in_n : release_stages[1];
 +    assign synchronized_n = test_mode ? rst_in_n : release_stages[1];
++    assign rst_sync_n     = synchronized_n;
 +
 +    // Release one edge later, and open the clock gates for the edge between
 +    // The gated registers with a reset then also take it at a clock edge. A

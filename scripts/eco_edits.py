@@ -336,6 +336,29 @@ def derive(netlist, places, gate_count):
              place_of(bypass), "bypasses the new register in test mode, as the synchronizer is bypassed")
     for instance, pin in tree_roots:
         connect(instance, pin, core, "the reset tree takes the core reset one edge later")
+    # Keep the crossing's core side on the synchronizer's own release
+    # Its registers leave reset one edge ahead of the core, as in the release,
+    # so that a status request after a release starts at the same edge. A tree
+    # buffer that feeds only them takes the synchronized reset, and each other
+    # clear pin takes it itself.
+    crossing_pins = [(name, "RESET_B") for name, (master, pins) in instances.items()
+                     if plain(name).startswith("u_control_crossing.") and "RESET_B" in pins
+                     and family(pins["RESET_B"]) == ("reset", 0)]
+    if not crossing_pins:
+        fail("no register of the crossing's core side found on the core reset")
+    crossing_set = set(crossing_pins)
+    by_net = {}
+    for instance, pin in crossing_pins:
+        by_net.setdefault(instances[instance][1][pin], []).append((instance, pin))
+    for net, pins in sorted(by_net.items()):
+        driver = netlist.drivers.get(net, (None,))[0]
+        master = instances[driver][0] if driver else ""
+        if set(loads.get(net, [])) <= crossing_set and master.startswith("sg13g2_buf"):
+            connect(driver, "A", synchronized, "tree buffer that clears only the crossing's core side")
+        else:
+            for instance, pin in pins:
+                connect(instance, pin, synchronized, "the crossing's core side leaves reset with the synchronizer")
+    notes.append(f"{len(crossing_pins)} clear pins of the crossing's core side stay on the synchronized reset")
     sweep_n = "eco_reset_sweep_n"
     add_cell("eco_reset_sweep_cell", "sg13g2_nand2b_2", {"A_N": core, "B": synchronized, "Y": sweep_n},
              place_of(bypass), "the sweep: synchronized reset released while the core reset is still asserted")

@@ -66,8 +66,8 @@ def main():
     # Except the start cells that the ECO took out or moved
     # An added cell is no start cell, so placement does not count it.
     excepted = lists["moved"] + [name for name in lists["removed"] if name not in lists["moved"]]
-    reason = (f"release 2.5 is an ECO on release 2.4's layout that shuts every clock gate while the core reset is "
-              f"asserted. The ECO stage removed {len(lists['removed'])}, added {len(lists['added'])} and moved "
+    reason = (f"release 2.5 is an ECO on release 2.4's layout that keeps every clock gate shut while rst_n is held "
+              f"and opens it for the core's release edge alone. The ECO stage removed {len(lists['removed'])}, added {len(lists['added'])} and moved "
               f"{len(lists['moved'])} cells, and the removed and moved ones are excepted")
     lines = [HEADER.rstrip("\n"), f"reason = {toml_string(reason)}", "except = ["]
     lines += [f"    {toml_string(name)}," for name in excepted]

@@ -59,11 +59,43 @@ proc net_loads {net} {
     return $loads
 }
 
+# Tell whether a register's output drives clear pins through buffers, inverters and multiplexers
+proc drives_clears {net} {
+    set front [list $net]
+    for {set level 0} {$level < 4 && [llength $front] > 0} {incr level} {
+        set next {}
+        foreach current $front {
+            foreach load [net_loads $current] {
+                foreach edge [edges_from $load] {
+                    if {[$edge is_disabled_constant]} {
+                        continue
+                    }
+                    if {[$edge role] eq "Reg Set/Clr"} {
+                        return 1
+                    }
+                    set cell [get_cells -of_objects $load]
+                    if {[$edge role] eq "combinational"
+                            && [regexp {_(buf|inv|mux2)_} [get_property $cell ref_name]]} {
+                        set target [get_nets -quiet -of_objects [$edge to_pin]]
+                        if {$target ne ""} {
+                            lappend next $target
+                        }
+                    }
+                }
+            }
+        }
+        set front $next
+    }
+    return 0
+}
+
 # Follow a reset from its port to the clear pins of its registers
 # The walk takes every combinational arc that the functional constants leave
 # open, so the bypass that test mode selects is left out. It passes a
-# register's clear arc only before it has met a register, which is the
-# synchronizer's, and takes every later register as one that the reset clears.
+# register's clear arc before it has met a register, which is the
+# synchronizer's, and at the first register after it where that one's output
+# clears others in turn, as a core released one edge after its synchronizer
+# does. Every other register is one that the reset clears.
 proc reset_tree {port} {
     set synchronizer [dict create]
     set cleared [dict create]
@@ -96,7 +128,7 @@ proc reset_tree {port} {
                         }
                     } elseif {$role eq "Reg Set/Clr"} {
                         set instance [get_full_name [get_cells -of_objects $load]]
-                        if {$depth == 0} {
+                        if {$depth == 0 || ($depth == 1 && $target ne "" && [drives_clears $target])} {
                             dict set synchronizer $instance $name
                             if {$target ne ""} {
                                 lappend next [list $target 1]
