@@ -80,7 +80,8 @@ Units
      - 32-bit segment, configuration register, quiet time, configuration and status crossings
    * - Wrappers
      - ``clock_gate``, ``sync_cell``, ``reset_sync``
-     - sg13g2_slgcp_1 clock gate, two-flop synchronizer, reset synchronizer with test-mode bypass
+     - sg13g2_slgcp_1 clock gate, two-flop synchronizer, reset synchronizer with test-mode bypass, for the core
+       with the release register ``released`` and the sweep
 
 The top level ``rank_match`` connects the units and holds the two reset synchronizers. Its parameter
 ``COARSE_GROUPS`` sets N and defaults to 128, the value the block is built with.
@@ -546,9 +547,10 @@ A synchronizer whose input changes inside its aperture may take the change one e
 each of the five synchronizer passes, the configuration bound grows to 10 Tc + 8 Tr = 475.20 ns and the status
 bound to 10 Tr + 8 Tc = 560.16 ns, so the interface gives 0.5 us for the configuration and 0.6 us for the
 status. After either reset the
-same bounds hold from the release of its synchronizer, two periods of its clock after the pin, because the
-handshake then stands in one of the phases above. After a core reset the core therefore has the ring's
-configuration within about 0.37 us, long before the init sequence ends after 256 x 7.52 ns = 1.93 us.
+same bounds hold from the release of its domain, because the handshake then stands in one of the phases above.
+The ring side is released two ``ring_clk`` periods after the pin and the core three ``clk`` periods after it
+(section Resets). After a core reset the core therefore has the ring's configuration within about 0.38 us
+(352.64 + 3 x 7.52 = 375.20 ns), long before the init sequence ends after 256 x 7.52 ns = 1.93 us.
 
 The acknowledge must be taken straight from the receiver's synchronizer. One more register there would add a
 ring period to three phases of the status crossing and raise its bound to 10 Tr + 6 Tc = 545.12 ns, over the
@@ -611,10 +613,11 @@ throughout either reset, because the side not in reset drives the handshake on.
        return to 256, and ``col_ready`` and ``pix_valid`` fall. The configuration copy returns to its reset
        values. A memory write cut off by the reset does no harm, because the init sequence rewrites every word.
        The ring side and both handshakes go on.
-     - The synchronizer releases after the second ``clk`` edge, and the 256-cycle init sequence follows.
-       ``col_ready`` first rises after the 259th ``clk`` edge, counting two edges for the synchronizer, 256 for
-       the init sequence and one for its own register. The core takes the ring's configuration within 0.37 us,
-       and the ring's status copy shows the reset core within 0.41 us.
+     - The synchronizer releases after the second ``clk`` edge and the core after the third, and the
+       256-cycle init sequence follows. ``col_ready`` first rises after the 260th ``clk`` edge, counting two
+       edges for the synchronizer, one for the core's release, 256 for the init sequence and one for its own
+       register. The core takes the ring's configuration within 0.38 us, and the ring's status copy shows the
+       reset core within 0.42 us.
    * - ``ring_rst_n`` alone
      - The segment, ``ring_out`` and the configuration register take their reset values, the status copy returns
        to its reset value, and the quiet count restarts. The core and its open row are not disturbed.
@@ -625,26 +628,48 @@ throughout either reset, because the side not in reset drives the handshake on.
      - Both of the above.
      - Both of the above. The handshakes resume from wherever the later release finds them.
 
-A core reset stops every gated clock. Each gate's enable reads only registers that the reset clears, or a
-register without reset behind a flag that it clears, so every enable falls to 0 with the clear and stays there
-until the release (section Scan and clock gating). A gated register without reset therefore keeps its value
-through the reset. After power-up it holds whatever the flop came up with, and after a reset in mid-traffic the
-last value that it loaded. No such value is used. A stage flag or valid bit that the reset clears keeps each of
-them out of every register with reset, every enable and every output until its first load after the release.
-The port register, for example, first loads while ``col_ready`` is high, and the column's stage 0, which lets the
-row state and the framing flag read ``port_sor``, is set by the same edge. The counters' delta stage has never
-been loaded in reset, and ``delta_valid`` masks it in the count gates' enables.
+The core's reset passes through one register more than the ring's. The synchronizer's two stages release the
+synchronized reset at the second ``clk`` edge after ``rst_n`` rises, as in release 2.4, and the register
+``released`` releases the core's reset at the third. The synchronized reset clears ``released`` asynchronously,
+so the assertion still reaches every flop of the core at once. The one edge between the two releases is the
+sweep edge. For the cycle before it, ``reset_sweep`` is 1 and opens every clock gate but the two delta gates, so
+at the sweep edge every gated register is clocked while the core's reset is still asserted.
 
-The init sequence starts at the first ``clk`` edge after the synchronizer releases. The init gate, the history
-write gate and the eight bank gates carry the init term ``rst_n && !init_done``, which opens them at that edge and
-not before. The same edge loads the history write data with 0 and each bank's write registers with address 0 and
-count 64, and sets the write flags, so the first writes, one edge later, write those values and nothing held
-through the reset. The banks' pipeline is clocked at every edge of the sequence, and its address registers load
-the fine addresses, whose values are held ones, while port A stays disabled. The cycle counts are those of the
-table above.
+The sweep is there for simulation. In silicon a flop with an asynchronous reset is cleared for as long as its
+reset is low, clocked or not, and the sweep edge changes nothing in it. A simulator's model clears such a flop
+only when its reset falls, or at a clock edge while its reset is low. A simulation that starts with the core's
+reset already low, as a two-state simulation from zero or from a random start state may, never sees it fall, so a
+gated register with a reset that no gate clocks keeps its start value. Without the sweep, such a run from zero
+starts the counters at 0 instead of 256, and one from a random state may start with ``init_done`` set. Release
+2.4 opened the same gates for the whole reset to the same end. The sweep cannot come from the synchronizer's first stage ahead of the release,
+because every stage of a synchronizer but the last must feed the next flop alone. It is formed after the last
+stage, from the synchronized reset and ``released``.
 
-In test mode both reset synchronizers are bypassed, so the reset pins of all flops and the reset terms of the
-clock gates' enables follow the reset ports, which the tester controls. Test mode is specified for scan with both
+While ``rst_n`` is held, no gate opens. Each enable reads only registers that the reset clears, or a register
+without reset behind a flag that it clears, besides the sweep and the init term (section Scan and clock gating).
+The sweep is 0 until the synchronizer releases and the init term until the core is released, so every enable
+falls to 0 with the clear and stays there up to the sweep. A gated register without reset therefore keeps its
+value through the reset, and at the sweep edge it loads what its input then holds, mostly the held value of
+another such register. After power-up it holds whatever the flop came up with, and after a reset in mid-traffic
+a stale value. No such value is used. A stage flag or valid bit that the reset clears, and that the sweep edge
+leaves cleared, keeps each of them out of every register with reset, every enable and every output until its
+first load after the release. The port register, for example, first loads while ``col_ready`` is high, and the
+column's stage 0, which lets the row state and the framing flag read ``port_sor``, is set by the same edge. The
+delta gates stay shut at the sweep edge too, so the counters' delta stage is never loaded in reset, and
+``delta_valid`` masks it in the count gates' enables.
+
+The init sequence starts at the first ``clk`` edge after the core's release, the fourth after ``rst_n`` rises.
+The init gate, the history write gate and the eight bank gates carry the init term ``rst_n && !init_done``, which
+opens them at that edge. The same edge loads the history write data with 0 and each bank's write registers with
+address 0 and count 64, and sets the write flags, so the first writes, one edge later, write those values and
+nothing held through the reset. The sweep edge has already loaded the same values into the registers without
+reset, while the write flags stayed 0. The banks' pipeline is clocked at every edge of the sequence, and its
+address registers load the fine addresses, whose values are held ones, while port A stays disabled. The cycle
+counts are those of the table above, one edge later than in release 2.4.
+
+In test mode both reset synchronizers are bypassed, and the core's bypass passes over ``released`` as well, so
+the reset pins of all flops follow the reset ports, which the tester controls, and the core leaves reset with
+``rst_n`` as in release 2.4. Test mode is specified for scan with both
 clocks at the shift period of 50 ns, and the shift-mode constraints time a release in test mode as an input of its
 own clock with an input delay of 20 ns at most and 0 ns at least, the same as every other port in that mode. Like
 every port budget, the delay counts from the clock's mean arrival at the port registers, which on release 2.2's
@@ -658,10 +683,11 @@ counters' clock gate and took 3.40 ns at the slow corner, which left +25.04 ns o
 release in test mode with ``clk`` running at a functional period is outside this rule, because that path took more
 than half of a 6.0 ns period. The tester therefore holds ``clk`` low from the falling edge before the release
 until 30 ns after it, as the testbench does in its test-mode phase. In release 2.4 the enable of every clock gate
-but the two delta gates read the reset and held its gate open in reset. From release 2.5 only the init term reads
-it, in the enables of the init gate, the history write gate and the eight bank gates, and those enables rise at
-the release. Every other enable follows the reset through the clear of the registers that it reads and stays 0
-across the release. ``make reset-release-timing`` times ``rst_n`` to the enables of the clock gates.
+but the two delta gates read the reset and held its gate open in reset. In release 2.5 the sweep is 0 in test
+mode, since the synchronized reset and the core's reset both follow ``rst_n``, so only the init term opens gates
+at the release, those of the init gate, the history write gate and the eight bank gates. Every other enable
+stays 0 across the release. ``rst_n`` still reaches every enable but the delta gates' through the sweep's cell,
+and ``make reset-release-timing`` times ``rst_n`` to the enables of the clock gates.
 
 Scan and clock gating
 ---------------------
@@ -679,16 +705,18 @@ behind a gate enabled by that condition and has no load multiplexer. Each enable
 function of registers, because the gate takes the clock ahead of its flops and so leaves the enable less of the
 cycle. Gated flops stay scan flops in the chains, like all others.
 
-No gate opens while the core reset is asserted. Every enable reads registers that the reset clears, and the count
-gates read the delta stage, which has no reset, only under ``delta_valid``, which it clears. The init term,
-``init_running = rst_n && !init_done`` in the intake and ``rst_n && init_active`` in each bank, holds the init,
-history write and bank gates shut until the release. Release 2.4 opened every gate but the two delta gates in
-reset, so that a simulation starting in reset loaded every gated register, and section Resets says why release
-2.5 needs no such load.
+No gate opens while ``rst_n`` is held, and every gate but the two delta gates opens for one edge, the sweep edge,
+at which the core's reset is released (section Resets). Every enable reads registers that the reset clears, and
+the count gates read the delta stage, which has no reset, only under ``delta_valid``, which it clears. Each
+enable but the delta gates' also has the term ``|| reset_sweep``, which is 1 only in the cycle between the
+synchronizer's release and the core's. The init term, ``init_running = rst_n && !init_done`` in the intake and
+``rst_n && init_active`` in each bank, holds the init, history write and bank gates shut until the core is
+released. Release 2.4 had ``|| !rst_n`` where release 2.5 has the sweep, and so opened the same 62 gates for the
+whole reset.
 
 The gates below serve ``clk``. A column's stage k is cycle k after its transfer (section Column schedule), and a
 gate enabled in stage k loads its registers at the edge that ends that cycle. At N = 128 the reference bank
-events take stages 7 to 14.
+events take stages 7 to 14. The table leaves out the sweep term and the sweep edge.
 
 .. list-table::
    :header-rows: 1
@@ -767,8 +795,9 @@ events take stages 7 to 14.
 
 The event registers load only in their stream's event cycles. In between they hold the last event, so that the
 banks' and the counters' inputs stay steady. At N = 128 the design has 64 gates, where release 2.3 had 12. No
-enable may be 1 or unknown while the core reset is asserted, whether the reset follows power-up or comes in
-mid-traffic.
+enable may be 1 or unknown from the assertion of ``rst_n`` until the synchronizer releases, whether the reset
+follows power-up or comes in mid-traffic, and every enable but the two delta gates' must be 1 at the sweep edge.
+The core's reset is still asserted at that edge, so the sweep is the one exception to gates shut in reset.
 
 Cell list
 ---------
@@ -1128,71 +1157,97 @@ release 2.4's figure read in the same run. ``make power-states`` reads both over
 typical corner.
 
 The table gives each gate's state in the bench's three windows, mid-row at the full column rate, with no column
-flowing and with the core reset asserted. The shares mid-row are those of the column schedule at 10 cycles a
-column, as release 2.4.1's run of ``make power-states`` read them at 7.52 ns. While ``rst_n`` is high, release
-2.5's enables equal release 2.4's, so only the last column differs.
+flowing and with the core reset held, and in the two steps that follow each release of the core reset, the
+sweep edge and the init sequence. The shares mid-row are those of the column schedule at 10 cycles a column, as
+release 2.4.1's run of ``make power-states`` read them at 7.52 ns. Once the core is out of reset, release 2.5's
+enables equal release 2.4's, so only the last three columns differ.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 28 20 24
+   :widths: 20 22 14 14 12 18
 
    * - Gate
      - Mid-row
      - No column flowing
-     - Core reset asserted
+     - Core reset held
+     - Sweep edge
+     - Init sequence
    * - Port
      - Open while ``col_ready`` is high, 1 cycle in 10
      - Open, since ``col_ready`` stays high
      - Closed, since the reset holds ``col_ready`` low
+     - Open
+     - Closed, since ``col_ready`` is low
    * - Column, center and the four leaving-pixel gates
      - Open in their stage, 1 cycle in 10
      - Closed
      - Closed
+     - Open
+     - Closed
    * - Init
      - Closed
      - Closed
-     - Closed until the release
+     - Closed
+     - Open
+     - Open until ``init_done`` rises
    * - History write and history read
      - 4 and 5 cycles in 10
      - Closed
      - Closed
+     - Open
+     - Write open, read closed
    * - Test, reference and counter events
      - Open in the event cycles, 8 in 10
      - Closed
+     - Closed
+     - Open
      - Closed
    * - Bank, one in each bank
      - Open in every cycle
      - Closed
      - Closed
+     - Open
+     - Open
    * - Delta, one in each counter block
      - Open in the event cycles, 8 in 10
+     - Closed
+     - Closed
      - Closed
      - Closed
    * - Count, 16 in each counter block
      - Open in the event cycles that move the block, 16.5 to 75%
      - Closed
      - Closed
+     - Open
+     - Closed
    * - Rank, three gates
      - 1, 2 and 2 cycles in 10
      - Closed
+     - Closed
+     - Open
      - Closed
    * - Search, five gates
      - 1 to 3 cycles in 10, the result level 15%
      - Closed
      - Closed
+     - Open
+     - Closed
    * - Output queue
      - Open at a push or while the head entry is valid, 2 in 10
      - Closed
      - Closed
+     - Open
+     - Closed
 
-The 133 ungated ``clk`` flops and the 113 ``ring_clk`` flops are clocked in every state, and every memory is
-enabled only on an access, so the memories draw leakage alone in both waiting states. With no column flowing,
-release 2.4's layout read 4.41 mW at 7.52 ns and 5.49 mW at 6.0 ns, about half in the ungated flops with the clock
-root and half in the port register's branch. In reset it read 35.20 and 44.08 mW, because 62 of the 64 gates were
-open and 4,213 of the 4,977 ``clk`` flops were clocked with steady data. In release 2.5 the reset also shuts the
-port gate, so a unit in reset clocks only its 133 ungated ``clk`` flops, the memories' clock pins, the gates' own
-clock inputs and the ring side, fewer than a unit that waits for columns. The integration notes give the states
-by unit.
+The ungated ``clk`` flops, 133 in release 2.4 and 134 with ``released`` in release 2.5, and the 113 ``ring_clk``
+flops are clocked in every state, and every memory is enabled only on an access, so the memories draw leakage
+alone in both waiting states. With no column flowing, release 2.4's layout read 4.41 mW at 7.52 ns and 5.49 mW
+at 6.0 ns, about half in the ungated flops with the clock root and half in the port register's branch. In reset
+it read 35.20 and 44.08 mW, because 62 of the 64 gates were open and 4,213 of the 4,977 ``clk`` flops were
+clocked with steady data. In release 2.5 a held reset also shuts the port gate, so a unit in reset clocks only
+its ungated ``clk`` flops, the memories' clock pins, the gates' own clock inputs and the ring side, fewer than a
+unit that waits for columns. The sweep edge and the init sequence come once a reset, after its release, and the
+bench's reset window holds neither. The integration notes give the states by unit.
 
 Timing budgets
 --------------
