@@ -110,11 +110,14 @@ output therefore holds 0, and no earlier output stays visible once it has been t
 reset after power-up, and after a scan test until the next core reset, can they show other values with
 ``pix_valid`` low. Read them only at a transfer.
 
-Release 2.5 keeps every clock gate shut during a core reset. It changes no transfer and no control output:
-``col_ready``, ``pix_valid`` and ``ring_out`` take the same values in the same cycles, and the pixel outputs carry
-the same values whether ``pix_valid`` is high or low, because the buffer's entries and valid bits have their own
-asynchronous reset and need no clock to clear. Only ``scan_out``, which carries no meaning in functional mode, may
-show other values during and after a reset, where a chain ends in a gated flop without reset.
+Release 2.5 keeps every clock gate shut while ``rst_n`` is held and releases the core one ``clk`` edge later than
+release 2.4. It changes no transfer. After a core reset ``col_ready`` first rises one cycle later (section
+Resets), and the core's status reaches the ring's copy up to one ``clk`` period later. Otherwise ``col_ready``,
+``pix_valid`` and ``ring_out`` take the same values in the same cycles, and the pixel outputs carry the same
+values whether ``pix_valid`` is high or low, because the buffer's entries and valid bits have their own
+asynchronous reset and are cleared by the reset as before. Only ``scan_out``, which carries no meaning in
+functional mode, may show other values during and after a reset, where a chain ends in a gated flop without
+reset.
 
 Control ring
 ------------
@@ -173,8 +176,9 @@ pass, with ``clk`` at 6.0 ns or at 7.52 ns. The status that a capture loads is t
 Resets
 ------
 
-Each reset is asserted asynchronously and released through a two-flop synchronizer of its own clock. Each must
-stay asserted for at least 200 ns (four ``ring_clk`` cycles), alone or together with the other. A release that
+Each reset is asserted asynchronously and released through a two-flop synchronizer of its own clock. The core
+leaves reset one ``clk`` edge after its synchronizer, at the third edge after ``rst_n`` is released. Each reset
+must stay asserted for at least 200 ns (four ``ring_clk`` cycles), alone or together with the other. A release that
 comes within 1 ns before a rising edge of its clock may be taken at that edge or at the next, so every count of
 edges after a release below starts from the first edge at least 1 ns after it.
 
@@ -184,8 +188,8 @@ Reset           Effect
 ``rst_n``       All core state is cleared. Outputs in the pipeline and the buffer are dropped, and ``pix_valid``,
                 ``pix_eor``, ``pix_test``, ``pix_mapped`` and ``col_ready`` fall to 0 within 5 ns of the assertion.
                 No row is open, and the framing flag and pixel count are 0. After release the init sequence of 256
-                cycles rebuilds the empty window, and ``col_ready`` first rises after it. The core then works from
-                the ring's current configuration.
+                cycles rebuilds the empty window, and ``col_ready`` first rises after the 260th ``clk`` edge, one
+                edge later than in release 2.4. The core then works from the ring's current configuration.
 ``ring_rst_n``  The segment is 0, ``ring_out`` falls within 3 ns of the assertion, and the configuration returns to
                 its reset values. The core takes those values within 0.5 us after release, and a row that is open
                 keeps its own length and rounding rule.
@@ -197,7 +201,8 @@ the fall at the output, as the timer reads the hand-off views of the final layou
 corner with the 5% derate of the functional constraints. A bus gives its fastest and its slowest bit. Rely on
 the bound, because the figures change with each layout. The figures come from ``make reset-output-delays`` on
 release 2.4's layout (final DEF 75a7929503e98ce573e5167e3714b0ff), and that check fails when an output that a reset clears is missing
-here or its delay exceeds the bound.
+here or its delay exceeds the bound. In release 2.5 an assertion of ``rst_n`` passes two more cells before the
+reset tree, the clear of the core's release register and its bypass.
 
 ============== ==================== ================== ================== ==========
 Reset          Output               Slow (ns)          Fast (ns)          Bound (ns)
@@ -222,8 +227,9 @@ comes at least 1 ns after the release. An edge closer to the release than that m
 release ``ring_rst_n`` near a falling edge of ``ring_clk``.
 
 In test mode (``test_mode`` = 1) both synchronizers are bypassed, so that the scan chains control every reset pin.
-A reset port then reaches the flops' reset pins directly, and ``rst_n`` also reaches the enables of the init,
-history write and bank clock gates, which open at its release. Its release is timed
+A reset port then reaches the flops' reset pins directly, past the core's extra release edge as well, so
+``col_ready`` first rises 257 cycles after a release in test mode, as in release 2.4. ``rst_n`` also reaches the
+enables of the init, history write and bank clock gates, which open at its release. Its release is timed
 as an input of its own clock in shift mode, where both clocks run at 50 ns. Release ``rst_n`` no earlier than
 1.5 ns after a rising edge of ``clk`` and at most 20 ns after it, both counted at the block's pins, and
 ``ring_rst_n`` likewise against ``ring_clk``. The next rising edge of that clock must come at least 30 ns after the
