@@ -11,25 +11,40 @@ figure in these notes comes from the release run of the block (runs/release_2_4_
 Changes in release 2.5
 ----------------------
 
-Release 2.5 keeps every clock gate of the block shut while ``rst_n`` is asserted, where release 2.4 opened 62 of
-the 64 for the whole reset. It is made as an ECO on release 2.4's routed and filled database, so exchange the
-views and keep the placement and routing of the instances as they are. The function, every cycle count at the
-ports, every transfer and every control output stay as in release 2.4 (Interface of the rank-order gray-level
-matching unit, section Pixel output).
+Release 2.5 keeps every clock gate of the block shut while ``rst_n`` is held, where release 2.4 opened 62 of the
+64 for the whole reset. The core now leaves reset one ``clk`` edge after its synchronizer, and the same 62 gates
+open for that one edge. It is made as an ECO on release 2.4's routed and filled database, so exchange the views
+and keep the placement and routing of the instances as they are. The function and every transfer stay as in
+release 2.4.
+
+The extra edge serves simulation. A two-state simulation that starts with the core's reset already low never
+sees it fall, and a simulator clears a flop with an asynchronous reset only at that fall or at a clock edge while
+the reset is low. With the gates shut through the reset, the gated registers with a reset would keep their start
+values, and a run from zero would start the counters at 0. At the extra edge every gated register is clocked
+while the core's reset is still asserted, so it is cleared in simulation, as the reset has already cleared it in
+silicon (Rank-order gray-level matching unit: specification, section Resets).
 
 These stay as in release 2.4: the outline, every pin's shape, layer and place, the pin order and the obstructions
 (the abstract's pins and blockages are compared with release 2.4's), the supply straps and their feed points, the
-ring software's rules, the test-mode release window, and the scan chains' lengths and order, since no register
-is added or removed.
+ring software's rules, the test-mode release window, the cycle counts at the ports but the one below, and the
+order of the scan chains but for the one flop added to chain 4.
 
 These change:
 
+* After a core reset ``col_ready`` first rises after the 260th ``clk`` edge from the release, one edge later than
+  in release 2.4, and the core's status reaches the ring's copy up to one ``clk`` period later. The aligner need
+  not hold columns back for it, since none is taken before ``col_ready`` rises. In test mode the release takes
+  effect at once, as before, and ``col_ready`` first rises 257 cycles after it.
+* The core's release register is a scan flop. It stands in chain 4 right after the synchronizer's last stage, so
+  chain 4 holds 623 flops. Take each chain's order from the new netlist.
 * The GDS and both netlists, ``rank_match.v`` and ``rank_match_pg.v``, which hold the ECO's cells and the
   reconnected enables of the clock gates.
 * The final DEF and the parasitics of each corner (SPEF), where nets were rerouted.
 * The timing models (Liberty) and the SDF of each corner, written again from the ECO layout. Take both together
   with the new netlist.
 * The abstract (LEF) is written again. Its pins and blockages equal release 2.4's.
+* An assertion of ``rst_n`` passes two more cells on its way to the outputs, the release register's clear and its
+  bypass (Interface of the rank-order gray-level matching unit, section Resets).
 * A unit held in reset with its clocks running now clocks only its ungated flops and the memories' clock pins.
   Budget no more for it than for a unit that waits for columns (section Power).
 
@@ -312,9 +327,10 @@ edge while ``col_ready`` is high, so if your column bus toggles while ``col_vali
 Hold the bus steady between columns where you can.
 
 While a unit is held in reset with its clocks running, release 2.5 keeps every clock gate shut, the port gate
-too, because the reset holds ``col_ready`` low. Only the 133 ungated ``clk`` flops with the clock root, the
+too, because the reset holds ``col_ready`` low. Only the 134 ungated ``clk`` flops with the clock root, the
 memories' clock pins, the gates' own clock inputs and the ring side are clocked, and the memories are not
-accessed. Budget no more for it than for a unit that waits for columns. Release 2.4 opened every gate but the
+accessed. Budget no more for it than for a unit that waits for columns. After the release the gates open for
+the one edge that releases the core, and the init sequence then runs as in release 2.4. Release 2.4 opened every gate but the
 counters' two delta gates in reset and read 44.08 mW at 6.0 ns and 35.20 mW at 7.52 ns there, 57% of the
 workload's figure. To save the clock root's share as well, stop ``clk`` during the reset. Its flops are cleared
 asynchronously, and ``clk`` must run again for the release (section Clocks and resets).
@@ -456,8 +472,8 @@ crossings' handshakes on.
    * - ``rst_n``
      - 200 ns
      - ``col_ready`` stays low during the reset and the 256-cycle init sequence after it, and first rises after
-       the 259th ``clk`` edge from the release. The aligner need not hold columns back in that time, since none
-       is taken.
+       the 260th ``clk`` edge from the release (the 259th in release 2.4). The aligner need not hold columns back
+       in that time, since none is taken.
    * - ``ring_rst_n``
      - 200 ns
      - Release it from the falling edge of ``ring_clk``, about 25 ns from every rising edge at every instance.
@@ -466,7 +482,8 @@ crossings' handshakes on.
        one edge apart.
 
 Both resets may be asserted together or alone. Each is asserted asynchronously and released through a two-flop
-synchronizer in the block.
+synchronizer in the block. The core leaves reset one ``clk`` edge after its synchronizer, through a release
+register that test mode bypasses with the synchronizer.
 
 In test mode both synchronizers are bypassed, and the shift-mode SDC times a release as an input of the reset's own
 clock with a 20 ns input delay at 50 ns, counted like every port budget from the clock's mean arrival at the port
@@ -478,9 +495,10 @@ fails if that path grows past 1.5 ns. If
 your test program runs ``clk`` at a functional period in test mode, hold ``clk`` low from the falling edge before
 the release until 30 ns after it. Under this rule, on release 2.4's layout, the paths from ``rst_n`` through the
 bypass to every clock gate's enable had +25.38 ns of setup slack at slow and +0.67 ns of hold at fast, and
-removal at the flops held by +0.288 ns at slow and +0.097 ns at fast (``make reset-release-timing``). From
-release 2.5 ``rst_n`` reaches only the enables of the init, history write and bank clock gates, which open at the
-release.
+removal at the flops held by +0.288 ns at slow and +0.097 ns at fast (``make reset-release-timing``). In
+release 2.5 ``rst_n`` reaches the enables of every clock gate but the two delta gates, through the init term and
+through the cell that forms the sweep. The sweep stays 0 in test mode, so only the init, history write and bank
+gates open at the release.
 
 Control ring
 ------------
@@ -550,7 +568,8 @@ In test mode both reset synchronizers are bypassed, so the reset ports reach the
 directly. The chains are stitched by location after placement. In release 2.4, as in 2.2 and 2.3, chain 0 holds
 623 flops, chains 1 to 7 hold 622 each and chain 8 holds 113 (release 2.0 and 2.1: 612 in chains 0, 1, 3, 4 and 6, 611 in 2, 5 and 7,
 and 113; release 1.1: 612 in chains 0, 2 and 3, 613 in chain 4, 611 in the others and 113; release 1.0: 611 each
-and 111), and every chain is shifted through end to end
+and 111). Release 2.5 adds the core's release register to chain 4, right after the reset synchronizer's last
+stage, so chain 4 holds 623 flops. Every chain is shifted through end to end
 in the project's scan shift check (``make scan-shift``). Shift with both resets held high.
 The hand-off netlist gives each chain's order.
 
