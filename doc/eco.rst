@@ -94,19 +94,33 @@ signs off release 1.0 first, then the ECO, and runs the project's checks on both
 Release 2.5: clock gates shut in reset
 --------------------------------------
 
-Release 2.5 keeps all 64 clock gates shut while the core reset is asserted, and changes nothing else. It is made
-on release 2.4's final database, whose DEF is 75a7929503e98ce573e5167e3714b0ff. Release 2.4's RTL, flow and
-database stay as they are, and ``make signoff`` still builds and signs off release 2.4.
+Release 2.5 keeps all 64 clock gates shut while ``rst_n`` is held. It releases the core one ``clk`` edge after
+its synchronizer, one edge later than release 2.4, and opens every gate but the two delta gates for that one
+edge, the sweep edge. Nothing else changes. It is made on release 2.4's final database, whose DEF is
+75a7929503e98ce573e5167e3714b0ff. Release 2.4's RTL, flow and database stay as they are, and ``make signoff``
+still builds and signs off release 2.4.
 
 The change
 ~~~~~~~~~~
 
-The patch ``eco/rtl.patch`` takes the term ``|| !rst_n`` out of every enable that had one, 62 of the 64, and
-makes the init term wait for the release: ``init_running = rst_n && !init_done`` in the intake, for the init and
-history write gates, and ``(rst_n && init_active)`` in each bank's ``busy``. Every enable is then 0 while the
-reset is asserted, and with ``rst_n`` high each equals release 2.4's. No register is added or removed, and the
-specification's sections Scan and clock gating and Resets give the enables and what a reset leaves in the gated
-registers.
+The patch ``eco/rtl.patch`` changes the core's reset synchronizer and the enables.
+
+* ``reset_sync`` takes a parameter ``SWEEP``, set for the core. The register ``released``
+  (``u_core_reset.g_sweep.released``) has D = 1 and is cleared asynchronously by the synchronized reset,
+  ``test_mode ? rst_in_n : release_stages[1]``, so it sets at the first ``clk`` edge after the synchronizer's
+  last stage rises. The core's reset is ``test_mode ? rst_in_n : released``. The ring's synchronizer is unchanged.
+* The sweep, ``synchronized_n && !rst_out_n``, is 1 for the one cycle between the synchronizer's release and the
+  core's, and 0 in test mode, where both follow ``rst_n``.
+* Each of the 62 enables that had ``|| !rst_n`` has ``|| reset_sweep`` instead. The two delta gates are unchanged.
+* The init term waits for the core's release: ``init_running = rst_n && !init_done`` in the init and history
+  write enables, and ``reset_sweep || (rst_n && init_active) || ...`` as each bank's ``busy``.
+
+While ``rst_n`` is held no gate is open. The gates open at the sweep edge, at which every gated register with a
+reset is clocked while its reset is still asserted, and the init sequence then runs as before, one cycle later.
+Once the core is out of reset every enable equals release 2.4's. At the ports, ``col_ready`` first rises one
+cycle later after a core reset, and nothing else moves. The specification's sections Resets and Scan and clock
+gating give the design and the reason for the sweep, and the run record Release 2.5: clock gates shut in reset
+tells how a first form without it failed.
 
 How the ECO is made
 ~~~~~~~~~~~~~~~~~~~
@@ -115,19 +129,65 @@ How the ECO is made
    and ``design_166.json`` point the RTL at the copy, and the bench, its data and the model stay the project's.
 #. ``make eco-synth`` synthesizes the copy with the release's script on the approved cell list into
    ``build/eco/synth``. That netlist is the reference of the equivalence check.
-#. The ECO stage reads ``build/pnr/6_final.odb`` and changes the enable logic of the gates alone. Where the new
-   enable already exists as a net, the gate's ``GATE`` pin is connected to it. Where it does not, the stage adds
-   the fewest cells in filler sites next to the gate, and removes the cells left without a load.
-#. The touched nets are routed again, globally and in detail, with every other wire kept, and antennas are
-   repaired on them.
-#. The metal fill is taken off and laid again where the cells or the wiring changed.
-#. The stage writes the ECO layout into ``build/eco/pnr`` under release 2.4's file names, streams the GDS, and
-   writes the views into ``build/eco/views`` and ``build/eco/handoff``.
+#. ``scripts/eco_edits.py`` derives the edits from release 2.4's final netlist, with the DEF for the cells'
+   places, the typical Liberty for their functions and the scan chains. It finds the 64 gates, the core reset's
+   bypass multiplexer and ``init_done``, and writes ``build/eco/pnr/edits.json`` and the chains with the new
+   register stitched in. It simulates all 64 edited enables against their targets over 1,024 random states of
+   their inputs, and fails if one differs.
+#. The ECO stage, ``flow/eco.tcl``, reads ``build/pnr/6_final.odb``, takes the filler cells off and keeps their
+   places, adds the new cells where the edits place them, reconnects the inputs and legalizes the new cells with
+   every start cell locked. It routes the touched nets again on the global grid, repairs antennas on them, and
+   takes the metal fill off around the new cells and their routes.
+#. ``flow/route.tcl`` routes the touched nets in detail with every other wire kept.
+#. ``scripts/eco_fill_clearance.py`` lists the kept fill shapes that the new wires came too close to, and
+   ``flow/eco_fillers.tcl`` puts the start filler cells back where they still fit and takes those shapes off.
+#. The release's finish stage fills, checks and saves the layout in ``build/eco/pnr`` under release 2.4's file
+   names, and ``make eco-gds`` streams the GDS. ``make eco-views`` writes the views into ``build/eco/views``, and
+   ``make eco-handoff`` checks them and gathers them in ``build/eco/handoff``.
+
+On release 2.4's final netlist the edits come to 9 new cells and 19 reconnected inputs, all in the reset and
+enable logic (``scripts/eco_edits.py`` at commit f224325, with the arguments of the rule for
+``build/eco/pnr/edits.json``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 56
+
+   * - New cell
+     - Cells
+     - Inputs reconnected to it
+   * - ``released``, an sg13g2_sdfrbpq_2 scan flop on the nearest ``clk`` leaf, D from a tie-high net, cleared by
+       the old bypass multiplexer's output
+     - 1
+     - The scan input of the flop that followed the synchronizer's last stage in chain 4, so ``released`` joins
+       the chain right after that stage and chain 4 grows from 622 to 623 flops
+   * - The core reset's bypass, an sg13g2_mux2_2 that passes ``released``, or ``rst_n`` in test mode
+     - 1
+     - The root of the core's reset tree. The old bypass multiplexer now drives only ``released`` and the sweep
+       cell
+   * - The inverted sweep, an sg13g2_nand2b_2 of the core reset and the synchronized reset
+     - 1
+     - The two inverters at the roots of the enables' inverted-reset tree, so that the whole tree carries the
+       sweep
+   * - Inverters of the sweep, five sg13g2_inv_2, each fed from the nearest net of that tree
+     - 5
+     - The eight enable cells that read the reset itself, which now read the inverted sweep
+   * - The init term or the sweep, an sg13g2_a21o_2
+     - 1
+     - The three loads of the old init term, among them the init gate's ``GATE``
+   * - None
+     - 0
+     - Four inputs of shared enable logic that still carried the old init term. Two feed the history write gate
+       and now read the new term and a net that carries the gate's other terms, and one each in reference banks
+       1 and 3 now reads the bank's ``data_write`` directly
+
+The old init term's cell drives nothing after the edits, and the stage leaves it in place.
 
 Each grade has an ECO sign-off configuration beside its release configuration. It includes the grade's locked
 limits and power file, reads the design from ``build/eco/src`` and the layout from ``build/eco/pnr``, and holds a
 ``[frozen]`` table that starts from release 2.4's final DEF and keeps the ports, pins, pin order, outline and
-placement. Its exceptions name each removed cell, written from the ECO stage's lists, so that the frozen check
-shows the stage changed nothing else. Both configurations must pass with the lock judged, on the same bars as
-release 2.4 and with the reset power bar of the specification's section Power. The project's checks run on the
-ECO layout as on release 2.4's, and the abstract's pins and blockages are compared with release 2.4's.
+placement. Its exceptions name each removed and moved start cell, written by ``make eco-frozen`` from the ECO
+stage's lists, so that the frozen check shows the stage changed nothing else. Both configurations must pass with
+the lock judged, on the same bars as release 2.4 and with the reset power bar of the specification's section
+Power. The project's checks run on the ECO layout as on release 2.4's, and the abstract's pins and blockages are
+compared with release 2.4's.
