@@ -572,8 +572,10 @@ Release 2.5 plan (clock gates shut in reset, as an ECO)
 
 The plan for release 2.5 keeps all 64 clock gates shut while the core reset is asserted, as an ECO on release
 2.4's routed database, with the same function, cycle behaviour, interface, outline and pins (ECOs on a routed
-database, section Release 2.5: clock gates shut in reset). Its review found the three faults below. Each row stays
-open until its run on the ECO layout passes in the release run.
+database, section Release 2.5: clock gates shut in reset). Its review found the first three faults below. The
+fourth came from the first build of the patch, which took the reset term out of every enable and failed the
+sign-off's bench (the run record Release 2.5: clock gates shut in reset, section First form of the patch). Each
+row stays open until its run on the ECO layout passes in the release run.
 
 .. list-table::
    :header-rows: 1
@@ -589,11 +591,12 @@ open until its run on the ECO layout passes in the release run.
        gated register with reset would then be clocked, or one without reset loaded, while the reset is
        asserted.
      - high
-     - The reset term is removed from every enable, and the init term becomes ``rst_n && !init_done``. Every
-       enable reads registers with reset. The count gates also read ``delta[KEY]``, which has none, masked by
-       ``delta_valid``, which has one. The level gate's ``found`` has a reset.
-     - The four-state reset check, asserting all 64 enables at 0 through a reset from power-up and through one
-       asserted in mid-traffic
+     - The reset term of every enable becomes the sweep, which is 0 until the synchronizer releases, and the init
+       term becomes ``rst_n && !init_done``. Every enable reads registers with reset. The count gates also read
+       ``delta[KEY]``, which has none, masked by ``delta_valid``, which has one. The level gate's ``found`` has a
+       reset.
+     - The four-state reset check, asserting all 64 enables at 0 and known from the assertion of ``rst_n`` until
+       the synchronizer releases, through a reset from power-up and through one asserted in mid-traffic
      - open
    * - The plan's bar for the block with no column flowing had no margin. The ECO's cells and rerouted nets move
        that figure a little, and a figure read in another run may differ as well, so a bar at release 2.4's
@@ -607,7 +610,29 @@ open until its run on the ECO layout passes in the release run.
        what the pixel outputs carry while ``pix_valid`` is low, so the claim could not be checked there, and
        ``scan_out`` shows a chain's last flop, which may now keep its value through a reset.
      - low
-     - The claim covers the transfers and the control outputs, and the interface states what ``pix_test``,
-       ``pix_mapped`` and ``pix_eor`` carry while ``pix_valid`` is low.
+     - The claim covers the transfers and the control outputs, but for the first rise of ``col_ready`` after a
+       core reset, which the fix of the fourth row moves one cycle later. The interface states that cycle and
+       what ``pix_test``, ``pix_mapped`` and ``pix_eor`` carry while ``pix_valid`` is low.
      - The locked bench and the four-state reset check
      - open
+   * - Gates shut for the whole reset leave gated registers with a reset unloaded in a two-state simulation that
+       starts in reset. A simulator clears such a register only when its reset falls or at a clock edge while
+       the reset is low. When the core's reset is already low at time zero it never falls, so a register behind
+       a shut gate keeps its start value, and the counters start at 0 instead of 256.
+     - high
+     - The core is released one ``clk`` edge after its synchronizer, and at that edge, the sweep edge, every gate
+       but the two delta gates opens. Each gated register with a reset is clocked there while its reset is
+       still asserted. ``col_ready`` first rises one cycle later after a core reset. The synchronizer's first
+       stage cannot open the gates sooner, because every stage but the last must feed the next flop alone.
+     - The locked bench in the ECO sign-off on the RTL and on the synthesized and final netlists, from zero and
+       from random starts, the random-start runs of the patched copy at both grades, and the sweep samples of
+       the four-state reset check
+     - open
+
+The fix of the fourth row breaks the plan's bar as the plan wrote it. For the one sweep edge the 62 enables are
+open while the core's own reset is still asserted, and the plan allowed no gate open while that reset was
+asserted. The bar is now read from the assertion of ``rst_n`` to the synchronizer's release, and the four-state
+reset check holds every enable at 0 over that span, that release's edge included, and every enable but the delta
+gates' at 1 at the sweep edge. In silicon the sweep edge clocks registers that their reset holds at 0, and those
+without reset load values that nothing reads before their first functional load, so the reset itself still draws
+no gated clock while ``rst_n`` is held.
