@@ -1,18 +1,24 @@
 Release 2.5: clock gates shut in reset
 ======================================
 
-Release 2.5 keeps release 2.4's function, cycle behaviour, interface, outline and pins, and keeps every one of the
-64 clock gates shut while the core reset is asserted. Release 2.4.1's run read the block at 35.20 mW at 7.52 ns
+Release 2.5 keeps release 2.4's function, transfers, outline and pins, and keeps every one of the 64 clock gates
+shut while ``rst_n`` is held. Release 2.4.1's run read the block at 35.20 mW at 7.52 ns
 and 44.08 mW at 6.0 ns in reset, because 62 of the gates opened for the whole assertion and clocked 4,080 flops
 with steady data (the run record Release 2.4.1, section Power with no column flowing and in reset). The change is
 made as an ECO on release 2.4's routed database (final DEF 75a7929503e98ce573e5167e3714b0ff), so that a chip
 that has placed the eight instances exchanges only the views.
 
-The RTL change is the patch ``eco/rtl.patch`` of commit 5eb3d0c. It takes the reset term out of every enable
-that had one, and the init term becomes ``init_running = rst_n && !init_done`` in the intake and
-``(rst_n && init_active)`` in each bank's ``busy``. ``make eco-synth`` gives 27,996 cells on the patched copy,
-none of them withdrawn. The sections below read the patched RTL before any layout run, and estimate the reset
-power from release 2.4.1's breakdowns.
+The RTL change is the patch ``eco/rtl.patch`` of commit f224325. The core's reset synchronizer gains a register,
+``released``, that releases the core one ``clk`` edge after the synchronizer, and the sweep, ``reset_sweep``, is 1
+in the cycle between the two releases. Each enable that had the reset term ``|| !rst_n`` has ``|| reset_sweep``
+instead, and the init term becomes ``init_running = rst_n && !init_done`` in the intake and
+``(rst_n && init_active)`` in each bank's ``busy``. So no gate opens while ``rst_n`` is held, every gate but the
+two delta gates opens at the sweep edge, and ``col_ready`` first rises one cycle later after a core reset.
+``make eco-synth`` at commit f224325 gives 27,882 cells, 5,091 of them registers, none withdrawn.
+
+A first form of the patch, commit 5eb3d0c, only took the reset term out. It failed the sign-off's bench, and
+section First form of the patch gives the failure, its cause and the fix. Section Read first reads the patched
+RTL before any layout run, and estimates the reset power from release 2.4.1's breakdowns.
 
 Read first
 ----------
@@ -21,9 +27,11 @@ The clock gates
 ~~~~~~~~~~~~~~~
 
 Every enable of release 2.5 reads only registers that the core reset clears, except the 32 count gates, which
-also read their block's outermost delta. With the reset asserted every one of them is 0. Stages are counted from
-the column's transfer (specification, section Column schedule), and at N = 128 the reference events take stages
-7 to 14.
+also read their block's outermost delta. While ``rst_n`` is held every one of them is 0. The table leaves out the
+sweep term. Every enable but the delta gates' also has ``|| reset_sweep``, which reads the synchronizer's last
+stage and ``released``, both cleared by the reset, and is 1 only in the cycle before the sweep edge. Stages are
+counted from the column's transfer (specification, section Column schedule), and at N = 128 the reference events
+take stages 7 to 14.
 
 .. list-table::
    :header-rows: 1
@@ -112,9 +120,10 @@ the column's transfer (specification, section Column schedule), and at N = 128 t
      - ``push || entry_valid[0]``
      - The search's ``result_valid`` (``push``), ``entry_valid``
 
-Only the ten enables with the init term still read the core reset, and they read it to stay shut. In test mode
-that term follows ``rst_n`` through the synchronizer's bypass, and it rises at the release, while every other
-enable stays 0 across the release until a register behind it is loaded.
+Only the ten enables with the init term still read the core reset, and they read it to stay shut until the
+core's release. In test mode that term follows ``rst_n`` through the synchronizer's bypass and rises at the
+release, and the sweep stays 0, so every other enable stays 0 across the release until a register behind it is
+loaded.
 
 The gated registers
 ~~~~~~~~~~~~~~~~~~~
@@ -220,7 +229,8 @@ run, and differ where synthesis dropped bits that nothing reads.
 
 ``test_leaving_high`` keeps 48 flops, because banks 2 and 3 take their first leaving test pixel straight from
 ``history_data``. The test counters keep 8 bits each, because the rank reads bits 7:0 of their counts. Of the
-4,844 gated flops, 2,331 have a reset and 2,513 have none, and 133 ``clk`` flops are ungated.
+4,844 gated flops, 2,331 have a reset and 2,513 have none, and 133 ``clk`` flops are ungated, 134 with
+``released``.
 
 Enables that read a register without reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -237,8 +247,10 @@ enable reads only flags and stage bits with a reset, and no enable reads a port.
 Registers that the reset leaves unloaded
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-With the gates shut, a register without reset keeps its value through the reset. After power-up it holds
-whatever the flop came up with, and after a reset in mid-traffic the last value that it loaded. In release 2.4
+With the gates shut, a register without reset keeps its value while ``rst_n`` is held. After power-up it holds
+whatever the flop came up with, and after a reset in mid-traffic the last value that it loaded. The sweep edge
+then loads it once, from what its input holds, as one reset cycle of release 2.4 did, and leaves every flag with a
+reset cleared, so the masks below hold through it. In release 2.4
 the open gates loaded these registers in every reset cycle, but mostly from other registers without reset, so few
 of them held a defined value even then. The history write data took 0 and the banks' write registers their
 first init word. The table follows each register to its first reader and names what keeps a held value out of
@@ -393,15 +405,108 @@ since a reset holds ``col_ready`` low and shuts the port gate too.
 
 The estimate lies 1.90 mW under the bar of 4.41 mW at 7.52 ns and 2.39 mW under 5.49 mW at 6.0 ns. It leaves
 out the ECO's added cells and rerouted nets, and it assumes the ungated flops keep the activity that they had in
-release 2.4's reset window. With ``rst_n`` high every enable equals release 2.4's, so the no-column figure should
-move only by the ECO's cells, and the workload's figure only by the bench's reset at its start.
+release 2.4's reset window. The sweep edge follows the release and lies outside the window. Once the core is out
+of reset every enable equals release 2.4's, so the no-column figure should move only by the ECO's cells, among
+them one more ungated flop, and the workload's figure only by the bench's reset at its start.
+
+First form of the patch
+-----------------------
+
+The first form of the patch, commit 5eb3d0c, took ``|| !rst_n`` out of every enable and kept the core's release
+at the second ``clk`` edge. It was built and failed. The sign-off runs the locked bench in a two-state simulator,
+Verilator, from zero and from random start states, and 11 of its 12 runs failed. The project's runs from random
+starts failed 36 of 42. The lines below come from runs of that form at commit f224325, with commit 5eb3d0c's
+patch applied to the copy in ``build/eco/src`` in place of the committed one
+(``signoff run signoff/rank_match_eco.toml --only bench``, and ``make eco-random-start`` and
+``make eco-crossing-injection`` at both grades)::
+
+   FAIL  bench        5 of 16 items passed, 52 s
+   [4207.4 ns] ERROR output 0 of column at cycle 535, row 1 rounded down: eor 0 test 233 mapped 1, expected eor 0 test 233 mapped 224
+   eco_random_start_166: resets, seed 1: FAIL (exit 1, log in build/eco_random_start_166/rtl/resets_seed1/sim.log)
+   [429.0 ns] ERROR col_ready high 3 cycles after reset release, inside the init sequence
+   eco_random_start_166: FAIL (6 of 9 runs)
+
+The cause lies in how a simulator models a flop with an asynchronous reset. It clears the flop when the reset
+falls, or at a clock edge while the reset is low. When the synchronized core reset is already low at time zero,
+it never falls, and with every gate shut until the release a gated register with a reset sees no clock edge in
+reset either, so it keeps its start value. From zero the counters start at 0 instead of 256, and the bench's
+mapped levels come out wrong. From a random start ``init_done`` can start at 1, and ``col_ready`` then rises
+inside the init sequence. In the random-start runs every run of seeds 1 and 2 failed, and none of seed 3. In silicon the clear is
+level-sensitive and the first form would work. Release 2.4 hid the case by opening the gates through the whole
+reset.
+
+The gates cannot open one edge early from the synchronizer's first stage, because the sign-off's synchronizer
+structure rule lets every stage but the last feed only the next flop. The committed patch therefore releases the
+core one edge after the synchronizer, through ``released``, and opens every gate but the two delta gates for that
+edge, the sweep edge, at which each gated register with a reset is clocked while its reset is still asserted.
+The gates stay shut from the assertion of ``rst_n`` until the synchronizer releases, and ``col_ready`` first
+rises one cycle later after a core reset, which the locked bench allows, since it checks the init window with
+slack. The same runs on the committed patch at commit f224325 (``make eco-src``), with ``make eco-reset-x-check``
+besides::
+
+   PASS  bench        16 of 16 items passed, 58 s
+   XCHECK 64 clock gate enables checked through 2 core resets, 3806 samples, 0 not 0
+   XCHECK 2 sweep edges, 0 enables shut at a sweep
+   XCHECK PASS
+   eco_crossing_injection_166: release_in_transfer, seed 1: FAIL (exit 1, log in build/eco_crossing_injection_166/rtl/release_in_transfer_seed1/sim.log)
+   [26603.3 ns] ERROR first status word after the core release 000666eb, expected 000366eb from the word in transfer
+   eco_crossing_injection_166: FAIL (2 of 12 runs)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Run
+     - First form, commit 5eb3d0c
+     - Committed, commit f224325
+   * - Sign-off bench, ``--only bench``, runs passed
+     - 1 of 12
+     - 12 of 12
+   * - ``make eco-random-start``, 6.0 ns
+     - 3 of 9
+     - 9 of 9
+   * - ``make eco-random-start SPEED_GRADE=133``
+     - 3 of 9
+     - 9 of 9
+   * - ``make eco-crossing-injection``, 6.0 ns
+     - 0 of 12
+     - 10 of 12
+   * - ``make eco-crossing-injection SPEED_GRADE=133``
+     - 0 of 12
+     - 12 of 12
+   * - ``col_ready`` first rises after a core reset, in the bench
+     - after edge 259
+     - after edge 260
+   * - ``col_ready`` first rises after a release in test mode
+     - 257 cycles
+     - 257 cycles
+
+The two runs that still fail are ``release_in_transfer`` with late synchronizer edges injected at 6.0 ns, seeds 1
+and 2. The case times its capture on the core's first status word coming ``SYNC_STAGES + 3`` edges after the
+release, and the sweep puts it one edge later. The capture, 228.3 ns after the release, read the ring's copy from
+before the reset, with ``enable`` 0 from the case's first write and ``init_done`` 1, so the new word reached the
+ring's copy after it. Release 2.4's RTL passes the same twelve runs (``make crossing-injection`` at 6.0 ns), where
+the third capture of seed 1 read 000366eb 232.3 ns after the release. The bench is locked, and these two runs stay
+a listed miss of the committed patch.
 
 What failed or went unchecked
 -----------------------------
 
-- Nothing of this section was run on the ECO layout. The four-state reset check with all 64 enables asserted
-  from power-up and in mid-traffic, the netlist runs from random starts, ``make power-states`` on both layouts
-  and the sign-off of both ECO configurations are the release run's.
+- ``make eco-crossing-injection`` at 6.0 ns fails 2 of 12 runs on the committed patch, ``release_in_transfer``
+  with seeds 1 and 2 (section First form of the patch). It stays a listed miss.
+- ``make eco-reset-x-check-case`` fails on the committed patch. Its first part finds release 2.4's open gates, but
+  the planted output buffer of its second part, ``tests/cases/reset_x_bad/output_stage.sv``, has no
+  ``reset_sweep`` port, and the simulator stops without a verdict (``output_stage has no port reset_sweep``). The
+  four-state check is therefore not seen to fail on a planted output fault in the patched copy.
+- Nothing of this record was run on the ECO layout. The four-state reset check on the netlists, the netlist runs
+  from random starts with the ECO's SDF, ``make power-states`` on both layouts and the sign-off of both ECO
+  configurations are the release run's.
+- In test mode both inputs of the sweep's cell follow ``rst_n``, each through its own bypass, so an edge of
+  ``rst_n`` may pulse the sweep for the skew between the two paths. At a release the test-mode rule holds ``clk``
+  low through it. At an assertion with ``clk`` running, such a pulse could clock the gated registers once while
+  their reset is asserted. This comes from reading the edits and was not simulated with delays.
+- The counters' start at 0 in the first form is read from the bench's mapped levels and the simulator's model of
+  the clear, and no run printed the counts. Which start states make seeds 1 and 2 fail was not looked at.
 - The reading of the held values covers the RTL. Synthesis may merge a mask into deeper logic, where a
   four-state netlist simulation can be more pessimistic than the RTL.
 - The estimate comes from release 2.4's layout and breakdown, not from the ECO layout.
