@@ -581,6 +581,9 @@ five ``clk`` periods after that edge. By the phases above, the next transfer loa
 its request high for three, each ring-side pass one edge later at most where late edges are injected. The run
 releases the core so that its copy edges fall in the middle of the time in which its synchronized request is
 surely high, and the first status word, captured at the fifth ring edge after its load, must carry the word.
+Release 2.5 releases the core one ``clk`` edge later than the run counts. With late edges injected at 6.0 ns, two
+of its runs capture the ring's copy from before the reset, while the crossing checks below, whose bounds count
+from the core's release, report nothing (the run record Release 2.5: clock gates shut in reset).
 
 A closer check reaches inside the design, so it stays out of the sign-off's bench and runs with ``make
 crossing-injection``, which adds ``+define+CROSSING_CHECKS`` and tb/crossing_checks.sv to the RTL bench. When the

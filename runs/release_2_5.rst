@@ -485,9 +485,10 @@ The two runs that still fail are ``release_in_transfer`` with late synchronizer 
 and 2. The case times its capture on the core's first status word coming ``SYNC_STAGES + 3`` edges after the
 release, and the sweep puts it one edge later. The capture, 228.3 ns after the release, read the ring's copy from
 before the reset, with ``enable`` 0 from the case's first write and ``init_done`` 1, so the new word reached the
-ring's copy after it. Release 2.4's RTL passes the same twelve runs (``make crossing-injection`` at 6.0 ns), where
-the third capture of seed 1 read 000366eb 232.3 ns after the release. The bench is locked, and these two runs stay
-a listed miss of the committed patch.
+ring's copy after it. The crossing checks, whose status bound counts from the core's release, reported nothing,
+and each failing run has this one error. Release 2.4's RTL passes the same twelve runs (``make crossing-injection``
+at 6.0 ns), where the third capture of seed 1 read 000366eb 232.3 ns after the release. The bench is locked, and
+these two runs stay a listed miss of the committed patch.
 
 What failed or went unchecked
 -----------------------------
