@@ -156,7 +156,7 @@ enable logic (``scripts/eco_edits.py`` at commit f224325, with the arguments of 
    * - New cell
      - Cells
      - Inputs reconnected to it
-   * - ``released``, an sg13g2_sdfrbpq_2 scan flop on the nearest ``clk`` leaf, D from a tie-high net, cleared by
+   * - ``released``, an sg13g2_sdfrbpq_2 scan flop on the nearest ``clk`` leaf, D from a constant-1 net, cleared by
        the old bypass multiplexer's output
      - 1
      - The scan input of the flop that followed the synchronizer's last stage in chain 4, so ``released`` joins
