@@ -330,8 +330,8 @@ While a unit is held in reset with its clocks running, release 2.5 keeps every c
 too, because the reset holds ``col_ready`` low. Only the 134 ungated ``clk`` flops with the clock root, the
 memories' clock pins, the gates' own clock inputs and the ring side are clocked, and the memories are not
 accessed. Budget no more for it than for a unit that waits for columns. After the release the gates open for
-the one edge that releases the core, and the init sequence then runs as in release 2.4. Release 2.4 opened every gate but the
-counters' two delta gates in reset and read 44.08 mW at 6.0 ns and 35.20 mW at 7.52 ns there, 57% of the
+the one edge that releases the core, and the init sequence then runs as in release 2.4. Release 2.4 opened every
+gate but the counters' two delta gates in reset and read 44.08 mW at 6.0 ns and 35.20 mW at 7.52 ns there, 57% of the
 workload's figure. To save the clock root's share as well, stop ``clk`` during the reset. Its flops are cleared
 asynchronously, and ``clk`` must run again for the release (section Clocks and resets).
 

@@ -644,9 +644,9 @@ only when its reset falls, or at a clock edge while its reset is low. A simulati
 reset already low, as a two-state simulation from zero or from a random start state may, never sees it fall, so a
 gated register with a reset that no gate clocks keeps its start value. Without the sweep, such a run from zero
 starts the counters at 0 instead of 256, and one from a random state may start with ``init_done`` set. Release
-2.4 opened the same gates for the whole reset to the same end. The sweep cannot come from the synchronizer's first stage ahead of the release,
-because every stage of a synchronizer but the last must feed the next flop alone. It is formed after the last
-stage, from the synchronized reset and ``released``.
+2.4 opened the same gates for the whole reset to the same end. The sweep cannot come from the synchronizer's
+first stage ahead of the release, because every stage of a synchronizer but the last must feed the next flop
+alone. It is formed after the last stage, from the synchronized reset and ``released``.
 
 While ``rst_n`` is held, no gate opens. Each enable reads only registers that the reset clears, or a register
 without reset behind a flag that it clears, besides the sweep and the init term (section Scan and clock gating).

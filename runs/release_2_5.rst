@@ -431,9 +431,9 @@ falls, or at a clock edge while the reset is low. When the synchronized core res
 it never falls, and with every gate shut until the release a gated register with a reset sees no clock edge in
 reset either, so it keeps its start value. From zero the counters start at 0 instead of 256, and the bench's
 mapped levels come out wrong. From a random start ``init_done`` can start at 1, and ``col_ready`` then rises
-inside the init sequence. In the random-start runs every run of seeds 1 and 2 failed, and none of seed 3. In silicon the clear is
-level-sensitive and the first form would work. Release 2.4 hid the case by opening the gates through the whole
-reset.
+inside the init sequence. In the random-start runs every run of seeds 1 and 2 failed, and none of seed 3. In
+silicon the clear is level-sensitive and the first form would work. Release 2.4 hid the case by opening the
+gates through the whole reset.
 
 The gates cannot open one edge early from the synchronizer's first stage, because the sign-off's synchronizer
 structure rule lets every stage but the last feed only the next flop. The committed patch therefore releases the
