@@ -177,7 +177,7 @@ ECO_LAYOUT = $(addprefix $(ECO_PNR)/,1_floorplan.odb 2_place.odb 3_cts.odb 4_grt
 	merged.gds final.gds)
 ECO_PARASITICS_ROOT = build/signoff/eco
 ECO_PARASITICS = $(foreach config,$(GRADE_CONFIGS),$(ECO_PARASITICS_ROOT)/$(config).parasitics/report.json)
-ECO_CHECK_FOLDERS = PNR_DIR=$(ECO_PNR) PNR_NETLIST=$(ECO_DIR)/synth/rank_match.v VIEWS_DIR=$(ECO_VIEWS) \
+ECO_CHECK_FOLDERS = RELEASE_CASE_REGISTERS= PNR_DIR=$(ECO_PNR) PNR_NETLIST=$(ECO_DIR)/synth/rank_match.v VIEWS_DIR=$(ECO_VIEWS) \
 	HANDOFF_DIR=$(ECO_HANDOFF) TIMING_CHECK_DIR=build/timing_check/eco PARASITICS_ROOT=$(ECO_PARASITICS_ROOT) \
 	SCAN_NETLIST=$(ECO_PNR)/6_final.v SCAN_CHAINS=$(ECO_PNR)/scan_chains.json SCAN_CASE_DIR=build/scan/eco/case \
 	DELAY_CASE_DIR=build/delay_sim/eco/case DELAY_CLEAR_CASE_DIR=build/delay_sim/eco/clear_case \
@@ -397,7 +397,7 @@ SIGNOFF_ECO_CHECKS := eco-signoff-run eco-signoff-run-166 eco-frozen-check eco-f
 	eco-reset-release-timing-case eco-reset-output-delays eco-reset-output-delays-case eco-gating-checks \
 	eco-gating-checks-case eco-power-breakdown eco-power-states eco-power-states-case
 SIGNOFF_ECO_CHECKS += eco-reset-x-check eco-reset-x-check-case eco-random-start eco-random-start-133 eco-crossing-injection \
-	eco-crossing-injection-133 eco-period-sweep
+	eco-crossing-injection-133 eco-period-sweep eco-signoff-release eco-signoff-release-166
 
 eco-checks:
 	scripts/run_checks.sh $(SIGNOFF_ECO_CHECKS)

@@ -542,6 +542,12 @@ delay-sim-case: $(VIEW_SPEFS)
 RELEASE_CASE_DIR = build/delay_sim/test_mode_release_case
 RELEASE_CASE_PERIOD_NS = $(shell $(PYTHON) scripts/grade_design.py --grade 166 --print-period)
 
+# The registers that fault depend on the layout's reset tree. In release
+# 2.4's the counters do. The ECO's draws no recovery fault at this release, so
+# its case sets no registers and shows the failure by the bench's own window
+# check alone.
+RELEASE_CASE_REGISTERS ?= u_test_counters
+
 test-mode-release-case: $(VIEW_SPEFS)
 	rm -rf $(RELEASE_CASE_DIR)
 	mkdir -p $(RELEASE_CASE_DIR)
@@ -551,10 +557,15 @@ test-mode-release-case: $(VIEW_SPEFS)
 	status=$$?; \
 	cat $(RELEASE_CASE_DIR)/run.log; \
 	if [ $$status -ne 1 ]; then echo "test-mode-release-case: expected exit 1, got $$status"; exit 1; fi; \
-	if ! grep -q 'test_mode_release seed 1: timing fault recovery at u_test_counters\.' $(RELEASE_CASE_DIR)/run.log \
+	if [ -z "$(RELEASE_CASE_REGISTERS)" ]; then \
+	    if ! grep -q 'test_mode_release seed 1: bench error: bench: rst_n released outside the test-mode window' \
+	            $(RELEASE_CASE_DIR)/run.log; then \
+	        echo "test-mode-release-case: the bench did not find the release outside its window"; exit 1; fi; \
+	    echo "test-mode-release-case: the bench found the release at the edge outside its window"; exit 0; fi; \
+	if ! grep -q 'test_mode_release seed 1: timing fault recovery at $(RELEASE_CASE_REGISTERS)\.' $(RELEASE_CASE_DIR)/run.log \
 	        || ! grep -q 'test_mode_release seed 1: FAIL (.*timing faults' $(RELEASE_CASE_DIR)/run.log; then \
-	    echo "test-mode-release-case: the release at the edge drew no recovery fault at the counter flops"; exit 1; fi; \
-	echo "test-mode-release-case: the release at the edge drew recovery faults at the counter flops"
+	    echo "test-mode-release-case: the release at the edge drew no recovery fault at $(RELEASE_CASE_REGISTERS)"; exit 1; fi; \
+	echo "test-mode-release-case: the release at the edge drew recovery faults at $(RELEASE_CASE_REGISTERS)"
 
 # Show that the ring-edge run fails on a ring_out register whose clear arc alone exceeds the interface's 3 ns
 DELAY_CLEAR_CASE_DIR = build/delay_sim/clear_case

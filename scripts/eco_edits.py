@@ -347,6 +347,12 @@ def derive(netlist, places, gate_count):
     if not crossing_pins:
         fail("no register of the crossing's core side found on the core reset")
     crossing_set = set(crossing_pins)
+    crossing_reset = "eco_crossing_rst_n"
+    crossing_point = (sum(place_of(instance)[0] for instance, pin in crossing_pins) / len(crossing_pins),
+                      sum(place_of(instance)[1] for instance, pin in crossing_pins) / len(crossing_pins))
+    add_cell("eco_crossing_reset_buffer", "sg13g2_buf_4", {"A": synchronized, "X": crossing_reset},
+             crossing_point, "drives the crossing's clear pins, so that the register that releases the core keeps "
+             "the synchronized reset unbuffered and the reset's path to the outputs stays short")
     by_net = {}
     for instance, pin in crossing_pins:
         by_net.setdefault(instances[instance][1][pin], []).append((instance, pin))
@@ -354,10 +360,10 @@ def derive(netlist, places, gate_count):
         driver = netlist.drivers.get(net, (None,))[0]
         master = instances[driver][0] if driver else ""
         if set(loads.get(net, [])) <= crossing_set and master.startswith("sg13g2_buf"):
-            connect(driver, "A", synchronized, "tree buffer that clears only the crossing's core side")
+            connect(driver, "A", crossing_reset, "tree buffer that clears only the crossing's core side")
         else:
             for instance, pin in pins:
-                connect(instance, pin, synchronized, "the crossing's core side leaves reset with the synchronizer")
+                connect(instance, pin, crossing_reset, "the crossing's core side leaves reset with the synchronizer")
     notes.append(f"{len(crossing_pins)} clear pins of the crossing's core side stay on the synchronized reset")
     sweep_n = "eco_reset_sweep_n"
     add_cell("eco_reset_sweep_cell", "sg13g2_nand2b_2", {"A_N": core, "B": synchronized, "Y": sweep_n},
