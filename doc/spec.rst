@@ -547,10 +547,11 @@ A synchronizer whose input changes inside its aperture may take the change one e
 each of the five synchronizer passes, the configuration bound grows to 10 Tc + 8 Tr = 475.20 ns and the status
 bound to 10 Tr + 8 Tc = 560.16 ns, so the interface gives 0.5 us for the configuration and 0.6 us for the
 status. After either reset the
-same bounds hold from the release of its domain, because the handshake then stands in one of the phases above.
-The ring side is released two ``ring_clk`` periods after the pin and the core three ``clk`` periods after it
-(section Resets). After a core reset the core therefore has the ring's configuration within about 0.38 us
-(352.64 + 3 x 7.52 = 375.20 ns), long before the init sequence ends after 256 x 7.52 ns = 1.93 us.
+same bounds hold from the release of the crossing's side in that domain, because the handshake then stands in
+one of the phases above. Both sides are released two periods of their clock after the pin, the core's side one
+``clk`` edge ahead of the rest of the core (section Resets). After a core reset the core's configuration copy
+therefore holds the ring's configuration within about 0.37 us (352.64 + 2 x 7.52 = 367.68 ns), long before the
+init sequence ends after 256 x 7.52 ns = 1.93 us.
 
 The acknowledge must be taken straight from the receiver's synchronizer. One more register there would add a
 ring period to three phases of the status crossing and raise its bound to 10 Tr + 6 Tc = 545.12 ns, over the
@@ -581,9 +582,11 @@ five ``clk`` periods after that edge. By the phases above, the next transfer loa
 its request high for three, each ring-side pass one edge later at most where late edges are injected. The run
 releases the core so that its copy edges fall in the middle of the time in which its synchronized request is
 surely high, and the first status word, captured at the fifth ring edge after its load, must carry the word.
-Release 2.5 releases the core one ``clk`` edge later than the run counts. With late edges injected at 6.0 ns, two
-of its runs capture the ring's copy from before the reset, while the crossing checks below, whose bounds count
-from the core's release, report nothing (the run record Release 2.5: clock gates shut in reset).
+The run counts from the release of the crossing's core side, which in release 2.5 still comes with the
+synchronizer. A first form of release 2.5 released that side one edge later, with the rest of the core. With late
+edges injected at 6.0 ns two of the runs then captured the ring's copy from before the reset, while the crossing
+checks below, whose bounds count from that side's own release, reported nothing (the run record Release 2.5:
+clock gates shut in reset).
 
 A closer check reaches inside the design, so it stays out of the sign-off's bench and runs with ``make
 crossing-injection``, which adds ``+define+CROSSING_CHECKS`` and tb/crossing_checks.sv to the RTL bench. When the
@@ -616,11 +619,11 @@ throughout either reset, because the side not in reset drives the handshake on.
        return to 256, and ``col_ready`` and ``pix_valid`` fall. The configuration copy returns to its reset
        values. A memory write cut off by the reset does no harm, because the init sequence rewrites every word.
        The ring side and both handshakes go on.
-     - The synchronizer releases after the second ``clk`` edge and the core after the third, and the
-       256-cycle init sequence follows. ``col_ready`` first rises after the 260th ``clk`` edge, counting two
-       edges for the synchronizer, one for the core's release, 256 for the init sequence and one for its own
-       register. The core takes the ring's configuration within 0.38 us, and the ring's status copy shows the
-       reset core within 0.42 us.
+     - The synchronizer and the crossing's core side release after the second ``clk`` edge and the rest of the
+       core after the third, and the 256-cycle init sequence follows. ``col_ready`` first rises after the 260th
+       ``clk`` edge, counting two edges for the synchronizer, one for the core's release, 256 for the init
+       sequence and one for its own register. The core's configuration copy takes the ring's configuration
+       within 0.37 us, and the ring's status copy shows the reset core within 0.41 us, as in release 2.4.
    * - ``ring_rst_n`` alone
      - The segment, ``ring_out`` and the configuration register take their reset values, the status copy returns
        to its reset value, and the quiet count restarts. The core and its open row are not disturbed.
@@ -633,8 +636,9 @@ throughout either reset, because the side not in reset drives the handshake on.
 
 The core's reset passes through one register more than the ring's. The synchronizer's two stages release the
 synchronized reset at the second ``clk`` edge after ``rst_n`` rises, as in release 2.4, and the register
-``released`` releases the core's reset at the third. The synchronized reset clears ``released`` asynchronously,
-so the assertion still reaches every flop of the core at once. The one edge between the two releases is the
+``released`` releases the core's reset at the third, for every core register but those of the crossing's core
+side (below). The synchronized reset clears ``released`` asynchronously, so the assertion still reaches every
+flop of the core at once. The one edge between the two releases is the
 sweep edge. For the cycle before it, ``reset_sweep`` is 1 and opens every clock gate but the two delta gates, so
 at the sweep edge every gated register is clocked while the core's reset is still asserted.
 
@@ -647,6 +651,15 @@ starts the counters at 0 instead of 256, and one from a random state may start w
 2.4 opened the same gates for the whole reset to the same end. The sweep cannot come from the synchronizer's
 first stage ahead of the release, because every stage of a synchronizer but the last must feed the next flop
 alone. It is formed after the last stage, from the synchronized reset and ``released``.
+
+The crossing's core side leaves reset with the synchronizer. Its 24 ``clk`` registers with a reset, the
+configuration copy ``core_config``, ``status_armed``, ``status_req`` and the acknowledge synchronizer
+``u_status_ack_sync``, take the synchronized reset, ``rst_sync_n``, and are released at the second edge, one
+edge ahead of the rest of the core, as the whole core was in release 2.4. A status transfer after a release
+therefore starts at the same edge as in release 2.4, and the first status word reaches the ring's copy at the
+same edge. Its ``init_done``, framing flag and pixel count are the reset core's, because the rest of the core is
+then still in reset or in its init sequence. None of these registers sits behind a clock gate, so a simulation
+clears them at any edge in reset and they need no sweep.
 
 While ``rst_n`` is held, no gate opens. Each enable reads only registers that the reset clears, or a register
 without reset behind a flag that it clears, besides the sweep and the init term (section Scan and clock gating).
