@@ -111,13 +111,13 @@ reset after power-up, and after a scan test until the next core reset, can they 
 ``pix_valid`` low. Read them only at a transfer.
 
 Release 2.5 keeps every clock gate shut while ``rst_n`` is held and releases the core one ``clk`` edge later than
-release 2.4. It changes no transfer. After a core reset ``col_ready`` first rises one cycle later (section
-Resets), and the core's status reaches the ring's copy up to one ``clk`` period later. Otherwise ``col_ready``,
-``pix_valid`` and ``ring_out`` take the same values in the same cycles, and the pixel outputs carry the same
-values whether ``pix_valid`` is high or low, because the buffer's entries and valid bits have their own
-asynchronous reset and are cleared by the reset as before. Only ``scan_out``, which carries no meaning in
-functional mode, may show other values during and after a reset, where a chain ends in a gated flop without
-reset.
+release 2.4. It changes no transfer. After a core reset ``col_ready`` first rises one cycle later (section Resets).
+The core's side of the status crossing still leaves reset with the synchronizer, so the first status word after a
+core reset reaches the ring's copy at the same edge as in release 2.4. Otherwise ``col_ready``, ``pix_valid`` and
+``ring_out`` take the same values in the same cycles, and the pixel outputs carry the same values whether
+``pix_valid`` is high or low, because the buffer's entries and valid bits have their own asynchronous reset and are
+cleared by the reset as before. Only ``scan_out``, which carries no meaning in functional mode, may show other
+values during and after a reset, where a chain ends in a gated flop without reset.
 
 Control ring
 ------------
@@ -177,10 +177,11 @@ Resets
 ------
 
 Each reset is asserted asynchronously and released through a two-flop synchronizer of its own clock. The core
-leaves reset one ``clk`` edge after its synchronizer, at the third edge after ``rst_n`` is released. Each reset
-must stay asserted for at least 200 ns (four ``ring_clk`` cycles), alone or together with the other. A release that
-comes within 1 ns before a rising edge of its clock may be taken at that edge or at the next, so every count of
-edges after a release below starts from the first edge at least 1 ns after it.
+leaves reset one ``clk`` edge after its synchronizer, at the third edge after ``rst_n`` is released, but its side
+of the two crossings leaves with the synchronizer at the second, as in release 2.4. Each reset must stay asserted
+for at least 200 ns (four ``ring_clk`` cycles), alone or together with the other. A release that comes within 1 ns
+before a rising edge of its clock may be taken at that edge or at the next, so every count of edges after a release
+below starts from the first edge at least 1 ns after it.
 
 =============== ===================================================================================================
 Reset           Effect
