@@ -32,19 +32,23 @@ order of the scan chains but for the one flop added to chain 4.
 These change:
 
 * After a core reset ``col_ready`` first rises after the 260th ``clk`` edge from the release, one edge later than
-  in release 2.4, and the core's status reaches the ring's copy up to one ``clk`` period later. The aligner need
-  not hold columns back for it, since none is taken before ``col_ready`` rises. In test mode the release takes
-  effect at once, as before, and ``col_ready`` first rises 257 cycles after it.
+  in release 2.4. The aligner need not hold columns back for it, since none is taken before ``col_ready`` rises.
+  In test mode the release takes effect at once, as before, and ``col_ready`` first rises 257 cycles after it.
+  The core's side of the crossings still leaves reset with the synchronizer, so the status reaches the ring's
+  copy after a core reset at the same edge as in release 2.4.
 * The core's release register is a scan flop. It stands in chain 4 right after the synchronizer's last stage, so
   chain 4 holds 623 flops. Take each chain's order from the new netlist.
-* The GDS and both netlists, ``rank_match.v`` and ``rank_match_pg.v``, which hold the ECO's cells and the
-  reconnected enables of the clock gates.
+* The GDS and both netlists, ``rank_match.v`` and ``rank_match_pg.v``, which hold the ECO's cells, the
+  reconnected enables of the clock gates and the reconnected clears of the crossing's core side.
 * The final DEF and the parasitics of each corner (SPEF), where nets were rerouted.
 * The timing models (Liberty) and the SDF of each corner, written again from the ECO layout. Take both together
   with the new netlist.
 * The abstract (LEF) is written again. Its pins and blockages equal release 2.4's.
 * An assertion of ``rst_n`` passes two more cells on its way to the outputs, the release register's clear and its
-  bypass (Interface of the rank-order gray-level matching unit, section Resets).
+  bypass (Interface of the rank-order gray-level matching unit, section Resets). The outputs still fall within
+  the 5 ns bound, with less margin. On the development build of commit 0b77b01, not a release run, the slowest
+  output, a bit of ``pix_mapped``, fell 4.819 ns after the assertion at the slow corner, where release 2.4's
+  layout reads 4.274 ns at ``pix_eor`` (``make eco-reset-output-delays``).
 * A unit held in reset with its clocks running now clocks only its ungated flops and the memories' clock pins.
   Budget no more for it than for a unit that waits for columns (section Power).
 
@@ -483,7 +487,8 @@ crossings' handshakes on.
 
 Both resets may be asserted together or alone. Each is asserted asynchronously and released through a two-flop
 synchronizer in the block. The core leaves reset one ``clk`` edge after its synchronizer, through a release
-register that test mode bypasses with the synchronizer.
+register that test mode bypasses with the synchronizer. The core's side of the crossings leaves with the
+synchronizer, as in release 2.4.
 
 In test mode both synchronizers are bypassed, and the shift-mode SDC times a release as an input of the reset's own
 clock with a 20 ns input delay at 50 ns, counted like every port budget from the clock's mean arrival at the port
