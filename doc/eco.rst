@@ -94,11 +94,11 @@ signs off release 1.0 first, then the ECO, and runs the project's checks on both
 Release 2.5: clock gates shut in reset
 --------------------------------------
 
-Release 2.5 keeps all 64 clock gates shut while ``rst_n`` is held. It releases the core one ``clk`` edge after
-its synchronizer, one edge later than release 2.4, and opens every gate but the two delta gates for that one
-edge, the sweep edge. Nothing else changes. It is made on release 2.4's final database, whose DEF is
-75a7929503e98ce573e5167e3714b0ff. Release 2.4's RTL, flow and database stay as they are, and ``make signoff``
-still builds and signs off release 2.4.
+Release 2.5 keeps all 64 clock gates shut while ``rst_n`` is held. It releases the core one ``clk`` edge after its
+synchronizer, one edge later than release 2.4, and opens every gate but the two delta gates for that one edge, the
+sweep edge. The core's side of the crossings still leaves reset with the synchronizer. Nothing else changes. It is
+made on release 2.4's final database, whose DEF is 75a7929503e98ce573e5167e3714b0ff. Release 2.4's RTL, flow and
+database stay as they are, and ``make signoff`` still builds and signs off release 2.4.
 
 The change
 ~~~~~~~~~~
@@ -109,6 +109,10 @@ The patch ``eco/rtl.patch`` changes the core's reset synchronizer and the enable
   (``u_core_reset.g_sweep.released``) has D = 1 and is cleared asynchronously by the synchronized reset,
   ``test_mode ? rst_in_n : release_stages[1]``, so it sets at the first ``clk`` edge after the synchronizer's
   last stage rises. The core's reset is ``test_mode ? rst_in_n : released``. The ring's synchronizer is unchanged.
+* ``reset_sync`` also gives the synchronized reset as ``rst_sync_n``, and ``u_control_crossing`` takes it on
+  ``clk``. Its 24 registers there with a reset, ``core_config``, ``status_armed``, ``status_req`` and
+  ``u_status_ack_sync``, leave reset one edge ahead of the rest of the core, as the whole core did in release
+  2.4, so that the first status word after a release comes at the same edge as in release 2.4.
 * The sweep, ``synchronized_n && !rst_out_n``, is 1 for the one cycle between the synchronizer's release and the
   core's, and 0 in test mode, where both follow ``rst_n``.
 * Each of the 62 enables that had ``|| !rst_n`` has ``|| reset_sweep`` instead. The two delta gates are unchanged.
@@ -131,13 +135,16 @@ How the ECO is made
    ``build/eco/synth``. That netlist is the reference of the equivalence check.
 #. ``scripts/eco_edits.py`` derives the edits from release 2.4's final netlist, with the DEF for the cells'
    places, the typical Liberty for their functions and the scan chains. It finds the 64 gates, the core reset's
-   bypass multiplexer and ``init_done``, and writes ``build/eco/pnr/edits.json`` and the chains with the new
-   register stitched in. It simulates all 64 edited enables against their targets over 1,024 random states of
-   their inputs, and fails if one differs.
+   bypass multiplexer, ``init_done`` and the clear pins of the crossing's core side, and writes
+   ``build/eco/pnr/edits.json`` and the chains with the new register stitched in. It simulates all 64 edited
+   enables against their targets over 1,024 random states of their inputs, and fails if one differs.
 #. The ECO stage, ``flow/eco.tcl``, reads ``build/pnr/6_final.odb``, takes the filler cells off and keeps their
    places, adds the new cells where the edits place them, reconnects the inputs and legalizes the new cells with
-   every start cell locked. It routes the touched nets again on the global grid, repairs antennas on them, and
-   takes the metal fill off around the new cells and their routes.
+   every start cell locked. It routes the touched nets again on the global grid and repairs slew, load and
+   timing on those nets alone, with every start cell and every untouched net held. Delay cells serve hold
+   alone. Repairs left free elsewhere buffered 75 nets that met every limit, because the global route's
+   estimate is rougher than the release's extraction. The stage then legalizes the repair buffers, repairs
+   antennas on the touched nets, and takes the metal fill off around the new cells and their routes.
 #. ``flow/route.tcl`` routes the touched nets in detail with every other wire kept.
 #. ``scripts/eco_fill_clearance.py`` lists the kept fill shapes that the new wires came too close to, and
    ``flow/eco_fillers.tcl`` puts the start filler cells back where they still fit and takes those shapes off.
@@ -145,8 +152,8 @@ How the ECO is made
    names, and ``make eco-gds`` streams the GDS. ``make eco-views`` writes the views into ``build/eco/views``, and
    ``make eco-handoff`` checks them and gathers them in ``build/eco/handoff``.
 
-On release 2.4's final netlist the edits come to 9 new cells and 19 reconnected inputs, all in the reset and
-enable logic (``scripts/eco_edits.py`` at commit f224325, with the arguments of the rule for
+On release 2.4's final netlist the edits come to 9 new cells and 35 reconnected inputs, all in the reset and
+enable logic (``scripts/eco_edits.py`` at commit 0b77b01, with the arguments of the rule for
 ``build/eco/pnr/edits.json``):
 
 .. list-table::
@@ -163,8 +170,8 @@ enable logic (``scripts/eco_edits.py`` at commit f224325, with the arguments of 
        the chain right after that stage and chain 4 grows from 622 to 623 flops
    * - The core reset's bypass, an sg13g2_mux2_2 that passes ``released``, or ``rst_n`` in test mode
      - 1
-     - The root of the core's reset tree. The old bypass multiplexer now drives only ``released`` and the sweep
-       cell
+     - The root of the core's reset tree. The old bypass multiplexer now drives ``released``, the sweep cell and
+       the crossing's core side
    * - The inverted sweep, an sg13g2_nand2b_2 of the core reset and the synchronized reset
      - 1
      - The two inverters at the roots of the enables' inverted-reset tree, so that the whole tree carries the
@@ -180,8 +187,16 @@ enable logic (``scripts/eco_edits.py`` at commit f224325, with the arguments of 
      - Four inputs of shared enable logic that still carried the old init term. Two feed the history write gate
        and now read the new term and a net that carries the gate's other terms, and one each in reference banks
        1 and 3 now reads the bank's ``data_write`` directly
+   * - None
+     - 0
+     - The 24 clears of the crossing's core side, which now take the synchronized reset from the old bypass
+       multiplexer. Fourteen clear pins take it themselves, and the other ten through the two tree buffers that
+       clear only crossing registers, ``fanout8588`` and ``rebuffer3606``, whose inputs move to it
 
-The old init term's cell drives nothing after the edits, and the stage leaves it in place.
+The old init term's cell, ``_23300_``, drives nothing after the edits, and the stage leaves it in place. The
+stage's repairs then buffer the new wires. On the development build of commit 0b77b01 (``make eco``) they added
+15 buffers, four of them on the synchronized reset that now runs to the crossing and the others on the new
+cells' long wires and fanout, so the ECO adds 24 cells and moves and removes none.
 
 Each grade has an ECO sign-off configuration beside its release configuration. It includes the grade's locked
 limits and power file, reads the design from ``build/eco/src`` and the layout from ``build/eco/pnr``, and holds a
@@ -189,5 +204,11 @@ limits and power file, reads the design from ``build/eco/src`` and the layout fr
 placement. Its exceptions name each removed and moved start cell, written by ``make eco-frozen`` from the ECO
 stage's lists, so that the frozen check shows the stage changed nothing else. Both configurations must pass with
 the lock judged, on the same bars as release 2.4 and with the reset power bar of the specification's section
-Power. The project's checks run on the ECO layout as on release 2.4's, and the abstract's pins and blockages are
-compared with release 2.4's.
+Power. The project's checks run on the ECO layout as on release 2.4's, the abstract's pins and blockages are
+compared with release 2.4's, and ``make eco-fill-check`` holds every changed fill shape to within 40 um of an
+edit.
+
+``make signoff`` runs release 2.4's 53 checks and the ECO's 47, both ECO sign-off runs among them, in three lanes
+side by side (``scripts/run_lanes.sh``), so that one run fits a working day. One lane runs the whole sign-offs
+with the power tables that read them, one the mutant proofs with the density runs, and one every other check.
+The inputs that the lanes share are built first, so that no two lanes make the same file.
