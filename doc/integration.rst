@@ -45,10 +45,11 @@ These change:
   with the new netlist.
 * The abstract (LEF) is written again. Its pins and blockages equal release 2.4's.
 * An assertion of ``rst_n`` passes two more cells on its way to the outputs, the release register's clear and its
-  bypass (Interface of the rank-order gray-level matching unit, section Resets). The outputs still fall within
-  the 5 ns bound, with less margin. On the development build of commit 0b77b01, not a release run, the slowest
-  output, a bit of ``pix_mapped``, fell 4.819 ns after the assertion at the slow corner, where release 2.4's
-  layout reads 4.274 ns at ``pix_eor`` (``make eco-reset-output-delays``).
+  bypass (Interface of the rank-order gray-level matching unit, section Resets). The interface's bounds stand,
+  and the release run gives the delays. On the development build of commit 0b77b01, not a release run, the
+  slowest output, ``pix_eor``, fell 5.118 ns after the assertion at the slow corner, over the 5 ns bound, where
+  release 2.4's layout reads 4.274 ns (the run record Release 2.5: clock gates shut in reset, section Reset
+  output delays on the development build).
 * A unit held in reset with its clocks running now clocks only its ungated flops and the memories' clock pins.
   Budget no more for it than for a unit that waits for columns (section Power).
 
