@@ -2,23 +2,27 @@ Release 2.5: clock gates shut in reset
 ======================================
 
 Release 2.5 keeps release 2.4's function, transfers, outline and pins, and keeps every one of the 64 clock gates
-shut while ``rst_n`` is held. Release 2.4.1's run read the block at 35.20 mW at 7.52 ns
-and 44.08 mW at 6.0 ns in reset, because 62 of the gates opened for the whole assertion and clocked 4,080 flops
-with steady data (the run record Release 2.4.1, section Power with no column flowing and in reset). The change is
-made as an ECO on release 2.4's routed database (final DEF 75a7929503e98ce573e5167e3714b0ff), so that a chip
-that has placed the eight instances exchanges only the views.
+shut while ``rst_n`` is held. Release 2.4.1's run read the block at 35.20 mW at 7.52 ns and 44.08 mW at 6.0 ns in
+reset, because 62 of the gates opened for the whole assertion and clocked 4,080 flops with steady data (the run
+record Release 2.4.1, section Power with no column flowing and in reset). The change is made as an ECO on release
+2.4's routed database (final DEF 75a7929503e98ce573e5167e3714b0ff), so that a chip that has placed the eight
+instances exchanges only the views.
 
-The RTL change is the patch ``eco/rtl.patch`` of commit f224325. The core's reset synchronizer gains a register,
+The RTL change is the patch ``eco/rtl.patch`` of commit 0b77b01. The core's reset synchronizer gains a register,
 ``released``, that releases the core one ``clk`` edge after the synchronizer, and the sweep, ``reset_sweep``, is 1
 in the cycle between the two releases. Each enable that had the reset term ``|| !rst_n`` has ``|| reset_sweep``
 instead, and the init term becomes ``init_running = rst_n && !init_done`` in the intake and
 ``(rst_n && init_active)`` in each bank's ``busy``. So no gate opens while ``rst_n`` is held, every gate but the
-two delta gates opens at the sweep edge, and ``col_ready`` first rises one cycle later after a core reset.
-``make eco-synth`` at commit f224325 gives 27,882 cells, 5,091 of them registers, none withdrawn.
+two delta gates opens at the sweep edge, and ``col_ready`` first rises one cycle later after a core reset. The
+crossing's core side still leaves reset with the synchronizer, as in release 2.4. ``make eco-synth`` on commit
+0b77b01's patch gives 28,085 cells, 5,091 of them registers, none withdrawn (27,882 at commit f224325).
 
-A first form of the patch, commit 5eb3d0c, only took the reset term out. It failed the sign-off's bench, and
-section First form of the patch gives the failure, its cause and the fix. Section Read first reads the patched
-RTL before any layout run, and estimates the reset power from release 2.4.1's breakdowns.
+Two earlier forms failed. The first, commit 5eb3d0c, only took the reset term out and failed the sign-off's bench
+(section First form of the patch). The second, commit f224325, added the sweep but released the crossing's core
+side with the rest of the core, and failed two runs of crossing injection (section Crossing injection after a
+release). Section Read first reads the patched RTL before any layout run, and estimates the reset power from
+release 2.4.1's breakdowns. On the committed patch's development layout the assertion of ``rst_n`` reaches the
+outputs later than the interface allows (section Reset output delays on the development build).
 
 Read first
 ----------
@@ -248,13 +252,13 @@ Registers that the reset leaves unloaded
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 With the gates shut, a register without reset keeps its value while ``rst_n`` is held. After power-up it holds
-whatever the flop came up with, and after a reset in mid-traffic the last value that it loaded. The sweep edge
-then loads it once, from what its input holds, as one reset cycle of release 2.4 did, and leaves every flag with a
-reset cleared, so the masks below hold through it. In release 2.4
-the open gates loaded these registers in every reset cycle, but mostly from other registers without reset, so few
-of them held a defined value even then. The history write data took 0 and the banks' write registers their
-first init word. The table follows each register to its first reader and names what keeps a held value out of
-every register with reset, every enable and every output until the register's first functional load.
+whatever the flop came up with, and after a reset in mid-traffic the last value that it loaded. The sweep edge then
+loads it once, from what its input holds, as one reset cycle of release 2.4 did, and leaves every flag with a reset
+cleared, so the masks below hold through it. In release 2.4 the open gates loaded these registers in every reset
+cycle, but mostly from other registers without reset, so few of them held a defined value even then. The history
+write data took 0 and the banks' write registers their first init word. The table follows each register to its
+first reader and names what keeps a held value out of every register with reset, every enable and every output
+until the register's first functional load.
 
 .. list-table::
    :header-rows: 1
@@ -413,12 +417,11 @@ First form of the patch
 -----------------------
 
 The first form of the patch, commit 5eb3d0c, took ``|| !rst_n`` out of every enable and kept the core's release
-at the second ``clk`` edge. It was built and failed. The sign-off runs the locked bench in a two-state simulator,
-Verilator, from zero and from random start states, and 11 of its 12 runs failed. The project's runs from random
-starts failed 36 of 42. The lines below come from runs of that form at commit f224325, with commit 5eb3d0c's
-patch applied to the copy in ``build/eco/src`` in place of the committed one
-(``signoff run signoff/rank_match_eco.toml --only bench``, and ``make eco-random-start`` and
-``make eco-crossing-injection`` at both grades)::
+at the second ``clk`` edge. The sign-off runs the locked bench in a two-state simulator, Verilator, from zero and
+from random start states, and 11 of its 12 runs failed. The project's runs from random starts failed 36 of 42.
+The lines below come from runs of that form at commit f224325, with commit 5eb3d0c's patch applied to the copy in
+``build/eco/src`` in place of the committed one (``signoff run signoff/rank_match_eco.toml --only bench``, and
+``make eco-random-start`` and ``make eco-crossing-injection`` at both grades)::
 
    FAIL  bench        5 of 16 items passed, 52 s
    [4207.4 ns] ERROR output 0 of column at cycle 535, row 1 rounded down: eor 0 test 233 mapped 1, expected eor 0 test 233 mapped 224
@@ -436,21 +439,16 @@ silicon the clear is level-sensitive and the first form would work. Release 2.4 
 gates through the whole reset.
 
 The gates cannot open one edge early from the synchronizer's first stage, because the sign-off's synchronizer
-structure rule lets every stage but the last feed only the next flop. The committed patch therefore releases the
-core one edge after the synchronizer, through ``released``, and opens every gate but the two delta gates for that
-edge, the sweep edge, at which each gated register with a reset is clocked while its reset is still asserted.
-The gates stay shut from the assertion of ``rst_n`` until the synchronizer releases, and ``col_ready`` first
-rises one cycle later after a core reset, which the locked bench allows, since it checks the init window with
-slack. The same runs on the committed patch at commit f224325 (``make eco-src``), with ``make eco-reset-x-check``
-besides::
+structure rule lets every stage but the last feed only the next flop. The sweep form of commit f224325 therefore
+releases the core one edge after the synchronizer, through ``released``, and opens every gate but the two delta
+gates for that edge. ``col_ready`` first rises one cycle later after a core reset, which the locked bench allows,
+since it checks the init window with slack. The same runs on that form (``make eco-src`` at commit f224325), with
+``make eco-reset-x-check`` besides::
 
    PASS  bench        16 of 16 items passed, 58 s
    XCHECK 64 clock gate enables checked through 2 core resets, 3806 samples, 0 not 0
    XCHECK 2 sweep edges, 0 enables shut at a sweep
    XCHECK PASS
-   eco_crossing_injection_166: release_in_transfer, seed 1: FAIL (exit 1, log in build/eco_crossing_injection_166/rtl/release_in_transfer_seed1/sim.log)
-   [26603.3 ns] ERROR first status word after the core release 000666eb, expected 000366eb from the word in transfer
-   eco_crossing_injection_166: FAIL (2 of 12 runs)
 
 .. list-table::
    :header-rows: 1
@@ -458,7 +456,7 @@ besides::
 
    * - Run
      - First form, commit 5eb3d0c
-     - Committed, commit f224325
+     - Sweep form, commit f224325
    * - Sign-off bench, ``--only bench``, runs passed
      - 1 of 12
      - 12 of 12
@@ -468,12 +466,6 @@ besides::
    * - ``make eco-random-start SPEED_GRADE=133``
      - 3 of 9
      - 9 of 9
-   * - ``make eco-crossing-injection``, 6.0 ns
-     - 0 of 12
-     - 10 of 12
-   * - ``make eco-crossing-injection SPEED_GRADE=133``
-     - 0 of 12
-     - 12 of 12
    * - ``col_ready`` first rises after a core reset, in the bench
      - after edge 259
      - after edge 260
@@ -481,27 +473,109 @@ besides::
      - 257 cycles
      - 257 cycles
 
-The two runs that still fail are ``release_in_transfer`` with late synchronizer edges injected at 6.0 ns, seeds 1
-and 2. The case times its capture on the core's first status word coming ``SYNC_STAGES + 3`` edges after the
-release, and the sweep puts it one edge later. The capture, 228.3 ns after the release, read the ring's copy from
-before the reset, with ``enable`` 0 from the case's first write and ``init_done`` 1, so the new word reached the
-ring's copy after it. The crossing checks, whose status bound counts from the core's release, reported nothing,
-and each failing run has this one error. Release 2.4's RTL passes the same twelve runs (``make crossing-injection``
-at 6.0 ns), where the third capture of seed 1 read 000366eb 232.3 ns after the release. The bench is locked, and
-these two runs stay a listed miss of the committed patch.
+Crossing injection after a release
+----------------------------------
+
+The sweep form released the crossing's core side with the rest of the core, one edge later than release 2.4.
+Under ``make eco-crossing-injection`` at 6.0 ns, ``release_in_transfer`` then failed with seeds 1 and 2, and every
+other run passed::
+
+   eco_crossing_injection_166: release_in_transfer, seed 1: FAIL (exit 1, log in build/eco_crossing_injection_166/rtl/release_in_transfer_seed1/sim.log)
+   [26603.3 ns] ERROR first status word after the core release 000666eb, expected 000366eb from the word in transfer
+   eco_crossing_injection_166: FAIL (2 of 12 runs)
+
+The run releases the core inside a configuration transfer and times its capture on the first status word coming
+``SYNC_STAGES + 3`` edges after the release, as release 2.4's core sends it (specification, section Checking the
+crossings). With the crossing's core side released one edge later, its first status transfer started one edge
+later too. Under late synchronizer edges the capture, 228.3 ns after the release, read the ring's copy from
+before the reset, with ``enable`` 0 from the run's first write and ``init_done`` 1. The crossing checks count
+their bounds from that side's own release and reported nothing, so each failing run has this one error. Release
+2.4's RTL passes the same twelve runs.
+
+The committed patch keeps the crossing's core side on the synchronizer. ``reset_sync`` gives the synchronized
+reset as ``rst_sync_n``, and the 24 ``clk`` registers of ``u_control_crossing`` with a reset, ``core_config``,
+``status_armed``, ``status_req`` and ``u_status_ack_sync``, take it. They leave reset at the second edge, as in
+release 2.4, one edge ahead of the rest of the core. None of them is gated, so they need no sweep, and the status
+word that they send first still carries the reset core's ``init_done``, framing flag and pixel count. In the
+layout the two tree buffers that clear only crossing registers, ``fanout8588`` and ``rebuffer3606``, take the
+synchronized reset at their inputs and 14 clear pins take it themselves, so the edits reconnect 35 inputs where
+the sweep form reconnected 19. With the committed patch (``make eco-src`` on commit 0b77b01's patch), seed 1's
+third capture reads the word at the same time after the release as with release 2.4's RTL::
+
+   release_in_transfer: first status word 000366eb, captured 232.3 ns after the release
+   eco_crossing_injection_166: PASS (12 runs)
+   eco_crossing_injection_133: PASS (12 runs)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Runs passed
+     - First form, commit 5eb3d0c
+     - Sweep form, commit f224325
+     - Committed, commit 0b77b01
+   * - ``make eco-crossing-injection``, 6.0 ns
+     - 0 of 12
+     - 10 of 12
+     - 12 of 12
+   * - ``make eco-crossing-injection SPEED_GRADE=133``
+     - 0 of 12
+     - 12 of 12
+     - 12 of 12
+
+Two checks fixed for the patch
+------------------------------
+
+``make eco-reset-x-check-case`` stopped without a verdict on the sweep form, because the planted output buffer of
+its second part, ``tests/cases/reset_x_bad/output_stage.sv``, has no ``reset_sweep`` port. Its second part now
+reads ``tests/cases/reset_x_bad/output_stage_eco.sv`` (commit 0b5ffeb), the same fault of entry valid flags
+without reset written for the patched copy, and the case finds both of its planted faults on commit 0b77b01's
+patch::
+
+   XCHECK gate u_column_intake.u_port_gate enable = 1 in core reset at     50.00 ns, further samples counted only
+   XCHECK 2527 unknown samples of pix_valid
+   eco-reset-x-check-case: release 2.4's open gates and the planted output buffer were found
+
+The walk of ``scripts/reset_output_delays.tcl`` passed a register's clear arc only at the synchronizer, and took
+every later register as one that the reset clears. On the ECO layout it therefore stopped at ``released``, did
+not find the outputs behind the core's reset cleared, though the timer found paths from ``rst_n`` to them, and
+the check failed. The walk now also passes the first register after the synchronizer whose output clears other
+registers in turn (commit 0b77b01), and it finds ``released`` with the synchronizer's two stages.
+
+Reset output delays on the development build
+--------------------------------------------
+
+With the crossing reset the ECO layout no longer meets the interface's 5 ns bound on the assertion of ``rst_n``.
+On commit 0b77b01's development build (24 cells added), 13 outputs fall later than 5 ns at the slow corner, the
+slowest ``pix_eor`` at 5.118 ns, where release 2.4's layout reads 4.274 ns. The figures come from
+``scripts/reset_output_delays.py`` as ``make eco-reset-output-delays`` runs it, on a copy of that build's hand-off
+views::
+
+   rst_n       pix_eor         slow        5.118     5.118  pix_eor                  5  states 4.274
+   rst_n       pix_mapped      slow        4.825     5.116  pix_mapped[4]            5  states 3.981 to 4.272
+   FAIL slow: rst_n clears pix_eor 5.118 ns after its assertion, over the interface's bound of 5 ns
+
+The stage's repairs buffered the synchronized reset, which now also runs to the crossing, and put one of the new
+buffers, ``load_slew8670``, between the synchronizer's bypass and the clear of ``released``. The slowest path
+runs from ``rst_n`` through the synchronizer's last stage, the bypass, that buffer, ``released``, the new bypass
+and the core's reset tree to the output flop, and the buffer alone takes 0.25 ns of it. An earlier reading with
+the mended walk, 4.819 ns at ``pix_mapped``, ran before this build's layout was written and so read the sweep
+form's layout of 20 cells, where the slowest output was ``pix_eor`` at 4.821 ns. The fix is open.
 
 What failed or went unchecked
 -----------------------------
 
-- ``make eco-crossing-injection`` at 6.0 ns fails 2 of 12 runs on the committed patch, ``release_in_transfer``
-  with seeds 1 and 2 (section First form of the patch). It stays a listed miss.
-- ``make eco-reset-x-check-case`` fails on the committed patch. Its first part finds release 2.4's open gates, but
-  the planted output buffer of its second part, ``tests/cases/reset_x_bad/output_stage.sv``, has no
-  ``reset_sweep`` port, and the simulator stops without a verdict (``output_stage has no port reset_sweep``). The
-  four-state check is therefore not seen to fail on a planted output fault in the patched copy.
-- Nothing of this record was run on the ECO layout. The four-state reset check on the netlists, the netlist runs
-  from random starts with the ECO's SDF, ``make power-states`` on both layouts and the sign-off of both ECO
-  configurations are the release run's.
+- No release run has been made. The release run is one ``make signoff``, now release 2.4's 53 checks and the
+  ECO's 47 in three lanes, and every bar of release 2.5 on the ECO layout is its to decide.
+- The reset output delays of the development build exceed the interface's bound (section Reset output delays on
+  the development build). This is open.
+- The development figures below stand until the release run replaces them. They come from commit 0b5ffeb's ECO
+  layout, before the crossing reset. The ECO sign-off at 6.0 ns (``rank_match_eco_166``) passed, 31 checks with
+  the lock judged, at setup +0.694 ns, hold +0.033 ns and a workload of 76.899 mW. The final netlist was
+  equivalent to the patched RTL. The gating checks passed on all 64 gates at both grades and corners, the worst
+  setup 0.597 ns at 6.0 ns and slow, at ``g_test[3]``'s bank gate.
+- The crossing checks count their bounds from the release of the crossing's core side, so they do not see that
+  side released late. Only ``release_in_transfer`` under injected late edges found it, and only at 6.0 ns.
 - In test mode both inputs of the sweep's cell follow ``rst_n``, each through its own bypass, so an edge of
   ``rst_n`` may pulse the sweep for the skew between the two paths. At a release the test-mode rule holds ``clk``
   low through it. At an assertion with ``clk`` running, such a pulse could clock the gated registers once while
@@ -510,4 +584,4 @@ What failed or went unchecked
   the clear, and no run printed the counts. Which start states make seeds 1 and 2 fail was not looked at.
 - The reading of the held values covers the RTL. Synthesis may merge a mask into deeper logic, where a
   four-state netlist simulation can be more pessimistic than the RTL.
-- The estimate comes from release 2.4's layout and breakdown, not from the ECO layout.
+- The power estimate comes from release 2.4's layout and breakdown, not from the ECO layout.
