@@ -194,9 +194,12 @@ enable logic (``scripts/eco_edits.py`` at commit 0b77b01, with the arguments of 
        clear only crossing registers, ``fanout8588`` and ``rebuffer3606``, whose inputs move to it
 
 The old init term's cell, ``_23300_``, drives nothing after the edits, and the stage leaves it in place. The
-stage's repairs then buffer the new wires. On the development build of commit 0b77b01 (``make eco``) they added
-15 buffers, four of them on the synchronized reset that now runs to the crossing and the others on the new
-cells' long wires and fanout, so the ECO adds 24 cells and moves and removes none.
+stage's repairs then buffer the new wires. On the development build of commit 0b77b01 (``make eco``) they added 15
+buffers, four of them on the synchronized reset that now runs to the crossing and the others on the new cells' long
+wires and fanout, so the ECO adds 24 cells and moves and removes none. One of the four stands between the old
+bypass multiplexer and the clear of ``released``, and lengthens the assertion's way to the outputs past the
+interface's bound (the run record Release 2.5: clock gates shut in reset, section Reset output delays on the
+development build).
 
 Each grade has an ECO sign-off configuration beside its release configuration. It includes the grade's locked
 limits and power file, reads the design from ``build/eco/src`` and the layout from ``build/eco/pnr``, and holds a
