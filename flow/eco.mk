@@ -401,3 +401,9 @@ SIGNOFF_ECO_CHECKS += eco-reset-x-check eco-reset-x-check-case eco-random-start 
 
 eco-checks:
 	scripts/run_checks.sh $(SIGNOFF_ECO_CHECKS)
+
+# Run the testbench, coverage and mutants in sign-off on the patched copy
+.PHONY: eco-bench
+
+eco-bench: $(ECO_SRC)/design.json $(ECO_FAULTS)
+	signoff run signoff/$(TOP)_eco.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff/$(TOP)_eco.function
