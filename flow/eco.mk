@@ -243,8 +243,9 @@ $(ECO_DIR)/faults/%.patch: tests/cases/faults/%.patch $(ECO_SRC)/design.json scr
 	$(ECO_FAULT)
 
 # Run the ECO's whole sign-off at each grade, its record and its release bars
+# The frozen table starts from release 2.4's final DEF, and the size and equivalence checks read the ECO's synthesis.
 ECO_SIGNOFF_INPUTS = $(ECO_GDS) $(ECO_SRC)/design.json $(ECO_SRC)/design_166.json $(ECO_FAULTS) \
-	signoff/$(TOP)_eco.frozen.toml
+	signoff/$(TOP)_eco.frozen.toml $(ECO_DIR)/synth/rank_match.v $(RELEASE_PNR)/final.def
 
 eco-signoff-run: $(ECO_SIGNOFF_INPUTS)
 	signoff run signoff/$(TOP)_eco.toml -j 8
@@ -337,7 +338,10 @@ eco-equivalence: $(ECO_GDS) $(ECO_DIR)/synth/rank_match.v
 # Power with no column flowing and in reset on the ECO layout, beside release 2.4's
 # The table fails where the reset window draws more than its goal at a grade,
 # or the idle window lies more than 1% from release 2.4's idle run of the same
-# make signoff. It reads the ECO's whole runs, so it runs after both.
+# make signoff. It reads the ECO's whole runs, so it runs after both. A goal in
+# a sign-off configuration of the reset window cannot judge it, because the
+# locked limits' goals come with every configuration and need figures that only
+# the main bench and the placement measure.
 ECO_STATE_DIR = $(STATE_DIR)/eco
 ECO_RESET_GOALS = reset:133:4.41 reset:166:5.49
 ECO_IDLE_PERCENT = 1
