@@ -152,8 +152,8 @@ How the ECO is made
    names, and ``make eco-gds`` streams the GDS. ``make eco-views`` writes the views into ``build/eco/views``, and
    ``make eco-handoff`` checks them and gathers them in ``build/eco/handoff``.
 
-On release 2.4's final netlist the edits come to 9 new cells and 35 reconnected inputs, all in the reset and
-enable logic (``scripts/eco_edits.py`` at commit 0b77b01, with the arguments of the rule for
+On release 2.4's final netlist the edits come to 10 new cells and 35 reconnected inputs, all in the reset and
+enable logic (``scripts/eco_edits.py`` at commit 3bc5252, with the arguments of the rule for
 ``build/eco/pnr/edits.json``):
 
 .. list-table::
@@ -171,7 +171,12 @@ enable logic (``scripts/eco_edits.py`` at commit 0b77b01, with the arguments of 
    * - The core reset's bypass, an sg13g2_mux2_2 that passes ``released``, or ``rst_n`` in test mode
      - 1
      - The root of the core's reset tree. The old bypass multiplexer now drives ``released``, the sweep cell and
-       the crossing's core side
+       the crossing's buffer
+   * - The crossing's reset buffer, an sg13g2_buf_4, fed by the old bypass multiplexer
+     - 1
+     - The 24 clears of the crossing's core side, which take the synchronized reset. Fourteen clear pins take it
+       from the buffer, and the other ten through the two tree buffers that clear only crossing registers,
+       ``fanout8588`` and ``rebuffer3606``, whose inputs move to it
    * - The inverted sweep, an sg13g2_nand2b_2 of the core reset and the synchronized reset
      - 1
      - The two inverters at the roots of the enables' inverted-reset tree, so that the whole tree carries the
@@ -187,19 +192,18 @@ enable logic (``scripts/eco_edits.py`` at commit 0b77b01, with the arguments of 
      - Four inputs of shared enable logic that still carried the old init term. Two feed the history write gate
        and now read the new term and a net that carries the gate's other terms, and one each in reference banks
        1 and 3 now reads the bank's ``data_write`` directly
-   * - None
-     - 0
-     - The 24 clears of the crossing's core side, which now take the synchronized reset from the old bypass
-       multiplexer. Fourteen clear pins take it themselves, and the other ten through the two tree buffers that
-       clear only crossing registers, ``fanout8588`` and ``rebuffer3606``, whose inputs move to it
+
+The crossing has a buffer of its own so that the clear of ``released`` hangs on the old bypass multiplexer's
+output with only the sweep cell and that buffer beside it. Without it the stage's repairs buffered the
+synchronized reset for its 24 new loads and put one buffer between the multiplexer and ``released``, which took
+the assertion of ``rst_n`` to ``pix_eor`` 5.118 ns at the slow corner, past the interface's 5 ns bound (the run
+record Release 2.5: clock gates shut in reset, section Reset output delays on the development build).
 
 The old init term's cell, ``_23300_``, drives nothing after the edits, and the stage leaves it in place. The
-stage's repairs then buffer the new wires. On the development build of commit 0b77b01 (``make eco``) they added 15
-buffers, four of them on the synchronized reset that now runs to the crossing and the others on the new cells' long
-wires and fanout, so the ECO adds 24 cells and moves and removes none. One of the four stands between the old
-bypass multiplexer and the clear of ``released``, and lengthens the assertion's way to the outputs past the
-interface's bound (the run record Release 2.5: clock gates shut in reset, section Reset output delays on the
-development build).
+stage's repairs then buffer the touched nets. On the development build of commit 3bc5252 (``make eco``) they
+added 15 buffers on 12 nets: the crossing's reset behind its new buffer, ``test_mode`` on its way to both bypass
+multiplexers, ``released``, the sweep's nets and the init term's. The ECO adds 25 cells and moves and removes
+none.
 
 Each grade has an ECO sign-off configuration beside its release configuration. It includes the grade's locked
 limits and power file, reads the design from ``build/eco/src`` and the layout from ``build/eco/pnr``, and holds a
@@ -211,7 +215,7 @@ Power. The project's checks run on the ECO layout as on release 2.4's, the abstr
 compared with release 2.4's, and ``make eco-fill-check`` holds every changed fill shape to within 40 um of an
 edit.
 
-``make signoff`` runs release 2.4's 53 checks and the ECO's 47, both ECO sign-off runs among them, in three lanes
-side by side (``scripts/run_lanes.sh``), so that one run fits a working day. One lane runs the whole sign-offs
+``make signoff`` runs release 2.4's 53 checks and the ECO's 49, both ECO sign-off runs and release bars among
+them, in three lanes side by side (``scripts/run_lanes.sh``), so that one run fits a working day. One lane runs the whole sign-offs
 with the power tables that read them, one the mutant proofs with the density runs, and one every other check.
 The inputs that the lanes share are built first, so that no two lanes make the same file.

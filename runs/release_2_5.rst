@@ -560,7 +560,19 @@ buffers, ``load_slew8670``, between the synchronizer's bypass and the clear of `
 runs from ``rst_n`` through the synchronizer's last stage, the bypass, that buffer, ``released``, the new bypass
 and the core's reset tree to the output flop, and the buffer alone takes 0.25 ns of it. An earlier reading with
 the mended walk, 4.819 ns at ``pix_mapped``, ran before this build's layout was written and so read the sweep
-form's layout of 20 cells, where the slowest output was ``pix_eor`` at 4.821 ns. The fix is open.
+form's layout of 20 cells, where the slowest output was ``pix_eor`` at 4.821 ns.
+
+The fix, commit 3bc5252, gives the crossing's 24 clears a buffer of their own, ``eco_crossing_reset_buffer``,
+fed by the old bypass multiplexer, so that the multiplexer's output drives only ``released``, the sweep cell and
+that buffer, and the repairs find nothing to buffer before the clear of ``released``. The edits come to 10 new
+cells, the repairs still add 15 buffers, and the ECO adds 25 cells. On that commit's development build::
+
+   rst_n       pix_eor         slow        4.830     4.830  pix_eor                  5  states 4.274
+   rst_n       pix_mapped      slow        4.538     4.829  pix_mapped[4]            5  states 3.981 to 4.272
+   reset output delays: every output that a reset clears is timed and within the interface's bound
+
+The bound holds with 0.17 ns to spare, where release 2.4's layout has 0.73 ns. The two cells that the assertion
+now passes, the clear of ``released`` and the new bypass multiplexer, take most of the 0.56 ns.
 
 What failed or went unchecked
 -----------------------------
