@@ -195,6 +195,7 @@ ECO_LAYOUT_CHECKS = hold-buffers density-report fill-timing scan-shift-case timi
 .PHONY: eco-signoff-record eco-signoff-record-166 eco-signoff-release eco-signoff-release-166 eco-signoff-density
 .PHONY: eco-frozen eco-frozen-check eco-power-sources-check eco-stage-cells eco-layout-check eco-scan-shift
 .PHONY: eco-delay-sim eco-delay-sim-133 eco-abstract-check eco-equivalence eco-power-states eco-power-states-case
+.PHONY: eco-timing-model-compare eco-timing-model-compare-case
 .PHONY: eco-checks
 
 $(addprefix eco-,$(ECO_LAYOUT_CHECKS)): eco-%: $(ECO_GDS)
@@ -320,6 +321,28 @@ eco-delay-sim: eco-views
 eco-delay-sim-133:
 	$(MAKE) eco-delay-sim SPEED_GRADE=133
 
+# Compare the ECO's timing models with release 2.4's at the ECO model check's port slews and loads
+# The table gives each port group's change and has no bound. It fails where an
+# arc stands in one model only, as the case shows with the pixel ready input
+# renamed in a copy of release 2.4's slow model.
+ECO_MODEL_CASE_DIR = build/timing_check/eco/model_compare_case
+
+eco-timing-model-compare: eco-timing-model-check handoff eco-handoff scripts/compare_timing_models.py
+	$(PYTHON) scripts/compare_timing_models.py --reference-dir $(HANDOFF_DIR) --model-dir $(ECO_HANDOFF) \
+		--figures-dir build/timing_check/eco/model
+
+eco-timing-model-compare-case: eco-timing-model-check handoff eco-handoff scripts/compare_timing_models.py
+	rm -rf $(ECO_MODEL_CASE_DIR)
+	mkdir -p $(ECO_MODEL_CASE_DIR)
+	sed 's/pin("pix_ready")/pin("pix_ready_renamed")/' $(HANDOFF_DIR)/rank_match_slow_1p08V_125C.lib \
+		> $(ECO_MODEL_CASE_DIR)/rank_match_slow_1p08V_125C.lib
+	$(PYTHON) scripts/compare_timing_models.py --reference-dir $(ECO_MODEL_CASE_DIR) --model-dir $(ECO_HANDOFF) \
+		--figures-dir build/timing_check/eco/model --corners slow > $(ECO_MODEL_CASE_DIR)/compare.log 2>&1; \
+	status=$$?; tail -n 2 $(ECO_MODEL_CASE_DIR)/compare.log; \
+	if [ $$status -ne 1 ] || ! grep -q '^FAIL slow: .*pix_ready_renamed' $(ECO_MODEL_CASE_DIR)/compare.log; then \
+	    echo "eco-timing-model-compare-case: the renamed pin was not found"; exit 1; fi; \
+	echo "eco-timing-model-compare-case: the renamed pin was found"
+
 # Hold the ECO's abstract to release 2.4's, and to release 1.1's as the release's own check does
 RELEASE_HANDOFF = build/handoff
 
@@ -395,7 +418,7 @@ eco-power-states-case:
 SIGNOFF_ECO_CHECKS := eco-signoff-run eco-signoff-run-166 eco-frozen-check eco-fill-check eco-fill-check-case eco-crosstalk-estimate \
 	eco-crosstalk-estimate-case eco-signoff-density eco-power-sources-check eco-stage-cells eco-layout-check \
 	eco-hold-buffers eco-density-report eco-fill-timing eco-scan-shift eco-scan-shift-case eco-timing-model-check \
-	eco-timing-model-check-case eco-interface-timing eco-interface-timing-case eco-interface-timing-133 eco-handoff \
+	eco-timing-model-check-case eco-timing-model-compare eco-timing-model-compare-case eco-interface-timing eco-interface-timing-case eco-interface-timing-133 eco-handoff \
 	eco-handoff-check-case eco-delay-sim eco-delay-sim-case eco-delay-sim-clear-case eco-test-mode-release-case \
 	eco-delay-sim-133 eco-abstract-check eco-abstract-check-case eco-equivalence eco-reset-release-timing \
 	eco-reset-release-timing-case eco-reset-output-delays eco-reset-output-delays-case eco-gating-checks \
