@@ -207,9 +207,9 @@ power-sources-check: $(PNR_DIR)/1_floorplan.odb scripts/power_sources.py
 power-sources: $(PNR_DIR)/1_floorplan.odb scripts/power_sources.py
 	$(PYTHON) scripts/power_sources.py --def $(PNR_DIR)/1_floorplan.def --out signoff/$(TOP).power.toml
 
-# Draw the final layout
-doc/layout.png: build/pnr/final.def scripts/layout_picture.py
-	$(PYTHON) scripts/layout_picture.py --def build/pnr/final.def $(addprefix --lef ,$(LAYOUT_LEFS)) --out $@
+# Draw the final layout, the ECO's of release 2.5
+doc/layout.png: build/eco/pnr/final.def scripts/layout_picture.py
+	$(PYTHON) scripts/layout_picture.py --def build/eco/pnr/final.def $(addprefix --lef ,$(LAYOUT_LEFS)) --out $@
 
 # Rebuild every result from the RTL to GDS, then run the sign-off of both grades and the project's own checks
 SIGNOFF_CHECKS := signoff-run signoff-run-166 crosstalk-estimate crosstalk-estimate-case signoff-density \
