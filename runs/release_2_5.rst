@@ -21,8 +21,169 @@ Two earlier forms failed. The first, commit 5eb3d0c, only took the reset term ou
 (section First form of the patch). The second, commit f224325, added the sweep but released the crossing's core
 side with the rest of the core, and failed two runs of crossing injection (section Crossing injection after a
 release). Section Read first reads the patched RTL before any layout run, and estimates the reset power from
-release 2.4.1's breakdowns. On the committed patch's development layout the assertion of ``rst_n`` reaches the
-outputs later than the interface allows (section Reset output delays on the development build).
+release 2.4.1's breakdowns. On commit 0b77b01's development layout the assertion of ``rst_n`` reached the
+outputs later than the interface allows, until commit 3bc5252 gave the crossing's clears a buffer of their own
+(section Reset output delays on the development build).
+
+The release run
+---------------
+
+The figures of this section and the two that follow come from one clean checkout of commit 11ff650, cloned beside
+the lock so that the sign-off judges it, in which ``make signoff`` rebuilt release 2.4 and the ECO from the RTL
+and ran release 2.4's 53 checks and the ECO's 49 in three lanes, both ECO release bars among them. All 102 passed,
+in 116 minutes. Later commits add documents, the timing model comparison and the tests of the ECO sign-off's
+surviving mutants, which ran on the same build afterwards (sections Timing and power before and after, and What
+failed or went unchecked). From the run::
+
+   SIGNOFF PASS rank_match: 31 passed; not applicable: frozen, rebuilt, levels
+   SIGNOFF PASS rank_match_166: 31 passed; not applicable: frozen, rebuilt, levels
+   SIGNOFF PASS rank_match_eco: 32 passed; not applicable: rebuilt, levels
+   SIGNOFF PASS rank_match_eco_166: 32 passed; not applicable: rebuilt, levels
+   SIGNOFF PASS rank_match_eco: 32 passed; not applicable: rebuilt, levels   (--release)
+   SIGNOFF PASS rank_match_eco_166: 32 passed; not applicable: rebuilt, levels   (--release)
+   lock: 0 of 13 locked files are missing or changed
+   102 passed, 0 failed in 3 lanes
+
+The ECO configurations judge the lock, the frozen table and the record besides release 2.4's checks. The density
+deck's runs on both layouts stay open on the TopMetal2 density row, which ``signoff/pending`` lists as the chip's
+(SIGNOFF PARTIAL with ``drc`` open, as in every release). Release 2.4's final DEF in the clean checkout is
+75a7929503e98ce573e5167e3714b0ff, the one that the ECO starts from, and the ECO's is
+71c0d2a85253dc5be8efd11b71792048, equal to the development build's.
+
+The ECO layout
+--------------
+
+The ECO stage adds 25 cells to release 2.4's 33,895 and moves, resizes and removes none, as the frozen check of
+both ECO configurations reads it, and 160 nets are routed again. The 10 cells of the edits and the 35 reconnected
+inputs are listed on the ECO page (ECOs on a routed database, section Release 2.5: clock gates shut in reset), and
+the repairs add 15 buffers on 12 of the touched nets. The router reports no violation and no antenna fault, every
+changed fill shape lies within 10.6 um of an edit (``make eco-fill-check``, bound 40 um), the equivalence check
+proves the ECO's final netlist equal to the patched RTL, and withdrawn cells stand in no netlist of the ECO::
+
+   compare_fill: farthest changed shape 10.6 um from an edit (Metal4 at 1617.0, 598.0 um)
+   [info] [eqcheck] Verdict: EQUIVALENT (exit 0)
+   check_cells: PASS build/eco/pnr/6_final.v: no withdrawn cell in 94256 cell instances
+
+The abstract's 309 pins, 12 obstruction lines and outline equal release 2.4's and release 1.1's, and the feed
+points of the supply straps are unchanged. Chain 4 holds 623 flops, and the scan shift passes through all nine
+chains of the ECO's final netlist.
+
+Timing and power before and after
+---------------------------------
+
+Both layouts were signed off and checked in the same run. Power figures are at the typical corner, timing at the
+slow corner unless the row says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure, 6.0 ns and 7.52 ns
+     - Release 2.4's layout
+     - ECO layout
+   * - Setup slack (sign-off)
+     - +0.625 and +1.450 ns
+     - +0.623 and +1.450 ns
+   * - Hold slack (sign-off, fast)
+     - +0.041 ns
+     - +0.042 ns
+   * - Scan shift setup at 50 ns
+     - +4.966 and +6.486 ns
+     - +4.966 and +6.486 ns
+   * - Crosstalk estimate, worst setup at slow, worst hold at fast
+     - +0.233 and +1.231 ns, +0.034 ns
+     - +0.232 and +1.230 ns, +0.036 ns
+   * - Grounded fill, setup at slow
+     - +0.132 and +1.089 ns
+     - +0.127 and +1.089 ns
+   * - Gating checks, worst setup at slow
+     - +1.349 and +2.869 ns, counter event gate
+     - +0.577 and +2.097 ns, bank gate of test bank 0
+   * - Test-mode release, setup at slow, ``clk`` mean arrival
+     - +25.378 ns, 1.317 ns
+     - +24.576 ns, 1.316 ns
+   * - Reset to outputs, slowest at slow
+     - 4.274 ns (``pix_eor``)
+     - 4.830 ns (``pix_eor``)
+   * - Hand-off SDF, delay arcs and timing checks at each corner
+     - 226,105 and 54,554
+     - 226,179 and 54,564
+   * - Hold buffers
+     - 40, 0.07% of the cell area
+     - 40, 0.07%
+   * - Synthesized cells, placed cells, cell area
+     - 27,889, 33,895, 641,634 um2
+     - 28,076, 33,920, 641,978 um2
+   * - Power on the workload (sign-off)
+     - 76.98 and 61.79 mW
+     - 76.88 and 61.73 mW
+   * - Power mid-row at the full column rate
+     - 91.39 and 72.95 mW
+     - 91.40 and 72.96 mW
+   * - Power with no column flowing
+     - 5.490 and 4.413 mW
+     - 5.501 and 4.421 mW, +0.19% at both
+   * - Power in reset, both clocks running
+     - 44.076 and 35.197 mW
+     - 3.103 and 2.506 mW
+   * - Static IR drop, worse rail
+     - 0.063% and 0.050%
+     - 0.063% and 0.050%
+
+The ECO's own synthesis counts 28,076 cells where release 2.4's gave 27,889, because the sign-off's size check reads
+the patched copy's synthesis, which is no netlist of the layout. The gating checks' worst setup moves to the bank
+gates, whose enables now start at ``released`` through the sweep, and keeps 0.577 ns at 6.0 ns. The test-mode
+release through the init term keeps 24.6 ns of its 50 ns period. The reset output delays keep 0.17 ns of the 5 ns
+bound.
+
+``make eco-timing-model-compare``, added after the release run and run on its build, evaluates release 2.4's and
+the ECO's timing models at the port slews and loads of the ECO's model check and gives each port group's change.
+Every arc stands in both models. The largest change is ``rst_n``'s recovery arc, 13.9 ps later at slow, because
+the release register and the new bypass now stand between the port and the core's reset tree. ``scan_out[8]``
+moves by 9.2 ps at slow and every other arc by less than 4.1 ps::
+
+   Corner  Ports                 Arc        Arcs  Mean (ps)  Worst (ps)  Worst arc
+   slow    column inputs         setup       516      +0.38       +0.43  col_ref[84] setup rise
+   slow    resets                setup         2      +6.95      +13.93  rst_n setup rise
+   slow    ring inputs           setup         8      -1.42       -4.10  ring_shift setup rise
+   slow    scan outputs          delay        36      +0.46       +9.20  scan_out[8] max rise
+
+Power by state and unit
+-----------------------
+
+``make eco-power-states`` read the three windows of release 2.4's power-states bench on the ECO's final netlist
+and parasitics, at the typical corner, and ``make power-states`` the same windows on release 2.4's layout, in the
+same run. Every gate is shut in the reset window at both grades, where release 2.4 clocked 62 of them::
+
+   power-states: 133: reset 2.506 mW, within the goal of 4.41 mW
+   power-states: 133: idle 4.421 mW against 4.413 mW of rank_match, +0.19%
+   power-states: 166: reset 3.103 mW, within the goal of 5.49 mW
+   power-states: 166: idle 5.501 mW against 5.490 mW of rank_match_166, +0.19%
+   power-states: every state of 2 grade(s) read over its window on one final DEF, and every goal met
+
+The table adds up the breakdown's rows by unit (mW):
+
+================================ ========= ========= ========= ========= ========= ========= ========= =========
+Unit                             Reset     Reset     Idle      Workload  Reset     Reset     Idle      Workload
+                                 2.4       2.5       2.5       2.5       2.4       2.5       2.5       2.5
+                                 6.0 ns    6.0 ns    6.0 ns    6.0 ns    7.52 ns   7.52 ns   7.52 ns   7.52 ns
+================================ ========= ========= ========= ========= ========= ========= ========= =========
+Eight banks with their memories  4.70      0.00      0.00      35.10     3.75      0.00      0.00      28.23
+History memory                   0.00      0.00      0.00      4.56      0.00      0.00      0.00      3.67
+Coarse counters, both images     15.24     0.02      0.02      21.25     12.16     0.02      0.02      17.03
+Intake                           8.18      0.26      2.11      5.30      6.52      0.20      1.69      4.24
+Rank, search and output stage    1.46      0.25      0.25      1.32      1.16      0.20      0.20      1.06
+Crossings and ring               0.53      0.54      0.55      0.53      0.44      0.45      0.46      0.44
+Clock tree buffers and gates     13.97     2.04      2.57      8.67      11.16     1.64      2.06      6.95
+Hold and port buffers            0.00      0.00      0.00      0.15      0.00      0.00      0.00      0.12
+Total                            44.08     3.10      5.50      76.88     35.20     2.51      4.42      61.73
+================================ ========= ========= ========= ========= ========= ========= ========= =========
+
+The reset figure lies within 0.01 mW of the estimate of section Power in reset, estimated (2.513 and 3.096 mW).
+What stays is the clock root with the 134 ungated ``clk`` flops, the ring side, the crossings and the gates' own
+clock inputs. The idle figure rises 0.19% at both grades, by the ECO's new flop and cells, inside the 1% bar. The
+workload's figure falls by 0.06 and 0.10 mW, because the bench's reset at the start no longer clocks the gated
+registers.
 
 Read first
 ----------
@@ -574,18 +735,49 @@ cells, the repairs still add 15 buffers, and the ECO adds 25 cells. On that comm
 The bound holds with 0.17 ns to spare, where release 2.4's layout has 0.73 ns. The two cells that the assertion
 now passes, the clear of ``released`` and the new bypass multiplexer, take most of the 0.56 ns.
 
+The sign-off's goal on the reset window
+---------------------------------------
+
+The plan has the reset bar judged by the sign-off's power check where it can serve, as a goal in an analysis
+configuration of the reset window. Such a configuration at 7.52 ns, with release 2.4's power-states bench on the
+ECO layout and a goal of at most 4.41 mW on ``power_mw``, was run on commit bdc7166's development build with
+``--only power,goals`` and is not kept. The power check read the window at 2.506 mW, and of the goals check's five
+items only the reset goal passed. The other four are the locked limits' goals, which every configuration of the
+grade includes and which need figures that only the main bench and the placement give (first error line shown)::
+
+   ERROR goals        1 of 5 items passed, 0 s
+           error column_cycles_over_cadence: this run measured no figure bench_column_cycles
+   figures: power_mw=2.5059
+
+Read on release 2.4's layout through its layout and synthesis variables, the same configuration failed the reset
+goal as well::
+
+           fail power_mw: 35.197 (at most 4.41)
+
+The power check takes its window from the bench of the configuration's design, and the main bench has no reset
+window, so adding the bench and placement checks cannot supply the missing figures. The goals check cannot pass in
+such a configuration whatever the power, and the power-states table judges the bar, as the plan allows. ``make
+eco-power-states`` fails where a grade's reset window draws more than 4.41 or 5.49 mW, and ``make
+eco-power-states-case`` shows it failing on release 2.4's own runs.
+
 What failed or went unchecked
 -----------------------------
 
-- No release run has been made. The release run is one ``make signoff``, now release 2.4's 53 checks and the
-  ECO's 47 in three lanes, and every bar of release 2.5 on the ECO layout is its to decide.
-- The reset output delays of the development build exceed the interface's bound (section Reset output delays on
-  the development build). This is open.
-- The development figures below stand until the release run replaces them. They come from commit 0b5ffeb's ECO
-  layout, before the crossing reset. The ECO sign-off at 6.0 ns (``rank_match_eco_166``) passed, 31 checks with
-  the lock judged, at setup +0.694 ns, hold +0.033 ns and a workload of 76.899 mW. The final netlist was
-  equivalent to the patched RTL. The gating checks passed on all 64 gates at both grades and corners, the worst
-  setup 0.597 ns at 6.0 ns and slow, at ``g_test[3]``'s bank gate.
+- The sign-off's goals check cannot judge the reset bar in an analysis configuration of the reset window (section
+  The sign-off's goal on the reset window). The power-states table judges it.
+- The ECO sign-off's mutant run left six survivors on the patched copy, one of 30 and five of 20 in control: 23
+  (``access_valid`` inverted in a reference bank's ``busy``), 92 (``issue_valid`` without reset), 95
+  (``issue_valid`` stuck at 1), 96 (``access_write`` without reset), 99 (a count enable's delta term stuck at 1)
+  and 103 (``written_valid`` without reset). Release 2.4's run drew the same kinds of mutant but for 23 and 92, and
+  its proofs read them on release 2.4's RTL (the run record Mutant proofs). No test or proof of the patched copy
+  reads them yet.
+- The ECO layout's test-mode release case draws no recovery fault at a release on the clock edge, so ``make
+  eco-test-mode-release-case`` shows only the bench's own window check failing. On release 2.4's layout the same
+  release draws recovery faults at the counter flops, and that case still requires them.
+- The ECO's checks that call make again take the ECO's layout files as up to date. In a build whose ECO layout
+  changed after its views or fill-timing logs were written, those are not written again, so remove
+  ``build/eco/views``, ``build/eco/handoff`` and ``build/eco/pnr/fill_timing_*.log`` first. A clean checkout, as in
+  the release run, builds them once from the ECO layout.
 - The crossing checks count their bounds from the release of the crossing's core side, so they do not see that
   side released late. Only ``release_in_transfer`` under injected late edges found it, and only at 6.0 ns.
 - In test mode both inputs of the sweep's cell follow ``rst_n``, each through its own bypass, so an edge of
@@ -594,6 +786,8 @@ What failed or went unchecked
   their reset is asserted. This comes from reading the edits and was not simulated with delays.
 - The counters' start at 0 in the first form is read from the bench's mapped levels and the simulator's model of
   the clear, and no run printed the counts. Which start states make seeds 1 and 2 fail was not looked at.
-- The reading of the held values covers the RTL. Synthesis may merge a mask into deeper logic, where a
-  four-state netlist simulation can be more pessimistic than the RTL.
-- The power estimate comes from release 2.4's layout and breakdown, not from the ECO layout.
+- The reading of the held values covers the RTL. The netlist runs from random starts with the ECO's SDF, 28 of 28
+  at each grade, cover the final netlist, but only for their start states and tests.
+- The sweep edge opens 62 gates while the core's own reset is still asserted, where the plan allowed no open gate
+  while that reset is asserted. The bar is read from the assertion of ``rst_n`` to the synchronizer's release, as
+  the design review records.

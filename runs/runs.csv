@@ -62,3 +62,14 @@ release_2_4_133,2026-12-27,c87f4ad,sign-off,128,1.450,0.00,0.041,0,0,641634,3389
 release_2_4_166,2026-12-27,c87f4ad,sign-off,128,0.625,0.00,0.041,0,0,641634,33895,clean checkout; make signoff 50 of 51 (mutant-proofs: mutant 98 out of time at 1800 s; c17aaff raises the limit and make mutant-proofs passes 4 of 4 on its clean checkout); --release SIGNOFF PASS; rank_match_166 SIGNOFF PASS with 30 checks and the power goal; 76.98 mW (goal 84.19); crosstalk estimate setup +0.233 slow and +1.469 fast; hold +0.034
 release_2_4_1_133,2026-12-27,c100ebe,sign-off,128,1.450,0.00,0.041,0,0,641634,33895,clean checkout beside the lock; make signoff 53 of 53 in 184 min; rank_match SIGNOFF PASS with 31 checks (lock judged); 61.79 mW; no column 4.41 mW; in reset 35.20 mW; final DEF 75a7929503e98ce573e5167e3714b0ff; proofs 884/327/1743/3992 s
 release_2_4_1_166,2026-12-27,c100ebe,sign-off,128,0.625,0.00,0.041,0,0,641634,33895,clean checkout beside the lock; make signoff 53 of 53 in 184 min; rank_match_166 SIGNOFF PASS with 31 checks (lock judged); 76.98 mW; no column 5.49 mW; in reset 44.08 mW; crosstalk estimate setup +0.233 slow
+eco_2_5_first_form,2026-12-27,5eb3d0c,sign-off bench,128,,,,,,,,patch without the sweep on RTL; signoff --only bench 1 of 12 runs passed; random starts 36 of 42 failed; withdrawn for the sweep form
+eco_2_5_sweep_form,2026-12-27,f224325,RTL checks,128,,,,,,,,sweep form on RTL; bench 12 of 12; random starts 9 of 9 at each grade; crossing injection at 6.0 ns 10 of 12 (release_in_transfer seeds 1 and 2); fixed in 0b77b01
+eco_2_5_dev_166,2026-12-27,0b5ffeb,sign-off,128,0.694,0.00,0.033,0,0,,,development ECO layout of the sweep form (20 cells added); rank_match_eco_166 SIGNOFF PASS with 31 checks; 76.899 mW; eqcheck equivalent
+eco_2_5_dev_reset_outputs,2026-12-27,0b77b01,reset output delays,128,,,,,,,,development ECO layout with the crossing reset (24 cells added); pix_eor 5.118 ns at slow over the 5 ns bound; fixed in 3bc5252 (4.830 ns)
+eco_2_5_record_133,2026-12-27,d915dd2,sign-off,128,1.450,0.00,0.042,0,0,641978,33920,development ECO layout of 3bc5252 (25 cells added); --record; rank_match_eco SIGNOFF PASS with 31 checks; 61.73 mW; a first record run at b137e22 errored on size equiv and frozen without the ECO's synthesis and release 2.4's final DEF (fixed in d915dd2)
+eco_2_5_record_166,2026-12-27,d915dd2,sign-off,128,0.623,0.00,0.042,0,0,641978,33920,same layout; --record; rank_match_eco_166 SIGNOFF PASS with 31 checks; 76.88 mW
+eco_2_5_reset_goal_try,2026-12-27,bdc7166,sign-off power,128,,,,,,641978,33920,reset window at 7.52 ns in a configuration with a goal of 4.41 mW (not kept); power 2.506 mW; goals 1 of 5 (the locked bench and placement goals measure nothing there); 35.197 mW on release 2.4's layout fails the goal
+release_2_5_rel24_133,2026-12-27,11ff650,sign-off,128,1.450,0.00,0.041,0,0,641634,33895,release 2.4 rebuilt in release 2.5's make signoff (clean checkout beside the lock); rank_match SIGNOFF PASS with 31 checks; 61.79 mW; no column 4.413 mW; in reset 35.197 mW; final DEF 75a7929503e98ce573e5167e3714b0ff
+release_2_5_rel24_166,2026-12-27,11ff650,sign-off,128,0.625,0.00,0.041,0,0,641634,33895,same run; rank_match_166 SIGNOFF PASS with 31 checks; 76.98 mW; no column 5.490 mW; in reset 44.076 mW
+release_2_5_eco_133,2026-12-27,11ff650,sign-off,128,1.450,0.00,0.042,0,0,641978,33920,ECO in the same run; make signoff 102 of 102 in 116 min (53 release 2.4 and 49 ECO checks in three lanes); rank_match_eco SIGNOFF PASS with 32 checks (lock frozen record); --release PASS; 61.73 mW; no column 4.421 mW (+0.19%); in reset 2.506 mW (goal 4.41); ECO final DEF 71c0d2a85253dc5be8efd11b71792048
+release_2_5_eco_166,2026-12-27,11ff650,sign-off,128,0.623,0.00,0.042,0,0,641978,33920,same run; rank_match_eco_166 SIGNOFF PASS with 32 checks; --release PASS; 76.88 mW; no column 5.501 mW (+0.19%); in reset 3.103 mW (goal 5.49); crosstalk estimate setup +0.232 slow; gating worst setup +0.577 slow
