@@ -575,7 +575,8 @@ The plan for release 2.5 keeps all 64 clock gates shut while the core reset is a
 database, section Release 2.5: clock gates shut in reset). Its review found the first three faults below. The
 fourth came from the first build of the patch, which took the reset term out of every enable and failed the
 sign-off's bench (the run record Release 2.5: clock gates shut in reset, section First form of the patch). Each
-row stays open until its run on the ECO layout passes in the release run.
+row was closed by its runs on the ECO layout in release 2.5's release run (the run record Release 2.5: clock gates
+shut in reset, section The release run).
 
 .. list-table::
    :header-rows: 1
@@ -597,15 +598,15 @@ row stays open until its run on the ECO layout passes in the release run.
        reset.
      - The four-state reset check, asserting all 64 enables at 0 and known from the assertion of ``rst_n`` until
        the synchronizer releases, through a reset from power-up and through one asserted in mid-traffic
-     - open
+     - closed
    * - The plan's bar for the block with no column flowing had no margin. The ECO's cells and rerouted nets move
        that figure a little, and a figure read in another run may differ as well, so a bar at release 2.4's
        4.41 and 5.49 mW can fail by a fraction of a percent with nothing wrong.
      - medium
      - The no-column figure must stay within 1% of release 2.4's figure read in the same release run, on both
        layouts.
-     - ``make power-states`` on release 2.4's and the ECO layout in the release run
-     - open
+     - ``make power-states`` and ``make eco-power-states`` in the release run, +0.19% at both grades
+     - closed
    * - The plan claimed that no port changes. The enables change only in reset, but the interface did not say
        what the pixel outputs carry while ``pix_valid`` is low, so the claim could not be checked there, and
        ``scan_out`` shows a chain's last flop, which may now keep its value through a reset.
@@ -614,7 +615,7 @@ row stays open until its run on the ECO layout passes in the release run.
        core reset, which the fix of the fourth row moves one cycle later. The interface states that cycle and
        what ``pix_test``, ``pix_mapped`` and ``pix_eor`` carry while ``pix_valid`` is low.
      - The locked bench and the four-state reset check
-     - open
+     - closed
    * - Gates shut for the whole reset leave gated registers with a reset unloaded in a two-state simulation that
        starts in reset. A simulator clears such a register only when its reset falls or at a clock edge while
        the reset is low. When the core's reset is already low at time zero it never falls, so a register behind
@@ -627,7 +628,7 @@ row stays open until its run on the ECO layout passes in the release run.
      - The locked bench in the ECO sign-off on the RTL and on the synthesized and final netlists, from zero and
        from random starts, the random-start runs of the patched copy at both grades, and the sweep samples of
        the four-state reset check
-     - open
+     - closed
 
 The fix of the fourth row breaks the plan's bar as the plan wrote it. For the one sweep edge the 62 enables are
 open while the core's own reset is still asserted, and the plan allowed no gate open while that reset was

@@ -172,7 +172,8 @@ enable logic (``scripts/eco_edits.py`` at commit 3bc5252, with the arguments of 
      - 1
      - The root of the core's reset tree. The old bypass multiplexer now drives ``released``, the sweep cell and
        the crossing's buffer
-   * - The crossing's reset buffer, an sg13g2_buf_4, fed by the old bypass multiplexer
+   * - The crossing's reset buffer, fed by the old bypass multiplexer, placed as an sg13g2_buf_4, which the
+       repairs resize to an sg13g2_buf_2
      - 1
      - The 24 clears of the crossing's core side, which take the synchronized reset. Fourteen clear pins take it
        from the buffer, and the other ten through the two tree buffers that clear only crossing registers,
@@ -202,8 +203,8 @@ record Release 2.5: clock gates shut in reset, section Reset output delays on th
 The old init term's cell, ``_23300_``, drives nothing after the edits, and the stage leaves it in place. The
 stage's repairs then buffer the touched nets. On the development build of commit 3bc5252 (``make eco``) they
 added 15 buffers on 12 nets: the crossing's reset behind its new buffer, ``test_mode`` on its way to both bypass
-multiplexers, ``released``, the sweep's nets and the init term's. The ECO adds 25 cells and moves and removes
-none.
+multiplexers, ``released``, the sweep's nets and the init term's. The ECO adds 25 cells, resizes no start cell
+and moves and removes none, and 160 nets are routed again.
 
 Each grade has an ECO sign-off configuration beside its release configuration. It includes the grade's locked
 limits and power file, reads the design from ``build/eco/src`` and the layout from ``build/eco/pnr``, and holds a
@@ -215,7 +216,12 @@ Power. The project's checks run on the ECO layout as on release 2.4's, the abstr
 compared with release 2.4's, and ``make eco-fill-check`` holds every changed fill shape to within 40 um of an
 edit.
 
-``make signoff`` runs release 2.4's 53 checks and the ECO's 49, both ECO sign-off runs and release bars among
+``make signoff`` runs release 2.4's 53 checks and the ECO's 51, both ECO sign-off runs and release bars among
 them, in three lanes side by side (``scripts/run_lanes.sh``), so that one run fits a working day. One lane runs the whole sign-offs
 with the power tables that read them, one the mutant proofs with the density runs, and one every other check.
 The inputs that the lanes share are built first, so that no two lanes make the same file.
+
+In release 2.5's release run both ECO configurations gave SIGNOFF PASS with the lock judged, both release bars
+passed, and every project check of the ECO layout passed. Held in reset with its clocks running, the block draws
+3.10 mW at 6.0 ns and 2.51 mW at 7.52 ns, where release 2.4 drew 44.08 and 35.20 mW, and on the workload 76.88
+and 61.73 mW (the run record Release 2.5: clock gates shut in reset).

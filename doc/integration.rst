@@ -6,7 +6,8 @@ taking one aligned window column per transfer and returning one mapped pixel per
 detector. The block comes placed and routed, and you place it as it is. Nothing inside it is
 resized, rerouted or changed by an ECO at the chip level. The ports and registers are specified in Interface of
 the rank-order gray-level matching unit, and the design in Rank-order gray-level matching unit: specification. Every
-figure in these notes comes from the release run of the block (runs/release_2_4_1.rst), unless another run is named.
+figure in these notes comes from the release run of release 2.5 (runs/release_2_5.rst), on the ECO layout where the
+figure changed and on release 2.4's layout where it did not, unless another run is named.
 
 Changes in release 2.5
 ----------------------
@@ -45,13 +46,14 @@ These change:
   with the new netlist.
 * The abstract (LEF) is written again. Its pins and blockages equal release 2.4's.
 * An assertion of ``rst_n`` passes two more cells on its way to the outputs, the release register's clear and its
-  bypass (Interface of the rank-order gray-level matching unit, section Resets). The interface's bounds stand,
-  and the release run gives the delays. On the development build of commit 0b77b01, not a release run, the
-  slowest output, ``pix_eor``, fell 5.118 ns after the assertion at the slow corner, over the 5 ns bound, where
-  release 2.4's layout reads 4.274 ns (the run record Release 2.5: clock gates shut in reset, section Reset
-  output delays on the development build).
-* A unit held in reset with its clocks running now clocks only its ungated flops and the memories' clock pins.
-  Budget no more for it than for a unit that waits for columns (section Power).
+  bypass (Interface of the rank-order gray-level matching unit, section Resets). The interface's bounds stand. At
+  the slow corner the slowest output, ``pix_eor``, falls 4.830 ns after the assertion, within the 5 ns bound,
+  where release 2.4's layout reads 4.274 ns.
+* A unit held in reset with its clocks running now clocks only its ungated flops and the memories' clock pins,
+  and draws 3.10 mW at 6.0 ns and 2.51 mW at 7.52 ns, against 44.08 and 35.20 mW. Budget no more for it than for
+  a unit that waits for columns (section Power).
+* The timing models move by at most 14 ps on any arc, the recovery arc of ``rst_n``, and by under 1 ps on the
+  column and pixel ports.
 
 Changes in release 2.4.1
 ------------------------
@@ -290,8 +292,9 @@ each net on every block strap and no more than 300 um of strap beyond the outerm
 the same order, since it is set by the current of a strap's 37.8 um wide share of the rows.
 
 The block's power depends on what its neighbours do. The table gives it in three states, each grade at its own
-period, at the typical corner in functional mode, from the sign-off's power check on release 2.4's final netlist
-and parasitics (the run record Release 2.4.1). Release 2.5 changes only the reset state. The three states are:
+period, at the typical corner in functional mode, from the sign-off's power check on the ECO's final netlist and
+parasitics (the run record Release 2.5: clock gates shut in reset, section Power by state and unit). The three
+states are:
 
 * Workload: the sign-off's figure, the bench's workload run (two rows of 1,024 columns at full rate) over the
   whole run.
@@ -309,22 +312,25 @@ streams a row, drains and waits, and then asserts ``rst_n``. Each row adds up th
 Unit                                Workload  No column In reset  Workload  No column In reset
                                     6.0 ns    6.0 ns    6.0 ns    7.52 ns   7.52 ns   7.52 ns
 =================================== ========= ========= ========= ========= ========= =========
-Eight banks with their memories     35.11     0.00      4.70      28.24     0.00      3.75
+Eight banks with their memories     35.10     0.00      0.00      28.23     0.00      0.00
 History memory                      4.56      0.00      0.00      3.67      0.00      0.00
-Coarse counters, both images        21.28     0.02      15.24     17.05     0.02      12.16
-Intake                              5.33      2.11      8.18      4.25      1.69      6.52
-Rank, search and output stage       1.33      0.25      1.46      1.06      0.20      1.16
-Crossings and ring                  0.52      0.54      0.53      0.44      0.45      0.44
-Clock tree buffers and gates        8.71      2.56      13.97     6.97      2.05      11.16
+Coarse counters, both images        21.25     0.02      0.02      17.03     0.02      0.02
+Intake                              5.30      2.11      0.26      4.24      1.69      0.20
+Rank, search and output stage       1.32      0.25      0.25      1.06      0.20      0.20
+Crossings and ring                  0.53      0.55      0.54      0.44      0.46      0.45
+Clock tree buffers and gates        8.67      2.57      2.04      6.95      2.06      1.64
 Hold and port buffers               0.15      0.00      0.00      0.12      0.00      0.00
-Total                               76.98     5.49      44.08     61.79     4.41      35.20
+Total                               76.88     5.50      3.10      61.73     4.42      2.51
 =================================== ========= ========= ========= ========= ========= =========
 
-The nine SRAM macros draw 43% of the block's power on the workload. Mid-row at the full column rate, a window of
-the same bench reads 91.39 mW at 6.0 ns and 72.94 mW at 7.52 ns. That is 18% (7.52 ns) and 19% (6.0 ns) above the workload's figure, which
-averages in the start-up, the configuration and the drain, so budget the peak of a long row from it.
+Release 2.4's layout read the same in every state but the reset, where it drew 44.08 mW at 6.0 ns and 35.20 mW
+at 7.52 ns (the run record Release 2.4.1).
 
-While a unit waits for columns, budget 5.5 mW at 6.0 ns and 4.4 mW at 7.52 ns. Nearly all of it is clock. The 133
+The nine SRAM macros draw 43% of the block's power on the workload. Mid-row at the full column rate, a window of
+the same bench reads 91.40 mW at 6.0 ns and 72.96 mW at 7.52 ns. That is 18% (7.52 ns) and 19% (6.0 ns) above
+the workload's figure, which averages in the start-up, the configuration and the drain, so budget the peak of a long row from it.
+
+While a unit waits for columns, budget 5.5 mW at 6.0 ns and 4.4 mW at 7.52 ns. Nearly all of it is clock. The 134
 ungated ``clk`` flops (crossings, synchronizers, handshake and output registers) and the buffers of the clock
 root draw about half. The port register's 257 flops draw the rest, because their gate follows ``col_ready``,
 which stays high while the unit waits. The memories draw leakage alone. The port flops load the bus at every
@@ -334,7 +340,7 @@ Hold the bus steady between columns where you can.
 While a unit is held in reset with its clocks running, release 2.5 keeps every clock gate shut, the port gate
 too, because the reset holds ``col_ready`` low. Only the 134 ungated ``clk`` flops with the clock root, the
 memories' clock pins, the gates' own clock inputs and the ring side are clocked, and the memories are not
-accessed. Budget no more for it than for a unit that waits for columns. After the release the gates open for
+accessed, so it draws 3.10 mW at 6.0 ns and 2.51 mW at 7.52 ns. After the release the gates open for
 the one edge that releases the core, and the init sequence then runs as in release 2.4. Release 2.4 opened every
 gate but the counters' two delta gates in reset and read 44.08 mW at 6.0 ns and 35.20 mW at 7.52 ns there, 57% of the
 workload's figure. To save the clock root's share as well, stop ``clk`` during the reset. Its flops are cleared

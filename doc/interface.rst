@@ -203,7 +203,10 @@ corner with the 5% derate of the functional constraints. A bus gives its fastest
 the bound, because the figures change with each layout. The figures come from ``make reset-output-delays`` on
 release 2.4's layout (final DEF 75a7929503e98ce573e5167e3714b0ff), and that check fails when an output that a reset clears is missing
 here or its delay exceeds the bound. In release 2.5 an assertion of ``rst_n`` passes two more cells before the
-reset tree, the clear of the core's release register and its bypass.
+reset tree, the clear of the core's release register and its bypass. On the ECO layout ``make
+eco-reset-output-delays`` reads 4.770 ns at ``pix_valid``, 4.390 ns at ``col_ready``, 4.830 ns at ``pix_eor``,
+4.599 to 4.815 ns at ``pix_test`` and 4.538 to 4.829 ns at ``pix_mapped`` at the slow corner, and 1.738 to
+1.931 ns at the fast corner, and ``ring_rst_n`` reaches ``ring_out`` in 2.253 ns (release 2.5's release run).
 
 ============== ==================== ================== ================== ==========
 Reset          Output               Slow (ns)          Fast (ns)          Bound (ns)
