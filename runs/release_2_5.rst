@@ -136,6 +136,26 @@ gates, whose enables now start at ``released`` through the sweep, and keeps 0.57
 release through the init term keeps 24.6 ns of its 50 ns period. The reset output delays keep 0.17 ns of the 5 ns
 bound.
 
+The init term reaches ten gates: the init gate, the history write gate and the eight bank gates. In functional
+mode their enables start at ``released``, through the sweep and the init term, and the gating checks read them at
+both grades and corners (``make eco-gating-checks``, worst bank gate shown, first five columns)::
+
+   Gate                                                  Grade  Corner   Setup (ns)  Hold (ns)
+   u_column_intake.u_init_gate.u_cell                    133    slow          3.684      1.732
+   u_column_intake.u_init_gate.u_cell                    166    slow          2.164      1.732
+   u_column_intake.u_init_gate.u_cell                    166    fast          4.346      0.640
+   u_column_intake.u_history_write_gate.u_cell           166    slow          1.445      1.603
+   u_column_intake.u_history_write_gate.u_cell           166    fast          4.091      0.567
+   g_test[0].u_bank.u_clock_gate.u_cell                  133    slow          2.097      1.203
+   g_test[0].u_bank.u_clock_gate.u_cell                  166    slow          0.577      1.203
+   g_test[0].u_bank.u_clock_gate.u_cell                  166    fast          3.768      0.453
+
+In test mode the synchronizers and the release register are bypassed, so ``rst_n`` reaches the same ten enables
+through the init term, and ``make eco-reset-release-timing`` times that release in shift mode::
+
+   rst_n to the clock gates setup  slow         24.576       4.285  rst_n       g_test[0].u_bank.u_clock_gate.u_cell/GATE
+   rst_n to the clock gates hold   fast          0.619       0.459  rst_n       u_test_counters.g_block[11].u_count_gate.u_cell/GATE
+
 ``make eco-timing-model-compare``, added after the release run and run on its build, evaluates release 2.4's and
 the ECO's timing models at the port slews and loads of the ECO's model check and gives each port group's change.
 Every arc stands in both models. The largest change is ``rst_n``'s recovery arc, 13.9 ps later at slow, because
