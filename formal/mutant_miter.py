@@ -36,8 +36,8 @@ def module_name(path):
     return match.group(1)
 
 
-def design_files(module_file, top):
-    design = json.loads((ROOT / "design.json").read_text())
+def design_files(module_file, top, design_file):
+    design = json.loads(design_file.read_text())
     files = []
     for name in design["files"]:
         path = ROOT / name
@@ -56,7 +56,7 @@ def run_logged(command, log, timeout=None, folder=ROOT):
 
 # Elaborate the module alone
 def elaborate(args, top, work):
-    files = " ".join(str(path) for path in design_files(args.module_file, top))
+    files = " ".join(str(path) for path in design_files(args.module_file, top, args.design))
     parameters = " ".join(f"-G {item}" for item in args.parameter)
     script = work / "elaborate.ys"
     script.write_text(
@@ -323,7 +323,7 @@ def build_core(original, mutant, unpaired, share_memories):
 
 
 def clock_plan(args, ports):
-    design = json.loads((ROOT / "design.json").read_text())
+    design = json.loads(args.design.read_text())
     periods = {clock["port"]: clock["period_ns"] for clock in design["clocks"]}
     for item in args.clock:
         port, period = item.split("=")
@@ -355,6 +355,27 @@ def reset_plan(args, ports, clocks):
     return plan
 
 
+# Drive each swept input as the core's reset synchronizer does
+# The listed reset then plays the released register, which follows the free
+# synchronized reset by one rising edge of its clock, and the input is high
+# between the two.
+def sweep_plan(args, ports, resets):
+    plan = {}
+    for item in args.sweep:
+        match = re.fullmatch(r"(\w+)=(\w+)", item)
+        if not match:
+            stop(f"--sweep {item} is not PORT=RESET")
+        port, reset = match.group(1), match.group(2)
+        if port not in ports:
+            stop(f"no input {port} for --sweep")
+        if reset not in resets:
+            stop(f"no reset {reset} for --sweep")
+        if reset in plan.values():
+            stop(f"the reset {reset} has two swept inputs")
+        plan[port] = reset
+    return plan
+
+
 # Find the steps where the block reads the outputs
 def read_plan(args, ports, clocks, resets):
     if not args.read_after:
@@ -376,10 +397,12 @@ def read_plan(args, ports, clocks, resets):
 
 
 # Write the top with its clocks, resets and output checks
-def write_top(path, core, clocks, resets, title, reset_once, read=None):
+def write_top(path, core, clocks, resets, title, reset_once, read=None, sweeps=None):
+    sweeps = sweeps or {}
+    swept = {reset: port for port, reset in sweeps.items()}
     ports = core["modules"]["miter_core"]["ports"]
     data = [name for name, port in ports.items() if port["direction"] == "input"
-            and name not in clocks and name not in resets]
+            and name not in clocks and name not in resets and name not in sweeps]
     outputs = [name[len("original_"):] for name in ports if name.startswith("original_")]
     width = lambda name: len(ports[name]["bits"])
     declare = lambda name: f"[{width(name) - 1}:0] " if width(name) > 1 else ""
@@ -414,18 +437,27 @@ def write_top(path, core, clocks, resets, title, reset_once, read=None):
     lines.append("    // Assert each reset at the start and hold it over its minimum of rising edges")
     for port, (clock, edges) in resets.items():
         bits = max(1, edges.bit_length()) + 1
-        lines.append(f"    reg {port} = 1'b0;")
+        free = f"{port}_synchronized" if port in swept else port
+        lines.append(f"    reg {free} = 1'b0;")
         lines.append(f"    reg [{bits - 1}:0] {port}_edges = 0;")
         lines.append(f"    reg [1:0] {port}_releases = 0;")
         choice = f"({port}_releases != 0 || {port}_choice)" if reset_once else f"{port}_choice"
-        lines.append(f"    wire {port}_next = (!{port} && {port}_edges < {edges}) ? 1'b0 : {choice};")
+        lines.append(f"    wire {free}_next = (!{free} && {port}_edges < {edges}) ? 1'b0 : {choice};")
         lines.append("    always @($global_clock) begin")
-        lines.append(f"        {port} <= {port}_next;")
-        lines.append(f"        if ({port}_next) {port}_edges <= 0;")
-        lines.append(f"        else if (!{port} && !{clock} && {clock}_next && {port}_edges < {edges}) "
+        lines.append(f"        {free} <= {free}_next;")
+        lines.append(f"        if ({free}_next) {port}_edges <= 0;")
+        lines.append(f"        else if (!{free} && !{clock} && {clock}_next && {port}_edges < {edges}) "
                      f"{port}_edges <= {port}_edges + 1;")
-        lines.append(f"        if (!{port} && {port}_next && {port}_releases != 3) {port}_releases <= {port}_releases + 1;")
+        lines.append(f"        if (!{free} && {free}_next && {port}_releases != 3) {port}_releases <= {port}_releases + 1;")
         lines.append("    end")
+        if port in swept:
+            lines.append("")
+            lines.append(f"    // Release {port} one rising edge of {clock} after the synchronized reset")
+            lines.append(f"    // It falls with the synchronized reset, and {swept[port]} is high in between.")
+            lines.append(f"    reg {port} = 1'b0;")
+            lines.append(f"    wire {port}_next = {free}_next && ({port} || (!{clock} && {clock}_next && {free}));")
+            lines.append(f"    always @($global_clock) {port} <= {port}_next;")
+            lines.append(f"    wire {swept[port]} = {free} && !{port};")
     lines.append("")
 
     connections = [f"        .{name}({name})" for name in ports if ports[name]["direction"] == "input"]
@@ -573,6 +605,11 @@ def main():
     parser.add_argument("--engine", default="abc pdr")
     parser.add_argument("--timeout", type=int, default=1800)
     parser.add_argument("--reset-once", action="store_true", help="release each reset once and keep it released")
+    parser.add_argument("--design", type=pathlib.Path, default=pathlib.Path("design.json"),
+                        help="design description whose files and clocks the module is elaborated with")
+    parser.add_argument("--sweep", action="append", default=[], metavar="PORT=RESET",
+                        help="drive the input PORT high for the one rising edge between the free synchronized "
+                             "reset and RESET, which follows it, as the core's reset synchronizer does")
     parser.add_argument("--search", type=int, default=60, help="steps past the proof's trace to search for a port")
     parser.add_argument("--read-after", metavar="PORT=CLOCK:EDGES",
                         help="compare the outputs only in the step before the rising edge of CLOCK that comes EDGES "
@@ -580,6 +617,9 @@ def main():
                              "words stay compared in every step")
     args = parser.parse_args()
     args.module_file = (ROOT / args.module_file).resolve() if not args.module_file.is_absolute() else args.module_file
+    args.design = (ROOT / args.design).resolve() if not args.design.is_absolute() else args.design
+    if not args.design.is_file():
+        stop(f"no design description {args.design}")
 
     top = module_name(args.module_file)
     name = args.name or f"{top}_{args.register.replace('.', '_')}_{args.kind}"
@@ -599,6 +639,9 @@ def main():
     say("clocks " + ", ".join(f"{port} half period {low}-{high} steps" for port, (low, high) in clocks.items())
         + "; resets " + ", ".join(f"{port} over {edges} {clock} edge(s)" for port, (clock, edges) in resets.items()))
     read = read_plan(args, port_names, clocks, resets)
+    sweeps = sweep_plan(args, port_names, resets)
+    for port, reset in sweeps.items():
+        say(f"{port} high for the one {resets[reset][0]} edge before {reset} follows its synchronized reset")
     if read:
         say(f"outputs compared only where the block reads them, in the step before a rising edge of {read[1]} "
             f"that comes {read[2]} edge(s) after one that took {read[0]} at 1, with {read[3]} high throughout; "
@@ -608,7 +651,8 @@ def main():
         folder.mkdir(parents=True, exist_ok=True)
         core, pairs, words = build_core(original, mutant, set(unpaired), share_memories)
         (folder / "core.json").write_text(json.dumps(core))
-        outputs = write_top(folder / "miter.sv", core, clocks, resets, f"{top} and {change}", args.reset_once, read)
+        outputs = write_top(folder / "miter.sv", core, clocks, resets, f"{top} and {change}", args.reset_once, read,
+                            sweeps)
         say(f"{pairs} state elements start equal, {len(unpaired)} start free, {words} memory words shared; "
             f"outputs {', '.join(outputs)}")
         return outputs

@@ -5,7 +5,13 @@ cd "$(dirname "$0")/.." || exit 2
 group=${1:?usage: formal/run_mutants.sh GROUP EXPECTED_STATUS}
 expected=${2:?usage: formal/run_mutants.sh GROUP EXPECTED_STATUS}
 limit=${FORMAL_JOBS:-4}
+list=${MUTANT_LIST:-formal/mutants.list}
 mkdir -p build/formal
+if [ ! -f "$list" ]; then
+    echo "run_mutants: no list $list"
+    exit 2
+fi
+echo "run_mutants: group $group of $list"
 
 # Keep the brackets of the list's names and terms from matching file names
 set -f
@@ -29,7 +35,7 @@ while read -r name kind arguments; do
         echo $? > "build/formal/$name.status"
         echo $((SECONDS - started)) > "build/formal/$name.time"
     ) &
-done < formal/mutants.list
+done < "$list"
 wait
 
 if [ "${#names[@]}" -eq 0 ]; then
