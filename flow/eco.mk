@@ -434,3 +434,44 @@ eco-checks:
 
 eco-bench: $(ECO_SRC)/design.json $(ECO_FAULTS)
 	signoff run signoff/$(TOP)_eco.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff/$(TOP)_eco.function
+
+# Release 2.5's surviving mutants
+# Mutants 23, 92, 95 and 103 of the ECO sign-off's draw open a bank's clock
+# gate in core reset, so the four-state reset check is their test.
+
+# Run the four-state reset check on each survivor that opens a bank's gate in core reset
+# Each entry names a patch of tests/cases/eco_mutants and the bank that it
+# changes. The patch goes on its own copy of the patched RTL, and the case is
+# caught only if the check fails on that bank's gate alone.
+ECO_MUTANT_CASES_DIR = $(ECO_DIR)/mutant_cases
+ECO_MUTANT_PATCHES = tests/cases/eco_mutants
+ECO_MUTANT_RESET_CASES = mutant_23_access_inverted:g_reference[2].u_bank mutant_92_issue_unreset:g_reference[3].u_bank \
+	mutant_95_issue_stuck:g_reference[1].u_bank mutant_103_written_unreset:g_reference[1].u_bank
+
+.PHONY: eco-mutant-reset-cases
+
+eco-mutant-reset-cases: $(ECO_SRC)/design.json
+	@missed=0; cases=0; \
+	for entry in $(ECO_MUTANT_RESET_CASES); do \
+	    name=$${entry%%:*}; gate=$${entry#*:}.u_clock_gate; folder=$(ECO_MUTANT_CASES_DIR)/$$name; \
+	    cases=$$((cases + 1)); \
+	    echo "eco-mutant-reset-cases: $$name, expecting $$gate open in core reset"; \
+	    rm -rf $$folder && mkdir -p $$folder && cp -r $(ECO_SRC)/rtl $$folder/ || exit 2; \
+	    patch -d $$folder -p1 --batch --no-backup-if-mismatch < $(ECO_MUTANT_PATCHES)/$$name.patch > $$folder/patch.log || \
+	        { cat $$folder/patch.log; echo "eco-mutant-reset-cases: $$name does not apply"; exit 2; }; \
+	    $(PYTHON) scripts/eco_design.py --design design.json --prefix $$folder --out $$folder/design.json || exit 2; \
+	    SOURCE_ROOT=$$folder BENCH_ROOT=. $(ECO_GATE_CHECK) RUN_NAME=$${folder#build/}/xcheck scripts/reset_x_check.sh \
+	        > $$folder/check.log 2>&1; \
+	    status=$$?; \
+	    grep '^XCHECK [0-9]* samples of gate ' $$folder/check.log; tail -1 $$folder/check.log; \
+	    others=$$(grep '^XCHECK [0-9]* samples of gate ' $$folder/check.log | grep -cvF " gate $$gate open"); \
+	    if [ $$status -eq 1 ] && [ $$others -eq 0 ] && \
+	            grep -qF " samples of gate $$gate open or unknown in core reset" $$folder/check.log; then \
+	        echo "eco-mutant-reset-cases: $$name caught"; \
+	    else \
+	        echo "eco-mutant-reset-cases: $$name missed (exit $$status, $$others other gates)"; \
+	        missed=$$((missed + 1)); \
+	    fi; \
+	done; \
+	echo "eco-mutant-reset-cases: $$((cases - missed)) of $$cases caught"; \
+	[ $$missed -eq 0 ]
