@@ -437,7 +437,8 @@ eco-bench: $(ECO_SRC)/design.json $(ECO_FAULTS)
 
 # Release 2.5's surviving mutants
 # Mutants 23, 92, 95 and 103 of the ECO sign-off's draw open a bank's clock
-# gate in core reset, so the four-state reset check is their test.
+# gate in core reset, so the four-state reset check is their test. Mutants 96
+# and 99 leave every gate shut and are proved equal on the patched modules.
 
 # Run the four-state reset check on each survivor that opens a bank's gate in core reset
 # Each entry names a patch of tests/cases/eco_mutants and the bank that it
@@ -475,3 +476,16 @@ eco-mutant-reset-cases: $(ECO_SRC)/design.json
 	done; \
 	echo "eco-mutant-reset-cases: $$((cases - missed)) of $$cases caught"; \
 	[ $$missed -eq 0 ]
+
+# Check the survivors that leave every gate shut on the patched modules
+ECO_MUTANT_LIST = formal/eco_mutants.list
+
+.PHONY: eco-mutant-proofs eco-mutant-proofs-case
+
+# Prove each listed survivor of the patched copy equal at every output
+eco-mutant-proofs: $(ECO_SRC)/design.json
+	MUTANT_LIST=$(ECO_MUTANT_LIST) formal/run_mutants.sh proof 0
+
+# Show that the check fails on each planted mutant of the patched copy
+eco-mutant-proofs-case: $(ECO_SRC)/design.json
+	MUTANT_LIST=$(ECO_MUTANT_LIST) formal/run_mutants.sh planted 1
