@@ -445,3 +445,171 @@ Row                 Release 2.4  Release 2.4.1 Alone         Limit
 The read row of mutant 104 took longer in release 2.4.1's run than in release 2.4's, with less beside it, so its
 time depends on more than the load. Its limit was 7,800 s in the release run and is 8,400 s from the next
 commit on, twice the longer time.
+
+Release 2.5's survivors
+-----------------------
+
+Release 2.5's sign-off ran the ECO configuration in the release run. Its mutant check met both bars, with 29 of
+30 mutants caught in the whole draw and 15 of 20 in the control draw, and six mutants of the patched copy survived
+the bench. Release 2.4's proofs read release 2.4's RTL, so none of them covers a mutant of the patched copy. The
+lines below are those of the patched copy that ``make eco-src`` writes.
+
+======== ========================== ============================================ ===============================
+Survivor Instance and line          Change                                       Caught or proved by
+======== ========================== ============================================ ===============================
+23       ``g_reference[2].u_bank``, ``access_valid`` inverted in ``busy``        ``make eco-mutant-reset-cases``
+         bank line 59
+92       ``g_reference[3].u_bank``, ``issue_valid`` is never reset               ``make eco-mutant-reset-cases``
+         bank line 79
+95       ``g_reference[1].u_bank``, ``issue_valid`` stuck at 1                   ``make eco-mutant-reset-cases``
+         bank line 79
+96       ``g_reference[2].u_bank``, ``access_write`` is never reset              proof ``eco_mutant_96``
+         bank line 97
+99       ``u_reference_counters``,  ``delta[KEY] != 3'd0`` stuck at 1 in the     proof ``eco_mutant_99``
+         counters line 83           ``count_enable`` of ``g_block[8]``
+103      ``g_reference[1].u_bank``, ``written_valid`` is never reset             ``make eco-mutant-reset-cases``
+         bank line 167
+======== ========================== ============================================ ===============================
+
+Mutant 23 comes from the whole draw and the other five from the control draw. Mutants 96 and 99 are release 2.4's
+mutants 97 and 106 on the patched modules.
+
+Gates open in core reset
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each bank's clock gate takes ``busy`` as its enable. In core reset every term of ``busy`` is 0, because each reads
+a register that the reset clears or an input that is 0 then, and the sweep term is 0 until the cycle before the
+sweep edge. Four survivors break this in one bank. Mutant 23 reads ``!access_valid``, which is 1 for the whole
+assertion. Mutant 95 holds ``issue_valid`` at 1 in its readers, so ``busy`` is always 1. Mutants 92 and 103 take
+the reset off a flag that ``busy`` reads, ``issue_valid`` and ``written_valid``. Such a flag powers up unknown
+and keeps its value through a reset, so the gate may pass the clock in reset until the flag next loads 0. The
+extra edges only clock an idle pipeline, and the bench has no check of the gates, which is how all four passed
+it.
+
+The four-state reset check with ``+gates_shut_in_reset`` samples every enable in core reset, so it is their test.
+Each survivor is written as a patch of the patched copy in ``tests/cases/eco_mutants``, limited to its bank by a
+condition on the bank's ``REFERENCE`` and ``INDEX``. ``make eco-mutant-reset-cases`` applies each patch to its own
+copy of ``build/eco/src`` and runs the check on it. A case is caught only if the check fails with exit 1 and
+names that bank's gate, and no other, open or unknown in core reset. It ran at commit 47132d5 and again with this
+section, and took 3.5 s for all four cases each time, with one simulator thread.
+
+============ ================================================= ================= ========
+Patch        First sample of the bank's gate in core reset      Samples not 0     Verdict
+============ ================================================= ================= ========
+Mutant 23    enable 1 at 50 ns                                  59 of 3,805       caught
+Mutant 92    enable unknown at 50 ns                            4 of 3,806        caught
+Mutant 95    enable 1 at 50 ns                                  58 of 3,804       caught
+Mutant 103   enable unknown at 50 ns                            4 of 3,806        caught
+============ ================================================= ================= ========
+
+Each run checked all 64 enables through both core resets of the bench, the one from power-up at 50 ns and the one
+in mid-traffic at 10,865 ns. The lines of the target::
+
+    XCHECK 59 samples of gate g_reference[2].u_bank.u_clock_gate open or unknown in core reset
+    eco-mutant-reset-cases: mutant_23_access_inverted caught
+    XCHECK 4 samples of gate g_reference[3].u_bank.u_clock_gate open or unknown in core reset
+    eco-mutant-reset-cases: mutant_92_issue_unreset caught
+    XCHECK 58 samples of gate g_reference[1].u_bank.u_clock_gate open or unknown in core reset
+    eco-mutant-reset-cases: mutant_95_issue_stuck caught
+    XCHECK 4 samples of gate g_reference[1].u_bank.u_clock_gate open or unknown in core reset
+    eco-mutant-reset-cases: mutant_103_written_unreset caught
+    eco-mutant-reset-cases: 4 of 4 caught
+
+The target was seen to fail on three wrong entries, given by hand through its variables. Mutant 23's patch was
+named with bank 1, and two patches written like the others for mutants 96 and 99 were named with a gate each. The
+first run failed on bank 2's gate rather than bank 1's, and the reset check passed on the other two, so that no
+gate of either opens in core reset. The target then exits with an error::
+
+    eco-mutant-reset-cases: mutant_23_access_inverted missed (exit 1, 1 other gates)
+    eco-mutant-reset-cases: probe_96 missed (exit 0, 0 other gates)
+    eco-mutant-reset-cases: probe_99 missed (exit 0, 0 other gates)
+    eco-mutant-reset-cases: 0 of 3 caught
+
+Proofs of mutants 96 and 99
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Mutants 96 and 99 leave every gate shut in core reset. ``access_write`` is no term of ``busy``, and block 8's
+count enable reads ``delta_valid``, which the reset clears. They were proved as release 2.4's mutants 97 and 106
+were, on the patched modules, by the rows of ``formal/eco_mutants.list``, which ``make eco-mutant-proofs`` runs.
+``make eco-mutant-proofs-case`` runs the list's two planted rows, which must fail. Each row takes one core.
+
+The miter takes two new options for these rows. ``--design`` names the design description whose files and clocks
+elaborate the module, here the patched copy's. ``--sweep reset_sweep=rst_n`` drives the module's ``reset_sweep``
+input as the core's reset synchronizer does. The top's free reset then stands for the synchronized reset, the
+module's ``rst_n`` follows it one rising edge of ``clk`` later, as ``released`` does, and ``reset_sweep`` is 1 in
+between. The free reset may still rise at any step, where the synchronizer's rises only at an edge, which can only
+add traces. A row without the options gives the same miter as before, which was compared on ``mutant_98``'s row,
+and ``formal/run_mutants.sh`` reads another list where ``MUTANT_LIST`` names one.
+
+With ``reset_sweep`` free, mutant 96's proof fails. In its trace the reset ends with no bank edge inside it, the
+first bank edge after the release loads ``data_write`` from the mutant's stale ``access_write``, and a second
+reset keeps the ``data_match[0]`` that it set, which has no reset::
+
+    mutant_miter: proof with abc pdr: FAIL, 222 s
+    mutant_miter: first difference at step 5, after 3 rising edges of clk
+    mutant_miter: read_count: original 0000001, mutant 0000010
+
+The block never runs that trace in functional mode, since its core reset always ends with the sweep edge, at
+which ``access_write`` takes ``issue_write``, still cleared by the reset.
+
+The proof rows and the planted rows ran side by side, the proofs two at a time and the planted rows one at a time,
+with the miter and the rows of commit 0be3788. The time is that of the proof itself, without the cover run.
+
+============================ ============================================ ================== ======= =======
+Row                          Change in the netlist                        Result             Time    Limit
+============================ ============================================ ================== ======= =======
+``eco_mutant_96``            ``access_write`` is never reset              proved equal       795 s   3,600 s
+``eco_mutant_99``            ``delta[KEY] != 3'd0`` stuck at 1 in block 8 proved equal       428 s   1,800 s
+``eco_planted_write_stuck``  ``write_valid`` stuck at 0                   ``read_count``     147 s   1,800 s
+                                                                          differs
+``eco_planted_enable_stuck`` ``delta[KEY] != 3'd0`` stuck at 0 in block 8 ``below_counts``   404 s   1,800 s
+                                                                          differs
+Mutant 96 with a free sweep  ``access_write`` is never reset              ``read_count``     222 s   900 s
+                                                                          differs
+============================ ============================================ ================== ======= =======
+
+The last row was run by hand and is no row of the list. The lines of the two proofs::
+
+    mutant_miter: eco_mutant_96: access_write is never reset
+    mutant_miter: cover of the last release of every reset: PASS, 15 s
+    mutant_miter: proof with abc pdr: PASS, 795 s
+    mutant_miter: every output equal in every step from reset
+    engine_0: Proved output 0 in frame 14.
+    engine_0: Proved output 1 in frame 14.
+
+    mutant_miter: eco_mutant_99: 'delta[KEY] != 3'd0' stuck at 1 in the logic of g_block[8].count_enable on line 83, 1 reader(s)
+    mutant_miter: cover of the last release of every reset: PASS, 5 s
+    mutant_miter: proof with abc pdr: PASS, 428 s
+    mutant_miter: every output equal in every step from reset
+    engine_0: Proved output 0 in frame 7.
+
+Both targets pass::
+
+    run_mutants: eco_mutant_96: status 0 as expected, 811 s
+    run_mutants: eco_mutant_99: status 0 as expected, 435 s
+    run_mutants: proof, 2 of 2 as expected
+    run_mutants: eco_planted_write_stuck: status 1 as expected, 163 s
+    run_mutants: eco_planted_enable_stuck: status 1 as expected, 410 s
+    run_mutants: planted, 2 of 2 as expected
+
+Mutant 96's proof holds for the same reason as release 2.4's. The sweep edge loads ``access_write`` from
+``issue_write`` while the reset still holds that at 0, so the stale value never reaches ``data_write``. Mutant
+99's extra edges come only when ``delta[64]`` is 0, and block 8's other deltas are then 0 as well.
+
+Open after release 2.5
+~~~~~~~~~~~~~~~~~~~~~~
+
+- The sign-off's mutant run does not read these checks, so its record still lists all six as survivors.
+- Neither new target is in the lists of ``make signoff`` or of the CI.
+- Mutants 92 and 103 are caught through a flag that starts unknown at power-up, and the check reports only the
+  first of their four samples, at 50 ns. A start state of 0 would not show them, and whether the mid-traffic
+  reset alone catches them was not checked.
+- The patches and the miter's mutants were rebuilt from the sign-off's descriptions, not taken from its mutated
+  netlist. Mutant 95's patch holds ``issue_valid`` at 1 in both of its readers, ``busy`` and ``access_valid``.
+- The sweep option models functional mode alone. In test mode the core's reset follows ``rst_n`` with no sweep,
+  which the proofs do not cover, and the free-sweep trace shows that mutant 96 can then change its bank's
+  ``read_count``. No run looked at whether that reaches a pin in test mode.
+- The patches of mutants 96 and 99 that the reset check passed were written by hand and are not kept. The one of
+  mutant 99 changed block 8 in both counter instances.
+- The proofs ran with two proofs and one planted row beside them. Beside a whole sign-off, release 2.4's row of
+  the same access mutant ran out at 1,802 s, so the limits of 3,600 s and 1,800 s may be short in a release run.
