@@ -230,7 +230,7 @@ SIGNOFF_CHECKS := signoff-run signoff-run-166 crosstalk-estimate crosstalk-estim
 SIGNOFF_LANE_RUNS := signoff-run signoff-run-166 eco-signoff-run eco-signoff-run-166 power-breakdown \
 	power-breakdown-case power-states power-states-case eco-power-breakdown eco-power-states eco-power-states-case
 SIGNOFF_LANE_FORMAL := mutant-proofs mutant-proofs-case mutant-bench-cases mutant-module-differences mutant-91-ports \
-	signoff-density eco-signoff-density
+	signoff-density eco-signoff-density eco-mutant-proofs eco-mutant-proofs-case
 SIGNOFF_LANE_OTHER := $(filter-out $(SIGNOFF_LANE_RUNS) $(SIGNOFF_LANE_FORMAL),$(SIGNOFF_CHECKS) $(SIGNOFF_ECO_CHECKS))
 SIGNOFF_INPUTS := gds build/design_166.json $(VIEW_SPEFS) $(ECO_SIGNOFF_INPUTS) eco-views
 
@@ -243,7 +243,7 @@ signoff: $(SIGNOFF_INPUTS)
 # Continuous integration: function, the flow through global placement, its equivalence and constraints
 CI_CHECKS := docs model-test lint check-cells-case bench bench-166 synth place placed-cells placed-equivalence \
 	early-place floorplan-check floorplan-check-case hold-buffers-case reset-x-check reset-x-check-case \
-	power-breakdown-case power-states-case eco-bench eco-reset-x-check eco-reset-x-check-case
+	power-breakdown-case power-states-case eco-bench eco-reset-x-check eco-reset-x-check-case eco-mutant-reset-cases
 
 placed-cells: $(KIT_DIR)/dont_use.txt
 	$(PYTHON) scripts/check_cells.py --dont-use $(KIT_DIR)/dont_use.txt build/pnr/2_place.v

@@ -216,7 +216,7 @@ Power. The project's checks run on the ECO layout as on release 2.4's, the abstr
 compared with release 2.4's, and ``make eco-fill-check`` holds every changed fill shape to within 40 um of an
 edit.
 
-``make signoff`` runs release 2.4's 53 checks and the ECO's 51, both ECO sign-off runs and release bars among
+``make signoff`` runs release 2.4's 53 checks and the ECO's 54, both ECO sign-off runs and release bars among
 them, in three lanes side by side (``scripts/run_lanes.sh``), so that one run fits a working day. One lane runs the whole sign-offs
 with the power tables that read them, one the mutant proofs with the density runs, and one every other check.
 The inputs that the lanes share are built first, so that no two lanes make the same file.

@@ -424,7 +424,8 @@ SIGNOFF_ECO_CHECKS := eco-signoff-run eco-signoff-run-166 eco-frozen-check eco-f
 	eco-reset-release-timing-case eco-reset-output-delays eco-reset-output-delays-case eco-gating-checks \
 	eco-gating-checks-case eco-power-breakdown eco-power-states eco-power-states-case
 SIGNOFF_ECO_CHECKS += eco-reset-x-check eco-reset-x-check-case eco-random-start eco-random-start-133 eco-crossing-injection \
-	eco-crossing-injection-133 eco-period-sweep eco-signoff-release eco-signoff-release-166
+	eco-crossing-injection-133 eco-period-sweep eco-signoff-release eco-signoff-release-166 eco-mutant-reset-cases \
+	eco-mutant-proofs eco-mutant-proofs-case
 
 eco-checks:
 	scripts/run_checks.sh $(SIGNOFF_ECO_CHECKS)

@@ -600,7 +600,8 @@ Open after release 2.5
 ~~~~~~~~~~~~~~~~~~~~~~
 
 - The sign-off's mutant run does not read these checks, so its record still lists all six as survivors.
-- Neither new target is in the lists of ``make signoff`` or of the CI.
+- The three targets joined ``make signoff``, and ``make eco-mutant-reset-cases`` the CI, after release 2.5's
+  release run, so that run ran none of them. The figures above come from a build of the patched copy alone.
 - Mutants 92 and 103 are caught through a flag that starts unknown at power-up, and the check reports only the
   first of their four samples, at 50 ns. A start state of 0 would not show them, and whether the mid-traffic
   reset alone catches them was not checked.

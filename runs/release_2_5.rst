@@ -31,9 +31,9 @@ The release run
 The figures of this section and the two that follow come from one clean checkout of commit 11ff650, cloned beside
 the lock so that the sign-off judges it, in which ``make signoff`` rebuilt release 2.4 and the ECO from the RTL
 and ran release 2.4's 53 checks and the ECO's 49 in three lanes, both ECO release bars among them. All 102 passed,
-in 116 minutes. Later commits add documents, the timing model comparison and the tests of the ECO sign-off's
-surviving mutants, which ran on the same build afterwards (sections Timing and power before and after, and What
-failed or went unchecked). From the run::
+in 116 minutes. Later commits add documents, the timing model comparison, which ran on the same build afterwards,
+and the tests of the ECO sign-off's surviving mutants, which ran on a build of the patched copy (sections Timing
+and power before and after, and What failed or went unchecked). From the run::
 
    SIGNOFF PASS rank_match: 31 passed; not applicable: frozen, rebuilt, levels
    SIGNOFF PASS rank_match_166: 31 passed; not applicable: frozen, rebuilt, levels
@@ -789,8 +789,10 @@ What failed or went unchecked
   (``access_valid`` inverted in a reference bank's ``busy``), 92 (``issue_valid`` without reset), 95
   (``issue_valid`` stuck at 1), 96 (``access_write`` without reset), 99 (a count enable's delta term stuck at 1)
   and 103 (``written_valid`` without reset). Release 2.4's run drew the same kinds of mutant but for 23 and 92, and
-  its proofs read them on release 2.4's RTL (the run record Mutant proofs). No test or proof of the patched copy
-  reads them yet.
+  its proofs read them on release 2.4's RTL. After the release run, ``make eco-mutant-reset-cases`` showed the
+  four-state reset check failing on 23, 92, 95 and 103, each on its own bank's gate, and ``make eco-mutant-proofs``
+  proved 96 and 99 equal on the patched modules in functional mode (the run record Mutant proofs, section Release
+  2.5's survivors). The sign-off's record still lists the six, and test mode is not covered by the two proofs.
 - The ECO layout's test-mode release case draws no recovery fault at a release on the clock edge, so ``make
   eco-test-mode-release-case`` shows only the bench's own window check failing. On release 2.4's layout the same
   release draws recovery faults at the counter flops, and that case still requires them.
