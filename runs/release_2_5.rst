@@ -58,10 +58,10 @@ both ECO configurations reads it, and 160 nets are routed again. The 10 cells of
 inputs are listed on the ECO page (ECOs on a routed database, section Release 2.5: clock gates shut in reset), and
 the repairs add 15 buffers on 12 of the touched nets. The router reports no violation and no antenna fault, every
 changed fill shape lies within 10.6 um of an edit (``make eco-fill-check``, bound 40 um), the equivalence check
-proves the ECO's final netlist equal to the patched RTL, and withdrawn cells stand in no netlist of the ECO::
+proves the ECO's final netlist equal to the patched RTL (``make eco-equivalence``), and withdrawn cells stand in
+no netlist of the ECO::
 
    compare_fill: farthest changed shape 10.6 um from an edit (Metal4 at 1617.0, 598.0 um)
-   [info] [eqcheck] Verdict: EQUIVALENT (exit 0)
    check_cells: PASS build/eco/pnr/6_final.v: no withdrawn cell in 94256 cell instances
 
 The abstract's 309 pins, 12 obstruction lines and outline equal release 2.4's and release 1.1's, and the feed

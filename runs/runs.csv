@@ -64,7 +64,7 @@ release_2_4_1_133,2026-12-27,c100ebe,sign-off,128,1.450,0.00,0.041,0,0,641634,33
 release_2_4_1_166,2026-12-27,c100ebe,sign-off,128,0.625,0.00,0.041,0,0,641634,33895,clean checkout beside the lock; make signoff 53 of 53 in 184 min; rank_match_166 SIGNOFF PASS with 31 checks (lock judged); 76.98 mW; no column 5.49 mW; in reset 44.08 mW; crosstalk estimate setup +0.233 slow
 eco_2_5_first_form,2026-12-27,5eb3d0c,sign-off bench,128,,,,,,,,patch without the sweep on RTL; signoff --only bench 1 of 12 runs passed; random starts 36 of 42 failed; withdrawn for the sweep form
 eco_2_5_sweep_form,2026-12-27,f224325,RTL checks,128,,,,,,,,sweep form on RTL; bench 12 of 12; random starts 9 of 9 at each grade; crossing injection at 6.0 ns 10 of 12 (release_in_transfer seeds 1 and 2); fixed in 0b77b01
-eco_2_5_dev_166,2026-12-27,0b5ffeb,sign-off,128,0.694,0.00,0.033,0,0,,,development ECO layout of the sweep form (20 cells added); rank_match_eco_166 SIGNOFF PASS with 31 checks; 76.899 mW; eqcheck equivalent
+eco_2_5_dev_166,2026-12-27,0b5ffeb,sign-off,128,0.694,0.00,0.033,0,0,,,development ECO layout of the sweep form (20 cells added); rank_match_eco_166 SIGNOFF PASS with 31 checks; 76.899 mW; final netlist proved equivalent
 eco_2_5_dev_reset_outputs,2026-12-27,0b77b01,reset output delays,128,,,,,,,,development ECO layout with the crossing reset (24 cells added); pix_eor 5.118 ns at slow over the 5 ns bound; fixed in 3bc5252 (4.830 ns)
 eco_2_5_record_133,2026-12-27,d915dd2,sign-off,128,1.450,0.00,0.042,0,0,641978,33920,development ECO layout of 3bc5252 (25 cells added); --record; rank_match_eco SIGNOFF PASS with 31 checks; 61.73 mW; a first record run at b137e22 errored on size equiv and frozen without the ECO's synthesis and release 2.4's final DEF (fixed in d915dd2)
 eco_2_5_record_166,2026-12-27,d915dd2,sign-off,128,0.623,0.00,0.042,0,0,641978,33920,same layout; --record; rank_match_eco_166 SIGNOFF PASS with 31 checks; 76.88 mW
