@@ -28,12 +28,12 @@ outputs later than the interface allows, until commit 3bc5252 gave the crossing'
 The release run
 ---------------
 
-The figures of this section and the two that follow come from one clean checkout of commit 11ff650, cloned beside
-the lock so that the sign-off judges it, in which ``make signoff`` rebuilt release 2.4 and the ECO from the RTL
-and ran release 2.4's 53 checks and the ECO's 49 in three lanes, both ECO release bars among them. All 102 passed,
-in 116 minutes. Later commits add documents, the timing model comparison, which ran on the same build afterwards,
-and the tests of the ECO sign-off's surviving mutants, which ran on a build of the patched copy (sections Timing
-and power before and after, and What failed or went unchecked). From the run::
+The figures of this record come from one clean checkout of commit 2490a51, cloned beside the lock so that the
+sign-off judges it, in which ``make signoff`` rebuilt release 2.4 and the ECO from the RTL and ran release 2.4's
+53 checks and the ECO's 54 in three lanes, both ECO release bars among them. All 107 passed, in 139 minutes. A
+first release run, on commit 11ff650, had passed all 102 checks that ``make signoff`` then held, in 116 minutes
+and with the same figures. The timing model comparison and the tests of the ECO sign-off's surviving mutants came
+after it, so the run was repeated with them. Later commits change documents only. From the run::
 
    SIGNOFF PASS rank_match: 31 passed; not applicable: frozen, rebuilt, levels
    SIGNOFF PASS rank_match_166: 31 passed; not applicable: frozen, rebuilt, levels
@@ -42,7 +42,7 @@ and power before and after, and What failed or went unchecked). From the run::
    SIGNOFF PASS rank_match_eco: 32 passed; not applicable: rebuilt, levels   (--release)
    SIGNOFF PASS rank_match_eco_166: 32 passed; not applicable: rebuilt, levels   (--release)
    lock: 0 of 13 locked files are missing or changed
-   102 passed, 0 failed in 3 lanes
+   107 passed, 0 failed in 3 lanes
 
 The ECO configurations judge the lock, the frozen table and the record besides release 2.4's checks. The density
 deck's runs on both layouts stay open on the TopMetal2 density row, which ``signoff/pending`` lists as the chip's
@@ -156,8 +156,7 @@ through the init term, and ``make eco-reset-release-timing`` times that release 
    rst_n to the clock gates setup  slow         24.576       4.285  rst_n       g_test[0].u_bank.u_clock_gate.u_cell/GATE
    rst_n to the clock gates hold   fast          0.619       0.459  rst_n       u_test_counters.g_block[11].u_count_gate.u_cell/GATE
 
-``make eco-timing-model-compare``, added after the release run and run on its build, evaluates release 2.4's and
-the ECO's timing models at the port slews and loads of the ECO's model check and gives each port group's change.
+``make eco-timing-model-compare`` evaluates release 2.4's and the ECO's timing models at the port slews and loads of the ECO's model check and gives each port group's change.
 Every arc stands in both models. The largest change is ``rst_n``'s recovery arc, 13.9 ps later at slow, because
 the release register and the new bypass now stand between the port and the core's reset tree. ``scan_out[8]``
 moves by 9.2 ps at slow and every other arc by less than 4.1 ps::
@@ -789,9 +788,9 @@ What failed or went unchecked
   (``access_valid`` inverted in a reference bank's ``busy``), 92 (``issue_valid`` without reset), 95
   (``issue_valid`` stuck at 1), 96 (``access_write`` without reset), 99 (a count enable's delta term stuck at 1)
   and 103 (``written_valid`` without reset). Release 2.4's run drew the same kinds of mutant but for 23 and 92, and
-  its proofs read them on release 2.4's RTL. After the release run, ``make eco-mutant-reset-cases`` showed the
+  its proofs read them on release 2.4's RTL. In the release run ``make eco-mutant-reset-cases`` showed the
   four-state reset check failing on 23, 92, 95 and 103, each on its own bank's gate, and ``make eco-mutant-proofs``
-  proved 96 and 99 equal on the patched modules in functional mode (the run record Mutant proofs, section Release
+  proved 96 and 99 equal on the patched modules in functional mode, in 1,104 and 530 s (the run record Mutant proofs, section Release
   2.5's survivors). The sign-off's record still lists the six, and test mode is not covered by the two proofs.
 - The ECO layout's test-mode release case draws no recovery fault at a release on the clock edge, so ``make
   eco-test-mode-release-case`` shows only the bench's own window check failing. On release 2.4's layout the same

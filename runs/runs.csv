@@ -73,3 +73,5 @@ release_2_5_rel24_133,2026-12-27,11ff650,sign-off,128,1.450,0.00,0.041,0,0,64163
 release_2_5_rel24_166,2026-12-27,11ff650,sign-off,128,0.625,0.00,0.041,0,0,641634,33895,same run; rank_match_166 SIGNOFF PASS with 31 checks; 76.98 mW; no column 5.490 mW; in reset 44.076 mW
 release_2_5_eco_133,2026-12-27,11ff650,sign-off,128,1.450,0.00,0.042,0,0,641978,33920,ECO in the same run; make signoff 102 of 102 in 116 min (53 release 2.4 and 49 ECO checks in three lanes); rank_match_eco SIGNOFF PASS with 32 checks (lock frozen record); --release PASS; 61.73 mW; no column 4.421 mW (+0.19%); in reset 2.506 mW (goal 4.41); ECO final DEF 71c0d2a85253dc5be8efd11b71792048
 release_2_5_eco_166,2026-12-27,11ff650,sign-off,128,0.623,0.00,0.042,0,0,641978,33920,same run; rank_match_eco_166 SIGNOFF PASS with 32 checks; --release PASS; 76.88 mW; no column 5.501 mW (+0.19%); in reset 3.103 mW (goal 5.49); crosstalk estimate setup +0.232 slow; gating worst setup +0.577 slow
+release_2_5_final_133,2026-12-27,2490a51,sign-off,128,1.450,0.00,0.042,0,0,641978,33920,repeat of the release run with the timing model comparison and the ECO mutant tests; make signoff 107 of 107 in 139 min; rank_match_eco SIGNOFF PASS with 32 checks; --release PASS; every figure equal to the run of 11ff650; release 2.4 DEF 75a7929503e98ce573e5167e3714b0ff
+release_2_5_final_166,2026-12-27,2490a51,sign-off,128,0.623,0.00,0.042,0,0,641978,33920,same run; rank_match_eco_166 SIGNOFF PASS with 32 checks; --release PASS; ECO mutant proofs 1104 and 530 s; mutant reset cases 4 of 4
