@@ -395,6 +395,11 @@ def port_class(port):
     return classes.get(base, "other ports")
 
 
+def arc_kind(side):
+    # Name an arc's side as the summaries group it
+    return {"tree max": "latency", "tree min": "latency", "max": "delay", "min": "delay"}.get(side, side)
+
+
 def natural(name):
     return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
 
@@ -568,8 +573,7 @@ def main():
             for arc in port["arcs"]:
                 if "difference" not in arc:
                     continue
-                kind = {"tree max": "latency", "tree min": "latency", "max": "delay", "min": "delay"}.get(
-                    arc["side"], arc["side"])
+                kind = arc_kind(arc["side"])
                 worst.setdefault((port["group"], kind), []).append(arc)
         corner_failed = sum(not port["passed"] for port in ports)
         summary.append(f"{corner}: {len(ports) - corner_failed} ports passed, {corner_failed} failed")

@@ -4,7 +4,8 @@ import argparse
 import sys
 from pathlib import Path
 
-from check_timing_model import LIBRARIES, DESIGN, CheckError, Model, model_figures, natural, port_class, read_figures
+from check_timing_model import (LIBRARIES, DESIGN, CheckError, Model, arc_kind, model_figures, natural, port_class,
+                                read_figures)
 
 
 def log(message):
@@ -19,14 +20,15 @@ def compare_corner(corner, arguments):
     figures = read_figures(arguments.figures_dir / corner / "figures.txt")
     before = model_figures(reference, figures)
     after = model_figures(model, figures)
-    missing = sorted(set(before) ^ set(after), key=lambda key: natural(key[0]))
+    order = lambda key: (natural(key[0]), key[1:])
+    missing = sorted(set(before) ^ set(after), key=order)
     for port, clock, side, edge in missing:
         where = "the reference" if (port, clock, side, edge) not in before else "the model"
         print(f"{corner}: {port} {side} {edge} on {clock} is missing from {where}")
     groups = {}
-    for key in sorted(set(before) & set(after), key=lambda key: natural(key[0])):
+    for key in sorted(set(before) & set(after), key=order):
         port, clock, side, edge = key
-        kind = {"tree max": "latency", "tree min": "latency", "max": "delay", "min": "delay"}.get(side, side)
+        kind = arc_kind(side)
         difference = after[key][0] - before[key][0]
         groups.setdefault((port_class(port), kind), []).append((difference, port, side, edge))
     print(f"{'Corner':6}  {'Ports':20}  {'Arc':8}  {'Arcs':>5}  {'Mean (ps)':>9}  {'Worst (ps)':>10}  Worst arc")
