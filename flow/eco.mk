@@ -3,7 +3,7 @@
 ECO_DIR = build/eco
 ECO_SRC = $(ECO_DIR)/src
 ECO_PNR = $(ECO_DIR)/pnr
-ECO_PATCHES = eco/rtl.patch
+ECO_PATCHES = eco/rtl.patch eco/crossing.patch
 ECO_RTL_FILES := $(addprefix build/eco/src/,$(RTL_FILES))
 RELEASE_PNR = build/pnr
 
