@@ -1,4 +1,4 @@
-# Release 2.5: clock gates shut in reset, as an ECO on release 2.4's layout
+# ECO on release 2.4's layout: clock gates shut in reset (release 2.5) and crossing load terms (release 2.6)
 
 ECO_DIR = build/eco
 ECO_SRC = $(ECO_DIR)/src
@@ -87,48 +87,66 @@ eco-period-sweep: $(ECO_SRC)/design.json
 	SOURCE_ROOT=$(ECO_SWEEP_DIR)/source SWEEP_DIR=$(ECO_SWEEP_DIR)/sweep scripts/period_sweep.sh
 
 # The ECO's layout
-# The edits are derived from the release layout's netlist, applied to its final
-# database, routed, filled again where they changed and streamed.
-ECO_STAGE_ENV = ECO_DIR=$(ECO_PNR) ECO_EDITS=$(ECO_PNR)/edits.json
+# Two stages of edits: the clock gates' (release 2.5) on release 2.4's routed
+# database, and the crossings' load terms (release 2.6) on the result. Each is
+# derived from its start layout's netlist, applied to its final database, routed,
+# filled again where it changed and saved, and the second gives the final layout.
+ECO_GATES_PNR = $(ECO_DIR)/gates
 
 .PHONY: eco eco-gds
 
-$(ECO_PNR)/edits.json: $(RELEASE_PNR)/6_final.odb scripts/eco_edits.py $(KIT_DIR)/dont_use.txt
-	@mkdir -p $(ECO_PNR)
+$(ECO_GATES_PNR)/edits.json: $(RELEASE_PNR)/6_final.odb scripts/eco_edits.py $(KIT_DIR)/dont_use.txt
+	@mkdir -p $(ECO_GATES_PNR)
 	$(PYTHON) scripts/eco_edits.py --netlist $(RELEASE_PNR)/6_final.v --def $(RELEASE_PNR)/6_final.def \
 		--liberty $(KIT_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib --chains $(RELEASE_PNR)/scan_chains.json \
-		--chains-out $(ECO_PNR)/scan_chains.json --out $@ > $(ECO_PNR)/edits.log; \
+		--chains-out $(ECO_GATES_PNR)/scan_chains.json --out $@ > $(ECO_GATES_PNR)/edits.log; \
+	status=$$?; cat $(ECO_GATES_PNR)/edits.log; exit $$status
+
+$(ECO_PNR)/edits.json: $(ECO_GATES_PNR)/6_final.odb scripts/eco_crossing_edits.py scripts/eco_edits.py
+	@mkdir -p $(ECO_PNR)
+	$(PYTHON) scripts/eco_crossing_edits.py --netlist $(ECO_GATES_PNR)/6_final.v --def $(ECO_GATES_PNR)/6_final.def \
+		--out $@ > $(ECO_PNR)/edits.log; \
 	status=$$?; cat $(ECO_PNR)/edits.log; exit $$status
 
-$(ECO_PNR)/4_grt.odb $(ECO_PNR)/5_route.odb $(ECO_PNR)/5_fillers.odb $(ECO_PNR)/6_final.odb: private PNR_DIR = $(ECO_PNR)
-$(ECO_PNR)/4_grt.odb $(ECO_PNR)/5_route.odb $(ECO_PNR)/6_final.odb: private PNR_THREADS = $(LONG_STAGE_THREADS)
+# Keep the chains, since the crossings' edits add no flop
+$(ECO_PNR)/scan_chains.json: $(ECO_GATES_PNR)/6_final.odb
+	@mkdir -p $(ECO_PNR)
+	cp $(ECO_GATES_PNR)/scan_chains.json $@
 
-# Edit the release layout, place the new cells and route globally
-$(ECO_PNR)/4_grt.odb: $(ECO_PNR)/edits.json $(RELEASE_PNR)/6_final.odb $(PNR_SDC) $(PNR_SHIFT_SDC) flow/setup.tcl \
-		flow/eco.tcl
-	$(call run_stage,flow/eco.tcl,PNR_STAGE_DB=$(RELEASE_PNR)/6_final.odb $(ECO_STAGE_ENV))
-	$(CHECK_CELLS) $(ECO_PNR)/4_grt.v
+# Run one stage of edits in its folder on its start database
+define eco_stage
+$(1)/4_grt.odb $(1)/5_route.odb $(1)/5_fillers.odb $(1)/6_final.odb: private PNR_DIR = $(1)
+$(1)/4_grt.odb $(1)/5_route.odb $(1)/6_final.odb: private PNR_THREADS = $$(LONG_STAGE_THREADS)
+
+# Edit the start layout, place the new cells and route globally
+$(1)/4_grt.odb: $(1)/edits.json $(2)/6_final.odb $$(PNR_SDC) $$(PNR_SHIFT_SDC) flow/setup.tcl flow/eco.tcl
+	$$(call run_stage,flow/eco.tcl,PNR_STAGE_DB=$(2)/6_final.odb ECO_DIR=$(1) ECO_EDITS=$(1)/edits.json)
+	$$(CHECK_CELLS) $(1)/4_grt.v
 
 # Route the touched nets in detail
-$(ECO_PNR)/5_route.odb: $(ECO_PNR)/4_grt.odb flow/route.tcl
-	$(call run_stage,flow/route.tcl,PNR_STAGE_DB=$< ROUTE_STEP=detailed)
-	$(CHECK_CELLS) $(ECO_PNR)/5_route.v
+$(1)/5_route.odb: $(1)/4_grt.odb flow/route.tcl
+	$$(call run_stage,flow/route.tcl,PNR_STAGE_DB=$$< ROUTE_STEP=detailed)
+	$$(CHECK_CELLS) $(1)/5_route.v
 
 # List the kept fill shapes that the new wires came too close to
-$(ECO_PNR)/fill_clearance.txt: $(ECO_PNR)/5_route.odb scripts/eco_fill_clearance.py
-	$(PYTHON) scripts/eco_fill_clearance.py --release $(RELEASE_PNR)/6_final.def --routed $(ECO_PNR)/5_route.def --out $@
+$(1)/fill_clearance.txt: $(1)/5_route.odb scripts/eco_fill_clearance.py
+	$$(PYTHON) scripts/eco_fill_clearance.py --release $(2)/6_final.def --routed $(1)/5_route.def --out $$@
 
 # Put the start filler cells back where they still fit, and take those fill shapes off
-$(ECO_PNR)/5_fillers.odb: $(ECO_PNR)/5_route.odb $(ECO_PNR)/fill_clearance.txt flow/eco_fillers.tcl
-	$(call run_stage,flow/eco_fillers.tcl,PNR_STAGE_DB=$< ECO_DIR=$(ECO_PNR) ECO_FILL_CLEARANCE=$(ECO_PNR)/fill_clearance.txt)
+$(1)/5_fillers.odb: $(1)/5_route.odb $(1)/fill_clearance.txt flow/eco_fillers.tcl
+	$$(call run_stage,flow/eco_fillers.tcl,PNR_STAGE_DB=$$< ECO_DIR=$(1) ECO_FILL_CLEARANCE=$(1)/fill_clearance.txt)
 
 # Fill, check and save with the release's finish stage
-$(ECO_PNR)/6_final.odb: $(ECO_PNR)/5_fillers.odb flow/finish.tcl flow/fill.json
-	$(call run_stage,flow/finish.tcl,PNR_STAGE_DB=$<)
-	$(CHECK_CELLS) $(ECO_PNR)/6_final.v
-	$(HOLD_BUFFERS) --def $(ECO_PNR)/6_final.def
+$(1)/6_final.odb: $(1)/5_fillers.odb flow/finish.tcl flow/fill.json
+	$$(call run_stage,flow/finish.tcl,PNR_STAGE_DB=$$<)
+	$$(CHECK_CELLS) $(1)/6_final.v
+	$$(HOLD_BUFFERS) --def $(1)/6_final.def
+endef
 
-$(ECO_PNR)/final.def: $(ECO_PNR)/6_final.odb
+$(eval $(call eco_stage,$(ECO_GATES_PNR),$(RELEASE_PNR)))
+$(eval $(call eco_stage,$(ECO_PNR),$(ECO_GATES_PNR)))
+
+$(ECO_PNR)/final.def: $(ECO_PNR)/6_final.odb $(ECO_PNR)/scan_chains.json
 	cp $(ECO_PNR)/6_final.def $@
 
 $(ECO_PNR)/merged.gds: $(ECO_PNR)/final.def scripts/gds_merge.py
@@ -237,7 +255,13 @@ ECO_FAULT = $(PYTHON) scripts/eco_fault.py --source-root $(ECO_SRC) --patch $< -
 
 eco-faults: $(ECO_FAULTS)
 
-$(ECO_DIR)/faults/mutant_91_%.patch: tests/cases/mutant_91_ports/%.patch $(ECO_SRC)/design.json scripts/eco_fault.py
+# The crossing's faults are written for its patched form
+$(ECO_DIR)/faults/mutant_91_control_crossing.patch: tests/cases/eco_faults/mutant_91_control_crossing.patch \
+		$(ECO_SRC)/design.json scripts/eco_fault.py
+	$(ECO_FAULT)
+
+$(ECO_DIR)/faults/config_request_late.patch: tests/cases/eco_faults/config_request_late.patch $(ECO_SRC)/design.json \
+		scripts/eco_fault.py
 	$(ECO_FAULT)
 
 $(ECO_DIR)/faults/%.patch: tests/cases/faults/%.patch $(ECO_SRC)/design.json scripts/eco_fault.py
@@ -272,15 +296,15 @@ eco-signoff-release-166: $(ECO_SIGNOFF_INPUTS)
 eco-signoff-density: $(ECO_GDS)
 	signoff run signoff/$(TOP)_density.toml -D layout=$(ECO_PNR) -j 8 --only drc --out build/signoff/$(TOP)_eco.density
 
-# Write the frozen table's exceptions from the ECO stage's lists
-ECO_CELL_LISTS = $(addprefix $(ECO_PNR)/,removed_cells.txt added_cells.txt moved_cells.txt)
+# Write the frozen table's exceptions from the ECO stages' lists
+ECO_CELL_LISTS = $(foreach folder,$(ECO_GATES_PNR) $(ECO_PNR),$(addprefix $(folder)/,removed_cells.txt added_cells.txt moved_cells.txt))
 
 eco-frozen: $(ECO_CELL_LISTS) scripts/eco_frozen.py
-	$(PYTHON) scripts/eco_frozen.py --eco-dir $(ECO_PNR) --out signoff/$(TOP)_eco.frozen.toml
+	$(PYTHON) scripts/eco_frozen.py --eco-dir $(ECO_GATES_PNR) --eco-dir $(ECO_PNR) --out signoff/$(TOP)_eco.frozen.toml
 
 # Check that the committed frozen table names what the ECO stage changed
 eco-frozen-check: $(ECO_CELL_LISTS) scripts/eco_frozen.py
-	$(PYTHON) scripts/eco_frozen.py --eco-dir $(ECO_PNR) --out $(ECO_DIR)/frozen.toml
+	$(PYTHON) scripts/eco_frozen.py --eco-dir $(ECO_GATES_PNR) --eco-dir $(ECO_PNR) --out $(ECO_DIR)/frozen.toml
 	diff signoff/$(TOP)_eco.frozen.toml $(ECO_DIR)/frozen.toml || \
 		{ echo "eco-frozen-check: signoff/$(TOP)_eco.frozen.toml is out of date; run make eco-frozen"; exit 1; }
 	echo "eco-frozen-check: the frozen table names what the ECO stage changed"

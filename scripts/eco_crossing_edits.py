@@ -1,0 +1,133 @@
+#!/usr/bin/env python3
+# Crossing load-term edits for the release 2.6 ECO
+import argparse
+import json
+import sys
+from pathlib import Path
+
+from eco_edits import Failure, fail, plain, read_netlist, read_places
+
+INVERTER = "sg13g2_inv_2"
+AND_NOT = "sg13g2_nor2b_2"
+SCAN_PINS = {"SCD", "SCE"}
+SIDES = {"config": "ring_clk", "status": "clk"}
+
+
+def progress(message):
+    print(f"eco_crossing_edits: {message}", flush=True)
+
+
+def escaped(name):
+    return "\\" + name
+
+
+# Find the single driver of a named net
+def driver_of(drivers, net, pin="Q"):
+    found = drivers.get(escaped(net))
+    if found is None:
+        fail(f"no driver of {net}")
+    if found[1] != pin:
+        fail(f"{net} is driven by {plain(found[0])}/{found[1]}, not by a {pin} pin")
+    return found[0]
+
+
+def derive(instances, drivers, loads, places):
+    new_cells = []
+    connections = []
+
+    def place_of(instance):
+        name = plain(instance)
+        if name not in places:
+            fail(f"{name} has no place in the DEF")
+        return places[name]
+
+    def pins_of(instance):
+        return instances[instance][1]
+
+    def connect(instance, pin, net, reason):
+        connections.append({"instance": plain(instance), "pin": pin, "net": plain(net),
+                            "old_net": plain(pins_of(instance)[pin]), "reason": reason})
+
+    def add_cell(name, master, pins, near, reason):
+        new_cells.append({"name": name, "master": master, "pins": {pin: plain(net) for pin, net in pins.items()},
+                          "near_um": [round(near[0], 2), round(near[1], 2)], "reason": reason})
+
+    for side, clock in SIDES.items():
+        prefix = "u_control_crossing"
+        request = f"{prefix}.{side}_req"
+        armed_first = f"{prefix}.{side}_armed[0]"
+        armed_second = f"{prefix}.{side}_armed[1]"
+        first_stage = f"{prefix}.u_{side}_ack_sync.first_stage"
+        last_stage = f"{prefix}.u_{side}_ack_sync.q"
+        other_request = f"{prefix}.u_{side}_req_sync.q"
+
+        # Find the handshake flops
+        request_flop = driver_of(drivers, request)
+        armed_flop = driver_of(drivers, armed_second)
+        first_flop = driver_of(drivers, first_stage)
+        last_flop = driver_of(drivers, last_stage)
+        request_next = pins_of(request_flop)["D"]
+        if plain(pins_of(armed_flop)["D"]) != armed_first:
+            fail(f"{plain(armed_flop)}/D is on {plain(pins_of(armed_flop)['D'])}, not {armed_first}")
+        if plain(pins_of(first_flop)["D"]) != other_request:
+            fail(f"{plain(first_flop)}/D is on {plain(pins_of(first_flop)['D'])}, not {other_request}")
+        if plain(pins_of(last_flop)["D"]) != first_stage:
+            fail(f"{plain(last_flop)}/D is on {plain(pins_of(last_flop)['D'])}, not {first_stage}")
+        for flop in (request_flop, armed_flop, first_flop, last_flop):
+            clock_net = pins_of(flop).get("CLK", "")
+            if clock not in clock_net:
+                fail(f"{plain(flop)} is clocked by {clock_net}, not by a {clock} net")
+        progress(f"{side}: request {plain(request_flop)} with next state {plain(request_next)}, "
+                 f"armed {plain(armed_flop)}, acknowledge stages {plain(first_flop)} and {plain(last_flop)}")
+
+        # Take the inverse of the other side's request into the first stage
+        inverse_request = f"eco_{side}_req_sync_n"
+        add_cell(f"eco_{side}_req_sync_inv", INVERTER, {"A": escaped(other_request), "Y": inverse_request},
+                 place_of(first_flop), f"the {side} acknowledge synchronizer samples the other side's request inverted")
+        connect(first_flop, "D", inverse_request, "acknowledge stages clear to not idle")
+
+        # Give the old acknowledge's loads its inverse
+        acknowledge = f"eco_{side}_ack_sync"
+        functional = [(cell, pin) for cell, pin in loads.get(escaped(last_stage), []) if pin not in SCAN_PINS]
+        if not functional:
+            fail(f"{last_stage} drives no logic")
+        add_cell(f"eco_{side}_ack_sync_inv", INVERTER, {"A": escaped(last_stage), "Y": acknowledge},
+                 place_of(last_flop), f"restores the {side} acknowledge for the request logic")
+        for cell, pin in functional:
+            connect(cell, pin, acknowledge, f"the {side} acknowledge, now the inverse of the last stage")
+
+        # Lower the second armed stage while a request is out
+        armed_next = f"eco_{side}_armed_next"
+        add_cell(f"eco_{side}_armed_gate", AND_NOT, {"A": request_next, "B_N": escaped(armed_first), "Y": armed_next},
+                 place_of(armed_flop), f"the second {side} armed stage takes the first and no request")
+        connect(armed_flop, "D", armed_next, f"the second {side} armed stage falls while a request is out")
+
+    return {"connections": connections, "new_cells": new_cells, "unloaded_cells": []}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Derive the ECO's edits of the crossings' load terms.")
+    parser.add_argument("--netlist", required=True, help="the start layout's netlist")
+    parser.add_argument("--def", dest="def_file", required=True, help="the start layout's DEF, for places")
+    parser.add_argument("--out", required=True, help="edit list (JSON)")
+    arguments = parser.parse_args()
+
+    try:
+        instances, drivers, loads = read_netlist(arguments.netlist)
+        places = read_places(arguments.def_file)
+        edits = derive(instances, drivers, loads, places)
+    except Failure as failure:
+        progress(f"FAIL {failure}")
+        return 1
+    for cell in edits["new_cells"]:
+        progress(f"new {cell['master']} {cell['name']} near {cell['near_um']}: {cell['reason']}")
+    for edit in edits["connections"]:
+        progress(f"{edit['instance']}/{edit['pin']}: {edit['old_net']} -> {edit['net']} ({edit['reason']})")
+    Path(arguments.out).write_text(json.dumps(edits, indent=2) + "\n")
+    progress(f"{len(edits['new_cells'])} new cells, {len(edits['connections'])} pins reconnected; wrote {arguments.out}")
+    progress("PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
