@@ -470,8 +470,8 @@ Clocks and resets
 
 ``clk`` runs at 166 MHz (6.0 ns) or 133 MHz (7.52 ns), as the speed grade says, and ``ring_clk`` at 20 MHz
 (50 ns), asynchronous to it. In scan shift both run
-at 20 MHz. Both clocks must run throughout either reset, because the side that is not in reset carries the
-crossings' handshakes on.
+at 20 MHz. ``clk`` may stop while ``rst_n`` is held and must run again for the release. ``ring_clk`` must run
+throughout either reset. While one side alone is in reset, the other carries the crossings' handshakes on.
 
 .. list-table::
    :header-rows: 1
@@ -526,25 +526,22 @@ the host sends the word of the unit farthest from it first, each word from bit 0
 ``ring_out`` before each shift edge, and bit i that it reads comes from the same place, so the first 32 bits read
 are unit 7's status.
 
-To change the configuration of unit k alone:
+Keep your own record of each unit's configuration word, ``round_up`` included. The ring's configuration changes
+only at your updates, and a ring reset returns it to the reset word (``row_length`` 1024, ``enable`` 1, ``clear``
+0, ``round_up`` 0). To change the configuration of unit k alone:
 
-#. Wait at least 0.6 us after the last update, so that every unit's status holds its current configuration.
-#. Capture. Every segment then holds its unit's status word, whose bits 17:0 are the configuration as the core
-   holds it.
-#. Shift 256 times. For every unit but k, send the configuration word built from bits 17:0 just read at
-   ``ring_out``, with bit 18 (``round_up``) from your own record of that unit's rule and bits 31:19 at 0. For
-   unit k send its new configuration word.
+#. Shift 256 times. For every unit but k, send the configuration word from your own record of that unit, with
+   bits 31:19 at 0. For unit k send its new configuration word.
 #. Update. Every unit loads its segment, and the units other than k load their own configuration back.
 #. Wait 0.5 us before you rely on unit k using the new word. A row that is open keeps its row length and
    rounding rule until it ends.
 
-Never shift a captured status word back unchanged. Its bit 18 is ``init_done``, 1 after every init, and from
-release 1.1 bit 18 of the configuration turns rounding up on. The status word does not echo ``round_up``, so
-your software keeps each unit's rule itself. Release 1.0 ignored bits 31:18, so ring software written for it
-must be changed before it drives release 1.1.
-
-After a ring reset, wait 0.6 us before the first capture. Until the first status transfer after the release, a
-capture loads the reset value of the ring's status copy rather than the core's status.
+Never build a configuration word from a captured status word. Its bits 17:0 are the configuration as the core
+holds it. They may show an update, or the reset word after a ring reset, only 1.1 us after the update or the
+release: 0.5 us for the word to reach the core and another 0.6 us for the status to reach the ring's copy. For a
+time after a core reset they show the core's reset configuration. Its bit 18 is ``init_done``, 1 after every init, and from release 1.1
+bit 18 of the configuration turns rounding up on. The status word does not echo ``round_up``. Release 1.0
+ignored bits 31:18, so ring software written for it must be changed before it drives release 1.1.
 
 The block's ring ports are timed against ``ring_clk`` with 20 ns of input and output delay, so the wire from one
 unit's ``ring_out`` to the next unit's ``ring_in`` has about 10 ns. The minimum delays are 0, so keep the

@@ -66,9 +66,9 @@ Rows
 ----
 
 A row is open from the transfer of a column with ``col_sor`` high until its last column. Its length L is the
-ring's row length at the moment that the ``col_sor`` column is transferred, and it stays in force for that whole
-row even if the ring changes the row length meanwhile. Positions in a row are counted from 0 at the ``col_sor``
-column. The rules are:
+row length that the core holds when the ``col_sor`` column is transferred, which follows an update within 0.5 us,
+and it stays in force for that whole row even if the ring changes the row length meanwhile. Positions in a row
+are counted from 0 at the ``col_sor`` column. The rules are:
 
 ================================================ ====================================================================
 Transferred column                               Result
@@ -86,12 +86,13 @@ output (position 15) never mixes two rows.
 Column feed
 -----------
 
-``col_ready`` is low while ``rst_n`` is asserted, during the init sequence after it, and while the ring's enable
-bit is 0. Otherwise it rises once per column slot. One column slot is C = 8 + 256/N cycles (16, 12 or 10 for N =
-32, 64 or 128). Once a column has been transferred, ``col_ready`` is low for the next C - 1 cycles, so with
-``col_valid`` always high a column is taken exactly every C cycles. ``col_ready`` also stays low while a column
-could produce an output for which the output buffer has no free entry, as described below. When ``col_ready``
-is high and ``col_valid`` is low, ``col_ready`` stays high until a column is transferred.
+``col_ready`` is low while ``rst_n`` is asserted, during the init sequence after it, and while the enable bit
+that the core holds is 0. Otherwise it rises once per column slot. One column slot is C = 8 + 256/N cycles (16,
+12 or 10 for N = 32, 64 or 128). Once a column has been transferred, ``col_ready`` is low for the next C - 1
+cycles, so with ``col_valid`` always high a column is taken exactly every C cycles. ``col_ready`` also stays low
+while a column could produce an output for which the output buffer has no free entry, as described below. An
+entry is free from the edge at which its output is taken. When ``col_ready`` is high and ``col_valid`` is low,
+``col_ready`` stays high until a column is transferred, ``enable`` is cleared or ``rst_n`` is asserted.
 
 Pixel output
 ------------
@@ -100,8 +101,9 @@ The outputs leave in the order of their columns through a four-entry buffer. An 
 2F cycles after the edge at which its column was transferred (F = 256/N, so 36, 28 or 24 cycles), counted to the
 edge after which ``pix_valid`` is high, if every earlier output has left. The unit never holds more than four
 outputs that have been produced and not yet taken, counting those still in the pipeline, so no output is lost and
-nothing stalls inside the unit. ``pix_test``, ``pix_mapped`` and ``pix_eor`` hold their values while ``pix_valid``
-is high and ``pix_ready`` is low.
+nothing stalls inside the unit. A pause of ``pix_ready`` of up to 10 + 2F cycles does not slow a full-rate
+intake. ``pix_test``, ``pix_mapped`` and ``pix_eor`` hold their values while ``pix_valid`` is high and
+``pix_ready`` is low.
 
 While ``pix_valid`` is low, ``pix_test``, ``pix_mapped`` and ``pix_eor`` are 0. They are the head entry of the
 buffer. A core reset clears every entry to 0 asynchronously, a new output is written only into the entry that it
@@ -169,9 +171,10 @@ must build each configuration word, with bit 18 set on purpose and bits 31:19 at
 The configuration crosses to ``clk`` and the status crosses back, each as a held word under a four-phase
 request and acknowledge that repeats without pause. A word that the ring updates reaches the core within 0.5 us,
 and a status change reaches the ring's copy within 0.6 us, each with one late edge allowed at every synchronizer
-pass, with ``clk`` at 6.0 ns or at 7.52 ns. The status that a capture loads is therefore at most 0.6 us old, except in the first 0.6 us after
-``ring_rst_n`` is released, when the ring's copy may still hold its reset value: the reset configuration in bits
-17:0 (``row_length`` 1024, ``enable`` 1, ``clear`` 0) and 0 in bits 31:18.
+pass, with ``clk`` at 6.0 ns or at 7.52 ns. The status that a capture loads is therefore at most 0.6 us old,
+except while ``rst_n`` is held and in the first 0.6 us after its release (section Resets), and in the first
+0.6 us after ``ring_rst_n`` is released, when the ring's copy may still hold its reset value: the reset
+configuration in bits 17:0 (``row_length`` 1024, ``enable`` 1, ``clear`` 0) and 0 in bits 31:18.
 
 Resets
 ------
@@ -188,7 +191,8 @@ Reset           Effect
 =============== ===================================================================================================
 ``rst_n``       All core state is cleared. Outputs in the pipeline and the buffer are dropped, and ``pix_valid``,
                 ``pix_eor``, ``pix_test``, ``pix_mapped`` and ``col_ready`` fall to 0 within 5 ns of the assertion.
-                No row is open, and the framing flag and pixel count are 0. After release the init sequence of 256
+                No row is open, and the framing flag and pixel count are 0. While ``rst_n`` is held, a capture
+                loads the last status word from before the reset. After release the init sequence of 256
                 cycles rebuilds the empty window, and ``col_ready`` first rises after the 260th ``clk`` edge, one
                 edge later than in release 2.4. The core then works from the ring's current configuration.
 ``ring_rst_n``  The segment is 0, ``ring_out`` falls within 3 ns of the assertion, and the configuration returns to
@@ -226,9 +230,9 @@ Reset          Output               Slow (ns)          Fast (ns)          Bound 
 end in flops without a reset. Which chains end in such a flop follows the scan stitching of each layout.
 
 The ring ignores ``ring_shift``, ``ring_capture`` and ``ring_update`` at the first four rising edges of
-``ring_clk`` after ``ring_rst_n`` is released, and acts on them from the fifth. Count from the first edge that
-comes at least 1 ns after the release. An edge closer to the release than that may or may not be counted, so
-release ``ring_rst_n`` near a falling edge of ``ring_clk``.
+``ring_clk`` after ``ring_rst_n`` is released, and acts on them from the fifth, or from the third in test mode.
+Count from the first edge that comes at least 1 ns after the release. An edge closer to the release than that
+may or may not be counted, so release ``ring_rst_n`` near a falling edge of ``ring_clk``.
 
 In test mode (``test_mode`` = 1) both synchronizers are bypassed, so that the scan chains control every reset pin.
 A reset port then reaches the flops' reset pins directly, past the core's extra release edge as well, so
@@ -250,7 +254,7 @@ Meeting                                       Outcome
 Bank read and write of one bin in one cycle   Never issued. The read is suppressed and takes the value being written, so the stored word and the result are exact
 Leaving and entering pixel on one bin         Both are applied, the later one on top of the earlier, so the count is unchanged
 History read and write of one slot            The leaving column is read before the entering column is written to its slot
-Ring update during a configuration transfer   The transfer in flight completes with the old word, and the next one carries the new word
+Ring update during a configuration transfer   The transfer in flight completes with the old word, and the next one carries the new word. A word replaced within 0.5 us of its update may never reach the core, so hold ``clear`` at 1 for at least 0.5 us
 Several ring controls at one edge             Only the first in the order shift, capture, update acts
 Column transfer at the edge that ends reset   Not possible, because ``col_ready`` is low until the init sequence ends
 ============================================= =====================================================================

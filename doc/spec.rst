@@ -604,8 +604,9 @@ Resets
 Each reset is asserted asynchronously and clears every flop of its domain at once, so it needs no clock to take
 effect. Its minimum length is set by the crossings. When one side is reset, the other side must see the request
 fall and stop copying, which takes at most two periods of the receiving clock, 100 ns when the ring side
-receives. The minimum of 200 ns, four ``ring_clk`` periods, exceeds this by two periods. Both clocks must run
-throughout either reset, because the side not in reset drives the handshake on.
+receives. The minimum of 200 ns, four ``ring_clk`` periods, exceeds this by two periods. ``clk`` may stop while
+``rst_n`` is held and must run again for the release. ``ring_clk`` must run throughout either reset. While one
+side alone is in reset, the other drives the handshake on.
 
 .. list-table::
    :header-rows: 1
