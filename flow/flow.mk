@@ -500,7 +500,7 @@ crosstalk-estimate-case: $(CROSSTALK_INPUTS) tests/cases/crosstalk_parasitics.py
 # Netlist simulation with annotated delays
 DELAY_CASE_DIR = build/delay_sim/case
 
-.PHONY: delay-sim delay-sim-133 delay-sim-case delay-sim-clear-case test-mode-release-case
+.PHONY: delay-sim delay-sim-133 delay-sim-case delay-sim-clear-case delay-reset-class-case test-mode-release-case
 
 # Run the reset, sweep, workload, core-release, ring-edge and test-mode release runs at the slow and the fast
 # corner, at the grade's period, from seeds 1 and 2
@@ -584,3 +584,7 @@ delay-sim-clear-case: $(VIEW_SPEFS)
 	if ! grep -q 'bench error: ring_out still high 3.0 ns after ring_rst_n fell' $(DELAY_CLEAR_CASE_DIR)/run.log; then \
 	    echo "delay-sim-clear-case: the slow clear of ring_out was not found"; exit 1; fi; \
 	echo "delay-sim-clear-case: the slow clear of ring_out was found"
+
+# Show that a violation at a flop without reset fails a run, even just after a reset falls
+delay-reset-class-case:
+	$(PYTHON) tests/cases/delay_reset_class.py --work build/delay_sim/reset_class_case

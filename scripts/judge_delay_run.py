@@ -14,6 +14,7 @@ CLOCK_PORTS = {"clk": "rst_n", "ring_clk": "ring_rst_n"}
 CLOCK_PINS = ["CLK", "A_CLK", "B_CLK"]
 OUTPUT_PINS = {"X", "Y", "Q", "GCLK", "L_HI", "L_LO", "A_DOUT", "B_DOUT"}
 CLOCK_PATH_INPUTS = {"sg13g2_buf": "A", "sg13g2_inv": "A", "sg13g2_slgcp": "CLK", "sg13g2_lgcp": "CLK"}
+RESET_PINS = ["RESET_B", "SET_B"]
 SYNCHRONIZER_DATA = re.compile(r"(^|\.)u_\w+_sync\.first_stage\$")
 SYNCHRONIZER_RESET = re.compile(r"(^|\.)u_(core|ring)_reset\.release_stages\[[01]\]\$")
 LISTED_FAULTS = 10
@@ -31,7 +32,7 @@ def read_lines(path):
         raise JudgeError(f"cannot read {path}: {error.strerror}")
 
 
-# Map every clocked element to its clock port
+# Map every clocked element to its clock port and to the reset ports that clear it
 def clock_domains(netlist_path):
     try:
         text = open(netlist_path).read()
@@ -70,12 +71,42 @@ def clock_domains(netlist_path):
             net = pins[driver][inputs[0]]
         return None
 
+    # Find the reset ports behind a net
+    # A flop on the way passes on its own reset pin's ports, since its reset
+    # drives its output at once, and logic passes on those of every input.
+    # A reset pin tied high gives none.
+    resets_of_net = {}
+
+    def resets(net, depth=0):
+        if net in resets_of_net:
+            return resets_of_net[net]
+        if net in CLOCK_PORTS.values():
+            return {net}
+        found = set()
+        driver = drivers.get(net)
+        if driver is not None and depth < 64:
+            resets_of_net[net] = found
+            connections = pins[driver]
+            if any(pin in connections for pin in CLOCK_PINS):
+                inputs = [connections[pin] for pin in RESET_PINS if pin in connections]
+            else:
+                inputs = [value for pin, value in connections.items() if pin not in OUTPUT_PINS]
+            for value in inputs:
+                found |= resets(value, depth + 1)
+        resets_of_net[net] = found
+        return found
+
     domains = {}
+    cleared = {}
     for name, connections in pins.items():
         roots = {trace(connections[pin]) for pin in CLOCK_PINS if pin in connections}
         if roots:
             domains[name] = roots.pop() if len(roots) == 1 else None
-    return domains
+            cleared[name] = set()
+            for pin in RESET_PINS:
+                if pin in connections:
+                    cleared[name] |= resets(connections[pin])
+    return domains, cleared
 
 
 # Read what the run printed
@@ -136,12 +167,13 @@ def read_log(path, run, seed, period):
 # Three classes are expected by design and listed without failing the run. The
 # first flop of a synchronizer samples an asynchronous request, or a reset
 # synchronizer sees its reset released near the clock edge, and the next flop
-# settles it. An element is being reset, and drops the sample, from its own
-# domain's reset fall until one clock period after that reset has reached the
-# flops, which takes up to the run's measured reset-to-output delay. A data event
-# before the first reset comes from the unknown start state. Every other
-# violation is a timing fault.
-def classify(violations_path, scope, domains, assertions, periods, reset_delays):
+# settles it. An element that its own domain's reset clears is being reset, and
+# drops the sample, from that reset's fall until one clock period after it has
+# reached the flops, which takes up to the run's measured reset-to-output delay.
+# An element without that reset keeps what it samples, so a violation there is a
+# fault at any time. A data event before the first reset comes from the unknown
+# start state. Every other violation is a timing fault.
+def classify(violations_path, scope, domains, cleared, assertions, periods, reset_delays):
     lines = read_lines(violations_path)
     header = "time_ps\tinstance\tcell\tcheck\treference_ps\tdata_ps\tlimit_ps\tshort_ps"
     if not lines or lines[0] != header:
@@ -165,7 +197,8 @@ def classify(violations_path, scope, domains, assertions, periods, reset_delays)
             kind = "fault"
         elif not falls and assertions[reset]:
             kind = "power-up"
-        elif falls and data_time - falls[-1] <= periods[domain] + reset_delays[reset]:
+        elif falls and data_time - falls[-1] <= periods[domain] + reset_delays[reset] \
+                and reset in cleared.get(name, set()):
             kind = "reset assertion"
         else:
             kind = "fault"
@@ -195,9 +228,10 @@ def main():
             raise JudgeError(f"the simulator exited {arguments.status}")
         found = read_log(arguments.log, arguments.run, arguments.seed, arguments.clk_period)
         periods = {"clk": round(arguments.clk_period * 1000), "ring_clk": round(arguments.ring_period * 1000)}
-        domains = clock_domains(arguments.netlist)
+        domains, cleared = clock_domains(arguments.netlist)
         reset_delays = {"rst_n": round(found["reset_delays"][0] * 1000), "ring_rst_n": round(found["reset_delays"][1] * 1000)}
-        rows = classify(arguments.violations, arguments.scope + ".", domains, found["assertions"], periods, reset_delays)
+        rows = classify(arguments.violations, arguments.scope + ".", domains, cleared, found["assertions"], periods,
+                        reset_delays)
         if len(rows) != found["checks"]:
             raise JudgeError(f"{len(rows)} violations listed, {found['checks']} counted")
     except JudgeError as error:
