@@ -1,9 +1,10 @@
 ECOs on a routed database
 =========================
 
-Two releases of ``rank_match`` were made as ECOs on the routed and filled database of the release before them, so
-that a chip that has placed and routed the eight instances only exchanges the views. Release 1.1 added the
-rounding option, and release 2.5 keeps the clock gates shut in reset.
+Three releases of ``rank_match`` were made as ECOs on the routed and filled database of the release before them,
+so that a chip that has placed and routed the eight instances only exchanges the views. Release 1.1 added the
+rounding option, release 2.5 keeps the clock gates shut in reset, and release 2.6 mends the load terms of the
+crossings' holding registers on release 2.5's database.
 
 Release 1.1: the rounding option
 --------------------------------
@@ -136,7 +137,7 @@ How the ECO is made
 #. ``scripts/eco_edits.py`` derives the edits from release 2.4's final netlist, with the DEF for the cells'
    places, the typical Liberty for their functions and the scan chains. It finds the 64 gates, the core reset's
    bypass multiplexer, ``init_done`` and the clear pins of the crossing's core side, and writes
-   ``build/eco/pnr/edits.json`` and the chains with the new register stitched in. It simulates all 64 edited
+   ``build/eco/gates/edits.json`` and the chains with the new register stitched in. It simulates all 64 edited
    enables against their targets over 1,024 random states of their inputs, and fails if one differs.
 #. The ECO stage, ``flow/eco.tcl``, reads ``build/pnr/6_final.odb``, takes the filler cells off and keeps their
    places, adds the new cells where the edits place them, reconnects the inputs and legalizes the new cells with
@@ -148,13 +149,13 @@ How the ECO is made
 #. ``flow/route.tcl`` routes the touched nets in detail with every other wire kept.
 #. ``scripts/eco_fill_clearance.py`` lists the kept fill shapes that the new wires came too close to, and
    ``flow/eco_fillers.tcl`` puts the start filler cells back where they still fit and takes those shapes off.
-#. The release's finish stage fills, checks and saves the layout in ``build/eco/pnr`` under release 2.4's file
-   names, and ``make eco-gds`` streams the GDS. ``make eco-views`` writes the views into ``build/eco/views``, and
+#. The release's finish stage fills, checks and saves the layout in ``build/eco/gates`` under release 2.4's file
+   names. Release 2.6's stage starts from it (below), and ``make eco-gds`` streams the GDS of the final layout. ``make eco-views`` writes the views into ``build/eco/views``, and
    ``make eco-handoff`` checks them and gathers them in ``build/eco/handoff``.
 
 On release 2.4's final netlist the edits come to 10 new cells and 35 reconnected inputs, all in the reset and
 enable logic (``scripts/eco_edits.py`` at commit 3bc5252, with the arguments of the rule for
-``build/eco/pnr/edits.json``):
+``build/eco/gates/edits.json``):
 
 .. list-table::
    :header-rows: 1

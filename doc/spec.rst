@@ -502,13 +502,31 @@ it low again. Only the request and the acknowledge are synchronized, and the wor
 The holding registers have no reset, and no reset can tear a word:
 
 * A holding register is never reset, so a reset never changes a word that the other side may be copying.
-* The sender loads it only while its request and its synchronized acknowledge are low. The acknowledge is the
-  receiver's synchronized request, so the receiver has stopped copying before the sender can see it low.
+* The sender loads it at an edge at which its load term is 1. On the ring side the term is ``config_armed[1] &&
+  !config_req && config_ack_idle``, and on the core side the same of the ``status_`` signals. The acknowledge
+  synchronizer samples the inverse of the receiver's synchronized request, so ``config_ack_idle`` is 1 once the
+  sender has seen the receiver stop copying, and ``config_ack_sync`` is its inverse. The term is therefore 1 only
+  while the request is low and the receiver has stopped copying.
+* A reset assertion can only lower the term, whatever order the clears land in. ``config_armed[1]`` and both
+  acknowledge stages clear to 0, and each is a factor of the term as it stands. ``!config_req`` rises when the
+  request clears, but ``config_armed[1]`` loads ``config_armed[0] && !config_req_next`` at every edge, so it is 0
+  whenever the request is 1 and stays 0 while the request clears. No edge during the clears can load a register
+  that the other side may be copying.
 * A reset of the sender lowers its request at once. The receiver's synchronized request, and with it the
   copying, falls within two receiver periods, at most 100 ns on the ring side. After the release the sender
-  waits two more of its own edges before it may load. The reset lasts at least 200 ns, so no load can meet a copy.
+  waits two more of its own edges before it may load, because its armed and acknowledge stages start at 0. The
+  reset lasts at least 200 ns, so no load can meet a copy.
 * A reset of the receiver holds its copy at the reset value but leaves its request synchronizer running, so the
-  handshake goes on, and the copy takes a fresh word within one handshake after the release.
+  handshake goes on, and the copy takes a fresh word within one handshake after the release. If ``clk`` is
+  stopped during ``rst_n``, the handshakes wait at their phase until it runs again.
+
+A load that is due at the edge that a reset assertion reaches is not held back by the term. Where the term's
+clears land after that edge, the register takes the sender's word as the sender's own reset clears it, and the
+request rises until its own clear lands, a pulse as long as the spread of the reset's arrival at these flops. The
+receiver's synchronizer may take that pulse and copy the word once. No form of the crossing within the bounds
+below avoids this, because a sender flop that rises at an edge that its clear follows always gives such a
+pulse. It needs a reset asserted within the spread of the reset's arrival, under 1 ns, before the one edge of a
+transfer that loads the word.
 
 A change of the request or the acknowledge reaches the output of the other side's synchronizer within two periods
 of that side's clock. The first flop takes it at the first edge after the change, or at the next edge when the

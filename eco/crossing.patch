@@ -1,6 +1,6 @@
 --- a/rtl/control_crossing.sv
 +++ b/rtl/control_crossing.sv
-@@ -16,39 +16,43 @@
+@@ -16,39 +16,44 @@
  
      logic [1:0]  config_armed;
      logic        config_req;
@@ -10,6 +10,7 @@
      logic        config_load;
      logic [18:0] config_hold;
      logic        config_req_sync;
++    logic        config_req_held;
  
      logic [1:0]  status_armed;
      logic        status_req;
@@ -56,7 +57,7 @@
  
      // Hold the configuration word
      // Leave the holding registers without reset. Clearing one would change the
-@@ -74,10 +78,12 @@
+@@ -74,17 +79,29 @@
      sync_cell u_config_ack_sync (
          .clk  (ring_clk),
          .rst_n(ring_rst_n),
@@ -68,10 +69,28 @@
  
 +    assign config_ack_sync = !config_ack_idle;
 +
++    // Copy only a request seen at two edges
++    // A ring reset that reaches the request's clear just after the edge at which
++    // the request rises leaves a pulse far shorter than a clk period, which the
++    // synchronizer may pass for one edge, and the word loaded at that edge may be
++    // the ring's configuration as it clears. A request held for two edges is a
++    // real one.
++    always_ff @(posedge clk) begin
++        config_req_held <= config_req_sync;
++    end
++
      // Capture the configuration, core side
      // The synchronized request is also the acknowledge, so capture stops at the
      // edge at which the acknowledge falls.
-@@ -95,16 +101,13 @@
+     always_ff @(posedge clk or negedge rst_n) begin
+         if (!rst_n) begin
+             core_config <= CONFIG_RESET;
+-        end else if (config_req_sync) begin
++        end else if (config_req_sync && config_req_held) begin
+             core_config <= config_hold;
+         end
+     end
+@@ -95,16 +112,13 @@
              status_armed <= 2'b00;
              status_req   <= 1'b0;
          end else begin
@@ -92,7 +111,7 @@
  
      // Build and hold the status word
      always_ff @(posedge clk) begin
-@@ -124,10 +127,12 @@
+@@ -124,10 +138,12 @@
      sync_cell u_status_ack_sync (
          .clk  (clk),
          .rst_n(rst_n),

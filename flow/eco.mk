@@ -105,13 +105,9 @@ $(ECO_GATES_PNR)/edits.json: $(RELEASE_PNR)/6_final.odb scripts/eco_edits.py $(K
 $(ECO_PNR)/edits.json: $(ECO_GATES_PNR)/6_final.odb scripts/eco_crossing_edits.py scripts/eco_edits.py
 	@mkdir -p $(ECO_PNR)
 	$(PYTHON) scripts/eco_crossing_edits.py --netlist $(ECO_GATES_PNR)/6_final.v --def $(ECO_GATES_PNR)/6_final.def \
-		--out $@ > $(ECO_PNR)/edits.log; \
+		--chains $(ECO_GATES_PNR)/scan_chains.json --chains-out $(ECO_PNR)/scan_chains.json --out $@ \
+		> $(ECO_PNR)/edits.log; \
 	status=$$?; cat $(ECO_PNR)/edits.log; exit $$status
-
-# Keep the chains, since the crossings' edits add no flop
-$(ECO_PNR)/scan_chains.json: $(ECO_GATES_PNR)/6_final.odb
-	@mkdir -p $(ECO_PNR)
-	cp $(ECO_GATES_PNR)/scan_chains.json $@
 
 # Run one stage of edits in its folder on its start database
 define eco_stage
@@ -146,7 +142,7 @@ endef
 $(eval $(call eco_stage,$(ECO_GATES_PNR),$(RELEASE_PNR)))
 $(eval $(call eco_stage,$(ECO_PNR),$(ECO_GATES_PNR)))
 
-$(ECO_PNR)/final.def: $(ECO_PNR)/6_final.odb $(ECO_PNR)/scan_chains.json
+$(ECO_PNR)/final.def: $(ECO_PNR)/6_final.odb
 	cp $(ECO_PNR)/6_final.def $@
 
 $(ECO_PNR)/merged.gds: $(ECO_PNR)/final.def scripts/gds_merge.py

@@ -9,6 +9,8 @@ from eco_edits import Failure, fail, plain, read_netlist, read_places
 
 INVERTER = "sg13g2_inv_2"
 AND_NOT = "sg13g2_nor2b_2"
+AND = "sg13g2_and2_2"
+FLOP = "sg13g2_sdfrbpq_2"
 SCAN_PINS = {"SCD", "SCE"}
 SIDES = {"config": "ring_clk", "status": "clk"}
 
@@ -102,7 +104,58 @@ def derive(instances, drivers, loads, places):
                  place_of(armed_flop), f"the second {side} armed stage takes the first and no request")
         connect(armed_flop, "D", armed_next, f"the second {side} armed stage falls while a request is out")
 
-    return {"connections": connections, "new_cells": new_cells, "unloaded_cells": []}
+    # Hold the core's copy to a request seen at two edges
+    request_sync = "u_control_crossing.u_config_req_sync.q"
+    sync_flop = driver_of(drivers, request_sync)
+    sync_pins = pins_of(sync_flop)
+    held = "u_control_crossing.config_req_held"
+    copy = "eco_config_copy"
+    copy_loads = [(cell, pin) for cell, pin in loads.get(escaped(request_sync), [])
+                  if pin not in SCAN_PINS and "u_config_ack_sync.first_stage" not in cell]
+    selects = []
+    buffers = []
+    for cell, pin in copy_loads:
+        master = instances[cell][0]
+        if master.startswith("sg13g2_mux2") and pin == "S":
+            selects.append(cell)
+        elif master.startswith("sg13g2_buf") and pin == "A":
+            buffers.append(cell)
+        else:
+            fail(f"{request_sync} drives {plain(cell)}/{pin} ({master}), neither a copy select nor a buffer")
+
+    # Follow the buffers to the copy's selects and the chain's next scan input
+    scan_next = [(cell, pin) for cell, pin in loads.get(escaped(request_sync), []) if pin == "SCD"]
+    pending = list(buffers)
+    copy_selects = len(selects)
+    while pending:
+        buffer = pending.pop()
+        for cell, pin in loads.get(pins_of(buffer)["X"], []):
+            master = instances[cell][0]
+            if pin == "SCD":
+                scan_next.append((cell, pin))
+            elif master.startswith("sg13g2_mux2") and pin == "S":
+                copy_selects += 1
+            elif master.startswith("sg13g2_buf") and pin == "A":
+                pending.append(cell)
+            else:
+                fail(f"{plain(buffer)} drives {plain(cell)}/{pin} ({master}), neither a copy select nor a buffer")
+    if copy_selects != 19 or len(scan_next) != 1:
+        fail(f"{request_sync} reaches {copy_selects} copy selects and {len(scan_next)} scan inputs, not 19 and 1")
+    progress(f"config: {request_sync} reaches the 19 copy selects through {len(selects)} direct pins and "
+             f"{len(buffers)} buffers, and the chain's next scan input at {plain(scan_next[0][0])}")
+
+    add_cell(held + "$_DFF_P_", FLOP, {"CLK": sync_pins["CLK"], "RESET_B": sync_pins["RESET_B"],
+                                       "D": escaped(request_sync), "SCD": escaped(request_sync),
+                                       "SCE": sync_pins["SCE"], "Q": held},
+             place_of(sync_flop), "holds the synchronized request one more edge, without reset like the synchronizer")
+    add_cell("eco_config_copy_gate", AND, {"A": escaped(request_sync), "B": held, "X": copy},
+             place_of(sync_flop), "the core copies while the request is seen at this edge and the last")
+    for cell in selects + buffers:
+        connect(cell, "S" if cell in selects else "A", copy, "the core's copy waits for a request seen at two edges")
+    connect(scan_next[0][0], "SCD", held, "the new register follows the synchronizer's last stage in its chain")
+
+    scan_insert = {"after": plain(sync_flop), "insert": held + "$_DFF_P_"}
+    return {"connections": connections, "new_cells": new_cells, "unloaded_cells": [], "scan_insert": scan_insert}
 
 
 def main():
@@ -110,6 +163,8 @@ def main():
     parser.add_argument("--netlist", required=True, help="the start layout's netlist")
     parser.add_argument("--def", dest="def_file", required=True, help="the start layout's DEF, for places")
     parser.add_argument("--out", required=True, help="edit list (JSON)")
+    parser.add_argument("--chains", required=True, help="the start layout's scan chains")
+    parser.add_argument("--chains-out", required=True, help="the chains with the new register stitched in")
     arguments = parser.parse_args()
 
     try:
@@ -125,6 +180,19 @@ def main():
         progress(f"{edit['instance']}/{edit['pin']}: {edit['old_net']} -> {edit['net']} ({edit['reason']})")
     Path(arguments.out).write_text(json.dumps(edits, indent=2) + "\n")
     progress(f"{len(edits['new_cells'])} new cells, {len(edits['connections'])} pins reconnected; wrote {arguments.out}")
+
+    # Stitch the new register into its chain after the synchronizer's last stage
+    chains = json.loads(Path(arguments.chains).read_text())
+    insert = edits["scan_insert"]
+    found = [chain for chain in chains["chains"] if insert["after"] in chain["flops"]]
+    if len(found) != 1:
+        progress(f"FAIL {insert['after']} lies in {len(found)} chains, not 1")
+        return 1
+    chain = found[0]
+    chain["flops"].insert(chain["flops"].index(insert["after"]) + 1, insert["insert"])
+    chain["length"] = len(chain["flops"])
+    Path(arguments.chains_out).write_text(json.dumps(chains, indent=2) + "\n")
+    progress(f"chain {chain['index']} now holds {chain['length']} flops; wrote {arguments.chains_out}")
     progress("PASS")
     return 0
 
