@@ -44,6 +44,7 @@ include flow/scan.mk
 include flow/power.mk
 include $(wildcard formal/*.mk)
 include flow/eco.mk
+include flow/crossing_reset.mk
 
 # Apply the approved cell list
 kit: $(KIT_DIR)/dont_use.txt
