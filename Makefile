@@ -245,7 +245,7 @@ signoff: $(SIGNOFF_INPUTS)
 CI_CHECKS := docs model-test lint check-cells-case bench bench-166 synth place placed-cells placed-equivalence \
 	early-place floorplan-check floorplan-check-case hold-buffers-case reset-x-check reset-x-check-case \
 	power-breakdown-case power-states-case eco-bench eco-reset-x-check eco-reset-x-check-case eco-mutant-reset-cases \
-	delay-reset-class-case
+	delay-reset-class-case eco-crossing-reset crossing-reset-case
 
 placed-cells: $(KIT_DIR)/dont_use.txt
 	$(PYTHON) scripts/check_cells.py --dont-use $(KIT_DIR)/dont_use.txt build/pnr/2_place.v

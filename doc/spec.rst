@@ -522,11 +522,20 @@ The holding registers have no reset, and no reset can tear a word:
 
 A load that is due at the edge that a reset assertion reaches is not held back by the term. Where the term's
 clears land after that edge, the register takes the sender's word as the sender's own reset clears it, and the
-request rises until its own clear lands, a pulse as long as the spread of the reset's arrival at these flops. The
-receiver's synchronizer may take that pulse and copy the word once. No form of the crossing within the bounds
-below avoids this, because a sender flop that rises at an edge that its clear follows always gives such a
-pulse. It needs a reset asserted within the spread of the reset's arrival, under 1 ns, before the one edge of a
-transfer that loads the word.
+request rises until its own clear lands, a pulse as long as the spread of the reset's arrival at these flops and
+far shorter than a ``clk`` period. No sender can avoid such a pulse, because a flop that rises at an edge that
+its clear follows always gives one, so the receivers keep it out of their copies:
+
+* The core copies the configuration only while its synchronized request has stood for two edges
+  (``config_req_sync && config_req_held``). A pulse shorter than a ``clk`` period passes the synchronizer for one
+  edge at most, so it never reaches the copy. ``config_req_held`` has no reset, like the synchronizer.
+* The ring copies the status at the first edge, since a second would take the status bound over 0.6 us. A status
+  load comes two to four ``clk`` periods after the ``ring_clk`` edge at which the ring's synchronized request
+  fell, so while 4 Tc is shorter than Tr no ``ring_clk`` edge falls inside a pulse at the load edge.
+* The first status load after a core release, three ``clk`` edges after the crossing's core side leaves reset,
+  can fall anywhere against ``ring_clk``. A second core reset asserted within the spread before that edge may
+  let the ring copy a status word built while the core clears, which the ring's copy then shows until the first
+  status transfer after the next release.
 
 A change of the request or the acknowledge reaches the output of the other side's synchronizer within two periods
 of that side's clock. The first flop takes it at the first edge after the change, or at the next edge when the
@@ -555,20 +564,22 @@ the new word. With Tc = 7.52 ns and Tr = 50 ns:
      - 3 Tr
      - 3 Tc
    * - Receiver copies the new word
-     - 3 Tc
+     - 4 Tc
      - 3 Tr
    * - Bound
-     - 7 Tc + 6 Tr = 352.64 ns
+     - 8 Tc + 6 Tr = 360.16 ns
      - 7 Tr + 6 Tc = 395.12 ns
 
-A synchronizer whose input changes inside its aperture may take the change one edge late. With one late edge at
-each of the five synchronizer passes, the configuration bound grows to 10 Tc + 8 Tr = 475.20 ns and the status
-bound to 10 Tr + 8 Tc = 560.16 ns, so the interface gives 0.5 us for the configuration and 0.6 us for the
-status. After either reset the
+The core copies the configuration one period later than the ring copies the status, because it waits for its
+synchronized request at a second edge. A synchronizer whose input changes inside its aperture may take the change
+one edge late. With one late edge at each of the five synchronizer passes, the configuration bound grows to 11 Tc
++ 8 Tr = 482.72 ns (466.00 ns at 6.0 ns) and the status bound to 10 Tr + 8 Tc = 560.16 ns, so the interface gives
+0.5 us for the configuration and 0.6 us for the status. The same wait for the status copy would add a ring period
+and take its bound to 610.16 ns, over 0.6 us. After either reset the
 same bounds hold from the release of the crossing's side in that domain, because the handshake then stands in
 one of the phases above. Both sides are released two periods of their clock after the pin, the core's side one
 ``clk`` edge ahead of the rest of the core (section Resets). After a core reset the core's configuration copy
-therefore holds the ring's configuration within about 0.37 us (352.64 + 2 x 7.52 = 367.68 ns), long before the
+therefore holds the ring's configuration within about 0.38 us (360.16 + 2 x 7.52 = 375.20 ns), long before the
 init sequence ends after 256 x 7.52 ns = 1.93 us.
 
 The acknowledge must be taken straight from the receiver's synchronizer. One more register there would add a
@@ -642,12 +653,12 @@ side alone is in reset, the other drives the handshake on.
        core after the third, and the 256-cycle init sequence follows. ``col_ready`` first rises after the 260th
        ``clk`` edge, counting two edges for the synchronizer, one for the core's release, 256 for the init
        sequence and one for its own register. The core's configuration copy takes the ring's configuration
-       within 0.37 us, and the ring's status copy shows the reset core within 0.41 us, as in release 2.4.
+       within 0.38 us, and the ring's status copy shows the reset core within 0.41 us, as in release 2.4.
    * - ``ring_rst_n`` alone
      - The segment, ``ring_out`` and the configuration register take their reset values, the status copy returns
        to its reset value, and the quiet count restarts. The core and its open row are not disturbed.
      - Controls are ignored at edges 1 to 4 and act from edge 5. The core takes the reset configuration within
-       0.46 us, and an open row keeps its latched length. The status copy holds its reset value until the first
+       0.47 us, and an open row keeps its latched length. The status copy holds its reset value until the first
        transfer, at most 0.6 us after the release.
    * - Both, overlapping or not
      - Both of the above.

@@ -1,8 +1,4 @@
-# Reset assertions with skewed clears at the control crossings
-# tb/crossing_reset_tb.sv clears each flop of the crossing's handshake at its
-# own time, 0 to 400 ps after a reset's assertion, near the edges of every
-# phase of a transfer, and checks the two copies at the crossing's ports
-# against the specification. It runs at each grade's clk period from two seeds.
+# Control crossings under skewed reset clears
 
 CROSSING_RESET_PERIODS := $(foreach grade,$(SPEED_GRADES),$(shell $(PYTHON) scripts/grade_design.py --grade $(grade) --print-period))
 CROSSING_RESET_RUNS = PERIODS="$(CROSSING_RESET_PERIODS)" SEEDS="1 2"

@@ -446,6 +446,7 @@ SIGNOFF_ECO_CHECKS := eco-signoff-run eco-signoff-run-166 eco-frozen-check eco-f
 SIGNOFF_ECO_CHECKS += eco-reset-x-check eco-reset-x-check-case eco-random-start eco-random-start-133 eco-crossing-injection \
 	eco-crossing-injection-133 eco-period-sweep eco-signoff-release eco-signoff-release-166 eco-mutant-reset-cases \
 	eco-mutant-proofs eco-mutant-proofs-case
+SIGNOFF_ECO_CHECKS += eco-crossing-reset crossing-reset-case delay-reset-class-case
 
 eco-checks:
 	scripts/run_checks.sh $(SIGNOFF_ECO_CHECKS)

@@ -1,12 +1,5 @@
 #!/usr/bin/env bash
-# Reset assertions with skewed clears at the control crossings
-# Runs tb/crossing_reset_tb.sv on control_crossing and sync_cell once for each
-# clk period in PERIODS (default CLK_PERIOD_NS, or 7.52 ns) and each seed in
-# SEEDS (default 1). CROSSING_RESET_CASES sets the random cases per reset and
-# phase where the bench's default is not wanted. SOURCE_ROOT
-# names a patched copy's folder and BENCH_ROOT the bench's where it is not the
-# copy's own. Exit 0 when every run passes, 1 when a bench run fails, 2 when
-# the check could not run or a run ended without a verdict.
+# Control crossings under skewed reset clears
 set -uo pipefail
 
 cd "$(dirname "$0")/.." || exit 2

@@ -1,26 +1,4 @@
-// Reset assertions with skewed clears at the control crossings
-//
-// A standalone bench of control_crossing (with sync_cell). The ring node and
-// the core are modelled at the crossing's ports: ring_config and core_status
-// change only at their own clock's rising edges and take their reset values at
-// their own clear times. Each reset clears the crossing's flops of its domain
-// one by one: every flop is forced to the value that the module's own reset
-// gives it, read from the module while the real reset is held at the start, at
-// its own time, 0 to 400 ps after the assertion and in a chosen or random
-// order. The real reset follows the last clear and the forces are released
-// while it holds. The checks read only the crossing's outputs, core_config and
-// ring_status, against doc/spec.rst (Control ring and crossings, Resets) and
-// doc/interface.rst (Resets): a ring reset leaves the core's configuration copy
-// as it was until the first transfer after the release, which then brings the
-// reset configuration within 0.5 us; a core reset leaves the ring's status copy
-// as it was until the release, and the copy shows the reset core within 0.6 us.
-// A transfer loaded before an assertion may complete after it, so a copy may
-// also take a word that its sender presented before the assertion; in a case
-// from settled traffic that is the word that the copy already holds. Each case
-// also checks that the copies held their senders' words before the reset.
-//
-// Plusargs: +seed=N (default 1), +period_ns=T (clk period, default 7.52),
-// +cases=N (random cases per reset and phase, default 48), +verbose (a line per case).
+// Control crossings under skewed reset clears
 
 `timescale 1ns/1ps
 
