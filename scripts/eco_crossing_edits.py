@@ -2,6 +2,7 @@
 # Crossing load-term edits for the release 2.6 ECO
 import argparse
 import json
+import re
 import sys
 from pathlib import Path
 
@@ -11,6 +12,7 @@ INVERTER = "sg13g2_inv_2"
 AND_NOT = "sg13g2_nor2b_2"
 AND = "sg13g2_and2_2"
 FLOP = "sg13g2_sdfrbpq_2"
+LEAF_FANOUT = 8
 SCAN_PINS = {"SCD", "SCE"}
 SIDES = {"config": "ring_clk", "status": "clk"}
 
@@ -144,7 +146,23 @@ def derive(instances, drivers, loads, places):
     progress(f"config: {request_sync} reaches the 19 copy selects through {len(selects)} direct pins and "
              f"{len(buffers)} buffers, and the chain's next scan input at {plain(scan_next[0][0])}")
 
-    add_cell(held + "$_DFF_P_", FLOP, {"CLK": sync_pins["CLK"], "RESET_B": sync_pins["RESET_B"],
+    # Clock the new register from the nearest leaf of clk with a free load
+    # The synchronizer's own leaf already drives the fanout limit.
+    sync_place = place_of(sync_flop)
+
+    def leaf_distance(net):
+        return min(abs(place_of(cell)[0] - sync_place[0]) + abs(place_of(cell)[1] - sync_place[1])
+                   for cell, pin in loads[net])
+
+    leaves = [net for net in drivers if re.fullmatch(r"clknet_leaf_\d+_clk", net)
+              and len(loads.get(net, [])) < LEAF_FANOUT]
+    if not leaves:
+        fail("no leaf of clk has a free load")
+    leaf = min(leaves, key=leaf_distance)
+    progress(f"config: the new register takes clock leaf {leaf}, {len(loads[leaf])} loads, "
+             f"{leaf_distance(leaf):.1f} um from the synchronizer's last stage")
+
+    add_cell(held + "$_DFF_P_", FLOP, {"CLK": leaf, "RESET_B": sync_pins["RESET_B"],
                                        "D": escaped(request_sync), "SCD": escaped(request_sync),
                                        "SCE": sync_pins["SCE"], "Q": held},
              place_of(sync_flop), "holds the synchronized request one more edge, without reset like the synchronizer")
