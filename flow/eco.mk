@@ -468,8 +468,8 @@ eco-bench: $(ECO_SRC)/design.json $(ECO_FAULTS)
 # caught only if the check fails on that bank's gate alone.
 ECO_MUTANT_CASES_DIR = $(ECO_DIR)/mutant_cases
 ECO_MUTANT_PATCHES = tests/cases/eco_mutants
-ECO_MUTANT_RESET_CASES = mutant_23_access_inverted:g_reference[2].u_bank mutant_92_issue_unreset:g_reference[3].u_bank \
-	mutant_95_issue_stuck:g_reference[1].u_bank mutant_103_written_unreset:g_reference[1].u_bank
+ECO_MUTANT_RESET_CASES = mutant_23_access_inverted:g_reference[2].u_bank mutant_91_issue_unreset:g_reference[3].u_bank \
+	mutant_94_issue_stuck:g_reference[1].u_bank mutant_101_written_unreset:g_reference[1].u_bank
 
 .PHONY: eco-mutant-reset-cases
 
