@@ -8,7 +8,6 @@ from pathlib import Path
 
 from eco_edits import Failure, fail, plain, read_netlist, read_places
 
-INVERTER = "sg13g2_inv_2"
 AND_NOT = "sg13g2_nor2b_2"
 AND = "sg13g2_and2_2"
 FLOP = "sg13g2_sdfrbpq_2"
@@ -56,6 +55,44 @@ def derive(instances, drivers, loads, places):
         new_cells.append({"name": name, "master": master, "pins": {pin: plain(net) for pin, net in pins.items()},
                           "near_um": [round(near[0], 2), round(near[1], 2)], "reason": reason})
 
+    # Find the constant nets on the request synchronizers' clear pins
+    # Each is traced back through buffers and inverters to a tie cell.
+    def constant_of(net, depth=0):
+        found = drivers.get(net)
+        if found is None or depth > 16:
+            return None
+        master = instances[found[0]][0]
+        if master.startswith("sg13g2_tiehi"):
+            return 1
+        if master.startswith("sg13g2_tielo"):
+            return 0
+        if master.startswith(("sg13g2_buf", "sg13g2_inv")):
+            value = constant_of(pins_of(found[0])["A"], depth + 1)
+            if value is None:
+                return None
+            return value if master.startswith("sg13g2_buf") else 1 - value
+        return None
+
+    for name in ("config", "status"):
+        for stage in ("first_stage", "q"):
+            net = pins_of(driver_of(drivers, f"u_control_crossing.u_{name}_req_sync.{stage}"))["RESET_B"]
+            if constant_of(net) != 1:
+                fail(f"the clear pin of u_{name}_req_sync.{stage} is on {plain(net)}, which is not held at 1")
+    constants = [net for net, (cell, pin) in drivers.items()
+                 if instances[cell][0].startswith(("sg13g2_tiehi", "sg13g2_buf", "sg13g2_inv")) and loads.get(net)
+                 and constant_of(net) == 1]
+    progress(f"{len(constants)} nets held at 1 by tie cells")
+    added_loads = {}
+
+    def nearest_constant(point):
+        usable = [net for net in constants if len(loads.get(net, [])) + added_loads.get(net, 0) < LEAF_FANOUT]
+        if not usable:
+            fail("no net held at 1 has a free load")
+        best = min(usable, key=lambda net: min(abs(place_of(cell)[0] - point[0]) + abs(place_of(cell)[1] - point[1])
+                                               for cell, pin in loads[net] + [drivers[net]]))
+        added_loads[best] = added_loads.get(best, 0) + 1
+        return best
+
     for side, clock in SIDES.items():
         prefix = "u_control_crossing"
         request = f"{prefix}.{side}_req"
@@ -84,21 +121,12 @@ def derive(instances, drivers, loads, places):
         progress(f"{side}: request {plain(request_flop)} with next state {plain(request_next)}, "
                  f"armed {plain(armed_flop)}, acknowledge stages {plain(first_flop)} and {plain(last_flop)}")
 
-        # Take the inverse of the other side's request into the first stage
-        inverse_request = f"eco_{side}_req_sync_n"
-        add_cell(f"eco_{side}_req_sync_inv", INVERTER, {"A": escaped(other_request), "Y": inverse_request},
-                 place_of(first_flop), f"the {side} acknowledge synchronizer samples the other side's request inverted")
-        connect(first_flop, "D", inverse_request, "acknowledge stages clear to not idle")
-
-        # Give the old acknowledge's loads its inverse
-        acknowledge = f"eco_{side}_ack_sync"
-        functional = [(cell, pin) for cell, pin in loads.get(escaped(last_stage), []) if pin not in SCAN_PINS]
-        if not functional:
-            fail(f"{last_stage} drives no logic")
-        add_cell(f"eco_{side}_ack_sync_inv", INVERTER, {"A": escaped(last_stage), "Y": acknowledge},
-                 place_of(last_flop), f"restores the {side} acknowledge for the request logic")
-        for cell, pin in functional:
-            connect(cell, pin, acknowledge, f"the {side} acknowledge, now the inverse of the last stage")
+        # Take the acknowledge synchronizer out of reset
+        # Its clear pins move to the nearest net held at 1, as the request
+        # synchronizers' are.
+        for flop in (first_flop, last_flop):
+            net = nearest_constant(place_of(flop))
+            connect(flop, "RESET_B", net, f"the {side} acknowledge synchronizer has no reset")
 
         # Lower the second armed stage while a request is out
         armed_next = f"eco_{side}_armed_next"
@@ -162,10 +190,10 @@ def derive(instances, drivers, loads, places):
     progress(f"config: the new register takes clock leaf {leaf}, {len(loads[leaf])} loads, "
              f"{leaf_distance(leaf):.1f} um from the synchronizer's last stage")
 
-    add_cell(held + "$_DFF_P_", FLOP, {"CLK": leaf, "RESET_B": sync_pins["RESET_B"],
+    add_cell(held + "$_DFF_P_", FLOP, {"CLK": leaf, "RESET_B": nearest_constant(sync_place),
                                        "D": escaped(request_sync), "SCD": escaped(request_sync),
                                        "SCE": sync_pins["SCE"], "Q": held},
-             place_of(sync_flop), "holds the synchronized request one more edge, without reset like the synchronizer")
+             place_of(sync_flop), "holds the synchronized request one more edge, without reset like the synchronizers")
     add_cell("eco_config_copy_gate", AND, {"A": escaped(request_sync), "B": held, "X": copy},
              place_of(sync_flop), "the core copies while the request is seen at this edge and the last")
     for cell in selects + buffers:

@@ -260,6 +260,8 @@ module crossing_reset_tb;
   logic rv_status_ack_first;
   logic rv_status_ack_q;
   logic [18:0] rv_core_config;
+  bit rv_config_ack_cleared = 1'b1;
+  bit rv_status_ack_cleared = 1'b1;
 
   // Words that each side presents to its holding register while it is out of reset
   // A transfer loaded before an assertion may still complete after it, so a
@@ -452,8 +454,8 @@ module crossing_reset_tb;
       case (flop)
         F_ARMED: force dut.config_armed = rv_config_armed;
         F_REQ: force dut.config_req = rv_config_req;
-        F_ACK_FIRST: force dut.u_config_ack_sync.first_stage = rv_config_ack_first;
-        F_ACK_Q: force dut.u_config_ack_sync.q = rv_config_ack_q;
+        F_ACK_FIRST: if (rv_config_ack_cleared) force dut.u_config_ack_sync.first_stage = rv_config_ack_first;
+        F_ACK_Q: if (rv_config_ack_cleared) force dut.u_config_ack_sync.q = rv_config_ack_q;
         F_COPY: begin
           ep_copy_cleared_status = now_ps();
           force dut.ring_status = rv_ring_status;
@@ -475,8 +477,8 @@ module crossing_reset_tb;
       case (flop)
         F_ARMED: force dut.status_armed = rv_status_armed;
         F_REQ: force dut.status_req = rv_status_req;
-        F_ACK_FIRST: force dut.u_status_ack_sync.first_stage = rv_status_ack_first;
-        F_ACK_Q: force dut.u_status_ack_sync.q = rv_status_ack_q;
+        F_ACK_FIRST: if (rv_status_ack_cleared) force dut.u_status_ack_sync.first_stage = rv_status_ack_first;
+        F_ACK_Q: if (rv_status_ack_cleared) force dut.u_status_ack_sync.q = rv_status_ack_q;
         F_COPY: begin
           ep_copy_cleared_config = now_ps();
           force dut.core_config = rv_core_config;
@@ -954,6 +956,24 @@ module crossing_reset_tb;
       core_init(core_release);
   endtask
 
+  // Find out whether each reset clears its acknowledge synchronizer
+  // With both resets held, the other side's synchronized request is forced to 1
+  // for four ring periods. A synchronizer that the reset clears stays at 0, and
+  // one without reset takes the 1 and gets no clear in the cases.
+  task automatic probe_ack_resets();
+    force dut.u_config_req_sync.q = 1'b1;
+    force dut.u_status_req_sync.q = 1'b1;
+    wait_until(now_ps() + 4 * RING_PERIOD_PS);
+    rv_config_ack_cleared = dut.u_config_ack_sync.first_stage === 1'b0 && dut.u_config_ack_sync.q === 1'b0;
+    rv_status_ack_cleared = dut.u_status_ack_sync.first_stage === 1'b0 && dut.u_status_ack_sync.q === 1'b0;
+    release dut.u_config_req_sync.q;
+    release dut.u_status_req_sync.q;
+    wait_until(now_ps() + 4 * RING_PERIOD_PS);
+    $display("[%0.3f ns] crossing_reset: the ring reset %s u_config_ack_sync, the core reset %s u_status_ack_sync",
+             $realtime, rv_config_ack_cleared ? "clears" : "does not clear",
+             rv_status_ack_cleared ? "clears" : "does not clear");
+  endtask
+
   // Read the reset values of the crossing's flops with both real resets held
   task automatic read_reset_values();
     rv_config_armed = dut.config_armed;
@@ -1033,6 +1053,7 @@ module crossing_reset_tb;
     rst_n = 1'b0;
     clocks_on = 1'b1;
     wait_until(MIN_RESET_PS + 10000);
+    probe_ack_resets();
     read_reset_values();
     wait_until(nudge(ring_rise_at_or_after(now_ps()) + 100));
     ring_node_cleared = 1'b0;
