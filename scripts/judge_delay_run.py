@@ -15,6 +15,7 @@ CLOCK_PINS = ["CLK", "A_CLK", "B_CLK"]
 OUTPUT_PINS = {"X", "Y", "Q", "GCLK", "L_HI", "L_LO", "A_DOUT", "B_DOUT"}
 CLOCK_PATH_INPUTS = {"sg13g2_buf": "A", "sg13g2_inv": "A", "sg13g2_slgcp": "CLK", "sg13g2_lgcp": "CLK"}
 RESET_PINS = ["RESET_B", "SET_B"]
+SCAN_PINS = {"SCD", "SCE"}
 SYNCHRONIZER_DATA = re.compile(r"(^|\.)u_\w+_sync\.first_stage\$")
 SYNCHRONIZER_RESET = re.compile(r"(^|\.)u_(core|ring)_reset\.release_stages\[[01]\]\$")
 LISTED_FAULTS = 10
@@ -33,6 +34,8 @@ def read_lines(path):
 
 
 # Map every clocked element to its clock port and to the reset ports that clear it
+# It also tells, for an element without reset, whether another clock domain or an
+# output port reads it through logic.
 def clock_domains(netlist_path):
     try:
         text = open(netlist_path).read()
@@ -43,6 +46,11 @@ def clock_domains(netlist_path):
     cells = {}
     pins = {}
     drivers = {}
+    loads = {}
+    output_ports = set()
+    for match in re.finditer(r"^\s*output\s+(?:\[[^\]]*\]\s*)?(\w+)\s*;", text, re.MULTILINE):
+        if not match.group(1).startswith("scan_out"):
+            output_ports.add(match.group(1))
     for match in instance_pattern.finditer(text):
         cell, name, body = match.groups()
         if cell in ("module", "input", "output", "wire"):
@@ -54,6 +62,8 @@ def clock_domains(netlist_path):
         for pin, net in connections.items():
             if pin in OUTPUT_PINS:
                 drivers[net] = name
+            else:
+                loads.setdefault(net, []).append((name, pin))
     if not cells:
         raise JudgeError(f"no instances in {netlist_path}")
 
@@ -106,7 +116,34 @@ def clock_domains(netlist_path):
             for pin in RESET_PINS:
                 if pin in connections:
                     cleared[name] |= resets(connections[pin])
-    return domains, cleared
+
+    # Follow an element's outputs through logic to the next clocked elements
+    # Scan inputs are left out, since the functional mode holds them off.
+    # An output port counts as a reader that no reset holds.
+    def readers_across(name):
+        own = domains.get(name)
+        seen = set()
+        readers = set()
+        nets = [net for pin, net in pins[name].items() if pin in OUTPUT_PINS]
+        while nets:
+            net = nets.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            if re.sub(r"\[\d+\]$", "", net) in output_ports:
+                readers.add(None)
+            for cell, pin in loads.get(net, []):
+                if cell in domains:
+                    if pin not in SCAN_PINS and domains[cell] != own:
+                        readers.add(cell)
+                    continue
+                nets += [value for output, value in pins[cell].items() if output in OUTPUT_PINS]
+        return readers
+
+    def read_across(name, held):
+        return any(reader is None or not cleared[reader] & held for reader in readers_across(name))
+
+    return domains, cleared, read_across
 
 
 # Read what the run printed
@@ -122,6 +159,7 @@ def read_log(path, run, seed, period):
         "figures": {},
         "reset_delays": None,
         "assertions": {port: [] for port in CLOCK_PORTS.values()},
+        "levels": {port: [] for port in CLOCK_PORTS.values()},
         "header": None,
     }
     for line in lines:
@@ -137,8 +175,11 @@ def read_log(path, run, seed, period):
             found["unknown_total"] = int(match.group(1))
         elif match := re.fullmatch(r"NETLIST (\S+) unknown in (\d+) samples from ([\d.]+) to ([\d.]+) ns", line):
             found["unknown"].append(f"{match.group(1)} {match.group(2)} samples {match.group(3)} to {match.group(4)} ns")
-        elif match := re.fullmatch(r"NETLIST reset (rst_n|ring_rst_n) 0 at ([\d.]+) ns", line):
-            found["assertions"][match.group(1)].append(round(float(match.group(2)) * 1000))
+        elif match := re.fullmatch(r"NETLIST reset (rst_n|ring_rst_n) ([01]) at ([\d.]+) ns", line):
+            time = round(float(match.group(3)) * 1000)
+            found["levels"][match.group(1)].append((time, match.group(2)))
+            if match.group(2) == "0":
+                found["assertions"][match.group(1)].append(time)
         elif match := re.fullmatch(r"NETLIST reset to outputs at most ([\d.]+) ns \(rst_n\), ([\d.]+) ns \(ring_rst_n\)", line):
             found["reset_delays"] = (float(match.group(1)), float(match.group(2)))
         elif match := re.fullmatch(r"FIGURE (\w+) (\d+)", line):
@@ -170,10 +211,14 @@ def read_log(path, run, seed, period):
 # settles it. An element that its own domain's reset clears is being reset, and
 # drops the sample, from that reset's fall until one clock period after it has
 # reached the flops, which takes up to the run's measured reset-to-output delay.
-# An element without that reset keeps what it samples, so a violation there is a
-# fault at any time. A data event before the first reset comes from the unknown
-# start state. Every other violation is a timing fault.
-def classify(violations_path, scope, domains, cleared, assertions, periods, reset_delays):
+# An element without that reset keeps what it samples. In the same window it is
+# excused only where its own domain alone reads it, since the core's flags keep
+# such a value from every use until its next load, and where every reader in
+# another domain is held in reset at the time. A violation at one that a live
+# domain or a port reads, as a crossing's holding register, fails the run. A
+# data event before the first reset comes from the unknown start state.
+# Every other violation is a timing fault.
+def classify(violations_path, scope, domains, cleared, read_across, assertions, levels, periods, reset_delays):
     lines = read_lines(violations_path)
     header = "time_ps\tinstance\tcell\tcheck\treference_ps\tdata_ps\tlimit_ps\tshort_ps"
     if not lines or lines[0] != header:
@@ -189,6 +234,8 @@ def classify(violations_path, scope, domains, cleared, assertions, periods, rese
         domain = domains.get(name)
         reset = CLOCK_PORTS.get(domain)
         falls = [time for time in assertions.get(reset, []) if time <= data_time]
+        held = {port for port, changes in levels.items()
+                if [value for time, value in changes if time <= data_time][-1:] == ["0"]}
         if check in ("setup", "hold", "setuphold") and SYNCHRONIZER_DATA.search(name):
             kind = "synchronizer"
         elif check in ("recovery", "removal", "recrem") and SYNCHRONIZER_RESET.search(name):
@@ -198,7 +245,7 @@ def classify(violations_path, scope, domains, cleared, assertions, periods, rese
         elif not falls and assertions[reset]:
             kind = "power-up"
         elif falls and data_time - falls[-1] <= periods[domain] + reset_delays[reset] \
-                and reset in cleared.get(name, set()):
+                and (reset in cleared.get(name, set()) or not read_across(name, held)):
             kind = "reset assertion"
         else:
             kind = "fault"
@@ -228,10 +275,10 @@ def main():
             raise JudgeError(f"the simulator exited {arguments.status}")
         found = read_log(arguments.log, arguments.run, arguments.seed, arguments.clk_period)
         periods = {"clk": round(arguments.clk_period * 1000), "ring_clk": round(arguments.ring_period * 1000)}
-        domains, cleared = clock_domains(arguments.netlist)
+        domains, cleared, read_across = clock_domains(arguments.netlist)
         reset_delays = {"rst_n": round(found["reset_delays"][0] * 1000), "ring_rst_n": round(found["reset_delays"][1] * 1000)}
-        rows = classify(arguments.violations, arguments.scope + ".", domains, cleared, found["assertions"], periods,
-                        reset_delays)
+        rows = classify(arguments.violations, arguments.scope + ".", domains, cleared, read_across,
+                        found["assertions"], found["levels"], periods, reset_delays)
         if len(rows) != found["checks"]:
             raise JudgeError(f"{len(rows)} violations listed, {found['checks']} counted")
     except JudgeError as error:

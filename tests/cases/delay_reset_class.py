@@ -5,82 +5,105 @@ import subprocess
 import sys
 from pathlib import Path
 
-NETLIST = """module rank_match (clk, rst_n, ring_clk, ring_rst_n, data_in, data_out);
+NETLIST = """module rank_match (clk, rst_n, ring_clk, ring_rst_n, data_in, data_out, ring_data);
   input clk;
   input rst_n;
   input ring_clk;
   input ring_rst_n;
   input data_in;
   output data_out;
+  output ring_data;
   sg13g2_buf_2 clock_buffer (.A(clk), .X(clock_leaf));
+  sg13g2_buf_2 ring_clock_buffer (.A(ring_clk), .X(ring_leaf));
   sg13g2_buf_2 reset_buffer (.A(rst_n), .X(reset_leaf));
+  sg13g2_buf_2 ring_reset_buffer (.A(ring_rst_n), .X(ring_reset_leaf));
   sg13g2_tiehi tie_high (.L_HI(tied_high));
   sg13g2_sdfrbpq_2 \\u_core.cleared_reg  (.CLK(clock_leaf), .RESET_B(reset_leaf), .D(data_in), .SCD(data_in), .SCE(data_in), .Q(cleared));
-  sg13g2_sdfrbpq_2 \\u_core.held_reg  (.CLK(clock_leaf), .RESET_B(tied_high), .D(cleared), .SCD(cleared), .SCE(data_in), .Q(data_out));
+  sg13g2_sdfrbpq_2 \\u_core.inner_reg  (.CLK(clock_leaf), .RESET_B(tied_high), .D(cleared), .SCD(cleared), .SCE(data_in), .Q(inner));
+  sg13g2_sdfrbpq_2 \\u_core.local_reg  (.CLK(clock_leaf), .RESET_B(reset_leaf), .D(inner), .SCD(inner), .SCE(data_in), .Q(local));
+  sg13g2_sdfrbpq_2 \\u_core.hold_reg  (.CLK(clock_leaf), .RESET_B(tied_high), .D(local), .SCD(local), .SCE(data_in), .Q(hold));
+  sg13g2_inv_2 hold_inverter (.A(hold), .Y(hold_n));
+  sg13g2_sdfrbpq_2 \\u_ring.copy_reg  (.CLK(ring_leaf), .RESET_B(ring_reset_leaf), .D(hold_n), .SCD(hold_n), .SCE(data_in), .Q(ring_data));
+  sg13g2_sdfrbpq_2 \\u_core.port_reg  (.CLK(clock_leaf), .RESET_B(tied_high), .D(cleared), .SCD(cleared), .SCE(data_in), .Q(data_out));
 endmodule
 """
 
 LOG = """[0.0 ns] test resets, seed 1, coarse_groups 64, clk 7.52 ns
-ANNOTATION complete: 2 instances
+ANNOTATION complete: 7 instances
 NETLIST reset rst_n 0 at 100.0 ns
-NETLIST reset to outputs at most 1.000 ns (rst_n), 1.000 ns (ring_rst_n)
+{ring_line}NETLIST reset to outputs at most 1.000 ns (rst_n), 1.000 ns (ring_rst_n)
 NETLIST unknown output samples 0
-TIMING CHECKS 2 violations
+TIMING CHECKS 4 violations
 BENCH PASS
 """
 
 HEADER = "time_ps\tinstance\tcell\tcheck\treference_ps\tdata_ps\tlimit_ps\tshort_ps"
 VIOLATIONS = [
     "100300\ttop.dut.u_core.cleared_reg\tsg13g2_sdfrbpq_2\tsetuphold\t100300\t100200\t150\t50",
-    "100300\ttop.dut.u_core.held_reg\tsg13g2_sdfrbpq_2\tsetuphold\t100300\t100250\t150\t100",
+    "100300\ttop.dut.u_core.inner_reg\tsg13g2_sdfrbpq_2\tsetuphold\t100300\t100220\t150\t70",
+    "100300\ttop.dut.u_core.hold_reg\tsg13g2_sdfrbpq_2\tsetuphold\t100300\t100240\t150\t90",
+    "100300\ttop.dut.u_core.port_reg\tsg13g2_sdfrbpq_2\tsetuphold\t100300\t100250\t150\t100",
 ]
+
+# The classes each run must give, with the ring domain live and with it held in reset
+EXPECTED = {
+    "ring live": {"u_core.cleared_reg": "reset assertion", "u_core.inner_reg": "reset assertion",
+                  "u_core.hold_reg": "fault", "u_core.port_reg": "fault"},
+    "ring held": {"u_core.cleared_reg": "reset assertion", "u_core.inner_reg": "reset assertion",
+                  "u_core.hold_reg": "reset assertion", "u_core.port_reg": "fault"},
+}
 
 
 def progress(message):
     print(f"delay_reset_class: {message}", flush=True)
 
 
-def main():
-    parser = argparse.ArgumentParser(description="Show that a violation at a flop without reset fails a netlist run.")
-    parser.add_argument("--work", required=True, type=Path)
-    arguments = parser.parse_args()
-    work = arguments.work
-    work.mkdir(parents=True, exist_ok=True)
-
-    # Write a netlist with one flop that the core reset clears and one without reset
-    (work / "rank_match.v").write_text(NETLIST)
-    (work / "sim.log").write_text(LOG)
-    (work / "violations.tsv").write_text("\n".join([HEADER] + VIOLATIONS) + "\n")
-    progress(f"wrote a two-flop netlist, a run log and two violations 150 to 250 ps after rst_n falls in {work}")
-
-    # Judge the run
+# Judge one run and read the classes it gave
+def judge(work, name, ring_line):
+    folder = work / name.replace(" ", "_")
+    folder.mkdir(parents=True, exist_ok=True)
+    (folder / "sim.log").write_text(LOG.format(ring_line=ring_line))
+    (folder / "violations.tsv").write_text("\n".join([HEADER] + VIOLATIONS) + "\n")
     command = [sys.executable, "scripts/judge_delay_run.py", "--netlist", str(work / "rank_match.v"),
-               "--log", str(work / "sim.log"), "--violations", str(work / "violations.tsv"),
-               "--classified", str(work / "classified.tsv"), "--scope", "top.dut", "--run", "resets",
+               "--log", str(folder / "sim.log"), "--violations", str(folder / "violations.tsv"),
+               "--classified", str(folder / "classified.tsv"), "--scope", "top.dut", "--run", "resets",
                "--seed", "1", "--corner", "slow", "--status", "0", "--seconds", "0",
                "--clk-period", "7.52", "--ring-period", "50"]
     result = subprocess.run(command, capture_output=True, text=True)
     print(result.stdout, end="")
     print(result.stderr, end="")
-
-    # Expect the flop without reset to fail the run and the cleared one to be excused
     classes = {}
-    classified = work / "classified.tsv"
+    classified = folder / "classified.tsv"
     if classified.is_file():
         for line in classified.read_text().splitlines()[1:]:
             fields = line.split("\t")
             classes[fields[1].removeprefix("top.dut.")] = fields[-1]
-    progress(f"classes: {classes}")
-    if result.returncode != 1:
-        progress(f"FAIL the verdict exited {result.returncode}, not 1")
+    progress(f"{name}: exit {result.returncode}, classes {classes}")
+    return result.returncode, classes, result.stdout
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Show which flops without reset fail a netlist run at a reset.")
+    parser.add_argument("--work", required=True, type=Path)
+    arguments = parser.parse_args()
+    work = arguments.work
+    work.mkdir(parents=True, exist_ok=True)
+
+    # Write a netlist whose flops without reset are read inside the core, by the ring and at a port
+    (work / "rank_match.v").write_text(NETLIST)
+    progress(f"wrote a netlist with four violations 150 to 250 ps after rst_n falls in {work}")
+
+    # Judge the run with the ring live, then with the ring reset held as well
+    failures = 0
+    for name, ring_line in (("ring live", ""), ("ring held", "NETLIST reset ring_rst_n 0 at 50.0 ns\n")):
+        status, classes, report = judge(work, name, ring_line)
+        if status != 1 or classes != EXPECTED[name] or "timing fault setuphold at u_core.port_reg" not in report:
+            progress(f"FAIL {name}: expected exit 1 and classes {EXPECTED[name]}")
+            failures += 1
+    if failures:
         return 1
-    if classes.get("u_core.held_reg") != "fault" or classes.get("u_core.cleared_reg") != "reset assertion":
-        progress("FAIL the flop without reset was not a fault, or the cleared flop was not excused")
-        return 1
-    if "timing fault setuphold at u_core.held_reg" not in result.stdout:
-        progress("FAIL the verdict did not name the flop without reset")
-        return 1
-    progress("PASS a violation at the flop without reset fails the run, and the cleared flop's is excused")
+    progress("PASS a flop without reset that a live domain or a port reads fails the run, "
+             "and one read inside its own domain, or by a domain in reset, is excused")
     return 0
 
 
