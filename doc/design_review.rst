@@ -637,3 +637,60 @@ reset check holds every enable at 0 over that span, that release's edge included
 gates' at 1 at the sweep edge. In silicon the sweep edge clocks registers that their reset holds at 0, and those
 without reset load values that nothing reads before their first functional load, so the reset itself still draws
 no gated clock while ``rst_n`` is held.
+
+Release 2.6 change (crossing load terms, as an ECO)
+---------------------------------------------------
+
+The change makes each crossing's holding register load only on a term that a reset assertion cannot raise at an
+edge, as an ECO on release 2.5's routed database (ECOs on a routed database, section Release 2.6: load terms of
+the crossings' holding registers). One review read the requirements, the specification's sections on the
+crossings and resets, the RTL and the first form of the patch, in which the acknowledge synchronizers cleared to
+"not idle", and worked each phase of a transfer, both resets alone and together, the first edges after a
+release, ``clk`` stopped during ``rst_n``, test mode and scan through it. The bounds, the crossings rule of the
+sign-off, the locked crossing checks' signal names and the other registers without reset were found to hold.
+The last are read only inside the core reset, and the output queue's entries have their own reset. The review
+reported the three faults below, each closed by the runs named in the release run of release 2.6 (the run record
+Release 2.6: crossing load terms).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 8 30 22 8
+
+   * - Case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - With the acknowledge stages clearing to "not idle", the first stage differs from its input at the first
+       edge after a release, and the locked crossing checks then delay it by an edge at random. In
+       ``release_in_transfer`` at 7.52 ns, seed 1, the first status load moved from edge 5 to edge 6 after the
+       core's release, missed the ring edge after it and, with a late request edge as well, reached the ring's
+       copy at the edge of the bench's capture, which read the word from before the reset.
+     - high
+     - The acknowledge synchronizers leave reset, as the request synchronizers do, and are not inverted. A clear
+       then never moves ``!config_ack_sync``, and nothing differs at the first edge after a release.
+     - ``make eco-crossing-injection`` at both grades, and the same runs at seeds 3 to 8
+     - closed
+   * - A load that is due at the edge that the assertion reaches still goes ahead where the armed stage's and the
+       request's clears land after the edge. With the ring node's word cleared 0.47 ns before ring edge E, the
+       edge loads the word as it clears and raises the request, which its clear ends 0.34 ns later. A ``clk``
+       edge at E + 0.28 ns takes the pulse, and the core copies that word at E + 15.3 ns and keeps it through
+       the ring reset.
+     - medium
+     - The core copies only while its synchronized request has stood for two edges. The configuration bound
+       grows by one ``clk`` period to 11 Tc + 8 Tr (482.72 ns), inside the interface's 0.5 us, and the locked
+       crossing checks' 475.20 ns are then tighter than the worst case. The status copy cannot wait, since it
+       would take 610.16 ns against 0.6 us. In steady traffic no status load falls within a pulse's length
+       before a ``ring_clk`` edge, which leaves the first load after a core release, stated in the
+       specification.
+     - The crossing reset bench, which asserts a ring reset 100 ps before a loading edge with the word cleared at
+       once and the term's flops 300 ps later, and its random cases at every phase
+     - closed, with the status residual stated
+   * - The plan said that a reset can only lower the load term. Where the request's clear lands 0.55 ns before a
+       ``clk`` edge and the armed stage's 0.43 ns after it, that edge sets the armed stage, since the request is
+       already 0, and the term is 1 until the armed stage's clear lands. No edge falls inside that time.
+     - low
+     - The specification says that no assertion raises the term at an edge, and gives the time for which it may
+       be 1 after one.
+     - The crossing reset bench, which judges the copies, not the term
+     - closed

@@ -226,3 +226,74 @@ In release 2.5's release run both ECO configurations gave SIGNOFF PASS with the 
 passed, and every project check of the ECO layout passed. Held in reset with its clocks running, the block draws
 3.10 mW at 6.0 ns and 2.51 mW at 7.52 ns, where release 2.4 drew 44.08 and 35.20 mW, and on the workload 76.88
 and 61.73 mW (the run record Release 2.5: clock gates shut in reset).
+
+Release 2.6: load terms of the crossings' holding registers
+------------------------------------------------------------
+
+Release 2.6 mends a fault of both crossings at a reset assertion. Each holding register loaded while an AND of
+three flops was 1, ``config_armed[1] && !config_req && !config_ack_sync`` on the ring side and the same of the
+``status_`` signals on the core side. A reset clears all three, each through its own clear pin, and during a
+transfer the request or the synchronized acknowledge holds the AND at 0. Where that flop cleared before
+``config_armed[1]``, the AND was 1 for the difference, and an edge inside it loaded the holding register while
+the other side still copied it. The core then kept a configuration that the ring never held for the whole ring
+reset, and the ring's status copy a word that the core never built for the whole core reset. The release is made
+on release 2.5's final database, whose DEF is 71c0d2a85253dc5be8efd11b71792048, so that a chip that has placed
+release 2.4's or 2.5's instances exchanges the views again. ``make`` builds release 2.4, release 2.5's stage and
+this one in turn, and release 2.5's patch and scripts stay in the build as its first stage.
+
+The change
+~~~~~~~~~~
+
+The patch ``eco/crossing.patch`` changes ``control_crossing`` alone, after ``eco/rtl.patch``.
+
+* The second armed stage loads ``config_armed[0] && !config_req_next``, so it is 0 while a request is out.
+* The acknowledge synchronizer has no reset, like the request synchronizer, so no clear moves
+  ``!config_ack_sync``. With both changes no reset assertion raises the load term, ``config_armed[1] &&
+  !config_req && !config_ack_sync``, at an edge, whatever order the clears land in.
+* The core copies the configuration only while its synchronized request has stood for two edges, through the new
+  register ``config_req_held``, which has no reset. A ring reset that reaches the request's clear just after the
+  edge at which the request rose leaves a pulse that the synchronizer may pass for one edge, and the word loaded
+  at that edge may be the ring's configuration as it clears.
+
+The status side takes the first two changes. A status load never falls within a pulse's length before a
+``ring_clk`` edge in steady traffic, and a second edge there would take the status bound over 0.6 us. The
+handshake's edges stay as they were, and the core's copy waits one ``clk`` period more, so the configuration
+bound grows from 10 Tc + 8 Tr to 11 Tc + 8 Tr, 482.72 ns at 7.52 ns, inside the interface's 0.5 us
+(Rank-order gray-level matching unit: specification, section Control ring and crossings).
+
+A first form of the patch kept the acknowledge synchronizers in reset and had them sample the inverse of the
+other side's request, so that they cleared to "not idle". Their first stage then differed from its input at the
+first edge after a release, where the crossing checks of ``make crossing-injection`` may delay it by an edge, and
+``release_in_transfer`` failed in 1 of 12 runs at each grade (the run record Release 2.6: crossing load terms).
+
+How the ECO is made
+~~~~~~~~~~~~~~~~~~~
+
+``scripts/eco_crossing_edits.py`` finds each crossing's request, armed and acknowledge flops by name in release
+2.5's final netlist, checks their connections and clocks, and writes ``build/eco/pnr/edits.json`` and the chains
+with the new register stitched in. The same ECO stage, routing, filler and finish steps as release 2.5's then run
+on ``build/eco/gates/6_final.odb`` and write the final layout in ``build/eco/pnr``. The edits come to 4 new cells
+and 11 reconnected inputs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 56
+
+   * - New cell
+     - Cells
+     - Inputs reconnected to it
+   * - An sg13g2_nor2b_2 of the request's next state and the first armed stage, one a crossing
+     - 2
+     - The second armed stage's D
+   * - ``config_req_held``, an sg13g2_sdfrbpq_2 scan flop on the nearest ``clk`` leaf with a free load, D from
+       the synchronized request, its reset pin on a net held at 1
+     - 1
+     - The scan input of the flop that followed the synchronizer's last stage in chain 3, so chain 3 grows from
+       622 to 623 flops
+   * - An sg13g2_and2_2 of the synchronized request and ``config_req_held``
+     - 1
+     - The three copy selects that the synchronized request drove and the buffer in front of the other 16
+   * - None
+     - 0
+     - The clear pins of both stages of each acknowledge synchronizer, four in all, which move from the reset
+       trees to the nearest nets that tie cells hold at 1

@@ -9,6 +9,31 @@ the rank-order gray-level matching unit, and the design in Rank-order gray-level
 figure in these notes comes from the release run of release 2.5 (runs/release_2_5.rst), on the ECO layout where the
 figure changed and on release 2.4's layout where it did not, unless another run is named.
 
+Changes in release 2.6
+----------------------
+
+Release 2.6 mends both crossings at a reset assertion. Before it, a reset asserted near an edge in the middle of
+a transfer could load a crossing's holding register while the other side still copied it, so that the core kept
+a configuration that the ring never held for the whole of a ring reset, or the ring's status copy a word that
+the core never built for the whole of a core reset. It is made as an ECO on release 2.5's routed and filled
+database, so exchange the views and keep the placement and routing of the instances as they are. The function,
+every transfer and every cycle count at the ports stay as in release 2.5.
+
+These stay as in release 2.5: the outline, every pin's shape, layer and place, the pin order and the
+obstructions, the supply straps and their feed points, the test-mode release window and the order of the scan
+chains but for the one flop added to chain 3.
+
+These change:
+
+* A configuration update reaches the core up to one ``clk`` period later, because the core copies only a request
+  that it has seen at two edges. The interface's 0.5 us stands (482.72 ns at worst at 7.52 ns).
+* The register that holds the request for the second edge is a scan flop. It stands in chain 3 right after the
+  request synchronizer's last stage, so chain 3 holds 623 flops. Take each chain's order from the new netlist.
+* The GDS, both netlists, the final DEF, the parasitics, the timing models, the SDF and the abstract are written
+  again from the new layout. Take them together.
+* The ring software's rules are those of section Control ring below, which builds every unit's word from your own
+  record of its configuration.
+
 Changes in release 2.5
 ----------------------
 
@@ -578,7 +603,8 @@ directly. The chains are stitched by location after placement. In release 2.4, a
 623 flops, chains 1 to 7 hold 622 each and chain 8 holds 113 (release 2.0 and 2.1: 612 in chains 0, 1, 3, 4 and 6, 611 in 2, 5 and 7,
 and 113; release 1.1: 612 in chains 0, 2 and 3, 613 in chain 4, 611 in the others and 113; release 1.0: 611 each
 and 111). Release 2.5 adds the core's release register to chain 4, right after the reset synchronizer's last
-stage, so chain 4 holds 623 flops. Every chain is shifted through end to end
+stage, so chain 4 holds 623 flops, and release 2.6 adds ``config_req_held`` to chain 3, right after the
+configuration request synchronizer's last stage, so chain 3 holds 623 flops as well. Every chain is shifted through end to end
 in the project's scan shift check (``make scan-shift``). Shift with both resets held high.
 The hand-off netlist gives each chain's order.
 

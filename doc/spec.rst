@@ -503,25 +503,26 @@ The holding registers have no reset, and no reset can tear a word:
 
 * A holding register is never reset, so a reset never changes a word that the other side may be copying.
 * The sender loads it at an edge at which its load term is 1. On the ring side the term is ``config_armed[1] &&
-  !config_req && config_ack_idle``, and on the core side the same of the ``status_`` signals. The acknowledge
-  synchronizer samples the inverse of the receiver's synchronized request, so ``config_ack_idle`` is 1 once the
-  sender has seen the receiver stop copying, and ``config_ack_sync`` is its inverse. The term is therefore 1 only
-  while the request is low and the receiver has stopped copying.
-* A reset assertion can only lower the term, whatever order the clears land in. ``config_armed[1]`` and both
-  acknowledge stages clear to 0, and each is a factor of the term as it stands. ``!config_req`` rises when the
-  request clears, but ``config_armed[1]`` loads ``config_armed[0] && !config_req_next`` at every edge, so it is 0
-  whenever the request is 1 and stays 0 while the request clears. No edge during the clears can load a register
-  that the other side may be copying.
+  !config_req && !config_ack_sync``, and on the core side the same of the ``status_`` signals. The acknowledge
+  is the receiver's synchronized request, so the term is 1 only while the request is low and the receiver has
+  stopped copying.
+* No reset assertion raises the term at an edge, whatever order the clears land in. The acknowledge synchronizer
+  has no reset, like the request synchronizer, so a clear never moves ``!config_ack_sync``. ``config_armed[1]``
+  loads ``config_armed[0] && !config_req_next`` at every edge, so it is 0 whenever the request is 1. Where the
+  request's clear lands before an edge and the armed stage's after it, that edge sets the armed stage and the
+  term is 1 until the armed stage's clear lands, less than the spread of the reset's arrival after the edge and
+  far from the next one.
 * A reset of the sender lowers its request at once. The receiver's synchronized request, and with it the
-  copying, falls within two receiver periods, at most 100 ns on the ring side. After the release the sender
-  waits two more of its own edges before it may load, because its armed and acknowledge stages start at 0. The
-  reset lasts at least 200 ns, so no load can meet a copy.
+  copying, falls within two receiver periods, at most 100 ns on the ring side. The acknowledge synchronizer runs
+  on through the reset and shows that fall two sender edges later. After the release the sender waits two of its
+  own edges before it may load, because its armed stages start at 0. The reset lasts at least 200 ns, so no load
+  can meet a copy.
 * A reset of the receiver holds its copy at the reset value but leaves its request synchronizer running, so the
   handshake goes on, and the copy takes a fresh word within one handshake after the release. If ``clk`` is
   stopped during ``rst_n``, the handshakes wait at their phase until it runs again.
 
-A load that is due at the edge that a reset assertion reaches is not held back by the term. Where the term's
-clears land after that edge, the register takes the sender's word as the sender's own reset clears it, and the
+A load that is due at the edge that a reset assertion reaches is not held back by the term. Where the clears
+of the armed stage and the request land after that edge, the register takes the sender's word as the sender's own reset clears it, and the
 request rises until its own clear lands, a pulse as long as the spread of the reset's arrival at these flops and
 far shorter than a ``clk`` period. No sender can avoid such a pulse, because a flop that rises at an edge that
 its clear follows always gives one, so the receivers keep it out of their copies:
@@ -624,8 +625,23 @@ more edge at random, seeded by ``+seed``. When a capture register takes a held w
 which the word changed, each changed bit keeps its old value or takes its new one at random. The build then
 requires that every configuration the core applies and every status word the ring captures was held whole by its
 sender, that each handshake keeps its four phases, that the core applies an update within 475.20 ns and that the
-ring's status copy is never older than 560.16 ns, the bounds with one late edge at every pass. It runs the ring,
-reset, sweep, random and ``release_in_transfer`` runs at two seeds from random start states.
+ring's status copy is never older than 560.16 ns. It runs the ring, reset, sweep, random and
+``release_in_transfer`` runs at two seeds from random start states. The 475.20 ns are 10 Tc + 8 Tr, the
+configuration bound before the core's copy waited for a second edge, so the check is 7.52 ns tighter than the
+482.72 ns that the crossing may take with a late edge at every pass and the latest alignment in every phase.
+
+A zero-delay run clears every flop of a domain at once, so it cannot show a load term that a reset assertion
+raises for a few hundred picoseconds. The bench tb/crossing_reset_tb.sv therefore runs ``control_crossing``
+alone and clears the flops of each reset's domain one by one. The armed stages, the request, the stages of the
+acknowledge synchronizer where the reset clears them (the bench finds out first, with both resets held), the
+domain's copy and the sender's word each take their reset value at their own time,
+0 to 400 ps after the assertion, in chosen and random orders. The assertions fall within 400 ps of a sender or
+receiver edge in every phase of a transfer, for a ring reset, a core reset and both, with resets of 200 ns and
+longer. Through a ring reset the core's configuration copy must keep its word until the first transfer after the
+release and hold the reset configuration within 0.5 us of it, and through a core reset the ring's status copy
+must keep its word and show the reset core's word within 0.6 us of the release. ``make eco-crossing-reset`` runs
+the bench on the patched copy and ``make crossing-reset-case`` on release 2.4's RTL, which must fail it, each at
+7.52 and 6.0 ns from two seeds.
 
 Resets
 ------
@@ -682,9 +698,8 @@ starts the counters at 0 instead of 256, and one from a random state may start w
 first stage ahead of the release, because every stage of a synchronizer but the last must feed the next flop
 alone. It is formed after the last stage, from the synchronized reset and ``released``.
 
-The crossing's core side leaves reset with the synchronizer. Its 24 ``clk`` registers with a reset, the
-configuration copy ``core_config``, ``status_armed``, ``status_req`` and the acknowledge synchronizer
-``u_status_ack_sync``, take the synchronized reset, ``rst_sync_n``, and are released at the second edge, one
+The crossing's core side leaves reset with the synchronizer. Its 22 ``clk`` registers with a reset, the
+configuration copy ``core_config``, ``status_armed`` and ``status_req``, take the synchronized reset, ``rst_sync_n``, and are released at the second edge, one
 edge ahead of the rest of the core, as the whole core was in release 2.4. A status transfer after a release
 therefore starts at the same edge as in release 2.4, and the first status word reaches the ring's copy at the
 same edge. Its ``init_done``, framing flag and pixel count are the reset core's, because the rest of the core is
