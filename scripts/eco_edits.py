@@ -497,7 +497,7 @@ def derive(netlist, places, gate_count):
         return edited(connections.get((gate, "GATE"), (instances[gate][1]["GATE"],))[0], {})
 
     pool = {}
-    for cell in all_cone:
+    for cell in sorted(all_cone):
         net = netlist.output_net(cell)
         pool.setdefault(netlist.simulate(net, leaves, {}, memo_release), net)
 
