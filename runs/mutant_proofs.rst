@@ -615,3 +615,24 @@ Open after release 2.5
   mutant 99 changed block 8 in both counter instances.
 - The proofs ran with two proofs and one planted row beside them. Beside a whole sign-off, release 2.4's row of
   the same access mutant ran out at 1,802 s, so the limits of 3,600 s and 1,800 s may be short in a release run.
+
+Release 2.6
+-----------
+
+Release 2.6 changes only ``control_crossing`` in the patched copy. The sign-off's mutant run of that copy on the
+development build of commit 7e2b749 met both bars and left the same six survivors as release 2.5, numbered anew
+because the crossing's lines come earlier in the draw:
+
+=================== ================== ==============================================================
+Release 2.6         Release 2.5        Change
+=================== ================== ==============================================================
+Mutant 23           Mutant 23          ``access_valid`` of reference bank 2 inverted in ``busy``
+Mutant 91           Mutant 92          ``issue_valid`` of reference bank 3 is never reset
+Mutant 94           Mutant 95          ``issue_valid`` of reference bank 1 stuck at 1
+Mutant 95           Mutant 96          ``access_write`` of reference bank 2 is never reset
+Mutant 98           Mutant 99          ``delta[KEY] != 3'd0`` stuck at 1 in block 8's count enable
+Mutant 101          Mutant 103         ``written_valid`` of reference bank 1 is never reset
+=================== ================== ==============================================================
+
+The reset cases' patches and the proofs' rows carry the new numbers (``eco_mutant_95`` and ``eco_mutant_98``).
+The mutants of the crossing's new lines were all killed. RELEASE RUN MUTANTS TO BE FILLED
