@@ -20,7 +20,30 @@ edges (ECOs on a routed database, section Release 2.6: load terms of the crossin
 The release run
 ---------------
 
-RELEASE RUN TO BE FILLED
+One clean checkout of commit 3bd81e4, cloned beside the lock, ran ``make signoff``: release 2.4's checks and the
+ECO's in three lanes. Release 2.4's final DEF was 75a7929503e98ce573e5167e3714b0ff, release 2.5's stage gave its
+released DEF 71c0d2a85253dc5be8efd11b71792048 again, and the final DEF is d076198d563f2d812e137ac3694c2a2a, equal
+to the development build's. From the run::
+
+   SIGNOFF PASS rank_match: 31 passed; not applicable: frozen, rebuilt, levels
+   SIGNOFF PASS rank_match_166: 31 passed; not applicable: frozen, rebuilt, levels
+   SIGNOFF PASS rank_match_eco: 32 passed; not applicable: rebuilt, levels
+   SIGNOFF PASS rank_match_eco_166: 32 passed; not applicable: rebuilt, levels
+   SIGNOFF PASS rank_match_eco: 32 passed; not applicable: rebuilt, levels   (--release)
+   power-states: 133: reset 2.515 mW, within the goal of 4.41 mW
+   power-states: 166: reset 3.115 mW, within the goal of 5.49 mW
+   power-states: 166: idle 5.511 mW against 5.490 mW of rank_match_166, +0.38%
+   judge_fill_timing: grade 166 keeps +0.127 ns of setup at slow with grounded fill
+   compare_fill: farthest changed shape 10.6 um from an edit (Metal4 at 1617.0, 598.0 um)
+
+When this record was written, 105 checks had ended: 101 passed and the four netlist runs with delays failed
+(``delay-sim``, ``delay-sim-133``, ``eco-delay-sim``, ``eco-delay-sim-133``, section The netlist runs' reset
+class). The release bar at 6.0 ns and the four quick crossing and class checks of the last lane were still
+running, and their results are not in this record. The same checks passed on the development build and in CI.
+Setup is +0.621 ns at 6.0 ns and +1.448 ns at 7.52 ns, hold +0.044 ns, and the workload draws 76.89 and 61.74 mW.
+The ECO mutant proofs took 1,012 s (``eco_mutant_95``) and 480 s (``eco_mutant_98``). An earlier release run, of
+commit 27de47c, was stopped when its release 2.5 stage gave DEF 6ec1bacbeef973d4b5f7e1c2bc440b4c, because the
+stage's edits chose one of two equal nets in Python's hash order (commit d6cf5b6 fixes the order).
 
 The fault on release 2.4's RTL
 ------------------------------
@@ -84,16 +107,18 @@ or where every reader in another domain is held in reset at the time. A violatio
 port reads fails the run. ``make delay-reset-class-case`` judges one small netlist with the ring live and held,
 and fails on the class before the change.
 
-With the refined class the development runs at 6.0 ns, slow corner, passed on both layouts but for
-``sweep_core`` and ``resets``:
+With the refined class the release run's netlist runs failed these runs, each at a holding register:
 
-============================= ============================ =============================================
-Run                           Release 2.4 (faults)         Release 2.6 (faults)
-============================= ============================ =============================================
-``sweep_core`` seeds 1 and 2  6 and 6, at ``status_hold``  5 and 5, at ``status_hold``
-``resets`` seeds 1 and 2      2 and 0, at ``status_hold``  0 and 4, at ``status_hold``
-Other 10 runs                 0                            0
-============================= ============================ =============================================
+=================== ======================================== ========================================
+Grade, corner       Release 2.4                              Release 2.6
+=================== ======================================== ========================================
+6.0 ns, slow        ``sweep_core`` 1 and 2, ``resets`` 1     ``sweep_core`` 1 and 2, ``resets`` 2
+6.0 ns, fast        ``sweep_ring`` 1 and 2, ``sweep_core``   ``sweep_ring`` 1 and 2, ``resets`` 1
+                    1 and 2
+7.52 ns, slow       ``resets`` 1                             ``sweep_ring`` 1 and 2, ``sweep_core`` 1
+                                                             and 2, ``resets`` 1
+7.52 ns, fast       ``sweep_core`` 1 and 2                   ``sweep_core`` 1 and 2
+=================== ======================================== ========================================
 
 Each release 2.6 fault is a setup violation at ``status_hold``, 5 to 78 ps short, at a core reset that lands at
 the one ``clk`` edge of a status transfer at which the load is due. The reset lowers the load term, or clears the

@@ -75,3 +75,5 @@ release_2_5_eco_133,2026-12-27,11ff650,sign-off,128,1.450,0.00,0.042,0,0,641978,
 release_2_5_eco_166,2026-12-27,11ff650,sign-off,128,0.623,0.00,0.042,0,0,641978,33920,same run; rank_match_eco_166 SIGNOFF PASS with 32 checks; --release PASS; 76.88 mW; no column 5.501 mW (+0.19%); in reset 3.103 mW (goal 5.49); crosstalk estimate setup +0.232 slow; gating worst setup +0.577 slow
 release_2_5_final_133,2026-12-27,2490a51,sign-off,128,1.450,0.00,0.042,0,0,641978,33920,repeat of the release run with the timing model comparison and the ECO mutant tests; make signoff 107 of 107 in 139 min; rank_match_eco SIGNOFF PASS with 32 checks; --release PASS; every figure equal to the run of 11ff650; release 2.4 DEF 75a7929503e98ce573e5167e3714b0ff
 release_2_5_final_166,2026-12-27,2490a51,sign-off,128,0.623,0.00,0.042,0,0,641978,33920,same run; rank_match_eco_166 SIGNOFF PASS with 32 checks; --release PASS; ECO mutant proofs 1104 and 530 s; mutant reset cases 4 of 4
+release_2_6_eco_133,2026-12-28,3bd81e4,sign-off,128,1.448,0.00,0.044,0,0,642080,33924,crossing ECO stage on release 2.5's DEF 71c0d2a85253dc5be8efd11b71792048; 29 cells over release 2.4; rank_match_eco SIGNOFF PASS 32 checks; --release PASS; 61.74 mW; reset 2.515 mW; idle 4.430 mW (+0.38%); netlist runs 21 of 28 (holding registers); final DEF d076198d563f2d812e137ac3694c2a2a
+release_2_6_eco_166,2026-12-28,3bd81e4,sign-off,128,0.621,0.00,0.044,0,0,642080,33924,same run; rank_match_eco_166 SIGNOFF PASS 32 checks; 76.89 mW; reset 3.115 mW; idle 5.511 mW (+0.38%); grounded fill +0.127; netlist runs 22 of 28 (holding registers)
