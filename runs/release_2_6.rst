@@ -30,16 +30,17 @@ to the development build's. From the run::
    SIGNOFF PASS rank_match_eco: 32 passed; not applicable: rebuilt, levels
    SIGNOFF PASS rank_match_eco_166: 32 passed; not applicable: rebuilt, levels
    SIGNOFF PASS rank_match_eco: 32 passed; not applicable: rebuilt, levels   (--release)
+   SIGNOFF PASS rank_match_eco_166: 32 passed; not applicable: rebuilt, levels   (--release)
+   106 passed, 4 failed in 3 lanes
    power-states: 133: reset 2.515 mW, within the goal of 4.41 mW
    power-states: 166: reset 3.115 mW, within the goal of 5.49 mW
    power-states: 166: idle 5.511 mW against 5.490 mW of rank_match_166, +0.38%
    judge_fill_timing: grade 166 keeps +0.127 ns of setup at slow with grounded fill
    compare_fill: farthest changed shape 10.6 um from an edit (Metal4 at 1617.0, 598.0 um)
 
-When this record was written, 105 checks had ended: 101 passed and the four netlist runs with delays failed
-(``delay-sim``, ``delay-sim-133``, ``eco-delay-sim``, ``eco-delay-sim-133``, section The netlist runs' reset
-class). The release bar at 6.0 ns and the four quick crossing and class checks of the last lane were still
-running, and their results are not in this record. The same checks passed on the development build and in CI.
+All 110 checks ran: 106 passed and the four netlist runs with delays failed (``delay-sim``, ``delay-sim-133``,
+``eco-delay-sim``, ``eco-delay-sim-133``, section The netlist runs' reset class). The release bars of both ECO
+configurations passed.
 Setup is +0.621 ns at 6.0 ns and +1.448 ns at 7.52 ns, hold +0.044 ns, and the workload draws 76.89 and 61.74 mW.
 The ECO mutant proofs took 1,012 s (``eco_mutant_95``) and 480 s (``eco_mutant_98``). An earlier release run, of
 commit 27de47c, was stopped when its release 2.5 stage gave DEF 6ec1bacbeef973d4b5f7e1c2bc440b4c, because the
