@@ -182,7 +182,8 @@ Resets
 Each reset is asserted asynchronously and released through a two-flop synchronizer of its own clock. The core
 leaves reset one ``clk`` edge after its synchronizer, at the third edge after ``rst_n`` is released, but its side
 of the two crossings leaves with the synchronizer at the second, as in release 2.4. Each reset must stay asserted
-for at least 200 ns (four ``ring_clk`` cycles), alone or together with the other. A release that comes within 1 ns
+for at least 200 ns (four ``ring_clk`` cycles), alone or together with the other. After its release, ``rst_n``
+must stay high for at least 8 ``clk`` cycles before it is asserted again. A release that comes within 1 ns
 before a rising edge of its clock may be taken at that edge or at the next, so every count of edges after a release
 below starts from the first edge at least 1 ns after it.
 

@@ -534,9 +534,8 @@ its clear follows always gives one, so the receivers keep it out of their copies
   load comes two to four ``clk`` periods after the ``ring_clk`` edge at which the ring's synchronized request
   fell, so while 4 Tc is shorter than Tr no ``ring_clk`` edge falls inside a pulse at the load edge.
 * The first status load after a core release, three ``clk`` edges after the crossing's core side leaves reset,
-  can fall anywhere against ``ring_clk``. A second core reset asserted within the spread before that edge may
-  let the ring copy a status word built while the core clears, which the ring's copy then shows until the first
-  status transfer after the next release.
+  can fall anywhere against ``ring_clk``. ``rst_n`` therefore stays released for at least 8 ``clk`` cycles
+  (section Resets), so no assertion meets that load.
 
 A change of the request or the acknowledge reaches the output of the other side's synchronizer within two periods
 of that side's clock. The first flop takes it at the first edge after the change, or at the next edge when the
@@ -649,7 +648,9 @@ Resets
 Each reset is asserted asynchronously and clears every flop of its domain at once, so it needs no clock to take
 effect. Its minimum length is set by the crossings. When one side is reset, the other side must see the request
 fall and stop copying, which takes at most two periods of the receiving clock, 100 ns when the ring side
-receives. The minimum of 200 ns, four ``ring_clk`` periods, exceeds this by two periods. ``clk`` may stop while
+receives. The minimum of 200 ns, four ``ring_clk`` periods, exceeds this by two periods. After its release,
+``rst_n`` must stay high for at least 8 ``clk`` cycles before it is asserted again, so that no assertion meets
+the first status load, which comes at the fifth ``clk`` edge after the release. ``clk`` may stop while
 ``rst_n`` is held and must run again for the release. ``ring_clk`` must run throughout either reset. While one
 side alone is in reset, the other drives the handshake on.
 
