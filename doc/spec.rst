@@ -623,11 +623,10 @@ first stage of one of the four synchronizers has just taken a change, the check 
 more edge at random, seeded by ``+seed``. When a capture register takes a held word in the receiving cycle in
 which the word changed, each changed bit keeps its old value or takes its new one at random. The build then
 requires that every configuration the core applies and every status word the ring captures was held whole by its
-sender, that each handshake keeps its four phases, that the core applies an update within 475.20 ns and that the
-ring's status copy is never older than 560.16 ns. It runs the ring, reset, sweep, random and
-``release_in_transfer`` runs at two seeds from random start states. The 475.20 ns are 10 Tc + 8 Tr, the
-configuration bound before the core's copy waited for a second edge, so the check is 7.52 ns tighter than the
-482.72 ns that the crossing may take with a late edge at every pass and the latest alignment in every phase.
+sender, that each handshake keeps its four phases, that the core applies an update within 11 Tc + 8 Tr
+(482.72 ns) and that the ring's status copy is never older than 10 Tr + 8 Tc (560.16 ns), the bounds with a late
+edge at every pass. It runs the ring, reset, sweep, random and ``release_in_transfer`` runs at two seeds from
+random start states.
 
 A zero-delay run clears every flop of a domain at once, so it cannot show a load term that a reset assertion
 raises for a few hundred picoseconds. The bench tb/crossing_reset_tb.sv therefore runs ``control_crossing``

@@ -40,12 +40,13 @@ module crossing_checks (
   // A word reaches the other side within five synchronizer passes and the
   // edges that act on them: the request rises, the acknowledge comes back, the
   // request falls, the acknowledge falls and the new word is loaded, and the
-  // request rises again before the copy. With one late edge allowed at every
-  // pass, three on the receiving side and two on the sending side, the
-  // configuration takes at most 10 Tc + 8 Tr (475.2 ns) and the status at most
-  // 10 Tr + 8 Tc (560.16 ns), counted from the change that just missed a load.
+  // request rises again before the copy. The core copies at the second edge of
+  // its synchronized request. With one late edge allowed at every pass, three
+  // on the receiving side and two on the sending side, the configuration takes
+  // at most 11 Tc + 8 Tr (482.72 ns) and the status at most 10 Tr + 8 Tc
+  // (560.16 ns), counted from the change that just missed a load.
   function automatic void start(real period, real ring_period, int seed);
-    config_bound_ns = 10.0 * period + 8.0 * ring_period;
+    config_bound_ns = 11.0 * period + 8.0 * ring_period;
     status_bound_ns = 10.0 * ring_period + 8.0 * period;
     state = 64'hA0761D6478BD642F ^ longint'(seed);
     repeat (8)
