@@ -710,10 +710,12 @@ test-mode-release-case`` keeps as a failing run. Released at speed, 3.0 ns befor
 reached a counter clock gate's enable too late at 6.0 ns and the slow corner (runs/delay_sim_test_mode_reset.rst),
 which the release rule also excludes.
 
-Every timing-check violation is listed and sorted. Those at the first stage of a synchronizer, and those at a
-flop from its own domain's reset assertion until one period after the reset has reached the flops, are expected
-and do not fail a run. The reset takes up to the run's own reset-to-output delay to reach them. Any other
-violation does. ``make delay-sim-case`` moves one flop's clock-to-output to 0.32 ns short of the period, 5.68 ns
+Every timing-check violation is listed and sorted. Those at the first stage of a synchronizer are expected and
+do not fail a run. So are those from a domain's reset assertion until one period after the reset has reached the
+flops, which takes up to the run's own reset-to-output delay, at a flop that the reset clears, at a flop without
+reset that only its own domain or a domain in reset reads, and at a crossing's holding register that no receiver
+copies before the register loads again. The bench reports each load and each run of copy edges of both holding
+registers for this. Any other violation fails the run. ``make delay-sim-case`` moves one flop's clock-to-output to 0.32 ns short of the period, 5.68 ns
 at 6.0 ns, and draws 4,029 of them, and ``make delay-sim-clear-case`` sets the clear arc of ``ring_out``'s register
 to 3.5 ns, which fails ``ring_reset_edge``. The SRAM models are timed only at their pins, and there is no derate
 and no crosstalk. ``scan_out`` is not judged in functional mode, where it shows each chain's last flop.

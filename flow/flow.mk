@@ -585,6 +585,6 @@ delay-sim-clear-case: $(VIEW_SPEFS)
 	    echo "delay-sim-clear-case: the slow clear of ring_out was not found"; exit 1; fi; \
 	echo "delay-sim-clear-case: the slow clear of ring_out was found"
 
-# Show that a violation at a flop without reset fails a run, even just after a reset falls
+# Show which violations at flops without reset fail a run just after a reset falls
 delay-reset-class-case:
 	$(PYTHON) tests/cases/delay_reset_class.py --work build/delay_sim/reset_class_case

@@ -18,6 +18,8 @@ RESET_PINS = ["RESET_B", "SET_B"]
 SCAN_PINS = {"SCD", "SCE"}
 SYNCHRONIZER_DATA = re.compile(r"(^|\.)u_\w+_sync\.first_stage\$")
 SYNCHRONIZER_RESET = re.compile(r"(^|\.)u_(core|ring)_reset\.release_stages\[[01]\]\$")
+HOLDING_REGISTER = re.compile(r"^u_control_crossing\.(status_hold|config_hold)\[\d+\]")
+HOLDING_REGISTERS = ("status_hold", "config_hold")
 LISTED_FAULTS = 10
 
 
@@ -161,6 +163,9 @@ def read_log(path, run, seed, period):
         "assertions": {port: [] for port in CLOCK_PORTS.values()},
         "levels": {port: [] for port in CLOCK_PORTS.values()},
         "header": None,
+        "loads": {register: [] for register in HOLDING_REGISTERS},
+        "copies": {register: [] for register in HOLDING_REGISTERS},
+        "load_counts": None,
     }
     for line in lines:
         if line.startswith("ANNOTATION complete:"):
@@ -182,6 +187,15 @@ def read_log(path, run, seed, period):
                 found["assertions"][match.group(1)].append(time)
         elif match := re.fullmatch(r"NETLIST reset to outputs at most ([\d.]+) ns \(rst_n\), ([\d.]+) ns \(ring_rst_n\)", line):
             found["reset_delays"] = (float(match.group(1)), float(match.group(2)))
+        elif match := re.fullmatch(r"NETLIST (status_hold|config_hold) load at ([\d.]+) ns", line):
+            found["loads"][match.group(1)].append(round(float(match.group(2)) * 1000))
+        elif match := re.fullmatch(r"NETLIST (status_hold|config_hold) copy edges from ([\d.]+) to ([\d.]+) ns", line):
+            found["copies"][match.group(1)].append((round(float(match.group(2)) * 1000),
+                                                    round(float(match.group(3)) * 1000)))
+        elif match := re.fullmatch(r"NETLIST (status_hold|config_hold) copy edges from ([\d.]+) ns to the end", line):
+            found["copies"][match.group(1)].append((round(float(match.group(2)) * 1000), None))
+        elif match := re.fullmatch(r"NETLIST holding register loads (\d+) \(status_hold\), (\d+) \(config_hold\)", line):
+            found["load_counts"] = {"status_hold": int(match.group(1)), "config_hold": int(match.group(2))}
         elif match := re.fullmatch(r"FIGURE (\w+) (\d+)", line):
             found["figures"][match.group(1)] = int(match.group(2))
         elif match := re.match(r"\[0\.0 ns\] test (\w+), seed (\d+), coarse_groups \d+, clk ([\d.]+) ns", line):
@@ -199,9 +213,30 @@ def read_log(path, run, seed, period):
         raise JudgeError("no timing-check count reported")
     if len(found["verdicts"]) != 1:
         raise JudgeError(f"{len(found['verdicts'])} bench verdicts in the log")
-    if found["unknown_total"] is None or found["reset_delays"] is None:
+    if found["unknown_total"] is None or found["reset_delays"] is None or found["load_counts"] is None:
         raise JudgeError("the wrapper printed no summary")
+    for register in HOLDING_REGISTERS:
+        if len(found["loads"][register]) != found["load_counts"][register]:
+            raise JudgeError(f"{len(found['loads'][register])} loads of {register} listed, "
+                             f"{found['load_counts'][register]} counted")
     return found
+
+
+# Tell whether a receiver copied a holding register's sample
+# The sample stands from the violation until the register's next load. The
+# bench reads the requests and copy terms at the clock ports, ahead of the trees,
+# so the time is widened by one clk period at each end, which is longer than
+# either tree's insertion delay and a flop's clock-to-output delay. Where the
+# register does not load again the sample stands to the end of the run. A run
+# of copy edges that overlaps that time counts as a copy.
+def copied(register, start, end, loads, copies, clk_period):
+    next_loads = [time for time in loads[register] if time > end]
+    first = start - clk_period
+    last = next_loads[0] + clk_period if next_loads else None
+    for copy_first, copy_last in copies[register]:
+        if (last is None or copy_first <= last) and (copy_last is None or copy_last >= first):
+            return True
+    return False
 
 
 # Sort the violations into their classes
@@ -213,12 +248,14 @@ def read_log(path, run, seed, period):
 # reached the flops, which takes up to the run's measured reset-to-output delay.
 # An element without that reset keeps what it samples. In the same window it is
 # excused only where its own domain alone reads it, since the core's flags keep
-# such a value from every use until its next load, and where every reader in
-# another domain is held in reset at the time. A violation at one that a live
-# domain or a port reads, as a crossing's holding register, fails the run. A
-# data event before the first reset comes from the unknown start state.
-# Every other violation is a timing fault.
-def classify(violations_path, scope, domains, cleared, read_across, assertions, levels, periods, reset_delays):
+# such a value from every use until its next load, where every reader in
+# another domain is held in reset at the time, or, at a crossing's holding
+# register, where the run shows that the receiver copied nothing until the
+# register loaded again. A violation at any other element that a live domain or
+# a port reads fails the run. A data event before the first reset comes from
+# the unknown start state. Every other violation is a timing fault.
+def classify(violations_path, scope, domains, cleared, read_across, assertions, levels, periods, reset_delays,
+             loads, copies):
     lines = read_lines(violations_path)
     header = "time_ps\tinstance\tcell\tcheck\treference_ps\tdata_ps\tlimit_ps\tshort_ps"
     if not lines or lines[0] != header:
@@ -230,7 +267,9 @@ def classify(violations_path, scope, domains, cleared, read_across, assertions, 
             raise JudgeError(f"unreadable violation at {violations_path}:{number}")
         name = fields[1][len(scope):]
         check = fields[3]
+        reference_time = int(fields[4])
         data_time = int(fields[5])
+        holding = HOLDING_REGISTER.match(name)
         domain = domains.get(name)
         reset = CLOCK_PORTS.get(domain)
         falls = [time for time in assertions.get(reset, []) if time <= data_time]
@@ -245,7 +284,9 @@ def classify(violations_path, scope, domains, cleared, read_across, assertions, 
         elif not falls and assertions[reset]:
             kind = "power-up"
         elif falls and data_time - falls[-1] <= periods[domain] + reset_delays[reset] \
-                and (reset in cleared.get(name, set()) or not read_across(name, held)):
+                and (reset in cleared.get(name, set()) or not read_across(name, held)
+                     or holding and not copied(holding.group(1), min(reference_time, data_time),
+                                               max(reference_time, data_time), loads, copies, periods["clk"])):
             kind = "reset assertion"
         else:
             kind = "fault"
@@ -278,7 +319,8 @@ def main():
         domains, cleared, read_across = clock_domains(arguments.netlist)
         reset_delays = {"rst_n": round(found["reset_delays"][0] * 1000), "ring_rst_n": round(found["reset_delays"][1] * 1000)}
         rows = classify(arguments.violations, arguments.scope + ".", domains, cleared, read_across,
-                        found["assertions"], found["levels"], periods, reset_delays)
+                        found["assertions"], found["levels"], periods, reset_delays, found["loads"],
+                        found["copies"])
         if len(rows) != found["checks"]:
             raise JudgeError(f"{len(rows)} violations listed, {found['checks']} counted")
     except JudgeError as error:

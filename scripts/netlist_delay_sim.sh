@@ -106,9 +106,20 @@ for name, pattern in expected.items():
         sys.exit(f"delay_sim: the SDF header has no {name} as expected ({pattern})")
 EOF
 
+# Choose the core's configuration copy term
+# The netlist has a second request stage from release 2.6 on.
+copy_define=
+if grep -q '^ *wire \\u_control_crossing\.config_req_held ;' "$WORK/inputs/rank_match.v"; then
+    copy_define="+define+CONFIG_REQ_HELD"
+    echo "delay_sim: configuration copy term config_req_sync && config_req_held"
+else
+    echo "delay_sim: configuration copy term config_req_sync"
+fi
+
 # Write the file list
 {
     echo "+define+BENCH_NETLIST"
+    [ -z "$copy_define" ] || echo "$copy_define"
     echo "-v $CELL_DIR/sg13g2_stdcell.v"
     echo "-v $CELL_DIR/sg13g2_udp.v"
     for macro in "${macros[@]}"; do

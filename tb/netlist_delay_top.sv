@@ -102,8 +102,76 @@ module netlist_delay_top;
         flag_unknown("ring_out");
     end
 
+  // Report the holding registers' loads and copies
+  // Each signal is read from the crossing's flops at the clock port, ahead of
+  // the tree, so it is the value that the edge takes at the flops. A load
+  // raises the request, so a rise between two edges marks a load at the first.
+  // A load whose request a reset clears before the next edge is not counted,
+  // which can only lengthen the time in which a copy fails the run. A copy term
+  // that is unknown counts as a copy.
+  wire status_req = bench.dut.\u_control_crossing.status_req ;
+  wire status_copy = bench.dut.\u_control_crossing.u_status_req_sync.q ;
+  wire config_req = bench.dut.\u_control_crossing.config_req ;
+`ifdef CONFIG_REQ_HELD
+  wire config_copy = bench.dut.\u_control_crossing.u_config_req_sync.q
+                     && bench.dut.\u_control_crossing.config_req_held ;
+`else
+  // Copy at every edge of the synchronized request where the netlist has no second stage
+  wire config_copy = bench.dut.\u_control_crossing.u_config_req_sync.q ;
+`endif
+
+  int status_loads = 0;
+  int config_loads = 0;
+  logic status_req_before = 1'bx;
+  logic config_req_before = 1'bx;
+  real clk_edge_before = 0.0;
+  real ring_edge_before = 0.0;
+  real status_copy_first = -1.0;
+  real status_copy_last = -1.0;
+  real config_copy_first = -1.0;
+  real config_copy_last = -1.0;
+
+  always @(posedge bench.clk) begin
+    if (status_req_before === 1'b0 && status_req === 1'b1) begin
+      status_loads++;
+      $display("NETLIST status_hold load at %0.3f ns", clk_edge_before);
+    end
+    status_req_before = status_req;
+    clk_edge_before = $realtime;
+    if (config_copy !== 1'b0) begin
+      if (config_copy_first < 0.0)
+        config_copy_first = $realtime;
+      config_copy_last = $realtime;
+    end else if (config_copy_first >= 0.0) begin
+      $display("NETLIST config_hold copy edges from %0.3f to %0.3f ns", config_copy_first, config_copy_last);
+      config_copy_first = -1.0;
+    end
+  end
+
+  always @(posedge bench.ring_clk) begin
+    if (config_req_before === 1'b0 && config_req === 1'b1) begin
+      config_loads++;
+      $display("NETLIST config_hold load at %0.3f ns", ring_edge_before);
+    end
+    config_req_before = config_req;
+    ring_edge_before = $realtime;
+    if (status_copy !== 1'b0) begin
+      if (status_copy_first < 0.0)
+        status_copy_first = $realtime;
+      status_copy_last = $realtime;
+    end else if (status_copy_first >= 0.0) begin
+      $display("NETLIST status_hold copy edges from %0.3f to %0.3f ns", status_copy_first, status_copy_last);
+      status_copy_first = -1.0;
+    end
+  end
+
   // Summarize the run
   final begin
+    if (status_copy_first >= 0.0)
+      $display("NETLIST status_hold copy edges from %0.3f ns to the end", status_copy_first);
+    if (config_copy_first >= 0.0)
+      $display("NETLIST config_hold copy edges from %0.3f ns to the end", config_copy_first);
+    $display("NETLIST holding register loads %0d (status_hold), %0d (config_hold)", status_loads, config_loads);
     $display("NETLIST reset to outputs at most %0.3f ns (rst_n), %0.3f ns (ring_rst_n)",
              core_reset_delay_max, ring_reset_delay_max);
     foreach (unknown_count[name])

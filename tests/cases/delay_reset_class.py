@@ -25,15 +25,18 @@ NETLIST = """module rank_match (clk, rst_n, ring_clk, ring_rst_n, data_in, data_
   sg13g2_inv_2 hold_inverter (.A(hold), .Y(hold_n));
   sg13g2_sdfrbpq_2 \\u_ring.copy_reg  (.CLK(ring_leaf), .RESET_B(ring_reset_leaf), .D(hold_n), .SCD(hold_n), .SCE(data_in), .Q(ring_data));
   sg13g2_sdfrbpq_2 \\u_core.port_reg  (.CLK(clock_leaf), .RESET_B(tied_high), .D(cleared), .SCD(cleared), .SCE(data_in), .Q(data_out));
+  sg13g2_sdfrbpq_2 \\u_control_crossing.status_hold[0]$_DFFE_PP_  (.CLK(clock_leaf), .RESET_B(tied_high), .D(local), .SCD(local), .SCE(data_in), .Q(status_word));
+  sg13g2_sdfrbpq_2 \\u_control_crossing.ring_status[0]$_DFFE_PP0P_  (.CLK(ring_leaf), .RESET_B(ring_reset_leaf), .D(status_word), .SCD(status_word), .SCE(data_in), .Q(ring_status));
 endmodule
 """
 
 LOG = """[0.0 ns] test resets, seed 1, coarse_groups 64, clk 7.52 ns
-ANNOTATION complete: 7 instances
+ANNOTATION complete: 9 instances
 NETLIST reset rst_n 0 at 100.0 ns
-{ring_line}NETLIST reset to outputs at most 1.000 ns (rst_n), 1.000 ns (ring_rst_n)
+{ring_line}{crossing_lines}NETLIST holding register loads {loads} (status_hold), 0 (config_hold)
+NETLIST reset to outputs at most 1.000 ns (rst_n), 1.000 ns (ring_rst_n)
 NETLIST unknown output samples 0
-TIMING CHECKS 4 violations
+TIMING CHECKS {count} violations
 BENCH PASS
 """
 
@@ -44,13 +47,26 @@ VIOLATIONS = [
     "100300\ttop.dut.u_core.hold_reg\tsg13g2_sdfrbpq_2\tsetuphold\t100300\t100240\t150\t90",
     "100300\ttop.dut.u_core.port_reg\tsg13g2_sdfrbpq_2\tsetuphold\t100300\t100250\t150\t100",
 ]
+HOLDING_VIOLATION = "100300\ttop.dut.u_control_crossing.status_hold[0]$_DFFE_PP_\tsg13g2_sdfrbpq_2\tsetup\t100300\t100240\t150\t90"
 
-# The classes each run must give, with the ring domain live and with it held in reset
-EXPECTED = {
-    "ring live": {"u_core.cleared_reg": "reset assertion", "u_core.inner_reg": "reset assertion",
-                  "u_core.hold_reg": "fault", "u_core.port_reg": "fault"},
-    "ring held": {"u_core.cleared_reg": "reset assertion", "u_core.inner_reg": "reset assertion",
-                  "u_core.hold_reg": "reset assertion", "u_core.port_reg": "fault"},
+# Give the holding register a load at the reset's edge and the next one at 400 ns
+LOADS = "NETLIST status_hold load at 100.0 ns\nNETLIST status_hold load at 400.0 ns\n"
+COPIES_OUTSIDE = "NETLIST status_hold copy edges from 20.0 to 70.0 ns\nNETLIST status_hold copy edges from 500.0 to 600.0 ns\n"
+COPIES_INSIDE = "NETLIST status_hold copy edges from 150.0 to 250.0 ns\n"
+RING_HELD = "NETLIST reset ring_rst_n 0 at 50.0 ns\n"
+
+# Each run: ring reset, crossing lines, violations, expected exit and classes
+RUNS = {
+    "ring live": ("", "", VIOLATIONS, 1,
+                  {"u_core.cleared_reg": "reset assertion", "u_core.inner_reg": "reset assertion",
+                   "u_core.hold_reg": "fault", "u_core.port_reg": "fault"}),
+    "ring held": (RING_HELD, "", VIOLATIONS, 1,
+                  {"u_core.cleared_reg": "reset assertion", "u_core.inner_reg": "reset assertion",
+                   "u_core.hold_reg": "reset assertion", "u_core.port_reg": "fault"}),
+    "holding register not copied": ("", LOADS + COPIES_OUTSIDE, [HOLDING_VIOLATION], 0,
+                                    {"u_control_crossing.status_hold[0]$_DFFE_PP_": "reset assertion"}),
+    "holding register copied": ("", LOADS + COPIES_OUTSIDE + COPIES_INSIDE, [HOLDING_VIOLATION], 1,
+                                {"u_control_crossing.status_hold[0]$_DFFE_PP_": "fault"}),
 }
 
 
@@ -59,11 +75,13 @@ def progress(message):
 
 
 # Judge one run and read the classes it gave
-def judge(work, name, ring_line):
+def judge(work, name, ring_line, crossing_lines, violations):
     folder = work / name.replace(" ", "_")
     folder.mkdir(parents=True, exist_ok=True)
-    (folder / "sim.log").write_text(LOG.format(ring_line=ring_line))
-    (folder / "violations.tsv").write_text("\n".join([HEADER] + VIOLATIONS) + "\n")
+    loads = crossing_lines.count(" load at ")
+    (folder / "sim.log").write_text(LOG.format(ring_line=ring_line, crossing_lines=crossing_lines, loads=loads,
+                                               count=len(violations)))
+    (folder / "violations.tsv").write_text("\n".join([HEADER] + violations) + "\n")
     command = [sys.executable, "scripts/judge_delay_run.py", "--netlist", str(work / "rank_match.v"),
                "--log", str(folder / "sim.log"), "--violations", str(folder / "violations.tsv"),
                "--classified", str(folder / "classified.tsv"), "--scope", "top.dut", "--run", "resets",
@@ -91,19 +109,22 @@ def main():
 
     # Write a netlist whose flops without reset are read inside the core, by the ring and at a port
     (work / "rank_match.v").write_text(NETLIST)
-    progress(f"wrote a netlist with four violations 150 to 250 ps after rst_n falls in {work}")
+    progress(f"wrote a netlist with violations 200 to 250 ps after rst_n falls in {work}")
 
-    # Judge the run with the ring live, then with the ring reset held as well
+    # Judge each run
     failures = 0
-    for name, ring_line in (("ring live", ""), ("ring held", "NETLIST reset ring_rst_n 0 at 50.0 ns\n")):
-        status, classes, report = judge(work, name, ring_line)
-        if status != 1 or classes != EXPECTED[name] or "timing fault setuphold at u_core.port_reg" not in report:
-            progress(f"FAIL {name}: expected exit 1 and classes {EXPECTED[name]}")
+    for name, (ring_line, crossing_lines, violations, expected_status, expected_classes) in RUNS.items():
+        status, classes, report = judge(work, name, ring_line, crossing_lines, violations)
+        unnamed = [element for element, kind in expected_classes.items()
+                   if kind == "fault" and f" at {element}, " not in report]
+        if status != expected_status or classes != expected_classes or unnamed:
+            progress(f"FAIL {name}: expected exit {expected_status} and classes {expected_classes}")
             failures += 1
     if failures:
         return 1
-    progress("PASS a flop without reset that a live domain or a port reads fails the run, "
-             "and one read inside its own domain, or by a domain in reset, is excused")
+    progress("PASS a flop without reset that a live domain or a port reads fails the run, one read inside its "
+             "own domain or by a domain in reset is excused, and a holding register's sample is excused only "
+             "where no copy edge falls before its next load")
     return 0
 
 
