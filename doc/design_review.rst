@@ -679,13 +679,13 @@ Release 2.6: crossing load terms).
      - medium
      - The core copies only while its synchronized request has stood for two edges. The configuration bound
        grows by one ``clk`` period to 11 Tc + 8 Tr (482.72 ns), inside the interface's 0.5 us, and the locked
-       crossing checks' 475.20 ns are then tighter than the worst case. The status copy cannot wait, since it
-       would take 610.16 ns against 0.6 us. In steady traffic no status load falls within a pulse's length
-       before a ``ring_clk`` edge, which leaves the first load after a core release, stated in the
-       specification.
+       crossing checks hold that bound. The status copy cannot wait, since it would take 610.16 ns against
+       0.6 us. In steady traffic no status load falls within a pulse's length before a ``ring_clk`` edge, and
+       ``rst_n`` stays released for at least 8 ``clk`` cycles, so no assertion meets the first load after a
+       core release.
      - The crossing reset bench, which asserts a ring reset 100 ps before a loading edge with the word cleared at
        once and the term's flops 300 ps later, and its random cases at every phase
-     - closed, with the status residual stated
+     - closed
    * - The plan said that a reset can only lower the load term. Where the request's clear lands 0.55 ns before a
        ``clk`` edge and the armed stage's 0.43 ns after it, that edge sets the armed stage, since the request is
        already 0, and the term is 1 until the armed stage's clear lands. No edge falls inside that time.
