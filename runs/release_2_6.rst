@@ -121,19 +121,17 @@ Grade, corner       Release 2.4                              Release 2.6
 7.52 ns, fast       ``sweep_core`` 1 and 2                   ``sweep_core`` 1 and 2
 =================== ======================================== ========================================
 
-Each release 2.6 fault is a setup violation at ``status_hold``, 5 to 78 ps short, at a core reset that lands at
-the one ``clk`` edge of a status transfer at which the load is due. The reset lowers the load term, or clears the
-status word's sources, within the register's setup time. No form of the crossing avoids it, since the holding
-register has no reset and samples at that edge, and the ring cannot copy the word: that edge comes two to four
-``clk`` periods after a ``ring_clk`` edge, and the request's pulse ends within the reset's spread (the
-specification, section Control ring and crossings). Every bench check of those runs passed. The runs stay failed
-and are listed in ``signoff/pending``. Release 2.4's runs fail at the same register with its own fault as well.
+Each release 2.6 fault is a setup violation at a holding register, 5 to 78 ps short, at a reset. Every bench
+check of those runs passed. The runs stay failed and are listed in ``signoff/pending``. The later sign-off run
+reports the registers' loads and copies and matches each violation's limit to the SDF. Most of these violations
+are at the flop's scan data pin ``SCD`` at edges where no load was due, not at a load edge (run record Release
+2.6: the netlist runs' holding-register verdict).
 
 What failed or went unchecked
 -----------------------------
 
-- The netlist runs with delays fail at ``status_hold`` on core resets that meet a status load edge, on both
-  layouts (above). They are listed misses.
+- The netlist runs with delays fail at the holding registers at resets, on both layouts (above). They are listed
+  misses.
 - The class of the netlist runs is wider than the elements that a reset clears: an element without reset that
   only its own domain reads, or that a domain in reset reads, is excused at an assertion. The narrower class
   failed every run on values that no reader uses.
