@@ -18,7 +18,7 @@ RESET_PINS = ["RESET_B", "SET_B"]
 SCAN_PINS = {"SCD", "SCE"}
 SYNCHRONIZER_DATA = re.compile(r"(^|\.)u_\w+_sync\.first_stage\$")
 SYNCHRONIZER_RESET = re.compile(r"(^|\.)u_(core|ring)_reset\.release_stages\[[01]\]\$")
-HOLDING_REGISTER = re.compile(r"^u_control_crossing\.(status_hold|config_hold)\[\d+\]")
+HOLDING_BIT = re.compile(r"^u_control_crossing\.(status_hold|config_hold)\[\d+\]")
 HOLDING_REGISTERS = ("status_hold", "config_hold")
 LISTED_FAULTS = 10
 
@@ -166,6 +166,7 @@ def read_log(path, run, seed, period):
         "loads": {register: [] for register in HOLDING_REGISTERS},
         "copies": {register: [] for register in HOLDING_REGISTERS},
         "load_counts": None,
+        "copy_counts": None,
     }
     for line in lines:
         if line.startswith("ANNOTATION complete:"):
@@ -196,6 +197,11 @@ def read_log(path, run, seed, period):
             found["copies"][match.group(1)].append((round(float(match.group(2)) * 1000), None))
         elif match := re.fullmatch(r"NETLIST holding register loads (\d+) \(status_hold\), (\d+) \(config_hold\)", line):
             found["load_counts"] = {"status_hold": int(match.group(1)), "config_hold": int(match.group(2))}
+        elif match := re.fullmatch(r"NETLIST holding register copy runs (\d+) \(status_hold\), (\d+) \(config_hold\)",
+                                   line):
+            found["copy_counts"] = {"status_hold": int(match.group(1)), "config_hold": int(match.group(2))}
+        elif re.match(r"NETLIST (status_hold|config_hold|holding register) ", line):
+            raise JudgeError(f"unreadable line in the log: {line}")
         elif match := re.fullmatch(r"FIGURE (\w+) (\d+)", line):
             found["figures"][match.group(1)] = int(match.group(2))
         elif match := re.match(r"\[0\.0 ns\] test (\w+), seed (\d+), coarse_groups \d+, clk ([\d.]+) ns", line):
@@ -213,12 +219,16 @@ def read_log(path, run, seed, period):
         raise JudgeError("no timing-check count reported")
     if len(found["verdicts"]) != 1:
         raise JudgeError(f"{len(found['verdicts'])} bench verdicts in the log")
-    if found["unknown_total"] is None or found["reset_delays"] is None or found["load_counts"] is None:
+    if found["unknown_total"] is None or found["reset_delays"] is None or found["load_counts"] is None \
+            or found["copy_counts"] is None:
         raise JudgeError("the wrapper printed no summary")
     for register in HOLDING_REGISTERS:
         if len(found["loads"][register]) != found["load_counts"][register]:
             raise JudgeError(f"{len(found['loads'][register])} loads of {register} listed, "
                              f"{found['load_counts'][register]} counted")
+        if len(found["copies"][register]) != found["copy_counts"][register]:
+            raise JudgeError(f"{len(found['copies'][register])} copy runs of {register} listed, "
+                             f"{found['copy_counts'][register]} counted")
     return found
 
 
@@ -269,7 +279,7 @@ def classify(violations_path, scope, domains, cleared, read_across, assertions, 
         check = fields[3]
         reference_time = int(fields[4])
         data_time = int(fields[5])
-        holding = HOLDING_REGISTER.match(name)
+        holding = HOLDING_BIT.match(name)
         domain = domains.get(name)
         reset = CLOCK_PORTS.get(domain)
         falls = [time for time in assertions.get(reset, []) if time <= data_time]

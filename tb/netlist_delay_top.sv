@@ -122,6 +122,8 @@ module netlist_delay_top;
 
   int status_loads = 0;
   int config_loads = 0;
+  int status_copy_runs = 0;
+  int config_copy_runs = 0;
   logic status_req_before = 1'bx;
   logic config_req_before = 1'bx;
   real clk_edge_before = 0.0;
@@ -144,6 +146,7 @@ module netlist_delay_top;
       config_copy_last = $realtime;
     end else if (config_copy_first >= 0.0) begin
       $display("NETLIST config_hold copy edges from %0.3f to %0.3f ns", config_copy_first, config_copy_last);
+      config_copy_runs++;
       config_copy_first = -1.0;
     end
   end
@@ -161,17 +164,24 @@ module netlist_delay_top;
       status_copy_last = $realtime;
     end else if (status_copy_first >= 0.0) begin
       $display("NETLIST status_hold copy edges from %0.3f to %0.3f ns", status_copy_first, status_copy_last);
+      status_copy_runs++;
       status_copy_first = -1.0;
     end
   end
 
   // Summarize the run
   final begin
-    if (status_copy_first >= 0.0)
+    if (status_copy_first >= 0.0) begin
       $display("NETLIST status_hold copy edges from %0.3f ns to the end", status_copy_first);
-    if (config_copy_first >= 0.0)
+      status_copy_runs++;
+    end
+    if (config_copy_first >= 0.0) begin
       $display("NETLIST config_hold copy edges from %0.3f ns to the end", config_copy_first);
+      config_copy_runs++;
+    end
     $display("NETLIST holding register loads %0d (status_hold), %0d (config_hold)", status_loads, config_loads);
+    $display("NETLIST holding register copy runs %0d (status_hold), %0d (config_hold)", status_copy_runs,
+             config_copy_runs);
     $display("NETLIST reset to outputs at most %0.3f ns (rst_n), %0.3f ns (ring_rst_n)",
              core_reset_delay_max, ring_reset_delay_max);
     foreach (unknown_count[name])

@@ -27,14 +27,15 @@ NETLIST = """module rank_match (clk, rst_n, ring_clk, ring_rst_n, data_in, data_
   sg13g2_sdfrbpq_2 \\u_core.port_reg  (.CLK(clock_leaf), .RESET_B(tied_high), .D(cleared), .SCD(cleared), .SCE(data_in), .Q(data_out));
   sg13g2_sdfrbpq_2 \\u_control_crossing.status_hold[0]$_DFFE_PP_  (.CLK(clock_leaf), .RESET_B(tied_high), .D(local), .SCD(local), .SCE(data_in), .Q(status_word));
   sg13g2_sdfrbpq_2 \\u_control_crossing.ring_status[0]$_DFFE_PP0P_  (.CLK(ring_leaf), .RESET_B(ring_reset_leaf), .D(status_word), .SCD(status_word), .SCE(data_in), .Q(ring_status));
+  sg13g2_sdfrbpq_2 \\u_control_crossing.config_hold[0]$_DFFE_PP_  (.CLK(ring_leaf), .RESET_B(tied_high), .D(data_in), .SCD(data_in), .SCE(data_in), .Q(config_word));
+  sg13g2_sdfrbpq_2 \\u_control_crossing.core_config[0]$_DFFE_PP0P_  (.CLK(clock_leaf), .RESET_B(reset_leaf), .D(config_word), .SCD(config_word), .SCE(data_in), .Q(core_config));
 endmodule
 """
 
 LOG = """[0.0 ns] test resets, seed 1, coarse_groups 64, clk 7.52 ns
-ANNOTATION complete: 9 instances
-NETLIST reset rst_n 0 at 100.0 ns
-{ring_line}{crossing_lines}NETLIST holding register loads {loads} (status_hold), 0 (config_hold)
-NETLIST reset to outputs at most 1.000 ns (rst_n), 1.000 ns (ring_rst_n)
+ANNOTATION complete: 11 instances
+{reset_lines}{crossing_lines}NETLIST holding register loads {status_loads} (status_hold), {config_loads} (config_hold)
+{copy_summary}NETLIST reset to outputs at most 1.000 ns (rst_n), 1.000 ns (ring_rst_n)
 NETLIST unknown output samples 0
 TIMING CHECKS {count} violations
 BENCH PASS
@@ -47,26 +48,56 @@ VIOLATIONS = [
     "100300\ttop.dut.u_core.hold_reg\tsg13g2_sdfrbpq_2\tsetuphold\t100300\t100240\t150\t90",
     "100300\ttop.dut.u_core.port_reg\tsg13g2_sdfrbpq_2\tsetuphold\t100300\t100250\t150\t100",
 ]
-HOLDING_VIOLATION = "100300\ttop.dut.u_control_crossing.status_hold[0]$_DFFE_PP_\tsg13g2_sdfrbpq_2\tsetup\t100300\t100240\t150\t90"
+STATUS_VIOLATION = "100300\ttop.dut.u_control_crossing.status_hold[0]$_DFFE_PP_\tsg13g2_sdfrbpq_2\tsetup\t100300\t100240\t150\t90"
+CONFIG_VIOLATION = "100300\ttop.dut.u_control_crossing.config_hold[0]$_DFFE_PP_\tsg13g2_sdfrbpq_2\tsetup\t100300\t100240\t150\t90"
+STATUS_BIT = "u_control_crossing.status_hold[0]$_DFFE_PP_"
+CONFIG_BIT = "u_control_crossing.config_hold[0]$_DFFE_PP_"
 
-# Give the holding register a load at the reset's edge and the next one at 400 ns
-LOADS = "NETLIST status_hold load at 100.0 ns\nNETLIST status_hold load at 400.0 ns\n"
-COPIES_OUTSIDE = "NETLIST status_hold copy edges from 20.0 to 70.0 ns\nNETLIST status_hold copy edges from 500.0 to 600.0 ns\n"
-COPIES_INSIDE = "NETLIST status_hold copy edges from 150.0 to 250.0 ns\n"
+# Assert the core reset, the ring reset, or both
+CORE_RESET = "NETLIST reset rst_n 0 at 100.0 ns\n"
+RING_RESET = "NETLIST reset ring_rst_n 0 at 100.0 ns\n"
 RING_HELD = "NETLIST reset ring_rst_n 0 at 50.0 ns\n"
 
-# Each run: ring reset, crossing lines, violations, expected exit and classes
+# Load each holding register at the reset's edge and next at 400 ns
+# With the one-period widening at 7.52 ns the sample stands from 92.72 to
+# 407.52 ns.
+STATUS_LOADS = "NETLIST status_hold load at 100.0 ns\nNETLIST status_hold load at 400.0 ns\n"
+CONFIG_LOADS = "NETLIST config_hold load at 100.0 ns\nNETLIST config_hold load at 400.0 ns\n"
+STATUS_OUTSIDE = ("NETLIST status_hold copy edges from 20.0 to 70.0 ns\n"
+                  "NETLIST status_hold copy edges from 410.0 to 600.0 ns\n")
+CONFIG_OUTSIDE = ("NETLIST config_hold copy edges from 20.0 to 90.0 ns\n"
+                  "NETLIST config_hold copy edges from 410.0 to 600.0 ns\n")
+
+# Each run: resets, crossing lines, violations, expected exit and classes
 RUNS = {
-    "ring live": ("", "", VIOLATIONS, 1,
+    "ring live": (CORE_RESET, "", VIOLATIONS, 1,
                   {"u_core.cleared_reg": "reset assertion", "u_core.inner_reg": "reset assertion",
                    "u_core.hold_reg": "fault", "u_core.port_reg": "fault"}),
-    "ring held": (RING_HELD, "", VIOLATIONS, 1,
+    "ring held": (RING_HELD + CORE_RESET, "", VIOLATIONS, 1,
                   {"u_core.cleared_reg": "reset assertion", "u_core.inner_reg": "reset assertion",
                    "u_core.hold_reg": "reset assertion", "u_core.port_reg": "fault"}),
-    "holding register not copied": ("", LOADS + COPIES_OUTSIDE, [HOLDING_VIOLATION], 0,
-                                    {"u_control_crossing.status_hold[0]$_DFFE_PP_": "reset assertion"}),
-    "holding register copied": ("", LOADS + COPIES_OUTSIDE + COPIES_INSIDE, [HOLDING_VIOLATION], 1,
-                                {"u_control_crossing.status_hold[0]$_DFFE_PP_": "fault"}),
+    "status not copied": (CORE_RESET, STATUS_LOADS + STATUS_OUTSIDE, [STATUS_VIOLATION], 0,
+                          {STATUS_BIT: "reset assertion"}),
+    "status copied": (CORE_RESET, STATUS_LOADS + STATUS_OUTSIDE
+                      + "NETLIST status_hold copy edges from 150.0 to 250.0 ns\n", [STATUS_VIOLATION], 1,
+                      {STATUS_BIT: "fault"}),
+    "status copied after the load, inside the widening": (
+        CORE_RESET, STATUS_LOADS + "NETLIST status_hold copy edges from 405.0 to 405.0 ns\n",
+        [STATUS_VIOLATION], 1, {STATUS_BIT: "fault"}),
+    "status copied before the violation, inside the widening": (
+        CORE_RESET, STATUS_LOADS + "NETLIST status_hold copy edges from 50.0 to 95.0 ns\n",
+        [STATUS_VIOLATION], 1, {STATUS_BIT: "fault"}),
+    "status copied to the end without a later load": (
+        CORE_RESET, "NETLIST status_hold load at 100.0 ns\nNETLIST status_hold copy edges from 900.0 ns to the end\n",
+        [STATUS_VIOLATION], 1, {STATUS_BIT: "fault"}),
+    "config not copied": (RING_RESET, CONFIG_LOADS + CONFIG_OUTSIDE, [CONFIG_VIOLATION], 0,
+                          {CONFIG_BIT: "reset assertion"}),
+    "config copied": (RING_RESET, CONFIG_LOADS + CONFIG_OUTSIDE
+                      + "NETLIST config_hold copy edges from 300.0 to 300.0 ns\n", [CONFIG_VIOLATION], 1,
+                      {CONFIG_BIT: "fault"}),
+    "copy runs not counted": (CORE_RESET, STATUS_LOADS + STATUS_OUTSIDE, [STATUS_VIOLATION], 2, {}),
+    "unreadable copy line": (CORE_RESET, STATUS_LOADS + "NETLIST status_hold copy edges from 150.0 ns\n",
+                             [STATUS_VIOLATION], 2, {}),
 }
 
 
@@ -75,12 +106,21 @@ def progress(message):
 
 
 # Judge one run and read the classes it gave
-def judge(work, name, ring_line, crossing_lines, violations):
-    folder = work / name.replace(" ", "_")
+def judge(work, name, reset_lines, crossing_lines, violations):
+    folder = work / name.replace(" ", "_").replace(",", "")
     folder.mkdir(parents=True, exist_ok=True)
-    loads = crossing_lines.count(" load at ")
-    (folder / "sim.log").write_text(LOG.format(ring_line=ring_line, crossing_lines=crossing_lines, loads=loads,
-                                               count=len(violations)))
+    counts = {}
+    for register in ("status_hold", "config_hold"):
+        counts[register, "load"] = crossing_lines.count(f"{register} load at ")
+        counts[register, "copy"] = crossing_lines.count(f"{register} copy edges from ")
+    copy_summary = (f"NETLIST holding register copy runs {counts['status_hold', 'copy']} (status_hold), "
+                    f"{counts['config_hold', 'copy']} (config_hold)\n")
+    if name == "copy runs not counted":
+        copy_summary = ""
+    (folder / "sim.log").write_text(LOG.format(reset_lines=reset_lines, crossing_lines=crossing_lines,
+                                               status_loads=counts["status_hold", "load"],
+                                               config_loads=counts["config_hold", "load"],
+                                               copy_summary=copy_summary, count=len(violations)))
     (folder / "violations.tsv").write_text("\n".join([HEADER] + violations) + "\n")
     command = [sys.executable, "scripts/judge_delay_run.py", "--netlist", str(work / "rank_match.v"),
                "--log", str(folder / "sim.log"), "--violations", str(folder / "violations.tsv"),
@@ -113,8 +153,8 @@ def main():
 
     # Judge each run
     failures = 0
-    for name, (ring_line, crossing_lines, violations, expected_status, expected_classes) in RUNS.items():
-        status, classes, report = judge(work, name, ring_line, crossing_lines, violations)
+    for name, (reset_lines, crossing_lines, violations, expected_status, expected_classes) in RUNS.items():
+        status, classes, report = judge(work, name, reset_lines, crossing_lines, violations)
         unnamed = [element for element, kind in expected_classes.items()
                    if kind == "fault" and f" at {element}, " not in report]
         if status != expected_status or classes != expected_classes or unnamed:
@@ -123,8 +163,8 @@ def main():
     if failures:
         return 1
     progress("PASS a flop without reset that a live domain or a port reads fails the run, one read inside its "
-             "own domain or by a domain in reset is excused, and a holding register's sample is excused only "
-             "where no copy edge falls before its next load")
+             "own domain or by a domain in reset is excused, a holding register's sample is excused only "
+             "where no copy edge falls before its next load, and a log whose copy runs cannot be read is not judged")
     return 0
 
 
