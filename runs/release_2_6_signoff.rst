@@ -5,15 +5,17 @@ This run signs off release 2.6 again after two changes to its checks, with the R
 layout unchanged. The verdict of the netlist runs with delays now excuses a violation at a crossing's holding
 register near a reset where the run shows that no receiver copies the register before it loads again. The
 netlist bench reports each load of ``status_hold`` and ``config_hold``, seen as a rise of the request between two
-edges of the sender's clock, and each run of edges at which the receiver copies: ``status_req_sync`` at
-``ring_clk``, and ``config_req_sync && config_req_held`` at ``clk``, or ``config_req_sync`` alone on release 2.4's
-netlist. The time from the violation to the next load is widened by one ``clk`` period at each end, for the
+edges of the sender's clock. It also reports each run of edges at which the receiver copies, which are the
+``ring_clk`` edges with ``status_req_sync`` high and the ``clk`` edges with ``config_req_sync && config_req_held``
+high (``config_req_sync`` alone on release 2.4's netlist), and the number of those runs. The time from the violation to the next load is widened by one ``clk`` period at each end, for the
 clock trees' insertion delays. The crossing checks of the RTL bench hold the configuration to 11 Tc + 8 Tr
 (482.72 ns), the mended crossing's worst case, instead of 10 Tc + 8 Tr.
 
-``make delay-reset-class-case`` judges a small netlist with a ``status_hold`` bit that a live ring reads, once
-with copy edges only outside that time, which must pass, and once with one inside it, which must fail. The
-judge before the change fails the case on the first of these.
+``make delay-reset-class-case`` judges a small netlist with a ``status_hold`` bit that a live ring reads and a
+``config_hold`` bit that a live core reads. Each must pass with copy edges only outside that time and fail with
+one inside it, also just inside either widened end and in a run of copies that lasts to the end without a later
+load. A log whose copy runs do not match their count, or whose copy line cannot be read, must not be judged. The
+judge before the change fails the case where no copy falls in the time.
 
 The release run
 ---------------
@@ -42,6 +44,10 @@ took 1,342 s (``eco_mutant_95``) and 664 s (``eco_mutant_98``).
 
 The netlist runs
 ----------------
+
+The count of copy runs and the refusal of unreadable copy lines came in commit 740a144, after the release run.
+The four netlist targets, run again on that commit in the release run's build, gave the same verdict and the
+same violation counts by class in all 112 runs, and CI passed on it (25 of 25 checks).
 
 Passed runs of 28 (7 tests, 2 seeds, slow and fast corners), from the release run of commit 3bd81e4 (before)
 and from this one (after):
@@ -96,7 +102,11 @@ What failed or went unchecked
   layouts.
 - The violation list names no pin, so the verdict cannot tell a check at ``SCD`` from one at ``D``. The pin above
   is found by matching each limit to the SDF, and at the fast corner a few limits also match the scan enable's.
-- The copy and load terms are read at the clock ports, so the time in which a copy fails a run is widened by one
-  ``clk`` period at each end, and a run of copy edges that overlaps it counts as a copy.
-- A load whose request a reset clears before the next edge is not counted as a load.
+- No run or report shows that one ``clk`` period, 6.0 ns at the faster grade, exceeds each clock tree's insertion
+  delay plus a flop's clock-to-output delay, which the widening assumes.
+- A run of copy edges that overlaps the widened time counts as a copy, and a load whose request a reset clears
+  before the next edge is not counted as a load. Both can only fail a run.
+- The locked crossing checks hold the configuration to 11 Tc + 8 Tr on release 2.4's RTL too, whose core copies
+  at the first edge and whose worst case is 10 Tc + 8 Tr, so there the check is 7.52 ns looser than it could be.
+- The case of the class judges written logs, not a simulation.
 - The TopMetal2 density row stays open, the chip's, as in every release.
