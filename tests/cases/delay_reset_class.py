@@ -68,6 +68,9 @@ STATUS_OUTSIDE = ("NETLIST status_hold copy edges from 20.0 to 70.0 ns\n"
 CONFIG_OUTSIDE = ("NETLIST config_hold copy edges from 20.0 to 90.0 ns\n"
                   "NETLIST config_hold copy edges from 410.0 to 600.0 ns\n")
 
+# The run whose log leaves out the count of copy runs
+UNCOUNTED = "copy runs not counted"
+
 # Each run: resets, crossing lines, violations, expected exit and classes
 RUNS = {
     "ring live": (CORE_RESET, "", VIOLATIONS, 1,
@@ -95,7 +98,7 @@ RUNS = {
     "config copied": (RING_RESET, CONFIG_LOADS + CONFIG_OUTSIDE
                       + "NETLIST config_hold copy edges from 300.0 to 300.0 ns\n", [CONFIG_VIOLATION], 1,
                       {CONFIG_BIT: "fault"}),
-    "copy runs not counted": (CORE_RESET, STATUS_LOADS + STATUS_OUTSIDE, [STATUS_VIOLATION], 2, {}),
+    UNCOUNTED: (CORE_RESET, STATUS_LOADS + STATUS_OUTSIDE, [STATUS_VIOLATION], 2, {}),
     "unreadable copy line": (CORE_RESET, STATUS_LOADS + "NETLIST status_hold copy edges from 150.0 ns\n",
                              [STATUS_VIOLATION], 2, {}),
 }
@@ -115,7 +118,7 @@ def judge(work, name, reset_lines, crossing_lines, violations):
         counts[register, "copy"] = crossing_lines.count(f"{register} copy edges from ")
     copy_summary = (f"NETLIST holding register copy runs {counts['status_hold', 'copy']} (status_hold), "
                     f"{counts['config_hold', 'copy']} (config_hold)\n")
-    if name == "copy runs not counted":
+    if name == UNCOUNTED:
         copy_summary = ""
     (folder / "sim.log").write_text(LOG.format(reset_lines=reset_lines, crossing_lines=crossing_lines,
                                                status_loads=counts["status_hold", "load"],
