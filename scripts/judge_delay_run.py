@@ -2,7 +2,9 @@
 # Verdict of one netlist run with delays
 """Judge one run of the netlist bench with annotated delays.
 
-Exit code 0 is a pass, 1 a failure and 2 a run that could not be judged.
+Exit code 0 is a pass, 1 a failure and 2 a run that could not be judged. With
+--trace-request, exit code 3 asks for a second run that traces the flops that
+the request file lists.
 """
 
 import argparse
@@ -21,6 +23,9 @@ SYNCHRONIZER_RESET = re.compile(r"(^|\.)u_(core|ring)_reset\.release_stages\[[01
 HOLDING_BIT = re.compile(r"^u_control_crossing\.(status_hold|config_hold)\[\d+\]")
 HOLDING_REGISTERS = ("status_hold", "config_hold")
 LISTED_FAULTS = 10
+SAMPLE_CHECKS = ("setup", "hold")
+SAMPLED_PINS = ("D", "SCE")
+NEEDS_TRACE = 3
 
 
 class JudgeError(Exception):
@@ -145,11 +150,44 @@ def clock_domains(netlist_path):
     def read_across(name, held):
         return any(reader is None or not cleared[reader] & held for reader in readers_across(name))
 
-    return domains, cleared, read_across
+    return domains, cleared, read_across, pins
+
+
+# Read the setup and hold limits of the named instances from the SDF
+# Each instance gets a list of (check, pin, values in ps), one per entry, with
+# every value of the entry's triple.
+def sdf_limits(sdf_path, names):
+    try:
+        text = open(sdf_path).read()
+    except OSError as error:
+        raise JudgeError(f"cannot read {sdf_path}: {error.strerror}")
+    entry_pattern = re.compile(r"\((SETUP|HOLD)\s+\((?:posedge|negedge)\s+(\w+)\)\s+\(posedge\s+CLK\)\s+\(([-\d.:]*)\)\)")
+    limits = {}
+    for block in text.split("(CELL")[1:]:
+        instance = re.search(r"\(INSTANCE\s+(\S+?)\)", block)
+        if instance is None:
+            continue
+        name = re.sub(r"\\(.)", r"\1", instance.group(1))
+        if name not in names:
+            continue
+        entries = []
+        for check, pin, triple in entry_pattern.findall(block):
+            values = [round(float(value) * 1000) for value in triple.split(":") if value]
+            if not values:
+                raise JudgeError(f"an empty {check} limit at {pin} of {name} in {sdf_path}")
+            entries.append((check.lower(), pin, values))
+        limits[name] = entries
+    return limits
+
+
+# Name the pins whose limit in the SDF equals a violation's limit
+def pins_of_limit(entries, check, limit):
+    return sorted({pin for kind, pin, values in entries
+                   if kind == check and any(abs(value - limit) <= 1 for value in values)})
 
 
 # Read what the run printed
-def read_log(path, run, seed, period):
+def read_log(path, run, seed, period, traced):
     lines = read_lines(path)
     found = {
         "annotation": None,
@@ -167,10 +205,16 @@ def read_log(path, run, seed, period):
         "copies": {register: [] for register in HOLDING_REGISTERS},
         "load_counts": None,
         "copy_counts": None,
+        "unsolved": None,
+        "traces": {name: {pin: [] for pin in SAMPLED_PINS} for name in traced},
+        "trace_counts": {},
+        "traced_total": None,
     }
     for line in lines:
         if line.startswith("ANNOTATION complete:"):
             found["annotation"] = line.split(":", 1)[1].strip()
+            if match := re.search(r"(\d+) negative check pairs without an exact delayed-signal solution", line):
+                found["unsolved"] = int(match.group(1))
         elif match := re.fullmatch(r"TIMING CHECKS (\d+) violations", line):
             found["checks"] = int(match.group(1))
         elif line in ("BENCH PASS", "BENCH FAIL"):
@@ -202,6 +246,17 @@ def read_log(path, run, seed, period):
             found["copy_counts"] = {"status_hold": int(match.group(1)), "config_hold": int(match.group(2))}
         elif re.match(r"NETLIST (status_hold|config_hold|holding register) ", line):
             raise JudgeError(f"unreadable line in the log: {line}")
+        elif match := re.fullmatch(r"NETLIST trace (\S+) (D|SCE) ([01xz]) at ([\d.]+) ns", line):
+            if match.group(1) not in found["traces"]:
+                raise JudgeError(f"a trace of a flop that was not asked for: {line}")
+            found["traces"][match.group(1)][match.group(2)].append((round(float(match.group(4)) * 1000),
+                                                                    match.group(3)))
+        elif match := re.fullmatch(r"NETLIST trace (\S+) changes (\d+) \(D\), (\d+) \(SCE\)", line):
+            found["trace_counts"][match.group(1)] = {"D": int(match.group(2)), "SCE": int(match.group(3))}
+        elif match := re.fullmatch(r"NETLIST traced flops (\d+)", line):
+            found["traced_total"] = int(match.group(1))
+        elif line.startswith("NETLIST trace"):
+            raise JudgeError(f"unreadable line in the log: {line}")
         elif match := re.fullmatch(r"FIGURE (\w+) (\d+)", line):
             found["figures"][match.group(1)] = int(match.group(2))
         elif match := re.match(r"\[0\.0 ns\] test (\w+), seed (\d+), coarse_groups \d+, clk ([\d.]+) ns", line):
@@ -229,7 +284,43 @@ def read_log(path, run, seed, period):
         if len(found["copies"][register]) != found["copy_counts"][register]:
             raise JudgeError(f"{len(found['copies'][register])} copy runs of {register} listed, "
                              f"{found['copy_counts'][register]} counted")
+
+    # Check the traces
+    # Each traced pin has its value at the start and then one line a change.
+    if traced:
+        if found["traced_total"] != len(traced):
+            raise JudgeError(f"the log traces {found['traced_total']} flops, {len(traced)} were asked for")
+        if found["unsolved"] is None:
+            raise JudgeError("the annotation summary gives no count of unsolved negative check pairs")
+        for name in traced:
+            counts = found["trace_counts"].get(name)
+            if counts is None:
+                raise JudgeError(f"no trace count of {name}")
+            for pin in SAMPLED_PINS:
+                if len(found["traces"][name][pin]) != counts[pin] + 1:
+                    raise JudgeError(f"{len(found['traces'][name][pin])} trace lines of {pin} at {name}, "
+                                     f"{counts[pin]} changes and the start value counted")
     return found
+
+
+# Tell whether a flop took D exactly at an edge
+# The flop takes D where its SCE is 0 and D does not change from the widest
+# setup limit of D and SCE before the edge to their widest hold limit after it,
+# whichever pin the violated check names. A negative limit counts as zero.
+# The rule needs the cell models' delayed signals, so it holds only in a run
+# that solved every negative check pair exactly.
+def took_data(edge, entries, trace):
+    setup = max([0] + [max(values) for check, pin, values in entries if check == "setup" and pin in SAMPLED_PINS])
+    hold = max([0] + [max(values) for check, pin, values in entries if check == "hold" and pin in SAMPLED_PINS])
+    first = edge - setup
+    last = edge + hold
+
+    def steady(changes, levels):
+        before = [value for time, value in changes if time < first]
+        inside = [time for time, value in changes if first <= time <= last]
+        return bool(before) and before[-1] in levels and not inside
+
+    return steady(trace["D"], "01") and steady(trace["SCE"], "0")
 
 
 # Tell whether a receiver copied a holding register's sample
@@ -263,9 +354,11 @@ def copied(register, start, end, loads, copies, clk_period):
 # register, where the run shows that the receiver copied nothing until the
 # register loaded again. A violation at any other element that a live domain or
 # a port reads fails the run. A data event before the first reset comes from
-# the unknown start state. Every other violation is a timing fault.
-def classify(violations_path, scope, domains, cleared, read_across, assertions, levels, periods, reset_delays,
-             loads, copies):
+# the unknown start state. A setup or hold violation at a scan flop that the
+# run's trace shows took D exactly is listed as a scan pin violation. Every
+# other violation is a timing fault.
+def classify(violations_path, scope, domains, cleared, read_across, pins, assertions, levels, periods, reset_delays,
+             loads, copies, limits, traces, solved):
     lines = read_lines(violations_path)
     header = "time_ps\tinstance\tcell\tcheck\treference_ps\tdata_ps\tlimit_ps\tshort_ps"
     if not lines or lines[0] != header:
@@ -300,13 +393,23 @@ def classify(violations_path, scope, domains, cleared, read_across, assertions, 
             kind = "reset assertion"
         else:
             kind = "fault"
+        if kind == "fault" and check in SAMPLE_CHECKS and name in traces and solved \
+                and took_data(reference_time, limits[name], traces[name]):
+            kind = "scan pin"
         rows.append(fields + [domain or "unknown", kind])
     return rows
+
+
+# Tell whether a fault is a setup or hold violation at a scan flop
+def traceable(row, scope, pins):
+    connections = pins.get(row[1][len(scope):], {})
+    return row[3] in SAMPLE_CHECKS and all(pin in connections for pin in SAMPLED_PINS)
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--netlist", required=True)
+    parser.add_argument("--sdf", required=True)
     parser.add_argument("--log", required=True)
     parser.add_argument("--violations", required=True)
     parser.add_argument("--classified", required=True)
@@ -318,21 +421,37 @@ def main():
     parser.add_argument("--seconds", type=int, required=True)
     parser.add_argument("--clk-period", type=float, required=True)
     parser.add_argument("--ring-period", type=float, required=True)
+    traces = parser.add_mutually_exclusive_group()
+    traces.add_argument("--trace-request", help="file to list the flops that a second run must trace")
+    traces.add_argument("--traced", help="file listing the flops that this run traces")
     arguments = parser.parse_args()
     label = f"{arguments.corner} {arguments.run} seed {arguments.seed}"
+    scope = arguments.scope + "."
 
     try:
         if arguments.status not in (0, 1):
             raise JudgeError(f"the simulator exited {arguments.status}")
-        found = read_log(arguments.log, arguments.run, arguments.seed, arguments.clk_period)
+        traced = read_lines(arguments.traced) if arguments.traced else []
+        if arguments.traced and not traced:
+            raise JudgeError(f"no flop listed in {arguments.traced}")
+        found = read_log(arguments.log, arguments.run, arguments.seed, arguments.clk_period, traced)
         periods = {"clk": round(arguments.clk_period * 1000), "ring_clk": round(arguments.ring_period * 1000)}
-        domains, cleared, read_across = clock_domains(arguments.netlist)
+        domains, cleared, read_across, pins = clock_domains(arguments.netlist)
+        unknown = [name for name in traced if name not in pins]
+        if unknown:
+            raise JudgeError(f"traced flops not in the netlist: {', '.join(unknown)}")
         reset_delays = {"rst_n": round(found["reset_delays"][0] * 1000), "ring_rst_n": round(found["reset_delays"][1] * 1000)}
-        rows = classify(arguments.violations, arguments.scope + ".", domains, cleared, read_across,
+        limits = sdf_limits(arguments.sdf, set(traced))
+        for name in traced:
+            if not any(pin == "D" for check, pin, values in limits.get(name, [])):
+                raise JudgeError(f"no setup or hold limit of D at {name} in {arguments.sdf}")
+        rows = classify(arguments.violations, scope, domains, cleared, read_across, pins,
                         found["assertions"], found["levels"], periods, reset_delays, found["loads"],
-                        found["copies"])
+                        found["copies"], limits, found["traces"], found["unsolved"] == 0)
         if len(rows) != found["checks"]:
             raise JudgeError(f"{len(rows)} violations listed, {found['checks']} counted")
+        faults = [row for row in rows if row[-1] == "fault"]
+        limits.update(sdf_limits(arguments.sdf, {row[1][len(scope):] for row in faults}))
     except JudgeError as error:
         print(f"delay_sim: {label}: {error}")
         print(f"delay_sim: {label}: ERROR (could not judge) {arguments.seconds} s")
@@ -343,17 +462,31 @@ def main():
         for row in rows:
             classified.write("\t".join(row) + "\n")
 
+    # Ask for a trace where only scan flops' setup and hold checks fail a run that otherwise passes
+    clean = found["verdicts"][0] == "PASS" and not found["unknown_total"] and arguments.status == 0
+    if arguments.trace_request:
+        request = sorted({row[1][len(scope):] for row in faults}) \
+            if clean and faults and all(traceable(row, scope, pins) for row in faults) else []
+        with open(arguments.trace_request, "w") as listing:
+            listing.writelines(f"{name}\n" for name in request)
+        if request:
+            print(f"delay_sim: {label}: {len(faults)} setup or hold faults at {len(request)} scan flops, "
+                  f"judged in a second run that traces their D and SCE: {', '.join(request[:LISTED_FAULTS])}")
+            return NEEDS_TRACE
+
     # Report the details
+    # Each fault names the pins whose limit in the SDF equals the one violated.
     classes = Counter(row[-1] for row in rows)
-    faults = [row for row in rows if row[-1] == "fault"]
     groups = {}
     for row in faults:
-        key = (row[1][len(arguments.scope) + 1:], row[3])
+        name = row[1][len(scope):]
+        named = pins_of_limit(limits.get(name, []), row[3], int(row[6]))
+        key = (name, row[3], "/".join(named) or "unmatched")
         first, worst, count = groups.get(key, (int(row[5]), 0, 0))
         groups[key] = (first, max(worst, int(row[7])), count + 1)
-    for (name, check), (first, worst, count) in sorted(groups.items(), key=lambda item: item[1][0])[:LISTED_FAULTS]:
-        print(f"delay_sim: {label}: timing fault {check} at {name}, {count} times from {first / 1000:.3f} ns, "
-              f"short by up to {worst} ps")
+    for (name, check, named), (first, worst, count) in sorted(groups.items(), key=lambda item: item[1][0])[:LISTED_FAULTS]:
+        print(f"delay_sim: {label}: timing fault {check} at {name}, pin {named} by its limit, {count} times "
+              f"from {first / 1000:.3f} ns, short by up to {worst} ps")
     if len(groups) > LISTED_FAULTS:
         print(f"delay_sim: {label}: faults at {len(groups) - LISTED_FAULTS} more elements in {arguments.classified}")
     for message in list(dict.fromkeys(found["errors"]))[:5]:
@@ -373,12 +506,14 @@ def main():
         failures.append(f"exit {arguments.status}")
     verdict = "PASS" if not failures else "FAIL (" + ", ".join(failures) + ")"
     figures = "".join(f", {name} {value}" for name, value in sorted(found["figures"].items()))
+    trace_note = f", {len(traced)} flops traced" if traced else ""
     print(f"delay_sim: {label}: {verdict}, bench {found['verdicts'][0]}, "
           f"{found['unknown_total']} unknown output samples, {len(rows)} violations "
           f"({classes['fault']} faults, {classes['synchronizer']} synchronizer, "
-          f"{classes['reset assertion']} reset assertion, {classes['power-up']} power-up), "
+          f"{classes['reset assertion']} reset assertion, {classes['power-up']} power-up, "
+          f"{classes['scan pin']} scan pin), "
           f"reset to outputs {found['reset_delays'][0]:.3f} ns (rst_n) and {found['reset_delays'][1]:.3f} ns (ring_rst_n)"
-          f"{figures}, {arguments.seconds} s")
+          f"{trace_note}{figures}, {arguments.seconds} s")
     return 0 if not failures else 1
 
 

@@ -53,6 +53,7 @@ done
 # Read the sources from a patched copy where SOURCE_ROOT names one
 export SOURCE_ROOT="${SOURCE_ROOT:-.}"
 for file in "$NETLIST" "$SDF" "$SOURCE_ROOT/tb/rank_match_tb.sv" "$SOURCE_ROOT/tb/netlist_delay_top.sv" scripts/judge_delay_run.py \
+    scripts/write_flop_trace.py \
     "$CELL_DIR/sg13g2_stdcell.v" "$CELL_DIR/sg13g2_udp.v"; do
     [ -f "$file" ] || give_up "missing file: $file"
 done
@@ -132,15 +133,14 @@ fi
 
 # Run one bench test from one seed
 simulate() {
-    local run=$1 seed=$2
-    local folder="$WORK/${run}_seed$seed"
+    local run=$1 seed=$2 folder=$3 file_list=$4
     local plusargs=(+test="$run" +seed="$seed" +period_ns="$CLK_PERIOD_NS")
     [ "$run" != workload ] || plusargs+=(+rows="$ROWS")
     plusargs+=("${EXTRA_PLUSARGS[@]}")
     mkdir -p "$folder"
     echo "delay_sim: $CORNER $run seed $seed started, log in $folder/sim.log"
     local start=$SECONDS
-    timeout --kill-after=30 "$TIME_LIMIT_S" "$SIMULATE_DELAYS" "$folder" "$WORK/files.f" "$TOP" "$seed" \
+    timeout --kill-after=30 "$TIME_LIMIT_S" "$SIMULATE_DELAYS" "$folder" "$file_list" "$TOP" "$seed" \
         "$WORK/inputs/rank_match.sdf" "$SCOPE" "$SELECT" "$folder/violations.tsv" "${plusargs[@]}" \
         > "$folder/sim.log" 2>&1
     local status=$?
@@ -148,54 +148,102 @@ simulate() {
     echo "delay_sim: $CORNER $run seed $seed ended with exit code $status after $((SECONDS - start)) s"
 }
 
-# Run the tests from each seed, at most JOBS side by side
+# Start a run when fewer than JOBS are running
+start_run() {
+    while [ "$(jobs -rp | wc -l)" -ge "$JOBS" ]; do
+        wait -n
+    done
+    simulate "$@" &
+}
+
+# Run the tests from each seed
 export SIMULATE_THREADS=$(( 4 / JOBS ))
 for run in $RUNS; do
     for seed in $SEEDS; do
-        while [ "$(jobs -rp | wc -l)" -ge "$JOBS" ]; do
-            wait -n
-        done
-        simulate "$run" "$seed" &
+        start_run "$run" "$seed" "$WORK/${run}_seed$seed" "$WORK/files.f"
     done
 done
 wait
 
-# Judge each run
+# Judge one run
 # A run that ends without a verdict counts as failed and makes the whole check
-# end with exit code 2, so that it is never read as a found fault.
+# end with exit code 2, so that it is never read as a found fault. Exit code 3
+# asks for a second run with a trace.
+judge() {
+    local run=$1 seed=$2 folder=$3
+    shift 3
+    local status seconds
+    read -r status seconds < "$folder/status" || { status=2; seconds=0; }
+    if [ "$status" -eq 124 ] || [ "$status" -eq 137 ]; then
+        echo "delay_sim: $CORNER $run seed $seed: no verdict within $TIME_LIMIT_S s"
+        tail -5 "$folder/sim.log"
+        echo "delay_sim: $CORNER $run seed $seed: FAIL (time limit), $seconds s"
+        return 2
+    fi
+    python3 scripts/judge_delay_run.py --netlist "$WORK/inputs/rank_match.v" --sdf "$WORK/inputs/rank_match.sdf" \
+        --log "$folder/sim.log" --violations "$folder/violations.tsv" --classified "$folder/violations_classified.tsv" \
+        --scope "$SCOPE" --run "$run" --seed "$seed" --corner "$CORNER" --status "$status" --seconds "$seconds" \
+        --clk-period "$CLK_PERIOD_NS" --ring-period "$RING_PERIOD_NS" "$@"
+    local verdict=$?
+    [ "$verdict" -le 1 ] || [ "$verdict" -eq 3 ] || tail -5 "$folder/sim.log"
+    return "$verdict"
+}
+
+# Count one verdict
 passed=0
 failed=0
 broken=0
 failures=()
+count() {
+    local run=$1 seed=$2 verdict=$3
+    if [ "$verdict" -eq 0 ]; then
+        passed=$((passed + 1))
+        return
+    fi
+    [ "$verdict" -eq 1 ] || broken=$((broken + 1))
+    failed=$((failed + 1))
+    failures+=("$run seed $seed")
+}
+
+# Judge each run
+traced=()
 for run in $RUNS; do
     for seed in $SEEDS; do
         folder="$WORK/${run}_seed$seed"
-        read -r status seconds < "$folder/status" || { status=2; seconds=0; }
-        if [ "$status" -eq 124 ] || [ "$status" -eq 137 ]; then
-            echo "delay_sim: $CORNER $run seed $seed: no verdict within $TIME_LIMIT_S s"
-            tail -5 "$folder/sim.log"
-            echo "delay_sim: $CORNER $run seed $seed: FAIL (time limit), $seconds s"
-            failed=$((failed + 1))
-            broken=$((broken + 1))
-            failures+=("$run seed $seed")
-            continue
-        fi
-        python3 scripts/judge_delay_run.py --netlist "$WORK/inputs/rank_match.v" --log "$folder/sim.log" \
-            --violations "$folder/violations.tsv" --classified "$folder/violations_classified.tsv" \
-            --scope "$SCOPE" --run "$run" --seed "$seed" --corner "$CORNER" --status "$status" --seconds "$seconds" \
-            --clk-period "$CLK_PERIOD_NS" --ring-period "$RING_PERIOD_NS"
+        judge "$run" "$seed" "$folder" --trace-request "$folder/trace_request.txt"
         verdict=$?
-        if [ "$verdict" -eq 0 ]; then
-            passed=$((passed + 1))
+        if [ "$verdict" -eq 3 ]; then
+            traced+=("$run:$seed")
         else
-            if [ "$verdict" -ne 1 ]; then
-                tail -5 "$folder/sim.log"
-                broken=$((broken + 1))
-            fi
-            failed=$((failed + 1))
-            failures+=("$run seed $seed")
+            count "$run" "$seed" "$verdict"
         fi
     done
+done
+
+# Run again with a trace where only setup or hold checks at scan flops fail
+# The second run adds a module that prints each change of D and SCE at those
+# flops, and its own violations are judged with that trace.
+for entry in "${traced[@]}"; do
+    run=${entry%:*}
+    seed=${entry#*:}
+    folder="$WORK/${run}_seed${seed}_trace"
+    mkdir -p "$folder"
+    cp "$WORK/${run}_seed$seed/trace_request.txt" "$folder/traced.txt"
+    if ! python3 scripts/write_flop_trace.py --instances "$folder/traced.txt" --scope "$SCOPE" \
+            --out "$folder/flop_trace.sv"; then
+        echo "2 0" > "$folder/status"
+        continue
+    fi
+    { echo "+define+NETLIST_TRACE"; echo "$folder/flop_trace.sv"; cat "$WORK/files.f"; } > "$folder/files.f"
+    start_run "$run" "$seed" "$folder" "$folder/files.f"
+done
+wait
+for entry in "${traced[@]}"; do
+    run=${entry%:*}
+    seed=${entry#*:}
+    folder="$WORK/${run}_seed${seed}_trace"
+    judge "$run" "$seed" "$folder" --traced "$folder/traced.txt"
+    count "$run" "$seed" $?
 done
 
 echo "delay_sim: $CORNER: $passed passed, $failed failed"

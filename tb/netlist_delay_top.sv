@@ -8,6 +8,11 @@ module netlist_delay_top;
 
   rank_match_tb bench ();
 
+`ifdef NETLIST_TRACE
+  // Trace the flops that the verdict asks for
+  flop_trace trace ();
+`endif
+
   // Report the reset edges
   always @(bench.rst_n)
     $display("NETLIST reset rst_n %b at %0.3f ns", bench.rst_n, $realtime);

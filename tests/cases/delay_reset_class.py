@@ -32,9 +32,29 @@ NETLIST = """module rank_match (clk, rst_n, ring_clk, ring_rst_n, data_in, data_
 endmodule
 """
 
+# Give the scan flops D, SCE and SCD limits at one clock edge
+# The widest window is 160 ps before the edge to 50 ps after it. The SCD setup
+# limit of 190 ps is the one that the scan pin violations below give.
+SDF_CELL = """ (CELL
+  (CELLTYPE "sg13g2_sdfrbpq_2")
+  (INSTANCE {instance})
+  (TIMINGCHECK
+    (SETUP (posedge D) (posedge CLK) (0.1400::0.1500))
+    (SETUP (negedge D) (posedge CLK) (0.1450::0.1450))
+    (SETUP (posedge SCE) (posedge CLK) (0.1600::0.1600))
+    (SETUP (negedge SCD) (posedge CLK) (0.1900::0.1900))
+    (HOLD (posedge D) (posedge CLK) (0.0500::0.0500))
+    (HOLD (negedge SCE) (posedge CLK) (-0.0200::-0.0200))
+    (HOLD (negedge SCD) (posedge CLK) (-0.1000::-0.1000))
+    (REMOVAL (posedge RESET_B) (posedge CLK) (-0.1500::-0.1500))
+  )
+ )
+"""
+SDF_FLOPS = [r"u_core\.port_reg", r"u_control_crossing\.status_hold\[0\]\$_DFFE_PP_"]
+
 LOG = """[0.0 ns] test resets, seed 1, coarse_groups 64, clk 7.52 ns
-ANNOTATION complete: 11 instances
-{reset_lines}{crossing_lines}NETLIST holding register loads {status_loads} (status_hold), {config_loads} (config_hold)
+ANNOTATION complete: 11 instances, {unsolved} negative check pairs without an exact delayed-signal solution
+{reset_lines}{crossing_lines}{trace_lines}NETLIST holding register loads {status_loads} (status_hold), {config_loads} (config_hold)
 {copy_summary}NETLIST reset to outputs at most 1.000 ns (rst_n), 1.000 ns (ring_rst_n)
 NETLIST unknown output samples 0
 TIMING CHECKS {count} violations
@@ -71,6 +91,29 @@ CONFIG_OUTSIDE = ("NETLIST config_hold copy edges from 20.0 to 90.0 ns\n"
 # The run whose log leaves out the count of copy runs
 UNCOUNTED = "copy runs not counted"
 
+# Violate the SCD setup limit at the edge at 100.3 ns
+STATUS_SCD = "100300\ttop.dut.u_control_crossing.status_hold[0]$_DFFE_PP_\tsg13g2_sdfrbpq_2\tsetup\t100300\t100240\t190\t130"
+PORT_SCD = "100300\ttop.dut.u_core.port_reg\tsg13g2_sdfrbpq_2\tsetup\t100300\t100240\t190\t130"
+PORT_BIT = "u_core.port_reg"
+STATUS_COPIED = STATUS_LOADS + "NETLIST status_hold copy edges from 150.0 to 250.0 ns\n"
+
+
+# Write the trace lines of one flop
+# D starts at 1, SCE settles at 0, and each further change is given as (pin, value, ns).
+def trace(name, changes=(), sce_start="0", counted=None):
+    events = [("D", "1", 0.0), ("SCE", "x", 0.0), ("D", "0", 50.0), ("D", "1", 100.0), ("SCE", sce_start, 0.8)]
+    events += list(changes)
+    lines = "".join(f"NETLIST trace {name} {pin} {value} at {time:.3f} ns\n" for pin, value, time in events)
+    changes_d = sum(1 for pin, value, time in events if pin == "D") - 1
+    changes_sce = sum(1 for pin, value, time in events if pin == "SCE") - 1
+    if counted is not None:
+        changes_d = counted
+    return lines + f"NETLIST trace {name} changes {changes_d} (D), {changes_sce} (SCE)\n"
+
+
+# Trace options of a run: flops listed as traced, their lines, and the unsolved pairs
+TRACED_STATUS = {"traced": [STATUS_BIT], "trace": trace(STATUS_BIT)}
+
 # Each run: resets, crossing lines, violations, expected exit and classes
 RUNS = {
     "ring live": (CORE_RESET, "", VIOLATIONS, 1,
@@ -101,6 +144,31 @@ RUNS = {
     UNCOUNTED: (CORE_RESET, STATUS_LOADS + STATUS_OUTSIDE, [STATUS_VIOLATION], 2, {}),
     "unreadable copy line": (CORE_RESET, STATUS_LOADS + "NETLIST status_hold copy edges from 150.0 ns\n",
                              [STATUS_VIOLATION], 2, {}),
+    "status copied, trace asked for": (CORE_RESET, STATUS_COPIED, [STATUS_SCD], 3, {STATUS_BIT: "fault"},
+                                       {"request": [STATUS_BIT]}),
+    "status copied, D and SCE steady": (CORE_RESET, STATUS_COPIED, [STATUS_SCD], 0, {STATUS_BIT: "scan pin"},
+                                        TRACED_STATUS),
+    "port register, D and SCE steady": (CORE_RESET, "", [PORT_SCD], 0, {PORT_BIT: "scan pin"},
+                                        {"traced": [PORT_BIT], "trace": trace(PORT_BIT)}),
+    "status copied, D changes inside the setup limit": (
+        CORE_RESET, STATUS_COPIED, [STATUS_SCD], 1, {STATUS_BIT: "fault"},
+        {"traced": [STATUS_BIT], "trace": trace(STATUS_BIT, [("D", "0", 100.15)])}),
+    "status copied, D changes inside the hold limit": (
+        CORE_RESET, STATUS_COPIED, [STATUS_SCD], 1, {STATUS_BIT: "fault"},
+        {"traced": [STATUS_BIT], "trace": trace(STATUS_BIT, [("D", "0", 100.34)])}),
+    "status copied, SCE at 1": (CORE_RESET, STATUS_COPIED, [STATUS_SCD], 1, {STATUS_BIT: "fault"},
+                                {"traced": [STATUS_BIT], "trace": trace(STATUS_BIT, sce_start="1")}),
+    "status copied, D unknown": (CORE_RESET, STATUS_COPIED, [STATUS_SCD], 1, {STATUS_BIT: "fault"},
+                                 {"traced": [STATUS_BIT], "trace": trace(STATUS_BIT, [("D", "x", 100.1)])}),
+    "status copied, pairs unsolved": (CORE_RESET, STATUS_COPIED, [STATUS_SCD], 1, {STATUS_BIT: "fault"},
+                                      dict(TRACED_STATUS, unsolved=2)),
+    "status copied, trace missing": (CORE_RESET, STATUS_COPIED, [STATUS_SCD], 2, {},
+                                     {"traced": [STATUS_BIT], "trace": ""}),
+    "status copied, trace miscounted": (CORE_RESET, STATUS_COPIED, [STATUS_SCD], 2, {},
+                                        {"traced": [STATUS_BIT], "trace": trace(STATUS_BIT, counted=5)}),
+    "status copied, unreadable trace line": (
+        CORE_RESET, STATUS_COPIED, [STATUS_SCD], 2, {},
+        {"traced": [STATUS_BIT], "trace": trace(STATUS_BIT) + f"NETLIST trace {STATUS_BIT} D 1\n"}),
 }
 
 
@@ -109,7 +177,7 @@ def progress(message):
 
 
 # Judge one run and read the classes it gave
-def judge(work, name, reset_lines, crossing_lines, violations):
+def judge(work, name, reset_lines, crossing_lines, violations, options):
     folder = work / name.replace(" ", "_").replace(",", "")
     folder.mkdir(parents=True, exist_ok=True)
     counts = {}
@@ -120,16 +188,26 @@ def judge(work, name, reset_lines, crossing_lines, violations):
                     f"{counts['config_hold', 'copy']} (config_hold)\n")
     if name == UNCOUNTED:
         copy_summary = ""
+    traced = options.get("traced", [])
+    trace_lines = options.get("trace", "")
+    if traced:
+        trace_lines += f"NETLIST traced flops {len(traced)}\n"
     (folder / "sim.log").write_text(LOG.format(reset_lines=reset_lines, crossing_lines=crossing_lines,
+                                               trace_lines=trace_lines, unsolved=options.get("unsolved", 0),
                                                status_loads=counts["status_hold", "load"],
                                                config_loads=counts["config_hold", "load"],
                                                copy_summary=copy_summary, count=len(violations)))
     (folder / "violations.tsv").write_text("\n".join([HEADER] + violations) + "\n")
     command = [sys.executable, "scripts/judge_delay_run.py", "--netlist", str(work / "rank_match.v"),
-               "--log", str(folder / "sim.log"), "--violations", str(folder / "violations.tsv"),
+               "--sdf", str(work / "rank_match.sdf"), "--log", str(folder / "sim.log"), "--violations", str(folder / "violations.tsv"),
                "--classified", str(folder / "classified.tsv"), "--scope", "top.dut", "--run", "resets",
                "--seed", "1", "--corner", "slow", "--status", "0", "--seconds", "0",
                "--clk-period", "7.52", "--ring-period", "50"]
+    if traced:
+        (folder / "traced.txt").write_text("".join(f"{flop}\n" for flop in traced))
+        command += ["--traced", str(folder / "traced.txt")]
+    if "request" in options:
+        command += ["--trace-request", str(folder / "trace_request.txt")]
     result = subprocess.run(command, capture_output=True, text=True)
     print(result.stdout, end="")
     print(result.stderr, end="")
@@ -140,6 +218,12 @@ def judge(work, name, reset_lines, crossing_lines, violations):
             fields = line.split("\t")
             classes[fields[1].removeprefix("top.dut.")] = fields[-1]
     progress(f"{name}: exit {result.returncode}, classes {classes}")
+    request = options.get("request")
+    if request is not None:
+        listed = (folder / "trace_request.txt").read_text().split() if (folder / "trace_request.txt").is_file() else []
+        if listed != request:
+            progress(f"{name}: the trace request lists {listed}, not {request}")
+            return None, classes, result.stdout
     return result.returncode, classes, result.stdout
 
 
@@ -152,14 +236,19 @@ def main():
 
     # Write a netlist whose flops without reset are read inside the core, by the ring and at a port
     (work / "rank_match.v").write_text(NETLIST)
-    progress(f"wrote a netlist with violations 200 to 250 ps after rst_n falls in {work}")
+    cells = "".join(SDF_CELL.format(instance=instance) for instance in SDF_FLOPS)
+    (work / "rank_match.sdf").write_text(f'(DELAYFILE\n (DESIGN "rank_match")\n (DIVIDER /)\n (TIMESCALE 1ns)\n{cells})\n')
+    progress(f"wrote a netlist with violations 200 to 250 ps after rst_n falls, and its SDF, in {work}")
 
     # Judge each run
     failures = 0
-    for name, (reset_lines, crossing_lines, violations, expected_status, expected_classes) in RUNS.items():
-        status, classes, report = judge(work, name, reset_lines, crossing_lines, violations)
+    for name, (reset_lines, crossing_lines, violations, expected_status, expected_classes, *rest) in RUNS.items():
+        options = rest[0] if rest else {}
+        status, classes, report = judge(work, name, reset_lines, crossing_lines, violations, options)
         unnamed = [element for element, kind in expected_classes.items()
-                   if kind == "fault" and f" at {element}, " not in report]
+                   if kind == "fault" and expected_status == 1 and f" at {element}, " not in report]
+        if violations == [STATUS_SCD] and expected_status == 1 and " pin SCD by its limit" not in report:
+            unnamed.append("pin SCD")
         if status != expected_status or classes != expected_classes or unnamed:
             progress(f"FAIL {name}: expected exit {expected_status} and classes {expected_classes}")
             failures += 1
@@ -167,7 +256,9 @@ def main():
         return 1
     progress("PASS a flop without reset that a live domain or a port reads fails the run, one read inside its "
              "own domain or by a domain in reset is excused, a holding register's sample is excused only "
-             "where no copy edge falls before its next load, and a log whose copy runs cannot be read is not judged")
+             "where no copy edge falls before its next load, a setup or hold violation at a scan flop passes "
+             "only where its trace shows SCE at 0 and D steady through the widest limits, and a log whose copy "
+             "runs or traces cannot be read is not judged")
     return 0
 
 
