@@ -717,10 +717,12 @@ reset that only its own domain or a domain in reset reads, and at a crossing's h
 copies before the register loads again. The bench reports each load and each run of copy edges of both holding
 registers for this. A setup or hold violation at a scan flop does not fail a run either where the flop's SCE is 0
 and its D does not change from the widest setup limit of D and SCE before the edge to their widest hold limit
-after it (a negative limit counts as zero), because the flop then takes D whichever pin the check names. The cell
-models check the scan data pin SCD at every edge, whatever SCE is. Where only such violations fail a run, the run
-is repeated with a module that prints each change of D and SCE at those flops, and the repeated run is judged.
-Any other violation fails the run. ``make delay-sim-case`` moves one flop's clock-to-output to 0.32 ns short of the period, 5.68 ns
+after it, because the flop then takes D whichever pin the check names. A negative limit counts as zero, and the
+window grows at each end by the longest wire delay into D or SCE. The cell models check the scan data pin SCD at
+every edge, whatever SCE is. Where only such violations fail a run, the run is repeated with a module that prints
+each change of D and SCE at those flops. The repeated run must list the same violations, and its verdict stands
+for the run. A trace that cannot be read, or a flop without every setup and hold limit of D and SCE in the SDF,
+leaves the run unjudged. Any other violation fails the run. ``make delay-sim-case`` moves one flop's clock-to-output to 0.32 ns short of the period, 5.68 ns
 at 6.0 ns, and draws 4,029 of them, and ``make delay-sim-clear-case`` sets the clear arc of ``ring_out``'s register
 to 3.5 ns, which fails ``ring_reset_edge``. The SRAM models are timed only at their pins, and there is no derate
 and no crosstalk. ``scan_out`` is not judged in functional mode, where it shows each chain's last flop.

@@ -154,35 +154,68 @@ def clock_domains(netlist_path):
 
 
 # Read the setup and hold limits of the named instances from the SDF
-# Each instance gets a list of (check, pin, values in ps), one per entry, with
-# every value of the entry's triple.
+# Each instance gets a list of (check, edge, pin, values in ps), one per entry,
+# with every value of the entry's triple, and the longest wire delay into its
+# D or SCE. An entry at D, SCE or SCD in any other form cannot be read.
+NUMBER = r"[-+]?\d*\.?\d+(?:[eE][-+]?\d+)?"
+
+
 def sdf_limits(sdf_path, names):
     try:
         text = open(sdf_path).read()
     except OSError as error:
         raise JudgeError(f"cannot read {sdf_path}: {error.strerror}")
-    entry_pattern = re.compile(r"\((SETUP|HOLD)\s+\((?:posedge|negedge)\s+(\w+)\)\s+\(posedge\s+CLK\)\s+\(([-\d.:]*)\)\)")
+
+    def unescape(name):
+        return re.sub(r"\\(.)", r"\1", name)
+
+    def values_of(triple, where):
+        values = [value for value in triple.split(":") if value]
+        if not values or not all(re.fullmatch(NUMBER, value) for value in values):
+            raise JudgeError(f"unreadable value ({triple}) {where} in {sdf_path}")
+        return [round(float(value) * 1000) for value in values]
+
+    entry_pattern = re.compile(r"\((SETUP|HOLD)\s+\((posedge|negedge)\s+(\w+)\)\s+\(posedge\s+CLK\)\s+\(([^()]*)\)\)")
     limits = {}
     for block in text.split("(CELL")[1:]:
         instance = re.search(r"\(INSTANCE\s+(\S+?)\)", block)
-        if instance is None:
+        if instance is None or unescape(instance.group(1)) not in names:
             continue
-        name = re.sub(r"\\(.)", r"\1", instance.group(1))
-        if name not in names:
-            continue
-        entries = []
-        for check, pin, triple in entry_pattern.findall(block):
-            values = [round(float(value) * 1000) for value in triple.split(":") if value]
-            if not values:
-                raise JudgeError(f"an empty {check} limit at {pin} of {name} in {sdf_path}")
-            entries.append((check.lower(), pin, values))
-        limits[name] = entries
+        name = unescape(instance.group(1))
+        entries = limits.setdefault(name, {"checks": [], "wire": 0})["checks"]
+        for line in block.partition("(TIMINGCHECK")[2].splitlines():
+            if not re.search(r"\b(D|SCE|SCD)\b", line):
+                continue
+            match = entry_pattern.fullmatch(line.strip())
+            if match is None:
+                raise JudgeError(f"unreadable check of {name} in {sdf_path}: {line.strip()}")
+            check, edge, pin, triple = match.groups()
+            entries.append((check.lower(), edge, pin, values_of(triple, f"at {pin} of {name}")))
+
+    # Find the longest wire into each instance's D or SCE
+    wire_pattern = re.compile(r"\(INTERCONNECT\s+\S+\s+(\S+)/(D|SCE)\s+((?:\([^()]*\)\s*)+)\)")
+    for match in wire_pattern.finditer(text):
+        name = unescape(match.group(1))
+        if name in limits:
+            values = [value for triple in re.findall(r"\(([^()]*)\)", match.group(3))
+                      for value in values_of(triple, f"of the wire to {name}/{match.group(2)}")]
+            limits[name]["wire"] = max([limits[name]["wire"]] + values)
     return limits
 
 
+# Check that a traced flop has every setup and hold limit of D and SCE
+def check_limits(name, limits, sdf_path):
+    found = {(check, edge, pin) for check, edge, pin, values in limits.get(name, {"checks": []})["checks"]}
+    for check in SAMPLE_CHECKS:
+        for edge in ("posedge", "negedge"):
+            for pin in SAMPLED_PINS:
+                if (check, edge, pin) not in found:
+                    raise JudgeError(f"no {check} limit of {edge} {pin} at {name} in {sdf_path}")
+
+
 # Name the pins whose limit in the SDF equals a violation's limit
-def pins_of_limit(entries, check, limit):
-    return sorted({pin for kind, pin, values in entries
+def pins_of_limit(limits, check, limit):
+    return sorted({pin for kind, edge, pin, values in limits["checks"]
                    if kind == check and any(abs(value - limit) <= 1 for value in values)})
 
 
@@ -306,14 +339,17 @@ def read_log(path, run, seed, period, traced):
 # Tell whether a flop took D exactly at an edge
 # The flop takes D where its SCE is 0 and D does not change from the widest
 # setup limit of D and SCE before the edge to their widest hold limit after it,
-# whichever pin the violated check names. A negative limit counts as zero.
-# The rule needs the cell models' delayed signals, so it holds only in a run
-# that solved every negative check pair exactly.
-def took_data(edge, entries, trace):
-    setup = max([0] + [max(values) for check, pin, values in entries if check == "setup" and pin in SAMPLED_PINS])
-    hold = max([0] + [max(values) for check, pin, values in entries if check == "hold" and pin in SAMPLED_PINS])
-    first = edge - setup
-    last = edge + hold
+# whichever pin the violated check names. A negative limit counts as zero. The
+# window grows by the longest wire delay into D or SCE at each end, because the
+# trace may read a pin ahead of its wire. The rule needs the cell models'
+# delayed signals, so it holds only in a run that solved every negative check
+# pair exactly.
+def took_data(edge, limits, trace):
+    checks = limits["checks"]
+    setup = max([0] + [max(values) for check, _, pin, values in checks if check == "setup" and pin in SAMPLED_PINS])
+    hold = max([0] + [max(values) for check, _, pin, values in checks if check == "hold" and pin in SAMPLED_PINS])
+    first = edge - setup - limits["wire"]
+    last = edge + hold + limits["wire"]
 
     def steady(changes, levels):
         before = [value for time, value in changes if time < first]
@@ -400,6 +436,16 @@ def classify(violations_path, scope, domains, cleared, read_across, pins, assert
     return rows
 
 
+# Check that the traced run repeats the run without the trace
+# Its verdict stands for the first run only where both list the same violations.
+def same_run(violations_path, first_path):
+    traced = read_lines(violations_path)
+    first = read_lines(first_path)
+    if traced != first:
+        raise JudgeError(f"the traced run lists {len(traced) - 1} violations and the first run {len(first) - 1}, "
+                         f"not the same ones")
+
+
 # Tell whether a fault is a setup or hold violation at a scan flop
 def traceable(row, scope, pins):
     connections = pins.get(row[1][len(scope):], {})
@@ -424,7 +470,10 @@ def main():
     traces = parser.add_mutually_exclusive_group()
     traces.add_argument("--trace-request", help="file to list the flops that a second run must trace")
     traces.add_argument("--traced", help="file listing the flops that this run traces")
+    parser.add_argument("--first-violations", help="violation list of the run without the trace")
     arguments = parser.parse_args()
+    if bool(arguments.traced) != bool(arguments.first_violations):
+        parser.error("--traced and --first-violations go together")
     label = f"{arguments.corner} {arguments.run} seed {arguments.seed}"
     scope = arguments.scope + "."
 
@@ -443,15 +492,15 @@ def main():
         reset_delays = {"rst_n": round(found["reset_delays"][0] * 1000), "ring_rst_n": round(found["reset_delays"][1] * 1000)}
         limits = sdf_limits(arguments.sdf, set(traced))
         for name in traced:
-            if not any(pin == "D" for check, pin, values in limits.get(name, [])):
-                raise JudgeError(f"no setup or hold limit of D at {name} in {arguments.sdf}")
+            check_limits(name, limits, arguments.sdf)
+        if traced:
+            same_run(arguments.violations, arguments.first_violations)
         rows = classify(arguments.violations, scope, domains, cleared, read_across, pins,
                         found["assertions"], found["levels"], periods, reset_delays, found["loads"],
                         found["copies"], limits, found["traces"], found["unsolved"] == 0)
         if len(rows) != found["checks"]:
             raise JudgeError(f"{len(rows)} violations listed, {found['checks']} counted")
         faults = [row for row in rows if row[-1] == "fault"]
-        limits.update(sdf_limits(arguments.sdf, {row[1][len(scope):] for row in faults}))
     except JudgeError as error:
         print(f"delay_sim: {label}: {error}")
         print(f"delay_sim: {label}: ERROR (could not judge) {arguments.seconds} s")
@@ -476,11 +525,17 @@ def main():
 
     # Report the details
     # Each fault names the pins whose limit in the SDF equals the one violated.
+    # An SDF that cannot be read there leaves the pins unnamed, since the fault
+    # fails the run whatever its pin.
+    try:
+        limits.update(sdf_limits(arguments.sdf, {row[1][len(scope):] for row in faults}))
+    except JudgeError as error:
+        print(f"delay_sim: {label}: pins of the faults not named: {error}")
     classes = Counter(row[-1] for row in rows)
     groups = {}
     for row in faults:
         name = row[1][len(scope):]
-        named = pins_of_limit(limits.get(name, []), row[3], int(row[6]))
+        named = pins_of_limit(limits.get(name, {"checks": []}), row[3], int(row[6]))
         key = (name, row[3], "/".join(named) or "unmatched")
         first, worst, count = groups.get(key, (int(row[5]), 0, 0))
         groups[key] = (first, max(worst, int(row[7])), count + 1)
@@ -517,5 +572,10 @@ def main():
     return 0 if not failures else 1
 
 
+# Count a crash as a run that could not be judged
 if __name__ == "__main__":
-    sys.exit(main())
+    try:
+        sys.exit(main())
+    except Exception as error:
+        print(f"delay_sim: the verdict crashed: {type(error).__name__}: {error}")
+        sys.exit(2)

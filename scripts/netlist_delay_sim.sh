@@ -222,7 +222,8 @@ done
 
 # Run again with a trace where only setup or hold checks at scan flops fail
 # The second run adds a module that prints each change of D and SCE at those
-# flops, and its own violations are judged with that trace.
+# flops. It must list the same violations as the first, and its verdict with
+# the trace stands for both.
 for entry in "${traced[@]}"; do
     run=${entry%:*}
     seed=${entry#*:}
@@ -242,7 +243,8 @@ for entry in "${traced[@]}"; do
     run=${entry%:*}
     seed=${entry#*:}
     folder="$WORK/${run}_seed${seed}_trace"
-    judge "$run" "$seed" "$folder" --traced "$folder/traced.txt"
+    judge "$run" "$seed" "$folder" --traced "$folder/traced.txt" \
+        --first-violations "$WORK/${run}_seed$seed/violations.tsv"
     count "$run" "$seed" $?
 done
 

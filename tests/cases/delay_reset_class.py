@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Reset-assertion class of the netlist runs' verdict
+# Classes of the netlist runs' verdict
 import argparse
 import subprocess
 import sys
@@ -32,25 +32,43 @@ NETLIST = """module rank_match (clk, rst_n, ring_clk, ring_rst_n, data_in, data_
 endmodule
 """
 
-# Give the scan flops D, SCE and SCD limits at one clock edge
-# The widest window is 160 ps before the edge to 50 ps after it. The SCD setup
-# limit of 190 ps is the one that the scan pin violations below give.
+# Give the scan flops D, SCE and SCD limits
+# With the 10 ps wire into D, the widest window is 190 ps before the edge to 60
+# ps after it. The violations below give the SCD limits of 200 and 40 ps.
 SDF_CELL = """ (CELL
   (CELLTYPE "sg13g2_sdfrbpq_2")
   (INSTANCE {instance})
+  (DELAY
+   (ABSOLUTE
+    (COND SCE == 1'b0
+     (IOPATH CLK Q (0.3000::0.3000) (0.3000::0.3000)))
+   )
+  )
   (TIMINGCHECK
     (SETUP (posedge D) (posedge CLK) (0.1400::0.1500))
     (SETUP (negedge D) (posedge CLK) (0.1450::0.1450))
-    (SETUP (posedge SCE) (posedge CLK) (0.1600::0.1600))
-    (SETUP (negedge SCD) (posedge CLK) (0.1900::0.1900))
+    (SETUP (posedge SCE) (posedge CLK) (0.1500::0.1800))
+    (SETUP (negedge SCE) (posedge CLK) (0.1200::0.1200))
+    (SETUP (negedge SCD) (posedge CLK) (0.2000::0.2000))
     (HOLD (posedge D) (posedge CLK) (0.0500::0.0500))
+    (HOLD (negedge D) (posedge CLK) (0.0200::0.0200))
+    (HOLD (posedge SCE) (posedge CLK) (-0.0300::-0.0300))
     (HOLD (negedge SCE) (posedge CLK) (-0.0200::-0.0200))
-    (HOLD (negedge SCD) (posedge CLK) (-0.1000::-0.1000))
+    (HOLD (negedge SCD) (posedge CLK) (0.0400::0.0400))
     (REMOVAL (posedge RESET_B) (posedge CLK) (-0.1500::-0.1500))
   )
  )
 """
 SDF_FLOPS = [r"u_core\.port_reg", r"u_control_crossing\.status_hold\[0\]\$_DFFE_PP_"]
+SDF_WIRES = """ (CELL
+  (CELLTYPE "rank_match")
+  (INSTANCE)
+  (DELAY
+   (ABSOLUTE
+""" + "".join(f"    (INTERCONNECT driver/Y {flop}/D (0.0080::0.0100) (0.0080::0.0100))\n" for flop in SDF_FLOPS) + """   )
+  )
+ )
+"""
 
 LOG = """[0.0 ns] test resets, seed 1, coarse_groups 64, clk 7.52 ns
 ANNOTATION complete: 11 instances, {unsolved} negative check pairs without an exact delayed-signal solution
@@ -91,15 +109,16 @@ CONFIG_OUTSIDE = ("NETLIST config_hold copy edges from 20.0 to 90.0 ns\n"
 # The run whose log leaves out the count of copy runs
 UNCOUNTED = "copy runs not counted"
 
-# Violate the SCD setup limit at the edge at 100.3 ns
-STATUS_SCD = "100300\ttop.dut.u_control_crossing.status_hold[0]$_DFFE_PP_\tsg13g2_sdfrbpq_2\tsetup\t100300\t100240\t190\t130"
-PORT_SCD = "100300\ttop.dut.u_core.port_reg\tsg13g2_sdfrbpq_2\tsetup\t100300\t100240\t190\t130"
+# Violate the SCD setup or hold limit at the edge at 100.3 ns
+STATUS_SCD = "100240\ttop.dut.u_control_crossing.status_hold[0]$_DFFE_PP_\tsg13g2_sdfrbpq_2\tsetup\t100300\t100240\t200\t140"
+STATUS_SCD_HOLD = "100320\ttop.dut.u_control_crossing.status_hold[0]$_DFFE_PP_\tsg13g2_sdfrbpq_2\thold\t100300\t100320\t40\t20"
+PORT_SCD = "100240\ttop.dut.u_core.port_reg\tsg13g2_sdfrbpq_2\tsetup\t100300\t100240\t200\t140"
 PORT_BIT = "u_core.port_reg"
 STATUS_COPIED = STATUS_LOADS + "NETLIST status_hold copy edges from 150.0 to 250.0 ns\n"
 
 
 # Write the trace lines of one flop
-# D starts at 1, SCE settles at 0, and each further change is given as (pin, value, ns).
+# D starts at 1 and SCE settles at 0. Further changes are (pin, value, ns).
 def trace(name, changes=(), sce_start="0", counted=None):
     events = [("D", "1", 0.0), ("SCE", "x", 0.0), ("D", "0", 50.0), ("D", "1", 100.0), ("SCE", sce_start, 0.8)]
     events += list(changes)
@@ -111,8 +130,12 @@ def trace(name, changes=(), sce_start="0", counted=None):
     return lines + f"NETLIST trace {name} changes {changes_d} (D), {changes_sce} (SCE)\n"
 
 
-# Trace options of a run: flops listed as traced, their lines, and the unsolved pairs
-TRACED_STATUS = {"traced": [STATUS_BIT], "trace": trace(STATUS_BIT)}
+# Trace the status bit
+# Each option set names the traced flops and their lines. It may also set the
+# unsolved pairs, another first run, or one SDF line replaced by another.
+def traced_status(changes=(), **options):
+    return dict({"traced": [STATUS_BIT], "trace": trace(STATUS_BIT, changes)}, **options)
+
 
 # Each run: resets, crossing lines, violations, expected exit and classes
 RUNS = {
@@ -147,21 +170,39 @@ RUNS = {
     "status copied, trace asked for": (CORE_RESET, STATUS_COPIED, [STATUS_SCD], 3, {STATUS_BIT: "fault"},
                                        {"request": [STATUS_BIT]}),
     "status copied, D and SCE steady": (CORE_RESET, STATUS_COPIED, [STATUS_SCD], 0, {STATUS_BIT: "scan pin"},
-                                        TRACED_STATUS),
+                                        traced_status()),
+    "status copied, hold check, D and SCE steady": (CORE_RESET, STATUS_COPIED, [STATUS_SCD_HOLD], 0,
+                                                    {STATUS_BIT: "scan pin"}, traced_status()),
     "port register, D and SCE steady": (CORE_RESET, "", [PORT_SCD], 0, {PORT_BIT: "scan pin"},
                                         {"traced": [PORT_BIT], "trace": trace(PORT_BIT)}),
-    "status copied, D changes inside the setup limit": (
-        CORE_RESET, STATUS_COPIED, [STATUS_SCD], 1, {STATUS_BIT: "fault"},
-        {"traced": [STATUS_BIT], "trace": trace(STATUS_BIT, [("D", "0", 100.15)])}),
-    "status copied, D changes inside the hold limit": (
-        CORE_RESET, STATUS_COPIED, [STATUS_SCD], 1, {STATUS_BIT: "fault"},
-        {"traced": [STATUS_BIT], "trace": trace(STATUS_BIT, [("D", "0", 100.34)])}),
+    "status copied, D changes inside its setup limit": (
+        CORE_RESET, STATUS_COPIED, [STATUS_SCD], 1, {STATUS_BIT: "fault"}, traced_status([("D", "0", 100.16)])),
+    "status copied, D changes inside the SCE setup limit": (
+        CORE_RESET, STATUS_COPIED, [STATUS_SCD], 1, {STATUS_BIT: "fault"}, traced_status([("D", "0", 100.13)])),
+    "status copied, D changes inside the wire's widening": (
+        CORE_RESET, STATUS_COPIED, [STATUS_SCD], 1, {STATUS_BIT: "fault"}, traced_status([("D", "0", 100.115)])),
+    "status copied, D changes inside its hold limit": (
+        CORE_RESET, STATUS_COPIED, [STATUS_SCD], 1, {STATUS_BIT: "fault"}, traced_status([("D", "0", 100.34)])),
+    "status copied, hold check, D changes inside its hold limit": (
+        CORE_RESET, STATUS_COPIED, [STATUS_SCD_HOLD], 1, {STATUS_BIT: "fault"}, traced_status([("D", "0", 100.34)])),
     "status copied, SCE at 1": (CORE_RESET, STATUS_COPIED, [STATUS_SCD], 1, {STATUS_BIT: "fault"},
                                 {"traced": [STATUS_BIT], "trace": trace(STATUS_BIT, sce_start="1")}),
+    "status copied, SCE pulses inside the window": (
+        CORE_RESET, STATUS_COPIED, [STATUS_SCD], 1, {STATUS_BIT: "fault"},
+        traced_status([("SCE", "1", 100.2), ("SCE", "0", 100.32)])),
     "status copied, D unknown": (CORE_RESET, STATUS_COPIED, [STATUS_SCD], 1, {STATUS_BIT: "fault"},
-                                 {"traced": [STATUS_BIT], "trace": trace(STATUS_BIT, [("D", "x", 100.1)])}),
+                                 traced_status([("D", "x", 100.1)])),
     "status copied, pairs unsolved": (CORE_RESET, STATUS_COPIED, [STATUS_SCD], 1, {STATUS_BIT: "fault"},
-                                      dict(TRACED_STATUS, unsolved=2)),
+                                      traced_status(unsolved=2)),
+    "status copied, first run differs": (CORE_RESET, STATUS_COPIED, [STATUS_SCD], 2, {},
+                                         traced_status(first=[STATUS_SCD, PORT_SCD])),
+    "status copied, SDF check in another form": (
+        CORE_RESET, STATUS_COPIED, [STATUS_SCD], 2, {},
+        traced_status(sdf=("(SETUP (negedge SCE) (posedge CLK) (0.1200::0.1200))",
+                           "(SETUPHOLD (negedge SCE) (posedge CLK) (0.1200::0.1200) (0.0100::0.0100))"))),
+    "status copied, SDF limit missing": (
+        CORE_RESET, STATUS_COPIED, [STATUS_SCD], 2, {},
+        traced_status(sdf=("(HOLD (negedge D) (posedge CLK) (0.0200::0.0200))", ""))),
     "status copied, trace missing": (CORE_RESET, STATUS_COPIED, [STATUS_SCD], 2, {},
                                      {"traced": [STATUS_BIT], "trace": ""}),
     "status copied, trace miscounted": (CORE_RESET, STATUS_COPIED, [STATUS_SCD], 2, {},
@@ -198,14 +239,24 @@ def judge(work, name, reset_lines, crossing_lines, violations, options):
                                                config_loads=counts["config_hold", "load"],
                                                copy_summary=copy_summary, count=len(violations)))
     (folder / "violations.tsv").write_text("\n".join([HEADER] + violations) + "\n")
+    sdf = work / "rank_match.sdf"
+    if "sdf" in options:
+        original, replacement = options["sdf"]
+        text = sdf.read_text()
+        if original not in text:
+            progress(f"{name}: the SDF has no line {original}")
+            return None, {}, ""
+        sdf = folder / "rank_match.sdf"
+        sdf.write_text(text.replace(original, replacement))
     command = [sys.executable, "scripts/judge_delay_run.py", "--netlist", str(work / "rank_match.v"),
-               "--sdf", str(work / "rank_match.sdf"), "--log", str(folder / "sim.log"), "--violations", str(folder / "violations.tsv"),
+               "--sdf", str(sdf), "--log", str(folder / "sim.log"), "--violations", str(folder / "violations.tsv"),
                "--classified", str(folder / "classified.tsv"), "--scope", "top.dut", "--run", "resets",
                "--seed", "1", "--corner", "slow", "--status", "0", "--seconds", "0",
                "--clk-period", "7.52", "--ring-period", "50"]
     if traced:
         (folder / "traced.txt").write_text("".join(f"{flop}\n" for flop in traced))
-        command += ["--traced", str(folder / "traced.txt")]
+        (folder / "first.tsv").write_text("\n".join([HEADER] + options.get("first", violations)) + "\n")
+        command += ["--traced", str(folder / "traced.txt"), "--first-violations", str(folder / "first.tsv")]
     if "request" in options:
         command += ["--trace-request", str(folder / "trace_request.txt")]
     result = subprocess.run(command, capture_output=True, text=True)
@@ -237,7 +288,8 @@ def main():
     # Write a netlist whose flops without reset are read inside the core, by the ring and at a port
     (work / "rank_match.v").write_text(NETLIST)
     cells = "".join(SDF_CELL.format(instance=instance) for instance in SDF_FLOPS)
-    (work / "rank_match.sdf").write_text(f'(DELAYFILE\n (DESIGN "rank_match")\n (DIVIDER /)\n (TIMESCALE 1ns)\n{cells})\n')
+    (work / "rank_match.sdf").write_text(f'(DELAYFILE\n (DESIGN "rank_match")\n (DIVIDER /)\n (TIMESCALE 1ns)\n'
+                                         f'{SDF_WIRES}{cells})\n')
     progress(f"wrote a netlist with violations 200 to 250 ps after rst_n falls, and its SDF, in {work}")
 
     # Judge each run
@@ -247,7 +299,8 @@ def main():
         status, classes, report = judge(work, name, reset_lines, crossing_lines, violations, options)
         unnamed = [element for element, kind in expected_classes.items()
                    if kind == "fault" and expected_status == 1 and f" at {element}, " not in report]
-        if violations == [STATUS_SCD] and expected_status == 1 and " pin SCD by its limit" not in report:
+        if violations in ([STATUS_SCD], [STATUS_SCD_HOLD]) and expected_status == 1 \
+                and " pin SCD by its limit" not in report:
             unnamed.append("pin SCD")
         if status != expected_status or classes != expected_classes or unnamed:
             progress(f"FAIL {name}: expected exit {expected_status} and classes {expected_classes}")
@@ -257,8 +310,8 @@ def main():
     progress("PASS a flop without reset that a live domain or a port reads fails the run, one read inside its "
              "own domain or by a domain in reset is excused, a holding register's sample is excused only "
              "where no copy edge falls before its next load, a setup or hold violation at a scan flop passes "
-             "only where its trace shows SCE at 0 and D steady through the widest limits, and a log whose copy "
-             "runs or traces cannot be read is not judged")
+             "only where its trace shows SCE at 0 and D steady through the widest limits and wire, and a log "
+             "whose copy runs or traces cannot be read, or whose traced run differs, is not judged")
     return 0
 
 
