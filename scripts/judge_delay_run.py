@@ -183,7 +183,10 @@ def sdf_limits(sdf_path, names):
             continue
         name = unescape(instance.group(1))
         entries = limits.setdefault(name, {"checks": [], "wire": 0})["checks"]
-        for line in block.partition("(TIMINGCHECK")[2].splitlines():
+        delays, _, timing_checks = block.partition("(TIMINGCHECK")
+        if re.search(r"\(PORT\s+(D|SCE)\b", delays):
+            raise JudgeError(f"a port delay at D or SCE of {name} in {sdf_path}, which the window does not read")
+        for line in timing_checks.splitlines():
             if not re.search(r"\b(D|SCE|SCD)\b", line):
                 continue
             match = entry_pattern.fullmatch(line.strip())
@@ -536,12 +539,11 @@ def main():
     for row in faults:
         name = row[1][len(scope):]
         named = pins_of_limit(limits.get(name, {"checks": []}), row[3], int(row[6]))
-        key = (name, row[3], "/".join(named) or "unmatched")
-        first, worst, count = groups.get(key, (int(row[5]), 0, 0))
-        groups[key] = (first, max(worst, int(row[7])), count + 1)
-    for (name, check, named), (first, worst, count) in sorted(groups.items(), key=lambda item: item[1][0])[:LISTED_FAULTS]:
-        print(f"delay_sim: {label}: timing fault {check} at {name}, pin {named} by its limit, {count} times "
-              f"from {first / 1000:.3f} ns, short by up to {worst} ps")
+        first, worst, count, pins = groups.get((name, row[3]), (int(row[5]), 0, 0, set()))
+        groups[name, row[3]] = (first, max(worst, int(row[7])), count + 1, pins | set(named or ["unmatched"]))
+    for (name, check), (first, worst, count, pins) in sorted(groups.items(), key=lambda item: item[1][0])[:LISTED_FAULTS]:
+        print(f"delay_sim: {label}: timing fault {check} at {name}, pin {'/'.join(sorted(pins))} by its limit, "
+              f"{count} times from {first / 1000:.3f} ns, short by up to {worst} ps")
     if len(groups) > LISTED_FAULTS:
         print(f"delay_sim: {label}: faults at {len(groups) - LISTED_FAULTS} more elements in {arguments.classified}")
     for message in list(dict.fromkeys(found["errors"]))[:5]:

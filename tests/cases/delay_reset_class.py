@@ -33,8 +33,9 @@ endmodule
 """
 
 # Give the scan flops D, SCE and SCD limits
-# With the 10 ps wire into D, the widest window is 190 ps before the edge to 60
-# ps after it. The violations below give the SCD limits of 200 and 40 ps.
+# The widest limits are at the falling edges, and the longest wire, 10 ps, goes
+# into SCE, so the window is 190 ps before the edge to 60 ps after it. The
+# violations below give the SCD limits of 200 and 40 ps.
 SDF_CELL = """ (CELL
   (CELLTYPE "sg13g2_sdfrbpq_2")
   (INSTANCE {instance})
@@ -45,13 +46,13 @@ SDF_CELL = """ (CELL
    )
   )
   (TIMINGCHECK
-    (SETUP (posedge D) (posedge CLK) (0.1400::0.1500))
-    (SETUP (negedge D) (posedge CLK) (0.1450::0.1450))
-    (SETUP (posedge SCE) (posedge CLK) (0.1500::0.1800))
-    (SETUP (negedge SCE) (posedge CLK) (0.1200::0.1200))
+    (SETUP (posedge D) (posedge CLK) (0.1400::0.1450))
+    (SETUP (negedge D) (posedge CLK) (0.1400::0.1500))
+    (SETUP (posedge SCE) (posedge CLK) (0.1200::0.1200))
+    (SETUP (negedge SCE) (posedge CLK) (0.1500::0.1800))
     (SETUP (negedge SCD) (posedge CLK) (0.2000::0.2000))
-    (HOLD (posedge D) (posedge CLK) (0.0500::0.0500))
-    (HOLD (negedge D) (posedge CLK) (0.0200::0.0200))
+    (HOLD (posedge D) (posedge CLK) (0.0200::0.0200))
+    (HOLD (negedge D) (posedge CLK) (0.0500::0.0500))
     (HOLD (posedge SCE) (posedge CLK) (-0.0300::-0.0300))
     (HOLD (negedge SCE) (posedge CLK) (-0.0200::-0.0200))
     (HOLD (negedge SCD) (posedge CLK) (0.0400::0.0400))
@@ -65,7 +66,8 @@ SDF_WIRES = """ (CELL
   (INSTANCE)
   (DELAY
    (ABSOLUTE
-""" + "".join(f"    (INTERCONNECT driver/Y {flop}/D (0.0080::0.0100) (0.0080::0.0100))\n" for flop in SDF_FLOPS) + """   )
+""" + "".join(f"    (INTERCONNECT driver/Y {flop}/D (0.0020::0.0050) (0.0020::0.0050))\n"
+          f"    (INTERCONNECT enable/X {flop}/SCE (0.0020::0.0100) (0.0020::0.0100))\n" for flop in SDF_FLOPS) + """   )
   )
  )
 """
@@ -76,7 +78,7 @@ ANNOTATION complete: 11 instances, {unsolved} negative check pairs without an ex
 {copy_summary}NETLIST reset to outputs at most 1.000 ns (rst_n), 1.000 ns (ring_rst_n)
 NETLIST unknown output samples 0
 TIMING CHECKS {count} violations
-BENCH PASS
+BENCH {bench}
 """
 
 HEADER = "time_ps\tinstance\tcell\tcheck\treference_ps\tdata_ps\tlimit_ps\tshort_ps"
@@ -114,6 +116,9 @@ STATUS_SCD = "100240\ttop.dut.u_control_crossing.status_hold[0]$_DFFE_PP_\tsg13g
 STATUS_SCD_HOLD = "100320\ttop.dut.u_control_crossing.status_hold[0]$_DFFE_PP_\tsg13g2_sdfrbpq_2\thold\t100300\t100320\t40\t20"
 PORT_SCD = "100240\ttop.dut.u_core.port_reg\tsg13g2_sdfrbpq_2\tsetup\t100300\t100240\t200\t140"
 PORT_BIT = "u_core.port_reg"
+STATUS_LATER = STATUS_SCD.replace("\t100240\t200\t140", "\t100250\t200\t150").replace("100240", "100250", 1)
+HOLD_REG_FAULT = VIOLATIONS[2]
+UNREADABLE_TIME = STATUS_SCD.replace("\t100300\t", "\t100.3ns\t")
 STATUS_COPIED = STATUS_LOADS + "NETLIST status_hold copy edges from 150.0 to 250.0 ns\n"
 
 
@@ -132,7 +137,8 @@ def trace(name, changes=(), sce_start="0", counted=None):
 
 # Trace the status bit
 # Each option set names the traced flops and their lines. It may also set the
-# unsolved pairs, another first run, or one SDF line replaced by another.
+# unsolved pairs, the bench's verdict, another first run, or one SDF line
+# replaced by another.
 def traced_status(changes=(), **options):
     return dict({"traced": [STATUS_BIT], "trace": trace(STATUS_BIT, changes)}, **options)
 
@@ -180,7 +186,7 @@ RUNS = {
     "status copied, D changes inside the SCE setup limit": (
         CORE_RESET, STATUS_COPIED, [STATUS_SCD], 1, {STATUS_BIT: "fault"}, traced_status([("D", "0", 100.13)])),
     "status copied, D changes inside the wire's widening": (
-        CORE_RESET, STATUS_COPIED, [STATUS_SCD], 1, {STATUS_BIT: "fault"}, traced_status([("D", "0", 100.115)])),
+        CORE_RESET, STATUS_COPIED, [STATUS_SCD], 1, {STATUS_BIT: "fault"}, traced_status([("D", "0", 100.112)])),
     "status copied, D changes inside its hold limit": (
         CORE_RESET, STATUS_COPIED, [STATUS_SCD], 1, {STATUS_BIT: "fault"}, traced_status([("D", "0", 100.34)])),
     "status copied, hold check, D changes inside its hold limit": (
@@ -198,11 +204,29 @@ RUNS = {
                                          traced_status(first=[STATUS_SCD, PORT_SCD])),
     "status copied, SDF check in another form": (
         CORE_RESET, STATUS_COPIED, [STATUS_SCD], 2, {},
-        traced_status(sdf=("(SETUP (negedge SCE) (posedge CLK) (0.1200::0.1200))",
-                           "(SETUPHOLD (negedge SCE) (posedge CLK) (0.1200::0.1200) (0.0100::0.0100))"))),
+        traced_status(sdf=("(SETUP (posedge SCE) (posedge CLK) (0.1200::0.1200))",
+                           "(SETUPHOLD (posedge SCE) (posedge CLK) (0.1200::0.1200) (0.0100::0.0100))"))),
     "status copied, SDF limit missing": (
         CORE_RESET, STATUS_COPIED, [STATUS_SCD], 2, {},
-        traced_status(sdf=("(HOLD (negedge D) (posedge CLK) (0.0200::0.0200))", ""))),
+        traced_status(sdf=("(HOLD (posedge D) (posedge CLK) (0.0200::0.0200))", ""))),
+    "status copied, SDF check added in another form": (
+        CORE_RESET, STATUS_COPIED, [STATUS_SCD], 2, {},
+        traced_status(sdf=("    (REMOVAL (posedge RESET_B)", "    (SETUPHOLD (posedge SCE) (posedge CLK) (0.4000::0.4000) "
+                                                              "(0.1000::0.1000))\n    (REMOVAL (posedge RESET_B)"))),
+    "status copied, SDF limit of SCE missing": (
+        CORE_RESET, STATUS_COPIED, [STATUS_SCD], 2, {},
+        traced_status(sdf=("(HOLD (posedge SCE) (posedge CLK) (-0.0300::-0.0300))", ""))),
+    "status copied, SDF port delay at D": (
+        CORE_RESET, STATUS_COPIED, [STATUS_SCD], 2, {},
+        traced_status(sdf=("    (COND SCE == 1'b0", "    (PORT D (0.0100::0.0100) (0.0100::0.0100))\n    (COND SCE == 1'b0"))),
+    "status copied, first run differs in a time": (CORE_RESET, STATUS_COPIED, [STATUS_SCD], 2, {},
+                                                   traced_status(first=[STATUS_LATER])),
+    "status copied, bench failed, no trace asked for": (CORE_RESET, STATUS_COPIED, [STATUS_SCD], 1,
+                                                        {STATUS_BIT: "fault"}, {"request": [], "bench": "FAIL"}),
+    "status copied beside a fault at another check, no trace asked for": (
+        CORE_RESET, STATUS_COPIED, [STATUS_SCD, HOLD_REG_FAULT], 1,
+        {STATUS_BIT: "fault", "u_core.hold_reg": "fault"}, {"request": []}),
+    "violation time unreadable": (CORE_RESET, STATUS_COPIED, [UNREADABLE_TIME], 2, {}),
     "status copied, trace missing": (CORE_RESET, STATUS_COPIED, [STATUS_SCD], 2, {},
                                      {"traced": [STATUS_BIT], "trace": ""}),
     "status copied, trace miscounted": (CORE_RESET, STATUS_COPIED, [STATUS_SCD], 2, {},
@@ -237,7 +261,8 @@ def judge(work, name, reset_lines, crossing_lines, violations, options):
                                                trace_lines=trace_lines, unsolved=options.get("unsolved", 0),
                                                status_loads=counts["status_hold", "load"],
                                                config_loads=counts["config_hold", "load"],
-                                               copy_summary=copy_summary, count=len(violations)))
+                                               copy_summary=copy_summary, count=len(violations),
+                                               bench=options.get("bench", "PASS")))
     (folder / "violations.tsv").write_text("\n".join([HEADER] + violations) + "\n")
     sdf = work / "rank_match.sdf"
     if "sdf" in options:
