@@ -697,11 +697,12 @@ inside a configuration transfer (``release_in_transfer``), the ring reset on a `
 (``ring_reset_edge``), the test-mode release at both ends of its window (``test_mode_release``) and a four-row
 workload, each from seeds 1 and 2, with the cell and wire delays of the slow corner (SDF maximum values) and of the
 fast corner (minimum values) annotated, with ``ring_clk`` at 50 ns and ``clk`` at 7.52 ns (``make delay-sim-133``)
-and at 6.0 ns (``make delay-sim``). All 56 runs pass the testbench at commit 79d2667, with no unknown output and no
-timing fault, and the bench holds each output that a reset clears to the bound in the interface specification,
-section Resets. The reset reaches ``col_ready`` and ``pix_valid`` 3.793 ns after ``rst_n`` falls at slow and
-1.485 ns at fast, and ``ring_out`` falls 1.734 ns after ``ring_rst_n`` at slow and 0.681 ns at fast. The workload
-gives 10 cycles a column and a latency of 24 at both corners and both periods.
+and at 6.0 ns (``make delay-sim``). ``make eco-delay-sim`` and ``make eco-delay-sim-133`` run the same on release
+2.6's layout. In the release run of commit 36da14f all 56 runs of each layout pass the testbench, with no unknown
+output and no timing fault, and the bench holds each output that a reset clears to the bound in the interface
+specification, section Resets. On release 2.6's layout the reset reaches ``col_ready`` and ``pix_valid`` 4.449 ns
+after ``rst_n`` falls at slow and 1.778 ns at fast, and ``ring_out`` falls 2.070 ns after ``ring_rst_n`` at slow
+and 0.820 ns at fast. The workload gives 10 cycles a column and a latency of 24 at both corners and both periods.
 
 ``test_mode_release`` releases both resets in test mode 1.5 ns and 20 ns after a rising edge of their clock at the
 pin, with the next ``clk`` edge 30 ns after each release, and no timing check fires at any release. Released at

@@ -79,3 +79,5 @@ release_2_6_eco_133,2026-12-28,3bd81e4,sign-off,128,1.448,0.00,0.044,0,0,642080,
 release_2_6_eco_166,2026-12-28,3bd81e4,sign-off,128,0.621,0.00,0.044,0,0,642080,33924,same run; rank_match_eco_166 SIGNOFF PASS 32 checks; 76.89 mW; reset 3.115 mW; idle 5.511 mW (+0.38%); grounded fill +0.127; netlist runs 22 of 28 (holding registers)
 release_2_6_signoff_133,2026-12-28,41b1e96,sign-off,128,1.448,0.00,0.044,0,0,642080,33924,make signoff with the holding-register verdict and the 482.72 ns crossing bound; DEFs equal to the run of 3bd81e4 (final d076198d563f2d812e137ac3694c2a2a); rank_match_eco SIGNOFF PASS 32 checks; --release PASS; 61.74 mW; netlist runs 23 of 28 (SCD of the holding registers); release 2.4 layout 26 of 28
 release_2_6_signoff_166,2026-12-28,41b1e96,sign-off,128,0.621,0.00,0.044,0,0,642080,33924,same run; rank_match_eco_166 SIGNOFF PASS 32 checks; --release PASS; 76.89 mW; netlist runs 24 of 28 (SCD of the holding registers); release 2.4 layout 21 of 28; ECO mutant proofs 1342 and 664 s
+release_2_6_scan_pin_133,2026-12-28,36da14f,sign-off,128,1.448,0.00,0.044,0,0,642080,33924,make signoff with the traced scan pin verdict; DEFs equal to the runs of 3bd81e4 and 41b1e96 (final d076198d563f2d812e137ac3694c2a2a); rank_match_eco SIGNOFF PASS 32 checks; --release PASS; 61.74 mW; 110 of 110 checks; netlist runs 28 of 28; release 2.4 layout 28 of 28
+release_2_6_scan_pin_166,2026-12-28,36da14f,sign-off,128,0.621,0.00,0.044,0,0,642080,33924,same run; rank_match_eco_166 SIGNOFF PASS 32 checks; --release PASS; 76.89 mW; netlist runs 28 of 28; release 2.4 layout 28 of 28; 18 runs repeated with a trace; mutant proofs 2442 and 1241 s
