@@ -699,7 +699,7 @@ workload, each from seeds 1 and 2, with the cell and wire delays of the slow cor
 fast corner (minimum values) annotated, with ``ring_clk`` at 50 ns and ``clk`` at 7.52 ns (``make delay-sim-133``)
 and at 6.0 ns (``make delay-sim``). ``make eco-delay-sim`` and ``make eco-delay-sim-133`` run the same on release
 2.6's layout. In the release run of commit 36da14f all 56 runs of each layout pass the testbench, with no unknown
-output and no timing fault, and the bench holds each output that a reset clears to the bound in the interface
+output and no timing fault left, 18 of them after a traced repeat (below), and the bench holds each output that a reset clears to the bound in the interface
 specification, section Resets. On release 2.6's layout the reset reaches ``col_ready`` and ``pix_valid`` 4.449 ns
 after ``rst_n`` falls at slow and 1.778 ns at fast, and ``ring_out`` falls 2.070 ns after ``ring_rst_n`` at slow
 and 0.820 ns at fast. The workload gives 10 cycles a column and a latency of 24 at both corners and both periods.
@@ -711,20 +711,23 @@ test-mode-release-case`` keeps as a failing run. Released at speed, 3.0 ns befor
 reached a counter clock gate's enable too late at 6.0 ns and the slow corner (runs/delay_sim_test_mode_reset.rst),
 which the release rule also excludes.
 
-Every timing-check violation is listed and sorted. Those at the first stage of a synchronizer are expected and
-do not fail a run. So are those from a domain's reset assertion until one period after the reset has reached the
+Every timing-check violation is listed and sorted. Those at the first stage of a synchronizer are expected and do
+not fail a run. So are those from a domain's reset assertion until one period after the reset has reached the
 flops, which takes up to the run's own reset-to-output delay, at a flop that the reset clears, at a flop without
 reset that only its own domain or a domain in reset reads, and at a crossing's holding register that no receiver
 copies before the register loads again. The bench reports each load and each run of copy edges of both holding
 registers for this. A setup or hold violation at a scan flop does not fail a run either where the flop's SCE is 0
-and its D does not change from the widest setup limit of D and SCE before the edge to their widest hold limit
-after it, because the flop then takes D whichever pin the check names. A negative limit counts as zero, and the
-window grows at each end by the longest wire delay into D or SCE. The cell models check the scan data pin SCD at
-every edge, whatever SCE is. Where only such violations fail a run, the run is repeated with a module that prints
-each change of D and SCE at those flops. The repeated run must list the same violations, and its verdict stands
-for the run. A trace that cannot be read, or a flop without every setup and hold limit of D and SCE in the SDF,
-leaves the run unjudged. Any other violation fails the run. ``make delay-sim-case`` moves one flop's clock-to-output to 0.32 ns short of the period, 5.68 ns
-at 6.0 ns, and draws 4,029 of them, and ``make delay-sim-clear-case`` sets the clear arc of ``ring_out``'s register
+and its D does not change from the widest setup limit of D and SCE before the edge to their widest hold limit after
+it, because the flop then takes D whichever pin the check names. D must be 0 or 1 before the window, a negative
+limit counts as zero, and the window grows at each end by the longest wire delay into D or SCE. A run with negative
+check pairs that the simulator could not solve exactly gets no such pass. The cell models check the scan data pin
+SCD at every edge, whatever SCE is. Where only such violations fail a run, the run is repeated with a module that
+prints each change of D and SCE at those flops. The repeated run must list the same violations, and its verdict
+stands for the run. A trace that cannot be read, or a flop without every setup and hold limit of D and SCE in the
+SDF, leaves the run unjudged, as do a port delay at D or SCE, a check line at D, SCE or SCD that cannot be read,
+and a crash of the verdict. Any other violation fails the run. ``make delay-sim-case`` moves one flop's
+clock-to-output to 0.32 ns short of the period, 5.68 ns at 6.0 ns, and drew 1,008 timing faults on each layout in
+the release run of commit 36da14f, and ``make delay-sim-clear-case`` sets the clear arc of ``ring_out``'s register
 to 3.5 ns, which fails ``ring_reset_edge``. The SRAM models are timed only at their pins, and there is no derate
 and no crosstalk. ``scan_out`` is not judged in functional mode, where it shows each chain's last flop.
 

@@ -15,20 +15,20 @@ the same violations as the first, and its verdict stands for the run. Each fault
 whose limit in the SDF equals the violated one.
 
 ``make delay-reset-class-case`` now holds 26 more runs, 37 in all. A steady trace passes at a holding register and
-at a port register, for a setup and for a hold check, and each of these three runs fails on the judge of commit
-63bc74c. ``D`` changing inside its own setup or hold limit, inside only ``SCE``'s setup limit or inside only the
+at a port register, for a setup and for a hold check, and the judge of commit 63bc74c, given the same log and violation
+list, fails each of these three. ``D`` changing inside its own setup or hold limit, inside only ``SCE``'s setup limit or inside only the
 wire's widening fails, as do ``SCE`` at 1, an ``SCE`` pulse inside the window, ``D`` unknown and a run with
 unsolved negative check pairs. A trace that is missing, miscounted or unreadable, a first run that differs in
 count or in one time, an SDF check in another form, a missing limit, a port delay and a crash of the judge leave
 the run unjudged. The first pass must ask for no trace where the bench fails or where a fault at another check
-stands beside the scan pin one. Fifteen wrong judges each fail the case, among them one that takes the window from
-``D``'s limits alone and one that ignores changes of ``SCE`` inside the window.
+stands beside the scan pin one. Fifteen wrong copies of the judge were each seen to fail the case when it was written, among them one that takes the
+window from ``D``'s limits alone and one that ignores changes of ``SCE`` inside the window.
 
 The release run
 ---------------
 
-One clean checkout of commit 36da14f, cloned beside the lock, ran ``make signoff``: release 2.4's checks and the
-ECO's in three lanes. It rebuilt release 2.4's final DEF 75a7929503e98ce573e5167e3714b0ff, release 2.5's stage
+One clean checkout of commit 36da14f, cloned beside the lock, ran ``make signoff``, which runs release 2.4's checks
+and the ECO's in three lanes. It rebuilt release 2.4's final DEF 75a7929503e98ce573e5167e3714b0ff, release 2.5's stage
 71c0d2a85253dc5be8efd11b71792048 and the final DEF d076198d563f2d812e137ac3694c2a2a, each equal to the release
 runs of 3bd81e4 and 41b1e96, so every layout figure of those records stands. From the run::
 
@@ -63,8 +63,8 @@ Release 2.6 (ECO)   24               28               23               28
 
 18 runs were repeated with a trace, and each repeated run listed exactly the violations of its first run. Every
 violation that the trace passed is a setup violation at a holding register bit, listed below. Each limit equals
-the setup limit of the flop's ``SCD`` in that corner's SDF, and at the fast corner also that of ``SCE``, which
-the trace shows at 0 from 1.77 ns on in every traced run. The nearest change of ``D`` to any of these edges is
+the setup limit of the flop's ``SCD`` in that corner's SDF. At the fast corner the limits of the ``status_hold``
+bits also equal that of ``SCE``, which the trace shows at 0 from 1.77 ns on in every traced run. The nearest change of ``D`` to any of these edges is
 47.4 ns away.
 
 =================== =============================== ============ ======== ============
