@@ -493,7 +493,7 @@ def main():
         if unknown:
             raise JudgeError(f"traced flops not in the netlist: {', '.join(unknown)}")
         reset_delays = {"rst_n": round(found["reset_delays"][0] * 1000), "ring_rst_n": round(found["reset_delays"][1] * 1000)}
-        limits = sdf_limits(arguments.sdf, set(traced))
+        limits = sdf_limits(arguments.sdf, set(traced)) if traced else {}
         for name in traced:
             check_limits(name, limits, arguments.sdf)
         if traced:
@@ -531,7 +531,8 @@ def main():
     # An SDF that cannot be read there leaves the pins unnamed, since the fault
     # fails the run whatever its pin.
     try:
-        limits.update(sdf_limits(arguments.sdf, {row[1][len(scope):] for row in faults}))
+        if faults:
+            limits.update(sdf_limits(arguments.sdf, {row[1][len(scope):] for row in faults}))
     except JudgeError as error:
         print(f"delay_sim: {label}: pins of the faults not named: {error}")
     classes = Counter(row[-1] for row in rows)
